@@ -1,0 +1,469 @@
+Bislig-DTL specification
+========================
+
+Bislig-DTL time-aligns the feedback receiver stream of a microwave backhaul
+transmitter to its transmit reference, so that the predistortion estimator at
+the east edge sees matched sample pairs. The reference is delayed by an integer
+number of samples ``D`` in a delay memory and by a fraction ``mu``/256 of a
+sample in a 4-tap polyphase interpolator. The feedback is multiplied by a
+complex gain ``G``. The signs of both aligned streams feed a complex sign
+correlator of 4 x ``LAGS`` lags, built from four copies of the hardened
+partition ``dtl_corr``. At every bank swap a delay loop and a gain loop read
+the early, prompt and late lags and steer ``D``, ``mu`` and ``G``.
+
+This document is exact. The reference model (``model/dtl_model.py``) and the
+testbench follow it cycle by cycle, and the register map is in
+:doc:`interface`.
+
+Clocks, edges and resets
+------------------------
+
+The main clock ``clk`` runs at 133 MHz (7.52 ns). The APB clock ``pclk`` runs
+at 50 MHz and is asynchronous to ``clk``. In this document an *edge* is a
+rising edge of ``clk`` unless ``pclk`` is named.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is asserted asynchronously and released through a two-flop synchronizer of its
+own domain. Edge ``R`` is the second rising ``clk`` edge after ``rst_n`` rises.
+Every register of the ``clk`` domain holds its reset value up to and including
+edge ``R``, and edge ``R`` + 1 is the first edge at which it can change. The
+partitions take the synchronized main reset from the top.
+
+Sample streams
+--------------
+
+Both west streams carry one complex sample a cycle with a valid bit. The west
+input registers capture the ports at every edge. A sample is accepted when its
+valid bit is 1 and ``CTRL.EN`` is 1 at the capturing edge, otherwise it enters
+the pipeline as an invalid sample. Every east output is a register. When an
+east valid bit is 0, its data bits are 0.
+
+Signs
+~~~~~
+
+The sign bit of a 12-bit value is its most significant bit. A sign bit of 0
+stands for +1 and 1 for -1, so zero counts as positive.
+
+Feedback path
+~~~~~~~~~~~~~
+
+The feedback sample captured at edge ``c`` (edge 1 below) is multiplied by the
+gain ``G`` = ``GI`` + j ``GQ`` that the gain register holds before edge
+``c`` + 1. ``GI`` and ``GQ`` are signed 16-bit values with 14 fractional bits
+(16384 is 1.0).
+
+============  ============================================================
+edge          step
+============  ============================================================
+``c``         input register
+``c`` + 1     four products ``fI*GI``, ``fQ*GQ``, ``fI*GQ``, ``fQ*GI``
+``c`` + 2     ``yI = fI*GI - fQ*GQ``, ``yQ = fI*GQ + fQ*GI``, rounded and
+              saturated
+``c`` + 3     written into the delay memory (sign bits and valid only)
+``c`` + 8     east output register: ``e_fb_valid``, ``e_fb_i``, ``e_fb_q``
+============  ============================================================
+
+Rounding adds 2^13 and shifts right by 14 bits (arithmetic). Saturation
+limits the result to -2048 to 2047. The feedback therefore appears at the east
+ports 9 cycles after it is at the west ports, whatever ``D`` is.
+
+Delay memory
+~~~~~~~~~~~~
+
+The delay memory has 512 entries. Entry ``a`` lies in SRAM ``a`` mod 2 at word
+``a`` div 2. One entry is written at every edge from ``R`` + 1 on, at
+addresses 0, 1, 2 and so on, wrapping at 512. The entry written at edge ``w`` holds:
+
+* the reference valid bit, ``I`` and ``Q`` captured by the input register at
+  edge ``w`` - 1;
+* the feedback valid bit and the two sign bits of the gain-corrected feedback
+  registered at edge ``w`` - 1 (the feedback sample captured at ``w`` - 3).
+
+The *primary read* at edge ``r`` returns the entry written at edge ``r`` - ``D``,
+where ``D`` is the value of the delay register before edge ``r``. For ``D`` of 1
+to 511 the entry comes from an SRAM. A read at ``D`` = 511 addresses the entry
+that follows the one being written, which lies in the other SRAM. For ``D`` = 0
+the entry comes from a bypass register that holds a copy of the word written at
+edge ``r``.
+
+An entry that has not been written since the last reset reads as invalid. The
+write counter counts the writes since reset and saturates at 512. A read at
+edge ``r`` of the entry written at ``r`` - ``j`` is invalid (both valid bits
+forced to 0) unless ``j`` is at most the number of writes before edge ``r``.
+This applies to the primary read (``j`` = ``D``) and to the skipped entry of a
+downward step (``j`` = ``D`` + 1).
+
+Steps of the integer delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``D`` before edge ``r`` is one less than ``D`` before edge ``r`` - 1 (a
+*downward step*), the entry written at ``r`` - ``D`` - 1 is skipped by the
+primary reads. The delay memory reads that entry at edge ``r`` too. It lies in
+the other SRAM, so both reads take place on one edge. When ``D`` before edge
+``r`` is one more than before edge ``r`` - 1 (an *upward step*), the primary
+read at ``r`` returns the same entry as the read at ``r`` - 1, and that
+duplicate is dropped. Any other change of ``D`` (a software write) is a jump,
+and the window then mixes samples from both settings for three outputs.
+
+Interpolator
+~~~~~~~~~~~~
+
+The window holds four consecutive reference samples ``tap0`` (newest) to
+``tap3`` (oldest). At edge ``r`` + 2 the window is loaded from the reads of
+edge ``r``:
+
+==============  ========================================================
+read at ``r``   window at edge ``r`` + 2
+==============  ========================================================
+normal          ``tap0`` = read, ``tap1..3`` = old ``tap0..2``
+downward step   ``tap0`` = primary read, ``tap1`` = skipped entry,
+                ``tap2..3`` = old ``tap0..1``
+upward step     unchanged
+==============  ========================================================
+
+At edge ``r`` + 3 the eight products of the taps with the coefficient set
+``h0..h3`` of the coefficient register are registered, and at ``r`` + 4 the
+sums ``yI = h0*tap0I + h1*tap1I + h2*tap2I + h3*tap3I`` (and the same for Q)
+are rounded (add 2^9, shift right by 10) and saturated to 12 bits. The
+coefficients are signed 12-bit values with 10 fractional bits (1024 is 1.0).
+The output passes a transport register at ``r`` + 5 and the east output
+register at ``r`` + 6.
+
+The output valid bit is the AND of the valid bits of every tap whose
+coefficient is not 0. With the identity set at phase 0 (``h1`` = 1024, the
+rest 0), the output equals ``tap1`` and its valid bit is ``tap1``'s.
+
+A reference sample captured at edge ``c`` is written at ``c`` + 1, read at
+``c`` + 1 + ``D``, is ``tap0`` after ``c`` + 3 + ``D`` and ``tap1`` after
+``c`` + 4 + ``D``, and with the identity set at phase 0 it appears at the east
+ports after edge ``c`` + 8 + ``D``. A sample at the west ports in cycle ``n``
+is at the east ports in cycle ``n`` + 9 + ``D``.
+
+Coefficient register
+~~~~~~~~~~~~~~~~~~~~
+
+The coefficient SRAM holds one set of four taps for each phase. The
+coefficient register is loaded from the SRAM word of the phase ``mu`` in the
+following cases, by an SRAM read at edge ``k`` + 1, a capture at the SRAM pins
+at ``k`` + 2 and the register at ``k`` + 3, where ``k`` is the edge of the
+event:
+
+* ``CTRL.EN`` changes from 0 to 1 (edge ``k`` writes it);
+* ``mu`` changes, by the loop or by software (edge ``k`` writes it);
+* software writes ``DELAY``, even with an unchanged ``mu``;
+* software writes the coefficient word of the current phase (edge ``k`` is the
+  SRAM write).
+
+The products at edge ``k`` + 4 are the first to use the new set. They belong to
+the window loaded at ``k`` + 3, which is loaded from the first read with the
+new ``D`` (edge ``k`` + 1). So ``D`` and ``mu`` change on the same sample, and
+an integer crossing of the total delay gives a continuous output: an upward
+step repeats ``tap1`` with the new phase, and a downward step brings the
+skipped sample into ``tap1``.
+
+These reads take the coefficient SRAM before any APB access. An APB access
+waits for the next edge at which no such read is due.
+
+Correlator
+----------
+
+Broadcast and chain
+~~~~~~~~~~~~~~~~~~~
+
+The broadcast carries the feedback sign bits and valid bit of the primary read
+at every edge. At an upward step the broadcast valid bit is 0, so that no
+feedback sample counts twice. The chain input carries the sign bits and valid
+bit of the interpolator output, the same value and valid bit that reach the
+east ports two edges later.
+
+At *increment edge* ``e``, global lag ``g`` (0 to 4 x ``LAGS`` - 1) adds to its
+two counters the product of
+
+* the broadcast from the primary read at edge ``e`` - 6, and
+* the chain sample registered by the interpolator's rounding stage at edge
+  ``e`` - 3 - ``g``.
+
+With ``D`` constant, lag ``g`` therefore pairs the feedback sample that leaves
+the east ports after edge ``e`` - 1 - ``D`` with the reference sample that
+leaves after edge ``e`` - 1 - ``g``. Lag ``D`` pairs samples that leave in the
+same cycle, so the correlation peak lies at lag ``D`` when the east outputs are
+aligned. A true delay of ``D`` + ``mu``/256 between the streams puts the peak
+at lag ``D`` for every ``mu``.
+
+Products and counters
+~~~~~~~~~~~~~~~~~~~~~
+
+For feedback signs ``fI``, ``fQ`` and reference signs ``rI``, ``rQ`` (each
++1 or -1) the complex product is ``f * conj(r)``: real part
+``fI*rI + fQ*rQ`` and imaginary part ``fQ*rI - fI*rQ``. Each is -2, 0 or +2.
+Each lag has two signed 10-bit counters that add half of each part, or 0 when
+the broadcast or the chain sample is invalid. A cycle gives two sign products
+for each lag, 8 x ``LAGS`` in all.
+
+Sweep
+~~~~~
+
+Word ``2k + p`` of a partition's accumulator bank holds part ``p`` (0 real,
+1 imaginary) of local lag ``k``. Global lag ``g`` lies in instance ``g`` div
+``LAGS`` at local lag ``g`` mod ``LAGS``. A pass sweeps every word once, one a
+cycle, in slot order 0 to 2 x ``LAGS`` - 1. Slot ``s`` sweeps word ``s`` in
+``u_corr0`` and ``u_corr2``, and word 2 x ``LAGS`` - 1 - ``s`` in ``u_corr1``
+and ``u_corr3`` (``sweep_rev`` = 1).
+
+The top launches passes back to back. Pass ``n`` is launched at edge
+``L(n)`` = ``R`` + 1 + 2 x ``LAGS`` x ``n``. For pass ``n``:
+
+==========================  =================================================
+edge                        step
+==========================  =================================================
+``L(n)``                    pass pulse, first-pass flag and bank leave the
+                            period controller
+``L(n)`` + 2                the partition registers ``bc_pass``
+``L(n)`` + 4 + ``s``        slot ``s`` is swept: the counter's value is taken
+                            and the counter restarts from this edge's
+                            increment
+``L(n)`` + 5 + ``s``        port A reads the word
+``L(n)`` + 8 + ``s``        port B writes the word: the swept value in the
+                            first pass of a period, else the old word plus the
+                            swept value (32-bit, wrapping)
+==========================  =================================================
+
+A counter's swept value is the sum of its increments at the edges from its
+previous sweep up to the edge before this sweep. No increment is lost and the
+count never pauses. The counters start at 0 after reset.
+
+Periods and banks
+~~~~~~~~~~~~~~~~~
+
+A period is ``M`` passes, where ``M`` is read from ``PERIOD`` at the launch of
+its first pass (0 counts as 1). The first pass after reset starts a period and
+uses bank 0. At the launch of every later first pass the period controller
+decides the bank:
+
+* if ``CTRL.HOLD`` is 1 and a bank is held, the bank stays;
+* otherwise the bank toggles (a *swap*), and a bank is held from then on
+  exactly when ``CTRL.HOLD`` is 1.
+
+So in hold mode the bank completed before the first held period stays readable,
+and the active bank restarts at each period boundary.
+
+For the pass launched at ``L``, the last word is written at ``t0`` = ``L`` +
+2 x ``LAGS`` + 7. When a swap is launched at ``L``, the bank of the pass before
+it is *complete* at ``t0`` = ``L`` + 7, and stays readable until the next swap.
+Port A of a bank is read for readout only while the sweep reads the other bank:
+a readout read at edge ``r`` reads the bank that the sweep does not read at
+``r``.
+
+Loop update
+-----------
+
+At every swap the readout controller reads the six words of lags ``D`` - 1,
+``D`` and ``D`` + 1 from the complete bank (``D`` as it stands at ``t0`` - 6),
+one word a cycle, at SRAM edges ``t0`` - 2 to ``t0`` + 3, in ascending order of
+the slot at which each word was swept (for equal slots, the lower instance
+first). A lag outside 0 to 4 x ``LAGS`` - 1 is not read and counts as 0.
+
+==========================  =================================================
+edge                        step
+==========================  =================================================
+``t0`` - 5 to ``t0``        read requests leave the readout controller
+``t0`` - 2 to ``t0`` + 3    SRAM reads on port A of the complete bank
++ 1                         capture at the SRAM pins
++ 1                         partition output register (``rd_data``)
++ 1                         top transport register above the instance
++ 1                         readout multiplexer register
+``t0`` + 8                  magnitudes
+``t0`` + 9                  early minus late, prompt imaginary part
+``t0`` + 10                 normalization
+``t0`` + 11                 loop filters
+``t0`` + 12                 new ``D``, ``mu`` and ``G`` registers
+``t0`` + 13                 first primary read with the new ``D``, and the
+                            gain multiplier takes the new ``G`` (the update
+                            takes effect)
+``t0`` + 13, ``t0`` + 14    coefficient SRAM read of the new phase, capture
+                            at the SRAM pins
+``t0`` + 15                 coefficient register
+``t0`` + 16                 first products with the new phase, on the window
+                            loaded from the read at ``t0`` + 13
+==========================  =================================================
+
+The coefficient load is the case ``k`` = ``t0`` + 12 of the coefficient
+register rule. The update takes effect 13 cycles after the last accumulator
+write, within the limit of 18.
+
+Discriminator
+~~~~~~~~~~~~~
+
+With the six words ``E`` = (``Er``, ``Ei``), ``P`` and ``L`` as signed 32-bit
+values:
+
+* ``mag(z)`` = max(|re|, |im|) + (min(|re|, |im|) >> 1), unsigned;
+* ``k`` is the position of the leading 1 of ``mag(P)``; if ``mag(P)`` is 0,
+  neither loop updates;
+* ``norm(v)`` = ``v`` x 2^(14 - ``k``) for ``k`` <= 14, else ``v`` >> (``k`` -
+  14) (arithmetic, rounding down), saturated to a signed 16-bit value;
+* delay error ``ed`` = ``norm(mag(L) - mag(E))``;
+* gain error ``eg`` = ``norm(Pi)``.
+
+Delay loop
+~~~~~~~~~~
+
+The delay register ``dly`` is 32 bits: ``D`` in bits 31 to 23, ``mu`` in bits
+22 to 15 and a fraction below. With the shifts ``KP`` and ``KI`` from
+``LOOPCFG``, and ``x >> n`` arithmetic and rounding down:
+
+* ``i_new`` = ``sat32(integ + ((ed << 9) >> KI))``;
+* ``d_new`` = ``dly + ((ed << 9) >> KP) + i_new``, computed without overflow;
+* if ``d_new`` lies outside 2^23 to (4 x ``LAGS`` - 1) x 2^23 - 1, it is
+  clamped to that range and ``integ`` keeps its value; otherwise ``integ``
+  takes ``i_new``;
+* ``dly`` takes ``d_new``.
+
+``D`` thus stays within 1 and 4 x ``LAGS`` - 2, so both neighbour lags exist.
+``integ`` is held at 0 while ``CTRL.DLOOP`` is 0. A software write of
+``DELAY`` sets ``dly`` to {``D``, ``mu``, 0}.
+
+Gain loop
+~~~~~~~~~
+
+With the shift ``KG`` from ``LOOPCFG``:
+
+* ``GI`` takes ``sat16(GI + ((eg * GQ) >> (14 + KG)))``;
+* ``GQ`` takes ``sat16(GQ - ((eg * GI) >> (14 + KG)))``.
+
+This rotates ``G`` by a small angle against the phase of the prompt lag, which
+drives its imaginary part to zero. The gain loop runs whenever the prompt lag
+exists, which it always does.
+
+Banks that the loops ignore
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of setting leaves samples of the old setting in the chain and in the
+counters' windows. Every lag of a period's bank has its window start within
+the last pass of the previous period, so the loops use a bank only if that
+pass was launched long enough after the last change. The changes and their
+settle times ``X`` are:
+
+=============================================  ===========================
+change, at edge ``k``                          settle time ``X``
+=============================================  ===========================
+release of the main reset (``k`` = ``R`` + 1)   4 x ``LAGS`` + 16
+software write of ``DELAY``                    4 x ``LAGS`` + 16
+``CTRL.DLOOP`` or ``CTRL.GLOOP`` set from 0     4 x ``LAGS`` + 16
+loop update that changes ``D`` (``k`` =         32
+``t0`` + 12)
+=============================================  ===========================
+
+The period controller keeps two marks, ``clean_cur`` for the period in
+progress and ``clean_next`` for the one after it, both 0 after reset. At the
+launch ``L`` of a first pass, in this order:
+
+#. if the launch is a swap, the loops use the completed bank only if
+   ``clean_cur`` is 1;
+#. ``clean_cur`` takes ``clean_next``.
+
+At the launch ``L`` of a last pass (after the steps above when the pass is
+both), ``clean_next`` takes 1 if ``L`` - ``k`` >= ``X`` for the latest change,
+else 0. A change at edge ``k`` clears both marks at ``k``, after any of the
+steps above that fall on the same edge. With ``M`` = 1, a loop update that
+changes ``D`` therefore makes the loops skip the next two banks, and with
+``M`` >= 2 the next one. Each swap at which an enabled loop skips the bank
+adds 1 to ``LOOPSTAT.SKIPPED``, and each swap at which a loop updates adds 1
+to ``LOOPSTAT.UPDATES``.
+
+APB access
+----------
+
+The APB slave runs on ``pclk``. Every register that the datapath uses lives in
+the ``clk`` domain and is reached through a request and acknowledge handshake
+with two-flop synchronizers. The handshake, edge by edge:
+
+#. At a ``pclk`` edge, with the slave idle, ``psel`` high, ``pready`` low and
+   the synchronized acknowledge low, the slave takes the transfer. Address,
+   write data and direction go into registers without reset, and the request
+   rises.
+#. The request passes two ``clk`` flops. At the first ``clk`` edge at which
+   the second flop shows it, and the main side is armed, the access is done:
+   a register write or read takes place at that edge (edge ``k`` in the
+   sections above), and the acknowledge rises.
+#. Accesses to ``LAGDATA`` and the coefficient window take more edges, as
+   their sections say, and the acknowledge rises when the data is held.
+#. The acknowledge passes two ``pclk`` flops. At the ``pclk`` edge at which
+   the second shows it, the slave registers ``prdata`` and ``pready`` = 1 and
+   drops the request. The transfer ends at the next ``pclk`` edge.
+#. The main side drops the acknowledge when the request has fallen, and the
+   slave takes no new transfer until the synchronized acknowledge is low.
+
+Main-side timing of an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edge ``k`` is the ``clk`` edge of step 2 of the handshake.
+
+================================  ==============================================
+access                            main side
+================================  ==============================================
+register write                    the register takes the value at ``k``; the
+                                  acknowledge rises at ``k``
+register read                     the read data is registered at ``k``; the
+                                  acknowledge rises at ``k``
+coefficient access                served at the first edge ``j`` >= ``k`` + 1 at
+                                  which no coefficient register load reads the
+                                  SRAM. A write to +0 stores the staging
+                                  register at ``j``; a write to +4 writes the
+                                  SRAM at ``j``; a read reads it at ``j``. The
+                                  acknowledge rises at ``j`` + 1 for a write and
+                                  ``j`` + 3 for a read
+``LAGDATA`` read                  the request leaves the readout controller at
+                                  the first edge ``q`` >= ``k`` + 1 that is not
+                                  one of the six request edges of a swap; the
+                                  word reaches the readout multiplexer register
+                                  at ``q`` + 7; the read data is registered,
+                                  ``LAGIDX`` advances and the acknowledge rises
+                                  at ``q`` + 8
+================================  ==============================================
+
+A software write of ``DELAY`` or ``GAIN`` at the edge of a loop update
+(``t0`` + 12) wins over the loop's result. The loop filter otherwise works on
+``dly``, ``integ`` and ``G`` as they stand before edge ``t0`` + 12.
+
+Accesses that do not need the main domain end without the handshake: the
+slave sets ``pready`` at the edge at which it takes them. These are reads of
+``ID``, addresses that are not mapped, and writes whose ``pstrb`` is not
+all ones (the last two with ``pslverr`` = 1).
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone returns every ``clk``-domain register to its reset value:
+``CTRL`` (so ``EN`` is 0 and the streams stop), the loop state, the gain, the
+write counter, the chain, the counters and the period controller. The SRAMs
+keep their contents, including the coefficient table. While the main domain is
+in reset, as the ``pclk`` domain sees it through a reset synchronizer that
+``rst_n`` clears at once, an access that needs the main domain ends with
+``pslverr`` = 1 and no effect, also one that was waiting for its acknowledge.
+After its reset the main side is armed only once it has seen the request low,
+so a request that straddles a main reset never takes effect.
+
+``presetn`` alone returns the slave to idle with ``pready`` and ``pslverr`` at
+0. The main domain keeps running with its registers. A transfer in flight
+completes in the main domain exactly as issued, because its address, data and
+direction are held in registers without reset, or does not happen at all if
+its request had not reached the first synchronizer flop. After ``presetn`` the
+slave takes no transfer until the synchronized acknowledge is low.
+
+While ``presetn`` is low the slave takes no transfer, and while the main domain
+is in reset the west ports accept no sample.
+
+Widths
+------
+
+The counters and accumulators follow from the shortest and longest integration
+times, as the VLBA correlator memo on accumulators and prescalers derives
+(sections "Total Length" and "High-speed Accumulator Length"):
+
+* The longest period of ``M`` = 2^23 - 1 passes of 256 cycles is 2^31 - 256
+  cycles (16.1 s at 133 MHz). Its largest sum, one count a cycle, fits a signed
+  32-bit accumulator.
+* A counter is swept every 2 x ``LAGS`` = 256 cycles, so its sum lies within
+  +-256, which fits a signed 10-bit counter.
+* The shortest period is one pass, 256 cycles or 1.9 us.
