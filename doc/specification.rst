@@ -96,6 +96,7 @@ downward step (``j`` = ``D`` + 1).
 Steps of the integer delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Steps compare ``D`` as a plain number, so a change between 0 and 511 is a jump.
 When ``D`` before edge ``r`` is one less than ``D`` before edge ``r`` - 1 (a
 *downward step*), the entry written at ``r`` - ``D`` - 1 is skipped by the
 primary reads. The delay memory reads that entry at edge ``r`` too. It lies in
@@ -130,7 +131,8 @@ The output passes a transport register at ``r`` + 5 and the east output
 register at ``r`` + 6.
 
 The output valid bit is the AND of the valid bits of every tap whose
-coefficient is not 0. With the identity set at phase 0 (``h1`` = 1024, the
+coefficient is not 0. A set of four zero coefficients therefore gives valid
+outputs of 0. With the identity set at phase 0 (``h1`` = 1024, the
 rest 0), the output equals ``tap1`` and its valid bit is ``tap1``'s.
 
 A reference sample captured at edge ``c`` is written at ``c`` + 1, read at
@@ -142,7 +144,8 @@ is at the east ports in cycle ``n`` + 9 + ``D``.
 Coefficient register
 ~~~~~~~~~~~~~~~~~~~~
 
-The coefficient SRAM holds one set of four taps for each phase. The
+The coefficient register resets to the identity set (``h1`` = 1024, the rest
+0). The coefficient SRAM holds one set of four taps for each phase. The
 coefficient register is loaded from the SRAM word of the phase ``mu`` in the
 following cases, by an SRAM read at edge ``k`` + 1, a capture at the SRAM pins
 at ``k`` + 2 and the register at ``k`` + 3, where ``k`` is the edge of the
@@ -171,7 +174,8 @@ Broadcast and chain
 ~~~~~~~~~~~~~~~~~~~
 
 The broadcast carries the feedback sign bits and valid bit of the primary read
-at every edge. At an upward step the broadcast valid bit is 0, so that no
+at every edge. The sign bits of the broadcast and of the chain are 0 whenever
+their valid bit is 0. At an upward step the broadcast valid bit is 0, so that no
 feedback sample counts twice. The chain input carries the sign bits and valid
 bit of the interpolator output, the same value and valid bit that reach the
 east ports two edges later.
@@ -436,8 +440,8 @@ Resets of one domain
 
 ``rst_n`` alone returns every ``clk``-domain register to its reset value:
 ``CTRL`` (so ``EN`` is 0 and the streams stop), the loop state, the gain, the
-write counter, the chain, the counters and the period controller. The SRAMs
-keep their contents, including the coefficient table. While the main domain is
+write counter, the chain, the counters and the period controller. The accumulator banks and the coefficient table keep their contents, and the
+delay memory's entries count as unwritten. While the main domain is
 in reset, as the ``pclk`` domain sees it through a reset synchronizer that
 ``rst_n`` clears at once, an access that needs the main domain ends with
 ``pslverr`` = 1 and no effect, also one that was waiting for its acknowledge.
@@ -457,13 +461,18 @@ is in reset the west ports accept no sample.
 Widths
 ------
 
+``LAGS`` is 120. A first synthesis at 128 lags gave 18,128 cells for the
+partition, and 120 lags come nearest the planned 17,000 (17,014 cells). The
+correlator therefore spans 480 lags and forms 960 sign products a cycle, and a
+pass takes 240 cycles.
+
 The counters and accumulators follow from the shortest and longest integration
 times, as the VLBA correlator memo on accumulators and prescalers derives
 (sections "Total Length" and "High-speed Accumulator Length"):
 
-* The longest period of ``M`` = 2^23 - 1 passes of 256 cycles is 2^31 - 256
-  cycles (16.1 s at 133 MHz). Its largest sum, one count a cycle, fits a signed
-  32-bit accumulator.
-* A counter is swept every 2 x ``LAGS`` = 256 cycles, so its sum lies within
-  +-256, which fits a signed 10-bit counter.
-* The shortest period is one pass, 256 cycles or 1.9 us.
+* The longest period of ``M`` = 2^23 - 1 passes of 240 cycles is
+  2,013,265,680 cycles (15.1 s at 133 MHz). Its largest sum, one count a
+  cycle, fits a signed 32-bit accumulator.
+* A counter is swept every 2 x ``LAGS`` = 240 cycles, so its sum lies within
+  +-240, which fits a signed 10-bit counter.
+* The shortest period is one pass, 240 cycles or 1.8 us.

@@ -3,7 +3,7 @@
 package dtl_pkg;
 
   // correlator size
-  localparam int LAGS = 128;
+  localparam int LAGS = 120;
   localparam int PARTITIONS = 4;
   localparam int TOTAL_LAGS = PARTITIONS * LAGS;
   localparam int WORDS = 2 * LAGS;
