@@ -396,7 +396,10 @@ with two-flop synchronizers. The handshake, edge by edge:
    the second shows it, the slave registers ``prdata`` and ``pready`` = 1 and
    drops the request. The transfer ends at the next ``pclk`` edge.
 #. The main side drops the acknowledge when the request has fallen, and the
-   slave takes no new transfer until the synchronized acknowledge is low.
+   slave takes no new transfer until the synchronized acknowledge is low. If
+   the request falls before a coefficient or ``LAGDATA`` access completes (the
+   slave was reset), the access still completes in the main domain, but the
+   acknowledge does not rise.
 
 Main-side timing of an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,9 +445,15 @@ Resets of one domain
 ``CTRL`` (so ``EN`` is 0 and the streams stop), the loop state, the gain, the
 write counter, the chain, the counters and the period controller. The accumulator banks and the coefficient table keep their contents, and the
 delay memory's entries count as unwritten. While the main domain is
-in reset, as the ``pclk`` domain sees it through a reset synchronizer that
-``rst_n`` clears at once, an access that needs the main domain ends with
-``pslverr`` = 1 and no effect, also one that was waiting for its acknowledge.
+in reset, as the ``pclk`` domain sees it, an access that needs the main domain
+ends with ``pslverr`` = 1 and no effect, also one that was waiting for its
+acknowledge. The ``pclk`` domain sees the main reset through a reset
+synchronizer that ``rst_n`` clears at once, followed by one ``pclk``
+register without reset, so that every decision of the slave takes one settled
+value. The
+slave thus sees the main domain in reset from the first ``pclk`` edge after
+``rst_n`` falls, and out of reset from the third ``pclk`` edge after ``rst_n``
+rises, by which time the main domain runs.
 After its reset the main side is armed only once it has seen the request low,
 so a request that straddles a main reset never takes effect.
 

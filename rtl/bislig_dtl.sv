@@ -144,7 +144,7 @@ module bislig_dtl
   dtl_apb_slave u_apb (
     .pclk        (pclk),
     .presetn     (apb_rst_n),
-    .main_ready  (main_ready),
+    .main_ready_sync (main_ready),
     .psel        (psel),
     .pwrite      (pwrite),
     .paddr       (paddr),

@@ -5,7 +5,7 @@ module dtl_apb_slave
 (
   input  logic        pclk,
   input  logic        presetn,
-  input  logic        main_ready,
+  input  logic        main_ready_sync,
   input  logic        psel,
   input  logic        pwrite,
   input  logic [11:0] paddr,
@@ -25,6 +25,7 @@ module dtl_apb_slave
   localparam logic [31:0] ID_VALUE = {12'd0, 4'(PARTITIONS), 16'(LAGS)};
   localparam logic [8:0] LAST_REGISTER = 9'd9;
 
+  logic main_ready;
   logic acknowledge_seen;
   logic unmapped;
   logic id_read;
@@ -40,6 +41,13 @@ module dtl_apb_slave
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
+
+  // settle the main reset view
+  // rst_n clears the synchronizer at any time, so one more register gives every decision below the same value.
+  // It has no reset and samples through presetn, so the first transfer after presetn sees the main domain as it is.
+  always_ff @(posedge pclk) begin
+    main_ready <= main_ready_sync;
+  end
 
   // decode
   assign unmapped = ~paddr[11] & (paddr[10:2] > LAST_REGISTER);
