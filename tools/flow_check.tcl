@@ -1,0 +1,81 @@
+# Checks of a placed database
+
+set prefix $::env(CHECK_OUT)
+set report [open $prefix.check.txt w]
+
+# Load the design with its constraints
+foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+read_sdc $::env(CHECK_SDC)
+set block [ord::get_db_block]
+
+# Look for gaps in the constraints
+check_setup -verbose > $prefix.setup.txt
+
+# Find macros that are unplaced, outside the core or on top of each other
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        puts $report "macro $name is not placed"
+    } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts $report "macro $name lies outside the core"
+    }
+}
+foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+        set one [$first getBBox]
+        set two [$second getBBox]
+        if {[$one xMin] < [$two xMax] && [$two xMin] < [$one xMax] && [$one yMin] < [$two yMax] && [$two yMin] < [$one yMax]} {
+            puts $report "macro [$first getName] overlaps [$second getName]"
+        }
+    }
+}
+
+# Find supply pins on no net
+set open 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+            if {$open <= 20} {
+                puts $report "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+            }
+        }
+    }
+}
+if {$open > 20} {
+    puts $report "[expr {$open - 20}] more supply pins are on no net"
+}
+
+# Check that each supply net is one piece
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        if {[catch {check_power_grid -net [$net getName] -floorplanning -error_file $prefix.grid.[$net getName].txt} message]} {
+            puts $report "supply net [$net getName] is not one piece: $message"
+        }
+    }
+}
+close $report
+
+# Write the placement, and a netlist for equivalence without the scan outputs, which the reference lacks
+write_def $prefix.def
+set dropped {}
+foreach bterm [$block getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+        lappend dropped $bterm
+    }
+}
+foreach bterm $dropped {
+    odb::dbBTerm_destroy $bterm
+}
+write_verilog $prefix.equiv.v
