@@ -1,0 +1,16 @@
+# Layout picture
+
+# Read the layout
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Save cells, macros and pins about 2,000 pixels wide, without the supply straps
+set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+save_image -resolution [expr {$width / 2000.0}] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Pins false} \
+  $::env(PICTURE_PNG)
+puts "picture: wrote $::env(PICTURE_PNG)"
