@@ -451,9 +451,10 @@ acknowledge. The ``pclk`` domain sees the main reset through a reset
 synchronizer that ``rst_n`` clears at once, followed by one ``pclk``
 register without reset, so that every decision of the slave takes one settled
 value. The
-slave thus sees the main domain in reset from the first ``pclk`` edge after
-``rst_n`` falls, and out of reset from the third ``pclk`` edge after ``rst_n``
-rises, by which time the main domain runs.
+slave's decisions at a ``pclk`` edge use that register as it stands before the
+edge. They see the main domain in reset from the second ``pclk`` edge after
+``rst_n`` falls, and out of reset from the fourth ``pclk`` edge after
+``rst_n`` rises, by which time the main domain runs.
 After its reset the main side is armed only once it has seen the request low,
 so a request that straddles a main reset never takes effect.
 
