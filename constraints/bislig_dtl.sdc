@@ -35,6 +35,11 @@ if {$mode eq "func"} {
     # Scan shift holds scan enable and test mode high.
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The layout flow holds test mode low. It is static in both modes, and its own paths through
+    # the reset bypass into every reset pin are timed by sign-off in shift mode at 40 ns. Left free,
+    # they would be repaired against the functional 3.0 ns input budget, which no reset tree meets.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Port drivers and loads
