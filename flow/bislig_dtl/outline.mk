@@ -1,0 +1,14 @@
+# Outline of bislig_dtl
+# Written by flow/floorplan.py from the synthesized netlist
+
+export DIE_AREA = 0.00 0.00 3925.44 1595.16
+export CORE_AREA = 14.88 11.34 3910.56 1583.82
+export PARTITION_ORIGINS = 19.68 26.46 1001.28 26.46 1982.88 26.46 2964.48 26.46
+export PARTITION_KEEPOUT = 5.00
+export STRIP_HEIGHT = 290.00
+export TOP_SRAM_WEST = 400.00
+export TOP_SRAM_GAP = 20.00
+export TOP_SRAM_HALO = 5.00
+export FLOORPLAN_CELL_AREA = 327315.95
+export FLOORPLAN_MACRO_AREA = 4860368.76
+export FLOORPLAN_UTILIZATION = 84.68
