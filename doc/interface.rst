@@ -98,31 +98,31 @@ Register map
 The APB port decodes ``paddr[11:2]``. Every register is 32 bits. Fields not
 listed read as 0 and ignore writes. A write must have ``pstrb`` = 4'b1111.
 
-=========  ==========  ======  ================================================
-offset     name        access  fields
-=========  ==========  ======  ================================================
-0x000      ``ID``      RO      [15:0] ``LAGS``, lags per partition;
-                               [19:16] number of partitions (4)
-0x004      ``CTRL``    RW      [0] ``EN`` datapath enable; [1] ``DLOOP`` delay
-                               loop enable; [2] ``GLOOP`` gain loop enable;
-                               [3] ``HOLD`` hold mode
-0x008      ``PERIOD``  RW      [22:0] ``M``, passes in a period (0 counts as 1)
-0x00C      ``DELAY``   RW      [8:0] ``D``; [23:16] ``MU``. Reads give the
-                               values in use, which the loop changes
-0x010      ``GAIN``    RW      [15:0] ``GI``; [31:16] ``GQ``, signed, 14
-                               fractional bits. Reads give the values in use
-0x014      ``LOOPCFG`` RW      [3:0] ``KP``; [12:8] ``KI``; [19:16] ``KG``
-0x018      ``STATUS``  RO      [15:0] ``BANKS``, periods completed (wraps);
-                               [16] ``CBANK``, the complete bank;
-                               [17] ``HELD``, a bank is held
-0x01C      ``LAGIDX``  RW      [8:0] ``LAG``; [16] ``PART`` (0 real, 1 imaginary)
-0x020      ``LAGDATA`` RO      the accumulator word of ``LAGIDX`` in the
-                               complete bank; each read then advances
-                               ``LAGIDX`` by one word
-0x024      ``LOOPSTAT`` RO     [15:0] ``UPDATES``; [31:16] ``SKIPPED``
-0x800      ``COEF``    RW      phase ``p`` at 0x800 + 8p: +0 holds taps 0 and 1
-                               ([11:0], [27:16]), +4 taps 2 and 3
-=========  ==========  ======  ================================================
+=========  ============  ======  ================================================
+offset     name          access  fields
+=========  ============  ======  ================================================
+0x000      ``ID``        RO      [15:0] ``LAGS``, lags per partition;
+                                 [19:16] number of partitions (4)
+0x004      ``CTRL``      RW      [0] ``EN`` datapath enable; [1] ``DLOOP`` delay
+                                 loop enable; [2] ``GLOOP`` gain loop enable;
+                                 [3] ``HOLD`` hold mode
+0x008      ``PERIOD``    RW      [22:0] ``M``, passes in a period (0 counts as 1)
+0x00C      ``DELAY``     RW      [8:0] ``D``; [23:16] ``MU``. Reads give the
+                                 values in use, which the loop changes
+0x010      ``GAIN``      RW      [15:0] ``GI``; [31:16] ``GQ``, signed, 14
+                                 fractional bits. Reads give the values in use
+0x014      ``LOOPCFG``   RW      [3:0] ``KP``; [12:8] ``KI``; [19:16] ``KG``
+0x018      ``STATUS``    RO      [15:0] ``BANKS``, periods completed (wraps);
+                                 [16] ``CBANK``, the complete bank;
+                                 [17] ``HELD``, a bank is held
+0x01C      ``LAGIDX``    RW      [8:0] ``LAG``; [16] ``PART`` (0 real, 1 imaginary)
+0x020      ``LAGDATA``   RO      the accumulator word of ``LAGIDX`` in the
+                                 complete bank; each read then advances
+                                 ``LAGIDX`` by one word
+0x024      ``LOOPSTAT``  RO      [15:0] ``UPDATES``; [31:16] ``SKIPPED``
+0x800      ``COEF``      RW      phase ``p`` at 0x800 + 8p: +0 holds taps 0 and 1
+                                 ([11:0], [27:16]), +4 taps 2 and 3
+=========  ============  ======  ================================================
 
 Reset values: ``CTRL`` 0, ``PERIOD`` 1, ``DELAY`` 0, ``GAIN`` ``GI`` = 0x4000
 and ``GQ`` = 0, ``LOOPCFG`` ``KP`` = 2, ``KI`` = 8, ``KG`` = 4, ``LAGIDX`` 0,
@@ -140,7 +140,7 @@ fractional bits. ``tap0`` multiplies the newest sample of the window.
 Where requests meet
 -------------------
 
-=========================================  ==================================
+=========================================  ==========================================
 requests                                   outcome
 =========================================  ==========================================
 APB coefficient access and a coefficient   the register load reads first; the APB
@@ -151,7 +151,7 @@ readout reads                              is issued at the next edge outside th
 ``LAGDATA`` read near a swap               returns the word of the bank that is
                                            complete at its SRAM read edge; no read
                                            falls in the six edges of a swap
-software write of ``DELAY`` or ``GAIN``   the software value is taken and the
+software write of ``DELAY`` or ``GAIN``    the software value is taken and the
 on the edge of a loop update               loop's result for that register is
                                            dropped
 =========================================  ==========================================

@@ -71,20 +71,20 @@ Delay memory
 ~~~~~~~~~~~~
 
 The delay memory has 512 entries. Entry ``a`` lies in SRAM ``a`` mod 2 at word
-``a`` div 2. One entry is written at every edge from ``R`` + 1 on, at
-addresses 0, 1, 2 and so on, wrapping at 512. The entry written at edge ``w`` holds:
+``a`` div 2. One entry is written at every edge from ``R`` + 1 on, at addresses
+0, 1, 2 and so on, wrapping at 512. The entry written at edge ``w`` holds:
 
 * the reference valid bit, ``I`` and ``Q`` captured by the input register at
   edge ``w`` - 1;
 * the feedback valid bit and the two sign bits of the gain-corrected feedback
   registered at edge ``w`` - 1 (the feedback sample captured at ``w`` - 3).
 
-The *primary read* at edge ``r`` returns the entry written at edge ``r`` - ``D``,
-where ``D`` is the value of the delay register before edge ``r``. For ``D`` of 1
-to 511 the entry comes from an SRAM. A read at ``D`` = 511 addresses the entry
-that follows the one being written, which lies in the other SRAM. For ``D`` = 0
-the entry comes from a bypass register that holds a copy of the word written at
-edge ``r``.
+The *primary read* at edge ``r`` returns the entry written at edge
+``r`` - ``D``, where ``D`` is the value of the delay register before edge
+``r``. For ``D`` of 1 to 511 the entry comes from an SRAM. A read at ``D`` =
+511 addresses the entry that follows the one being written, which lies in the
+other SRAM. For ``D`` = 0 the entry comes from a bypass register that holds a
+copy of the word written at edge ``r``.
 
 An entry that has not been written since the last reset reads as invalid. The
 write counter counts the writes since reset and saturates at 512. A read at
@@ -301,7 +301,7 @@ Discriminator
 With the six words ``E`` = (``Er``, ``Ei``), ``P`` and ``L`` as signed 32-bit
 values:
 
-* ``mag(z)`` = max(|re|, |im|) + (min(|re|, |im|) >> 1), unsigned;
+* ``mag(z)`` = ``max(|re|, |im|) + (min(|re|, |im|) >> 1)``, unsigned;
 * ``k`` is the position of the leading 1 of ``mag(P)``; if ``mag(P)`` is 0,
   neither loop updates;
 * ``norm(v)`` = ``v`` x 2^(14 - ``k``) for ``k`` <= 14, else ``v`` >> (``k`` -
@@ -443,20 +443,21 @@ Resets of one domain
 
 ``rst_n`` alone returns every ``clk``-domain register to its reset value:
 ``CTRL`` (so ``EN`` is 0 and the streams stop), the loop state, the gain, the
-write counter, the chain, the counters and the period controller. The accumulator banks and the coefficient table keep their contents, and the
-delay memory's entries count as unwritten. While the main domain is
-in reset, as the ``pclk`` domain sees it, an access that needs the main domain
-ends with ``pslverr`` = 1 and no effect, also one that was waiting for its
-acknowledge. The ``pclk`` domain sees the main reset through a reset
-synchronizer that ``rst_n`` clears at once, followed by one ``pclk``
-register without reset, so that every decision of the slave takes one settled
-value. The
-slave's decisions at a ``pclk`` edge use that register as it stands before the
-edge. They see the main domain in reset from the second ``pclk`` edge after
-``rst_n`` falls, and out of reset from the fourth ``pclk`` edge after
-``rst_n`` rises, by which time the main domain runs.
-After its reset the main side is armed only once it has seen the request low,
-so a request that straddles a main reset never takes effect.
+write counter, the chain, the counters and the period controller. The
+accumulator banks and the coefficient table keep their contents, and the delay
+memory's entries count as unwritten. While the main domain is in reset, as the
+``pclk`` domain sees it, an access that needs the main domain ends with
+``pslverr`` = 1 and no effect, also one that was waiting for its acknowledge.
+
+The ``pclk`` domain sees the main reset through a reset synchronizer that
+``rst_n`` clears at once, followed by one ``pclk`` register without reset, so
+that every decision of the slave takes one settled value. The slave's decisions
+at a ``pclk`` edge use that register as it stands before the edge. They see the
+main domain in reset from the second ``pclk`` edge after ``rst_n`` falls, and
+out of reset from the fourth ``pclk`` edge after ``rst_n`` rises, by which time
+the main domain runs. After its reset the main side is armed only once it has
+seen the request low, so a request that straddles a main reset never takes
+effect.
 
 ``presetn`` alone returns the slave to idle with ``pready`` and ``pslverr`` at
 0. The main domain keeps running with its registers. A transfer in flight

@@ -1,0 +1,268 @@
+Bislig-DTL integration notes
+============================
+
+``bislig_dtl`` is a hard block of 3,925.44 x 1,595.16 um in IHP SG13G2. It
+aligns the feedback receiver stream of one polarization to its transmit
+reference and hands both to the predistortion estimator. You place two per
+chip, one for each polarization. Each instance runs from the converter sample
+clock at 133 MHz and has its own APB4 port at 50 MHz. The block contains its
+three SRAMs and four correlator partitions, and you connect only its ports and
+its supply. The behaviour is specified in :doc:`specification`, the ports and
+registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
+
+Placing the block
+-----------------
+
+The port budgets assume that the converter interface lies across the die from
+the west edge and that the estimator lies next to the east edge. Orient each
+instance so that this holds. The two instances share nothing, and each takes
+its own clock, resets, APB port and test ports.
+
+=========  ==============================================  ======  =======
+edge       ports                                           layer   count
+=========  ==============================================  ======  =======
+west       ``w_ref_*``, ``w_fb_*``                         Metal3  50
+east       ``e_ref_*``, ``e_fb_*``                         Metal3  50
+north      APB4, ``pclk``, ``presetn``                     Metal4  90
+south      ``clk``, ``rst_n``, ``scan_en``, ``test_mode``  Metal4  44
+           ``scan_in[19:0]``, ``scan_out[19:0]``
+=========  ==============================================  ======  =======
+
+The stream pins sit in the north part of the west and east edges, centred
+145 um below the north edge. ``clk`` enters near the middle of the south edge
+(x = 1,962.72 um), and the APB pins lie on the north edge east of the
+coefficient SRAM. The block routes its signals up to TopMetal1 and its supply
+on TopMetal2, so no chip-level wire can cross it.
+
+Hand-off views
+--------------
+
+The Makefile builds each level in stages, up to ``make final-dtl_corr`` and
+``make final-bislig_dtl``, and ``make views`` writes the partition's views
+from its routed database. So far only synthesis and the placement of the
+partition have been run, and neither level has been routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - view
+     - file and target
+     - state
+   * - GDS
+     - ``build/bislig_dtl/final.gds`` (``make final-bislig_dtl``), with the
+       partition's ``build/dtl_corr/final.gds`` merged in
+     - not built
+   * - DEF
+     - ``build/bislig_dtl/final.def``, from the same target
+     - not built
+   * - LEF
+     - ``build/dtl_corr/views/dtl_corr.lef`` (``make views``), none yet for
+       the top
+     - not built
+   * - Liberty
+     - ``build/dtl_corr/views/dtl_corr_slow.lib``, ``_typ.lib`` and
+       ``_fast.lib`` (``make views``), none yet for the top
+     - not built
+   * - netlist
+     - ``build/bislig_dtl/synth.v`` (``make synth``), and
+       ``build/bislig_dtl/scan/netlist.v`` from the routed database for the
+       scan simulation
+     - synthesized only
+   * - SPEF
+     - no target yet
+     - not built
+   * - SDC
+     - ``constraints/bislig_dtl.sdc``, read with ``SIGNOFF_MODE`` set to
+       ``func`` or ``shift``
+     - in the repository. It sources the sign-off command's ``sdc.tcl`` to
+       place the budgets at the mean clock arrival.
+
+Clocks and resets
+-----------------
+
+=============  ===================================  ================================
+port           requirement                          notes
+=============  ===================================  ================================
+``clk``        133 MHz (7.52 ns)                    from the converter sample clock
+``pclk``       50 MHz (20 ns)                       asynchronous to ``clk``
+``rst_n``      active low, asynchronous assertion   resets the ``clk`` domain
+``presetn``    active low, asynchronous assertion   resets the APB slave
+=============  ===================================  ================================
+
+The block was timed with a setup uncertainty of 0.22 ns and a hold
+uncertainty of 0.05 ns on both clocks. In scan shift both clocks run at 25 MHz
+(40 ns). Each reset is released inside the block through a two-flop
+synchronizer of its own clock, and you can release it at any time. Assert both
+resets at power-up. Either can be asserted alone later. ``rst_n`` alone stops
+the streams and clears the loop state and the counters, while the accumulator
+banks and the coefficient table keep their contents. While the main domain is
+in reset, any APB access that needs it ends with ``pslverr``. The reset pins
+are bounded to 7.52 ns from the pin and have no hold requirement.
+
+Port timing
+-----------
+
+These are the specification's locked limits in
+``signoff/bislig_dtl.limits.toml``. A budget is the time that the outside
+takes, counted from the mean arrival of the clock at the block's own
+registers. Balance the block's clock like that of any register group, and the
+budgets stand as given. Every input is assumed to be driven by
+``sg13g2_buf_4`` and every output to drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - ports
+     - clock
+     - direction
+     - ``func`` min, max
+     - ``shift`` min, max
+   * - ``w_*``
+     - ``clk``
+     - in
+     - 0, 3.4 ns
+     - 0, 10 ns
+   * - ``e_*``
+     - ``clk``
+     - out
+     - 0, 3.0 ns
+     - 0, 10 ns
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pprot``, ``pstrb``,
+       ``pwdata``
+     - ``pclk``
+     - in
+     - 0, 10 ns
+     - 0, 10 ns
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - out
+     - 0, 10 ns
+     - 0, 10 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``
+     - ``clk``
+     - in
+     - 0, 3.0 ns
+     - 0, 10 ns
+   * - ``scan_out[18:0]``
+     - ``clk``
+     - out
+     - 0, 3.0 ns
+     - 0, 10 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``pclk``
+     - in, out
+     - 0, 3.0 ns
+     - 0, 10 ns
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supplies
+are tied to ``VDD`` inside it. The supply pins are TopMetal2 straps that run
+west to east across the block, 4.0 um wide, every 60 um for each net. Join
+them at their west and east ends from the chip grid, because no metal lies
+above TopMetal2. Under them, the top's TopMetal1 straps feed its rows, and the
+TopMetal1 supply pins of the partitions are joined from TopMetal2.
+
+The block is signed off to a static drop of 3% per rail, counted from its
+TopMetal2 pins, of which 1.5% lies in the top grid and 1.5% in the
+partitions. Any drop of the chip grid up to those pins adds to it. No drop has
+been computed yet.
+
+Scan and test mode
+------------------
+
+Every flop is a scan flop, and the block has 20 chains, from ``scan_in[i]``
+to ``scan_out[i]``. Chain 19 runs on ``pclk`` and the others on ``clk``.
+Chains 0 to 15 pass through the partitions, four in each. The SRAMs are not
+on scan, and their BIST inputs are tied inactive inside the block.
+
+==================  ==============  ==============  ====================================
+use                 ``test_mode``   ``scan_en``     notes
+==================  ==============  ==============  ====================================
+function            0               0               tie both low in the chip
+scan shift          1               1               both clocks at 25 MHz
+==================  ==============  ==============  ====================================
+
+Capture takes ``test_mode`` = 1 and ``scan_en`` = 0. It is not timed as a mode
+of its own, and its functional paths are timed at 133 MHz in ``func``.
+
+``test_mode`` opens every clock gate and takes the resets from the ports
+around their synchronizers. Hold ``rst_n`` and ``presetn`` high while the
+chains shift. The layout flow stitches the chains after global placement and
+writes their order to ``build/NAME/scan_chains.txt``. No stitched netlist has
+been built yet, so chain lengths and test patterns do not exist.
+
+Software bring-up
+-----------------
+
+All accesses are 32-bit writes with ``pstrb`` = 4'b1111 or 32-bit reads. A
+pass takes 240 cycles (1.8 us), and a period is ``PERIOD.M`` passes.
+
+#. Assert ``rst_n`` and ``presetn``, start both clocks and release both
+   resets.
+#. Read ``ID`` (0x000). It returns 0x0004_0078, that is 4 partitions of 120
+   lags. This read does not need the main domain.
+#. Load the coefficient table. For each phase ``p`` from 0 to 255, write taps
+   0 and 1 to 0x800 + 8p (bits 11:0 and 27:16) and then taps 2 and 3 to
+   0x804 + 8p. The second write stores the word. The table has no reset, so
+   load it after every power-up.
+#. Write ``PERIOD`` with the number of passes in a period, and write
+   ``LOOPCFG`` and ``GAIN`` if the reset values (``KP`` 2, ``KI`` 8, ``KG`` 4,
+   gain 1.0) do not suit.
+#. Write ``CTRL`` = 0x1 to enable the streams. Then write ``DELAY`` with
+   ``MU`` = 0 and any ``D``, for example the expected delay.
+#. Acquire in hold mode. Wait at least 4 us after the ``DELAY`` write, read
+   ``STATUS.BANKS``, and wait until it has advanced by two. Then write
+   ``CTRL`` = 0x9 (``EN`` and ``HOLD``) and poll ``STATUS.HELD`` until it
+   reads 1. The held bank then holds a whole period taken with the new
+   ``DELAY``.
+#. Read the lags. Write ``LAGIDX`` = 0 and read ``LAGDATA`` 960 times. The
+   reads return the real and then the imaginary part of lags 0 to 479, because
+   each read advances ``LAGIDX`` by one word. The lag with the largest
+   magnitude is the integer delay between the streams, whatever ``D`` was
+   written, so one acquisition covers delays of 0 to 479 samples.
+#. Track. Write ``DELAY`` with the peak lag as ``D`` and ``MU`` = 0, then
+   write ``CTRL`` = 0x7 (``EN``, ``DLOOP`` and ``GLOOP``). The loops update at
+   every bank swap and skip the banks that still hold samples from before a
+   change.
+   ``LOOPSTAT.UPDATES`` and ``LOOPSTAT.SKIPPED`` count both, and ``DELAY`` and
+   ``GAIN`` read back the values in use. The delay loop keeps ``D`` within 1
+   and 478.
+
+A software write of ``DELAY`` or ``GAIN`` on the edge of a loop update wins
+over the loop's result.
+
+Open items
+----------
+
+The items below affect integration. Those of sign-off are also listed with
+their figures in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - effect on integration
+   * - function
+     - every testbench run still fails its checks, and the behaviour at the
+       ports is not yet verified
+   * - layout
+     - the top has not been placed and neither level has been routed. Outline
+       and pins follow from the scripts but no LEF exists.
+   * - hand-off views
+     - none built yet, and no target writes SPEF or the top's LEF and
+       Liberty
+   * - channel width
+     - the channels between partitions are 40.32 um, over the 40 um limit. The
+       fix narrows the outline by 1.44 um.
+   * - scan
+     - no stitched netlist yet, and no chain lengths or patterns
+   * - IR drop and flat timing
+     - not computed at either level
+   * - SDC
+     - the constraints source the sign-off command's ``sdc.tcl``, and a
+       standalone SDC is still to be written for the chip

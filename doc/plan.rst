@@ -1,0 +1,806 @@
+Bislig-DTL plan
+===============
+
+Bislig-DTL is built in two levels. The top level ``bislig_dtl`` holds the
+stream datapath, the loops, the APB port and three SRAMs, and it places four
+instances ``u_corr0`` to ``u_corr3`` of the hardened partition ``dtl_corr``.
+Each partition holds 120 consecutive lags and two accumulator SRAMs. The
+partitions stand in a row along the south of a 3,925 x 1,595 um outline, and
+the logic of the top runs in a strip along the north, from west to east in the
+order of the data flow. The behaviour is specified in :doc:`specification` and
+the ports and registers in :doc:`interface`.
+
+Figures in this page come from three kinds of source, which are named where
+they are used:
+
+* Files of the repository, such as the constraints, the sign-off limits and
+  the scripts under ``flow/``.
+* The synthesis summaries ``build/dtl_corr/synth.txt`` and
+  ``build/bislig_dtl/synth.txt``.
+* The partition layout run of ``make place-dtl_corr``, with its logs under
+  ``build/dtl_corr/orfs/logs/ihp-sg13g2/dtl_corr/base`` and its reports under
+  ``build/dtl_corr/orfs/reports/ihp-sg13g2/dtl_corr/base``.
+
+That run ends at detailed placement with ideal clocks and estimated wires. The
+top has been synthesized but not placed, because its placement needs the
+partition's LEF and Liberty views, which ``make views`` writes only from a
+routed partition. A figure
+marked *estimate* has not been measured on a layout.
+
+Levels and partitioning
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - synthesized
+     - ``dtl_corr`` (each of four)
+     - ``bislig_dtl`` (own logic)
+     - requirement
+   * - cells
+     - 17,036
+     - 21,012 (20,426 without buffers and ties)
+     - about 17,000 and 15,000
+   * - registers
+     - 3,253
+     - 2,361
+     -
+   * - clock gates
+     - 15
+     - 0
+     -
+   * - cell area
+     - 302,063 um2
+     - 291,350 um2
+     -
+   * - SRAMs
+     - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist, 1 x RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 11 in all
+
+The block holds 4 x 17,036 + 21,012 = 89,156 cells and 11 SRAMs.
+
+The correlator is hardened because it is the part that repeats.
+Four identical units of 120 lags follow the grouping of the multichannel
+correlator paper (*Efficient Implementation of a Multichannel High-Speed
+Correlator*, sections "Speed of Operation and Component Grouping" and
+"Packaging"), where 1,024 channels are built as four units of 256, each with
+an accumulator memory. The partition contains the lag array
+(``dtl_corr_group``, 15 groups of 8 ``dtl_corr_lag``), the sweep
+(``dtl_corr_sweep``), the readout (``dtl_corr_readout``) and the two banks
+(``dtl_corr_bank`` around ``dtl_sram_2p_256x32``). The top contains the
+synchronizers, the APB slave and register file, the datapath (input,
+gain multiplier, delay memory, coefficient control, interpolator and output),
+the period controller, the readout controller, the discriminator, the loop
+filters, and one set of transport registers (``dtl_corr_link``) above each
+partition.
+
+Three rules keep the partition boundary simple to time:
+
+* Every signal port of ``dtl_corr`` is registered inside it, so every path
+  between the levels runs from flop to flop.
+* The lag chain passes from ``lag_out`` (the chain flops of lag 119) of one
+  instance straight into the chain flops of lag 0 of the next.
+* One pin assignment and one abstract serve all four instances, which are all
+  placed in R0.
+
+The area of the partition is set by its flops. Each lag has three chain flops
+and two 10-bit counters, 23 flops, which gives 2,760 of the 3,253 registers.
+The counter width follows from the sweep interval, as the VLBA correlator memo
+on accumulators and prescalers derives in its section "High-speed Accumulator
+Length". Every flop becomes a scan flop, which is why the floorplan counts
+flops at the area of their scan equivalent.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``clk``
+     - 7.52 ns
+     - 40 ns
+     - converter sample clock, both levels, south edge of the top
+   * - ``pclk``
+     - 20 ns
+     - 40 ns
+     - APB clock, north edge, top only, asynchronous to ``clk``
+
+Both levels use a setup uncertainty of 0.22 ns, a hold uncertainty of 0.05 ns,
+and a derate of 0.95 early and 1.05 late on cell and net delays. Setup is
+signed off at the slow corner (1.08 V, 125 C) and hold also at the fast corner.
+
+The constraints ``constraints/bislig_dtl.sdc`` and ``constraints/dtl_corr.sdc``
+serve three modes, chosen by ``SIGNOFF_MODE``:
+
+=========  ===========  =============  ==========================================
+mode       ``scan_en``  ``test_mode``  use
+=========  ===========  =============  ==========================================
+``func``   0            0              functional sign-off
+``shift``  1            1              scan shift sign-off, both clocks at 25 MHz
+(unset)    free         0 (top only)   the layout flow, functional budgets
+=========  ===========  =============  ==========================================
+
+The layout flow leaves ``scan_en`` free so that shift paths are repaired for
+hold as well. At the top it holds ``test_mode`` at 0, because the reset bypass
+would otherwise be repaired against a 3.0 ns input budget that no reset tree
+can meet. Those paths are timed in ``shift`` at 40 ns.
+
+Each reset is asserted asynchronously and released through a synchronizer of
+its own clock. The only crossing between the clocks is the APB handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - instance
+     - clock
+     - function
+   * - ``u_main_reset``
+     - ``clk``
+     - releases ``rst_n`` after two edges. Its output resets the top's
+       ``clk`` domain and all four partitions.
+   * - ``u_apb_reset``
+     - ``pclk``
+     - releases ``presetn`` after two edges.
+   * - ``u_main_view``
+     - ``pclk``
+     - the main reset as the APB side sees it, followed by one register
+       without reset in ``u_apb``.
+   * - ``u_regs.u_request_sync``
+     - ``clk``
+     - two flops for the APB request. They reset to 1 to keep a request
+       that straddles a main reset from arming the main side.
+   * - ``u_apb.u_acknowledge_sync``
+     - ``pclk``
+     - two flops for the acknowledge, without reset.
+
+In test mode all three reset synchronizers pass the port straight through, so
+the tester controls the resets directly. Address, write data, direction and
+read data stay in registers for the whole handshake, and the paths between the
+two clocks are bounded by a ``set_max_delay`` of 7.52 ns from register to
+register with hold disabled. The reset pins are bounded to 7.52 ns from the
+pin, since in test mode they reach every register through the bypass.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Synthesis maps to plain flops with asynchronous
+reset, and ``flow/scripts/scan_swap.tcl`` replaces each by its scan equivalent
+(``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan, with ``SCE`` on
+``scan_en`` and ``SCD`` tied to its own ``Q``. At the end of global placement
+``flow/scripts/scan_stitch.tcl`` stitches the chains that
+``flow/NAME/place.mk`` lists, in a serpentine through the placed flops of each
+clock. A chain keeps the flops of one clock branch together, and a lockup latch
+(``sg13g2_dllrq_1``) holds the shifted bit for half a cycle where the chain
+passes to another branch. The second stage of each synchronizer follows its
+first, so that no chain ends on a first stage. No chain mixes clocks, and the
+SRAMs are not on scan. The partition layout run named above came before the
+stitching, and no stitched netlist has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 28 28
+
+   * - level
+     - chains
+     - clock
+     - ports
+     - flops
+   * - ``dtl_corr``
+     - 4
+     - ``clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 3,253, about 813 a chain
+   * - ``bislig_dtl``
+     - 16
+     - ``clk``
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - chains 4N to 4N + 3 pass through ``u_corrN``
+   * - ``bislig_dtl``
+     - 3
+     - ``clk``
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - the ``clk`` flops of the top, about 759 a chain
+   * - ``bislig_dtl``
+     - 1
+     - ``pclk``
+     - ``scan_in[19]``, ``scan_out[19]``
+     - the APB slave and its synchronizers, 84 flops by
+       ``build/bislig_dtl/registers.txt``
+
+In shift mode every top port has 10 ns of the 40 ns period and every partition
+port 12 ns. Each end of the lag chain gets about half of the period, 21 ns,
+because the chain runs between two partitions.
+
+The partition gates its counter clocks with one ``dtl_clock_gate``
+(``sg13g2_slgcp_1``) for each group of 8 lags, 15 in all. A gate is enabled
+when the group's copy of the broadcast valid bit is set or when the sweep
+takes one of its counters, and ``test_mode`` opens it for scan. This is the
+clock inhibit that the multichannel correlator paper combines with the
+multiplier (section "Multiplier"). The chain flops shift every cycle and are
+not gated. The top has no clock gates.
+
+Partition floorplan
+-------------------
+
+The partition is sized from its synthesized netlist by
+``python3 flow/floorplan.py dtl_corr build/dtl_corr/synth.v``, which writes
+``flow/dtl_corr/outline.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - step
+     - value
+   * - cell area, flops at the area of their scan equivalent
+     - 349,334 um2 (302,063 um2 as synthesized)
+   * - macro area, 2 x 702.83 x 136.97 um
+     - 192,533 um2
+   * - core area at 48% utilization
+     - 1,128,889 um2
+   * - core width at a height of 1.30 times the width, on the 0.48 um site
+     - 931.68 um (1,941 sites)
+   * - core height, rounded up to whole 3.78 um rows
+     - 1,213.38 um (321 rows)
+   * - margins, 10 sites and one row
+     - 4.80 um and 3.78 um
+   * - die
+     - 941.28 x 1,220.94 um
+   * - starting utilization
+     - 47.93%
+
+The aspect of 1.30 sets the shape of the top. Four partitions in a row with
+the strip above them come to 2.46:1, close to the 2.5:1 that the outline asks
+for. The 48% start leaves room for the broadcast trees and the hold buffers of
+a wire-bound array.
+
+The layout run confirms the sizes. The floorplan log (``2_1_floorplan.log``)
+gives a core of 931.68 x 1,213.38 um and 1,130,482 um2. After the scan swap,
+with tie cells, the design area is 544,541 um2 or 48%
+(``2_4_floorplan_pdn.log``). After detailed placement
+``scripts/check_floorplan.py`` reads 49.5% from ``build/dtl_corr/place.def``
+(cells 366,799 um2, macros 192,533 um2) and passes the floorplan checks. Global
+placement ends with a density overflow of 0.099 (``3_3_place_gp.log``).
+
+SRAM stack
+~~~~~~~~~~
+
+``flow/dtl_corr/floorplan.tcl`` finds the two banks by their generate index
+and stacks them at the south, centred on the site grid at x = 119.04 um:
+
+=======  ===========  ===========  ==============================
+bank     orientation  lower edge   pins
+=======  ===========  ===========  ==============================
+1        MX           3.78 um      along its north edge, facing up
+0        R0           219.24 um    along its south edge, facing down
+=======  ===========  ===========  ==============================
+
+The two pin rows face a read-add-write channel of 78.49 um, which is the
+80 um target rounded to whole rows. A halo of 5 um on the pin side and 2 um
+elsewhere keeps cells off the SRAMs, which leaves 68.49 um of rows in the
+channel.
+
+The SRAM decides this arrangement. Its slow-corner Liberty in the kit gives a
+clock-to-output time of 5.1 to 5.6 ns, depending on clock slew and load, and
+with the late derate the floorplan report (``2_floorplan_final.rpt``) shows the
+read data at 5.52 ns of the 7.52 ns period, with 1.58 ns of slack into a
+register at the pin. A read must therefore be captured at the pin with no logic
+in between. Every signal pin of the macro lies on one edge, with the 32 data
+bits spread over about 680 um. Because MX mirrors bank 1 only in y, bit ``k``
+of both banks lies at the same x on either side of the channel, and the capture
+registers and the adder of each bit sit between them. The pipeline reads port A
+at edge ``r``, captures at ``r`` + 1, registers the sum at ``r`` + 2 and writes
+port B at ``r`` + 3, all inside the channel. The registered sum plays the part
+of the hold register between adder and write in the multichannel correlator
+paper (section "Low-Speed Accumulator").
+
+The same Liberty gives hold times of up to about 1.2 ns on the data pins. At
+detailed placement 85 endpoints miss hold, the worst by 0.56 ns at
+``g_bank[1]`` pin ``B_DIN[23]`` from ``u_sweep.write_data[23]``
+(``3_detailed_place.rpt``). They are to be repaired once the clock tree is
+built, with the delay cells in the rows of the channel.
+
+Lag array
+~~~~~~~~~
+
+The lag array fills the 859 um of rows above the stack and the strips of about
+112 um on either side of it. Lag 0 lies at the west and lag 119 at the east,
+which ``check_floorplan.py`` confirms from the chain flops of the first and
+last group (x = 64 um and 783 um). Each group keeps a copy of the broadcast
+signs, the broadcast valid bit and the sweep select, so no single register
+drives the whole array.
+
+Partition timing at detailed placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``3_detailed_place.rpt``, with ideal clocks and estimated wires:
+
+==========================================  ====================================
+figure                                      value
+==========================================  ====================================
+worst setup slack                           +0.54 ns, ``u_sweep.capture_first``
+                                            to ``u_sweep.write_data[29]``
+shortest period                             6.98 ns
+worst recovery slack                        +0.56 ns, ``rst_n`` to
+                                            ``u_sweep.write_data[20]``
+hold endpoints that miss                    85, worst -0.56 ns
+slew, capacitance and fanout violations     0
+==========================================  ====================================
+
+Partition pins
+~~~~~~~~~~~~~~
+
+``flow/dtl_corr/pins.tcl`` places the pins relative to the core and the SRAM
+stack that it finds in the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 12 28
+
+   * - edge
+     - pins, in order along the edge
+     - layer
+     - position
+   * - north
+     - ``rd_data[31:16]``, ``rd_en``, ``rd_addr[7:0]``, ``clk``, ``rst_n``,
+       ``bc_sgn[1:0]``, ``bc_valid``, ``bc_pass``, ``bc_first``, ``bc_bank``,
+       ``rd_valid``, ``rd_data[15:0]``
+     - Metal4
+     - 50 pins at a 17.11 um pitch, ``clk`` at x = 470.64 um, the middle
+   * - west
+     - ``lag_in[2:0]``
+     - Metal3
+     - y = 786.69 um, 2.1 um pitch
+   * - east
+     - ``lag_out[2:0]``
+     - Metal3
+     - y = 786.69 um, 2.1 um pitch
+   * - south
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``sweep_rev``
+     - Metal4
+     - centred at x = 61.92 um, 6 um pitch
+   * - south
+     - ``scan_out[3:0]``
+     - Metal4
+     - centred at x = 879.18 um, 6 um pitch
+
+One assignment holds in all four contexts because all instances are the same
+abstract in R0 at the same height. With the chain pins halfway up the lag
+array, ``lag_out`` of one instance faces ``lag_in`` of the next straight across
+the channel. The north pins face the transport registers above each instance,
+with the broadcast and reset pins next to ``clk`` because they fan out over the
+whole array. The test pins face the top's scan ports directly below. The
+contexts differ only in what drives ``lag_in`` of ``u_corr0`` (the
+interpolator's rounding stage), in the unloaded ``lag_out`` of ``u_corr3`` and
+in the value of the ``sweep_rev`` strap.
+
+Top floorplan
+-------------
+
+``python3 flow/floorplan.py bislig_dtl`` derives the top outline from the
+partition outline and writes ``flow/bislig_dtl/outline.mk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - step
+     - value
+   * - four partitions of 941.28 um and three channels of 84 sites (40.32 um)
+     - 3,886.08 um
+   * - on each side, the keep-out rounded down to 10 sites (4.80 um) and the
+       core margin (31 sites, 14.88 um)
+     - 19.68 um
+   * - die width
+     - 3,925.44 um
+   * - core margin (3 rows) and 4 rows below the partitions
+     - 26.46 um, the partitions' lower edge
+   * - that edge, the partition height, a 55 um band and the 290 um strip
+     - 1,592.40 um
+   * - die height, rounded up to whole rows
+     - 1,595.16 um (422 rows)
+   * - aspect
+     - 2.46:1
+   * - core
+     - 3,895.68 x 1,572.48 um, 6,125,879 um2
+
+The partitions are placed in R0 at x = 19.68, 1,001.28, 1,982.88 and 2,964.48
+um, a pitch of 981.60 um, with ``u_corr0`` at the west. A keep-out of 5 um
+surrounds each, and the rows are cut 5 um from the macros. The core margin is
+at most 14.88 um, and the channels keep 30.32 um of rows between the keep-outs
+for the clock trunk and the hold cells of the lag chain. Note that the channel
+of 40.32 um is 0.32 um over the 40 um limit. An 83-site channel (39.84 um)
+meets it and still lets the power grid divide the partition pitch, and
+``flow/floorplan.py`` is to change accordingly.
+
+Above the partitions 336.42 um of rows remain. The three top SRAMs hang from
+the north edge of the core in R0, with their pins facing south into the
+strip:
+
+=====================================  ============  ============  ============
+SRAM                                   x             lower edge    rows below
+=====================================  ============  ============  ============
+delay memory, even entries             414.72 um     1,446.85 um   189.45 um
+delay memory, odd entries              1,137.60 um   1,446.85 um   189.45 um
+coefficients                           1,860.48 um   1,465.04 um   207.64 um
+=====================================  ============  ============  ============
+
+They start 400 um east of the core edge, with 20 um between them, a 5 um halo
+on the pin side and 2 um at the ends. From west to east the strip holds the
+input registers and the gain multiplier, the delay SRAMs with their capture
+registers, the bank multiplexer and window, the interpolator under the
+coefficient SRAM, and then in the 1,453.60 um east of it the period
+controller, readout multiplexer, discriminator and loop filters, the APB block
+under its pins and the output registers at the east edge. The transport
+registers of each partition sit just above it.
+
+Counted from ``build/bislig_dtl/synth.v`` as ``flow/floorplan.py`` counts
+them, the top's own cells take 325,728 um2 at scan size. That is 28.0% of the
+1,165,026 um2 of rows that the macros and their keep-outs leave free, and the
+floorplan check accepts 15 to 55%. Cells and macros
+together cover 84.7% of the core.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 12 38
+
+   * - edge
+     - pins
+     - layer
+     - position
+   * - west
+     - ``w_ref_valid``, ``w_ref_i``, ``w_ref_q``, ``w_fb_valid``, ``w_fb_i``,
+       ``w_fb_q`` (50)
+     - Metal3
+     - centred on the strip at y = 1,450.16 um, 4.2 um pitch
+   * - east
+     - ``e_*`` in the same order (50)
+     - Metal3
+     - as on the west edge
+   * - north
+     - APB4 with ``pclk`` and ``presetn`` (90)
+     - Metal4
+     - centred at x = 3,183.76 um, east of the coefficient SRAM, 6 um pitch
+   * - south
+     - ``rst_n``, ``scan_en``, ``clk``, ``test_mode``
+     - Metal4
+     - in the channel between ``u_corr1`` and ``u_corr2``, ``clk`` at its
+       centre (x = 1,962.72 um)
+   * - south
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Metal4
+     - straight below the scan pins of each partition
+   * - south
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - Metal4
+     - centred in the channels west of ``u_corr1`` and east of ``u_corr2``
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the centre of the middle channel, and its trunk runs north
+through that channel to the strip. From there it branches to the strip and to
+the ``clk`` pins of the four partitions, at x = 490.32, 1,471.92, 2,453.52 and
+3,435.12 um on their north edges. The branches to ``u_corr0`` and ``u_corr3``
+are about 1 mm longer than those to ``u_corr1`` and ``u_corr2``, and the tree
+must balance them, because the budgets allow 0.10 ns of skew between instances.
+Each partition builds a tree from its north pin. ``pclk`` enters with the APB
+pins and serves only the APB block. No clock tree has been built at either
+level yet.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - level
+     - signal routing
+     - power
+   * - ``dtl_corr``
+     - Metal2 to Metal5, with Metal1 for cell pins
+     - Metal1 rails, Metal5 straps over the SRAMs, TopMetal1 straps over the
+       whole core, which are the supply pins
+   * - ``bislig_dtl``
+     - Metal2 to TopMetal1
+     - Metal1 rails, Metal5 over the SRAMs, TopMetal1 pairs, TopMetal2 straps,
+       which are the supply pins and carry power only
+
+Metal1, Metal3, Metal5 and TopMetal2 run east to west, and Metal2, Metal4 and
+TopMetal1 north to south. Signal pins use Metal3 on the west and east edges and
+Metal4 on the north and south edges. ``flow/scripts/make_tracks.tcl`` puts
+Metal1 to Metal5 on the 0.48 um site and 0.42 um grid, and
+``flow/scripts/fastroute.tcl`` lowers the global routing capacity by 65% on
+Metal2, 50% on Metal3 and 15% on the higher layers.
+
+Power grid
+----------
+
+The partition grid (``flow/dtl_corr/pdn.tcl``) has Metal1 rails 0.44 um wide,
+TopMetal1 straps 2.2 um wide every 50.4 um over the whole core with via stacks
+down to every rail, and Metal5 straps 2.0 um wide every 20 um over each SRAM,
+crossing its vertical Metal4 supply pins and joining the TopMetal1 straps.
+The SRAM array supply ``VDDARRAY!`` is tied to ``VDD``. In the placed
+partition both supply nets are connected in one piece, as the placement check
+in ``build/dtl_corr/place.log`` reports.
+
+The top grid (``flow/bislig_dtl/pdn.tcl``) has Metal1 rails, TopMetal1 pairs
+2.2 um wide with 10 um between them, TopMetal2 straps 4.0 um wide every 60 um
+at an offset of 20 um, and Metal5 straps over its SRAMs. The pair pitch is the
+partition pitch divided into 16, 61.35 um, with an offset of 38.79 um that
+puts one pair at the middle of each channel, because the rows there have no
+other way to the grid. The TopMetal2 straps join the partitions' TopMetal1
+pins where they cross them.
+
+The 3% static drop per rail is shared between the levels, 1.5% inside the
+partition and 1.5% in the top, for each of ``VDD`` and ``VSS``. The two drops
+add, because a cell in a partition sees the drop of the top's grid at the
+partition pins plus the drop of the partition grid. Both sign-off limits hold
+1.5%. No drop has been computed yet. The kit's SRAM Liberty gives scalar power
+values, so the SRAM part of any drop figure will be an estimate.
+
+Data path along the strip
+-------------------------
+
+A sample at the west ports in cycle ``n`` leaves the east ports in cycle ``n``
++ 9 + ``D``, and the feedback in ``n`` + 9. The strip is about 3.9 mm long and
+the number of stages is fixed. The distance must therefore be covered by the
+stages that carry no SRAM access and no arithmetic. The positions below follow
+from the floorplan, and the delays are estimates until the top is placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 30 32
+
+   * - edge
+     - reference path
+     - place, x in um
+     - what bounds the stage
+   * - 1
+     - input register
+     - west of the delay SRAMs
+     - 3.4 ns input delay, 3.9 ns left from pin to register
+   * - 2
+     - SRAM write, bypass register
+     - write pins at 424 to 1,831
+     - longest hop about 1.8 mm, against a setup time below zero
+   * - 2 + ``D``
+     - SRAM read
+     - delay SRAMs
+     - address from ``D`` and the write pointer
+   * - 3 + ``D``
+     - capture at the pins
+     - at each SRAM
+     - 5.3 ns clock-to-output, no wire
+   * - 4 + ``D``
+     - bank multiplexer, window tap 0
+     - near x = 1,850
+     - about 1.4 mm from the west end of the even SRAM
+   * - 5 + ``D``
+     - window tap 1
+     - interpolator, 1,860 to 2,457
+     - local
+   * - 6 + ``D``
+     - eight products
+     - interpolator
+     - 12 x 12 multiply
+   * - 7 + ``D``
+     - sum, round, saturate
+     - interpolator
+     - adder tree
+   * - 8 + ``D``
+     - transport register
+     - east half
+     - about 0.8 mm
+   * - 9 + ``D``
+     - east output register
+     - east edge
+     - about 0.9 mm, 3.0 ns output delay
+
+Nine stages suffice because no stage that reads an SRAM or does arithmetic also
+has to cross distance. Five stages carry the wire, and the longest hop is the
+write data from the input register to the far end of the odd delay SRAM. The
+SRAM's setup time on its data and address pins is below zero in the kit's
+Liberty, which leaves that hop the whole period. ``flow/budgets.toml``
+estimates 1.60 ns for a register and 2 mm of wire, so no hop should need more
+than about 1.5 ns. The feedback path reaches the same length with its input
+register, two multiply stages, five transport registers and the east output
+register. Spread evenly, the transport registers leave about 0.7 mm for each
+hop.
+
+Two top paths cross the strip in one cycle and should be watched once the top
+is placed: the delay register to the read address pins of both delay SRAMs,
+through a 9-bit subtraction, and the chain input from the interpolator's
+rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away along the
+outline.
+
+The testbench's latency run prints ``ref_latency_cycles 9`` and
+``fb_latency_cycles 9`` (``build/sim/latency.log``). These figures are not
+yet accepted, because every run of the testbench still fails its checks, as
+``signoff/pending`` records.
+
+Loop update schedule
+--------------------
+
+A loop update takes effect 13 cycles after the last accumulator write, against
+a limit of 18, which leaves 5 cycles of margin. The readout takes the same
+number of edges for all four instances:
+
+=========================  ====================================================
+edge after the request     step and place
+=========================  ====================================================
+``q``                      request leaves the readout controller in the strip
+``q`` + 1                  transport register above the instance
+``q`` + 2                  partition input register at its north pins
+``q`` + 3                  read on port A, address pins at the middle of the
+                           stack below the north pins
+``q`` + 4                  capture at the SRAM pins
+``q`` + 5                  ``rd_data`` register at the north pins
+``q`` + 6                  transport register above the instance
+``q`` + 7                  readout multiplexer register in the strip
+=========================  ====================================================
+
+The longest hops are the request and the returning word between the readout
+controller, east of the coefficient SRAM, and the transport registers of
+``u_corr0``, each about 2 to 2.7 mm in one cycle. If they do not close, one
+more register in each direction costs 2 of the 5 cycles of margin. That
+changes the 13 cycles of the specification, and the model and the testbench
+would change with it. The tracking run prints ``loop_update_cycles 13``
+(``build/sim/tracking.log``), with the same reservation as above.
+
+Port budgets of the partition
+-----------------------------
+
+The budgets below are the specification's locked limits in
+``signoff/dtl_corr.limits.toml`` and ``signoff/dtl_corr.toml``, repeated in
+``constraints/dtl_corr.sdc``. A budget is the time that the outside takes from
+the mean clock arrival at the partition's registers. Each input is driven by
+``sg13g2_buf_4`` and each output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 19 19 20
+
+   * - ports
+     - direction
+     - ``func`` min, max
+     - ``shift`` min, max
+     - inside, ``func``
+   * - ``rst_n``
+     - in
+     - 0, 3.0 ns
+     - 0, 12 ns
+     - 4.3 ns
+   * - ``bc_*``, ``rd_en``, ``rd_addr``
+     - in
+     - 0, 3.5 ns
+     - 0, 12 ns
+     - 3.8 ns
+   * - ``rd_data``, ``rd_valid``
+     - out
+     - -0.10, 4.0 ns
+     - -0.10, 12 ns
+     - 3.3 ns
+   * - ``lag_in``
+     - in
+     - -0.10, 4.5 ns
+     - -0.10, 21 ns
+     - 2.8 ns
+   * - ``lag_out``
+     - out
+     - 0, 4.5 ns
+     - 0, 21 ns
+     - 2.8 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 0, 4.5 ns
+     - 0, 12 ns
+     - 2.8 ns
+   * - ``scan_in``
+     - in
+     - -0.10, 3.5 ns
+     - -0.10, 12 ns
+     - 3.8 ns
+   * - ``scan_out``
+     - out
+     - -0.10, 3.5 ns
+     - -0.10, 12 ns
+     - 3.8 ns
+   * - ``sweep_rev``
+     - in
+     - 0, 3.0 ns
+     - 0, 12 ns
+     - 4.3 ns
+
+The inside part is what the budget leaves of the period less the setup
+uncertainty, 7.30 ns in ``func``. A minimum budget of -0.10 ns carries the
+clock skew between an instance and the top or its neighbour.
+
+A crossing path closes when the inside parts at its partition ends, the top's
+part and the skew fit within 7.30 ns. Its hold margin is the top's part at the
+fast corner, less the skew and the minimum budgets, plus one hold uncertainty
+for a path between two partitions, because each partition checks hold with its
+own. ``flow/budgets.toml`` holds the top's parts, and ``make budgets``
+(``scripts/check_budgets.py``) sums them. It passes 18 of 18 rows, and all top
+parts are still estimates:
+
+===============  =======================  ====  =====  =====  ====
+crossing         worst ports              sum   limit  slack  hold
+===============  =======================  ====  =====  =====  ====
+lag chain        ``lag_out``, ``lag_in``  6.00  7.30   1.30   0.07
+chain input      ``lag_in``               4.50  7.30   2.80   0.15
+broadcast        ``bc_bank``              4.70  7.30   2.60   0.05
+readout request  ``rd_addr``              4.70  7.30   2.60   0.05
+readout data     ``rd_data``              4.10  7.30   3.20   0.05
+reset            ``rst_n``                6.60  7.30   0.70   0.20
+scan enable      ``scan_en``              7.10  7.30   0.20   0.20
+scan input       ``scan_in``              7.20  7.30   0.10   0.02
+scan output      ``scan_out``             7.20  7.30   0.10   0.02
+===============  =======================  ====  =====  =====  ====
+
+In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
+39.78 ns. The placed partition meets its side of the reset budget with 0.56 ns
+to spare. Its worst recovery path arrives 3.49 ns after the pin.
+
+Hold-critical chain crossings
+-----------------------------
+
+The lag chain crosses three instance boundaries, from ``u_corr0`` to
+``u_corr1``, ``u_corr1`` to ``u_corr2`` and ``u_corr2`` to ``u_corr3``. Each
+crossing is a flop-to-flop path from the chain flops of lag 119 to those of
+lag 0 of the next instance, through two facing pins and a straight wire of
+about 40 um. Its delay is far smaller than the period, so hold sets its
+margin. With an estimated 0.02 ns for the top's part at the fast corner and
+0.10 ns of skew, the budget check leaves 0.07 ns, which is too thin to trust
+before the clock tree exists. Three measures cover it:
+
+* The partition meets ``lag_in`` with a minimum budget of -0.10 ns, so it
+  keeps the skew inside its hold margin.
+* The 30.32 um of rows in each channel take hold delay cells if the top's side
+  needs them.
+* The clock tree balances ``u_corr0`` and ``u_corr3`` against the two inner
+  instances, whose branches are shorter.
+
+Skew that makes the capturing instance late hurts hold. An unbalanced tree
+would do that on the crossing from ``u_corr2`` to ``u_corr3``, which needs the
+closest watch. The scan input and output crossings (0.02 ns) are
+hold-critical in the same way and get the same treatment. The hold margins are
+estimates until the top is placed and its tree built.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - state
+   * - channel width
+     - 40.32 um, over the 40 um limit
+   * - scan chains
+     - stitched by the flow, but not yet in any build output
+   * - clock trees and hold repair
+     - not run. 85 hold misses in the placed partition.
+   * - partition views
+     - ``make views`` writes the LEF and Liberty that the top needs, once the
+       partition is routed
+   * - top layout
+     - not started
+   * - IR drop, routing, flat timing with parasitics
+     - not run at either level
+   * - testbench
+     - every run fails its checks, and no latency or throughput figure is
+       accepted yet
