@@ -124,6 +124,10 @@ offset     name          access  fields
                                  ([11:0], [27:16]), +4 taps 2 and 3
 =========  ============  ======  ================================================
 
+A ``LAGDATA`` read of a lag of 480 or above returns 0. Each ``LAGDATA`` read sets
+``LAGIDX`` to the next word modulo 960, so the imaginary part of lag 479 is
+followed by the real part of lag 0.
+
 Reset values: ``CTRL`` 0, ``PERIOD`` 1, ``DELAY`` 0, ``GAIN`` ``GI`` = 0x4000
 and ``GQ`` = 0, ``LOOPCFG`` ``KP`` = 2, ``KI`` = 8, ``KG`` = 4, ``LAGIDX`` 0,
 counters 0.
