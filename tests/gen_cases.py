@@ -246,8 +246,11 @@ class Context:
 
     def read_lags(self, first_word, count):
         yield self.write(REG_LAGIDX, (first_word >> 1) | (first_word & 1) << 16, "LAGIDX")
+        words = []
         for _ in range(count):
-            yield self.read(REG_LAGDATA, "LAGDATA")
+            transfer = yield self.read(REG_LAGDATA, "LAGDATA")
+            words.append(transfer.rdata)
+        return words
 
 
 class Case:
@@ -480,10 +483,12 @@ def check_workload(top, context):
 def case_acquisition():
     """Loops off, the feedback lagging the reference by 150 + 100/256 samples and DELAY set to
     D = 150 and mu = 100, so that the peak lies at lag 150. In hold mode the lags around the
-    peak and at the instance edges are read. In ping-pong mode, with G turned by 90 degrees
-    before each swap so that the two banks differ, single LAGDATA reads reach the main side
-    just before a swap, during the six readout edges of the loops and just after them."""
-    edges = 14000
+    peak and at the instance edges are read, and then all 960 words of the held bank. Away
+    from the peak the signs of both streams are unrelated, so every lag's counters step both
+    ways. In ping-pong mode, with G turned by 90 degrees before each swap so that the two
+    banks differ, single LAGDATA reads reach the main side just before a swap, during the six
+    readout edges of the loops and just after them."""
+    edges = 40000
     test = Case("acquisition", edges, case_acquisition.__doc__)
     test.tail = 200
     signal = Signal(2)
@@ -508,6 +513,10 @@ def case_acquisition():
         yield from context.read_lags(2 * 145, 22)
         for lag in (0, 119, 120, 239, 240, 359, 360, 479):
             yield from context.read_lags(2 * lag, 2)
+        yield context.read(REG_STATUS, "STATUS")
+
+        # read the whole held bank
+        context.notes["bank"] = yield from context.read_lags(0, 2 * TOTAL_LAGS)
         yield context.read(REG_STATUS, "STATUS")
 
         # read near swaps in ping-pong mode
@@ -543,6 +552,18 @@ def check_acquisition(top, context):
     assert int(np.argmax(magnitudes)) == 150, int(np.argmax(magnitudes))
     print("  [acquisition] held peak at lag %d, magnitudes of lags 148 to 152: %s" % (
         int(np.argmax(magnitudes)), magnitudes[148:153]))
+
+    # the full read returns the held bank, with words of both signs in every instance
+    words = [signed(word, 32) for word in context.notes["bank"]]
+    assert words == [value for pair in peak for value in pair]
+    for instance in range(4):
+        for part, name in enumerate(("real", "imaginary")):
+            values = words[2 * LAGS * instance + part:2 * LAGS * (instance + 1):2]
+            negative = sum(1 for value in values if value < 0)
+            positive = sum(1 for value in values if value > 0)
+            print("  [acquisition] u_corr%d %s parts: %d negative, %d positive, range %d to %d" % (
+                instance, name, negative, positive, min(values), max(values)))
+            assert negative > LAGS // 4 and positive > LAGS // 4
     for launch, offset, issue, value, banks in context.notes["near"]:
         value = signed(value, 32)
         assert banks[0] != banks[1] and value in banks
@@ -1038,16 +1059,20 @@ def check_handover(top, context):
 def case_ends(phases=None):
     """Both loops on at M = 1. The true delay first drifts from 1.15 down to 0.3 samples, so
     that the delay loop drives D to 1 with mu = 0 and clamps there, and then, after a software
-    step, from 478.85 up to 479.7, so that it clamps at D = 478 with mu = 255. The delay loop
-    is switched off and on around that step, which clears its integrator. The feedback phase
-    keeps turning, so the gain loop must go on updating while the delay is clamped."""
-    edges = 9000
+    step, from 478.85 up to 479.7, so that it clamps at D = 478 with mu = 255. DELAY is read
+    between the first update at each clamp and the next. The delay loop is switched off and on
+    around that step, which clears its integrator. The feedback phase keeps turning, so the
+    gain loop must go on updating while the delay is clamped. The true delay then falls back
+    to 477.5 and the loop leaves the high clamp, which shows whether the integrator kept its
+    value there. With EN off and both loops on, the banks hold no valid sample, and then with
+    D = 480 the prompt lag lies past the last lag. Neither loop may update on such a bank."""
+    edges = 14000
     test = Case("ends", edges, case_ends.__doc__)
     test.tail = 300
     signal = Signal(9)
     test.streams.delayed(0, edges, signal, 1.2, 0.9, noise=15.0, seed=13)
 
-    def segment(context, delay, phase, profile, seed):
+    def segment(context, delay, phase, profile, seed, clamp):
         targets = context.late_in_pass(context.now() + 30)
         start = targets[0]
         context.drive(start - 12, edges, lambda streams, first, stop: streams.delayed(
@@ -1056,9 +1081,15 @@ def case_ends(phases=None):
             noise=15.0, seed=seed, origin=start))
         yield context.write(REG_DELAY, delay_value(delay, phase), "DELAY", main_edge=targets)
         yield context.write(REG_CTRL, LOOPS, "loops on")
+
+        # read DELAY before the next update
+        yield context.wait_for(lambda: any(event[1] > start and event[2] == clamp for event in context.updates()))
+        transfer = yield context.read(REG_DELAY, "DELAY at the clamp", main_edge=context.mid_pass(context.now()))
+        assert transfer.rdata == delay_value(clamp >> 23, clamp >> 15), hex(transfer.rdata)
+
         yield context.wait_clk(start + 2900)
-        for register in (REG_DELAY, REG_GAIN, REG_LOOPSTAT):
-            yield context.read(register, "read", main_edge=context.mid_pass(context.now()))
+        yield from read_loop_state(context)
+        return start
 
     def program(context):
         yield from context.start()
@@ -1066,17 +1097,50 @@ def case_ends(phases=None):
             yield from context.load_table(phases)
         yield context.write(REG_LOOPCFG, loopcfg_value(1, 7, 3), "LOOPCFG")
         yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP, "gain loop on")
-        yield from segment(context, 1, 38, delay_profile([(0, 1.15), (1000, 1.15), (1800, 0.3)]), 14)
+        yield from segment(context, 1, 38, delay_profile([(0, 1.15), (1000, 1.15), (1800, 0.3)]), 14, DELAY_LOW)
         yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP, "clear the integrator")
-        yield from segment(context, 478, 218, delay_profile([(0, 478.85), (1000, 478.85), (1800, 479.7)]), 15)
+        start = yield from segment(context, 478, 218, delay_profile(
+            [(0, 478.85), (1000, 478.85), (1800, 479.7), (3000, 479.7), (4000, 477.5)]), 15, DELAY_HIGH)
+
+        # leave the high clamp
+        yield context.wait_clk(start + 4900)
+        yield from read_loop_state(context)
+
+        # banks without a valid sample
+        yield context.write(REG_CTRL, CTRL_DLOOP | CTRL_GLOOP, "EN off")
+        yield context.wait_for(lambda: context.count("idle") >= 1)
+        before = yield from read_loop_state(context)
+        yield context.wait_for(lambda: context.count("idle") >= 3)
+        after = yield from read_loop_state(context)
+        assert before == after, (before, after)
+
+        # prompt lag past the last lag
+        yield context.write(REG_CTRL, LOOPS, "EN on")
+        transfer = yield context.write(REG_DELAY, delay_value(TOTAL_LAGS, 0), "DELAY past the last lag",
+                                       main_edge=context.late_in_pass(context.now() + 30))
+        since = transfer.access_edge
+        yield context.wait_for(lambda: context.count("idle", since) >= 2)
+        state = yield from read_loop_state(context)
+        assert state[0] == TOTAL_LAGS and state[1:3] == after[1:3] and state[3] > after[3], (state, after)
+        context.notes["idle"] = since
 
     test.program = program
     test.checks += [check_unknown_reads, check_ends]
     return test
 
 
+def read_loop_state(context):
+    """Read DELAY, GAIN, LOOPSTAT.UPDATES and LOOPSTAT.SKIPPED, clear of pass launches."""
+    values = []
+    for register in (REG_DELAY, REG_GAIN, REG_LOOPSTAT):
+        transfer = yield context.read(register, "read", main_edge=context.mid_pass(context.now()))
+        values.append(transfer.rdata)
+    return values[0], values[1], values[2] & 0xFFFF, values[2] >> 16
+
+
 def check_ends(top, context):
-    """The delay register reaches both clamps and the gain keeps changing there."""
+    """The delay register reaches both clamps and leaves the high one, the gain keeps changing
+    at the clamps, and banks with a zero prompt lag change nothing."""
     last = max(t.access_edge or 0 for t in top.master.transfers)
     updates = [event for event in context.updates() if event[1] < last]
     low = [event for event in updates if event[2] == DELAY_LOW]
@@ -1086,6 +1150,19 @@ def check_ends(top, context):
         gains = {(event[3], event[4]) for event in clamped}
         print("  [ends] %d updates at the %s clamp with %d distinct gains" % (len(clamped), name, len(gains)))
         assert len(gains) > 1
+
+    # the loop leaves the high clamp with the integrator it had there
+    last_high = max(event[1] for event in high)
+    after = [event for event in updates if event[1] > last_high]
+    print("  [ends] %d updates after the high clamp, D and mu %s" % (
+        len(after), ", ".join("%d/%d" % (event[2] >> 23, (event[2] >> 15) & 0xFF) for event in after)))
+    assert after and after[-1][2] >> 23 < 478
+
+    # count the banks with a zero prompt lag
+    idle = [event[1] for event in context.main.events if event[0] == "idle" and event[1] < last]
+    late = [edge for edge in idle if edge > context.notes["idle"]]
+    print("  [ends] %d swaps with a zero prompt lag, %d of them at D = 480" % (len(idle), len(late)))
+    assert len(idle) >= 5 and len(late) >= 2
 
 
 @case
