@@ -778,8 +778,11 @@ def case_gaps(phases=None):
     the feedback alone and both streams, first at phase 77 with four nonzero taps, then at
     phase 128 whose word holds only taps 1 and 2, so that an output is valid exactly when the
     taps with nonzero coefficients are. Both loops then run with gaps on both streams at
-    M = 2, and hold mode keeps a bank whose lags around the peak are read."""
-    edges = 12000
+    M = 2, and hold mode keeps a bank whose lags around the peak are read. A last period of
+    eight passes carries gaps on the reference alone, on the feedback alone and on both, and
+    three feedback outages longer than a pass, so that every lag group is swept while the
+    feedback is invalid. That bank is held and all 960 words are read."""
+    edges = 42000
     test = Case("gaps", edges, case_gaps.__doc__)
     test.tail = 200
     signal = Signal(5)
@@ -787,6 +790,12 @@ def case_gaps(phases=None):
     true_delay = 100 + 77 / 256
     test.streams.delayed(0, edges, signal, true_delay, gain, noise=15.0, seed=6)
     segment = 640
+    first_part = 12000
+    held_passes = 8
+
+    # reference gaps, feedback mode (0 clean, 1 gaps, 2 off) and length of each stretch
+    stretches = [(True, 0, 240), (False, 1, 240), (True, 2, 300), (True, 0, 240), (False, 2, 300),
+                 (True, 1, 240), (True, 2, 300)]
 
     def fill(streams, start, stop):
         streams.delayed(start, stop, signal, true_delay, gain, noise=15.0, seed=7, origin=start)
@@ -797,13 +806,22 @@ def case_gaps(phases=None):
         fb_gap = rng.random(count) < 0.125
         ref_gap &= (offset < segment) | (offset >= 2 * segment)
         fb_gap &= ((offset >= segment) & (offset < 3 * segment)) | (offset >= 4 * segment)
-        junk = rng.integers(-2048, 2048, (4, count))
-        streams.ref_valid[start:stop] = ~ref_gap
-        streams.fb_valid[start:stop] = ~fb_gap
-        streams.ref_i[start:stop] = np.where(ref_gap, junk[0], streams.ref_i[start:stop])
-        streams.ref_q[start:stop] = np.where(ref_gap, junk[1], streams.ref_q[start:stop])
-        streams.fb_i[start:stop] = np.where(fb_gap, junk[2], streams.fb_i[start:stop])
-        streams.fb_q[start:stop] = np.where(fb_gap, junk[3], streams.fb_q[start:stop])
+        punch(streams, start, stop, ref_gap, fb_gap, rng)
+
+    def fill_outages(streams, start, stop):
+        streams.delayed(start, stop, signal, true_delay, gain, noise=15.0, seed=19, origin=start)
+        rng = np.random.default_rng(20)
+        count = stop - start
+        ref_mode = np.ones(count, dtype=bool)
+        fb_mode = np.ones(count, dtype=np.int64)
+        position = 0
+        for ref_gaps, mode, length in stretches:
+            ref_mode[position:position + length] = ref_gaps
+            fb_mode[position:position + length] = mode
+            position += length
+        ref_gap = (rng.random(count) < 0.125) & ref_mode
+        fb_gap = ((rng.random(count) < 0.125) & (fb_mode == 1)) | (fb_mode == 2)
+        punch(streams, start, stop, ref_gap, fb_gap, rng)
 
     def program(context):
         yield from context.start()
@@ -815,7 +833,7 @@ def case_gaps(phases=None):
         yield context.write(REG_DELAY, delay_value(100, 77), "DELAY")
         yield context.write(REG_CTRL, CTRL_EN, "EN")
         start = context.next_launch(context.now() + 40) + 40
-        context.drive(start, edges, fill)
+        context.drive(start, first_part, fill)
         yield context.wait_clk(start + 3 * segment - 300)
         yield context.write(REG_DELAY, delay_value(100, 128), "DELAY phase 128",
                             main_edge=range(start + 3 * segment, start + 3 * segment + 40))
@@ -834,9 +852,75 @@ def case_gaps(phases=None):
         for register in (REG_LOOPSTAT, REG_STATUS):
             yield context.read(register, "read")
 
+        # release the held bank and lengthen the period
+        yield context.write(REG_CTRL, LOOPS, "hold off", main_edge=context.mid_pass(context.now()))
+        yield context.write(REG_PERIOD, held_passes, "M = 8", main_edge=context.mid_pass(context.now()))
+
+        # integrate one period through gaps and outages, starting one port latency ahead
+        lead = 9 + context.main.loops.delay
+        launch = period_start(context, context.now() + lead + 8)
+        context.drive(launch - lead, edges, fill_outages)
+        context.notes["outages"] = (launch - lead, launch, held_passes * PASS_LENGTH,
+                                    [stretch[2] for stretch in stretches if stretch[1] == 2])
+        yield context.write(REG_CTRL, LOOPS | CTRL_HOLD, "hold", main_edge=context.mid_pass(launch))
+
+        # read the held bank in full
+        held = launch + held_passes * PASS_LENGTH
+        yield context.wait_clk(held + 24)
+        assert context.swaps()[-1][1] == held and context.main.period.held
+        bank = 1 - context.main.period.bank
+        context.notes["expected"] = [context.bank_word(bank, lag, part) for lag in range(TOTAL_LAGS)
+                                     for part in (0, 1)]
+        context.notes["bank"] = yield from context.read_lags(0, 2 * TOTAL_LAGS)
+        yield context.read(REG_STATUS, "STATUS")
+
     test.program = program
-    test.checks += [check_unknown_reads, check_gap_valid]
+    test.checks += [check_unknown_reads, check_gap_valid, check_gap_bank]
     return test
+
+
+def punch(streams, start, stop, ref_gap, fb_gap, rng):
+    """Mark the gaps invalid and put junk on their data pins."""
+    junk = rng.integers(-2048, 2048, (4, stop - start))
+    streams.ref_valid[start:stop] = ~ref_gap
+    streams.fb_valid[start:stop] = ~fb_gap
+    streams.ref_i[start:stop] = np.where(ref_gap, junk[0], streams.ref_i[start:stop])
+    streams.ref_q[start:stop] = np.where(ref_gap, junk[1], streams.ref_q[start:stop])
+    streams.fb_i[start:stop] = np.where(fb_gap, junk[2], streams.fb_i[start:stop])
+    streams.fb_q[start:stop] = np.where(fb_gap, junk[3], streams.fb_q[start:stop])
+
+
+def period_start(context, earliest):
+    """First launch at or after edge earliest that starts a period, with PERIOD as it stands."""
+    period = context.main.period
+    launch = context.next_launch(context.now() + 1)
+    launch += (period.length - period.index) % period.length * PASS_LENGTH
+    while launch < earliest:
+        launch += max(1, context.main.period_length) * PASS_LENGTH
+    return launch
+
+
+def check_gap_bank(top, context):
+    """The held bank of the last period is read in full, and that period saw every kind of gap."""
+    words = context.notes["bank"]
+    assert len(words) == 2 * TOTAL_LAGS
+    assert [signed(word, 32) for word in words] == context.notes["expected"]
+    origin, launch, length, outages = context.notes["outages"]
+    kinds = {"reference alone": 0, "feedback alone": 0, "both": 0}
+    for word in top.west[origin:origin + length]:
+        ref, fb = unpack_word(word)
+        if not ref[0] and fb[0]:
+            kinds["reference alone"] += 1
+        elif ref[0] and not fb[0]:
+            kinds["feedback alone"] += 1
+        elif not ref[0] and not fb[0]:
+            kinds["both"] += 1
+    print("  [gaps] held period from edge %d, invalid cycles: %s, feedback outages of %s edges" % (
+        launch, ", ".join("%s %d" % item for item in kinds.items()), outages))
+    values = [signed(word, 32) for word in words]
+    print("  [gaps] held bank read in full, real parts %d to %d, imaginary parts %d to %d" % (
+        min(values[0::2]), max(values[0::2]), min(values[1::2]), max(values[1::2])))
+    assert all(count >= 50 for count in kinds.values())
 
 
 def check_gap_valid(top, context):
@@ -860,13 +944,19 @@ def check_gap_valid(top, context):
 
 @case
 def case_reset_main():
-    """Random traffic at D = 40 with the gain loop on. rst_n alone falls while a LAGDATA read
-    waits for the main side, which ends it with pslverr, and an access during the reset ends
-    the same way. One access set up at the first pclk edge after rst_n rises still sees the
-    main side in reset; the next, at the first edge that sees it released, writes D = 300.
-    The west ports carry a distinct sample in the first cycle after the reset, which must not
-    be accepted, and no stale or unwritten delay entry may leave as valid."""
-    edges = 7000
+    """Random traffic at D = 40 with the gain loop on. With the loop then off, the streams
+    carry constant signs, the feedback turned by a quarter every other cycle, so that every
+    counter holds a count in both parts. rst_n alone falls while a LAGDATA read waits for
+    the main side, which ends it with pslverr, and an access during the reset ends the same
+    way. One access set up at the first pclk edge after rst_n rises still sees the main side
+    in reset; the next, at the first edge that sees it released, writes D = 300. The west
+    ports carry a distinct sample in the first cycle after the reset, which must not be
+    accepted, and no stale or unwritten delay entry may leave as valid. Hold mode is set
+    within the first pass after the reset, so that the bank of that pass is held, and all
+    960 words are read. No valid sample reaches the correlator in that pass, so every word
+    must be 0 whatever the counters held when rst_n fell. Hold mode is then cleared and the
+    gain loop updates again."""
+    edges = 34000
     test = Case("reset_main", edges, case_reset_main.__doc__)
     test.tail = 300
     signal = Signal(6)
@@ -875,6 +965,10 @@ def case_reset_main():
     def marker(streams, start, stop):
         streams.ref_i[start], streams.ref_q[start] = 2047, -2048
         streams.fb_i[start], streams.fb_q[start] = -2048, 2047
+
+    def steps(streams, start, stop):
+        streams.set_ref(start, stop, np.full(stop - start, 500 + 500j))
+        streams.set_fb(start, stop, np.where(np.arange(start, stop) & 1, -500 + 500j, 500 + 500j))
 
     def program(context):
         yield from context.start()
@@ -885,9 +979,14 @@ def case_reset_main():
         yield context.wait_for(lambda: context.count("update") >= 2)
         yield context.write(REG_LAGIDX, 40, "LAGIDX")
 
-        # assert rst_n while a LAGDATA read is in flight
-        targets = [edge for edge in context.mid_pass(context.now()) if context.reachable(edge)]
+        # Fill the chain with constant signs and alternate the feedback by a quarter turn, with G
+        # held, so that every counter steps both parts and holds a count when rst_n falls.
+        yield context.write(REG_CTRL, CTRL_EN, "gain loop off")
+        targets = [edge for edge in context.mid_pass(context.now() + 800) if context.reachable(edge)]
         access = targets[0]
+        context.drive(access - 780, access + 4, steps)
+
+        # assert rst_n while a LAGDATA read is in flight
         context.set_rst(access + 4, 0)
         context.set_rst(access + 24, 1)
         context.drive(access + 26, access + 27, marker)
@@ -900,17 +999,32 @@ def case_reset_main():
         assert transfer.slverr
         transfer = yield context.write(REG_DELAY, delay_value(300, 0), "D = 300", setup=rise + 3)
         assert not transfer.slverr
-        yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP, "gain loop on",
-                            main_edge=context.mid_pass(context.now()))
+        transfer = yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP | CTRL_HOLD, "gain loop on, hold",
+                                       main_edge=context.mid_pass(context.now()))
+        assert transfer.access_edge < context.launch(1), transfer.access_edge - context.release
         for register in (REG_CTRL, REG_GAIN, REG_STATUS, REG_LOOPSTAT, REG_LAGIDX, REG_LAGDATA):
             main_edge = context.mid_pass(context.now()) if register in (REG_STATUS, REG_LOOPSTAT) else None
             yield context.read(register, "read after reset", main_edge=main_edge)
-        yield context.wait_clk(access + 1700)
+
+        # read the first bank after the reset in full
+        held = context.launch(1)
+        yield context.wait_clk(held + 24)
+        assert context.swaps()[-1][1] == held and context.main.period.held
+        context.notes["expected"] = [context.bank_word(0, lag, part) for lag in range(TOTAL_LAGS) for part in (0, 1)]
+        context.notes["bank"] = yield from context.read_lags(0, 2 * TOTAL_LAGS)
+        yield context.read(REG_STATUS, "STATUS", main_edge=context.mid_pass(context.now()))
+
+        # let the gain loop run again
+        transfer = yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP, "hold off",
+                                       main_edge=context.mid_pass(context.now()))
+        since = transfer.access_edge
+        yield context.wait_for(lambda: context.count("update", since) >= 2)
+        context.notes["updates"] = context.count("update", since)
         for register in (REG_DELAY, REG_GAIN, REG_STATUS, REG_LOOPSTAT):
             yield context.read(register, "read", main_edge=context.mid_pass(context.now()))
 
     test.program = program
-    test.checks += [check_unknown_reads, check_reset_main]
+    test.checks += [check_unknown_reads, check_reset_main, check_first_bank]
     return test
 
 
@@ -920,6 +1034,16 @@ def check_reset_main(top, context):
     first = next(k for k in range(release + 30, len(top.east)) if unpack_word(top.east[k])[0][0])
     print("  [reset_main] R = %d, first valid e_ref %d edges after R" % (release, first - release))
     assert first - release > 300
+
+
+def check_first_bank(top, context):
+    """Every word of the bank of the first pass after the reset reads as 0."""
+    words = context.notes["bank"]
+    assert len(words) == 2 * TOTAL_LAGS
+    assert [signed(word, 32) for word in words] == context.notes["expected"]
+    assert not any(words), sorted(set(words))
+    print("  [reset_main] first bank after the reset read in full, %d words of 0, then %d gain updates" % (
+        len(words), context.notes["updates"]))
 
 
 @case
