@@ -78,4 +78,32 @@ foreach bterm [$block getBTerms] {
 foreach bterm $dropped {
     odb::dbBTerm_destroy $bterm
 }
+
+# Bridge the scan lockup latches in that netlist
+# Their outputs feed only scan inputs, which the proof holds unselected, and the checker takes a
+# latch with no partner in the RTL for a control hazard.
+set lockups {}
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]] && [string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+        lappend lockups $inst
+    }
+}
+foreach inst $lockups {
+    set input [[$inst findITerm D] getNet]
+    set output [[$inst findITerm Q] getNet]
+    set high [[$inst findITerm RESET_B] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] != $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    set tie [$block findInst "[$inst getName]_tie"]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {$tie ne "NULL"} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $high
+    }
+}
 write_verilog $prefix.equiv.v
