@@ -38,8 +38,10 @@ VIEWS_bislig_dtl = $(wildcard $(PARTITION_VIEWS)/*)
 RESETS_bislig_dtl = rst_n presetn
 CLOCKS_bislig_dtl = clk pclk
 
-.PHONY: all synth place equiv early ci ci-flow budgets signoff-ci sim clean FORCE
-.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: all synth place equiv early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
+.PHONY: $(addprefix scan-sim-,$(LEVELS))
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: final views outlines pictures check-floorplan flat-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
@@ -76,48 +78,198 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	@python3 scripts/cell_counts.py $@ $(LIBS_$*) | tee $(@D)/synth.txt
 
 # Layout through the open flow, with the router in place of OpenROAD
-# Its own make redoes every stage once the synthesized netlist is new to it, so that netlist
-# and its constraints are put in place by hand and declared old.
+# Each stage runs the flow's do- targets, which look at no dates. A stage is redone when the
+# stamp of its own scripts and settings changes, or when the stage before it was redone, and
+# the flow keeps the database of every stage in its results folder.
 results = $(CURDIR)/$(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 logs = $(CURDIR)/$(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) \
-	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth.v \
-	-o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
+	PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) PARTITION_GDS=$(CURDIR)/$(BUILD)/dtl_corr/final.gds
 
-$(BUILD)/%/flow.sum: $(BUILD)/%/synth.v FORCE
-	$(call stamp,$(BUILD)/$*/synth.v constraints/$*.sdc $(VIEWS_$*) $(wildcard flow/*.py flow/$*/* flow/scripts/*),\
-		$(PNR) $(PNR_THREADS) $(FLOW_HOME))
+LAYOUT_STAGES = floorplan gp place cts grt route final
+.PHONY: $(foreach stage,$(LAYOUT_STAGES),$(addprefix $(stage)-,$(LEVELS)))
 
-$(BUILD)/%/orfs/ready: $(BUILD)/%/flow.sum
-	@echo "flow: new inputs for $*, starting from the floorplan"
-	@rm -rf $(BUILD)/$*/orfs
-	@mkdir -p $(call results,$*)
-	@cp $(BUILD)/$*/synth.v $(call results,$*)/1_2_yosys.v
-	@cp constraints/$*.sdc $(call results,$*)/1_2_yosys.sdc
-	@touch $@
+# Own inputs of each stage
+stage_files_floorplan = $(BUILD)/$(1)/synth.v constraints/$(1).sdc $(VIEWS_$(1)) \
+	$(addprefix flow/$(1)/,config.mk outline.mk floorplan.tcl pins.tcl pdn.tcl) \
+	$(addprefix flow/scripts/,make_tracks.tcl fastroute.tcl cut_rows.tcl pin_rows.tcl scan_swap.tcl)
+stage_files_gp = flow/$(1)/place.mk flow/scripts/scan_stitch.tcl
+stage_files_place = flow/scripts/write_placed_def.tcl
+stage_files_cts = flow/$(1)/cts.mk flow/scripts/cts_repair.tcl
+stage_files_grt = flow/$(1)/route.mk flow/scripts/edge_antennas.tcl
+stage_files_final = scripts/gds_dates.py
 
-# Check a placed stage and write its DEF and the netlist for equivalence
+$(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v FORCE
+	$(call stamp,$(call stage_files_floorplan,$*),$(PNR) $(PNR_THREADS) $(FLOW_HOME))
+
+$(BUILD)/%/gp.sum: FORCE
+	$(call stamp,$(call stage_files_gp,$*),)
+
+$(BUILD)/%/place.sum: FORCE
+	$(call stamp,$(call stage_files_place,$*),)
+
+$(BUILD)/%/cts.sum: FORCE
+	$(call stamp,$(call stage_files_cts,$*),$(PNR_CTS_ARGS))
+
+$(BUILD)/%/grt.sum: FORCE
+	$(call stamp,$(call stage_files_grt,$*),)
+
+$(BUILD)/%/final.sum: FORCE
+	$(call stamp,$(call stage_files_final,$*),)
+
+# Run flow targets as one stage, with its own log
+define flow_stage
+	@echo "flow: $(1) $(2) (log in $(BUILD)/$(1)/flow_$(2).log)"
+	@$(call orfs,$(1)) $(3) > $(BUILD)/$(1)/flow_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/flow_$(2).log; exit 1; }
+endef
+
+# Check a stage's database and write its DEF and the netlist for equivalence
 check = CHECK_DB=$(call results,$(1))/$(2).odb CHECK_SDC=constraints/$(1).sdc CHECK_LIBS="$(LIBS_$(1))" \
 	CHECK_OUT=$(BUILD)/$(1)/$(3) $(PNR) $(PNR_FLAGS) $(FLOW_CHECK_TCL) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/$(3).log; exit 1; }
 
-$(BUILD)/%/gp.def: $(BUILD)/%/orfs/ready
-	@echo "flow: $* through global placement (log in $(BUILD)/$*/flow.log)"
-	@$(call orfs,$*) $(call results,$*)/3_3_place_gp.odb > $(BUILD)/$*/flow.log 2>&1 || { tail -20 $(BUILD)/$*/flow.log; exit 1; }
+# Floorplan, from a fresh results folder with the synthesized netlist and its constraints
+$(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.sum
+	@rm -rf $(BUILD)/$*/orfs
+	@mkdir -p $(call results,$*)
+	@cp $(BUILD)/$*/synth.v $(call results,$*)/1_2_yosys.v
+	@cp constraints/$*.sdc $(call results,$*)/1_2_yosys.sdc
+	$(call flow_stage,$*,floorplan,do-1_synth do-floorplan)
+	@$(call check,$*,2_floorplan,floorplan)
+
+# Global placement, with the scan chains stitched at its end
+$(BUILD)/%/gp.def: $(BUILD)/%/gp.sum $(BUILD)/%/floorplan.def
+	$(call flow_stage,$*,gp,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	@cp $(call results,$*)/scan_chains.txt $(BUILD)/$*/scan_chains.txt
 	@$(call check,$*,3_3_place_gp,gp)
 
-$(BUILD)/%/place.def: $(BUILD)/%/orfs/ready
-	@echo "flow: $* through detailed placement (log in $(BUILD)/$*/flow.log)"
-	@$(call orfs,$*) place > $(BUILD)/$*/flow.log 2>&1 || { tail -20 $(BUILD)/$*/flow.log; exit 1; }
+$(BUILD)/%/place.def: $(BUILD)/%/place.sum $(BUILD)/%/gp.def
+	$(call flow_stage,$*,place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@$(call check,$*,3_place,place)
 
+$(BUILD)/%/cts.def: $(BUILD)/%/cts.sum $(BUILD)/%/place.def
+	$(call flow_stage,$*,cts,do-cts)
+	@$(call check,$*,4_cts,cts)
+
+$(BUILD)/%/grt.def: $(BUILD)/%/grt.sum $(BUILD)/%/cts.def
+	$(call flow_stage,$*,grt,do-grt)
+	@$(call check,$*,5_1_grt,grt)
+
+$(BUILD)/%/route.def: $(BUILD)/%/grt.def
+	$(call flow_stage,$*,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@$(call check,$*,5_route,route)
+
+# Final database, DEF and GDS, which sign-off reads
+# The GDS loses the dates of the run, so that the same layout always gives the same file.
+$(BUILD)/%/final.def: $(BUILD)/%/final.sum $(BUILD)/%/route.def
+	$(call flow_stage,$*,final,do-finish do-gds)
+	@cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
+	@python3 scripts/gds_dates.py $(BUILD)/$*/final.gds
+	@cp $(call results,$*)/6_final.def $@
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def ;
+
+# The top's GDS takes in the partition's
+$(BUILD)/bislig_dtl/final.def: $(BUILD)/dtl_corr/final.gds
+
+# Partition views, one session a corner; the slow one also writes the abstract
+VIEW_CORNERS = slow typ fast
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/dtl_corr_$(corner).lib) $(PARTITION_VIEWS)/dtl_corr.lef
+
+$(BUILD)/dtl_corr/views.sum: FORCE
+	$(call stamp,flow/scripts/write_views.tcl,$(VIEW_CORNERS))
+
+$(PARTITION_VIEWS)/dtl_corr_%.lib: $(BUILD)/dtl_corr/views.sum $(BUILD)/dtl_corr/final.def
+	@echo "views: dtl_corr at the $* corner (log in $(BUILD)/dtl_corr/views_$*.log)"
+	@mkdir -p $(PARTITION_VIEWS)
+	@$(call orfs,dtl_corr) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$* RUN_LOG_NAME_STEM=views_$* \
+		VIEWS_DIR=$(CURDIR)/$(PARTITION_VIEWS) > $(BUILD)/dtl_corr/views_$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/dtl_corr/views_$*.log; rm -f $@; exit 1; }
+
+$(PARTITION_VIEWS)/dtl_corr.lef: $(PARTITION_VIEWS)/dtl_corr_slow.lib ;
+
+views: $(VIEW_FILES)
+
+# Stages by level
+# The top reads the partition's views in synthesis and in every stage, so a first make builds
+# them and a second one, which sees them, makes the top.
+$(foreach stage,$(LAYOUT_STAGES),$(stage)-dtl_corr): %-dtl_corr: $(BUILD)/dtl_corr/%.def
+$(foreach stage,$(LAYOUT_STAGES),$(stage)-bislig_dtl): %-bislig_dtl: views
+	@$(MAKE) --no-print-directory $(BUILD)/bislig_dtl/$*.def
+
+place: $(addprefix place-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+
+# Checks of the flow's logs at global placement
 $(BUILD)/%/gp.pass: $(BUILD)/%/gp.def
 	@python3 $(FLOW_CHECK) $(BUILD)/$*/gp $(call logs,$*)
 	@touch $@
 
-place: $(addprefix place-,$(LEVELS))
-$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.def
+# Floorplan and scan checks of a placed level, and the outlines they hold it to
+floorplan_check = python3 scripts/check_floorplan.py $(1) $(2) $(if $(filter bislig_dtl,$(1)),--lef $(PARTITION_VIEWS)/dtl_corr.lef)
+
+$(BUILD)/%/gp.floorplan.pass: $(BUILD)/%/gp.def
+	@$(call floorplan_check,$*,$<) --global-placement
+	@touch $@
+
+$(BUILD)/%/place.floorplan.pass: $(BUILD)/%/place.def
+	@$(call floorplan_check,$*,$<)
+	@touch $@
+
+check-floorplan-dtl_corr: $(BUILD)/dtl_corr/place.floorplan.pass
+check-floorplan-bislig_dtl: views
+	@$(MAKE) --no-print-directory $(BUILD)/bislig_dtl/place.floorplan.pass
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+$(addprefix outline-,$(LEVELS)): outline-%: $(BUILD)/%/synth.v
+	python3 flow/floorplan.py $* $<
+outlines: $(addprefix outline-,$(LEVELS))
+
+# Worst paths of a stage in functional mode, setup at the slow corner and hold at the fast one
+TIMING_STAGE = 3_place
+$(addprefix timing-,$(LEVELS)): timing-%:
+	@for corner in slow fast; do \
+		report=$(BUILD)/$*/timing_$(TIMING_STAGE)_$$corner.txt; \
+		SIGNOFF_MODE=func $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl CORNERS=$$corner \
+			TIMING_STAGE=$(TIMING_STAGE) RUN_LOG_NAME_STEM=timing_$(TIMING_STAGE)_$$corner > $$report 2>&1 \
+			|| { tail -20 $$report; exit 1; }; \
+		echo "timing: $* $(TIMING_STAGE) at the $$corner corner in $$report"; \
+		grep -E "^(tns|wns|worst slack)" $$report; \
+	done
+
+# Flat timing of the top with the partition's own netlist and parasitics under each copy, from
+# the sign-off outputs of both levels, in one session for each mode and corner
+FLAT_DIR = $(BUILD)/flat
+FLAT_SDC = constraints/bislig_dtl.sdc
+FLAT_TOP_DIR = $(BUILD)/signoff/bislig_dtl
+FLAT_PARTITION_DIR = $(BUILD)/signoff/dtl_corr
+FLAT_MODES = func shift
+FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+FLAT_LIBS_slow_1p08V_125C = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
+FLAT_LIBS_fast_1p32V_m40C = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib $(KIT)/lib/$(COEF_SRAM)_fast_1p32V_m55C.lib
+
+flat_session = out=$(FLAT_DIR)/$(1)/$(2); rm -rf $$out; mkdir -p $$out; \
+	echo "flat-timing: mode $(1) at $(2) (log in $$out/run.log)"; \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SDC=$(FLAT_SDC) \
+		FLAT_TOP=bislig_dtl FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION=dtl_corr FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR) \
+		FLAT_OUT=$$out $(FLAT_TIMING) scripts/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
+	if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; else tail -5 $$out/run.log; fi;
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR); failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	for summary in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)/summary.txt)); do \
+		if [ -f $$summary ]; then cat $$summary; fi; \
+	done > $(FLAT_DIR)/summary.txt; \
+	[ -s $(FLAT_DIR)/summary.txt ] || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "flat-timing: passed, summary in $(FLAT_DIR)/summary.txt"; \
+	else echo "flat-timing: FAILED, summary in $(FLAT_DIR)/summary.txt"; exit 1; fi
+
+# Pictures of the placed and routed levels that exist
+pictures:
+	python3 scripts/layout_pictures.py
 
 # Equivalence of the last netlist of a stage with the RTL
 prove = EQUIV="$(EQUIV)" SYNTH_REF="$(SYNTH_REF)" python3 $(EQUIV_RUN) --top $(1) --netlist $(2) --out $(BUILD)/$(1)/equiv/$(3) --stages $(BUILD)/$(1)/stages \
@@ -152,13 +304,13 @@ early-bislig_dtl: $(BUILD)/bislig_dtl/synth.v
 	$(SIGNOFF) run signoff/bislig_dtl.toml --early $<
 
 # Continuous integration
-ci-flow: $(BUILD)/dtl_corr/gp.pass $(BUILD)/dtl_corr/equiv-gp.pass
+ci-flow: $(BUILD)/dtl_corr/gp.pass $(BUILD)/dtl_corr/gp.floorplan.pass $(BUILD)/dtl_corr/equiv-gp.pass
 
 signoff-ci:
-	$(SIGNOFF) run signoff/dtl_corr.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/bislig_dtl.toml --only lock,design,bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dtl_corr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/dtl_corr
+	$(SIGNOFF) run signoff/bislig_dtl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/bislig_dtl
 
-ci: budgets signoff-ci ci-flow early
+ci: budgets fourstate signoff-ci ci-flow early
 
 # Testbench in the simulator, one run for each test of the design file
 SIM_DIR = $(BUILD)/sim
@@ -183,6 +335,79 @@ sim: $(SIM_DIR)/obj/bench
 		then echo "sim: $$name passed"; else echo "sim: $$name FAILED, see $(SIM_DIR)/$$name.log"; failed=$$((failed + 1)); fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Four-state reset check in the simulator
+# FOURSTATE_ROOT can name a copy of the repository's rtl/ folder, to run the check on altered RTL.
+FOURSTATE_DIR = $(BUILD)/fourstate
+FOURSTATE_ROOT = .
+FOURSTATE_TOP = bislig_dtl_reset_tb
+FOURSTATE_FILES = $(addprefix $(FOURSTATE_ROOT)/,$(call sources,bislig_dtl)) $(wildcard tb/models/*.v) \
+	tests/fourstate/$(FOURSTATE_TOP).sv
+
+fourstate:
+	@mkdir -p $(FOURSTATE_DIR)
+	@printf '%s\n' $(FOURSTATE_FILES) > $(FOURSTATE_DIR)/files.f
+	@echo "fourstate: $(FOURSTATE_TOP) on $(FOURSTATE_ROOT)/rtl (log in $(FOURSTATE_DIR)/run.log)"
+	@{ $(call sim_rtl,$(FOURSTATE_DIR)/files.f,$(FOURSTATE_TOP)); echo $$? > $(FOURSTATE_DIR)/status; } 2>&1 \
+		| tee $(FOURSTATE_DIR)/run.log
+	@[ "$$(cat $(FOURSTATE_DIR)/status)" = 0 ] && grep -qx "RESET CHECK PASS" $(FOURSTATE_DIR)/run.log \
+		|| { echo "fourstate: FAILED, see $(FOURSTATE_DIR)/run.log"; exit 1; }
+
+# Scan shift simulation through every chain of a stitched netlist
+CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+SRAM_MODELS = $(wildcard tb/models/RM_*.v)
+SCAN_HOLDS = scan_en=1 test_mode=1
+PARTITION_CHAINS = $(BUILD)/dtl_corr/scan_chains.txt
+SCAN_PARTS_bislig_dtl = $(BUILD)/dtl_corr/scan/netlist.v $(PARTITION_CHAINS)
+SCAN_OPTIONS_bislig_dtl = --models $(BUILD)/dtl_corr/scan/netlist.v --partition u_corr0=$(PARTITION_CHAINS):0 \
+	--partition u_corr1=$(PARTITION_CHAINS):4 --partition u_corr2=$(PARTITION_CHAINS):8 \
+	--partition u_corr3=$(PARTITION_CHAINS):12
+
+# Arguments: top, netlist, chain file, output folder, further options, inputs held during the shift
+define scan_sim
+	@mkdir -p $(4)
+	@python3 scripts/scan_bench.py --top $(1) --netlist $(2) --chains $(3) --out $(4) \
+		--cells $(CELL_MODELS) --models $(SRAM_MODELS) $(5) $(addprefix --hold ,$(6))
+	@echo "scan-sim: $(1) (log in $(4)/run.log)"
+	@{ $(call sim_gates,$(4)/files.f,scan_tb); echo $$? > $(4)/status; } 2>&1 | tee $(4)/run.log
+	@[ "$$(cat $(4)/status)" = 0 ] && grep -qx "SCAN SIM PASS" $(4)/run.log \
+		|| { echo "scan-sim: $(1) FAILED, see $(4)/run.log"; exit 1; }
+endef
+
+# Netlist of a level from its routed database, or from the placed one until that exists
+scan_stage = $(if $(wildcard $(call results,$(1))/6_final.odb),6_final,3_place)
+
+define scan_netlist
+$(BUILD)/$(1)/scan/netlist.v: $(call results,$(1))/$(call scan_stage,$(1)).odb
+	@mkdir -p $$(@D)
+	@echo "scan-sim: writing the netlist of $(1) from $$<"
+	@NETLIST_DB=$$< NETLIST_OUT=$$@ $$(PNR) $$(PNR_FLAGS) flow/scripts/write_netlist.tcl > $$(@D)/netlist.log 2>&1 \
+		|| { tail -20 $$(@D)/netlist.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_netlist,$(level))))
+
+$(addprefix scan-sim-,$(LEVELS)): scan-sim-%: $(BUILD)/%/scan/netlist.v
+	$(call scan_sim,$*,$<,$(BUILD)/$*/scan_chains.txt,$(BUILD)/$*/scan,$(SCAN_OPTIONS_$*),$(SCAN_HOLDS) $(addsuffix =1,$(RESETS_$*)))
+
+scan-sim-bislig_dtl: $(SCAN_PARTS_bislig_dtl)
+
+# Any other netlist, given by SCAN_TOP, SCAN_NETLIST, SCAN_CHAINS and SCAN_DIR
+scan-sim:
+	$(call scan_sim,$(SCAN_TOP),$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR),,$(SCAN_HOLDS) $(SCAN_RESETS))
+
+# Sign-off of every level from a clean build, with the project's own checks after it
+signoff:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat)
+	$(MAKE) --no-print-directory final
+	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory budgets fourstate check-floorplan scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing
+
+# Pictures for the documents, reduced from the routed layouts
+doc-images: pictures
+	@mkdir -p doc/images
+	convert $(BUILD)/bislig_dtl_routed.png -resize 1000x doc/images/bislig_dtl.png
+	convert $(BUILD)/dtl_corr_routed.png -resize 480x doc/images/dtl_corr.png
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff)

@@ -37,7 +37,7 @@ PARTITION = {
 # Top targets
 TOP = {
     "instances": 4,
-    "channel": 84 * SITE_WIDTH,
+    "channel": 83 * SITE_WIDTH,
     "keepout": 5.0,
     "margin_x": 31 * SITE_WIDTH,
     "margin_y": 3 * ROW_HEIGHT,

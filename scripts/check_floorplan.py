@@ -19,6 +19,8 @@ PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbp")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbp")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)\w*")
 INVERTERS = re.compile(r"^sg13g2_inv_\w*")
+CLOCK_GATES = re.compile(r"^sg13g2_\w*lgcp_\w*")
+LOCKUPS = re.compile(r"^sg13g2_dllrq_\w*")
 TOLERANCE = 0.01
 
 # Pin sides of each level, by port name
@@ -46,19 +48,27 @@ TOP_LAYER = {"dtl_corr": "Metal5", "bislig_dtl": "TopMetal1"}
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, legalized=True):
         self.misses = 0
+        self.legalized = legalized
 
     def expect(self, condition, text):
         print(f"  {'ok  ' if condition else 'MISS'} {text}")
         if not condition:
             self.misses += 1
 
+    def expect_legal(self, condition, text):
+        # Halos and keep-outs hold only once the placement is legalized
+        if condition or self.legalized:
+            self.expect(condition, text)
+        else:
+            print(f"  note {text}, left to legalization")
+
 
 def read_settings(level):
     settings = {}
-    for name in ("config.mk", "outline.mk"):
-        for line in (REPO / "flow" / level / name).read_text().splitlines():
+    for path in sorted((REPO / "flow" / level).glob("*.mk")):
+        for line in path.read_text().splitlines():
             match = re.match(r"export\s+(\w+)\s*\??=\s*(.*)$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip()
@@ -113,11 +123,13 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         special = re.search(r"\+\s+USE\s+(POWER|GROUND)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
         design["pins"][match.group(1)] = {
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "supply": bool(special),
+            "input": bool(direction) and direction.group(1) == "INPUT",
         }
     for entry in section("BLOCKAGES"):
         if "PLACEMENT" in entry:
@@ -258,8 +270,8 @@ def check_partition(design, masters, settings, check, core, cells, macros, boxes
     # Halos, wider on the pin side
     crowded = keep_out(cells, masters, bank1, [edge, 0.0, edge, halo])
     crowded += keep_out(cells, masters, bank0, [edge, halo, edge, edge])
-    check.expect(not crowded, f"no cell within the SRAM halos ({halo:.0f} um on the pin side, "
-                              f"{edge:.0f} um elsewhere)" + (f", not {crowded[0]}" if crowded else ""))
+    check.expect_legal(not crowded, f"no cell within the SRAM halos ({halo:.0f} um on the pin side, "
+                                    f"{edge:.0f} um elsewhere)" + (f", not {crowded[0]}" if crowded else ""))
 
     # Lag order along the array
     centres = {}
@@ -318,9 +330,9 @@ def check_top(design, masters, settings, check, core, cells, macros, boxes):
                     wide.append(f"{name} {reach:.2f} um")
     crowded = [cell for name in partitions
                for cell in keep_out(cells, masters, boxes[name], [keepout] * 4)]
-    check.expect(not wide and not crowded,
-                 f"keep-outs of at most {keepout:.0f} um, no cell inside" +
-                 (f", not {(wide + crowded)[0]}" if wide or crowded else ""))
+    check.expect_legal(not wide and not crowded,
+                       f"keep-outs of at most {keepout:.0f} um, no cell inside" +
+                       (f", not {(wide + crowded)[0]}" if wide or crowded else ""))
 
     # SRAMs on the north edge, pins facing south
     lowered = [name for name in srams
@@ -330,8 +342,8 @@ def check_top(design, masters, settings, check, core, cells, macros, boxes):
     halo = float(settings["TOP_SRAM_HALO"])
     crowded = [cell for name in srams
                for cell in keep_out(cells, masters, boxes[name], [2.0, halo, 2.0, 0.0])]
-    check.expect(not crowded, f"no cell within the SRAM halos ({halo:.0f} um on the pin side)" +
-                 (f", not {crowded[0]}" if crowded else ""))
+    check.expect_legal(not crowded, f"no cell within the SRAM halos ({halo:.0f} um on the pin side)" +
+                       (f", not {crowded[0]}" if crowded else ""))
 
     # clk between u_corr1 and u_corr2
     clock = design["pins"].get("clk")
@@ -340,24 +352,36 @@ def check_top(design, masters, settings, check, core, cells, macros, boxes):
                      f"clk at x {clock['x']:.2f} um in the channel between u_corr1 and u_corr2")
 
 
-def check_scan(design, check):
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def check_scan(design, settings, check):
     components = design["components"]
     plain = [name for name, item in components.items() if PLAIN_FLOPS.match(item["master"])]
     scan = {name for name, item in components.items() if SCAN_FLOPS.match(item["master"])}
     check.expect(not plain, f"every flop a scan flop ({len(scan)} scan, {len(plain)} plain)")
 
-    # Pins of each instance, and the nets behind buffers
+    # Pins of each instance, the nets behind buffers and clock gates, and the ports' nets
     pins_of = {}
+    port_nets = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
-            pins_of.setdefault(instance, {})[pin] = net
+            if instance == "PIN":
+                port_nets[pin] = net
+            else:
+                pins_of.setdefault(instance, {})[pin] = net
+    input_ports = {net: pin for pin, net in port_nets.items() if design["pins"].get(pin, {}).get("input")}
     behind = {}
+    gated = {}
     for name, item in components.items():
         pins = pins_of.get(name, {})
         if BUFFERS.match(item["master"]) and "X" in pins:
             behind[pins["X"]] = (pins.get("A"), False)
         elif INVERTERS.match(item["master"]) and "Y" in pins:
             behind[pins["Y"]] = (pins.get("A"), True)
+        elif CLOCK_GATES.match(item["master"]) and "GCLK" in pins:
+            gated[pins["GCLK"]] = pins.get("CLK")
 
     def source(net):
         inverted = False
@@ -368,45 +392,101 @@ def check_scan(design, check):
             inverted ^= inverting
         return None if inverted else net
 
-    port_nets = {pin: net for net, pins in design["nets"].items()
-                 for instance, pin in pins if instance == "PIN"}
+    def clock_root(net):
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net in input_ports:
+                return input_ports[net]
+            net = behind[net][0] if net in behind else gated.get(net)
+        return None
+
     enable = [name for name in scan
               if source(pins_of.get(name, {}).get("SCE")) != port_nets.get("scan_en")]
     check.expect(not enable, "every SCE on scan_en" + (f", not {enable[0]}" if enable else ""))
-    scan_input = {name: source(pins_of.get(name, {}).get("SCD")) for name in scan}
-    following = {}
+
+    # Chain elements: scan flops, lockup latches and, at the top, the partitions' own chains
+    elements = {}
     for name in scan:
-        following.setdefault(scan_input[name], []).append(name)
+        pins = pins_of.get(name, {})
+        elements[name] = (pins.get("SCD"), pins.get("Q"), pins.get("CLK"))
+    latches = [name for name, item in components.items() if LOCKUPS.match(item["master"])]
+    for name in latches:
+        pins = pins_of.get(name, {})
+        elements[name] = (pins.get("D"), pins.get("Q"), pins.get("GATE_N"))
+    for name, item in components.items():
+        if item["master"] == "dtl_corr":
+            pins = pins_of.get(name, {})
+            for bit in range(4):
+                elements[(name, bit)] = (pins.get(f"scan_in[{bit}]"), pins.get(f"scan_out[{bit}]"),
+                                         pins.get("clk"))
 
     # Chains, once stitched
-    looped = [name for name in scan if scan_input[name] == pins_of.get(name, {}).get("Q")]
+    looped = [name for name in scan if elements[name][0] == elements[name][1]]
     if len(looped) == len(scan):
-        print(f"  note chains not stitched yet, each SCD on its own Q")
+        print("  note chains not stitched yet, each SCD on its own Q")
         return
+    following = {}
+    for key, (scan_input, _, _) in elements.items():
+        following.setdefault(source(scan_input), []).append(key)
     visited = set()
-    chains = 0
+    chains = {}
     broken = []
-    for port in sorted(port_nets, key=lambda name: [int(part) if part.isdigit() else part
-                                                      for part in re.split(r"(\d+)", name)]):
-        if not port.startswith("scan_in"):
+    for port in sorted(port_nets, key=natural):
+        if not port.startswith("scan_in["):
             continue
         net = port_nets[port]
-        length = 0
+        members = []
         while len(following.get(net, [])) == 1 and following[net][0] not in visited:
-            flop = following[net][0]
-            visited.add(flop)
-            length += 1
-            net = pins_of[flop].get("Q")
+            key = following[net][0]
+            visited.add(key)
+            members.append(key)
+            net = elements[key][1]
         ending = "scan_out" + port[len("scan_in"):]
-        if length and source(port_nets.get(ending)) == net:
-            chains += 1
+        if members and source(port_nets.get(ending)) == net:
+            chains[int(port[len("scan_in["):-1])] = members
         else:
-            broken.append(f"{port} ({length} flops)")
-    missing = len(scan) - len(visited)
-    check.expect(not broken and missing == 0,
-                 f"{chains} chains from scan_in to scan_out cover every scan flop" +
+            broken.append(f"{port} ({len(members)} elements)")
+    missing = len(scan) - len([key for key in visited if key in scan])
+    inputs = len([port for port in port_nets if port.startswith("scan_in[")])
+    check.expect(not broken and missing == 0 and len(chains) == inputs,
+                 f"{len(chains)} chains from scan_in to scan_out of the same bit cover every scan flop" +
                  (f", not {', '.join(broken[:3])}" if broken else "") +
                  (f", {missing} flops on no chain" if missing else ""))
+
+    # One clock a chain, the one that the settings give it
+    expected = dict((int(index), clock) for clock, index in
+                    (entry.split(":") for entry in settings.get("SCAN_CHAINS", "").split()))
+    mixed = []
+    for index, members in sorted(chains.items()):
+        roots = {clock_root(elements[key][2]) for key in members}
+        if roots != {expected.get(index, "clk")}:
+            mixed.append(f"chain {index} on {', '.join(sorted(str(root) for root in roots))}")
+    named = ", ".join(f"{index} on {clock}" for index, clock in sorted(expected.items()))
+    check.expect(not mixed, f"each chain on one clock, {named}" +
+                 (f", not {'; '.join(mixed[:3])}" if mixed else ""))
+
+    # Lockup latches where a chain changes branch of its clock tree
+    stray = [name for name in latches if name not in visited]
+    check.expect(not stray, f"{len(latches)} lockup latches" + (", all on chains" if latches else "") +
+                 (f", not {stray[0]}" if stray else ""))
+
+    # Synchronizer stages: the second right behind the first, so that no chain ends on a first stage
+    plain_names = {key: key.replace("\\", "") for key in elements if isinstance(key, str)}
+    order = {}
+    for members in chains.values():
+        for position, key in enumerate(members):
+            order[key] = members[position + 1] if position + 1 < len(members) else None
+    split = []
+    for prefix in settings.get("SCAN_SYNCHRONIZERS", "").split():
+        first = [key for key, name in plain_names.items() if name.startswith(prefix + ".stage[0]")]
+        second = [key for key, name in plain_names.items() if name.startswith(prefix + ".stage[1]")]
+        if len(first) != 1 or len(second) != 1 or order.get(first[0]) != second[0]:
+            split.append(prefix)
+    synchronizers = len(settings.get("SCAN_SYNCHRONIZERS", "").split())
+    if synchronizers:
+        check.expect(not split, f"{synchronizers} synchronizers with the second stage behind the first" +
+                     (f", not {', '.join(split)}" if split else ""))
 
 
 def main():
@@ -414,6 +494,8 @@ def main():
     parser.add_argument("level", choices=sorted(PIN_SIDES))
     parser.add_argument("def_file", help="placed DEF of the level")
     parser.add_argument("--lef", action="append", default=[], help="further LEF with macros")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the DEF is not legalized yet, so halos and keep-outs are only noted")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.level)
@@ -430,13 +512,13 @@ def main():
     if unknown:
         sys.exit(f"check floorplan: no LEF for {', '.join(unknown)}")
 
-    check = Check()
+    check = Check(legalized=not arguments.global_placement)
     core, cells, macros, boxes = check_common(arguments.level, design, masters, settings, check)
     if arguments.level == "dtl_corr":
         check_partition(design, masters, settings, check, core, cells, macros, boxes)
     else:
         check_top(design, masters, settings, check, core, cells, macros, boxes)
-    check_scan(design, check)
+    check_scan(design, settings, check)
 
     misses = f"{check.misses} miss" + ("" if check.misses == 1 else "es")
     print(f"check floorplan: {arguments.level} {'PASS' if check.misses == 0 else 'FAIL'} ({misses})")

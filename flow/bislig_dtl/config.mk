@@ -12,9 +12,11 @@ export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 export SYNTH_BLACKBOXES = dtl_corr
 export SDC_FILE = $(REPO_DIR)/constraints/bislig_dtl.sdc
+export DESIGN_SDC = $(SDC_FILE)
 
-# Partition views, written from the placed partition
+# Partition views and layout, written from the routed partition
 PARTITION_VIEWS ?= $(REPO_DIR)/build/dtl_corr/views
+PARTITION_GDS ?= $(REPO_DIR)/build/dtl_corr/final.gds
 
 # SRAMs and the partition
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -24,9 +26,11 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DELAY_SRAM).lef \
                          $(SRAM_DIR)/lef/$(COEF_SRAM).lef \
                          $(PARTITION_VIEWS)/dtl_corr.lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(DELAY_SRAM).gds \
-                        $(SRAM_DIR)/gds/$(COEF_SRAM).gds
+                        $(SRAM_DIR)/gds/$(COEF_SRAM).gds \
+                        $(PARTITION_GDS)
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(DELAY_SRAM)_typ_1p20V_25C.lib \
-                             $(SRAM_DIR)/lib/$(COEF_SRAM)_typ_1p20V_25C.lib
+                             $(SRAM_DIR)/lib/$(COEF_SRAM)_typ_1p20V_25C.lib \
+                             $(PARTITION_VIEWS)/dtl_corr_typ.lib
 
 # Corners
 export CORNERS = slow fast
@@ -38,6 +42,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(DELAY_SRAM)_fast_1p32V_m55C.lib \
                         $(SRAM_DIR)/lib/$(COEF_SRAM)_fast_1p32V_m55C.lib \
                         $(PARTITION_VIEWS)/dtl_corr_fast.lib
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
 
 # Floorplan
 export MAKE_TRACKS = $(FLOW_SCRIPTS_DIR)/make_tracks.tcl
@@ -54,14 +62,5 @@ export IO_PLACER_V = Metal4
 export PRE_PDN_TCL = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/write_placed_def.tcl
-
-# Timing repair
-export HOLD_SLACK_MARGIN = 0.1
-
-# Routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Later stages
+include $(FLOW_DESIGN_DIR)/place.mk $(FLOW_DESIGN_DIR)/cts.mk $(FLOW_DESIGN_DIR)/route.mk

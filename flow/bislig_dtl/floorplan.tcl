@@ -60,6 +60,18 @@ foreach name [lsort -dictionary [dict keys $partitions]] {x y} $::env(PARTITION_
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
+# Keep the strip's logic out of the channels between partitions
+# Global placement otherwise spills the interpolator down the first channel, whose mouth then
+# overflows on Metal2. The blockages are soft, so buffers and diodes can still go there.
+set row [lsort -integer -index 0 [lmap inst [dict values $partitions] {list [[$inst getBBox] xMin] $inst}]]
+foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+  set west_box [[lindex $west 1] getBBox]
+  set east_box [[lindex $east 1] getBBox]
+  set channel [odb::dbBlockage_create $block [expr {[$west_box xMax] + $keepout}] [$core yMin] \
+    [expr {[$east_box xMin] - $keepout}] [$west_box yMax]]
+  $channel setSoft
+}
+
 # Hang the SRAMs from the north edge, delay memory west of the coefficients
 set halo [expr {round($::env(TOP_SRAM_HALO) * $dbu)}]
 set edge [expr {round(2.0 * $dbu)}]

@@ -14,6 +14,7 @@ export VERILOG_FILES = $(REPO_DIR)/rtl/dtl_pkg.sv \
                        $(REPO_DIR)/rtl/dtl_sram_2p_256x32.sv \
                        $(wildcard $(REPO_DIR)/rtl/dtl_corr*.sv)
 export SDC_FILE = $(REPO_DIR)/constraints/dtl_corr.sdc
+export DESIGN_SDC = $(SDC_FILE)
 
 # Bank SRAMs
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,6 +29,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
 
 # Floorplan
 export MAKE_TRACKS = $(FLOW_SCRIPTS_DIR)/make_tracks.tcl
@@ -44,18 +49,5 @@ export IO_PLACER_V = Metal4
 export PRE_PDN_TCL = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.60
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/write_placed_def.tcl
-
-# Timing repair
-export HOLD_SLACK_MARGIN = 0.1
-
-# Routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# Views
-export VIEWS_SDC = $(SDC_FILE)
-export VIEWS_SOURCE ?= 3_place
+# Later stages
+include $(FLOW_DESIGN_DIR)/place.mk $(FLOW_DESIGN_DIR)/cts.mk $(FLOW_DESIGN_DIR)/route.mk
