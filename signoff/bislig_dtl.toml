@@ -56,9 +56,28 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test mode takes both resets from the ports around the synchronizers, and the tester holds them released while the chains shift"
 
+# Unread APB inputs
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "every register is a 32-bit word, so the byte offset is not decoded, and the block grants every protection level"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave takes a transfer on psel and answers no earlier than the access phase, so that a transfer whose setup phase fell in the slave's reset is still served"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Design rule decks
+# The top is over 10,000 cells, so its runs take the kit's main rules alone, as a release does.
+# The extra rules run on one core and took most of the partition's 48-minute run; on the four
+# partitions and the strip they would not end within a working session. The partition's own
+# runs keep them.
+[decks]
+extra_rules = false

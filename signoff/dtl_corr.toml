@@ -26,6 +26,11 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shifted bit for half a cycle where a scan chain passes from one branch of the clock tree to another"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,69 @@
+Layout runs
+===========
+
+Bislig-DTL is laid out in two levels: the partition ``dtl_corr`` first, then the top
+``bislig_dtl`` with four copies of it. Each run below went through the Makefile's stages
+(``make final-LEVEL``), and the records beside this file tell what a run decided. Sign-off
+runs are listed with the layout they judged.
+
+You can read the columns as follows. WNS and TNS are the setup figures of functional mode at
+the slow corner, and hold is the worst hold slack at the fast corner, from
+``make timing-LEVEL TIMING_STAGE=STAGE`` on the last database of the run (estimated wires
+after the clock tree, extracted wires after routing). Where WNS is 0, the worst slack follows
+in parentheses. Overflow is the number of tracks over the derated capacity at the end of
+global routing, and DRC is the router's count of violations after its last iteration. Area is
+the design area that the flow reports, cells and macros together, in um2. A source given as
+``HASH+`` is that commit with uncommitted changes.
+
+Layouts
+-------
+
+===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
+run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC  area       record
+===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
+1    dtl_corr    71e4a3b+  clock tree  0 (+0.79)  0    +0.09      \-        \-   570,759    Partition clock tree
+2    dtl_corr    71e4a3b+  GDS         0 (+1.21)  0    +0.07      0         0    570,119    Partition clock tree
+3    bislig_dtl  1c0c6b0+  global      0 (+0.65)  0    +0.10      1         \-   \-         Top channels
+                           route
+4    bislig_dtl  48e6660+  GDS         0 (+0.21)  0    +0.09      0         0    5,224,867  Top channels
+5    dtl_corr    3685ffd+  GDS         0 (+0.97)  0    +0.07      0         0    570,660    Partition layout
+6    bislig_dtl  3685ffd+  GDS         not timed  \-   \-         2         0    \-         Top reset bypass
+7    bislig_dtl  3685ffd+  GDS         not timed  \-   \-         1         0    \-         Top reset bypass
+8    bislig_dtl  3685ffd+  global      not timed  \-   \-         1         \-   \-         Top reset bypass
+                           route
+9    bislig_dtl  1beb512+  GDS         0 (+0.48)  0    +0.09      2         0    5,225,959  Top reset bypass
+10   bislig_dtl  df2d4cb+  GDS         0 (+0.42)  0    +0.06      0         0    \-         Top capacitance
+11   bislig_dtl  df2d4cb+  GDS         0 (+0.29)  0    +0.08      0         0    \-         Top capacitance
+12   bislig_dtl  df2d4cb+  GDS         0 (+0.42)  0    +0.09      0         0    \-         Top capacitance
+13   bislig_dtl  df2d4cb+  GDS         0 (+0.44)  0    +0.09      0         0    5,225,780  Top layout
+===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
+
+Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
+of 0.45 and run 8 a pin-side SRAM halo of 15 um; both were taken back. Run 9 repeats run 6
+with the same sources for the layout. From run 10 on, the top has the narrower outline with
+channels of 39.84 um, and run 13 is the top's layout of record.
+
+Sign-off runs
+-------------
+
+===  ==========  ======  =========================  ==========  =========  =====================================
+run  level       layout  checks                     setup (ns)  hold (ns)  verdict
+===  ==========  ======  =========================  ==========  =========  =====================================
+S1   dtl_corr    run 2   whole                      +1.1644     +0.060704  FAIL, only on stale pending rows
+S2   bislig_dtl  run 4   slack, electrical, clocks  -1.0637     +0.064324  FAIL, shift mode and two ports
+S3   bislig_dtl  run 9   slack, electrical, clocks  +0.43217    +0.086543  partial, all items pass
+S4   dtl_corr    run 5   whole, with ``--record``   +0.953868   +0.054602  FAIL, only on a stale pending row
+S5   dtl_corr    run 5   whole                      +0.95387    +0.054602  PASS
+S6   bislig_dtl  run 10  slack, electrical, clocks  +0.31362    +0.05601   FAIL, one output over its capacitance
+S7   bislig_dtl  run 11  slack, electrical, clocks  +0.21799    +0.085229  FAIL, one port without a buffer
+S8   bislig_dtl  run 12  slack, electrical, clocks  +0.34379    +0.089413  FAIL, one output over its capacitance
+S9   bislig_dtl  run 13  slack, electrical, clocks  +0.42201    +0.086808  partial, all items pass
+S10  bislig_dtl  run 13  whole, with ``--record``   +0.422013   +0.086808  FAIL, six unread inputs
+S11  bislig_dtl  run 13  whole                      +0.422013   +0.086808  PASS
+===  ==========  ======  =========================  ==========  =========  =====================================
+
+The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
+left out as for a release. It failed only the structure check, on six inputs that the RTL does
+not read (``paddr[1:0]``, ``penable`` and ``pprot[2:0]``). With these listed as allowed, with
+their reasons, S11 passed on the same layout in 26 minutes. S1 and S4 failed on rows of open
+items that no longer failed, and each of those rows was removed before the next run.
