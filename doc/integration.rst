@@ -1,7 +1,7 @@
 Bislig-DTL integration notes
 ============================
 
-``bislig_dtl`` is a hard block of 3,925.44 x 1,595.16 um in IHP SG13G2. It
+``bislig_dtl`` is a hard block of 3,924.00 x 1,595.16 um in IHP SG13G2. It
 aligns the feedback receiver stream of one polarization to its transmit
 reference and hands both to the predistortion estimator. You place two per
 chip, one for each polarization. Each instance runs from the converter sample
@@ -30,7 +30,7 @@ south      ``clk``, ``rst_n``, ``scan_en``, ``test_mode``  Metal4  44
 
 The stream pins sit in the north part of the west and east edges, centred
 145 um below the north edge. ``clk`` enters near the middle of the south edge
-(x = 1,962.72 um), and the APB pins lie on the north edge east of the
+(x = 1,962.24 um), and the APB pins lie on the north edge east of the
 coefficient SRAM. The block routes its signals up to TopMetal1 and its supply
 on TopMetal2, so no chip-level wire can cross it.
 
@@ -39,8 +39,10 @@ Hand-off views
 
 The Makefile builds each level in stages, up to ``make final-dtl_corr`` and
 ``make final-bislig_dtl``, and ``make views`` writes the partition's views
-from its routed database. So far only synthesis and the placement of the
-partition have been run, and neither level has been routed.
+from its routed database. Both levels have been routed and signed off. The
+views below come from the layouts of record, run 5 of the partition and run 13
+of the top, and from the whole sign-off runs S5 and S11 that passed on them
+(run numbers as in *Layout runs*).
 
 .. list-table::
    :header-rows: 1
@@ -52,26 +54,29 @@ partition have been run, and neither level has been routed.
    * - GDS
      - ``build/bislig_dtl/final.gds`` (``make final-bislig_dtl``), with the
        partition's ``build/dtl_corr/final.gds`` merged in
-     - not built
+     - built, DRC and LVS clean in S11 with the kit's main rules
    * - DEF
      - ``build/bislig_dtl/final.def``, from the same target
-     - not built
+     - built
    * - LEF
-     - ``build/dtl_corr/views/dtl_corr.lef`` (``make views``), none yet for
-       the top
-     - not built
+     - ``build/dtl_corr/views/dtl_corr.lef`` (``make views``), none for the
+       top
+     - built for the partition only
    * - Liberty
      - ``build/dtl_corr/views/dtl_corr_slow.lib``, ``_typ.lib`` and
-       ``_fast.lib`` (``make views``), none yet for the top
-     - not built
+       ``_fast.lib`` (``make views``), none for the top
+     - built for the partition only
    * - netlist
      - ``build/bislig_dtl/synth.v`` (``make synth``), and
        ``build/bislig_dtl/scan/netlist.v`` from the routed database for the
-       scan simulation
-     - synthesized only
+       scan simulation. Sign-off writes the routed netlist to
+       ``build/signoff/bislig_dtl/layout/final.v``.
+     - built
    * - SPEF
-     - no target yet
-     - not built
+     - ``build/signoff/bislig_dtl/parasitics/CORNER.spef`` at the slow,
+       typical and fast corners, written by sign-off. No target of the
+       Makefile writes it.
+     - built by S11
    * - SDC
      - ``constraints/bislig_dtl.sdc``, read with ``SIGNOFF_MODE`` set to
        ``func`` or ``shift``
@@ -100,6 +105,21 @@ banks and the coefficient table keep their contents. While the main domain is
 in reset, any APB access that needs it ends with ``pslverr``. The reset pins
 are bounded to 7.52 ns from the pin and have no hold requirement.
 
+The block's clock trees give the insertion below, from pin to register, as
+sign-off run S11 measures it. Balance the chip's clock to the block's pins
+with these figures.
+
+=========  =========  ===========  =========  ======================
+clock      slow       typical      fast       spread, slow corner
+=========  =========  ===========  =========  ======================
+``clk``    3.02 ns    1.87 ns      1.25 ns    0.23 ns at the top's own
+                                              registers
+``pclk``   0.34 ns    0.22 ns      0.16 ns    0.01 ns
+=========  =========  ===========  =========  ======================
+
+Flat timing on the outputs of S5 and S11 gives a mean of 2.99 ns at the slow
+corner over the registers of both levels, with a spread of 0.28 ns.
+
 Port timing
 -----------
 
@@ -108,7 +128,11 @@ These are the specification's locked limits in
 takes, counted from the mean arrival of the clock at the block's own
 registers. Balance the block's clock like that of any register group, and the
 budgets stand as given. Every input is assumed to be driven by
-``sg13g2_buf_4`` and every output to drive 10 fF.
+``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S11 meets
+every budget in both modes. Its least output setup slack is +1.91 ns
+(``e_ref_q[1]``, slow corner), its least output hold slack +0.221 ns
+(``prdata[0]``, fast corner) and its least input hold slack +0.087 ns
+(``scan_in[16]``, fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -168,8 +192,21 @@ TopMetal1 supply pins of the partitions are joined from TopMetal2.
 
 The block is signed off to a static drop of 3% per rail, counted from its
 TopMetal2 pins, of which 1.5% lies in the top grid and 1.5% in the
-partitions. Any drop of the chip grid up to those pins adds to it. No drop has
-been computed yet.
+partitions. Any drop of the chip grid up to those pins adds to it. Sign-off
+measures the drops below. The top's figure assumes that every TopMetal2 strap
+pin is fed, and the SRAM part of both rests on the scalar power values of the
+kit's SRAM Liberty, so it remains an estimate.
+
+=========  ==========  =========  ===================
+level      ``VDD``     ``VSS``    limit
+=========  ==========  =========  ===================
+top        0.094%      0.122%     1.5% (S11)
+partition  0.046%      0.050%     1.5% (S5)
+=========  ==========  =========  ===================
+
+Plan the supply for an estimated 178.3 mW per block. Sign-off run S11 gives
+this figure at the typical corner on the testbench's workload, and 152.3 mW of
+it lies in the SRAMs and partitions.
 
 Scan and test mode
 ------------------
@@ -192,8 +229,21 @@ of its own, and its functional paths are timed at 133 MHz in ``func``.
 ``test_mode`` opens every clock gate and takes the resets from the ports
 around their synchronizers. Hold ``rst_n`` and ``presetn`` high while the
 chains shift. The layout flow stitches the chains after global placement and
-writes their order to ``build/NAME/scan_chains.txt``. No stitched netlist has
-been built yet, so chain lengths and test patterns do not exist.
+writes their order to ``build/NAME/scan_chains.txt``. In the layout of record
+the chains have the lengths below, and a simulation of the routed netlist
+shifts through all 20 at 40 ns with no wrong bit.
+
+=============  ========  ================
+chains         clock     flops a chain
+=============  ========  ================
+0 to 15        ``clk``   813 or 814
+16 to 18       ``clk``   757 to 760
+19             ``pclk``  85
+=============  ========  ================
+
+Chains 0 to 15 hold one lockup latch for each change of clock branch inside a
+partition, and the top's chains hold none. No test patterns have been
+generated.
 
 Software bring-up
 -----------------
@@ -238,8 +288,7 @@ over the loop's result.
 Open items
 ----------
 
-The items below affect integration. Those of sign-off are also listed with
-their figures in ``signoff/pending``.
+Both levels are signed off, and the items below remain open for integration.
 
 .. list-table::
    :header-rows: 1
@@ -247,22 +296,20 @@ their figures in ``signoff/pending``.
 
    * - item
      - effect on integration
-   * - function
-     - every testbench run still fails its checks, and the behaviour at the
-       ports is not yet verified
-   * - layout
-     - the top has not been placed and neither level has been routed. Outline
-       and pins follow from the scripts but no LEF exists.
    * - hand-off views
-     - none built yet, and no target writes SPEF or the top's LEF and
-       Liberty
-   * - channel width
-     - the channels between partitions are 40.32 um, over the 40 um limit. The
-       fix narrows the outline by 1.44 um.
-   * - scan
-     - no stitched netlist yet, and no chain lengths or patterns
-   * - IR drop and flat timing
-     - not computed at either level
+     - no target writes the top's LEF and Liberty, and its SPEF comes only
+       from a sign-off run
    * - SDC
      - the constraints source the sign-off command's ``sdc.tcl``, and a
        standalone SDC is still to be written for the chip
+   * - scan
+     - the chains are stitched and simulated, but no test patterns exist
+   * - IR drop
+     - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
+       own bumps are not known here
+   * - DRC and antenna
+     - S11 took the kit's main DRC rules alone, and the kit's stricter antenna
+       deck, which sees the diodes at the partition's edge, has not been run
+   * - clean sign-off
+     - ``make signoff`` has not been run whole from a clean checkout, although
+       each of its parts has run on the layouts of record

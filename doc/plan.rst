@@ -5,27 +5,28 @@ Bislig-DTL is built in two levels. The top level ``bislig_dtl`` holds the
 stream datapath, the loops, the APB port and three SRAMs, and it places four
 instances ``u_corr0`` to ``u_corr3`` of the hardened partition ``dtl_corr``.
 Each partition holds 120 consecutive lags and two accumulator SRAMs. The
-partitions stand in a row along the south of a 3,925 x 1,595 um outline, and
+partitions stand in a row along the south of a 3,924 x 1,595 um outline, and
 the logic of the top runs in a strip along the north, from west to east in the
 order of the data flow. The behaviour is specified in :doc:`specification` and
 the ports and registers in :doc:`interface`.
 
-Figures in this page come from three kinds of source, which are named where
-they are used:
+Both levels have been taken to GDS and signed off. Figures in this page come
+from the sources below, which are named where they are used. Run numbers are
+those of the tables in *Layout runs*.
 
 * Files of the repository, such as the constraints, the sign-off limits and
   the scripts under ``flow/``.
 * The synthesis summaries ``build/dtl_corr/synth.txt`` and
   ``build/bislig_dtl/synth.txt``.
-* The partition layout run of ``make place-dtl_corr``, with its logs under
-  ``build/dtl_corr/orfs/logs/ihp-sg13g2/dtl_corr/base`` and its reports under
-  ``build/dtl_corr/orfs/reports/ihp-sg13g2/dtl_corr/base``.
+* The layouts of record, run 5 of the partition and run 13 of the top, as
+  their records *Partition layout* and *Top layout* give them.
+* The whole sign-off runs S5 of the partition and S11 of the top, which both
+  end in SIGNOFF PASS (``build/signoff/LEVEL/report.json``).
+* Flat timing across both levels on the outputs of S5 and S11
+  (``build/flat/summary.txt``), as the record *Flat timing* describes it.
 
-That run ends at detailed placement with ideal clocks and estimated wires. The
-top has been synthesized but not placed, because its placement needs the
-partition's LEF and Liberty views, which ``make views`` writes only from a
-routed partition. A figure
-marked *estimate* has not been measured on a layout.
+A figure marked *estimate* has not been measured on a layout, or rests on the
+typical corner or an abstract model alone.
 
 Levels and partitioning
 -----------------------
@@ -181,8 +182,8 @@ clock. A chain keeps the flops of one clock branch together, and a lockup latch
 (``sg13g2_dllrq_1``) holds the shifted bit for half a cycle where the chain
 passes to another branch. The second stage of each synchronizer follows its
 first, so that no chain ends on a first stage. No chain mixes clocks, and the
-SRAMs are not on scan. The partition layout run named above came before the
-stitching, and no stitched netlist has been built yet.
+SRAMs are not on scan. The scan shift simulation of the routed netlists of
+run 5 and run 13 shifts through all 20 chains at 40 ns with no wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,7 @@ stitching, and no stitched netlist has been built yet.
      - 4
      - ``clk``
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 3,253, about 813 a chain
+     - 3,253, 813 or 814 a chain, 15 lockup latches
    * - ``bislig_dtl``
      - 16
      - ``clk``
@@ -207,13 +208,12 @@ stitching, and no stitched netlist has been built yet.
      - 3
      - ``clk``
      - ``scan_in[18:16]``, ``scan_out[18:16]``
-     - the ``clk`` flops of the top, about 759 a chain
+     - the ``clk`` flops of the top, 757 to 760 a chain
    * - ``bislig_dtl``
      - 1
      - ``pclk``
      - ``scan_in[19]``, ``scan_out[19]``
-     - the APB slave and its synchronizers, 84 flops by
-       ``build/bislig_dtl/registers.txt``
+     - the APB slave and its synchronizers, 85 flops in run 13
 
 In shift mode every top port has 10 ns of the 40 ns period and every partition
 port 12 ns. Each end of the lag chain gets about half of the period, 21 ns,
@@ -262,13 +262,11 @@ the strip above them come to 2.46:1, close to the 2.5:1 that the outline asks
 for. The 48% start leaves room for the broadcast trees and the hold buffers of
 a wire-bound array.
 
-The layout run confirms the sizes. The floorplan log (``2_1_floorplan.log``)
-gives a core of 931.68 x 1,213.38 um and 1,130,482 um2. After the scan swap,
-with tie cells, the design area is 544,541 um2 or 48%
-(``2_4_floorplan_pdn.log``). After detailed placement
-``scripts/check_floorplan.py`` reads 49.5% from ``build/dtl_corr/place.def``
-(cells 366,799 um2, macros 192,533 um2) and passes the floorplan checks. Global
-placement ends with a density overflow of 0.099 (``3_3_place_gp.log``).
+The layout of record confirms the sizes. Run 5 has a core of 931.68 x
+1,213.38 um and 1,130,482 um2. Sign-off run S5 reads a utilization of 50.5%
+after routing, with 378,126 um2 of cells and 192,533 um2 of SRAMs. The clock
+tree adds 761 cells and hold repair 125 buffers, and global routing ends with
+no overflow.
 
 SRAM stack
 ~~~~~~~~~~
@@ -290,8 +288,8 @@ channel.
 
 The SRAM decides this arrangement. Its slow-corner Liberty in the kit gives a
 clock-to-output time of 5.1 to 5.6 ns, depending on clock slew and load, and
-with the late derate the floorplan report (``2_floorplan_final.rpt``) shows the
-read data at 5.52 ns of the 7.52 ns period, with 1.58 ns of slack into a
+with the late derate the floorplan report (``2_floorplan_final.rpt``, ideal
+clocks) shows the read data at 5.52 ns of the 7.52 ns period, with 1.58 ns of slack into a
 register at the pin. A read must therefore be captured at the pin with no logic
 in between. Every signal pin of the macro lies on one edge, with the 32 data
 bits spread over about 680 um. Because MX mirrors bank 1 only in y, bit ``k``
@@ -302,11 +300,12 @@ port B at ``r`` + 3, all inside the channel. The registered sum plays the part
 of the hold register between adder and write in the multichannel correlator
 paper (section "Low-Speed Accumulator").
 
-The same Liberty gives hold times of up to about 1.2 ns on the data pins. At
-detailed placement 85 endpoints miss hold, the worst by 0.56 ns at
-``g_bank[1]`` pin ``B_DIN[23]`` from ``u_sweep.write_data[23]``
-(``3_detailed_place.rpt``). They are to be repaired once the clock tree is
-built, with the delay cells in the rows of the channel.
+The same Liberty gives hold times of up to about 1.2 ns on the data pins, so
+the write data misses hold at placement, where the clocks are ideal. The
+repair after the clock tree puts the delay cells in the rows of the channel.
+The least hold slack of sign-off run S5 is +0.0546 ns at the fast corner, from
+``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``, and flat
+timing reads the same path at +0.0547 ns.
 
 Lag array
 ~~~~~~~~~
@@ -318,22 +317,26 @@ last group (x = 64 um and 783 um). Each group keeps a copy of the broadcast
 signs, the broadcast valid bit and the sweep select, so no single register
 drives the whole array.
 
-Partition timing at detailed placement
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Partition timing
+~~~~~~~~~~~~~~~~
 
-From ``3_detailed_place.rpt``, with ideal clocks and estimated wires:
+The table gives the slack of run 5 in functional mode at each stage, setup at
+the slow corner and hold at the fast one, and the figures of sign-off run S5
+over all modes and corners.
 
-==========================================  ====================================
-figure                                      value
-==========================================  ====================================
-worst setup slack                           +0.54 ns, ``u_sweep.capture_first``
-                                            to ``u_sweep.write_data[29]``
-shortest period                             6.98 ns
-worst recovery slack                        +0.56 ns, ``rst_n`` to
-                                            ``u_sweep.write_data[20]``
-hold endpoints that miss                    85, worst -0.56 ns
-slew, capacitance and fanout violations     0
-==========================================  ====================================
+================================  =========  ===  =========
+stage                             WNS (ns)   TNS  hold (ns)
+================================  =========  ===  =========
+placement, ideal clocks           0 (+0.38)  0    -0.23
+clock tree, estimated wires       0 (+0.77)  0    +0.10
+routed, extracted wires           0 (+0.97)  0    +0.07
+sign-off S5                       +0.954     0    +0.0546
+================================  =========  ===  =========
+
+In S5 the worst path is the recovery from ``rst_n`` to the lag counters
+(+0.954 ns). The worst setup path runs from ``u_sweep.capture_first`` to
+``u_sweep.write_data[29]`` through the read-add-write adder (+1.057 ns). No
+pin exceeds its slew, capacitance or fanout limit.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -394,13 +397,13 @@ partition outline and writes ``flow/bislig_dtl/outline.mk``:
 
    * - step
      - value
-   * - four partitions of 941.28 um and three channels of 84 sites (40.32 um)
-     - 3,886.08 um
+   * - four partitions of 941.28 um and three channels of 83 sites (39.84 um)
+     - 3,884.64 um
    * - on each side, the keep-out rounded down to 10 sites (4.80 um) and the
        core margin (31 sites, 14.88 um)
      - 19.68 um
    * - die width
-     - 3,925.44 um
+     - 3,924.00 um
    * - core margin (3 rows) and 4 rows below the partitions
      - 26.46 um, the partitions' lower edge
    * - that edge, the partition height, a 55 um band and the 290 um strip
@@ -410,16 +413,15 @@ partition outline and writes ``flow/bislig_dtl/outline.mk``:
    * - aspect
      - 2.46:1
    * - core
-     - 3,895.68 x 1,572.48 um, 6,125,879 um2
+     - 3,894.24 x 1,572.48 um, 6,123,615 um2
 
-The partitions are placed in R0 at x = 19.68, 1,001.28, 1,982.88 and 2,964.48
-um, a pitch of 981.60 um, with ``u_corr0`` at the west. A keep-out of 5 um
+The partitions are placed in R0 at x = 19.68, 1,000.80, 1,981.92 and 2,963.04
+um, a pitch of 981.12 um, with ``u_corr0`` at the west. A keep-out of 5 um
 surrounds each, and the rows are cut 5 um from the macros. The core margin is
-at most 14.88 um, and the channels keep 30.32 um of rows between the keep-outs
-for the clock trunk and the hold cells of the lag chain. Note that the channel
-of 40.32 um is 0.32 um over the 40 um limit. An 83-site channel (39.84 um)
-meets it and still lets the power grid divide the partition pitch, and
-``flow/floorplan.py`` is to change accordingly.
+at most 14.88 um, and the channels keep 29.84 um of rows between the keep-outs
+for the clock trunk and the hold cells of the lag chain. A channel of 39.84 um
+meets the 40 um limit, and the power grid still divides the partition pitch.
+The floorplan check of run 13 reads channels of 39.84 um.
 
 Above the partitions 336.42 um of rows remain. The three top SRAMs hang from
 the north edge of the core in R0, with their pins facing south into the
@@ -437,16 +439,17 @@ They start 400 um east of the core edge, with 20 um between them, a 5 um halo
 on the pin side and 2 um at the ends. From west to east the strip holds the
 input registers and the gain multiplier, the delay SRAMs with their capture
 registers, the bank multiplexer and window, the interpolator under the
-coefficient SRAM, and then in the 1,453.60 um east of it the period
+coefficient SRAM, and then in the 1,452.16 um east of it the period
 controller, readout multiplexer, discriminator and loop filters, the APB block
 under its pins and the output registers at the east edge. The transport
 registers of each partition sit just above it.
 
 Counted from ``build/bislig_dtl/synth.v`` as ``flow/floorplan.py`` counts
-them, the top's own cells take 325,728 um2 at scan size. That is 28.0% of the
-1,165,026 um2 of rows that the macros and their keep-outs leave free, and the
-floorplan check accepts 15 to 55%. Cells and macros
-together cover 84.7% of the core.
+them, the top's own cells take 324,984 um2 at scan size, and cells and macros
+together cover 84.7% of the core. After placement in run 13 the floorplan
+check reads 346,719 um2 of own cells, 29.8% of the rows that the macros and
+their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S11
+reads 365,411 um2 of cells after routing and 85.3% of the core covered.
 
 Top pins
 ~~~~~~~~
@@ -471,12 +474,12 @@ Top pins
    * - north
      - APB4 with ``pclk`` and ``presetn`` (90)
      - Metal4
-     - centred at x = 3,183.76 um, east of the coefficient SRAM, 6 um pitch
+     - centred at x = 3,183.12 um, east of the coefficient SRAM, 6 um pitch
    * - south
      - ``rst_n``, ``scan_en``, ``clk``, ``test_mode``
      - Metal4
      - in the channel between ``u_corr1`` and ``u_corr2``, ``clk`` at its
-       centre (x = 1,962.72 um)
+       centre (x = 1,962.24 um)
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - Metal4
@@ -491,13 +494,33 @@ Clock distribution
 
 ``clk`` enters at the centre of the middle channel, and its trunk runs north
 through that channel to the strip. From there it branches to the strip and to
-the ``clk`` pins of the four partitions, at x = 490.32, 1,471.92, 2,453.52 and
-3,435.12 um on their north edges. The branches to ``u_corr0`` and ``u_corr3``
+the ``clk`` pins of the four partitions, at x = 490.32, 1,471.44, 2,452.56 and
+3,433.68 um on their north edges. The branches to ``u_corr0`` and ``u_corr3``
 are about 1 mm longer than those to ``u_corr1`` and ``u_corr2``, and the tree
 must balance them, because the budgets allow 0.10 ns of skew between instances.
 Each partition builds a tree from its north pin. ``pclk`` enters with the APB
-pins and serves only the APB block. No clock tree has been built at either
-level yet.
+pins and serves only the APB block.
+
+Both trees are built with a bound of 0.15 ns on their skew. In run 5 the
+partition's tree has 761 cells. In run 13 the top's tree has 511 buffers on
+``clk`` and 15 on ``pclk``, and it reaches the partitions' clock pins at 1.37
+to 1.42 ns at the slow corner. Flat timing on the outputs of S5 and S11 gives
+the insertion of ``clk`` at the registers:
+
+=============  ==================  ======  ==================  ======
+registers      slow, range (ns)    spread  fast, range (ns)    spread
+=============  ==================  ======  ==================  ======
+top's own      2.928 to 3.158      0.230   1.211 to 1.279      0.067
+four copies    2.883 to 3.095      0.168   1.229 to 1.320      0.072
+both levels    2.883 to 3.158      0.275   1.211 to 1.320      0.108
+=============  ==================  ======  ==================  ======
+
+The mean insertion of the four copies lies between 2.957 and 3.000 ns at the
+slow corner and between 1.273 and 1.292 ns at the fast one, so the instances
+differ by at most 44 ps, within the 0.10 ns of the budgets. The top's own
+registers (mean 3.019 ns, S11) are clocked 19 to 62 ps after the copies at the
+slow corner. The spread of the copies is that of each one alone.
+``pclk`` reaches its 85 registers at 0.34 ns with 9 ps of spread.
 
 Layers
 ------
@@ -523,7 +546,9 @@ TopMetal1 north to south. Signal pins use Metal3 on the west and east edges and
 Metal4 on the north and south edges. ``flow/scripts/make_tracks.tcl`` puts
 Metal1 to Metal5 on the 0.48 um site and 0.42 um grid, and
 ``flow/scripts/fastroute.tcl`` lowers the global routing capacity by 65% on
-Metal2, 50% on Metal3 and 15% on the higher layers.
+Metal2, 50% on Metal3 and 15% on the higher layers. Global routing ends with
+no overflow and detailed routing with no violation at both levels (runs 5 and
+13), and no signal of the partition is routed above Metal5 (S5).
 
 Power grid
 ----------
@@ -532,14 +557,14 @@ The partition grid (``flow/dtl_corr/pdn.tcl``) has Metal1 rails 0.44 um wide,
 TopMetal1 straps 2.2 um wide every 50.4 um over the whole core with via stacks
 down to every rail, and Metal5 straps 2.0 um wide every 20 um over each SRAM,
 crossing its vertical Metal4 supply pins and joining the TopMetal1 straps.
-The SRAM array supply ``VDDARRAY!`` is tied to ``VDD``. In the placed
-partition both supply nets are connected in one piece, as the placement check
-in ``build/dtl_corr/place.log`` reports.
+The SRAM array supply ``VDDARRAY!`` is tied to ``VDD``. In the routed
+partition both supply nets are connected in one piece, as the grid check of
+sign-off run S5 reports.
 
 The top grid (``flow/bislig_dtl/pdn.tcl``) has Metal1 rails, TopMetal1 pairs
 2.2 um wide with 10 um between them, TopMetal2 straps 4.0 um wide every 60 um
 at an offset of 20 um, and Metal5 straps over its SRAMs. The pair pitch is the
-partition pitch divided into 16, 61.35 um, with an offset of 38.79 um that
+partition pitch divided into 16, 61.32 um, with an offset of 39.00 um that
 puts one pair at the middle of each channel, because the rows there have no
 other way to the grid. The TopMetal2 straps join the partitions' TopMetal1
 pins where they cross them.
@@ -548,8 +573,21 @@ The 3% static drop per rail is shared between the levels, 1.5% inside the
 partition and 1.5% in the top, for each of ``VDD`` and ``VSS``. The two drops
 add, because a cell in a partition sees the drop of the top's grid at the
 partition pins plus the drop of the partition grid. Both sign-off limits hold
-1.5%. No drop has been computed yet. The kit's SRAM Liberty gives scalar power
-values, so the SRAM part of any drop figure will be an estimate.
+1.5%. The static drops measured in sign-off are:
+
+=========  ==========  =========  =======================================
+level      ``VDD``     ``VSS``    run
+=========  ==========  =========  =======================================
+partition  0.046%      0.050%     S5
+top        0.094%      0.122%     S11, fed at every TopMetal2 strap pin
+both       0.140%      0.172%     sum of the two
+=========  ==========  =========  =======================================
+
+The kit's SRAM Liberty gives scalar power values, and the drop is computed
+from the power of the typical corner, so the SRAM part of these figures
+remains an estimate. So does the power, which S11 gives as 178.3 mW for the
+block at the typical corner on the testbench's workload, 152.3 mW of it in the
+macros, and S5 as 35.7 mW for each partition.
 
 Data path along the strip
 -------------------------
@@ -558,7 +596,7 @@ A sample at the west ports in cycle ``n`` leaves the east ports in cycle ``n``
 + 9 + ``D``, and the feedback in ``n`` + 9. The strip is about 3.9 mm long and
 the number of stages is fixed. The distance must therefore be covered by the
 stages that carry no SRAM access and no arithmetic. The positions below follow
-from the floorplan, and the delays are estimates until the top is placed.
+from the floorplan, and the distances are those of the outline.
 
 .. list-table::
    :header-rows: 1
@@ -620,16 +658,21 @@ register, two multiply stages, five transport registers and the east output
 register. Spread evenly, the transport registers leave about 0.7 mm for each
 hop.
 
-Two top paths cross the strip in one cycle and should be watched once the top
-is placed: the delay register to the read address pins of both delay SRAMs,
-through a 9-bit subtraction, and the chain input from the interpolator's
-rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away along the
-outline.
+Every stage closes in the layout. The worst functional path of the top in
+sign-off run S11 has +0.422 ns of setup slack at the slow corner, from
+``u_readout.words[128]`` to ``u_discriminator.late_magnitude[31]``. After
+routing in run 13 the worst path of the strip was the read of delay SRAM 1
+into ``u_datapath.u_delay.capture[1][18]`` (+0.44 ns).
 
-The testbench's latency run prints ``ref_latency_cycles 9`` and
-``fb_latency_cycles 9`` (``build/sim/latency.log``). These figures are not
-yet accepted, because every run of the testbench still fails its checks, as
-``signoff/pending`` records.
+Two top paths cross the strip in one cycle. The delay register reaches the
+read address pins of both delay SRAMs through a 9-bit subtraction, and it lies
+within the top's worst slack of +0.422 ns. The chain input from the
+interpolator's rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away
+along the outline, has +3.98 ns of setup slack at the slow corner and +0.67 ns
+of hold slack at the fast one in flat timing.
+
+The testbench measures a reference latency of 9 cycles and a feedback latency
+of 9 cycles in sign-off runs S5 and S11, with every run passing.
 
 Loop update schedule
 --------------------
@@ -654,11 +697,11 @@ edge after the request     step and place
 
 The longest hops are the request and the returning word between the readout
 controller, east of the coefficient SRAM, and the transport registers of
-``u_corr0``, each about 2 to 2.7 mm in one cycle. If they do not close, one
-more register in each direction costs 2 of the 5 cycles of margin. That
-changes the 13 cycles of the specification, and the model and the testbench
-would change with it. The tracking run prints ``loop_update_cycles 13``
-(``build/sim/tracking.log``), with the same reservation as above.
+``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top and
+close within its worst slack of +0.422 ns (S11), so no extra register is
+needed. One more register in each direction would have cost 2 of the 5 cycles
+of margin and changed the 13 cycles of the specification. The testbench
+measures a loop update of 13 cycles in sign-off runs S5 and S11.
 
 Port budgets of the partition
 -----------------------------
@@ -733,8 +776,9 @@ part and the skew fit within 7.30 ns. Its hold margin is the top's part at the
 fast corner, less the skew and the minimum budgets, plus one hold uncertainty
 for a path between two partitions, because each partition checks hold with its
 own. ``flow/budgets.toml`` holds the top's parts, and ``make budgets``
-(``scripts/check_budgets.py``) sums them. It passes 18 of 18 rows, and all top
-parts are still estimates:
+(``scripts/check_budgets.py``) sums them. It passes 18 of 18 rows. The top's
+parts in it are estimates, which the flat timing below replaces with
+measurements:
 
 ===============  =======================  ====  =====  =====  ====
 crossing         worst ports              sum   limit  slack  hold
@@ -751,8 +795,28 @@ scan output      ``scan_out``             7.20  7.30   0.10   0.02
 ===============  =======================  ====  =====  =====  ====
 
 In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
-39.78 ns. The placed partition meets its side of the reset budget with 0.56 ns
-to spare. Its worst recovery path arrives 3.49 ns after the pin.
+39.78 ns. The routed partition meets its side of the reset budget with
+0.954 ns to spare (S5).
+
+Flat timing on the outputs of S5 and S11 times every crossing on the layouts,
+setup at the slow corner and hold at the fast one, in functional mode:
+
+===========================================  ==========  =========
+crossing                                     setup (ns)  hold (ns)
+===========================================  ==========  =========
+lag chain between instances                  +5.249      +0.461
+lag chain to and from the top                +3.980      +0.672
+broadcast (``bc_*``)                         +5.100      +0.196
+readout requests (``rd_en``, ``rd_addr``)    +4.287      +0.222
+readout data (``rd_data``, ``rd_valid``)     +3.331      +0.264
+reset (``rst_n``)                            +1.046      +0.794
+test ports and sweep strap                   +1.818      +0.173
+===========================================  ==========  =========
+
+In ``shift`` the tightest crossing is the reset through the bypass, from
+``rst_n`` to the registers of ``u_corr3``, with +0.489 ns of the 7.52 ns
+bound at the slow corner. The top's own sign-off stops at the partition pin
+and reads +1.90 ns there, so only the flat run shows this margin.
 
 Hold-critical chain crossings
 -----------------------------
@@ -761,14 +825,14 @@ The lag chain crosses three instance boundaries, from ``u_corr0`` to
 ``u_corr1``, ``u_corr1`` to ``u_corr2`` and ``u_corr2`` to ``u_corr3``. Each
 crossing is a flop-to-flop path from the chain flops of lag 119 to those of
 lag 0 of the next instance, through two facing pins and a straight wire of
-about 40 um. Its delay is far smaller than the period, so hold sets its
+about 40 um across the 39.84 um channel. Its delay is far smaller than the period, so hold sets its
 margin. With an estimated 0.02 ns for the top's part at the fast corner and
-0.10 ns of skew, the budget check leaves 0.07 ns, which is too thin to trust
-before the clock tree exists. Three measures cover it:
+0.10 ns of skew, the budget check leaves 0.07 ns, which was too thin to trust
+before the clock tree existed. Three measures cover it:
 
 * The partition meets ``lag_in`` with a minimum budget of -0.10 ns, so it
   keeps the skew inside its hold margin.
-* The 30.32 um of rows in each channel take hold delay cells if the top's side
+* The 29.84 um of rows in each channel take hold delay cells if the top's side
   needs them.
 * The clock tree balances ``u_corr0`` and ``u_corr3`` against the two inner
   instances, whose branches are shorter.
@@ -776,8 +840,12 @@ before the clock tree exists. Three measures cover it:
 Skew that makes the capturing instance late hurts hold. An unbalanced tree
 would do that on the crossing from ``u_corr2`` to ``u_corr3``, which needs the
 closest watch. The scan input and output crossings (0.02 ns) are
-hold-critical in the same way and get the same treatment. The hold margins are
-estimates until the top is placed and its tree built.
+hold-critical in the same way and get the same treatment.
+
+In flat timing the worst of the three chain crossings is indeed the one from
+``u_corr2`` to ``u_corr3``, with +0.461 ns of hold slack at the fast corner,
+far above the 0.07 ns of the budget. The test ports have +0.173 ns, from
+``scan_in[7]`` into ``u_corr1``.
 
 Open items
 ----------
@@ -788,19 +856,21 @@ Open items
 
    * - item
      - state
-   * - channel width
-     - 40.32 um, over the 40 um limit
-   * - scan chains
-     - stitched by the flow, but not yet in any build output
-   * - clock trees and hold repair
-     - not run. 85 hold misses in the placed partition.
-   * - partition views
-     - ``make views`` writes the LEF and Liberty that the top needs, once the
-       partition is routed
-   * - top layout
-     - not started
-   * - IR drop, routing, flat timing with parasitics
-     - not run at either level
-   * - testbench
-     - every run fails its checks, and no latency or throughput figure is
-       accepted yet
+   * - clean sign-off
+     - ``make signoff`` has not been run whole from a clean checkout. Each of
+       its parts has run on the layouts of record.
+   * - port budgets
+     - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
+       timing measures every crossing with margin
+   * - top DRC
+     - sign-off run S11 took the kit's main rules alone, and the extra rules
+       were run on the partition only
+   * - antenna
+     - the kit's stricter deck, which sees the diodes at the partition's edge,
+       has not been run
+   * - IR drop
+     - the SRAM part rests on scalar power values, and the top is fed at every
+       TopMetal2 strap pin in place of the chip's bumps
+   * - mutants
+     - three of the twenty control mutants survive at each level (S5 and S11),
+       where no test at the ports can show them
