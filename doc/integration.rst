@@ -307,9 +307,9 @@ Both levels are signed off, and the items below remain open for integration.
    * - IR drop
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here
-   * - DRC and antenna
-     - S11 took the kit's main DRC rules alone, and the kit's stricter antenna
-       deck, which sees the diodes at the partition's edge, has not been run
+   * - DRC
+     - S11 took the kit's main DRC rules alone; the stricter antenna deck found
+       no marker in either GDS (record *Stricter antenna check*)
    * - clean sign-off
      - ``make signoff`` has not been run whole from a clean checkout, although
        each of its parts has run on the layouts of record

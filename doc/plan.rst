@@ -865,9 +865,6 @@ Open items
    * - top DRC
      - sign-off run S11 took the kit's main rules alone, and the extra rules
        were run on the partition only
-   * - antenna
-     - the kit's stricter deck, which sees the diodes at the partition's edge,
-       has not been run
    * - IR drop
      - the SRAM part rests on scalar power values, and the top is fed at every
        TopMetal2 strap pin in place of the chip's bumps

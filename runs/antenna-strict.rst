@@ -1,0 +1,27 @@
+Stricter antenna check
+======================
+
+Sources: 1095b1c (the layouts of runs 5 and 13, ``final.gds`` e7a0e7f6b770 for the partition
+and 0ab4534343a2 for the top).
+
+Sign-off's antenna check reads the router's database, and the kit's antenna deck counts a gate
+as protected when only a higher metal joins its driver. Neither sees whether the diodes that
+``flow/scripts/edge_antennas.tcl`` places at the partition's edge nets really protect the gates
+of the top. The stricter copy of the kit's deck that sign-off's closing notes give counts a
+diode only where it is joined below the layer being judged. It was run once by hand on each
+level's GDS, with KLayout in batch mode, and is not part of ``make signoff``.
+
+==========  ===========  ========  =======
+level       GDS          markers   minutes
+==========  ===========  ========  =======
+dtl_corr    e7a0e7f6b770  0         5
+bislig_dtl  0ab4534343a2  0         25
+==========  ===========  ========  =======
+
+From the top's run::
+
+   Executing rule Ant.h
+   Executing rule Ant.i
+
+and the report database held no item in any category. The check was not repeated on any other
+layout.
