@@ -67,3 +67,6 @@ left out as for a release. It failed only the structure check, on six inputs tha
 not read (``paddr[1:0]``, ``penable`` and ``pprot[2:0]``). With these listed as allowed, with
 their reasons, S11 passed on the same layout in 26 minutes. S1 and S4 failed on rows of open
 items that no longer failed, and each of those rows was removed before the next run.
+
+The stricter antenna check of both GDS files of record is in the record *Stricter antenna
+check*, and flat timing across both levels in the record *Flat timing*.

@@ -11,12 +11,12 @@ of the top. The stricter copy of the kit's deck that sign-off's closing notes gi
 diode only where it is joined below the layer being judged. It was run once by hand on each
 level's GDS, with KLayout in batch mode, and is not part of ``make signoff``.
 
-==========  ===========  ========  =======
-level       GDS          markers   minutes
-==========  ===========  ========  =======
+==========  ============  ========  =======
+level       GDS           markers   minutes
+==========  ============  ========  =======
 dtl_corr    e7a0e7f6b770  0         5
 bislig_dtl  0ab4534343a2  0         25
-==========  ===========  ========  =======
+==========  ============  ========  =======
 
 From the top's run::
 
