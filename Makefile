@@ -38,7 +38,7 @@ VIEWS_bislig_dtl = $(wildcard $(PARTITION_VIEWS)/*)
 RESETS_bislig_dtl = rst_n presetn
 CLOCKS_bislig_dtl = clk pclk
 
-.PHONY: all synth place equiv early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
+.PHONY: all synth place equiv equiv-routed early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: final views outlines pictures check-floorplan flat-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
@@ -288,6 +288,14 @@ $(BUILD)/%/equiv-place.pass: $(BUILD)/%/place.def
 	@$(call prove,$*,$(BUILD)/$*/place.equiv.v,place,--hold scan_en=0 --drop scan_out)
 	@touch $@
 
+# The routed netlist, which sign-off's own comparison proves only in part at the top
+$(BUILD)/%/equiv-route.pass: $(BUILD)/%/route.def
+	@$(call prove,$*,$(BUILD)/$*/route.equiv.v,route,--hold scan_en=0 --drop scan_out)
+	@touch $@
+
+equiv-routed: $(BUILD)/dtl_corr/equiv-route.pass views
+	@$(MAKE) --no-print-directory $(BUILD)/bislig_dtl/equiv-route.pass
+
 equiv: equiv-dtl_corr
 equiv-dtl_corr: $(BUILD)/dtl_corr/equiv-place.pass
 equiv-bislig_dtl: $(BUILD)/bislig_dtl/equiv-synth.pass
@@ -401,7 +409,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory budgets fourstate check-floorplan scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing
+	$(MAKE) --no-print-directory budgets fourstate check-floorplan equiv-routed scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing
 
 # Pictures for the documents, reduced from the routed layouts
 doc-images: pictures
