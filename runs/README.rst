@@ -60,6 +60,10 @@ S8   bislig_dtl  run 12  slack, electrical, clocks  +0.34379    +0.089413  FAIL,
 S9   bislig_dtl  run 13  slack, electrical, clocks  +0.42201    +0.086808  partial, all items pass
 S10  bislig_dtl  run 13  whole, with ``--record``   +0.422013   +0.086808  FAIL, six unread inputs
 S11  bislig_dtl  run 13  whole                      +0.422013   +0.086808  PASS
+S12  dtl_corr    run 5   whole, ``make signoff`` A  +0.953868   +0.054602  PASS
+S13  bislig_dtl  run 13  whole, ``make signoff`` A  +0.422013   +0.086808  PASS
+S14  dtl_corr    run 5   whole, ``make signoff`` B  +0.953868   +0.054602  PASS
+S15  bislig_dtl  run 13  whole, ``make signoff`` B  +0.422013   +0.086808  PASS
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -67,6 +71,11 @@ left out as for a release. It failed only the structure check, on six inputs tha
 not read (``paddr[1:0]``, ``penable`` and ``pprot[2:0]``). With these listed as allowed, with
 their reasons, S11 passed on the same layout in 26 minutes. S1 and S4 failed on rows of open
 items that no longer failed, and each of those rows was removed before the next run.
+
+S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
+folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for
+byte and passed at both levels and in all of the project's own checks. They are in the record
+*Sign-off from a clean checkout*.
 
 The stricter antenna check of both GDS files of record is in the record *Stricter antenna
 check*, and flat timing across both levels in the record *Flat timing*.
