@@ -308,8 +308,7 @@ Both levels are signed off, and the items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here
    * - DRC
-     - S11 took the kit's main DRC rules alone; the stricter antenna deck found
-       no marker in either GDS (record *Stricter antenna check*)
-   * - clean sign-off
-     - ``make signoff`` has not been run whole from a clean checkout, although
-       each of its parts has run on the layouts of record
+     - the top's sign-off runs take the kit's main DRC rules alone, and no
+       run has checked the kit's density rules at either level; the stricter
+       antenna deck found no marker in either GDS (record *Stricter antenna
+       check*)

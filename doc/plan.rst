@@ -856,15 +856,13 @@ Open items
 
    * - item
      - state
-   * - clean sign-off
-     - ``make signoff`` has not been run whole from a clean checkout. Each of
-       its parts has run on the layouts of record.
    * - port budgets
      - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
        timing measures every crossing with margin
    * - top DRC
-     - sign-off run S11 took the kit's main rules alone, and the extra rules
-       were run on the partition only
+     - the top's sign-off runs (S11, S13, S15) take the kit's main rules
+       alone, and the extra rules run on the partition only; the density
+       rules were run at neither level
    * - IR drop
      - the SRAM part rests on scalar power values, and the top is fed at every
        TopMetal2 strap pin in place of the chip's bumps
