@@ -308,7 +308,8 @@ Both levels are signed off, and the items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here
    * - DRC
-     - the top's sign-off runs take the kit's main DRC rules alone, and no
-       run has checked the kit's density rules at either level; the stricter
-       antenna deck found no marker in either GDS (record *Stricter antenna
-       check*)
+     - the top's sign-off runs take the kit's main DRC rules alone; the
+       partition fails the kit's minimum density rules without metal fill,
+       which the flow does not add (record *Density rules of the
+       partition*); the stricter antenna deck found no marker in either GDS
+       (record *Stricter antenna check*)

@@ -861,8 +861,9 @@ Open items
        timing measures every crossing with margin
    * - top DRC
      - the top's sign-off runs (S11, S13, S15) take the kit's main rules
-       alone, and the extra rules run on the partition only; the density
-       rules were run at neither level
+       alone, and the extra rules run on the partition only; the partition
+       fails the density rules without metal fill (record *Density rules of
+       the partition*), and the top was not checked for density
    * - IR drop
      - the SRAM part rests on scalar power values, and the top is fed at every
        TopMetal2 strap pin in place of the chip's bumps

@@ -127,6 +127,7 @@ Left out of these runs
 * The kit's extra DRC rules at the top (``[decks] extra_rules = false`` in
   ``signoff/bislig_dtl.toml``). They run at the partition in every whole run.
 * The kit's density rules, at both levels (``[decks] density`` is not set). The layouts hold
-  fill cells only and no metal fill.
+  fill cells only and no metal fill; the partition fails them (record *Density rules of the
+  partition*).
 * The stricter antenna deck, which was run once by hand on these same GDS files (record
   *Stricter antenna check*).
