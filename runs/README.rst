@@ -78,5 +78,6 @@ byte and passed at both levels and in all of the project's own checks. They are 
 *Sign-off from a clean checkout*.
 
 The stricter antenna check of both GDS files of record is in the record *Stricter antenna
-check*, a check of the partition's density in the record *Density rules of the partition*, and
+check*, the extra DRC rules at the top in the record *Extra DRC rules at the top*, a check of
+the partition's density in the record *Density rules of the partition*, and
 flat timing across both levels in the record *Flat timing*.

@@ -125,7 +125,8 @@ Left out of these runs
 ----------------------
 
 * The kit's extra DRC rules at the top (``[decks] extra_rules = false`` in
-  ``signoff/bislig_dtl.toml``). They run at the partition in every whole run.
+  ``signoff/bislig_dtl.toml``). They run at the partition in every whole run. A separate run
+  of them at the top is in the record *Extra DRC rules at the top*.
 * The kit's density rules, at both levels (``[decks] density`` is not set). The layouts hold
   fill cells only and no metal fill; the partition fails them (record *Density rules of the
   partition*).

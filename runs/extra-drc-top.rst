@@ -1,0 +1,36 @@
+Extra DRC rules at the top
+==========================
+
+Sources: e606b21 (the layout of run 13, ``final.gds`` 0ab4534343a2, with the partition's GDS
+e7a0e7f6b770).
+
+The top's sign-off configuration leaves out the kit's extra DRC rules (``[decks] extra_rules =
+false``), as sign-off does at a release above 10,000 cells. To check them all the same, the
+top's GDS was run once by hand through sign-off's DRC alone, with a copy of
+``signoff/bislig_dtl.toml`` in which ``extra_rules`` is true, as ``signoff run ... --only drc
+-j 4`` with its own output folder. The copy was not committed. Sign-off reads the partition as a
+black box here, since the partition's own whole runs passed the same rules.
+
+The main rules ran again and found no marker, as in S15. The extra rules run as six KLayout
+decks, four at a time here, on one core each:
+
+=====  ======================================  =======  ===============================
+deck   rules                                   markers  time
+=====  ======================================  =======  ===============================
+0      194 front-end rules (NW.a onwards)      0        8,575 s
+1      latch-up, LU.a                          0        1,374 s
+2      latch-up, LU.d                          0        807 s
+3      latch-up, LU.d1                         0        723 s
+4      latch-up, LU.c and LU.c1                \-       not finished after 180 minutes
+5      93 metal, via, fill and slot rules      0        472 s
+=====  ======================================  =======  ===============================
+
+The run ended after 185 minutes with::
+
+   ERROR drc          2 of 3 items passed, 11108 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+
+On the partition the same deck 4 took 2,656 s and deck 0 took 2,275 s, so deck 4 would likely
+need more than the 8,575 s that deck 0 took at the top; that was not tried. The latch-up rules
+LU.c and LU.c1 are therefore unchecked on the top's own area, and the other extra rules found
+no marker there. The run is not a sign-off result.
