@@ -107,3 +107,8 @@ max = 0
 [[goal]]
 figure = "bench_max_loop_update_cycles"
 max = 18
+
+# Frozen outline: four partitions in a row with their channels, and the north strip, about 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 6320000

@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Frozen outline at the 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1160000
