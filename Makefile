@@ -41,7 +41,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: all synth place equiv equiv-routed early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
-.PHONY: final views outlines pictures check-floorplan flat-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: final views outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
@@ -97,8 +97,8 @@ stage_files_floorplan = $(BUILD)/$(1)/synth.v constraints/$(1).sdc $(VIEWS_$(1))
 stage_files_gp = flow/$(1)/place.mk flow/scripts/scan_stitch.tcl
 stage_files_place = flow/scripts/write_placed_def.tcl
 stage_files_cts = flow/$(1)/cts.mk flow/scripts/cts_repair.tcl
-stage_files_grt = flow/$(1)/route.mk flow/scripts/edge_antennas.tcl
-stage_files_final = scripts/gds_dates.py
+stage_files_grt = flow/$(1)/route.mk flow/scripts/edge_antennas.tcl flow/scripts/decap_fill.tcl
+stage_files_final = flow/scripts/metal_fill.tcl flow/fill.json scripts/gds_dates.py
 
 $(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v FORCE
 	$(call stamp,$(call stage_files_floorplan,$*),$(PNR) $(PNR_THREADS) $(FLOW_HOME))
@@ -163,7 +163,11 @@ $(BUILD)/%/route.def: $(BUILD)/%/grt.def
 # Final database, DEF and GDS, which sign-off reads
 # The GDS loses the dates of the run, so that the same layout always gives the same file.
 $(BUILD)/%/final.def: $(BUILD)/%/final.sum $(BUILD)/%/route.def
-	$(call flow_stage,$*,final,do-finish do-gds)
+	@rm -f $(call results,$*)/6_1_fill.odb
+	$(call flow_stage,$*,fill,run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_fill.tcl RUN_LOG_NAME_STEM=6_1_fill)
+	@test -s $(call results,$*)/6_1_fill.odb || { tail -20 $(BUILD)/$*/flow_fill.log; exit 1; }
+	@grep "^fill:" $(BUILD)/$*/flow_fill.log
+	$(call flow_stage,$*,final,do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds)
 	@cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
 	@python3 scripts/gds_dates.py $(BUILD)/$*/final.gds
 	@cp $(call results,$*)/6_final.def $@
@@ -266,6 +270,38 @@ flat-timing:
 	[ -s $(FLAT_DIR)/summary.txt ] || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "flat-timing: passed, summary in $(FLAT_DIR)/summary.txt"; \
 	else echo "flat-timing: FAILED, summary in $(FLAT_DIR)/summary.txt"; exit 1; fi
+
+# Timing with and without metal fill, by the flow's own extraction
+# Sign-off's extraction leaves the fill out, so this bounds its effect: each level at the slow
+# and fast corners in both modes, then flat timing of both levels from the filled parasitics.
+FILL_TIMING_DIR = $(BUILD)/fill-timing
+FILL_TIMING_CORNERS = slow fast
+FILL_TIMING_FLAT_CORNER_slow = slow_1p08V_125C
+FILL_TIMING_FLAT_CORNER_fast = fast_1p32V_m40C
+
+fill_timing_session = echo "fill-timing: $(1), mode $(2) at the $(3) corner"; \
+	SIGNOFF_MODE=$(2) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/fill_timing.tcl CORNERS=$(3) \
+		FILL_TIMING_DIR=$(CURDIR)/$(FILL_TIMING_DIR)/$(1)/$(2) RUN_LOG_NAME_STEM=fill_timing_$(2)_$(3) \
+		> $(FILL_TIMING_DIR)/$(1)/$(2)_$(3).log 2>&1; \
+	grep -q "^$(2) $(3) setup" $(FILL_TIMING_DIR)/$(1)/$(2)/summary_$(2)_$(3).txt 2>/dev/null \
+		|| { tail -20 $(FILL_TIMING_DIR)/$(1)/$(2)_$(3).log; exit 1; };
+
+# Arguments: level, sign-off folder of that level
+fill_flat_inputs = mkdir -p $(FILL_TIMING_DIR)/flat-inputs/$(1)/layout $(FILL_TIMING_DIR)/flat-inputs/$(1)/parasitics; \
+	cp $(2)/layout/final.v $(FILL_TIMING_DIR)/flat-inputs/$(1)/layout/final.v; \
+	$(foreach corner,$(FILL_TIMING_CORNERS),cp $(FILL_TIMING_DIR)/$(1)/func/filled_$(corner).spef \
+		$(FILL_TIMING_DIR)/flat-inputs/$(1)/parasitics/$(FILL_TIMING_FLAT_CORNER_$(corner)).spef;)
+
+fill-timing:
+	@rm -rf $(FILL_TIMING_DIR)
+	@$(foreach level,$(LEVELS),$(foreach mode,$(FLAT_MODES),mkdir -p $(FILL_TIMING_DIR)/$(level); \
+		$(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_timing_session,$(level),$(mode),$(corner)))))
+	@cat $(FILL_TIMING_DIR)/*/*/summary_*.txt > $(FILL_TIMING_DIR)/summary.txt
+	@$(call fill_flat_inputs,bislig_dtl,$(FLAT_TOP_DIR)) $(call fill_flat_inputs,dtl_corr,$(FLAT_PARTITION_DIR))
+	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FILL_TIMING_DIR)/flat \
+		FLAT_TOP_DIR=$(FILL_TIMING_DIR)/flat-inputs/bislig_dtl FLAT_PARTITION_DIR=$(FILL_TIMING_DIR)/flat-inputs/dtl_corr
+	@echo "fill-timing: mode, corner, setup and hold without fill, with it, and the change (ns)"
+	@cat $(FILL_TIMING_DIR)/summary.txt
 
 # Pictures of the placed and routed levels that exist
 pictures:

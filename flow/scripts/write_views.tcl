@@ -125,6 +125,16 @@ if { $corner == "slow" } {
       lappend layers $name
     }
   }
+
+  # Leave the lanes' layer open
+  # On it the partition holds only fill, which keeps clear of the lanes, and the top places
+  # only its straps there, in the lanes. An obstruction would stop the top's grid from
+  # reaching the partition's pins below.
+  if { [info exists ::env(FILL_LANES)] } {
+    foreach {layer_name lane_edge lane_width lane_pitch} $::env(FILL_LANES) {
+      set layers [lsearch -all -inline -not -exact $layers $layer_name]
+    }
+  }
   set section [list "  OBS"]
   set pieces 0
   foreach name $layers {
