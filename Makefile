@@ -41,7 +41,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: all synth place equiv equiv-routed early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
-.PHONY: final views outlines pictures check-floorplan flat-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: final views handoff outlines pictures check-floorplan flat-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
@@ -267,6 +267,61 @@ flat-timing:
 	if [ $$failed -eq 0 ]; then echo "flat-timing: passed, summary in $(FLAT_DIR)/summary.txt"; \
 	else echo "flat-timing: FAILED, summary in $(FLAT_DIR)/summary.txt"; exit 1; fi
 
+# Hand-off views of the top, from the databases and GDS of record
+# The layouts are named by their full paths, so that make takes them as they are and never
+# starts a layout stage from here.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_RULES = $(KIT)/rcx_patterns.rules
+HANDOFF_GDS = $(CURDIR)/$(BUILD)/bislig_dtl/final.gds
+HANDOFF_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_VIEWS)
+handoff_db = $(call results,$(1))/6_final.odb
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,bislig_dtl.gds bislig_dtl.lef dtl_corr.lef \
+	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
+	$(foreach corner,$(HANDOFF_CORNERS),dtl_corr_$(corner).lib))
+
+# Router session of the hand-off, with its log
+# Arguments: what it writes, log name, script, environment
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: $(1) (log in $(HANDOFF_WORK)/$(2).log)"
+	@$(4) $(PNR) $(PNR_FLAGS) $(3) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$(2).log; rm -f $@; exit 1; }
+endef
+
+# Netlists and parasitics of each level, and the top's abstract
+define handoff_level
+$(HANDOFF)/$(1).v: $(call handoff_db,$(1)) flow/scripts/handoff_level.tcl
+	$$(call handoff_session,netlists and parasitics of $(1)$(if $(2), and its abstract),$(1),flow/scripts/handoff_level.tcl,\
+		HANDOFF_NAME=$(1) HANDOFF_DB=$$< HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES=$(HANDOFF_RULES) \
+		HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_ABSTRACT=$(if $(2),1,0))
+
+$(addprefix $(HANDOFF)/$(1),.pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(if $(2),.lef)): $(HANDOFF)/$(1).v ;
+endef
+$(eval $(call handoff_level,dtl_corr,))
+$(eval $(call handoff_level,bislig_dtl,abstract))
+
+# GDS, checked for one top cell that holds the four partitions
+$(HANDOFF)/bislig_dtl.gds: $(HANDOFF_GDS) scripts/handoff.py
+	@python3 scripts/handoff.py gds $< $@ --top bislig_dtl --partition dtl_corr --copies 4
+
+# Partition's own views
+$(HANDOFF)/dtl_corr_%.lib: $(HANDOFF_PARTITION_VIEWS)/dtl_corr_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/dtl_corr.lef: $(HANDOFF_PARTITION_VIEWS)/dtl_corr.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every view present and not empty, listed with its checksum
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) FORCE
+	@python3 scripts/handoff.py manifest $@ $(HANDOFF_FILES)
+
+handoff: $(HANDOFF)/MANIFEST
+
 # Pictures of the placed and routed levels that exist
 pictures:
 	python3 scripts/layout_pictures.py
@@ -418,4 +473,4 @@ doc-images: pictures
 	convert $(BUILD)/dtl_corr_routed.png -resize 480x doc/images/dtl_corr.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff handoff)
