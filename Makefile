@@ -273,14 +273,21 @@ flat-timing:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
+HANDOFF_COMPARED = slow fast
 HANDOFF_RULES = $(KIT)/rcx_patterns.rules
 HANDOFF_GDS = $(CURDIR)/$(BUILD)/bislig_dtl/final.gds
 HANDOFF_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_VIEWS)
 handoff_db = $(call results,$(1))/6_final.odb
 
+# Libraries of each corner, the partition aside
+HANDOFF_LIBS_slow = $(FLAT_LIBS_slow_1p08V_125C)
+HANDOFF_LIBS_typ = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib $(KIT)/lib/$(COEF_SRAM)_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast = $(FLAT_LIBS_fast_1p32V_m40C)
+
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bislig_dtl.gds bislig_dtl.lef dtl_corr.lef \
-	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef)) \
-	$(foreach corner,$(HANDOFF_CORNERS),dtl_corr_$(corner).lib))
+	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)))
+HANDOFF_CHECKS = $(HANDOFF_WORK)/liberty.rst
 
 # Router session of the hand-off, with its log
 # Arguments: what it writes, log name, script, environment
@@ -316,8 +323,23 @@ $(HANDOFF)/dtl_corr.lef: $(HANDOFF_PARTITION_VIEWS)/dtl_corr.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Timing view of the top at each corner, from the flat layout of both levels
+# The same session times the block's own ports, and a second one times the view's under the
+# same constraints.
+$(HANDOFF)/bislig_dtl_%.lib: $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr.v bislig_dtl_%.spef dtl_corr_%.spef) \
+		constraints/bislig_dtl.sdc flow/scripts/handoff_liberty.tcl flow/scripts/handoff_view.tcl flow/scripts/port_slack.tcl
+	$(call handoff_session,timing view of bislig_dtl at the $* corner,liberty_$*,flow/scripts/handoff_liberty.tcl,\
+		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_PARTITION=dtl_corr HANDOFF_OUT=$(HANDOFF) \
+		HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_block_$*.tsv)
+	$(call handoff_session,port timing of the view at the $* corner,view_$*,flow/scripts/handoff_view.tcl,\
+		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+		HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_view_$*.tsv)
+
+$(HANDOFF_WORK)/liberty.rst: $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF)/bislig_dtl_$(corner).lib) scripts/handoff.py
+	@python3 scripts/handoff.py liberty $(HANDOFF_WORK) $@ --corners $(HANDOFF_COMPARED)
+
 # Every view present and not empty, listed with its checksum
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) FORCE
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) FORCE
 	@python3 scripts/handoff.py manifest $@ $(HANDOFF_FILES)
 
 handoff: $(HANDOFF)/MANIFEST

@@ -2,6 +2,7 @@
 # Hand-off checks
 
 import argparse
+import csv
 import hashlib
 import shutil
 import subprocess
@@ -9,6 +10,19 @@ import sys
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
+
+# Port groups of the top, in the order of the integration notes
+GROUPS = [
+    ("``w_*``", "in", lambda port: port.startswith("w_")),
+    ("``e_*``", "out", lambda port: port.startswith("e_")),
+    ("APB inputs", "in", lambda port: port.split("[")[0] in
+     {"psel", "penable", "pwrite", "paddr", "pprot", "pstrb", "pwdata"}),
+    ("APB outputs", "out", lambda port: port.split("[")[0] in {"prdata", "pready", "pslverr"}),
+    ("``scan_en``, ``test_mode``, ``scan_in``", "in",
+     lambda port: port.split("[")[0] in {"scan_en", "test_mode", "scan_in"}),
+    ("``scan_out``", "out", lambda port: port.startswith("scan_out")),
+    ("``rst_n``, ``presetn``", "in", lambda port: port in {"rst_n", "presetn"}),
+]
 
 
 def say(text):
@@ -40,6 +54,82 @@ def check_gds(args):
         f"{copies} copies of {args.partition}, {layout.cells()} cells")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     shutil.copyfile(args.gds, args.out)
+
+
+def read_slack(path):
+    slack = {}
+    with open(path, newline="") as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            values = [float(row[key]) if row[key] else None for key in ("setup_ns", "hold_ns")]
+            slack[row["port"]] = (row["direction"], *values)
+    if not slack:
+        fail(f"{path} lists no ports")
+    return slack
+
+
+def difference(block, view, sign):
+    if block is None and view is None:
+        return None
+    if block is None or view is None:
+        return "one-sided"
+    return sign * (block - view)
+
+
+def compare_liberty(args):
+    # Turn slack into port timing
+    # Under the same constraints, a port's setup or hold time, or its clock-to-output time,
+    # moves against its slack, except the early clock-to-output, which moves with its hold slack.
+    quantities = {"in": [("setup", 0, 1), ("hold", 1, 1)],
+                  "out": [("clock to output, late", 0, 1), ("clock to output, early", 1, -1)]}
+    corners = args.corners
+    slack = {corner: (read_slack(args.folder / f"ports_block_{corner}.tsv"),
+                      read_slack(args.folder / f"ports_view_{corner}.tsv")) for corner in corners}
+    for corner, (block, view) in slack.items():
+        if set(block) != set(view):
+            fail(f"the block and the view differ in their ports at {corner}")
+    rows = []
+    one_sided = []
+    compared = 0
+    for label, direction, member in GROUPS:
+        for quantity, column, sign in quantities[direction]:
+            cells = []
+            for corner in corners:
+                block, view = slack[corner]
+                worst = None
+                for port in sorted(block):
+                    if block[port][0] != direction or not member(port):
+                        continue
+                    change = difference(block[port][1 + column], view[port][1 + column], sign)
+                    if change is None:
+                        continue
+                    if change == "one-sided":
+                        one_sided.append(f"{port} {quantity} at {corner}")
+                        continue
+                    compared += 1
+                    if worst is None or abs(change) > abs(worst[0]):
+                        worst = (change, port)
+                if worst is None:
+                    cells.append("not timed")
+                else:
+                    picoseconds = round(worst[0] * 1000, 1) + 0.0
+                    cells.append(f"{picoseconds:+.1f} ({worst[1]})" if picoseconds else f"0.0 ({worst[1]})")
+            if any(cell != "not timed" for cell in cells):
+                rows.append([label, quantity] + cells)
+    if not compared:
+        fail("no port was timed in both the block and the view")
+
+    header = ["ports", "timing"] + [f"{corner}, ps (port)" for corner in corners]
+    widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    table = "\n".join(lines) + "\n"
+    args.out.write_text(table)
+    print(table, end="")
+    say(f"{compared} port timings compared, largest difference of each group in {args.out}")
+    if one_sided:
+        fail(f"timed on one side only: {', '.join(one_sided[:10])}")
 
 
 def git(*words):
@@ -75,6 +165,12 @@ def main():
     gds.add_argument("--partition", required=True)
     gds.add_argument("--copies", type=int, required=True)
     gds.set_defaults(run=check_gds)
+
+    liberty = commands.add_parser("liberty", help="compare the port timing of the views with the block's")
+    liberty.add_argument("folder", type=Path)
+    liberty.add_argument("out", type=Path)
+    liberty.add_argument("--corners", nargs="+", required=True)
+    liberty.set_defaults(run=compare_liberty)
 
     manifest = commands.add_parser("manifest", help="check the views and list them")
     manifest.add_argument("out", type=Path)
