@@ -274,6 +274,7 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_COMPARED = slow fast
+HANDOFF_MODES = func shift
 HANDOFF_RULES = $(KIT)/rcx_patterns.rules
 HANDOFF_GDS = $(CURDIR)/$(BUILD)/bislig_dtl/final.gds
 HANDOFF_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_VIEWS)
@@ -286,8 +287,9 @@ HANDOFF_LIBS_typ = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 HANDOFF_LIBS_fast = $(FLAT_LIBS_fast_1p32V_m40C)
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bislig_dtl.gds bislig_dtl.lef dtl_corr.lef \
-	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)))
-HANDOFF_CHECKS = $(HANDOFF_WORK)/liberty.rst
+	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)) \
+	$(foreach mode,$(HANDOFF_MODES),bislig_dtl_$(mode).sdc))
+HANDOFF_CHECKS = $(HANDOFF_WORK)/liberty.rst $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).pass)
 
 # Router session of the hand-off, with its log
 # Arguments: what it writes, log name, script, environment
@@ -337,6 +339,28 @@ $(HANDOFF)/bislig_dtl_%.lib: $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr.v bis
 
 $(HANDOFF_WORK)/liberty.rst: $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF)/bislig_dtl_$(corner).lib) scripts/handoff.py
 	@python3 scripts/handoff.py liberty $(HANDOFF_WORK) $@ --corners $(HANDOFF_COMPARED)
+
+# Standalone constraints of each mode, written by the timer on the routed top
+# The top's SPEF files hold one extraction at every corner, so the slow one serves both.
+handoff_sdc_env = HANDOFF_MODE=$(1) HANDOFF_DB=$(call handoff_db,bislig_dtl) HANDOFF_SPEF=$(HANDOFF)/bislig_dtl_slow.spef \
+	HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_slow) $(HANDOFF)/dtl_corr_slow.lib" \
+	HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_fast) $(HANDOFF)/dtl_corr_fast.lib"
+
+$(HANDOFF)/bislig_dtl_%.sdc: $(call handoff_db,bislig_dtl) $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr_slow.lib dtl_corr_fast.lib) \
+		constraints/bislig_dtl.sdc flow/scripts/handoff_sdc.tcl
+	$(call handoff_session,constraints of mode $*,sdc_$*,flow/scripts/handoff_sdc.tcl,\
+		$(call handoff_sdc_env,$*) HANDOFF_STEP=write HANDOFF_PROJECT_SDC=constraints/bislig_dtl.sdc \
+		HANDOFF_SDC=$@ HANDOFF_SLACK=$(HANDOFF_WORK)/sdc_$*.written)
+
+# Read each mode's constraints back on the routed top, which must give the same worst slack
+# A file that fails is moved aside, so that the next call writes it again.
+$(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF)/bislig_dtl_%.sdc scripts/handoff.py
+	@rm -f $@
+	$(call handoff_session,constraints of mode $* read back,sdc_$*_readback,flow/scripts/handoff_sdc.tcl,\
+		$(call handoff_sdc_env,$*) HANDOFF_STEP=check HANDOFF_SDC=$< HANDOFF_SLACK=$(HANDOFF_WORK)/sdc_$*.readback)
+	@python3 scripts/handoff.py slack $< $(HANDOFF_WORK)/sdc_$*.written $(HANDOFF_WORK)/sdc_$*.readback \
+		|| { mv -f $< $(HANDOFF_WORK)/bislig_dtl_$*.rejected.sdc; exit 1; }
+	@touch $@
 
 # Every view present and not empty, listed with its checksum
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) FORCE

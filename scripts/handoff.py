@@ -132,6 +132,15 @@ def compare_liberty(args):
         fail(f"timed on one side only: {', '.join(one_sided[:10])}")
 
 
+def compare_slack(args):
+    written = args.written.read_text().split()
+    readback = args.readback.read_text().split()
+    say(f"written:   {' '.join(written)}")
+    say(f"read back: {' '.join(readback)}")
+    if written != readback:
+        fail(f"{args.sdc} does not time the top as the project's constraints do")
+
+
 def git(*words):
     return subprocess.run(["git", *words], cwd=REPO, capture_output=True, text=True, check=True).stdout.strip()
 
@@ -171,6 +180,12 @@ def main():
     liberty.add_argument("out", type=Path)
     liberty.add_argument("--corners", nargs="+", required=True)
     liberty.set_defaults(run=compare_liberty)
+
+    slack = commands.add_parser("slack", help="compare the slack of the written constraints with the project's")
+    slack.add_argument("sdc", type=Path)
+    slack.add_argument("written", type=Path)
+    slack.add_argument("readback", type=Path)
+    slack.set_defaults(run=compare_slack)
 
     manifest = commands.add_parser("manifest", help="check the views and list them")
     manifest.add_argument("out", type=Path)
