@@ -506,11 +506,12 @@ scan-sim:
 
 # Sign-off of every level from a clean build, with the project's own checks after it
 signoff:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat handoff)
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory budgets fourstate check-floorplan equiv-routed scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing
+	$(MAKE) --no-print-directory handoff
 
 # Pictures for the documents, reduced from the routed layouts
 doc-images: pictures
