@@ -37,51 +37,162 @@ on TopMetal2, so no chip-level wire can cross it.
 Hand-off views
 --------------
 
-The Makefile builds each level in stages, up to ``make final-dtl_corr`` and
-``make final-bislig_dtl``, and ``make views`` writes the partition's views
-from its routed database. Both levels have been routed and signed off. The
-views below come from the layouts of record, run 5 of the partition and run 13
-of the top, and from the whole sign-off runs S5 and S11 that passed on them
-(run numbers as in *Layout runs*).
+``make handoff`` writes the block's views to ``build/handoff`` from the layouts
+of record: the final database of each level (``6_final.odb`` in the flow's
+results folder) and the top's merged GDS. It takes about a minute, and
+``make signoff`` runs it last, after the layouts have been rebuilt and signed
+off. The views are built and never committed. ``build/handoff/MANIFEST`` lists
+every file with its size and SHA-256 checksum, under the commit that built it.
+The views of the current layouts are recorded in *Hand-off views* under
+``runs/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 16 42 42
 
    * - view
-     - file and target
-     - state
+     - files
+     - source
    * - GDS
-     - ``build/bislig_dtl/final.gds`` (``make final-bislig_dtl``), with the
-       partition's ``build/dtl_corr/final.gds`` merged in
-     - built, DRC and LVS clean in S11 with the kit's main rules
-   * - DEF
-     - ``build/bislig_dtl/final.def``, from the same target
-     - built
-   * - LEF
-     - ``build/dtl_corr/views/dtl_corr.lef`` (``make views``), none for the
-       top
-     - built for the partition only
-   * - Liberty
-     - ``build/dtl_corr/views/dtl_corr_slow.lib``, ``_typ.lib`` and
-       ``_fast.lib`` (``make views``), none for the top
-     - built for the partition only
-   * - netlist
-     - ``build/bislig_dtl/synth.v`` (``make synth``), and
-       ``build/bislig_dtl/scan/netlist.v`` from the routed database for the
-       scan simulation. Sign-off writes the routed netlist to
-       ``build/signoff/bislig_dtl/layout/final.v``.
-     - built
-   * - SPEF
-     - ``build/signoff/bislig_dtl/parasitics/CORNER.spef`` at the slow,
-       typical and fast corners, written by sign-off. No target of the
-       Makefile writes it.
-     - built by S11
-   * - SDC
-     - ``constraints/bislig_dtl.sdc``, read with ``SIGNOFF_MODE`` set to
-       ``func`` or ``shift``
-     - in the repository. It sources the sign-off command's ``sdc.tcl`` to
-       place the budgets at the mean clock arrival.
+     - ``bislig_dtl.gds``
+     - ``build/bislig_dtl/final.gds``, the top with the partition's GDS merged
+       into each of the four copies
+   * - abstract
+     - ``bislig_dtl.lef``
+     - the top's final database
+   * - timing
+     - ``bislig_dtl_slow.lib``, ``bislig_dtl_typ.lib``, ``bislig_dtl_fast.lib``
+     - the flat top, from the netlists and parasitics below
+   * - netlists
+     - ``bislig_dtl.v``, ``dtl_corr.v``, and ``bislig_dtl.pg.v``,
+       ``dtl_corr.pg.v`` with supply pins
+     - the final database of each level
+   * - parasitics
+     - ``bislig_dtl_CORNER.spef``, ``dtl_corr_CORNER.spef`` for ``slow``,
+       ``typ`` and ``fast``
+     - the flow's extraction of each final database
+   * - constraints
+     - ``bislig_dtl_func.sdc``, ``bislig_dtl_shift.sdc``
+     - ``constraints/bislig_dtl.sdc``, written out by the timer
+   * - partition
+     - ``dtl_corr.lef``, ``dtl_corr_slow.lib``, ``dtl_corr_typ.lib``,
+       ``dtl_corr_fast.lib``
+     - copies of ``build/dtl_corr/views`` (``make views``)
+
+The target fails when a session fails, when a view is missing or empty, and
+when a check below does not pass. Set ``PNR_THREADS`` on the make line to
+bound the threads of each session.
+
+GDS and abstract
+~~~~~~~~~~~~~~~~
+
+The GDS is checked to hold exactly one top cell, ``bislig_dtl``, which places
+the laid-out ``dtl_corr`` cell four times.
+
+The abstract gives the block's size, its signal pins on the layers of the
+table in *Placing the block*, and ``VDD`` and ``VSS`` as TopMetal2 pins, one
+shape for each strap. Every metal layer from Metal1 to TopMetal2, and every
+cut layer between them, is obstructed over the whole block, so you can route
+nothing across it. Each pin has a hole in the obstruction of its layer, the
+size of its shape grown by the layer's spacing, so that your router can reach
+it. The hole of a supply strap runs on to the west and east edges of the
+block, where you join the straps. The target fails if a signal pin does not
+touch the block's edge or a supply pin is missing.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists hold every cell of the layout, fill cells and antenna diodes
+included. Use the ``.pg.v`` files, which connect the supply pins of every
+cell, for LVS at chip level, and the others for simulation and timing. The
+top's netlist instantiates ``u_corr0`` to ``u_corr3`` and does not define
+``dtl_corr``, so read ``dtl_corr.v`` or ``dtl_corr.pg.v`` with it.
+
+The parasitics come from the extraction that the flow's final report runs,
+with the platform's rules (``rcx_patterns.rules``). These rules hold a single
+process corner, so the slow, typical and fast files of a level hold the same
+extraction, and the corners differ in their libraries alone. To time the block
+flat, read the partition's file for each copy with ``read_spef -path``.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's Liberty view is written in a session of its own, with that
+corner's libraries alone, because with several corners loaded the fast view
+gets the slow clock-to-output. The block is read flat: the top's netlist is
+linked with the partition's routed netlist under each copy, and each level's
+SPEF is read. The constraints are those of the layout flow, with
+``SIGNOFF_MODE`` unset and ``PORT_DRIVERS=0``, as for the partition's views.
+The clocks run at their functional periods, ``scan_en`` is free and
+``test_mode`` is held low, so ``test_mode`` has no arcs in the view. Its
+timing in scan shift is in ``bislig_dtl_shift.sdc``. No driving cell is
+counted into the arcs. The clock tree's insertion is given as clock tree path
+arcs on ``clk`` and ``pclk``, which count only on a propagated clock.
+
+The same session times every data port of the flat block, and a second session
+times one copy of the written view under the same constraints. The table gives
+the largest difference of each group of ports, as the view's time less the
+block's, with the port where it occurs. A setup or hold time that grows, a late
+clock-to-output that grows and an early clock-to-output that shrinks are on
+the safe side.
+
+=======================================  ======================  ===================  ===================
+ports                                    timing                  slow, ps (port)      fast, ps (port)
+=======================================  ======================  ===================  ===================
+``w_*``                                  setup                   0.0 (w_fb_i[3])      0.0 (w_fb_i[11])
+``w_*``                                  hold                    0.0 (w_fb_i[3])      0.0 (w_fb_q[10])
+``e_*``                                  clock to output, late   +7.3 (e_ref_q[1])    +1.4 (e_ref_i[9])
+``e_*``                                  clock to output, early  -3.0 (e_fb_q[10])    -1.5 (e_fb_q[10])
+APB inputs                               setup                   +2.0 (paddr[6])      +2.5 (paddr[6])
+APB inputs                               hold                    0.0 (pwdata[10])     0.0 (paddr[5])
+APB outputs                              clock to output, late   +0.6 (prdata[13])    +0.5 (prdata[2])
+APB outputs                              clock to output, early  0.0 (prdata[29])     0.0 (prdata[12])
+``scan_en``, ``test_mode``, ``scan_in``  setup                   -232.5 (scan_en)     -43.0 (scan_en)
+``scan_en``, ``test_mode``, ``scan_in``  hold                    0.0 (scan_in[4])     0.0 (scan_in[10])
+``scan_out``                             clock to output, late   +7.5 (scan_out[17])  +0.7 (scan_out[15])
+``scan_out``                             clock to output, early  -2.9 (scan_out[2])   -1.4 (scan_out[1])
+``rst_n``, ``presetn``                   setup                   -234.1 (presetn)     -107.7 (presetn)
+=======================================  ======================  ===================  ===================
+
+On clocked paths the view is within 7.5 ps of the block. The ``scan_en`` and
+reset rows differ because their worst paths are bounded by
+``set_max_delay -ignore_clock_latency``: ``scan_en`` into the ``pclk``
+registers, and the resets into their synchronizers. The block times these
+bounds without the clock's insertion, while the view's arcs count it, so the
+view is optimistic there by up to 234 ps at the slow corner. Under the same
+constraints these paths keep over 3.5 ns of slack in the block. The view also
+leaves out the exceptions that name ``-to``, which are the bounds and hold
+false paths between ``clk`` and ``pclk`` inside the block.
+
+Constraints
+~~~~~~~~~~~
+
+For each mode, a session reads ``constraints/bislig_dtl.sdc`` on the routed
+top, with the partitions by their own views at the slow and fast corners and
+the extracted parasitics, and writes it out with ``write_sdc``. The written
+file holds numbers and object names alone, with no Tcl and no call to the
+sign-off command's ``sdc.tcl``. Each port budget is a ``set_input_delay`` or
+``set_output_delay`` with a ``-reference_pin`` at the top's register nearest
+the mean clock arrival, chosen when the file was written, and both clocks are
+propagated. The reference registers belong to the top itself, so the file
+also names only objects that exist when the partitions are read flat, but it
+has been checked with the partitions' views alone.
+
+A fresh session then reads the written file alone on the routed top, and the
+target fails unless it gives the same worst setup and hold slack as the
+project's constraints, to 0.1 ps. A failing file is moved to
+``build/handoff/work`` so that the next call writes it again. On the layouts of
+record both modes read back equal:
+
+=========  ==========================  =========================
+mode       worst setup slack (ns)      worst hold slack (ns)
+=========  ==========================  =========================
+``func``   +0.4424                     +0.0952
+``shift``  +1.1195                     +0.0952
+=========  ==========================  =========================
+
+These figures come from the flow's extraction. Sign-off extracts the layout
+with its own settings and gives +0.422 ns and +0.087 ns (S11).
 
 Clocks and resets
 -----------------
@@ -296,12 +407,6 @@ Both levels are signed off, and the items below remain open for integration.
 
    * - item
      - effect on integration
-   * - hand-off views
-     - no target writes the top's LEF and Liberty, and its SPEF comes only
-       from a sign-off run
-   * - SDC
-     - the constraints source the sign-off command's ``sdc.tcl``, and a
-       standalone SDC is still to be written for the chip
    * - scan
      - the chains are stitched and simulated, but no test patterns exist
    * - IR drop

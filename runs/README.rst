@@ -80,4 +80,5 @@ byte and passed at both levels and in all of the project's own checks. They are 
 The stricter antenna check of both GDS files of record is in the record *Stricter antenna
 check*, the extra DRC rules at the top in the record *Extra DRC rules at the top*, a check of
 the partition's density in the record *Density rules of the partition*, and
-flat timing across both levels in the record *Flat timing*.
+flat timing across both levels in the record *Flat timing*. The views for chip integration that
+``make handoff`` writes from the layouts of record are in the record *Hand-off views*.
