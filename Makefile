@@ -6,6 +6,7 @@ BUILD = build
 LEVELS = dtl_corr bislig_dtl
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
+SIGNOFF_FLAGS =
 
 # Kit views at the slow corner
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,7 +42,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: all synth place equiv equiv-routed early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
-.PHONY: final views outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: final views handoff outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
@@ -302,6 +303,106 @@ fill-timing:
 		FLAT_TOP_DIR=$(FILL_TIMING_DIR)/flat-inputs/bislig_dtl FLAT_PARTITION_DIR=$(FILL_TIMING_DIR)/flat-inputs/dtl_corr
 	@echo "fill-timing: mode, corner, setup and hold without fill, with it, and the change (ns)"
 	@cat $(FILL_TIMING_DIR)/summary.txt
+# Hand-off views of the top, from the databases and GDS of record
+# The layouts are named by their full paths, so that make takes them as they are and never
+# starts a layout stage from here.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_COMPARED = slow fast
+HANDOFF_MODES = func shift
+HANDOFF_RULES = $(KIT)/rcx_patterns.rules
+HANDOFF_GDS = $(CURDIR)/$(BUILD)/bislig_dtl/final.gds
+HANDOFF_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_VIEWS)
+handoff_db = $(call results,$(1))/6_final.odb
+
+# Libraries of each corner, the partition aside
+HANDOFF_LIBS_slow = $(FLAT_LIBS_slow_1p08V_125C)
+HANDOFF_LIBS_typ = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib $(KIT)/lib/$(COEF_SRAM)_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast = $(FLAT_LIBS_fast_1p32V_m40C)
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,bislig_dtl.gds bislig_dtl.lef dtl_corr.lef \
+	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)) \
+	$(foreach mode,$(HANDOFF_MODES),bislig_dtl_$(mode).sdc))
+HANDOFF_CHECKS = $(HANDOFF_WORK)/liberty.rst $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).pass)
+
+# Router session of the hand-off, with its log
+# Arguments: what it writes, log name, script, environment
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: $(1) (log in $(HANDOFF_WORK)/$(2).log)"
+	@$(4) $(PNR) $(PNR_FLAGS) $(3) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$(2).log; rm -f $@; exit 1; }
+endef
+
+# Netlists and parasitics of each level, and the top's abstract
+define handoff_level
+$(HANDOFF)/$(1).v: $(call handoff_db,$(1)) flow/scripts/handoff_level.tcl
+	$$(call handoff_session,netlists and parasitics of $(1)$(if $(2), and its abstract),$(1),flow/scripts/handoff_level.tcl,\
+		HANDOFF_NAME=$(1) HANDOFF_DB=$$< HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES=$(HANDOFF_RULES) \
+		HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_ABSTRACT=$(if $(2),1,0))
+
+$(addprefix $(HANDOFF)/$(1),.pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(if $(2),.lef)): $(HANDOFF)/$(1).v ;
+endef
+$(eval $(call handoff_level,dtl_corr,))
+$(eval $(call handoff_level,bislig_dtl,abstract))
+
+# GDS, checked for one top cell that holds the four partitions
+$(HANDOFF)/bislig_dtl.gds: $(HANDOFF_GDS) scripts/handoff.py
+	@python3 scripts/handoff.py gds $< $@ --top bislig_dtl --partition dtl_corr --copies 4
+
+# Partition's own views
+$(HANDOFF)/dtl_corr_%.lib: $(HANDOFF_PARTITION_VIEWS)/dtl_corr_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/dtl_corr.lef: $(HANDOFF_PARTITION_VIEWS)/dtl_corr.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Timing view of the top at each corner, from the flat layout of both levels
+# The same session times the block's own ports, and a second one times the view's under the
+# same constraints.
+$(HANDOFF)/bislig_dtl_%.lib: $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr.v bislig_dtl_%.spef dtl_corr_%.spef) \
+		constraints/bislig_dtl.sdc flow/scripts/handoff_liberty.tcl flow/scripts/handoff_view.tcl flow/scripts/port_slack.tcl
+	$(call handoff_session,timing view of bislig_dtl at the $* corner,liberty_$*,flow/scripts/handoff_liberty.tcl,\
+		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_PARTITION=dtl_corr HANDOFF_OUT=$(HANDOFF) \
+		HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_block_$*.tsv)
+	$(call handoff_session,port timing of the view at the $* corner,view_$*,flow/scripts/handoff_view.tcl,\
+		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
+		HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_view_$*.tsv)
+
+$(HANDOFF_WORK)/liberty.rst: $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF)/bislig_dtl_$(corner).lib) scripts/handoff.py
+	@python3 scripts/handoff.py liberty $(HANDOFF_WORK) $@ --corners $(HANDOFF_COMPARED)
+
+# Standalone constraints of each mode, written by the timer on the routed top
+# The top's SPEF files hold one extraction at every corner, so the slow one serves both.
+handoff_sdc_env = HANDOFF_MODE=$(1) HANDOFF_DB=$(call handoff_db,bislig_dtl) HANDOFF_SPEF=$(HANDOFF)/bislig_dtl_slow.spef \
+	HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_slow) $(HANDOFF)/dtl_corr_slow.lib" \
+	HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_fast) $(HANDOFF)/dtl_corr_fast.lib"
+
+$(HANDOFF)/bislig_dtl_%.sdc: $(call handoff_db,bislig_dtl) $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr_slow.lib dtl_corr_fast.lib) \
+		constraints/bislig_dtl.sdc flow/scripts/handoff_sdc.tcl
+	$(call handoff_session,constraints of mode $*,sdc_$*,flow/scripts/handoff_sdc.tcl,\
+		$(call handoff_sdc_env,$*) HANDOFF_STEP=write HANDOFF_PROJECT_SDC=constraints/bislig_dtl.sdc \
+		HANDOFF_SDC=$@ HANDOFF_SLACK=$(HANDOFF_WORK)/sdc_$*.written)
+
+# Read each mode's constraints back on the routed top, which must give the same worst slack
+# A file that fails is moved aside, so that the next call writes it again.
+$(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF)/bislig_dtl_%.sdc scripts/handoff.py
+	@rm -f $@
+	$(call handoff_session,constraints of mode $* read back,sdc_$*_readback,flow/scripts/handoff_sdc.tcl,\
+		$(call handoff_sdc_env,$*) HANDOFF_STEP=check HANDOFF_SDC=$< HANDOFF_SLACK=$(HANDOFF_WORK)/sdc_$*.readback)
+	@python3 scripts/handoff.py slack $< $(HANDOFF_WORK)/sdc_$*.written $(HANDOFF_WORK)/sdc_$*.readback \
+		|| { mv -f $< $(HANDOFF_WORK)/bislig_dtl_$*.rejected.sdc; exit 1; }
+	@touch $@
+
+# Every view present and not empty, listed with its checksum
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) FORCE
+	@python3 scripts/handoff.py manifest $@ $(HANDOFF_FILES)
+
+handoff: $(HANDOFF)/MANIFEST
 
 # Pictures of the placed and routed levels that exist
 pictures:
@@ -441,11 +542,12 @@ scan-sim:
 
 # Sign-off of every level from a clean build, with the project's own checks after it
 signoff:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat fill-timing handoff)
 	$(MAKE) --no-print-directory final
-	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory budgets fourstate check-floorplan equiv-routed scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing
+	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory budgets fourstate check-floorplan equiv-routed scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing fill-timing
+	$(MAKE) --no-print-directory handoff
 
 # Pictures for the documents, reduced from the routed layouts
 doc-images: pictures
@@ -454,4 +556,4 @@ doc-images: pictures
 	convert $(BUILD)/dtl_corr_routed.png -resize 480x doc/images/dtl_corr.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff handoff)
