@@ -81,3 +81,4 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # runs keep them.
 [decks]
 extra_rules = false
+density = true

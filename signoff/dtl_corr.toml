@@ -123,3 +123,7 @@ output_ns = [0.0, 12.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Design rule decks, with the density rules on the filled layout
+[decks]
+density = true
