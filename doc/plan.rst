@@ -257,6 +257,10 @@ The partition is sized from its synthesized netlist by
    * - starting utilization
      - 47.93%
 
+This outline is frozen, and the specification holds it as a goal: a die of at
+most 1,160,000 um2 (``die_area_um2``), against the 1,149,246 um2 of the die
+above.
+
 The aspect of 1.30 sets the shape of the top. Four partitions in a row with
 the strip above them come to 2.46:1, close to the 2.5:1 that the outline asks
 for. The 48% start leaves room for the broadcast trees and the hold buffers of
@@ -414,6 +418,9 @@ partition outline and writes ``flow/bislig_dtl/outline.mk``:
      - 2.46:1
    * - core
      - 3,894.24 x 1,572.48 um, 6,123,615 um2
+
+This outline is frozen too, and the specification holds the top to a die of
+at most 6,320,000 um2 (``die_area_um2``), against the 6,259,408 um2 above.
 
 The partitions are placed in R0 at x = 19.68, 1,000.80, 1,981.92 and 2,963.04
 um, a pitch of 981.12 um, with ``u_corr0`` at the west. A keep-out of 5 um
@@ -588,6 +595,48 @@ from the power of the typical corner, so the SRAM part of these figures
 remains an estimate. So does the power, which S11 gives as 178.3 mW for the
 block at the typical corner on the testbench's workload, 152.3 mW of it in the
 macros, and S5 as 35.7 mW for each partition.
+
+Fill
+----
+
+Both levels are filled in the flow, so that the kit's density rules pass on
+each GDS and on the chip that holds the block. Activ and GatPoly come from
+cells: ``flow/scripts/decap_fill.tcl`` places decap cells (``sg13g2_decap_8``
+and ``sg13g2_decap_4``) in every gap of the rows ahead of detailed routing, and
+fill cells in the gaps too narrow for them. Decap cells placed after routing
+can break M1.b, and before it the router keeps its wires clear of them.
+
+Metal fill is added in the final stage by ``flow/scripts/metal_fill.tcl``,
+with the flow's density fill and the rules in ``flow/fill.json``. The
+platform's own fill rules keep 1.0 um from wires and 1.2 um between shapes of
+2 x 5 um, which left Metal2 of the partition at 23% in a trial. The project's
+rules take the kit's spacings instead: 0.42 um to wires (MFil.c) and 0.8 um
+between shapes of 5 x 2.4, 2 x 2 and 1 x 1 um on Metal1 to Metal5, and 3 um
+(TM1Fil.c, TM2Fil.c) around squares of up to 10 um on the top metals. The fill
+is in the database, so the DEF, the GDS and the router's checks all see it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - layer
+     - ``dtl_corr``
+     - ``bislig_dtl``
+   * - Metal1 to TopMetal1
+     - the whole core
+     - its own area, none over the partitions, which carry their own
+   * - TopMetal2
+     - the core less a lane over each of the top's straps
+     - its own area
+
+The top's TopMetal2 straps cross each partition at the same place, 4 um wide
+every 30 um from 2.88 um above the partition's lower edge, because all four
+stand at y = 26.46 um. The partition's fill leaves a 5 um lane over each strap
+(``FILL_LANES`` in ``flow/dtl_corr/route.mk``) and keeps 3 um from it, so
+the straps and their vias to the partition's TopMetal1 pins meet no fill. The
+partition's abstract leaves TopMetal2 open for the same reason, and the top
+routes no signal on TopMetal2. If the top's grid or the partitions' row
+moves, the lanes must move with it.
 
 Data path along the strip
 -------------------------
