@@ -32,7 +32,7 @@ dtl_corr,excepted_endpoints,0
 dtl_corr,exceptions,4
 dtl_corr,hold_slack_ns,0.054602
 dtl_corr,period_ns,7.52
-dtl_corr,power_mw,35.7329
+dtl_corr,power_mw,35.7653
 dtl_corr,setup_slack_ns,0.953868
 dtl_corr,synth_cells,17036
 dtl_corr,timed_endpoints,19866
