@@ -37,6 +37,13 @@ EQUIV_THREADS = 8
 EQUIV_WALL_S = 1800
 EQUIV_RUN = tools/eqcheck/run.py
 
+# Equivalence of a mutant of the RTL, flattened by Yosys and built by synthesis
+# One thread a proof, so that four proofs share four cores.
+EQUIV_MUTANT = tools/eqcheck/mutant.py
+FLATTEN = yosys
+MUTANT_THREADS = 1
+MUTANT_WALL_S = 900
+
 # Flat timing of both levels, one mode and corner a session
 FLAT_TIMING = $(PNR) $(PNR_FLAGS)
 
