@@ -38,7 +38,7 @@ VIEWS_bislig_dtl = $(wildcard $(PARTITION_VIEWS)/*)
 RESETS_bislig_dtl = rst_n presetn
 CLOCKS_bislig_dtl = clk pclk
 
-.PHONY: all synth place equiv equiv-routed early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
+.PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: final views outlines pictures check-floorplan flat-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
@@ -299,6 +299,36 @@ equiv-routed: $(BUILD)/dtl_corr/equiv-route.pass views
 equiv: equiv-dtl_corr
 equiv-dtl_corr: $(BUILD)/dtl_corr/equiv-place.pass
 equiv-bislig_dtl: $(BUILD)/bislig_dtl/equiv-synth.pass
+
+# Mutants that no run of the testbench can show, proved equal to the RTL at the ports
+# Each proof starts from two ticks of reset and then leaves every input free but the test
+# ports, which the testbench holds at 0. The site is the partition behind the top's reset
+# synchronizer and transport registers. A mutant that sign-off catches must fail, to show
+# that the same job can find a difference.
+MUTANT_DIR = $(BUILD)/mutants
+PROOF_SRAM = tb/proof/$(BANK_SRAM).v
+SITE_SOURCES = $(call sources,dtl_corr) rtl/dtl_reset_sync.sv rtl/dtl_corr_link.sv tb/proof/dtl_corr_site.sv
+MUTANT_PROOFS = corr-1 corr-96 top-93 caught-corr-28 caught-site-4
+.PHONY: $(MUTANT_PROOFS)
+
+mutant = EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
+	--out $(MUTANT_DIR)/$@ --lib $(CELL_LIB) --model $(PROOF_SRAM) --clock clk --reset rst_n=0 \
+	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(1)
+corr = $(call mutant,--top dtl_corr $(1) $(call sources,dtl_corr))
+site = $(call mutant,--top dtl_corr_site $(1) $(SITE_SOURCES))
+
+mutant-proofs: $(MUTANT_PROOFS)
+
+corr-1:
+	@$(call corr,--mutate 'never_reset:g_group[14].u_group.sweep_index' --blackbox $(BANK_SRAM))
+corr-96:
+	@$(call site,--mutate 'condition_on:u_corr.u_readout.rd_data:u_corr.u_readout.capture_pending' --blackbox $(BANK_SRAM))
+top-93:
+	@$(call corr,--mutate 'never_reset:g_group[4].u_group.sweep_hit' --blackbox $(BANK_SRAM))
+caught-corr-28:
+	@$(call corr,--mutate 'never_reset:g_group[2].u_group.g_lag[1].u_lag.imaginary_count' --blackbox $(BANK_SRAM) --expect different)
+caught-site-4:
+	@$(call site,--mutate 'stuck_one:u_corr.u_readout.read_bank' --blackbox $(BANK_SRAM) --expect different)
 
 # Port budgets of the partition on every crossing
 budgets:
