@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 
@@ -87,6 +88,7 @@ def main():
     parser.add_argument("files", nargs="+", help="RTL sources in order")
     args = parser.parse_args()
 
+    start = time.monotonic()
     out = Path(args.out).resolve()
     inputs = out / "in"
     shutil.rmtree(out, ignore_errors=True)
@@ -96,7 +98,7 @@ def main():
     lib = str(Path(args.lib).resolve())
     yosys = os.environ.get("FLATTEN", "yosys")
     synth = os.environ.get("SYNTH", "gatesyn")
-    print(f"mutant: {args.top} {args.mutate}, expected {args.expect}", flush=True)
+    print(f"{out.name}: {args.top} {args.mutate}, expected {args.expect}", flush=True)
 
     # Flatten the RTL with the macros and cells as boxes
     script = [f"read_liberty -lib {lib}"]
@@ -131,7 +133,7 @@ def main():
         f"write_netlist {inputs / 'net.v'}",
     ]
     (out / "synth.tcl").write_text("\n".join(tcl) + "\n")
-    print("mutant: building the mutant's netlist", flush=True)
+    print(f"{out.name}: building the mutant's netlist", flush=True)
     if run([synth, str(out / "synth.tcl")], out / "synth.log"):
         sys.exit(f"mutant: synthesis failed, see {out / 'synth.log'}")
 
@@ -172,14 +174,15 @@ def main():
     (out / "job.yaml").write_text("\n".join(lines) + "\n")
 
     # Prove
-    print(f"mutant: proving against the RTL of {args.top}", flush=True)
+    print(f"{out.name}: proving against the RTL of {args.top}", flush=True)
     code = run([os.environ.get("EQUIV", "eqcheck"), "--config", "job.yaml"], out / "run.log", cwd=out)
     verdict = [line for line in (out / "run.log").read_text(errors="replace").splitlines() if "Verdict:" in line]
-    print("mutant: " + (verdict[-1].split("Verdict:", 1)[1].strip() if verdict else f"no verdict, see {out / 'run.log'}"))
+    print(f"{out.name}: " + (verdict[-1].split("Verdict:", 1)[1].strip() if verdict else f"no verdict, see {out / 'run.log'}"))
 
     # Only a proof passes an equivalent mutant, and only a difference found passes a different one
     wanted = 0 if args.expect == "equivalent" else 1
-    print(f"mutant: {'PASS' if code == wanted else 'FAIL'} (checker exit {code}, expected {wanted})")
+    seconds = time.monotonic() - start
+    print(f"{out.name}: {'PASS' if code == wanted else 'FAIL'} (checker exit {code}, expected {wanted}) in {seconds:.0f} s")
     sys.exit(0 if code == wanted else 1)
 
 
