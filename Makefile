@@ -303,19 +303,22 @@ equiv-bislig_dtl: $(BUILD)/bislig_dtl/equiv-synth.pass
 # Mutants that no run of the testbench can show, proved equal to the RTL at the ports
 # Each proof starts from two ticks of reset and then leaves every input free but the test
 # ports, which the testbench holds at 0. The site is the partition behind the top's reset
-# synchronizer and transport registers. A mutant that sign-off catches must fail, to show
-# that the same job can find a difference.
+# synchronizer and transport registers, and the paced site adds the top's period controller.
+# A mutant that sign-off catches must fail, to show that the same job can find a difference.
 MUTANT_DIR = $(BUILD)/mutants
 PROOF_SRAM = tb/proof/$(BANK_SRAM).v
 SITE_SOURCES = $(call sources,dtl_corr) rtl/dtl_reset_sync.sv rtl/dtl_corr_link.sv tb/proof/dtl_corr_site.sv
+PACED_SOURCES = $(SITE_SOURCES) rtl/dtl_period_ctrl.sv tb/proof/dtl_corr_paced.sv
 MUTANT_PROOFS = corr-1 corr-96 top-93 caught-corr-28 caught-site-4
-.PHONY: $(MUTANT_PROOFS)
+MUTANT_OPEN = open-corr-104 open-corr-110 open-top-96 open-top-110 unchanged-model caught-model-107
+.PHONY: mutant-open $(MUTANT_PROOFS) $(MUTANT_OPEN)
 
 mutant = EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
 	--out $(MUTANT_DIR)/$@ --lib $(CELL_LIB) --model $(PROOF_SRAM) --clock clk --reset rst_n=0 \
 	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(1)
 corr = $(call mutant,--top dtl_corr $(1) $(call sources,dtl_corr))
 site = $(call mutant,--top dtl_corr_site $(1) $(SITE_SOURCES))
+paced = $(call mutant,--top dtl_corr_paced $(1) $(PACED_SOURCES))
 
 mutant-proofs: $(MUTANT_PROOFS)
 
@@ -329,6 +332,23 @@ caught-corr-28:
 	@$(call corr,--mutate 'never_reset:g_group[2].u_group.g_lag[1].u_lag.imaginary_count' --blackbox $(BANK_SRAM) --expect different)
 caught-site-4:
 	@$(call site,--mutate 'stuck_one:u_corr.u_readout.read_bank' --blackbox $(BANK_SRAM) --expect different)
+
+# Survivors whose proofs still end undecided, with the macro model built in where the mutant
+# reaches a macro's pins, and the checks of the model's job
+mutant-open: $(MUTANT_OPEN)
+
+open-corr-104:
+	@$(call site,--mutate 'never_reset:u_corr.u_readout.read_enable')
+open-corr-110:
+	@$(call site,--mutate 'never_reset:u_corr.u_sweep.read_enable')
+open-top-96:
+	@$(call site,--mutate 'never_reset:u_corr.broadcast_valid' --blackbox $(BANK_SRAM))
+open-top-110:
+	@$(call paced,--mutate 'stuck_one:u_site.u_corr.u_sweep.value_enable')
+unchanged-model:
+	@$(call corr,--mutate none)
+caught-model-107:
+	@$(call corr,--mutate 'stuck_one:u_sweep.write_bank' --expect different)
 
 # Port budgets of the partition on every crossing
 budgets:

@@ -5,6 +5,7 @@ module dtl_corr_site
 (
   input  logic                clk,
   input  logic                rst_n,
+  output logic                main_rst_n,
   input  logic [2:0]          broadcast,
   input  logic                pass,
   input  logic                pass_first,
@@ -22,7 +23,6 @@ module dtl_corr_site
   input  logic                sweep_rev
 );
 
-  logic                main_rst_n;
   logic [1:0]          bc_sgn;
   logic                bc_valid;
   logic                bc_pass;
