@@ -81,3 +81,6 @@ The stricter antenna check of both GDS files of record is in the record *Stricte
 check*, the extra DRC rules at the top in the record *Extra DRC rules at the top*, a check of
 the partition's density in the record *Density rules of the partition*, and
 flat timing across both levels in the record *Flat timing*.
+
+The mutants that survive sign-off's mutant check, and the proofs of three of them, are in the
+record *Mutant survivors*.

@@ -1,0 +1,161 @@
+Mutant survivors
+================
+
+Sources: 4c99312 (proof script, proof tops and make targets), with the RTL and the testbench
+of 92ad957, which are unchanged.
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at each
+level. The partition's check runs the top's testbench with the mutant in ``u_corr0``, so the
+testbench sees the partition only through the top. Seven mutants survived the last whole runs,
+four at the partition and three at the top. Both levels were run again on 92ad957 with
+``signoff run CONFIG --only mutants -j 3`` (5 and 11 minutes), and the same seven survived:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/dtl_corr_group.sv:34: g_group[14].u_group.sweep_index is never reset
+   survivor 96 (control): rtl/dtl_corr_readout.sv:57: u_readout.capture_pending stuck at 1 as the condition of 'rd_data <= bank_data[capture_bank];', ...
+   survivor 104 (control): rtl/dtl_corr_readout.sv:24: u_readout.read_enable is never reset
+   survivor 110 (control): rtl/dtl_corr_sweep.sv:87: u_sweep.read_enable is never reset
+   survivor 93 (control): rtl/dtl_corr_group.sv:34: u_corr1.g_group[4].u_group.sweep_hit is never reset
+   survivor 96 (control): rtl/dtl_corr.sv:52: u_corr0.broadcast_valid is never reset
+   survivor 110 (control): rtl/dtl_corr_sweep.sv:110: u_corr2.u_sweep.value_enable stuck at 1
+
+Why no test shows them
+----------------------
+
+None of the seven can be killed by a run of the testbench, so no run was added. A register
+that is never reset loads its data input at every edge of the reset. The data inputs of
+``sweep_hit`` and of the sweep's ``read_enable`` come from registers of the partition that are
+reset, and those of ``broadcast_valid`` and of the readout's ``read_enable`` come from the top's
+transport registers, which share the partition's reset. Once one edge of the reset has passed,
+each of these mutants holds the same value as the RTL. Before that edge it can differ, but it
+only drives registers that are held in reset, or port A of a bank, where an extra read changes
+the macro's read data register, which nothing reads before the next read of that bank. The
+top's reset synchronizer holds the partition's reset for at least two edges while test mode is
+low, so there is always such an edge.
+
+``sweep_index`` loads the select index (1 in reset) but is only used while ``sweep_hit`` is
+high. The partition's ``rd_data`` is read by the top's readout multiplexer only under
+``rd_valid``, so loading it on every edge shows nowhere at the top. The sweep's
+``value_enable`` is 1 in every cycle once the passes run, because the period controller launches
+a pass every 240 edges from the reset on. Stuck at 1, it only adds writes of a stale word to
+words 0 to 3 of bank 0 before the first pass, which that pass replaces (``bc_first`` is 1)
+before anything reads them.
+
+Proofs
+------
+
+``make mutant-proofs`` builds each mutant from the RTL with ``tools/eqcheck/mutant.py``, which
+makes the change that sign-off names in the flattened RTL, and proves the mutant against the
+unchanged RTL with the equivalence checker. Every proof starts from two ticks of ``rst_n`` low.
+After them every input is free, ``rst_n`` included, so that resets in the middle of a run and
+reset pulses between two edges are covered. ``test_mode`` and ``scan_en`` are held at 0, as the
+testbench holds them. The banks' macros are compared at their pins, which holds for any model of
+the macro, the testbench's included. A proof passes only on the checker's exit 0, and a check
+that is expected to differ only on exit 1.
+
+The proofs use these tops:
+
+==================  =========================================================================
+top                 contents
+==================  =========================================================================
+``dtl_corr``        the partition alone, all its ports free (``sweep_rev`` too)
+``dtl_corr_site``   the partition as the top drives it (``tb/proof/dtl_corr_site.sv``): the
+                    top's reset synchronizer and transport registers in front of it, and the
+                    north data compared as the top's readout multiplexer reads it
+                    (``rd_valid_north ? rd_data_north : 0``)
+``dtl_corr_paced``  the site with the top's period controller driving the passes
+                    (``tb/proof/dtl_corr_paced.sv``)
+==================  =========================================================================
+
+Results of ``make -j4 mutant-proofs`` on 4c99312, which took 1m31 in all:
+
+==================  =========  =============================================  ==================  ====
+proof               top        mutant                                         checker (exit)      time
+==================  =========  =============================================  ==================  ====
+``corr-1``          dtl_corr   partition 1, ``sweep_index`` never reset       EQUIVALENT (0)      59 s
+``corr-96``         site       partition 96, ``rd_data`` loaded on every      EQUIVALENT (0)      90 s
+                               edge
+``top-93``          dtl_corr   top 93, ``g_group[4].u_group.sweep_hit``       EQUIVALENT (0)      84 s
+                               never reset
+``caught-corr-28``  dtl_corr   partition 28 (caught), ``imaginary_count`` of  NOT-EQUIVALENT (1)  52 s
+                               ``g_group[2]`` lag 1 never reset
+``caught-site-4``   site       partition 4 (caught), ``u_readout.read_bank``  NOT-EQUIVALENT (1)  14 s
+                               stuck at 1
+==================  =========  =============================================  ==================  ====
+
+The two mutants that sign-off caught show that each job can find a difference: the checker
+reports the bank's write data for number 28 and ``rd_seen[0]`` for number 4. A pass reads::
+
+   corr-1: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with
+   registers free (not paired one to one), assuming inputs held at constants: test_mode=0,
+   scan_en=0; the run starts from a reset, 2 ticks of clk: rst_n=0; ...; boxes, compared at
+   their pins alone: 2
+
+``top-93`` proves the mutant in the partition with ``sweep_rev`` free, so it holds for
+``u_corr1`` of the top. Partition 96 is not equivalent at the partition's own ports: with
+``dtl_corr`` as top the checker finds ``rd_data[0]`` different in 14 s. It is proved only as the
+top reads it, which is the only way that the testbench can see it.
+
+Left open
+---------
+
+Four survivors are settled neither by a test nor by a proof, and stay listed as weaknesses of
+the testbench. ``make mutant-open`` repeats their proofs, each with a limit of 900 s, and fails
+for as long as they end undecided.
+
+==============  ===========================================  ===============================================
+mutant          why no test shows it                         proofs tried and the checker's answer
+==============  ===========================================  ===============================================
+partition 104   the top's ``rd_en`` is reset with the        ``dtl_corr``: NOT-EQUIVALENT at the macro's
+                partition, so an extra read falls on an      ``A_MEN``, because ``rd_en`` is free in reset.
+                edge of the reset, and its word is never     Site with the macro model: INCONCLUSIVE at
+                read                                         832 s
+partition 110   the extra read at the first edge of a        ``dtl_corr`` and site, both with the macro
+                reset is never read                          model: INCONCLUSIVE at 832 and 830 s
+top 96          the top's ``bc_valid`` is reset with the     ``dtl_corr``: NOT-EQUIVALENT, because
+                partition, and ``broadcast_valid`` only      ``bc_valid`` is free in reset. Site, macros at
+                drives ``feedback_valid``, which is held in  their pins: INCONCLUSIVE at 571 and at 1426 s
+                reset
+top 110         passes run back to back, and the first       paced site with the macro model: INCONCLUSIVE
+                pass replaces the stale words                at 1410 s
+==============  ===========================================  ===============================================
+
+The checker ends each undecided proof with "no relation between the registers was found". Each
+needs a relation that holds only under a condition: that a macro's read data differs only until
+the next read of its bank, that ``broadcast_valid`` differs only while the synchronizer holds
+the reset, or that the sweep never idles once the first pass has begun. The macro model of the
+proofs (``tb/proof/RM_IHPSG13_2P_256x32_c2_bm_bist.v``) runs both ports on ``A_CLK``, as the
+wrapper clocks them, and reads x where both ports take one word on the same edge, as the
+testbench's model does. Its job was checked on the partition: the unchanged RTL against itself
+ended EQUIVALENT in 4m11, and caught mutant 107 (``u_sweep.write_bank`` stuck at 1) ended
+NOT-EQUIVALENT at ``rd_data[0]`` in 3m47.
+
+Sign-off after the change
+-------------------------
+
+Both levels were run again with ``signoff run CONFIG --only mutants -j 4`` on 6e2b2da, the last
+commit before this record. The testbench and the RTL did not change, so the check's verdicts did
+not either:
+
+==========  ========  =======================  =======================  ==============  =====
+level       commit    all modules              control logic            survivors       time
+==========  ========  =======================  =======================  ==============  =====
+dtl_corr    92ad957   29 of 30 caught, 1       17 of 20 caught, 1       1, 96, 104,     309 s
+                      proved equivalent        proved equivalent        110
+dtl_corr    6e2b2da   29 of 30 caught, 1       17 of 20 caught, 1       1, 96, 104,     304 s
+                      proved equivalent        proved equivalent        110
+bislig_dtl  92ad957   30 of 30 caught, 2       17 of 20 caught, 1       93, 96, 110     650 s
+                      proved equivalent, 1     proved equivalent, 1
+                      set aside                set aside
+bislig_dtl  6e2b2da   30 of 30 caught, 2       17 of 20 caught, 1       93, 96, 110     553 s
+                      proved equivalent, 1     proved equivalent, 1
+                      set aside                set aside
+==========  ========  =======================  =======================  ==============  =====
+
+Both levels pass the check's bars (85% and 70%) with 96.7% and 85% at the partition and 100% and
+85% at the top. Sign-off still lists all seven as survivors, because it does not read the
+project's proofs. Its own proof of mutant 1 of the partition ended undecided in both runs here.
+Of the seven, ``make mutant-proofs`` settles mutants 1 and 96 of the partition and 93 of the
+top. The runs on 92ad957 took 3 cores and those on 6e2b2da 4, which the times in the table
+reflect.
