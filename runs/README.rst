@@ -82,3 +82,6 @@ check*, the extra DRC rules at the top in the record *Extra DRC rules at the top
 the partition's density in the record *Density rules of the partition*, and
 flat timing across both levels in the record *Flat timing*. The views for chip integration that
 ``make handoff`` writes from the layouts of record are in the record *Hand-off views*.
+
+The mutants that survive sign-off's mutant check, and the proofs of three of them, are in the
+record *Mutant survivors*.
