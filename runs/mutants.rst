@@ -45,7 +45,7 @@ before anything reads them.
 Proofs
 ------
 
-``make mutant-proofs`` builds each mutant from the RTL with ``tools/eqcheck/mutant.py``, which
+``make mutant-proofs`` builds each mutant from the RTL with a script under ``tools/``, which
 makes the change that sign-off names in the flattened RTL, and proves the mutant against the
 unchanged RTL with the equivalence checker. Every proof starts from two ticks of ``rst_n`` low.
 After them every input is free, ``rst_n`` included, so that resets in the middle of a run and
