@@ -34,3 +34,36 @@ On the partition the same deck 4 took 2,656 s and deck 0 took 2,275 s, so deck 4
 need more than the 8,575 s that deck 0 took at the top; that was not tried. The latch-up rules
 LU.c and LU.c1 are therefore unchecked on the top's own area, and the other extra rules found
 no marker there. The run is not a sign-off result.
+
+Second run, on the filled top
+-----------------------------
+
+Sources: 5238544 (the layout of run 15, ``final.gds`` 1076968ea583, with the partition's GDS
+a13eaf63943e, which passed all of these rules in S16).
+
+The same check was run on the filled top, with ``density = true`` as well and a patience of 5,
+four decks at a time (``signoff run ... --only drc -j 4``, its own output folder, the copy of the
+configuration not committed). It passed, with no marker in any deck, in 3,175 s:
+
+=====  ======================================  =======  ========
+deck   rules                                   markers  time
+=====  ======================================  =======  ========
+0      194 front-end rules (NW.a onwards)      0        2,254 s
+1      latch-up, LU.a                          0        830 s
+2      latch-up, LU.d                          0        802 s
+3      latch-up, LU.d1                         0        815 s
+4      latch-up, LU.c and LU.c1                0        824 s
+5      93 metal, via, fill and slot rules      0        683 s
+\-     density                                 0        1,909 s
+=====  ======================================  =======  ========
+
+From deck 4::
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   Number of DRC errors for maximum rule set: 0
+
+The latch-up deck that had not ended after 180 minutes on the top of run 13 took 14 minutes
+here, and deck 0 took a quarter of its earlier time. The cause was not looked into. As in the
+first run, sign-off reads the partitions as black boxes for these rules, and the density deck
+reads the whole merged GDS.
