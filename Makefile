@@ -39,7 +39,7 @@ VIEWS_bislig_dtl = $(wildcard $(PARTITION_VIEWS)/*)
 RESETS_bislig_dtl = rst_n presetn
 CLOCKS_bislig_dtl = clk pclk
 
-.PHONY: all synth place equiv equiv-routed early ci ci-flow budgets signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
+.PHONY: all synth place equiv equiv-routed early ci ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: final views handoff outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
@@ -441,6 +441,10 @@ equiv-bislig_dtl: $(BUILD)/bislig_dtl/equiv-synth.pass
 budgets:
 	python3 scripts/check_budgets.py
 
+# Pin assignment of the partition in the four placed contexts of the routed top
+check-contexts:
+	python3 scripts/check_contexts.py $(BUILD)/bislig_dtl/final.def --lef $(PARTITION_VIEWS)/dtl_corr.lef
+
 # Early sign-off of constraints: the partition as CI places it, the top as synthesized
 early: $(addprefix early-,$(LEVELS))
 early-dtl_corr: $(BUILD)/dtl_corr/gp.def
@@ -546,7 +550,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory budgets fourstate check-floorplan equiv-routed scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing fill-timing
+	$(MAKE) --no-print-directory budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-dtl_corr scan-sim-bislig_dtl flat-timing fill-timing
 	$(MAKE) --no-print-directory handoff
 
 # Pictures for the documents, reduced from the routed layouts
