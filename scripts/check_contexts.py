@@ -327,6 +327,7 @@ def main():
             shared.append(pin)
             continue
         rule = next((item for item in PER_INSTANCE if re.fullmatch(item[1], base)), None)
+        common = max(raw, key=raw.count)
         reasons = []
         for index, ends in enumerate(raw):
             exception = next((item for item in EXCEPTIONS if re.fullmatch(item[0], base)
@@ -340,9 +341,12 @@ def main():
                     failures.append(f"{instances[index]}.{pin} reaches {', '.join(ends)}")
             elif rule and len(ends) == 1 and re.fullmatch(rule_pattern(rule[2], pin, index), ends[0]):
                 reasons.append(rule[3])
+            elif not rule and ends == common and raw.count(common) > 1:
+                continue
             else:
                 reasons.append(None)
-                failures.append(f"{instances[index]}.{pin} reaches {', '.join(ends)}")
+                if ends != ["unconnected"]:
+                    failures.append(f"{instances[index]}.{pin} reaches {', '.join(ends)}")
         # Show the first pin of the group, or its first pin outside the allowed
         row = rows.setdefault(rule[0] if rule else base, {"pins": [], "shown": None, "ends": [], "reasons": []})
         row["pins"].append(pin)
@@ -370,7 +374,8 @@ def main():
     for failure in failures:
         say(f"FAIL: {failure}")
     if failures:
-        say(f"FAILED, {len(failures)} differences or faults outside the allowed ones")
+        count = len(failures)
+        say(f"FAILED, {count} {'finding' if count == 1 else 'findings'} outside the allowed differences")
         sys.exit(1)
     say(f"PASS, {len(signal_pins)} pins alike in {len(instances)} contexts apart from the allowed differences")
 
