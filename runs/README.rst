@@ -81,4 +81,6 @@ The stricter antenna check of both GDS files of record is in the record *Stricte
 check*, the extra DRC rules at the top in the record *Extra DRC rules at the top*, a check of
 the partition's density in the record *Density rules of the partition*, and
 flat timing across both levels in the record *Flat timing*. The views for chip integration that
-``make handoff`` writes from the layouts of record are in the record *Hand-off views*.
+``make handoff`` writes from the layouts of record are in the record *Hand-off views*, and the
+check of the partition's pin assignment in its four placed contexts on the refilled top is in the
+record *Pin assignment in the placed contexts*.
