@@ -41,11 +41,11 @@ Levels and partitioning
      - requirement
    * - cells
      - 17,036
-     - 21,012 (20,426 without buffers and ties)
+     - 21,012 (20,462 without buffers and ties)
      - about 17,000 and 15,000
    * - registers
      - 3,253
-     - 2,361
+     - 2,360
      -
    * - clock gates
      - 15
@@ -53,7 +53,7 @@ Levels and partitioning
      -
    * - cell area
      - 302,063 um2
-     - 291,350 um2
+     - 290,619 um2
      -
    * - SRAMs
      - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
