@@ -384,10 +384,21 @@ abstract in R0 at the same height. With the chain pins halfway up the lag
 array, ``lag_out`` of one instance faces ``lag_in`` of the next straight across
 the channel. The north pins face the transport registers above each instance,
 with the broadcast and reset pins next to ``clk`` because they fan out over the
-whole array. The test pins face the top's scan ports directly below. The
-contexts differ only in what drives ``lag_in`` of ``u_corr0`` (the
-interpolator's rounding stage), in the unloaded ``lag_out`` of ``u_corr3`` and
-in the value of the ``sweep_rev`` strap.
+whole array. The test pins face the top's scan ports directly below.
+
+``make check-contexts`` (``scripts/check_contexts.py``) proves this on the
+routed top. It follows every pin of every instance through the top's buffers
+and inverters to the register, port or tie cell at its far end and compares
+the four instances. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` must
+reach the same source in all four. The transport, readout and scan pins must
+reach the instance's own transport registers ``g_link[N]`` and scan ports
+``scan_in[4N + b]`` and ``scan_out[4N + b]``, and the lag chain the
+neighbouring instance. Beyond that, the contexts may differ only in what
+drives ``lag_in`` of ``u_corr0`` (the interpolator's ``chain_out``
+register), in the unloaded ``lag_out`` of ``u_corr3`` and in the value of the
+``sweep_rev`` strap, which must match the RTL. On the refilled top all 67
+signal pins of the four instances pass, and ``make signoff`` runs the check
+with the project's other checks (``runs/contexts.rst``).
 
 Top floorplan
 -------------
