@@ -18,10 +18,12 @@ those of the tables in *Layout runs*.
   the scripts under ``flow/``.
 * The synthesis summaries ``build/dtl_corr/synth.txt`` and
   ``build/bislig_dtl/synth.txt``.
-* The layouts of record, run 5 of the partition and run 13 of the top, as
-  their records *Partition layout* and *Top layout* give them.
-* The whole sign-off runs S5 of the partition and S11 of the top, which both
-  end in SIGNOFF PASS (``build/signoff/LEVEL/report.json``).
+* The layouts of run 5 of the partition and run 13 of the top, as their
+  records *Partition layout* and *Top layout* give them, and the refilled
+  layouts that ``make final`` built later with the fill of section *Fill*.
+* The whole sign-off run S16 of the refilled partition and S11 of the top
+  before the fill, which both end in SIGNOFF PASS
+  (``build/signoff/LEVEL/report.json``).
 * Flat timing across both levels on the outputs of S5 and S11
   (``build/flat/summary.txt``), as the record *Flat timing* describes it.
 
@@ -267,7 +269,7 @@ for. The 48% start leaves room for the broadcast trees and the hold buffers of
 a wire-bound array.
 
 The layout of record confirms the sizes. Run 5 has a core of 931.68 x
-1,213.38 um and 1,130,482 um2. Sign-off run S5 reads a utilization of 50.5%
+1,213.38 um and 1,130,482 um2. Sign-off run S16 reads a utilization of 50.5%
 after routing, with 378,126 um2 of cells and 192,533 um2 of SRAMs. The clock
 tree adds 761 cells and hold repair 125 buffers, and global routing ends with
 no overflow.
@@ -307,9 +309,9 @@ paper (section "Low-Speed Accumulator").
 The same Liberty gives hold times of up to about 1.2 ns on the data pins, so
 the write data misses hold at placement, where the clocks are ideal. The
 repair after the clock tree puts the delay cells in the rows of the channel.
-The least hold slack of sign-off run S5 is +0.0546 ns at the fast corner, from
+The least hold slack of sign-off run S16 is +0.0546 ns at the fast corner, from
 ``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``, and flat
-timing reads the same path at +0.0547 ns.
+timing on the outputs of S5 and S11 read the same path at +0.0547 ns.
 
 Lag array
 ~~~~~~~~~
@@ -325,8 +327,8 @@ Partition timing
 ~~~~~~~~~~~~~~~~
 
 The table gives the slack of run 5 in functional mode at each stage, setup at
-the slow corner and hold at the fast one, and the figures of sign-off run S5
-over all modes and corners.
+the slow corner and hold at the fast one, and the figures of sign-off run S16
+of the refilled layout over all modes and corners.
 
 ================================  =========  ===  =========
 stage                             WNS (ns)   TNS  hold (ns)
@@ -334,10 +336,10 @@ stage                             WNS (ns)   TNS  hold (ns)
 placement, ideal clocks           0 (+0.38)  0    -0.23
 clock tree, estimated wires       0 (+0.77)  0    +0.10
 routed, extracted wires           0 (+0.97)  0    +0.07
-sign-off S5                       +0.954     0    +0.0546
+sign-off S16                      +0.954     0    +0.0546
 ================================  =========  ===  =========
 
-In S5 the worst path is the recovery from ``rst_n`` to the lag counters
+In S16 the worst path is the recovery from ``rst_n`` to the lag counters
 (+0.954 ns). The worst setup path runs from ``u_sweep.capture_first`` to
 ``u_sweep.write_data[29]`` through the read-add-write adder (+1.057 ns). No
 pin exceeds its slew, capacitance or fanout limit.
@@ -566,7 +568,7 @@ Metal1 to Metal5 on the 0.48 um site and 0.42 um grid, and
 ``flow/scripts/fastroute.tcl`` lowers the global routing capacity by 65% on
 Metal2, 50% on Metal3 and 15% on the higher layers. Global routing ends with
 no overflow and detailed routing with no violation at both levels (runs 5 and
-13), and no signal of the partition is routed above Metal5 (S5).
+13), and no signal of the partition is routed above Metal5 (S16).
 
 Power grid
 ----------
@@ -577,7 +579,7 @@ down to every rail, and Metal5 straps 2.0 um wide every 20 um over each SRAM,
 crossing its vertical Metal4 supply pins and joining the TopMetal1 straps.
 The SRAM array supply ``VDDARRAY!`` is tied to ``VDD``. In the routed
 partition both supply nets are connected in one piece, as the grid check of
-sign-off run S5 reports.
+sign-off run S16 reports.
 
 The top grid (``flow/bislig_dtl/pdn.tcl``) has Metal1 rails, TopMetal1 pairs
 2.2 um wide with 10 um between them, TopMetal2 straps 4.0 um wide every 60 um
@@ -596,16 +598,16 @@ partition pins plus the drop of the partition grid. Both sign-off limits hold
 =========  ==========  =========  =======================================
 level      ``VDD``     ``VSS``    run
 =========  ==========  =========  =======================================
-partition  0.046%      0.050%     S5
+partition  0.058%      0.050%     S16
 top        0.094%      0.122%     S11, fed at every TopMetal2 strap pin
-both       0.140%      0.172%     sum of the two
+both       0.152%      0.172%     sum of the two
 =========  ==========  =========  =======================================
 
 The kit's SRAM Liberty gives scalar power values, and the drop is computed
 from the power of the typical corner, so the SRAM part of these figures
 remains an estimate. So does the power, which S11 gives as 178.3 mW for the
 block at the typical corner on the testbench's workload, 152.3 mW of it in the
-macros, and S5 as 35.7 mW for each partition.
+macros, and S16 as 35.8 mW for each partition.
 
 Fill
 ----
@@ -648,6 +650,23 @@ the straps and their vias to the partition's TopMetal1 pins meet no fill. The
 partition's abstract leaves TopMetal2 open for the same reason, and the top
 routes no signal on TopMetal2. If the top's grid or the partitions' row
 moves, the lanes must move with it.
+
+Sign-off checks the kit's density rules at both levels (``[decks] density``).
+The partition's GDS passes them in S16, with these densities over its die:
+
+==========  ============  ============
+layer       ``dtl_corr``  kit's range
+==========  ============  ============
+Activ       40.57%        35 to 55%
+GatPoly     26.97%        at least 15%
+Metal1      41.61%        35 to 60%
+Metal2      40.22%        35 to 60%
+Metal3      41.70%        35 to 60%
+Metal4      47.36%        35 to 60%
+Metal5      54.23%        35 to 60%
+TopMetal1   38.54%        25 to 70%
+TopMetal2   37.55%        25 to 70%
+==========  ============  ============
 
 Data path along the strip
 -------------------------
@@ -732,7 +751,7 @@ along the outline, has +3.98 ns of setup slack at the slow corner and +0.67 ns
 of hold slack at the fast one in flat timing.
 
 The testbench measures a reference latency of 9 cycles and a feedback latency
-of 9 cycles in sign-off runs S5 and S11, with every run passing.
+of 9 cycles in sign-off runs S16 and S11, with every run passing.
 
 Loop update schedule
 --------------------
@@ -761,7 +780,7 @@ controller, east of the coefficient SRAM, and the transport registers of
 close within its worst slack of +0.422 ns (S11), so no extra register is
 needed. One more register in each direction would have cost 2 of the 5 cycles
 of margin and changed the 13 cycles of the specification. The testbench
-measures a loop update of 13 cycles in sign-off runs S5 and S11.
+measures a loop update of 13 cycles in sign-off runs S16 and S11.
 
 Port budgets of the partition
 -----------------------------
@@ -856,7 +875,7 @@ scan output      ``scan_out``             7.20  7.30   0.10   0.02
 
 In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
 39.78 ns. The routed partition meets its side of the reset budget with
-0.954 ns to spare (S5).
+0.954 ns to spare (S16).
 
 Flat timing on the outputs of S5 and S11 times every crossing on the layouts,
 setup at the slow corner and hold at the fast one, in functional mode:
@@ -921,12 +940,12 @@ Open items
        timing measures every crossing with margin
    * - top DRC
      - the top's sign-off runs (S11, S13, S15) take the kit's main rules
-       alone, and the extra rules run on the partition only; the partition
-       fails the density rules without metal fill (record *Density rules of
-       the partition*), and the top was not checked for density
+       alone, and the extra rules run on the partition only; the refilled
+       partition passes the density rules (S16), and the top was not checked
+       for density
    * - IR drop
      - the SRAM part rests on scalar power values, and the top is fed at every
        TopMetal2 strap pin in place of the chip's bumps
    * - mutants
-     - three of the twenty control mutants survive at each level (S5 and S11),
+     - three of the twenty control mutants survive at each level (S16 and S11),
        where no test at the ports can show them
