@@ -10,6 +10,13 @@ three SRAMs and four correlator partitions, and you connect only its ports and
 its supply. The behaviour is specified in :doc:`specification`, the ports and
 registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
+Each figure below names the run that measured it, as ``runs/README.rst``
+lists the runs. The partition's figures come from S16, the whole sign-off of
+its refilled layout. The top's refilled layout has not yet been signed off,
+so the top's figures and those of flat timing still come from its layout
+before the fill (run 13, signed off in S11 and again in S15 with the same
+figures).
+
 Placing the block
 -----------------
 
@@ -34,6 +41,409 @@ The stream pins sit in the north part of the west and east edges, centred
 coefficient SRAM. The block routes its signals up to TopMetal1 and its supply
 on TopMetal2, so no chip-level wire can cross it.
 
+Floorplan
+---------
+
+The four copies of the partition ``dtl_corr``, ``u_corr0`` to ``u_corr3``,
+stand in R0 in a row along the south, with ``u_corr0`` at the west. Each is
+941.28 x 1,220.94 um, with its lower edge at y = 26.46 um and its west edge at
+x = 19.68, 1,000.80, 1,981.92 and 2,963.04 um. The three channels between them
+are 39.84 um wide. The top's own logic lies in a strip along the north, and
+its three SRAMs hang from the north edge of the core with their pins facing
+south into the strip:
+
+=====================================  ============  ============
+SRAM                                   x             lower edge
+=====================================  ============  ============
+delay memory, even entries             414.72 um     1,446.85 um
+delay memory, odd entries              1,137.60 um   1,446.85 um
+coefficients                           1,860.48 um   1,465.04 um
+=====================================  ============  ============
+
+The strip follows the data flow from west to east. The streams enter at the
+west edge, where the input registers and the gain multiplier sit. The
+reference is written into the delay SRAMs, read back ``D`` cycles later and
+interpolated under the coefficient SRAM. Both streams are then carried east to
+the output registers at the east edge. The period controller, the readout,
+the discriminator, the loop filters and the APB slave lie in the 1,452 um east
+of the coefficient SRAM. The signs of both streams enter the lag chain at the
+west edge of ``u_corr0`` and pass east through the four instances, so lag 0
+lies at the west and lag 479 at the east. Each instance has a set of
+transport registers just above it, which carry the broadcast and the readout
+between the strip and its north pins.
+
+The testbench measures these latencies at the block's ports:
+
+=========================================  =====================  ============  =========
+figure                                     limit                  measured      runs
+=========================================  =====================  ============  =========
+reference, west to east ports              9 cycles + ``D``       9 + ``D``     S11, S16
+feedback, west to east ports               that of the reference  9             S11, S16
+loop update after the last bank write      18 cycles              13            S11, S16
+=========================================  =====================  ============  =========
+
+Stages of the strip
+~~~~~~~~~~~~~~~~~~~
+
+Every stage of the strip closes in one cycle. The table gives the least slack
+of the registers of each stage in functional mode, setup at the slow corner
+and hold at the fast one, from the timing reports of the top's sign-off run
+S15. The edges of the streams are counted from the sample's arrival at the
+west ports, and those of the readout from the request ``q`` of the loop
+update (:doc:`plan`, *Loop update schedule*).
+
+====================  ========================================  ==========  =========
+edge                  stage                                     setup (ns)  hold (ns)
+====================  ========================================  ==========  =========
+1                     input registers                           +1.365      +0.105
+2                     delay SRAM write pins, bypass register    +2.483      +0.110
+2 + ``D``             delay SRAM read address                   +1.084      +0.134
+3 + ``D``             capture at the delay SRAM pins            +0.457      +0.162
+4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.064      +0.205
+6 + ``D``             eight products                            +0.845      +0.254
+7 + ``D``             sum, round, saturate                      +1.179      +0.301
+8 + ``D``             transport and chain input registers       +5.684      +0.136
+9 + ``D``             east output registers                     +6.080      +0.153
+9 + ``D``             east ports, 3.0 ns outside                +1.908      +0.226
+2, 3                  gain multiplier (feedback)                +0.489      +0.206
+4 to 8                transport registers (feedback)            +5.941      +0.154
+``q``                 readout requests                          +2.983      +0.256
+``q`` + 1, ``q`` + 6  transport registers above the instances   +2.508      +0.175
+``q`` + 7             readout multiplexer                       +1.327      +0.151
+after ``q`` + 7       discriminator and loop filters            +0.422      +0.151
+====================  ========================================  ==========  =========
+
+Crossings between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off times each crossing only up to the partition's pins,
+through the partition's timing view. Flat timing reads the routed netlists and
+parasitics of both levels and times every crossing from register to register
+against the top's constraints, in functional mode, setup at the slow corner
+and hold at the fast one:
+
+==========================================  ==========  =========
+crossing                                    setup (ns)  hold (ns)
+==========================================  ==========  =========
+lag chain between instances                 +5.249      +0.461
+lag chain from the interpolator             +3.980      +0.672
+broadcast (``bc_*``)                        +5.100      +0.196
+readout requests (``rd_en``, ``rd_addr``)   +4.287      +0.222
+readout data (``rd_data``, ``rd_valid``)    +3.331      +0.264
+reset (``rst_n``)                           +1.046      +0.794
+test ports and sweep strap                  +1.818      +0.173
+==========================================  ==========  =========
+
+These figures come from flat timing on the layouts before the fill (S5 and
+S11). In ``shift`` the tightest crossing is the reset through the
+bypass, from ``rst_n`` to the registers of ``u_corr3``, with +0.489 ns of its
+7.52 ns bound at the slow corner.
+
+Partition pins
+--------------
+
+One pin assignment and one abstract serve all four instances. Every signal pin
+of the partition is registered inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 72 16
+
+   * - edge
+     - pins
+     - layer
+   * - north
+     - ``clk``, ``rst_n``, ``bc_*``, ``rd_en``, ``rd_addr[7:0]``,
+       ``rd_data[31:0]``, ``rd_valid``
+     - Metal4
+   * - west
+     - ``lag_in[2:0]``, halfway up the lag array
+     - Metal3
+   * - east
+     - ``lag_out[2:0]``, at the height of ``lag_in``
+     - Metal3
+   * - south
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``sweep_rev`` at the west
+       end, ``scan_out[3:0]`` at the east end
+     - Metal4
+
+The assignment holds in all four placed contexts because the instances are
+the same abstract in the same orientation at the same height, so ``lag_out``
+of one instance faces ``lag_in`` of the next across its channel. ``make
+check-contexts`` proves this on the routed top (``runs/contexts.rst``). It
+traces every pin of every instance through the top's buffers and inverters to
+the register, port or tie cell at its far end, and compares the four
+instances. On the refilled top all 67 signal pins of every instance are on a
+net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same source in
+all four, and the other pins differ only as the design intends:
+
+=======================================  ============================================
+pins                                     far end in ``u_corrN``
+=======================================  ============================================
+``bc_*``, ``rd_en``, ``rd_addr``         the transport registers ``g_link[N]``, bit
+                                         for bit
+``rd_data``, ``rd_valid``                the returning transport registers of
+                                         ``g_link[N]``, bit for bit
+``scan_in[b]``, ``scan_out[b]``          the top's ports ``scan_in[4N + b]`` and
+                                         ``scan_out[4N + b]``
+``lag_in``                               ``lag_out`` of ``u_corr(N-1)``, and in
+                                         ``u_corr0`` the interpolator's
+                                         ``chain_out`` register
+``lag_out``                              ``lag_in`` of ``u_corr(N+1)``, and unloaded
+                                         in ``u_corr3``
+``sweep_rev``                            a tie cell, low in ``u_corr0`` and
+                                         ``u_corr2`` and high in the others, as
+                                         in the RTL
+=======================================  ============================================
+
+Port budgets
+~~~~~~~~~~~~
+
+A crossing between the levels closes when the parts of its path fit in the
+period less the setup uncertainty, 7.30 ns in functional mode. The budgets of
+the partition's ports (``signoff/dtl_corr.limits.toml``) give the partition's
+parts, and ``flow/budgets.toml`` holds estimates of the top's parts and of
+the skew. ``make budgets`` sums them and passes all 18 rows of both modes.
+The measured sum of a crossing is 7.30 ns less its setup slack in flat timing,
+which is the time that the path takes of the period, skew included. The
+measured hold is the flat hold slack at the fast corner. Both come from flat
+timing on the layouts before the fill (S5 and S11), which gives the test ports
+as one group, so the three scan rows share its figures.
+
+===============  =======================  ==========  ========  ===========  =============
+crossing         worst ports              budget sum  measured  budget hold  measured hold
+===============  =======================  ==========  ========  ===========  =============
+lag chain        ``lag_out``, ``lag_in``  6.00        2.05      0.07         0.46
+chain input      ``lag_in``               4.50        3.32      0.15         0.67
+broadcast        ``bc_bank``              4.70        2.20      0.05         0.20
+readout request  ``rd_addr``              4.70        3.01      0.05         0.22
+readout data     ``rd_data``              4.10        3.97      0.05         0.26
+reset            ``rst_n``                6.60        6.25      0.20         0.79
+scan enable      ``scan_en``              7.10        5.48      0.20         0.17
+scan input       ``scan_in``              7.20        5.48      0.02         0.17
+scan output      ``scan_out``             7.20        5.48      0.02         0.17
+===============  =======================  ==========  ========  ===========  =============
+
+Every crossing takes less of the period than its budget sum, and every
+measured hold margin is positive. It exceeds the estimate on every row but
+the scan enable, where the group's figure belongs to a scan input
+(``scan_in[7]`` into ``u_corr1``). The partition meets its own side of every
+budget in S16, where its worst slack is the recovery from ``rst_n``
+(+0.954 ns).
+
+Clocks and resets
+-----------------
+
+=============  ===================================  ================================
+port           requirement                          notes
+=============  ===================================  ================================
+``clk``        133 MHz (7.52 ns)                    from the converter sample clock
+``pclk``       50 MHz (20 ns)                       asynchronous to ``clk``
+``rst_n``      active low, asynchronous assertion   resets the ``clk`` domain
+``presetn``    active low, asynchronous assertion   resets the APB slave
+=============  ===================================  ================================
+
+The block was timed with a setup uncertainty of 0.22 ns and a hold
+uncertainty of 0.05 ns on both clocks. In scan shift both clocks run at 25 MHz
+(40 ns). Each reset is released inside the block through a two-flop
+synchronizer of its own clock, and you can release it at any time. Assert both
+resets at power-up. Either can be asserted alone later. ``rst_n`` alone stops
+the streams and clears the loop state and the counters, while the accumulator
+banks and the coefficient table keep their contents. While the main domain is
+in reset, any APB access that needs it ends with ``pslverr``. The reset pins
+are bounded to 7.52 ns from the pin and have no hold requirement.
+
+Clock balancing
+~~~~~~~~~~~~~~~
+
+The block's clock trees give the insertion below, from the pin to the mean of
+the block's own registers, which is the point that the port budgets count
+from, as sign-off run S11 measures it. Balance the chip's clock to the block's
+pins with these figures.
+
+========  =======  =======  =======  ===================
+clock     slow     typical  fast     spread, slow corner
+========  =======  =======  =======  ===================
+``clk``   3.02 ns  1.87 ns  1.25 ns  0.23 ns
+``pclk``  0.34 ns  0.22 ns  0.16 ns  0.01 ns
+========  =======  =======  =======  ===================
+
+Flat timing on the layouts before the fill (S5 and S11) gives a mean of
+2.99 ns at the slow corner over the registers of both levels, with a spread of
+0.28 ns. The means of the four copies lie within 44 ps of each other. The
+timing views give the insertion as clock tree path arcs on ``clk`` and
+``pclk``, which a timer counts only on a propagated clock. The views of the
+refilled layouts have not been built yet, so their arcs were not compared
+with these figures.
+
+Port timing
+-----------
+
+These are the specification's locked limits in
+``signoff/bislig_dtl.limits.toml``. A budget is the time that the outside
+takes, counted from the mean arrival of the clock at the block's own
+registers. Balance the block's clock like that of any register group, and the
+budgets stand as given. Every input is assumed to be driven by
+``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S11 meets
+every budget in both modes. Its least output setup slack is +1.91 ns
+(``e_ref_q[1]``, slow corner), its least output hold slack +0.221 ns
+(``prdata[0]``, fast corner) and its least input hold slack +0.087 ns
+(``scan_in[16]``, fast corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - ports
+     - clock
+     - direction
+     - ``func`` min, max
+     - ``shift`` min, max
+   * - ``w_*``
+     - ``clk``
+     - in
+     - 0, 3.4 ns
+     - 0, 10 ns
+   * - ``e_*``
+     - ``clk``
+     - out
+     - 0, 3.0 ns
+     - 0, 10 ns
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pprot``, ``pstrb``,
+       ``pwdata``
+     - ``pclk``
+     - in
+     - 0, 10 ns
+     - 0, 10 ns
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - out
+     - 0, 10 ns
+     - 0, 10 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``
+     - ``clk``
+     - in
+     - 0, 3.0 ns
+     - 0, 10 ns
+   * - ``scan_out[18:0]``
+     - ``clk``
+     - out
+     - 0, 3.0 ns
+     - 0, 10 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``pclk``
+     - in, out
+     - 0, 3.0 ns
+     - 0, 10 ns
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supplies
+are tied to ``VDD`` inside it. The supply pins are 26 TopMetal2 straps for
+each net, 4.0 um wide and 60 um apart, which run west to east across the whole
+block. Join them at their west and east ends from the chip grid,
+because no metal lies above TopMetal2. Under them, the top's TopMetal1 straps
+feed its rows, and the TopMetal1 supply pins of the partitions are joined from
+TopMetal2.
+
+The static drop is limited to 3% per rail inside the block, counted from its
+TopMetal2 pins, of which 1.5% belongs to the top's grid and 1.5% to the
+partition's. The two add, because a cell in a partition sees the drop of the
+top's grid at the partition's pins as well as that of its own grid. Sign-off
+measures these drops with every TopMetal2 strap pin fed:
+
+=========  =======  =======  =====  ==============
+level      ``VDD``  ``VSS``  limit  run
+=========  =======  =======  =====  ==============
+top        0.094%   0.122%   1.5%   S11
+partition  0.058%   0.050%   1.5%   S16
+block      0.152%   0.172%   3%     sum of the two
+=========  =======  =======  =====  ==============
+
+The limits hold no share for the chip grid, whose drop up to the block's pins
+adds to the block's own. Measured, the block takes 0.152% of ``VDD`` and
+0.172% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
+3% per rail has 2.85% and 2.83% left for its own grid, as long as it feeds
+every strap pin. The SRAM part of these figures rests on the scalar power
+values of the kit's SRAM Liberty, so it remains an estimate.
+
+Plan the supply for an estimated 178.3 mW per block. Sign-off run S11 gives
+this figure at the typical corner on the testbench's workload, with each
+partition counted at the 35.7 mW of its own run, and 152.3 mW of it lies in
+the SRAMs and partitions. S16 gives 35.8 mW for each refilled partition.
+
+Fill
+----
+
+The block is filled on every layer, so that its own area meets the kit's
+density rules. Activ and GatPoly come from decap and fill cells in every gap of
+the rows. Metal1 to TopMetal2 carry metal fill in the core of each
+level, with the kit's spacings of 0.42 um to other shapes (MFil.c) and 0.8 um
+between fill shapes on Metal1 to Metal5, and 3 um on TopMetal1 and TopMetal2
+(TM1Fil.c, TM2Fil.c). The top's fill stays 11.34 um inside the block's edge,
+where only its pins and the ends of its supply straps reach the edge.
+
+The partition's GDS passes the kit's density rules in S16, with every layer
+from Activ to TopMetal2 between 26.97% (GatPoly) and 54.23% (Metal5) of its
+area. The top's refilled GDS has not been signed off yet, so its density has
+not been checked.
+
+For the chip this means:
+
+* Add no fill inside the block's outline, and exclude its cell from the
+  chip's fill run. The abstract obstructs every layer from Metal1 to TopMetal2
+  over the whole block.
+* Fill the chip's own area up to the block's edge with the kit's rules, which
+  keep the fill 0.42 um from the block's pins on Metal3 and Metal4 and 3 um
+  from the ends of its TopMetal2 straps.
+* Check the density of the whole chip once the block is placed, because the
+  kit's windows of 800 x 800 um straddle the block's edge.
+
+Scan and test mode
+------------------
+
+Every flop is a scan flop, and the block has 20 chains, from ``scan_in[i]``
+to ``scan_out[i]``. Chain 19 runs on ``pclk`` and the others on ``clk``.
+Chains 0 to 15 pass through the partitions, four in each. The SRAMs are not
+on scan, and their BIST inputs are tied inactive inside the block.
+
+==================  ==============  ==============  ====================================
+use                 ``test_mode``   ``scan_en``     notes
+==================  ==============  ==============  ====================================
+function            0               0               tie both low in the chip
+scan shift          1               1               both clocks at 25 MHz
+==================  ==============  ==============  ====================================
+
+Capture takes ``test_mode`` = 1 and ``scan_en`` = 0. It is not timed as a mode
+of its own, and its functional paths are timed at 133 MHz in ``func``.
+
+``test_mode`` opens every clock gate and takes the resets from the ports
+around their synchronizers. Hold ``rst_n`` and ``presetn`` high while the
+chains shift. The layout flow stitches the chains after global placement and
+writes their order to ``build/NAME/scan_chains.txt``. In the refilled layouts
+the chains have the lengths below, the same as before the fill.
+
+=============  ========  ================
+chains         clock     flops a chain
+=============  ========  ================
+0 to 15        ``clk``   813 or 814
+16 to 18       ``clk``   757 to 760
+19             ``pclk``  85
+=============  ========  ================
+
+Chains 0 to 15 hold one lockup latch for each change of clock branch inside a
+partition, and the top's chains hold none. A simulation of the routed netlists
+of the layouts before the fill shifts through all 20 chains at 40 ns with no
+wrong bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``). The netlists of
+the refilled layouts have not been simulated.
+
+No scan test patterns exist. The chains have been stitched, timed in shift
+mode and simulated, but no patterns have been generated or simulated for
+capture, and no fault coverage is known. You must generate the patterns at
+chip level, with ``test_mode`` and ``scan_en`` as in the table and both resets
+held high.
+
 Hand-off views
 --------------
 
@@ -43,8 +453,9 @@ results folder) and the top's merged GDS. It takes about a minute, and
 ``make signoff`` runs it last, after the layouts have been rebuilt and signed
 off. The views are built and never committed. ``build/handoff/MANIFEST`` lists
 every file with its size and SHA-256 checksum, under the commit that built it.
-The views of the current layouts are recorded in *Hand-off views* under
-``runs/``.
+The views of the layouts before the fill (runs 5 and 13) are recorded in
+*Hand-off views* under ``runs/``, and the figures below come from that record.
+The views of the refilled layouts have not been built yet.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +513,7 @@ touch the block's edge or a supply pin is missing.
 Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlists hold every cell of the layout, fill cells and antenna diodes
+The netlists hold every cell of the layout, physical cells and antenna diodes
 included. Use the ``.pg.v`` files, which connect the supply pins of every
 cell, for LVS at chip level, and the others for simulation and timing. The
 top's netlist instantiates ``u_corr0`` to ``u_corr3`` and does not define
@@ -181,8 +592,8 @@ has been checked with the partitions' views alone.
 A fresh session then reads the written file alone on the routed top, and the
 target fails unless it gives the same worst setup and hold slack as the
 project's constraints, to 0.1 ps. A failing file is moved to
-``build/handoff/work`` so that the next call writes it again. On the layouts of
-record both modes read back equal:
+``build/handoff/work`` so that the next call writes it again. On the layouts
+before the fill both modes read back equal:
 
 =========  ==========================  =========================
 mode       worst setup slack (ns)      worst hold slack (ns)
@@ -193,168 +604,6 @@ mode       worst setup slack (ns)      worst hold slack (ns)
 
 These figures come from the flow's extraction. Sign-off extracts the layout
 with its own settings and gives +0.422 ns and +0.087 ns (S11).
-
-Clocks and resets
------------------
-
-=============  ===================================  ================================
-port           requirement                          notes
-=============  ===================================  ================================
-``clk``        133 MHz (7.52 ns)                    from the converter sample clock
-``pclk``       50 MHz (20 ns)                       asynchronous to ``clk``
-``rst_n``      active low, asynchronous assertion   resets the ``clk`` domain
-``presetn``    active low, asynchronous assertion   resets the APB slave
-=============  ===================================  ================================
-
-The block was timed with a setup uncertainty of 0.22 ns and a hold
-uncertainty of 0.05 ns on both clocks. In scan shift both clocks run at 25 MHz
-(40 ns). Each reset is released inside the block through a two-flop
-synchronizer of its own clock, and you can release it at any time. Assert both
-resets at power-up. Either can be asserted alone later. ``rst_n`` alone stops
-the streams and clears the loop state and the counters, while the accumulator
-banks and the coefficient table keep their contents. While the main domain is
-in reset, any APB access that needs it ends with ``pslverr``. The reset pins
-are bounded to 7.52 ns from the pin and have no hold requirement.
-
-The block's clock trees give the insertion below, from pin to register, as
-sign-off run S11 measures it. Balance the chip's clock to the block's pins
-with these figures.
-
-=========  =========  ===========  =========  ======================
-clock      slow       typical      fast       spread, slow corner
-=========  =========  ===========  =========  ======================
-``clk``    3.02 ns    1.87 ns      1.25 ns    0.23 ns at the top's own
-                                              registers
-``pclk``   0.34 ns    0.22 ns      0.16 ns    0.01 ns
-=========  =========  ===========  =========  ======================
-
-Flat timing on the outputs of S5 and S11 gives a mean of 2.99 ns at the slow
-corner over the registers of both levels, with a spread of 0.28 ns.
-
-Port timing
------------
-
-These are the specification's locked limits in
-``signoff/bislig_dtl.limits.toml``. A budget is the time that the outside
-takes, counted from the mean arrival of the clock at the block's own
-registers. Balance the block's clock like that of any register group, and the
-budgets stand as given. Every input is assumed to be driven by
-``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S11 meets
-every budget in both modes. Its least output setup slack is +1.91 ns
-(``e_ref_q[1]``, slow corner), its least output hold slack +0.221 ns
-(``prdata[0]``, fast corner) and its least input hold slack +0.087 ns
-(``scan_in[16]``, fast corner).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 14 19 19
-
-   * - ports
-     - clock
-     - direction
-     - ``func`` min, max
-     - ``shift`` min, max
-   * - ``w_*``
-     - ``clk``
-     - in
-     - 0, 3.4 ns
-     - 0, 10 ns
-   * - ``e_*``
-     - ``clk``
-     - out
-     - 0, 3.0 ns
-     - 0, 10 ns
-   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pprot``, ``pstrb``,
-       ``pwdata``
-     - ``pclk``
-     - in
-     - 0, 10 ns
-     - 0, 10 ns
-   * - ``prdata``, ``pready``, ``pslverr``
-     - ``pclk``
-     - out
-     - 0, 10 ns
-     - 0, 10 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in[18:0]``
-     - ``clk``
-     - in
-     - 0, 3.0 ns
-     - 0, 10 ns
-   * - ``scan_out[18:0]``
-     - ``clk``
-     - out
-     - 0, 3.0 ns
-     - 0, 10 ns
-   * - ``scan_in[19]``, ``scan_out[19]``
-     - ``pclk``
-     - in, out
-     - 0, 3.0 ns
-     - 0, 10 ns
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supplies
-are tied to ``VDD`` inside it. The supply pins are TopMetal2 straps that run
-west to east across the block, 4.0 um wide, every 60 um for each net. Join
-them at their west and east ends from the chip grid, because no metal lies
-above TopMetal2. Under them, the top's TopMetal1 straps feed its rows, and the
-TopMetal1 supply pins of the partitions are joined from TopMetal2.
-
-The block is signed off to a static drop of 3% per rail, counted from its
-TopMetal2 pins, of which 1.5% lies in the top grid and 1.5% in the
-partitions. Any drop of the chip grid up to those pins adds to it. Sign-off
-measures the drops below. The top's figure assumes that every TopMetal2 strap
-pin is fed, and the SRAM part of both rests on the scalar power values of the
-kit's SRAM Liberty, so it remains an estimate.
-
-=========  ==========  =========  ===================
-level      ``VDD``     ``VSS``    limit
-=========  ==========  =========  ===================
-top        0.094%      0.122%     1.5% (S11)
-partition  0.046%      0.050%     1.5% (S5)
-=========  ==========  =========  ===================
-
-Plan the supply for an estimated 178.3 mW per block. Sign-off run S11 gives
-this figure at the typical corner on the testbench's workload, and 152.3 mW of
-it lies in the SRAMs and partitions.
-
-Scan and test mode
-------------------
-
-Every flop is a scan flop, and the block has 20 chains, from ``scan_in[i]``
-to ``scan_out[i]``. Chain 19 runs on ``pclk`` and the others on ``clk``.
-Chains 0 to 15 pass through the partitions, four in each. The SRAMs are not
-on scan, and their BIST inputs are tied inactive inside the block.
-
-==================  ==============  ==============  ====================================
-use                 ``test_mode``   ``scan_en``     notes
-==================  ==============  ==============  ====================================
-function            0               0               tie both low in the chip
-scan shift          1               1               both clocks at 25 MHz
-==================  ==============  ==============  ====================================
-
-Capture takes ``test_mode`` = 1 and ``scan_en`` = 0. It is not timed as a mode
-of its own, and its functional paths are timed at 133 MHz in ``func``.
-
-``test_mode`` opens every clock gate and takes the resets from the ports
-around their synchronizers. Hold ``rst_n`` and ``presetn`` high while the
-chains shift. The layout flow stitches the chains after global placement and
-writes their order to ``build/NAME/scan_chains.txt``. In the layout of record
-the chains have the lengths below, and a simulation of the routed netlist
-shifts through all 20 at 40 ns with no wrong bit.
-
-=============  ========  ================
-chains         clock     flops a chain
-=============  ========  ================
-0 to 15        ``clk``   813 or 814
-16 to 18       ``clk``   757 to 760
-19             ``pclk``  85
-=============  ========  ================
-
-Chains 0 to 15 hold one lockup latch for each change of clock branch inside a
-partition, and the top's chains hold none. No test patterns have been
-generated.
 
 Software bring-up
 -----------------
@@ -399,7 +648,7 @@ over the loop's result.
 Open items
 ----------
 
-Both levels are signed off, and the items below remain open for integration.
+The items below remain open for integration.
 
 .. list-table::
    :header-rows: 1
@@ -407,14 +656,19 @@ Both levels are signed off, and the items below remain open for integration.
 
    * - item
      - effect on integration
+   * - top sign-off
+     - the top's refilled layout has not been signed off, so its figures here,
+       flat timing and the hand-off views still come from the layouts before
+       the fill
    * - scan
-     - the chains are stitched and simulated, but no test patterns exist
+     - the chains are stitched, timed and simulated, but no test patterns
+       exist
    * - IR drop
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here
    * - DRC
-     - the top's sign-off runs take the kit's main DRC rules alone; the
-       partition fails the kit's minimum density rules without metal fill,
-       which the flow does not add (record *Density rules of the
-       partition*); the stricter antenna deck found no marker in either GDS
+     - the top's sign-off runs take the kit's main DRC rules alone, and the
+       density of the refilled top has not been checked; the refilled
+       partition passes all of the kit's rules, density included (S16), and
+       the stricter antenna deck found no marker in either GDS before the fill
        (record *Stricter antenna check*)
