@@ -64,6 +64,7 @@ S12  dtl_corr    run 5   whole, ``make signoff`` A  +0.953868   +0.054602  PASS
 S13  bislig_dtl  run 13  whole, ``make signoff`` A  +0.422013   +0.086808  PASS
 S14  dtl_corr    run 5   whole, ``make signoff`` B  +0.953868   +0.054602  PASS
 S15  bislig_dtl  run 13  whole, ``make signoff`` B  +0.422013   +0.086808  PASS
+S16  dtl_corr    filled  whole, with ``--record``   +0.953868   +0.054602  PASS
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -71,6 +72,11 @@ left out as for a release. It failed only the structure check, on six inputs tha
 not read (``paddr[1:0]``, ``penable`` and ``pprot[2:0]``). With these listed as allowed, with
 their reasons, S11 passed on the same layout in 26 minutes. S1 and S4 failed on rows of open
 items that no longer failed, and each of those rows was removed before the next run.
+
+S16 judged the partition's filled layout, which ``make final`` built after the Activ and metal
+fill were added to the flow (doc/plan.rst, section Fill), with the density rules and the kit's
+extra rules. It passed 29 checks in about 35 minutes, its last check (DRC) ending at 2069 s, with
+the slack of S5.
 
 S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
 folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for
