@@ -271,7 +271,7 @@ def main():
         f"{len(signal_pins)} signal pins, supply {', '.join(sorted(abstract['supply']))}")
     failures = []
 
-    # Instances, master, orientation and height
+    # Check the instances' master, orientation and height
     instances = sorted((name for name, item in design["components"].items() if item["master"] == args.partition),
                        key=lambda name: int(re.sub(r"\D", "", name) or 0))
     say(f"{len(instances)} instances: " + ", ".join(
@@ -287,14 +287,14 @@ def main():
     if [place["x"] for place in places] != sorted(place["x"] for place in places):
         failures.append("the instances are not in index order from west to east")
 
-    # Supply pins, which the top joins by special nets
+    # Check the supply pins on the top's special nets
     for pin in sorted(abstract["supply"]):
         ends = design["special"].get(pin, [])
         for name in instances:
             if (name, pin) not in ends and ("*", pin) not in ends:
                 failures.append(f"{name}.{pin} is not on the special net {pin}")
 
-    # Far end of every signal pin in every instance
+    # Trace every signal pin of every instance
     far = {}
     for pin in signal_pins:
         way = abstract["pins"][pin]
@@ -310,7 +310,7 @@ def main():
     unloaded = sum(1 for ends in far.values() if ends[0] == "unloaded")
     say(f"{on_nets} of {len(far)} pins are on a net of the top, {unloaded} of them unloaded")
 
-    # Strap values against the RTL
+    # Check the straps against the RTL
     straps = read_straps(args.rtl)
     for index, name in enumerate(instances):
         if "sweep_rev" in signal_pins and far["sweep_rev", index] != [straps.get(name)]:
@@ -357,7 +357,7 @@ def main():
             if reason not in row["reasons"]:
                 row["reasons"].append(reason)
 
-    # Table of the differences
+    # Print the differences
     say("the same in every instance:")
     for pin in shared:
         print(f"  {pin:10}  {short(far[pin, 0])}")
