@@ -21,11 +21,12 @@ those of the tables in *Layout runs*.
 * The layouts of run 5 of the partition and run 13 of the top, as their
   records *Partition layout* and *Top layout* give them, and the refilled
   layouts that ``make final`` built later with the fill of section *Fill*.
-* The whole sign-off run S16 of the refilled partition and S11 of the top
-  before the fill, which both end in SIGNOFF PASS
-  (``build/signoff/LEVEL/report.json``).
-* Flat timing across both levels on the outputs of S5 and S11
-  (``build/flat/summary.txt``), as the record *Flat timing* describes it.
+* The whole sign-off runs S16 of the refilled partition and S17 of the
+  refilled top, which both end in SIGNOFF PASS (``report.json`` of each
+  level), and S11 of the top before the fill where a figure says so.
+* Flat timing across both levels on the outputs of S5 and S11, the layouts
+  before the fill (``build/flat/summary.txt``), as the record *Flat timing*
+  describes it.
 
 A figure marked *estimate* has not been measured on a layout, or rests on the
 typical corner or an abstract model alone.
@@ -468,8 +469,8 @@ Counted from ``build/bislig_dtl/synth.v`` as ``flow/floorplan.py`` counts
 them, the top's own cells take 324,984 um2 at scan size, and cells and macros
 together cover 84.7% of the core. After placement in run 13 the floorplan
 check reads 346,719 um2 of own cells, 29.8% of the rows that the macros and
-their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S11
-reads 365,411 um2 of cells after routing and 85.3% of the core covered.
+their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S17
+reads 366,088 um2 of cells after routing and 85.3% of the core covered.
 
 Top pins
 ~~~~~~~~
@@ -599,14 +600,14 @@ partition pins plus the drop of the partition grid. Both sign-off limits hold
 level      ``VDD``     ``VSS``    run
 =========  ==========  =========  =======================================
 partition  0.058%      0.050%     S16
-top        0.094%      0.122%     S11, fed at every TopMetal2 strap pin
-both       0.152%      0.172%     sum of the two
+top        0.135%      0.087%     S17, fed at every TopMetal2 strap pin
+both       0.193%      0.137%     sum of the two
 =========  ==========  =========  =======================================
 
 The kit's SRAM Liberty gives scalar power values, and the drop is computed
 from the power of the typical corner, so the SRAM part of these figures
-remains an estimate. So does the power, which S11 gives as 178.3 mW for the
-block at the typical corner on the testbench's workload, 152.3 mW of it in the
+remains an estimate. So does the power, which S17 gives as 178.6 mW for the
+block at the typical corner on the testbench's workload, 152.5 mW of it in the
 macros, and S16 as 35.8 mW for each partition.
 
 Fill
@@ -652,21 +653,22 @@ routes no signal on TopMetal2. If the top's grid or the partitions' row
 moves, the lanes must move with it.
 
 Sign-off checks the kit's density rules at both levels (``[decks] density``).
-The partition's GDS passes them in S16, with these densities over its die:
+Both GDS files pass them, the partition's in S16 and the top's in S17, with
+these densities over the die:
 
-==========  ============  ============
-layer       ``dtl_corr``  kit's range
-==========  ============  ============
-Activ       40.57%        35 to 55%
-GatPoly     26.97%        at least 15%
-Metal1      41.61%        35 to 60%
-Metal2      40.22%        35 to 60%
-Metal3      41.70%        35 to 60%
-Metal4      47.36%        35 to 60%
-Metal5      54.23%        35 to 60%
-TopMetal1   38.54%        25 to 70%
-TopMetal2   37.55%        25 to 70%
-==========  ============  ============
+=========  ==================  ====================  ============
+layer      ``dtl_corr`` (S16)  ``bislig_dtl`` (S17)  kit's range
+=========  ==================  ====================  ============
+Activ      40.57%              38.92%                35 to 55%
+GatPoly    26.97%              26.17%                at least 15%
+Metal1     41.61%              41.14%                35 to 60%
+Metal2     40.22%              40.43%                35 to 60%
+Metal3     41.70%              40.96%                35 to 60%
+Metal4     47.36%              46.94%                35 to 60%
+Metal5     54.23%              50.83%                35 to 60%
+TopMetal1  38.54%              38.32%                25 to 70%
+TopMetal2  37.55%              49.67%                25 to 70%
+=========  ==================  ====================  ============
 
 Data path along the strip
 -------------------------
@@ -737,21 +739,24 @@ register, two multiply stages, five transport registers and the east output
 register. Spread evenly, the transport registers leave about 0.7 mm for each
 hop.
 
-Every stage closes in the layout. The worst functional path of the top in
-sign-off run S11 has +0.422 ns of setup slack at the slow corner, from
-``u_readout.words[128]`` to ``u_discriminator.late_magnitude[31]``. After
-routing in run 13 the worst path of the strip was the read of delay SRAM 1
-into ``u_datapath.u_delay.capture[1][18]`` (+0.44 ns).
+Every stage closes in the layout. The worst functional path of the refilled
+top in sign-off run S17 has +0.274 ns of setup slack at the slow corner. It is
+the read of delay SRAM 1 into ``u_datapath.u_delay.capture[1][26]``, which the
+SRAM's clock-to-output time sets. The next is a loop filter product, from
+``u_loops.gain_i_reg[2]`` to ``u_loops.product_q[21]`` (+0.280 ns). Before the
+fill, S11 read +0.422 ns, from ``u_readout.words[128]`` to
+``u_discriminator.late_magnitude[31]``. The integration notes give the slack
+of every stage of the strip in S17.
 
 Two top paths cross the strip in one cycle. The delay register reaches the
-read address pins of both delay SRAMs through a 9-bit subtraction, and it lies
-within the top's worst slack of +0.422 ns. The chain input from the
+read address pins of both delay SRAMs through a 9-bit subtraction, with
++1.353 ns of setup slack in S17. The chain input from the
 interpolator's rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away
 along the outline, has +3.98 ns of setup slack at the slow corner and +0.67 ns
 of hold slack at the fast one in flat timing.
 
 The testbench measures a reference latency of 9 cycles and a feedback latency
-of 9 cycles in sign-off runs S16 and S11, with every run passing.
+of 9 cycles in sign-off runs S16 and S17, with every run passing.
 
 Loop update schedule
 --------------------
@@ -776,11 +781,11 @@ edge after the request     step and place
 
 The longest hops are the request and the returning word between the readout
 controller, east of the coefficient SRAM, and the transport registers of
-``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top and
-close within its worst slack of +0.422 ns (S11), so no extra register is
-needed. One more register in each direction would have cost 2 of the 5 cycles
+``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top,
+where the readout requests keep +2.903 ns of setup slack and the readout
+multiplexer +1.763 ns (S17), so no extra register is needed. One more register in each direction would have cost 2 of the 5 cycles
 of margin and changed the 13 cycles of the specification. The testbench
-measures a loop update of 13 cycles in sign-off runs S16 and S11.
+measures a loop update of 13 cycles in sign-off runs S16 and S17.
 
 Port budgets of the partition
 -----------------------------
@@ -939,13 +944,12 @@ Open items
      - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
        timing measures every crossing with margin
    * - top DRC
-     - the top's sign-off runs (S11, S13, S15) take the kit's main rules
-       alone, and the extra rules run on the partition only; the refilled
-       partition passes the density rules (S16), and the top was not checked
-       for density
+     - the top's sign-off runs take the kit's main rules and, since the
+       fill, the density rules (S17); the extra rules run on the partition
+       only, which passes them with the density rules (S16)
    * - IR drop
      - the SRAM part rests on scalar power values, and the top is fed at every
        TopMetal2 strap pin in place of the chip's bumps
    * - mutants
-     - three of the twenty control mutants survive at each level (S16 and S11),
+     - three of the twenty control mutants survive at each level (S16 and S17),
        where no test at the ports can show them
