@@ -11,11 +11,10 @@ its supply. The behaviour is specified in :doc:`specification`, the ports and
 registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
 Each figure below names the run that measured it, as ``runs/README.rst``
-lists the runs. The partition's figures come from S16, the whole sign-off of
-its refilled layout. The top's refilled layout has not yet been signed off,
-so the top's figures and those of flat timing still come from its layout
-before the fill (run 13, signed off in S11 and again in S15 with the same
-figures).
+lists the runs. The partition's figures come from S16 and the top's from S17,
+the whole sign-off runs of the refilled layouts. Figures of flat timing and of
+the hand-off views still come from the layouts before the fill, where they
+say so.
 
 Placing the block
 -----------------
@@ -77,9 +76,9 @@ The testbench measures these latencies at the block's ports:
 =========================================  =====================  ============  =========
 figure                                     limit                  measured      runs
 =========================================  =====================  ============  =========
-reference, west to east ports              9 cycles + ``D``       9 + ``D``     S11, S16
-feedback, west to east ports               that of the reference  9             S11, S16
-loop update after the last bank write      18 cycles              13            S11, S16
+reference, west to east ports              9 cycles + ``D``       9 + ``D``     S16, S17
+feedback, west to east ports               that of the reference  9             S16, S17
+loop update after the last bank write      18 cycles              13            S16, S17
 =========================================  =====================  ============  =========
 
 Stages of the strip
@@ -88,30 +87,35 @@ Stages of the strip
 Every stage of the strip closes in one cycle. The table gives the least slack
 of the registers of each stage in functional mode, setup at the slow corner
 and hold at the fast one, from the timing reports of the top's sign-off run
-S15. The edges of the streams are counted from the sample's arrival at the
+S17. The edges of the streams are counted from the sample's arrival at the
 west ports, and those of the readout from the request ``q`` of the loop
 update (:doc:`plan`, *Loop update schedule*).
 
 ====================  ========================================  ==========  =========
 edge                  stage                                     setup (ns)  hold (ns)
 ====================  ========================================  ==========  =========
-1                     input registers                           +1.365      +0.105
-2                     delay SRAM write pins, bypass register    +2.483      +0.110
-2 + ``D``             delay SRAM read address                   +1.084      +0.134
-3 + ``D``             capture at the delay SRAM pins            +0.457      +0.162
-4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.064      +0.205
-6 + ``D``             eight products                            +0.845      +0.254
-7 + ``D``             sum, round, saturate                      +1.179      +0.301
-8 + ``D``             transport and chain input registers       +5.684      +0.136
-9 + ``D``             east output registers                     +6.080      +0.153
-9 + ``D``             east ports, 3.0 ns outside                +1.908      +0.226
-2, 3                  gain multiplier (feedback)                +0.489      +0.206
-4 to 8                transport registers (feedback)            +5.941      +0.154
-``q``                 readout requests                          +2.983      +0.256
-``q`` + 1, ``q`` + 6  transport registers above the instances   +2.508      +0.175
-``q`` + 7             readout multiplexer                       +1.327      +0.151
-after ``q`` + 7       discriminator and loop filters            +0.422      +0.151
+1                     input registers                           +0.979      +0.086
+2                     delay SRAM write pins, bypass register    +2.821      +0.101
+2 + ``D``             delay SRAM read address                   +1.353      +0.099
+3 + ``D``             capture at the delay SRAM pins            +0.274      +0.144
+4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.414      +0.226
+6 + ``D``             eight products                            +0.449      +0.254
+7 + ``D``             sum, round, saturate                      +0.889      +0.395
+8 + ``D``             transport and chain input registers       +5.869      +0.161
+9 + ``D``             east output registers                     +6.099      +0.153
+9 + ``D``             east ports, 3.0 ns outside                +2.085      +0.212
+2, 3                  gain multiplier (feedback)                +0.366      +0.229
+4 to 8                transport registers (feedback)            +5.149      +0.130
+``q``                 readout requests                          +2.903      +0.231
+``q`` + 1, ``q`` + 6  transport registers above the instances   +2.960      +0.169
+``q`` + 7             readout multiplexer                       +1.763      +0.151
+after ``q`` + 7       discriminator and loop filters            +0.280      +0.133
 ====================  ========================================  ==========  =========
+
+The least setup slack of the top, +0.274 ns, is the capture of a read of delay
+SRAM 1 (``u_datapath.u_delay.capture[1][26]`` from ``A_DOUT[26]``), which the
+SRAM's clock-to-output time sets. The stages that only carry the streams east
+keep over 5 ns.
 
 Crossings between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,22 +262,24 @@ Clock balancing
 
 The block's clock trees give the insertion below, from the pin to the mean of
 the block's own registers, which is the point that the port budgets count
-from, as sign-off run S11 measures it. Balance the chip's clock to the block's
+from, as sign-off run S17 measures it. Balance the chip's clock to the block's
 pins with these figures.
 
-========  =======  =======  =======  ===================
-clock     slow     typical  fast     spread, slow corner
-========  =======  =======  =======  ===================
-``clk``   3.02 ns  1.87 ns  1.25 ns  0.23 ns
-``pclk``  0.34 ns  0.22 ns  0.16 ns  0.01 ns
-========  =======  =======  =======  ===================
+========  =======  =======  =======
+clock     slow     typical  fast
+========  =======  =======  =======
+``clk``   2.88 ns  1.83 ns  1.25 ns
+``pclk``  0.31 ns  0.20 ns  0.14 ns
+========  =======  =======  =======
 
-Flat timing on the layouts before the fill (S5 and S11) gives a mean of
-2.99 ns at the slow corner over the registers of both levels, with a spread of
-0.28 ns. The means of the four copies lie within 44 ps of each other. The
-timing views give the insertion as clock tree path arcs on ``clk`` and
-``pclk``, which a timer counts only on a propagated clock. The views of the
-refilled layouts have not been built yet, so their arcs were not compared
+At the slow corner the top's ``clk`` registers spread over 0.14 ns, and those
+that face the ports lie within 0.048 ns of the mean, those of ``pclk`` within
+0.003 ns (S17). Flat timing on the layouts before the fill (S5 and S11) gave a
+mean of 2.99 ns at the slow corner over the registers of both levels, with a
+spread of 0.28 ns, and the means of the four copies lay within 44 ps of each
+other. The timing views give the insertion as clock tree path arcs on ``clk``
+and ``pclk``, which a timer counts only on a propagated clock. The views of
+the refilled layouts have not been built yet, so their arcs were not compared
 with these figures.
 
 Port timing
@@ -284,11 +290,11 @@ These are the specification's locked limits in
 takes, counted from the mean arrival of the clock at the block's own
 registers. Balance the block's clock like that of any register group, and the
 budgets stand as given. Every input is assumed to be driven by
-``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S11 meets
-every budget in both modes. Its least output setup slack is +1.91 ns
-(``e_ref_q[1]``, slow corner), its least output hold slack +0.221 ns
-(``prdata[0]``, fast corner) and its least input hold slack +0.087 ns
-(``scan_in[16]``, fast corner).
+``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S17 meets
+every budget in both modes. Its least output setup slack is +2.048 ns
+(``scan_out[15]``, slow corner), its least output hold slack +0.211 ns
+(``prdata[6]``, fast corner) and its least input hold slack +0.065 ns
+(``scan_in[17]``, fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -356,22 +362,22 @@ measures these drops with every TopMetal2 strap pin fed:
 =========  =======  =======  =====  ==============
 level      ``VDD``  ``VSS``  limit  run
 =========  =======  =======  =====  ==============
-top        0.094%   0.122%   1.5%   S11
+top        0.135%   0.087%   1.5%   S17
 partition  0.058%   0.050%   1.5%   S16
-block      0.152%   0.172%   3%     sum of the two
+block      0.193%   0.137%   3%     sum of the two
 =========  =======  =======  =====  ==============
 
 The limits hold no share for the chip grid, whose drop up to the block's pins
-adds to the block's own. Measured, the block takes 0.152% of ``VDD`` and
-0.172% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
-3% per rail has 2.85% and 2.83% left for its own grid, as long as it feeds
+adds to the block's own. Measured, the block takes 0.193% of ``VDD`` and
+0.137% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
+3% per rail has 2.81% and 2.86% left for its own grid, as long as it feeds
 every strap pin. The SRAM part of these figures rests on the scalar power
 values of the kit's SRAM Liberty, so it remains an estimate.
 
-Plan the supply for an estimated 178.3 mW per block. Sign-off run S11 gives
+Plan the supply for an estimated 178.6 mW per block. Sign-off run S17 gives
 this figure at the typical corner on the testbench's workload, with each
-partition counted at the 35.7 mW of its own run, and 152.3 mW of it lies in
-the SRAMs and partitions. S16 gives 35.8 mW for each refilled partition.
+partition counted at the 35.8 mW of S16, and 152.5 mW of it lies in the SRAMs
+and partitions.
 
 Fill
 ----
@@ -384,10 +390,10 @@ between fill shapes on Metal1 to Metal5, and 3 um on TopMetal1 and TopMetal2
 (TM1Fil.c, TM2Fil.c). The top's fill stays 11.34 um inside the block's edge,
 where only its pins and the ends of its supply straps reach the edge.
 
-The partition's GDS passes the kit's density rules in S16, with every layer
-from Activ to TopMetal2 between 26.97% (GatPoly) and 54.23% (Metal5) of its
-area. The top's refilled GDS has not been signed off yet, so its density has
-not been checked.
+Sign-off checks the kit's density rules on the GDS of each level, and both
+pass. Every layer from Activ to TopMetal2 lies between 26.97% (GatPoly) and
+54.23% (Metal5) of the partition's area in S16, and between 26.17% (GatPoly)
+and 50.83% (Metal5) of the top's in S17.
 
 For the chip this means:
 
@@ -656,10 +662,10 @@ The items below remain open for integration.
 
    * - item
      - effect on integration
-   * - top sign-off
-     - the top's refilled layout has not been signed off, so its figures here,
-       flat timing and the hand-off views still come from the layouts before
-       the fill
+   * - flat timing and views
+     - flat timing, the scan shift simulation and the hand-off views have not
+       been run on the refilled layouts, so their figures here come from the
+       layouts before the fill
    * - scan
      - the chains are stitched, timed and simulated, but no test patterns
        exist
@@ -667,8 +673,8 @@ The items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here
    * - DRC
-     - the top's sign-off runs take the kit's main DRC rules alone, and the
-       density of the refilled top has not been checked; the refilled
-       partition passes all of the kit's rules, density included (S16), and
+     - the top's sign-off runs take the kit's main DRC rules and the density
+       rules alone (S17); the partition passes all of the kit's rules (S16);
        the stricter antenna deck found no marker in either GDS before the fill
-       (record *Stricter antenna check*)
+       (record *Stricter antenna check*), and no run of it on the refilled
+       ones is recorded
