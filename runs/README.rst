@@ -65,6 +65,7 @@ S13  bislig_dtl  run 13  whole, ``make signoff`` A  +0.422013   +0.086808  PASS
 S14  dtl_corr    run 5   whole, ``make signoff`` B  +0.953868   +0.054602  PASS
 S15  bislig_dtl  run 13  whole, ``make signoff`` B  +0.422013   +0.086808  PASS
 S16  dtl_corr    filled  whole, with ``--record``   +0.953868   +0.054602  PASS
+S17  bislig_dtl  filled  whole, ``make signoff``    +0.273589   +0.064665  PASS
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -77,6 +78,13 @@ S16 judged the partition's filled layout, which ``make final`` built after the A
 fill were added to the flow (doc/plan.rst, section Fill), with the density rules and the kit's
 extra rules. It passed 29 checks in about 35 minutes, its last check (DRC) ending at 2069 s, with
 the slack of S5.
+
+S17 judged the top's filled layout in a ``make signoff`` with ``--record`` from a clean checkout
+at commit 5238544. The layouts that this run built are byte for byte those of S16 and of the
+refilled build folder (the top's ``final.def`` 327fe663, ``final.gds`` 1076968e, the partition's
+``final.gds`` a13eaf63), and its sign-off of the partition gave every figure of S16 but the
+simulation time. S17 passed 30 checks with the main and density rules, its last check (DRC)
+ending at 2415 s.
 
 S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
 folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for
