@@ -12,9 +12,10 @@ registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
 Each figure below names the run that measured it, as ``runs/README.rst``
 lists the runs. The partition's figures come from S16 and the top's from S17,
-the whole sign-off runs of the refilled layouts. Figures of flat timing and of
-the hand-off views still come from the layouts before the fill, where they
-say so.
+the whole sign-off runs of the refilled layouts. Flat timing and the scan
+shift simulation ran on the same layouts in the ``make signoff`` of S17. The
+hand-off views have not been built from them, so their figures still come
+from the layouts before the fill, where they say so.
 
 Placing the block
 -----------------
@@ -122,26 +123,42 @@ Crossings between the levels
 
 The top's sign-off times each crossing only up to the partition's pins,
 through the partition's timing view. Flat timing reads the routed netlists and
-parasitics of both levels and times every crossing from register to register
-against the top's constraints, in functional mode, setup at the slow corner
-and hold at the fast one:
+parasitics of both levels, here from the sign-off outputs of the ``make
+signoff`` that ran S17, and times every crossing from register to register
+against the top's constraints. In functional mode, setup at the slow corner
+and hold at the fast one, it reads:
 
-==========================================  ==========  =========
-crossing                                    setup (ns)  hold (ns)
-==========================================  ==========  =========
-lag chain between instances                 +5.249      +0.461
-lag chain from the interpolator             +3.980      +0.672
-broadcast (``bc_*``)                        +5.100      +0.196
-readout requests (``rd_en``, ``rd_addr``)   +4.287      +0.222
-readout data (``rd_data``, ``rd_valid``)    +3.331      +0.264
-reset (``rst_n``)                           +1.046      +0.794
-test ports and sweep strap                  +1.818      +0.173
-==========================================  ==========  =========
+=========================================  ==========  =========
+crossing                                   setup (ns)  hold (ns)
+=========================================  ==========  =========
+lag chain between instances                +5.276      +0.459
+lag chain from the interpolator            +3.677      +0.763
+broadcast (``bc_*``)                       +5.205      +0.189
+readout requests (``rd_en``, ``rd_addr``)  +4.290      +0.234
+readout data (``rd_data``, ``rd_valid``)   +3.216      +0.263
+reset (``rst_n``)                          +0.849      +1.073
+test ports and sweep strap                 +1.303      +0.174
+=========================================  ==========  =========
 
-These figures come from flat timing on the layouts before the fill (S5 and
-S11). In ``shift`` the tightest crossing is the reset through the
-bypass, from ``rst_n`` to the registers of ``u_corr3``, with +0.489 ns of its
-7.52 ns bound at the slow corner.
+Every crossing closes in functional mode. Scan shift does not close: in
+``shift`` both resets are bounded to 7.52 ns from the pin, and with
+``test_mode`` high the bypass takes ``rst_n`` to every register of the
+copies. Flat timing at the slow corner reads -0.618 ns from ``rst_n`` to the
+registers of ``u_corr1`` and ``u_corr2``, and the session fails. The reset
+reaches the copy's input buffer at 4.95 ns and its registers at 7.93 ns::
+
+   2    0.0255    0.0446    0.1712    5.1198 ^ u_corr2/input844/X (sg13g2_buf_8)
+                  0.0558    0.0051    7.9303 ^ u_corr2/g_group[3].u_group.swept[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+                            7.5200    7.5200   max_delay
+                           -0.2078    7.3122   library recovery time
+                                     -0.6181   slack (VIOLATED)
+
+The top's own sign-off stops at the copy's pin and reads +0.73 ns at the pins
+of ``u_corr1`` and ``u_corr2`` (S17), so only the flat run shows the overrun.
+Before the fill the tightest of these paths had +0.489 ns (flat timing on S5
+and S11). Until it is closed, the tester
+must leave at least 8.14 ns at the slow corner, the bound plus the overrun,
+between a change of ``rst_n`` in test mode and the next clock edge.
 
 Partition pins
 --------------
@@ -210,30 +227,29 @@ parts, and ``flow/budgets.toml`` holds estimates of the top's parts and of
 the skew. ``make budgets`` sums them and passes all 18 rows of both modes.
 The measured sum of a crossing is 7.30 ns less its setup slack in flat timing,
 which is the time that the path takes of the period, skew included. The
-measured hold is the flat hold slack at the fast corner. Both come from flat
-timing on the layouts before the fill (S5 and S11), which gives the test ports
-as one group, so the three scan rows share its figures.
+measured hold is the flat hold slack at the fast corner. Flat timing gives the
+test ports as one group, so the three scan rows share its figures.
 
 ===============  =======================  ==========  ========  ===========  =============
 crossing         worst ports              budget sum  measured  budget hold  measured hold
 ===============  =======================  ==========  ========  ===========  =============
-lag chain        ``lag_out``, ``lag_in``  6.00        2.05      0.07         0.46
-chain input      ``lag_in``               4.50        3.32      0.15         0.67
-broadcast        ``bc_bank``              4.70        2.20      0.05         0.20
-readout request  ``rd_addr``              4.70        3.01      0.05         0.22
-readout data     ``rd_data``              4.10        3.97      0.05         0.26
-reset            ``rst_n``                6.60        6.25      0.20         0.79
-scan enable      ``scan_en``              7.10        5.48      0.20         0.17
-scan input       ``scan_in``              7.20        5.48      0.02         0.17
-scan output      ``scan_out``             7.20        5.48      0.02         0.17
+lag chain        ``lag_out``, ``lag_in``  6.00        2.02      0.07         0.46
+chain input      ``lag_in``               4.50        3.62      0.15         0.76
+broadcast        ``bc_bank``              4.70        2.09      0.05         0.19
+readout request  ``rd_addr``              4.70        3.01      0.05         0.23
+readout data     ``rd_data``              4.10        4.08      0.05         0.26
+reset            ``rst_n``                6.60        6.45      0.20         1.07
+scan enable      ``scan_en``              7.10        6.00      0.20         0.17
+scan input       ``scan_in``              7.20        6.00      0.02         0.17
+scan output      ``scan_out``             7.20        6.00      0.02         0.17
 ===============  =======================  ==========  ========  ===========  =============
 
-Every crossing takes less of the period than its budget sum, and every
-measured hold margin is positive. It exceeds the estimate on every row but
-the scan enable, where the group's figure belongs to a scan input
-(``scan_in[7]`` into ``u_corr1``). The partition meets its own side of every
-budget in S16, where its worst slack is the recovery from ``rst_n``
-(+0.954 ns).
+Every crossing takes less of the period than its budget sum, the readout data
+by only 0.02 ns, and every measured hold margin is positive. It exceeds the
+estimate on every row but the scan enable, where the group's figure belongs
+to a scan input (``scan_in[15]`` into ``u_corr3``). The partition meets its own
+side of every budget in S16, where its worst slack is the recovery from
+``rst_n`` (+0.954 ns).
 
 Clocks and resets
 -----------------
@@ -274,10 +290,9 @@ clock     slow     typical  fast
 
 At the slow corner the top's ``clk`` registers spread over 0.14 ns, and those
 that face the ports lie within 0.048 ns of the mean, those of ``pclk`` within
-0.003 ns (S17). Flat timing on the layouts before the fill (S5 and S11) gave a
-mean of 2.99 ns at the slow corner over the registers of both levels, with a
-spread of 0.28 ns, and the means of the four copies lay within 44 ps of each
-other. The timing views give the insertion as clock tree path arcs on ``clk``
+0.003 ns (S17). Flat timing gives a mean of 2.855 ns at the slow corner over
+the registers of both levels, with a spread of 0.202 ns, and the means of the
+four copies lie within 33 ps of each other and 13 to 46 ps before the top's. The timing views give the insertion as clock tree path arcs on ``clk``
 and ``pclk``, which a timer counts only on a propagated clock. The views of
 the refilled layouts have not been built yet, so their arcs were not compared
 with these figures.
@@ -440,9 +455,9 @@ chains         clock     flops a chain
 
 Chains 0 to 15 hold one lockup latch for each change of clock branch inside a
 partition, and the top's chains hold none. A simulation of the routed netlists
-of the layouts before the fill shifts through all 20 chains at 40 ns with no
-wrong bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``). The netlists of
-the refilled layouts have not been simulated.
+of the refilled layouts shifts through all 20 chains at 40 ns with no wrong
+bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``, in the ``make signoff``
+of S17). It holds the resets high and does not time them.
 
 No scan test patterns exist. The chains have been stitched, timed in shift
 mode and simulated, but no patterns have been generated or simulated for
@@ -662,10 +677,14 @@ The items below remain open for integration.
 
    * - item
      - effect on integration
-   * - flat timing and views
-     - flat timing, the scan shift simulation and the hand-off views have not
-       been run on the refilled layouts, so their figures here come from the
-       layouts before the fill
+   * - reset in scan shift
+     - flat timing fails the 7.52 ns bound from ``rst_n`` to the copies'
+       registers in ``shift`` by 0.618 ns at the slow corner, so the
+       ``make signoff`` of S17 stopped there
+   * - hand-off views and fill timing
+     - not built from the refilled layouts, because that ``make signoff``
+       stopped before them; the views' figures here are those of the layouts
+       before the fill
    * - scan
      - the chains are stitched, timed and simulated, but no test patterns
        exist
