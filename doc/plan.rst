@@ -24,9 +24,9 @@ those of the tables in *Layout runs*.
 * The whole sign-off runs S16 of the refilled partition and S17 of the
   refilled top, which both end in SIGNOFF PASS (``report.json`` of each
   level), and S11 of the top before the fill where a figure says so.
-* Flat timing across both levels on the outputs of S5 and S11, the layouts
-  before the fill (``build/flat/summary.txt``), as the record *Flat timing*
-  describes it.
+* Flat timing across both levels, as the record *Flat timing* describes it,
+  on the refilled layouts in the ``make signoff`` that ran S17, and on the
+  outputs of S5 and S11 before the fill where a figure says so.
 
 A figure marked *estimate* has not been measured on a layout, or rests on the
 typical corner or an abstract model alone.
@@ -312,7 +312,7 @@ the write data misses hold at placement, where the clocks are ideal. The
 repair after the clock tree puts the delay cells in the rows of the channel.
 The least hold slack of sign-off run S16 is +0.0546 ns at the fast corner, from
 ``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``, and flat
-timing on the outputs of S5 and S11 read the same path at +0.0547 ns.
+timing of the refilled layouts reads the same path at +0.0547 ns.
 
 Lag array
 ~~~~~~~~~
@@ -525,23 +525,24 @@ pins and serves only the APB block.
 Both trees are built with a bound of 0.15 ns on their skew. In run 5 the
 partition's tree has 761 cells. In run 13 the top's tree has 511 buffers on
 ``clk`` and 15 on ``pclk``, and it reaches the partitions' clock pins at 1.37
-to 1.42 ns at the slow corner. Flat timing on the outputs of S5 and S11 gives
-the insertion of ``clk`` at the registers:
+to 1.42 ns at the slow corner. Flat timing of the refilled layouts, run in the
+``make signoff`` of S17, gives the insertion of ``clk`` at the registers:
 
 =============  ==================  ======  ==================  ======
 registers      slow, range (ns)    spread  fast, range (ns)    spread
 =============  ==================  ======  ==================  ======
-top's own      2.928 to 3.158      0.230   1.211 to 1.279      0.067
-four copies    2.883 to 3.095      0.168   1.229 to 1.320      0.072
-both levels    2.883 to 3.158      0.275   1.211 to 1.320      0.108
+top's own      2.821 to 2.957      0.137   1.223 to 1.272      0.049
+four copies    2.760 to 2.961      0.168   1.232 to 1.318      0.072
+both levels    2.760 to 2.961      0.202   1.223 to 1.318      0.094
 =============  ==================  ======  ==================  ======
 
-The mean insertion of the four copies lies between 2.957 and 3.000 ns at the
-slow corner and between 1.273 and 1.292 ns at the fast one, so the instances
-differ by at most 44 ps, within the 0.10 ns of the budgets. The top's own
-registers (mean 3.019 ns, S11) are clocked 19 to 62 ps after the copies at the
+The mean insertion of the four copies lies between 2.834 and 2.867 ns at the
+slow corner and between 1.277 and 1.290 ns at the fast one, so the instances
+differ by at most 33 ps, within the 0.10 ns of the budgets. The top's own
+registers (mean 2.880 ns, S17) are clocked 13 to 46 ps after the copies at the
 slow corner. The spread of the copies is that of each one alone.
-``pclk`` reaches its 85 registers at 0.34 ns with 9 ps of spread.
+``pclk`` reaches its 85 registers at 0.31 ns with 6 ps of spread. Before the
+fill (S5 and S11) the whole spread was 0.275 ns at the slow corner.
 
 Layers
 ------
@@ -752,8 +753,8 @@ Two top paths cross the strip in one cycle. The delay register reaches the
 read address pins of both delay SRAMs through a 9-bit subtraction, with
 +1.353 ns of setup slack in S17. The chain input from the
 interpolator's rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away
-along the outline, has +3.98 ns of setup slack at the slow corner and +0.67 ns
-of hold slack at the fast one in flat timing.
+along the outline, has +3.68 ns of setup slack at the slow corner and +0.76 ns
+of hold slack at the fast one in flat timing of the refilled layouts.
 
 The testbench measures a reference latency of 9 cycles and a feedback latency
 of 9 cycles in sign-off runs S16 and S17, with every run passing.
@@ -882,25 +883,31 @@ In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
 39.78 ns. The routed partition meets its side of the reset budget with
 0.954 ns to spare (S16).
 
-Flat timing on the outputs of S5 and S11 times every crossing on the layouts,
-setup at the slow corner and hold at the fast one, in functional mode:
+Flat timing of the refilled layouts, in the ``make signoff`` that ran S17,
+times every crossing on the layouts, setup at the slow corner and hold at the
+fast one, in functional mode. The integration notes turn these figures into
+the measured sums of the budgets.
 
 ===========================================  ==========  =========
 crossing                                     setup (ns)  hold (ns)
 ===========================================  ==========  =========
-lag chain between instances                  +5.249      +0.461
-lag chain to and from the top                +3.980      +0.672
-broadcast (``bc_*``)                         +5.100      +0.196
-readout requests (``rd_en``, ``rd_addr``)    +4.287      +0.222
-readout data (``rd_data``, ``rd_valid``)     +3.331      +0.264
-reset (``rst_n``)                            +1.046      +0.794
-test ports and sweep strap                   +1.818      +0.173
+lag chain between instances                  +5.276      +0.459
+lag chain to and from the top                +3.677      +0.763
+broadcast (``bc_*``)                         +5.205      +0.189
+readout requests (``rd_en``, ``rd_addr``)    +4.290      +0.234
+readout data (``rd_data``, ``rd_valid``)     +3.216      +0.263
+reset (``rst_n``)                            +0.849      +1.073
+test ports and sweep strap                   +1.303      +0.174
 ===========================================  ==========  =========
 
-In ``shift`` the tightest crossing is the reset through the bypass, from
-``rst_n`` to the registers of ``u_corr3``, with +0.489 ns of the 7.52 ns
-bound at the slow corner. The top's own sign-off stops at the partition pin
-and reads +1.90 ns there, so only the flat run shows this margin.
+In ``shift`` the reset through the bypass fails. Its bound of 7.52 ns from
+``rst_n`` to the registers of the copies is overrun by 0.618 ns at the slow
+corner, into ``u_corr1`` and ``u_corr2``, where the reset arrives at 7.93 ns.
+The top's own sign-off stops at the partition pins and reads +0.73 ns there
+(S17), so only the flat run shows the overrun. Before the fill (S5 and S11)
+the same bound held with +0.489 ns, into ``u_corr3``. The flat session fails
+on it, and the ``make signoff`` of S17 stopped there, before fill timing and
+the hand-off views.
 
 Hold-critical chain crossings
 -----------------------------
@@ -926,10 +933,11 @@ would do that on the crossing from ``u_corr2`` to ``u_corr3``, which needs the
 closest watch. The scan input and output crossings (0.02 ns) are
 hold-critical in the same way and get the same treatment.
 
-In flat timing the worst of the three chain crossings is indeed the one from
-``u_corr2`` to ``u_corr3``, with +0.461 ns of hold slack at the fast corner,
-far above the 0.07 ns of the budget. The test ports have +0.173 ns, from
-``scan_in[7]`` into ``u_corr1``.
+In flat timing of the refilled layouts the worst of the three chain
+crossings is the one from ``u_corr0`` to ``u_corr1``, with +0.459 ns of hold
+slack at the fast corner, far above the 0.07 ns of the budget. Before the fill
+it was the one from ``u_corr2`` to ``u_corr3`` (+0.461 ns). The test ports
+have +0.174 ns, from ``scan_in[15]`` into ``u_corr3``.
 
 Open items
 ----------
@@ -942,7 +950,11 @@ Open items
      - state
    * - port budgets
      - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
-       timing measures every crossing with margin
+       timing measures every crossing with margin in functional mode
+   * - reset in shift
+     - on the refilled layouts flat timing overruns the 7.52 ns bound from
+       ``rst_n`` to the copies' registers by 0.618 ns at the slow corner, and
+       fill timing and the hand-off views were not rebuilt after it
    * - top DRC
      - the top's sign-off runs take the kit's main rules and, since the
        fill, the density rules (S17); the extra rules run on the partition
