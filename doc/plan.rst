@@ -186,7 +186,8 @@ clock. A chain keeps the flops of one clock branch together, and a lockup latch
 passes to another branch. The second stage of each synchronizer follows its
 first, so that no chain ends on a first stage. No chain mixes clocks, and the
 SRAMs are not on scan. The scan shift simulation of the routed netlists of
-run 5 and run 13 shifts through all 20 chains at 40 ns with no wrong bit.
+run 5 and run 13, and again of the refilled layouts in the ``make signoff``
+of S17, shifts through all 20 chains at 40 ns with no wrong bit.
 
 .. list-table::
    :header-rows: 1
