@@ -84,7 +84,11 @@ at commit 5238544. The layouts that this run built are byte for byte those of S1
 refilled build folder (the top's ``final.def`` 327fe663, ``final.gds`` 1076968e, the partition's
 ``final.gds`` a13eaf63), and its sign-off of the partition gave every figure of S16 but the
 simulation time. S17 passed 30 checks with the main and density rules, its last check (DRC)
-ending at 2415 s.
+ending at 2415 s. After it, the port budgets, the four-state reset check, the floorplan checks,
+the equivalence proof of both routed netlists and the scan shift simulation passed, and flat
+timing failed in ``shift`` at the slow corner: the reset through the bypass overruns its
+7.52 ns bound into ``u_corr1`` and ``u_corr2`` by 0.618 ns. The run stopped there, so fill
+timing and the hand-off views were not built from the refilled layouts.
 
 S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
 folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for
