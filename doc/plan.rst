@@ -18,12 +18,15 @@ those of the tables in *Layout runs*.
   the scripts under ``flow/``.
 * The synthesis summaries ``build/dtl_corr/synth.txt`` and
   ``build/bislig_dtl/synth.txt``.
-* The layouts of record, run 5 of the partition and run 13 of the top, as
-  their records *Partition layout* and *Top layout* give them.
-* The whole sign-off runs S5 of the partition and S11 of the top, which both
-  end in SIGNOFF PASS (``build/signoff/LEVEL/report.json``).
-* Flat timing across both levels on the outputs of S5 and S11
-  (``build/flat/summary.txt``), as the record *Flat timing* describes it.
+* The layouts of run 5 of the partition and run 13 of the top, as their
+  records *Partition layout* and *Top layout* give them, and the refilled
+  layouts that ``make final`` built later with the fill of section *Fill*.
+* The whole sign-off runs S16 of the refilled partition and S17 of the
+  refilled top, which both end in SIGNOFF PASS (``report.json`` of each
+  level), and S11 of the top before the fill where a figure says so.
+* Flat timing across both levels, as the record *Flat timing* describes it,
+  on the refilled layouts in the ``make signoff`` that ran S17, and on the
+  outputs of S5 and S11 before the fill where a figure says so.
 
 A figure marked *estimate* has not been measured on a layout, or rests on the
 typical corner or an abstract model alone.
@@ -41,11 +44,11 @@ Levels and partitioning
      - requirement
    * - cells
      - 17,036
-     - 21,012 (20,426 without buffers and ties)
+     - 21,012 (20,462 without buffers and ties)
      - about 17,000 and 15,000
    * - registers
      - 3,253
-     - 2,361
+     - 2,360
      -
    * - clock gates
      - 15
@@ -53,7 +56,7 @@ Levels and partitioning
      -
    * - cell area
      - 302,063 um2
-     - 291,350 um2
+     - 290,619 um2
      -
    * - SRAMs
      - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -183,7 +186,8 @@ clock. A chain keeps the flops of one clock branch together, and a lockup latch
 passes to another branch. The second stage of each synchronizer follows its
 first, so that no chain ends on a first stage. No chain mixes clocks, and the
 SRAMs are not on scan. The scan shift simulation of the routed netlists of
-run 5 and run 13 shifts through all 20 chains at 40 ns with no wrong bit.
+run 5 and run 13, and again of the refilled layouts in the ``make signoff``
+of S17, shifts through all 20 chains at 40 ns with no wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +271,7 @@ for. The 48% start leaves room for the broadcast trees and the hold buffers of
 a wire-bound array.
 
 The layout of record confirms the sizes. Run 5 has a core of 931.68 x
-1,213.38 um and 1,130,482 um2. Sign-off run S5 reads a utilization of 50.5%
+1,213.38 um and 1,130,482 um2. Sign-off run S16 reads a utilization of 50.5%
 after routing, with 378,126 um2 of cells and 192,533 um2 of SRAMs. The clock
 tree adds 761 cells and hold repair 125 buffers, and global routing ends with
 no overflow.
@@ -307,9 +311,9 @@ paper (section "Low-Speed Accumulator").
 The same Liberty gives hold times of up to about 1.2 ns on the data pins, so
 the write data misses hold at placement, where the clocks are ideal. The
 repair after the clock tree puts the delay cells in the rows of the channel.
-The least hold slack of sign-off run S5 is +0.0546 ns at the fast corner, from
+The least hold slack of sign-off run S16 is +0.0546 ns at the fast corner, from
 ``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``, and flat
-timing reads the same path at +0.0547 ns.
+timing of the refilled layouts reads the same path at +0.0547 ns.
 
 Lag array
 ~~~~~~~~~
@@ -325,8 +329,8 @@ Partition timing
 ~~~~~~~~~~~~~~~~
 
 The table gives the slack of run 5 in functional mode at each stage, setup at
-the slow corner and hold at the fast one, and the figures of sign-off run S5
-over all modes and corners.
+the slow corner and hold at the fast one, and the figures of sign-off run S16
+of the refilled layout over all modes and corners.
 
 ================================  =========  ===  =========
 stage                             WNS (ns)   TNS  hold (ns)
@@ -334,10 +338,10 @@ stage                             WNS (ns)   TNS  hold (ns)
 placement, ideal clocks           0 (+0.38)  0    -0.23
 clock tree, estimated wires       0 (+0.77)  0    +0.10
 routed, extracted wires           0 (+0.97)  0    +0.07
-sign-off S5                       +0.954     0    +0.0546
+sign-off S16                      +0.954     0    +0.0546
 ================================  =========  ===  =========
 
-In S5 the worst path is the recovery from ``rst_n`` to the lag counters
+In S16 the worst path is the recovery from ``rst_n`` to the lag counters
 (+0.954 ns). The worst setup path runs from ``u_sweep.capture_first`` to
 ``u_sweep.write_data[29]`` through the read-add-write adder (+1.057 ns). No
 pin exceeds its slew, capacitance or fanout limit.
@@ -384,10 +388,21 @@ abstract in R0 at the same height. With the chain pins halfway up the lag
 array, ``lag_out`` of one instance faces ``lag_in`` of the next straight across
 the channel. The north pins face the transport registers above each instance,
 with the broadcast and reset pins next to ``clk`` because they fan out over the
-whole array. The test pins face the top's scan ports directly below. The
-contexts differ only in what drives ``lag_in`` of ``u_corr0`` (the
-interpolator's rounding stage), in the unloaded ``lag_out`` of ``u_corr3`` and
-in the value of the ``sweep_rev`` strap.
+whole array. The test pins face the top's scan ports directly below.
+
+``make check-contexts`` (``scripts/check_contexts.py``) proves this on the
+routed top. It follows every pin of every instance through the top's buffers
+and inverters to the register, port or tie cell at its far end and compares
+the four instances. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` must
+reach the same source in all four. The transport, readout and scan pins must
+reach the instance's own transport registers ``g_link[N]`` and scan ports
+``scan_in[4N + b]`` and ``scan_out[4N + b]``, and the lag chain the
+neighbouring instance. Beyond that, the contexts may differ only in what
+drives ``lag_in`` of ``u_corr0`` (the interpolator's ``chain_out``
+register), in the unloaded ``lag_out`` of ``u_corr3`` and in the value of the
+``sweep_rev`` strap, which must match the RTL. On the refilled top all 67
+signal pins of the four instances pass, and ``make signoff`` runs the check
+with the project's other checks (``runs/contexts.rst``).
 
 Top floorplan
 -------------
@@ -455,8 +470,8 @@ Counted from ``build/bislig_dtl/synth.v`` as ``flow/floorplan.py`` counts
 them, the top's own cells take 324,984 um2 at scan size, and cells and macros
 together cover 84.7% of the core. After placement in run 13 the floorplan
 check reads 346,719 um2 of own cells, 29.8% of the rows that the macros and
-their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S11
-reads 365,411 um2 of cells after routing and 85.3% of the core covered.
+their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S17
+reads 366,088 um2 of cells after routing and 85.3% of the core covered.
 
 Top pins
 ~~~~~~~~
@@ -511,23 +526,24 @@ pins and serves only the APB block.
 Both trees are built with a bound of 0.15 ns on their skew. In run 5 the
 partition's tree has 761 cells. In run 13 the top's tree has 511 buffers on
 ``clk`` and 15 on ``pclk``, and it reaches the partitions' clock pins at 1.37
-to 1.42 ns at the slow corner. Flat timing on the outputs of S5 and S11 gives
-the insertion of ``clk`` at the registers:
+to 1.42 ns at the slow corner. Flat timing of the refilled layouts, run in the
+``make signoff`` of S17, gives the insertion of ``clk`` at the registers:
 
 =============  ==================  ======  ==================  ======
 registers      slow, range (ns)    spread  fast, range (ns)    spread
 =============  ==================  ======  ==================  ======
-top's own      2.928 to 3.158      0.230   1.211 to 1.279      0.067
-four copies    2.883 to 3.095      0.168   1.229 to 1.320      0.072
-both levels    2.883 to 3.158      0.275   1.211 to 1.320      0.108
+top's own      2.821 to 2.957      0.137   1.223 to 1.272      0.049
+four copies    2.760 to 2.961      0.168   1.232 to 1.318      0.072
+both levels    2.760 to 2.961      0.202   1.223 to 1.318      0.094
 =============  ==================  ======  ==================  ======
 
-The mean insertion of the four copies lies between 2.957 and 3.000 ns at the
-slow corner and between 1.273 and 1.292 ns at the fast one, so the instances
-differ by at most 44 ps, within the 0.10 ns of the budgets. The top's own
-registers (mean 3.019 ns, S11) are clocked 19 to 62 ps after the copies at the
+The mean insertion of the four copies lies between 2.834 and 2.867 ns at the
+slow corner and between 1.277 and 1.290 ns at the fast one, so the instances
+differ by at most 33 ps, within the 0.10 ns of the budgets. The top's own
+registers (mean 2.880 ns, S17) are clocked 13 to 46 ps after the copies at the
 slow corner. The spread of the copies is that of each one alone.
-``pclk`` reaches its 85 registers at 0.34 ns with 9 ps of spread.
+``pclk`` reaches its 85 registers at 0.31 ns with 6 ps of spread. Before the
+fill (S5 and S11) the whole spread was 0.275 ns at the slow corner.
 
 Layers
 ------
@@ -555,7 +571,7 @@ Metal1 to Metal5 on the 0.48 um site and 0.42 um grid, and
 ``flow/scripts/fastroute.tcl`` lowers the global routing capacity by 65% on
 Metal2, 50% on Metal3 and 15% on the higher layers. Global routing ends with
 no overflow and detailed routing with no violation at both levels (runs 5 and
-13), and no signal of the partition is routed above Metal5 (S5).
+13), and no signal of the partition is routed above Metal5 (S16).
 
 Power grid
 ----------
@@ -566,7 +582,7 @@ down to every rail, and Metal5 straps 2.0 um wide every 20 um over each SRAM,
 crossing its vertical Metal4 supply pins and joining the TopMetal1 straps.
 The SRAM array supply ``VDDARRAY!`` is tied to ``VDD``. In the routed
 partition both supply nets are connected in one piece, as the grid check of
-sign-off run S5 reports.
+sign-off run S16 reports.
 
 The top grid (``flow/bislig_dtl/pdn.tcl``) has Metal1 rails, TopMetal1 pairs
 2.2 um wide with 10 um between them, TopMetal2 straps 4.0 um wide every 60 um
@@ -585,16 +601,16 @@ partition pins plus the drop of the partition grid. Both sign-off limits hold
 =========  ==========  =========  =======================================
 level      ``VDD``     ``VSS``    run
 =========  ==========  =========  =======================================
-partition  0.046%      0.050%     S5
-top        0.094%      0.122%     S11, fed at every TopMetal2 strap pin
-both       0.140%      0.172%     sum of the two
+partition  0.058%      0.050%     S16
+top        0.135%      0.087%     S17, fed at every TopMetal2 strap pin
+both       0.193%      0.137%     sum of the two
 =========  ==========  =========  =======================================
 
 The kit's SRAM Liberty gives scalar power values, and the drop is computed
 from the power of the typical corner, so the SRAM part of these figures
-remains an estimate. So does the power, which S11 gives as 178.3 mW for the
-block at the typical corner on the testbench's workload, 152.3 mW of it in the
-macros, and S5 as 35.7 mW for each partition.
+remains an estimate. So does the power, which S17 gives as 178.6 mW for the
+block at the typical corner on the testbench's workload, 152.5 mW of it in the
+macros, and S16 as 35.8 mW for each partition.
 
 Fill
 ----
@@ -637,6 +653,24 @@ the straps and their vias to the partition's TopMetal1 pins meet no fill. The
 partition's abstract leaves TopMetal2 open for the same reason, and the top
 routes no signal on TopMetal2. If the top's grid or the partitions' row
 moves, the lanes must move with it.
+
+Sign-off checks the kit's density rules at both levels (``[decks] density``).
+Both GDS files pass them, the partition's in S16 and the top's in S17, with
+these densities over the die:
+
+=========  ==================  ====================  ============
+layer      ``dtl_corr`` (S16)  ``bislig_dtl`` (S17)  kit's range
+=========  ==================  ====================  ============
+Activ      40.57%              38.92%                35 to 55%
+GatPoly    26.97%              26.17%                at least 15%
+Metal1     41.61%              41.14%                35 to 60%
+Metal2     40.22%              40.43%                35 to 60%
+Metal3     41.70%              40.96%                35 to 60%
+Metal4     47.36%              46.94%                35 to 60%
+Metal5     54.23%              50.83%                35 to 60%
+TopMetal1  38.54%              38.32%                25 to 70%
+TopMetal2  37.55%              49.67%                25 to 70%
+=========  ==================  ====================  ============
 
 Data path along the strip
 -------------------------
@@ -707,21 +741,24 @@ register, two multiply stages, five transport registers and the east output
 register. Spread evenly, the transport registers leave about 0.7 mm for each
 hop.
 
-Every stage closes in the layout. The worst functional path of the top in
-sign-off run S11 has +0.422 ns of setup slack at the slow corner, from
-``u_readout.words[128]`` to ``u_discriminator.late_magnitude[31]``. After
-routing in run 13 the worst path of the strip was the read of delay SRAM 1
-into ``u_datapath.u_delay.capture[1][18]`` (+0.44 ns).
+Every stage closes in the layout. The worst functional path of the refilled
+top in sign-off run S17 has +0.274 ns of setup slack at the slow corner. It is
+the read of delay SRAM 1 into ``u_datapath.u_delay.capture[1][26]``, which the
+SRAM's clock-to-output time sets. The next is a loop filter product, from
+``u_loops.gain_i_reg[2]`` to ``u_loops.product_q[21]`` (+0.280 ns). Before the
+fill, S11 read +0.422 ns, from ``u_readout.words[128]`` to
+``u_discriminator.late_magnitude[31]``. The integration notes give the slack
+of every stage of the strip in S17.
 
 Two top paths cross the strip in one cycle. The delay register reaches the
-read address pins of both delay SRAMs through a 9-bit subtraction, and it lies
-within the top's worst slack of +0.422 ns. The chain input from the
+read address pins of both delay SRAMs through a 9-bit subtraction, with
++1.353 ns of setup slack in S17. The chain input from the
 interpolator's rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away
-along the outline, has +3.98 ns of setup slack at the slow corner and +0.67 ns
-of hold slack at the fast one in flat timing.
+along the outline, has +3.68 ns of setup slack at the slow corner and +0.76 ns
+of hold slack at the fast one in flat timing of the refilled layouts.
 
 The testbench measures a reference latency of 9 cycles and a feedback latency
-of 9 cycles in sign-off runs S5 and S11, with every run passing.
+of 9 cycles in sign-off runs S16 and S17, with every run passing.
 
 Loop update schedule
 --------------------
@@ -746,11 +783,11 @@ edge after the request     step and place
 
 The longest hops are the request and the returning word between the readout
 controller, east of the coefficient SRAM, and the transport registers of
-``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top and
-close within its worst slack of +0.422 ns (S11), so no extra register is
-needed. One more register in each direction would have cost 2 of the 5 cycles
+``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top,
+where the readout requests keep +2.903 ns of setup slack and the readout
+multiplexer +1.763 ns (S17), so no extra register is needed. One more register in each direction would have cost 2 of the 5 cycles
 of margin and changed the 13 cycles of the specification. The testbench
-measures a loop update of 13 cycles in sign-off runs S5 and S11.
+measures a loop update of 13 cycles in sign-off runs S16 and S17.
 
 Port budgets of the partition
 -----------------------------
@@ -845,27 +882,33 @@ scan output      ``scan_out``             7.20  7.30   0.10   0.02
 
 In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
 39.78 ns. The routed partition meets its side of the reset budget with
-0.954 ns to spare (S5).
+0.954 ns to spare (S16).
 
-Flat timing on the outputs of S5 and S11 times every crossing on the layouts,
-setup at the slow corner and hold at the fast one, in functional mode:
+Flat timing of the refilled layouts, in the ``make signoff`` that ran S17,
+times every crossing on the layouts, setup at the slow corner and hold at the
+fast one, in functional mode. The integration notes turn these figures into
+the measured sums of the budgets.
 
 ===========================================  ==========  =========
 crossing                                     setup (ns)  hold (ns)
 ===========================================  ==========  =========
-lag chain between instances                  +5.249      +0.461
-lag chain to and from the top                +3.980      +0.672
-broadcast (``bc_*``)                         +5.100      +0.196
-readout requests (``rd_en``, ``rd_addr``)    +4.287      +0.222
-readout data (``rd_data``, ``rd_valid``)     +3.331      +0.264
-reset (``rst_n``)                            +1.046      +0.794
-test ports and sweep strap                   +1.818      +0.173
+lag chain between instances                  +5.276      +0.459
+lag chain to and from the top                +3.677      +0.763
+broadcast (``bc_*``)                         +5.205      +0.189
+readout requests (``rd_en``, ``rd_addr``)    +4.290      +0.234
+readout data (``rd_data``, ``rd_valid``)     +3.216      +0.263
+reset (``rst_n``)                            +0.849      +1.073
+test ports and sweep strap                   +1.303      +0.174
 ===========================================  ==========  =========
 
-In ``shift`` the tightest crossing is the reset through the bypass, from
-``rst_n`` to the registers of ``u_corr3``, with +0.489 ns of the 7.52 ns
-bound at the slow corner. The top's own sign-off stops at the partition pin
-and reads +1.90 ns there, so only the flat run shows this margin.
+In ``shift`` the reset through the bypass fails. Its bound of 7.52 ns from
+``rst_n`` to the registers of the copies is overrun by 0.618 ns at the slow
+corner, into ``u_corr1`` and ``u_corr2``, where the reset arrives at 7.93 ns.
+The top's own sign-off stops at the partition pins and reads +0.73 ns there
+(S17), so only the flat run shows the overrun. Before the fill (S5 and S11)
+the same bound held with +0.489 ns, into ``u_corr3``. The flat session fails
+on it, and the ``make signoff`` of S17 stopped there, before fill timing and
+the hand-off views.
 
 Hold-critical chain crossings
 -----------------------------
@@ -891,10 +934,11 @@ would do that on the crossing from ``u_corr2`` to ``u_corr3``, which needs the
 closest watch. The scan input and output crossings (0.02 ns) are
 hold-critical in the same way and get the same treatment.
 
-In flat timing the worst of the three chain crossings is indeed the one from
-``u_corr2`` to ``u_corr3``, with +0.461 ns of hold slack at the fast corner,
-far above the 0.07 ns of the budget. The test ports have +0.173 ns, from
-``scan_in[7]`` into ``u_corr1``.
+In flat timing of the refilled layouts the worst of the three chain
+crossings is the one from ``u_corr0`` to ``u_corr1``, with +0.459 ns of hold
+slack at the fast corner, far above the 0.07 ns of the budget. Before the fill
+it was the one from ``u_corr2`` to ``u_corr3`` (+0.461 ns). The test ports
+have +0.174 ns, from ``scan_in[15]`` into ``u_corr3``.
 
 Open items
 ----------
@@ -907,15 +951,18 @@ Open items
      - state
    * - port budgets
      - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
-       timing measures every crossing with margin
+       timing measures every crossing with margin in functional mode
+   * - reset in shift
+     - on the refilled layouts flat timing overruns the 7.52 ns bound from
+       ``rst_n`` to the copies' registers by 0.618 ns at the slow corner, and
+       fill timing and the hand-off views were not rebuilt after it
    * - top DRC
-     - the top's sign-off runs (S11, S13, S15) take the kit's main rules
-       alone, and the extra rules run on the partition only; the partition
-       fails the density rules without metal fill (record *Density rules of
-       the partition*), and the top was not checked for density
+     - the top's sign-off runs take the kit's main rules and, since the
+       fill, the density rules (S17); the extra rules run on the partition
+       only, which passes them with the density rules (S16)
    * - IR drop
      - the SRAM part rests on scalar power values, and the top is fed at every
        TopMetal2 strap pin in place of the chip's bumps
    * - mutants
-     - three of the twenty control mutants survive at each level (S5 and S11),
+     - three of the twenty control mutants survive at each level (S16 and S17),
        where no test at the ports can show them

@@ -64,6 +64,8 @@ S12  dtl_corr    run 5   whole, ``make signoff`` A  +0.953868   +0.054602  PASS
 S13  bislig_dtl  run 13  whole, ``make signoff`` A  +0.422013   +0.086808  PASS
 S14  dtl_corr    run 5   whole, ``make signoff`` B  +0.953868   +0.054602  PASS
 S15  bislig_dtl  run 13  whole, ``make signoff`` B  +0.422013   +0.086808  PASS
+S16  dtl_corr    filled  whole, with ``--record``   +0.953868   +0.054602  PASS
+S17  bislig_dtl  filled  whole, ``make signoff``    +0.273589   +0.064665  PASS
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -71,6 +73,22 @@ left out as for a release. It failed only the structure check, on six inputs tha
 not read (``paddr[1:0]``, ``penable`` and ``pprot[2:0]``). With these listed as allowed, with
 their reasons, S11 passed on the same layout in 26 minutes. S1 and S4 failed on rows of open
 items that no longer failed, and each of those rows was removed before the next run.
+
+S16 judged the partition's filled layout, which ``make final`` built after the Activ and metal
+fill were added to the flow (doc/plan.rst, section Fill), with the density rules and the kit's
+extra rules. It passed 29 checks in about 35 minutes, its last check (DRC) ending at 2069 s, with
+the slack of S5.
+
+S17 judged the top's filled layout in a ``make signoff`` with ``--record`` from a clean checkout
+at commit 5238544. The layouts that this run built are byte for byte those of S16 and of the
+refilled build folder (the top's ``final.def`` 327fe663, ``final.gds`` 1076968e, the partition's
+``final.gds`` a13eaf63), and its sign-off of the partition gave every figure of S16 but the
+simulation time. S17 passed 30 checks with the main and density rules, its last check (DRC)
+ending at 2415 s. After it, the port budgets, the four-state reset check, the floorplan checks,
+the equivalence proof of both routed netlists and the scan shift simulation passed, and flat
+timing failed in ``shift`` at the slow corner: the reset through the bypass overruns its
+7.52 ns bound into ``u_corr1`` and ``u_corr2`` by 0.618 ns. The run stopped there, so fill
+timing and the hand-off views were not built from the refilled layouts.
 
 S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
 folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for
@@ -81,7 +99,9 @@ The stricter antenna check of both GDS files of record is in the record *Stricte
 check*, the extra DRC rules at the top in the record *Extra DRC rules at the top*, a check of
 the partition's density in the record *Density rules of the partition*, and
 flat timing across both levels in the record *Flat timing*. The views for chip integration that
-``make handoff`` writes from the layouts of record are in the record *Hand-off views*.
+``make handoff`` writes from the layouts of record are in the record *Hand-off views*, and the
+check of the partition's pin assignment in its four placed contexts on the refilled top is in the
+record *Pin assignment in the placed contexts*.
 
 The mutants that survive sign-off's mutant check, and the proofs of three of them, are in the
 record *Mutant survivors*.
