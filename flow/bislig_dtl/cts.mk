@@ -14,7 +14,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_repair.tcl
 
 # Second setup repair with test mode high, for the reset bypass that scan shift uses
+# The partitions' clock insertion at the slow corner (1.60 ns in sign-off S16) comes off the
+# bypass into their reset pins.
 export REPAIR_TEST_MODE = 1
+export BYPASS_PARTITION_INSERTION = 1.60
+export BYPASS_PARTITION_PINS = u_corr*/rst_n
 
 # Port buffers out of the repairs' reach
 # Setup repair took out the buffer of w_fb_valid in one layout, and sign-off wants one at every port.

@@ -36,7 +36,25 @@ repair_timing_helper
 if { [info exists ::env(REPAIR_TEST_MODE)] && $::env(REPAIR_TEST_MODE) } {
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 1 [get_ports test_mode]
+
+  # Bound the bypass into each partition by the partition's clock insertion less
+  # A partition's view counts its clock insertion out of the reset pin's setup arc, while the
+  # bypass is bounded from the port with clock latency ignored, so the views alone let the top's
+  # part of the bypass run that much too long.
+  set partition_resets {}
+  if { [info exists ::env(BYPASS_PARTITION_INSERTION)] } {
+    set period [get_property [get_clocks clk] period]
+    set partition_resets [get_pins -quiet $::env(BYPASS_PARTITION_PINS)]
+    set_max_delay [expr {$period - $::env(BYPASS_PARTITION_INSERTION)}] -ignore_clock_latency \
+      -from [get_ports rst_n] -to $partition_resets
+    puts "cts repair: bypass into [llength $partition_resets] partition pins bounded to\
+      [expr {$period - $::env(BYPASS_PARTITION_INSERTION)}] ns"
+  }
   repair_timing_helper -setup
+  if { [llength $partition_resets] } {
+    report_checks -from [get_ports rst_n] -to $partition_resets -format end
+    unset_path_exceptions -from [get_ports rst_n] -to $partition_resets
+  }
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 0 [get_ports test_mode]
   repair_timing_helper -hold
