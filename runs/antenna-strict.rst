@@ -25,3 +25,15 @@ From the top's run::
 
 and the report database held no item in any category. The check was not repeated on any other
 layout.
+
+Filled layouts
+--------------
+
+The same check was run once more on the layouts of release 1.0, on the same terms:
+
+==========  ============  ========  =======  =====
+level       GDS           markers   minutes  run
+==========  ============  ========  =======  =====
+dtl_corr    a13eaf63943e  0         11       14
+bislig_dtl  a3154d1323ac  0         30       16
+==========  ============  ========  =======  =====
