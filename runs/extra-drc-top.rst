@@ -67,3 +67,23 @@ The latch-up deck that had not ended after 180 minutes on the top of run 13 took
 here, and deck 0 took a quarter of its earlier time. The cause was not looked into. As in the
 first run, sign-off reads the partitions as black boxes for these rules, and the density deck
 reads the whole merged GDS.
+
+Third run, on the top of release 1.0
+------------------------------------
+
+Sources: 72b1829 (the layout of run 16, ``final.gds`` a3154d1323ac, with the partition's GDS
+a13eaf63943e). The top of run 16 was placed afresh for the reset bypass, so the same check ran
+once more, three decks at a time and at the lowest scheduling priority beside the release runs.
+It passed with no marker in any deck, in 4,578 s:
+
+=====  ======================================  =======  ========
+deck   rules                                   markers  time
+=====  ======================================  =======  ========
+0      194 front-end rules (NW.a onwards)      0        2,952 s
+1      latch-up, LU.a                          0        660 s
+2      latch-up, LU.d                          0        957 s
+3      latch-up, LU.d1                         0        943 s
+4      latch-up, LU.c and LU.c1                0        1,285 s
+5      93 metal, via, fill and slot rules      0        672 s
+\-     density                                 0        2,380 s
+=====  ======================================  =======  ========

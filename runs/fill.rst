@@ -2,7 +2,8 @@ Fill and density
 ================
 
 Sources: d9bbc33 (flow), 5238544 (the layouts of runs 14 and 15, ``final.gds`` a13eaf63943e for
-the partition and 1076968ea583 for the top).
+the partition and 1076968ea583 for the top), and 72b1829 (release 1.0, the top of run 16,
+``final.gds`` a3154d1323ac, timed with the fill in its ``make signoff``).
 
 Runs 5 and 13 held fill cells in the rows and no other fill, and the partition's GDS failed
 every minimum-density rule of the kit (record *Density rules of the partition*). Two stages now
@@ -46,28 +47,29 @@ found no short (routing, 6 of 6 items), and LVS passed with the fill in the GDS.
 Density of the top
 ------------------
 
-The top's GDS of run 13 was never checked for density. On run 15, the check of the kit's extra
-rules with ``density = true`` (record *Extra DRC rules at the top*) read the whole merged GDS,
-the four filled partitions included, and found no marker:
+The top's GDS of run 13 was never checked for density. On runs 15 and 16, the checks of the
+kit's extra rules with ``density = true`` (record *Extra DRC rules at the top*) read the whole
+merged GDS, the four filled partitions included, and found no marker. Release sign-off S22 ran
+the same density deck on run 16 and passed it.
 
-==========  ===========  ============
-layer       run 15       kit's range
-==========  ===========  ============
-Activ       38.92%       35 to 55%
-GatPoly     26.17%       at least 15%
-Metal1      41.14%       35 to 60%
-Metal2      40.43%       35 to 60%
-Metal3      40.96%       35 to 60%
-Metal4      46.94%       35 to 60%
-Metal5      50.83%       35 to 60%
-TopMetal1   38.32%       25 to 70%
-TopMetal2   49.67%       25 to 70%
-==========  ===========  ============
+==========  ===========  ===========  ============
+layer       run 15       run 16       kit's range
+==========  ===========  ===========  ============
+Activ       38.92%       38.92%       35 to 55%
+GatPoly     26.17%       26.17%       at least 15%
+Metal1      41.14%       41.14%       35 to 60%
+Metal2      40.43%       40.41%       35 to 60%
+Metal3      40.96%       41.06%       35 to 60%
+Metal4      46.94%       47.12%       35 to 60%
+Metal5      50.83%       50.97%       35 to 60%
+TopMetal1   38.32%       38.38%       25 to 70%
+TopMetal2   49.67%       49.67%       25 to 70%
+==========  ===========  ===========  ============
 
 TopMetal2 holds the top's straps, the partitions' fill between them and the top's own fill
 around the partitions. Sign-off reads the partitions as black boxes for the spacing rules, so
 the spacing between the top's straps and the partitions' fill was measured by hand on the merged
-GDS with KLayout's separation check: no drawn TopMetal2 shape lies within 3.0 um of a fill
+GDS of runs 15 and 16 with KLayout's separation check, with the same result on both: no drawn TopMetal2 shape lies within 3.0 um of a fill
 shape (TM2Fil.c) or overlaps one, while the same check at 4.0 um finds 14,544 pairs, as the
 lanes leave 3.5 um.
 
@@ -91,4 +93,31 @@ hold, fast            +0.0740    +0.0919     +0.0179
 ====================  =========  ==========  ========
 
 The fill takes 0.13 ns from the slow corner's worst setup path, against a margin of 0.95 ns,
-and adds 0.018 ns to the worst hold slack at the fast corner.
+and adds 0.018 ns to the worst hold slack at the fast corner. On the top of run 16, in the
+``make signoff`` of release 1.0:
+
+====================  =========  ==========  ========
+top, mode and check   no fill    fill        change
+====================  =========  ==========  ========
+func, setup, slow     +0.4799    +0.4084     -0.0716
+func, hold, fast      +0.0977    +0.1020     +0.0043
+shift, setup, slow    +0.8985    +0.8457     -0.0528
+shift, hold, fast     +0.0977    +0.1020     +0.0043
+====================  =========  ==========  ========
+
+Flat timing of both levels from the filled parasitics of the flow's extraction, against flat
+timing from sign-off's parasitics in the same run:
+
+====================  ======================  ==================
+mode, corner          sign-off's, no fill     own, with fill
+====================  ======================  ==================
+func, slow            +0.4076 / +0.1839       +0.4084 / +0.2421
+func, fast            +2.9838 / +0.0547       +2.9132 / +0.1020
+shift, slow           +0.2618 / +0.1839       +0.2185 / +0.2421
+shift, fast           +4.4169 / +0.0548       +4.4068 / +0.1020
+====================  ======================  ==================
+
+Each cell gives setup and hold slack in ns. The two columns also differ in their extraction, so
+only the per-level tables above isolate the fill. Every figure stays positive: the thinnest
+setup margin with fill is the reset bypass in ``shift`` (+0.2185 ns), and the thinnest hold
+margin is the partition's SRAM write data at the fast corner, which the fill raises.

@@ -4,7 +4,7 @@ bislig_dtl,bench_lags_per_partition,120
 bislig_dtl,bench_loop_update_cycles,13
 bislig_dtl,bench_ref_latency_cycles,9
 bislig_dtl,bench_sign_products_per_cycle,960
-bislig_dtl,cell_area_um2,365411
+bislig_dtl,cell_area_um2,366159
 bislig_dtl,core_area_um2,6.12361e+06
 bislig_dtl,die_area_um2,6.25941e+06
 bislig_dtl,excepted_endpoints,5968
@@ -12,14 +12,14 @@ bislig_dtl,exceptions,10
 bislig_dtl,fb_latency_above_ref_cycles,0
 bislig_dtl,fb_latency_below_ref_cycles,0
 bislig_dtl,gap_free_ratio,1
-bislig_dtl,hold_slack_ns,0.086808
+bislig_dtl,hold_slack_ns,0.071097
 bislig_dtl,max_delays_ns,7.52
 bislig_dtl,period_ns,7.52
-bislig_dtl,power_mw,178.299
-bislig_dtl,setup_slack_ns,0.422013
+bislig_dtl,power_mw,178.655
+bislig_dtl,setup_slack_ns,0.40925
 bislig_dtl,synth_cells,21012
 bislig_dtl,timed_endpoints,14765
-bislig_dtl,wire_length_um,1.48889e+06
+bislig_dtl,wire_length_um,1.49819e+06
 dtl_corr,bench_fb_latency_cycles,9
 dtl_corr,bench_lags_per_partition,120
 dtl_corr,bench_loop_update_cycles,13
