@@ -36,12 +36,18 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
 11   bislig_dtl  df2d4cb+  GDS         0 (+0.29)  0    +0.08      0         0    \-         Top capacitance
 12   bislig_dtl  df2d4cb+  GDS         0 (+0.42)  0    +0.09      0         0    \-         Top capacitance
 13   bislig_dtl  df2d4cb+  GDS         0 (+0.44)  0    +0.09      0         0    5,225,780  Top layout
+14   dtl_corr    d9bbc33   GDS         0 (+0.84)  0    +0.09      0         0    570,660    Fill and density
+15   bislig_dtl  d9bbc33   GDS         0 (+0.50)  0    +0.10      0         0    5,226,457  Fill and density
+16   bislig_dtl  72b1829   GDS         0 (+0.41)  0    +0.10      0         0    5,226,527  Release 1.0
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
 of 0.45 and run 8 a pin-side SRAM halo of 15 um; both were taken back. Run 9 repeats run 6
 with the same sources for the layout. From run 10 on, the top has the narrower outline with
-channels of 39.84 um, and run 13 is the top's layout of record.
+channels of 39.84 um. Runs 14 and 15 add Activ and metal fill to both levels, and their
+slack is read with the fill in the flow's extraction, which costs the partition 0.13 ns against
+run 5. Run 16 rebuilds the top with the reset bypass into the partitions bounded in its
+test-mode repair. Runs 14 and 16 are the layouts of release 1.0.
 
 Sign-off runs
 -------------
@@ -64,8 +70,15 @@ S12  dtl_corr    run 5   whole, ``make signoff`` A  +0.953868   +0.054602  PASS
 S13  bislig_dtl  run 13  whole, ``make signoff`` A  +0.422013   +0.086808  PASS
 S14  dtl_corr    run 5   whole, ``make signoff`` B  +0.953868   +0.054602  PASS
 S15  bislig_dtl  run 13  whole, ``make signoff`` B  +0.422013   +0.086808  PASS
-S16  dtl_corr    filled  whole, with ``--record``   +0.953868   +0.054602  PASS
-S17  bislig_dtl  filled  whole, ``make signoff``    +0.273589   +0.064665  PASS
+S16  dtl_corr    run 14  whole, with ``--record``   +0.953868   +0.054602  PASS
+S17  bislig_dtl  run 15  whole, ``make signoff``    +0.273589   +0.064665  PASS
+S18  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
+S19  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
+S20  bislig_dtl  run 15  whole, ``--release``       \-          \-         stopped by hand after 9 minutes
+S21  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
+S22  bislig_dtl  run 16  whole, ``make signoff``    +0.40925    +0.071097  PASS
+S23  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
+S24  bislig_dtl  run 16  whole, ``--release``       +0.40925    +0.071097  PASS
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -79,16 +92,21 @@ fill were added to the flow (doc/plan.rst, section Fill), with the density rules
 extra rules. It passed 29 checks in about 35 minutes, its last check (DRC) ending at 2069 s, with
 the slack of S5.
 
-S17 judged the top's filled layout in a ``make signoff`` with ``--record`` from a clean checkout
-at commit 5238544. The layouts that this run built are byte for byte those of S16 and of the
-refilled build folder (the top's ``final.def`` 327fe663, ``final.gds`` 1076968e, the partition's
-``final.gds`` a13eaf63), and its sign-off of the partition gave every figure of S16 but the
+S17 and S18 come from a ``make signoff`` with ``--record`` in a fresh clone of commit 5238544,
+the first candidate for release 1.0. It rebuilt layouts 14 and 15 byte for byte (the top's
+``final.gds`` 1076968e, the partition's a13eaf63), and S18 gave every figure of S16 but the
 simulation time. S17 passed 30 checks with the main and density rules, its last check (DRC)
 ending at 2415 s. After it, the port budgets, the four-state reset check, the floorplan checks,
 the equivalence proof of both routed netlists and the scan shift simulation passed, and flat
 timing failed in ``shift`` at the slow corner: the reset through the bypass overruns its
-7.52 ns bound into ``u_corr1`` and ``u_corr2`` by 0.618 ns. The run stopped there, so fill
-timing and the hand-off views were not built from the refilled layouts.
+7.52 ns bound into ``u_corr1`` and ``u_corr2`` by 0.618 ns. S19 passed the partition's release
+bars in the same clone, and S20 was stopped once the cause was known. The record *Release 1.0*
+gives the cause and the fix, which run 16 carries.
+
+S21 to S24 are the release runs: a ``make signoff`` with ``--record`` in a fresh clone of
+commit 72b1829, then ``--release`` at both levels in the same clone. The ``make signoff`` passed at both levels
+and in every check of the project after them, flat timing included, and took 88 minutes. The
+record *Release 1.0* gives the figures.
 
 S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
 folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for
