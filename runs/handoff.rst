@@ -129,6 +129,59 @@ Not done
 The abstract was not used in a chip-level layout, and the ``.pg.v`` netlists were not run
 through LVS. The views were not read by sign-off. The timing views were compared at the slow
 and fast corners only, at one input slew and one load, and only at the worst path of each port.
-``test_mode`` has no arcs in them, since the layout flow's constraints hold it low. The layouts
-have no metal or Activ fill yet, so every view must be built again once it is added, which
-``make signoff`` does.
+``test_mode`` has no arcs in them, since the layout flow's constraints hold it low. These
+views came from the layouts before the fill; the views of the filled release follow.
+
+Views of release 1.0
+--------------------
+
+The ``make signoff`` of release 1.0 (commit 72b1829, layouts 14 and 16, both filled) built the
+views again from a fresh clone. Its manifest, less the header line that names the commit::
+
+       97779730  a3154d1323ac6e5f8d45014c21a0fe17a1c961f9bce563693932f3e500a9182c  bislig_dtl.gds
+         138595  71abec9d1d1c406088c77d9d3272301184375df5eced8a06402fd6f2985f5b47  bislig_dtl.lef
+        7702414  e3d3cee43213c25b71d715cee49e4e355e078f27fa9d2386d26e0f87707642c7  bislig_dtl.pg.v
+        5300839  00065e0352fbecd68f722c042df3de6554433d8cd3bec336445d53dfd2071e1b  bislig_dtl.v
+         750498  dd69f2f82887bbbd4b57bbaf4258c2e3c7a7e09eafeefba7c574b1c4142c2064  bislig_dtl_fast.lib
+       33523240  c16ff913fe8e3d4c1e2c9c4f64763cb27b5bd795a14e61485d1acf6a77f5a4bf  bislig_dtl_fast.spef
+         102443  9283cf882b396b5457511eb71ea312616fd96c275d389a5202e0bb11b9ccd1b3  bislig_dtl_func.sdc
+         102586  b17c1808a171ff912f3ec430289e4e28a5ed2de6154f9aacfe4868ca084adb9e  bislig_dtl_shift.sdc
+         732742  b8217fea4edc433743cd27ab467d86e4f840604c31cedab0a3dce05b81b6a9c3  bislig_dtl_slow.lib
+       33523240  c16ff913fe8e3d4c1e2c9c4f64763cb27b5bd795a14e61485d1acf6a77f5a4bf  bislig_dtl_slow.spef
+         741484  ebe5ce94dccc16073f77165765390dae80c3256aed8c277cc5f2aa6dde4e2977  bislig_dtl_typ.lib
+       33523240  c16ff913fe8e3d4c1e2c9c4f64763cb27b5bd795a14e61485d1acf6a77f5a4bf  bislig_dtl_typ.spef
+          35189  8e25ab6dd38ba2d209c54be80df33e6105ba6e1181cac19afcb3b83fd20a2c23  dtl_corr.lef
+        6514153  baa1c5441c67f41b010538bd1c1c9fc5fb58f63c6bc21bbc7c3276ed48dce9ae  dtl_corr.pg.v
+        4676523  75973e1f750959950a331a849a53c07178bca2b6fed6c810a5c3df1af52a31cc  dtl_corr.v
+         213142  6a806a4b64a4b518ad3c02f006ff977ebd1df62f56e774c10a748c5f020935e4  dtl_corr_fast.lib
+       21943334  9c973595f2ea3b706129f31af7362b747b5a0c962491c19e007c9653f85fbfd4  dtl_corr_fast.spef
+         211138  12f5d587f130ab65ad4764da5b6bb0751a768649fc1ebc9c64378f898d8526ce  dtl_corr_slow.lib
+       21943334  9c973595f2ea3b706129f31af7362b747b5a0c962491c19e007c9653f85fbfd4  dtl_corr_slow.spef
+         211646  40aa81bd8c0bf54ca08c15432e62055f58845f92d42b889b3d5b081436079d5b  dtl_corr_typ.lib
+       21943334  9c973595f2ea3b706129f31af7362b747b5a0c962491c19e007c9653f85fbfd4  dtl_corr_typ.spef
+
+The manifest marks the commit "with uncommitted changes" because ``--record`` had rewritten
+``runs/signoff.csv`` in that clone. The constraints read back to the same worst slack as
+written: +0.4084 ns setup and +0.1020 ns hold in ``func``, +0.8457 ns and +0.1020 ns in
+``shift``. The SPEF files of a level are equal at all corners, as above. The port timing of the
+filled views differs from the flat block's by the amounts below, view less block, in ps:
+
+=======================================  ======================  ===================  ==================
+ports                                    timing                  slow, ps (port)      fast, ps (port)
+=======================================  ======================  ===================  ==================
+``w_*``                                  setup                   0.0 (w_ref_q[9])     0.0 (w_fb_q[5])
+``w_*``                                  hold                    0.0 (w_ref_i[4])     0.0 (w_fb_q[7])
+``e_*``                                  clock to output, late   +6.4 (e_ref_i[10])   +1.4 (e_ref_i[2])
+``e_*``                                  clock to output, early  -1.9 (e_fb_q[8])     -1.0 (e_fb_q[8])
+APB inputs                               setup                   +3.7 (paddr[6])      +2.6 (paddr[2])
+APB inputs                               hold                    0.0 (paddr[7])       0.0 (pwdata[22])
+APB outputs                              clock to output, late   +0.6 (prdata[22])    +0.4 (prdata[2])
+APB outputs                              clock to output, early  0.0 (pready)         0.0 (prdata[7])
+``scan_en``, ``test_mode``, ``scan_in``  setup                   -218.8 (scan_en)     -95.4 (scan_en)
+``scan_en``, ``test_mode``, ``scan_in``  hold                    0.0 (scan_in[10])    0.0 (scan_in[6])
+``scan_out``                             clock to output, late   +8.7 (scan_out[17])  +0.8 (scan_out[7])
+``scan_out``                             clock to output, early  -3.0 (scan_out[1])   -1.3 (scan_out[1])
+``rst_n``, ``presetn``                   setup                   -219.0 (rst_n)       -102.3 (rst_n)
+=======================================  ======================  ===================  ==================
+
+The reset and scan enable rows keep the cause given above.
