@@ -140,12 +140,17 @@ reset (``rst_n``)                          +0.849      +1.073
 test ports and sweep strap                 +1.303      +0.174
 =========================================  ==========  =========
 
-Every crossing closes in functional mode. Scan shift does not close: in
-``shift`` both resets are bounded to 7.52 ns from the pin, and with
-``test_mode`` high the bypass takes ``rst_n`` to every register of the
-copies. Flat timing at the slow corner reads -0.618 ns from ``rst_n`` to the
-registers of ``u_corr1`` and ``u_corr2``, and the session fails. The reset
-reaches the copy's input buffer at 4.95 ns and its registers at 7.93 ns::
+Every crossing closes in functional mode. In ``shift`` both resets are
+bounded to 7.52 ns from the pin, and with ``test_mode`` high the bypass takes
+``rst_n`` to every register of the copies. The top's sign-off stops at each
+copy's pin, where the partition's view counts the copy's clock insertion out of
+the reset's setup arc, although the bound ignores clock latency.
+
+On the filled top of run 15 this hid an overrun. Its sign-off read +0.73 ns at
+the pins of ``u_corr1`` and ``u_corr2`` (S17), while flat timing in the ``make
+signoff`` of S17 read -0.618 ns at the slow corner into their registers. The
+reset reached the copy's input buffer at 4.95 ns and its registers at
+7.93 ns::
 
    2    0.0255    0.0446    0.1712    5.1198 ^ u_corr2/input844/X (sg13g2_buf_8)
                   0.0558    0.0051    7.9303 ^ u_corr2/g_group[3].u_group.swept[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
@@ -153,11 +158,12 @@ reaches the copy's input buffer at 4.95 ns and its registers at 7.93 ns::
                            -0.2078    7.3122   library recovery time
                                      -0.6181   slack (VIOLATED)
 
-The top's own sign-off stops at the copy's pin and reads +0.73 ns at the pins
-of ``u_corr1`` and ``u_corr2`` (S17), so only the flat run shows the overrun.
 Before the fill the tightest of these paths had +0.489 ns (flat timing on S5
-and S11). Until it is closed, the tester
-must leave at least 8.14 ns at the slow corner, the bound plus the overrun,
+and S11). The top's layout flow now bounds its part of the bypass into the
+copies' reset pins by the period less their clock insertion at the slow corner,
+1.60 ns (:doc:`plan`, *Clocks, modes and resets*), and run 16 is laid out with
+that bound. Until flat timing of the release layouts confirms the fix, leave
+at least 8.14 ns at the slow corner, the bound plus the overrun of run 15,
 between a change of ``rst_n`` in test mode and the next clock edge.
 
 Partition pins
@@ -678,13 +684,13 @@ The items below remain open for integration.
    * - item
      - effect on integration
    * - reset in scan shift
-     - flat timing fails the 7.52 ns bound from ``rst_n`` to the copies'
-       registers in ``shift`` by 0.618 ns at the slow corner, so the
-       ``make signoff`` of S17 stopped there
+     - the top of run 15 overran the 7.52 ns bound from ``rst_n`` to the
+       copies' registers by 0.618 ns at the slow corner (S17). Run 16 is laid
+       out with the fix, which flat timing of the release layouts is to
+       confirm.
    * - hand-off views and fill timing
-     - not built from the refilled layouts, because that ``make signoff``
-       stopped before them; the views' figures here are those of the layouts
-       before the fill
+     - not yet built from the filled layouts, so the views' figures here are
+       those of the layouts before the fill
    * - scan
      - the chains are stitched, timed and simulated, but no test patterns
        exist

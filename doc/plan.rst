@@ -172,6 +172,26 @@ two clocks are bounded by a ``set_max_delay`` of 7.52 ns from register to
 register with hold disabled. The reset pins are bounded to 7.52 ns from the
 pin, since in test mode they reach every register through the bypass.
 
+Because the flow holds ``test_mode`` low, the top builds its reset trees for
+the bypass in a pass of its own. ``flow/scripts/cts_repair.tcl`` repairs setup
+a second time after the clock tree with ``test_mode`` high
+(``REPAIR_TEST_MODE`` in ``flow/bislig_dtl/cts.mk``) and then repairs hold
+again with it low. In that pass the bypass into the reset pins of the four
+copies (``BYPASS_PARTITION_PINS``) is bounded to the period less the
+partitions' clock insertion at the slow corner, 7.52 - 1.60 = 5.92 ns, where
+1.60 ns is ``BYPASS_PARTITION_INSERTION`` as S16 measured it. The partition's
+timing view counts its clock insertion out of the setup arc of its ``rst_n``
+pin, while the reset's bound ignores clock latency. Through the views alone the
+top's part of the bypass could therefore run 1.60 ns too long, which only flat
+timing shows. The bound is removed again before hold repair. If the
+partition's clock tree changes, the setting must follow its insertion.
+
+The top of run 15 was laid out before this bound existed. Its sign-off S17
+passed with +0.73 ns at the reset pins of ``u_corr1`` and ``u_corr2``, but
+flat timing in the ``make signoff`` of S17 found the reset at their registers
+at 7.93 ns, 0.618 ns over the bound at the slow corner. Run 16 is the same top
+laid out again with the bound, on the unchanged partition of run 14.
+
 Scan and clock gating
 ---------------------
 
@@ -901,14 +921,14 @@ reset (``rst_n``)                            +0.849      +1.073
 test ports and sweep strap                   +1.303      +0.174
 ===========================================  ==========  =========
 
-In ``shift`` the reset through the bypass fails. Its bound of 7.52 ns from
-``rst_n`` to the registers of the copies is overrun by 0.618 ns at the slow
-corner, into ``u_corr1`` and ``u_corr2``, where the reset arrives at 7.93 ns.
-The top's own sign-off stops at the partition pins and reads +0.73 ns there
-(S17), so only the flat run shows the overrun. Before the fill (S5 and S11)
-the same bound held with +0.489 ns, into ``u_corr3``. The flat session fails
-on it, and the ``make signoff`` of S17 stopped there, before fill timing and
-the hand-off views.
+In ``shift`` the reset through the bypass is bounded to 7.52 ns from
+``rst_n`` to the registers of the copies. Before the fill (S5 and S11) it held
+with +0.489 ns, into ``u_corr3``. On the filled top of run 15 it failed by
+0.618 ns at the slow corner, into ``u_corr1`` and ``u_corr2``, while the top's
+own sign-off read +0.73 ns at their pins (S17). The ``make signoff`` of S17
+stopped on it, before fill timing and the hand-off views. The cause and the
+bound that the flow now puts on the bypass are given in *Clocks, modes and
+resets*, and the top of run 16 is laid out with it.
 
 Hold-critical chain crossings
 -----------------------------
@@ -953,9 +973,9 @@ Open items
      - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
        timing measures every crossing with margin in functional mode
    * - reset in shift
-     - on the refilled layouts flat timing overruns the 7.52 ns bound from
-       ``rst_n`` to the copies' registers by 0.618 ns at the slow corner, and
-       fill timing and the hand-off views were not rebuilt after it
+     - the top of run 16 bounds the bypass into the copies by their clock
+       insertion, and the ``make signoff`` of release 1.0 is to confirm it
+       in flat timing, fill timing and the hand-off views
    * - top DRC
      - the top's sign-off runs take the kit's main rules and, since the
        fill, the density rules (S17); the extra rules run on the partition
