@@ -254,7 +254,7 @@ Every crossing takes less of the period than its budget sum, the readout data
 by only 0.02 ns, and every measured hold margin is positive. It exceeds the
 estimate on every row but the scan enable, where the group's figure belongs
 to a scan input (``scan_in[15]`` into ``u_corr3``). The partition meets its own
-side of every budget in S16, where its worst slack is the recovery from
+side of every budget in S16 and S21, where its worst slack is the recovery from
 ``rst_n`` (+0.954 ns).
 
 Clocks and resets
@@ -384,7 +384,7 @@ measures these drops with every TopMetal2 strap pin fed:
 level      ``VDD``  ``VSS``  limit  run
 =========  =======  =======  =====  ==============
 top        0.135%   0.087%   1.5%   S17
-partition  0.058%   0.050%   1.5%   S16
+partition  0.058%   0.050%   1.5%   S16, S21
 block      0.193%   0.137%   3%     sum of the two
 =========  =======  =======  =====  ==============
 

@@ -178,8 +178,8 @@ a second time after the clock tree with ``test_mode`` high
 (``REPAIR_TEST_MODE`` in ``flow/bislig_dtl/cts.mk``) and then repairs hold
 again with it low. In that pass the bypass into the reset pins of the four
 copies (``BYPASS_PARTITION_PINS``) is bounded to the period less the
-partitions' clock insertion at the slow corner, 7.52 - 1.60 = 5.92 ns, where
-1.60 ns is ``BYPASS_PARTITION_INSERTION`` as S16 measured it. The partition's
+partitions' clock insertion at the slow corner (``BYPASS_PARTITION_INSERTION``,
+1.60 ns in S16 and S21), which gives 7.52 - 1.60 = 5.92 ns. The partition's
 timing view counts its clock insertion out of the setup arc of its ``rst_n``
 pin, while the reset's bound ignores clock latency. Through the views alone the
 top's part of the bypass could therefore run 1.60 ns too long, which only flat
@@ -291,8 +291,9 @@ for. The 48% start leaves room for the broadcast trees and the hold buffers of
 a wire-bound array.
 
 The layout of record confirms the sizes. Run 5 has a core of 931.68 x
-1,213.38 um and 1,130,482 um2. Sign-off run S16 reads a utilization of 50.5%
-after routing, with 378,126 um2 of cells and 192,533 um2 of SRAMs. The clock
+1,213.38 um and 1,130,482 um2. Sign-off runs S16 and S21 of the filled
+layout (run 14) read a utilization of 50.5% after routing, with 378,126 um2 of
+cells and 192,533 um2 of SRAMs. The clock
 tree adds 761 cells and hold repair 125 buffers, and global routing ends with
 no overflow.
 
@@ -331,8 +332,9 @@ paper (section "Low-Speed Accumulator").
 The same Liberty gives hold times of up to about 1.2 ns on the data pins, so
 the write data misses hold at placement, where the clocks are ideal. The
 repair after the clock tree puts the delay cells in the rows of the channel.
-The least hold slack of sign-off run S16 is +0.0546 ns at the fast corner, from
-``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``, and flat
+The least hold slack of sign-off runs S16 and S21 is +0.0546 ns at the fast
+corner, from ``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``,
+and flat
 timing of the refilled layouts reads the same path at +0.0547 ns.
 
 Lag array
@@ -349,8 +351,9 @@ Partition timing
 ~~~~~~~~~~~~~~~~
 
 The table gives the slack of run 5 in functional mode at each stage, setup at
-the slow corner and hold at the fast one, and the figures of sign-off run S16
-of the refilled layout over all modes and corners.
+the slow corner and hold at the fast one, and the figures of sign-off runs S16
+and S21 of the filled layout (run 14) over all modes and corners. The two runs
+read the same figures.
 
 ================================  =========  ===  =========
 stage                             WNS (ns)   TNS  hold (ns)
@@ -358,11 +361,11 @@ stage                             WNS (ns)   TNS  hold (ns)
 placement, ideal clocks           0 (+0.38)  0    -0.23
 clock tree, estimated wires       0 (+0.77)  0    +0.10
 routed, extracted wires           0 (+0.97)  0    +0.07
-sign-off S16                      +0.954     0    +0.0546
+sign-off S16, S21                 +0.954     0    +0.0546
 ================================  =========  ===  =========
 
-In S16 the worst path is the recovery from ``rst_n`` to the lag counters
-(+0.954 ns). The worst setup path runs from ``u_sweep.capture_first`` to
+In S21, as in S16, the worst path is the recovery from ``rst_n`` to the lag
+counters (+0.954 ns). The worst setup path runs from ``u_sweep.capture_first`` to
 ``u_sweep.write_data[29]`` through the read-add-write adder (+1.057 ns). No
 pin exceeds its slew, capacitance or fanout limit.
 
@@ -591,7 +594,7 @@ Metal1 to Metal5 on the 0.48 um site and 0.42 um grid, and
 ``flow/scripts/fastroute.tcl`` lowers the global routing capacity by 65% on
 Metal2, 50% on Metal3 and 15% on the higher layers. Global routing ends with
 no overflow and detailed routing with no violation at both levels (runs 5 and
-13), and no signal of the partition is routed above Metal5 (S16).
+13), and no signal of the partition is routed above Metal5 (S16, S21).
 
 Power grid
 ----------
@@ -601,8 +604,8 @@ TopMetal1 straps 2.2 um wide every 50.4 um over the whole core with via stacks
 down to every rail, and Metal5 straps 2.0 um wide every 20 um over each SRAM,
 crossing its vertical Metal4 supply pins and joining the TopMetal1 straps.
 The SRAM array supply ``VDDARRAY!`` is tied to ``VDD``. In the routed
-partition both supply nets are connected in one piece, as the grid check of
-sign-off run S16 reports.
+partition both supply nets are connected in one piece, as the grid checks of
+sign-off runs S16 and S21 report.
 
 The top grid (``flow/bislig_dtl/pdn.tcl``) has Metal1 rails, TopMetal1 pairs
 2.2 um wide with 10 um between them, TopMetal2 straps 4.0 um wide every 60 um
@@ -902,7 +905,7 @@ scan output      ``scan_out``             7.20  7.30   0.10   0.02
 
 In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
 39.78 ns. The routed partition meets its side of the reset budget with
-0.954 ns to spare (S16).
+0.954 ns to spare (S16, S21).
 
 Flat timing of the refilled layouts, in the ``make signoff`` that ran S17,
 times every crossing on the layouts, setup at the slow corner and hold at the
