@@ -86,35 +86,36 @@ Stages of the strip
 ~~~~~~~~~~~~~~~~~~~
 
 Every stage of the strip closes in one cycle. The table gives the least slack
-of the registers of each stage in functional mode, setup at the slow corner
-and hold at the fast one, from the timing reports of the top's sign-off run
-S17. The edges of the streams are counted from the sample's arrival at the
-west ports, and those of the readout from the request ``q`` of the loop
-update (:doc:`plan`, *Loop update schedule*).
+at the data pins of the registers of each stage, their scan inputs aside, in
+functional mode, setup at the slow corner and hold at the fast one, from the
+timing reports of the top's sign-off run S22. The edges of the streams are
+counted from the sample's arrival at the west ports, and those of the readout
+from the request ``q`` of the loop update (:doc:`plan`, *Loop update
+schedule*).
 
 ====================  ========================================  ==========  =========
 edge                  stage                                     setup (ns)  hold (ns)
 ====================  ========================================  ==========  =========
-1                     input registers                           +0.979      +0.086
-2                     delay SRAM write pins, bypass register    +2.821      +0.101
-2 + ``D``             delay SRAM read address                   +1.353      +0.099
-3 + ``D``             capture at the delay SRAM pins            +0.274      +0.144
-4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.414      +0.226
-6 + ``D``             eight products                            +0.449      +0.254
-7 + ``D``             sum, round, saturate                      +0.889      +0.395
-8 + ``D``             transport and chain input registers       +5.869      +0.161
-9 + ``D``             east output registers                     +6.099      +0.153
-9 + ``D``             east ports, 3.0 ns outside                +2.085      +0.212
-2, 3                  gain multiplier (feedback)                +0.366      +0.229
-4 to 8                transport registers (feedback)            +5.149      +0.130
-``q``                 readout requests                          +2.903      +0.231
-``q`` + 1, ``q`` + 6  transport registers above the instances   +2.960      +0.169
-``q`` + 7             readout multiplexer                       +1.763      +0.151
-after ``q`` + 7       discriminator and loop filters            +0.280      +0.133
+1                     input registers                           +1.569      +0.088
+2                     delay SRAM write pins, bypass register    +3.023      +0.102
+2 + ``D``             delay SRAM read address                   +1.573      +0.089
+3 + ``D``             capture at the delay SRAM pins            +0.409      +0.142
+4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.078      +0.225
+6 + ``D``             eight products                            +0.655      +0.256
+7 + ``D``             sum, round, saturate                      +0.750      +0.238
+8 + ``D``             transport and chain input registers       +5.988      +0.155
+9 + ``D``             east output registers                     +6.188      +0.150
+9 + ``D``             east ports, 3.0 ns outside                +2.093      +0.213
+2, 3                  gain multiplier (feedback)                +0.723      +0.227
+4 to 8                transport registers (feedback)            +5.209      +0.127
+``q``                 readout requests                          +3.081      +0.231
+``q`` + 1, ``q`` + 6  transport registers above the instances   +2.666      +0.169
+``q`` + 7             readout multiplexer                       +0.863      +0.246
+after ``q`` + 7       discriminator and loop filters            +0.534      +0.140
 ====================  ========================================  ==========  =========
 
-The least setup slack of the top, +0.274 ns, is the capture of a read of delay
-SRAM 1 (``u_datapath.u_delay.capture[1][26]`` from ``A_DOUT[26]``), which the
+The least setup slack of the top, +0.409 ns, is the capture of a read of delay
+SRAM 1 (``u_datapath.u_delay.capture[1][15]`` from ``A_DOUT[15]``), which the
 SRAM's clock-to-output time sets. The stages that only carry the streams east
 keep over 5 ns.
 
@@ -311,10 +312,10 @@ These are the specification's locked limits in
 takes, counted from the mean arrival of the clock at the block's own
 registers. Balance the block's clock like that of any register group, and the
 budgets stand as given. Every input is assumed to be driven by
-``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S17 meets
-every budget in both modes. Its least output setup slack is +2.048 ns
-(``scan_out[15]``, slow corner), its least output hold slack +0.211 ns
-(``prdata[6]``, fast corner) and its least input hold slack +0.065 ns
+``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S22 meets
+every budget in both modes. Its least output setup slack is +1.801 ns
+(``scan_out[17]``, slow corner), its least output hold slack +0.212 ns
+(``prdata[2]``, fast corner) and its least input hold slack +0.071 ns
 (``scan_in[17]``, fast corner).
 
 .. list-table::

@@ -764,18 +764,19 @@ register, two multiply stages, five transport registers and the east output
 register. Spread evenly, the transport registers leave about 0.7 mm for each
 hop.
 
-Every stage closes in the layout. The worst functional path of the refilled
-top in sign-off run S17 has +0.274 ns of setup slack at the slow corner. It is
-the read of delay SRAM 1 into ``u_datapath.u_delay.capture[1][26]``, which the
-SRAM's clock-to-output time sets. The next is a loop filter product, from
-``u_loops.gain_i_reg[2]`` to ``u_loops.product_q[21]`` (+0.280 ns). Before the
-fill, S11 read +0.422 ns, from ``u_readout.words[128]`` to
+Every stage closes in the layout. The worst functional path of the top of
+release 1.0 (run 16) in sign-off run S22 has +0.409 ns of setup slack at the
+slow corner. It is the read of delay SRAM 1 into
+``u_datapath.u_delay.capture[1][15]``, which the SRAM's clock-to-output time
+sets. The next is a loop filter product, from
+``u_discriminator.gain_error[1]`` to ``u_loops.product_q[23]`` (+0.534 ns).
+Before the fill, S11 read +0.422 ns, from ``u_readout.words[128]`` to
 ``u_discriminator.late_magnitude[31]``. The integration notes give the slack
-of every stage of the strip in S17.
+of every stage of the strip in S22.
 
 Two top paths cross the strip in one cycle. The delay register reaches the
 read address pins of both delay SRAMs through a 9-bit subtraction, with
-+1.353 ns of setup slack in S17. The chain input from the
++1.573 ns of setup slack in S22. The chain input from the
 interpolator's rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away
 along the outline, has +3.68 ns of setup slack at the slow corner and +0.76 ns
 of hold slack at the fast one in flat timing of the refilled layouts.
@@ -807,9 +808,9 @@ edge after the request     step and place
 The longest hops are the request and the returning word between the readout
 controller, east of the coefficient SRAM, and the transport registers of
 ``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top,
-where the readout requests keep +2.903 ns of setup slack and the readout
-multiplexer +1.763 ns (S17), so no extra register is needed. One more register in each direction would have cost 2 of the 5 cycles
-of margin and changed the 13 cycles of the specification. The testbench
+where the readout requests keep +3.081 ns of setup slack and the readout
+multiplexer +0.863 ns (S22), so no extra register is needed. One more register
+in each direction would have cost 2 of the 5 cycles of margin and changed the 13 cycles of the specification. The testbench
 measures a loop update of 13 cycles in sign-off runs S16 and S17.
 
 Port budgets of the partition
