@@ -77,9 +77,9 @@ The testbench measures these latencies at the block's ports:
 =========================================  =====================  ============  =========
 figure                                     limit                  measured      runs
 =========================================  =====================  ============  =========
-reference, west to east ports              9 cycles + ``D``       9 + ``D``     S16, S17
-feedback, west to east ports               that of the reference  9             S16, S17
-loop update after the last bank write      18 cycles              13            S16, S17
+reference, west to east ports              9 cycles + ``D``       9 + ``D``     S21, S22
+feedback, west to east ports               that of the reference  9             S21, S22
+loop update after the last bank write      18 cycles              13            S21, S22
 =========================================  =====================  ============  =========
 
 Stages of the strip
@@ -285,19 +285,19 @@ Clock balancing
 
 The block's clock trees give the insertion below, from the pin to the mean of
 the block's own registers, which is the point that the port budgets count
-from, as sign-off run S17 measures it. Balance the chip's clock to the block's
+from, as sign-off run S22 measures it. Balance the chip's clock to the block's
 pins with these figures.
 
 ========  =======  =======  =======
 clock     slow     typical  fast
 ========  =======  =======  =======
-``clk``   2.88 ns  1.83 ns  1.25 ns
+``clk``   2.88 ns  1.82 ns  1.24 ns
 ``pclk``  0.31 ns  0.20 ns  0.14 ns
 ========  =======  =======  =======
 
-At the slow corner the top's ``clk`` registers spread over 0.14 ns, and those
-that face the ports lie within 0.048 ns of the mean, those of ``pclk`` within
-0.003 ns (S17). Flat timing gives a mean of 2.855 ns at the slow corner over
+At the slow corner the top's ``clk`` registers spread over 0.11 ns, and those
+that face the ports lie within 0.062 ns of the mean, those of ``pclk`` within
+0.004 ns (S22). Flat timing gives a mean of 2.855 ns at the slow corner over
 the registers of both levels, with a spread of 0.202 ns, and the means of the
 four copies lie within 33 ps of each other and 13 to 46 ps before the top's. The timing views give the insertion as clock tree path arcs on ``clk``
 and ``pclk``, which a timer counts only on a propagated clock. The views of
@@ -384,21 +384,21 @@ measures these drops with every TopMetal2 strap pin fed:
 =========  =======  =======  =====  ==============
 level      ``VDD``  ``VSS``  limit  run
 =========  =======  =======  =====  ==============
-top        0.135%   0.087%   1.5%   S17
+top        0.083%   0.134%   1.5%   S22
 partition  0.058%   0.050%   1.5%   S16, S21
-block      0.193%   0.137%   3%     sum of the two
+block      0.141%   0.184%   3%     sum of the two
 =========  =======  =======  =====  ==============
 
 The limits hold no share for the chip grid, whose drop up to the block's pins
-adds to the block's own. Measured, the block takes 0.193% of ``VDD`` and
-0.137% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
-3% per rail has 2.81% and 2.86% left for its own grid, as long as it feeds
+adds to the block's own. Measured, the block takes 0.141% of ``VDD`` and
+0.184% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
+3% per rail has 2.86% and 2.82% left for its own grid, as long as it feeds
 every strap pin. The SRAM part of these figures rests on the scalar power
 values of the kit's SRAM Liberty, so it remains an estimate.
 
-Plan the supply for an estimated 178.6 mW per block. Sign-off run S17 gives
+Plan the supply for an estimated 178.7 mW per block. Sign-off run S22 gives
 this figure at the typical corner on the testbench's workload, with each
-partition counted at the 35.8 mW of S16, and 152.5 mW of it lies in the SRAMs
+partition counted at the 35.8 mW of S21, and 152.5 mW of it lies in the SRAMs
 and partitions.
 
 Fill
@@ -414,8 +414,8 @@ where only its pins and the ends of its supply straps reach the edge.
 
 Sign-off checks the kit's density rules on the GDS of each level, and both
 pass. Every layer from Activ to TopMetal2 lies between 26.97% (GatPoly) and
-54.23% (Metal5) of the partition's area in S16, and between 26.17% (GatPoly)
-and 50.83% (Metal5) of the top's in S17.
+54.23% (Metal5) of the partition's area in S16 and S21, and between 26.17%
+(GatPoly) and 50.97% (Metal5) of the top's in S22.
 
 For the chip this means:
 

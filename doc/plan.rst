@@ -493,8 +493,8 @@ Counted from ``build/bislig_dtl/synth.v`` as ``flow/floorplan.py`` counts
 them, the top's own cells take 324,984 um2 at scan size, and cells and macros
 together cover 84.7% of the core. After placement in run 13 the floorplan
 check reads 346,719 um2 of own cells, 29.8% of the rows that the macros and
-their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S17
-reads 366,088 um2 of cells after routing and 85.3% of the core covered.
+their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S22
+reads 366,159 um2 of cells after routing and 85.4% of the core covered.
 
 Top pins
 ~~~~~~~~
@@ -624,16 +624,16 @@ partition pins plus the drop of the partition grid. Both sign-off limits hold
 =========  ==========  =========  =======================================
 level      ``VDD``     ``VSS``    run
 =========  ==========  =========  =======================================
-partition  0.058%      0.050%     S16
-top        0.135%      0.087%     S17, fed at every TopMetal2 strap pin
-both       0.193%      0.137%     sum of the two
+partition  0.058%      0.050%     S16, S21
+top        0.083%      0.134%     S22, fed at every TopMetal2 strap pin
+both       0.141%      0.184%     sum of the two
 =========  ==========  =========  =======================================
 
 The kit's SRAM Liberty gives scalar power values, and the drop is computed
 from the power of the typical corner, so the SRAM part of these figures
-remains an estimate. So does the power, which S17 gives as 178.6 mW for the
+remains an estimate. So does the power, which S22 gives as 178.7 mW for the
 block at the typical corner on the testbench's workload, 152.5 mW of it in the
-macros, and S16 as 35.8 mW for each partition.
+macros, and S16 and S21 as 35.8 mW for each partition.
 
 Fill
 ----
@@ -678,20 +678,20 @@ routes no signal on TopMetal2. If the top's grid or the partitions' row
 moves, the lanes must move with it.
 
 Sign-off checks the kit's density rules at both levels (``[decks] density``).
-Both GDS files pass them, the partition's in S16 and the top's in S17, with
-these densities over the die:
+Both GDS files pass them, the partition's in S16 and S21 and the top's in
+S22, with these densities over the die:
 
 =========  ==================  ====================  ============
-layer      ``dtl_corr`` (S16)  ``bislig_dtl`` (S17)  kit's range
+layer      ``dtl_corr`` (S21)  ``bislig_dtl`` (S22)  kit's range
 =========  ==================  ====================  ============
 Activ      40.57%              38.92%                35 to 55%
 GatPoly    26.97%              26.17%                at least 15%
 Metal1     41.61%              41.14%                35 to 60%
-Metal2     40.22%              40.43%                35 to 60%
-Metal3     41.70%              40.96%                35 to 60%
-Metal4     47.36%              46.94%                35 to 60%
-Metal5     54.23%              50.83%                35 to 60%
-TopMetal1  38.54%              38.32%                25 to 70%
+Metal2     40.22%              40.41%                35 to 60%
+Metal3     41.70%              41.06%                35 to 60%
+Metal4     47.36%              47.12%                35 to 60%
+Metal5     54.23%              50.97%                35 to 60%
+TopMetal1  38.54%              38.38%                25 to 70%
 TopMetal2  37.55%              49.67%                25 to 70%
 =========  ==================  ====================  ============
 
@@ -782,7 +782,7 @@ along the outline, has +3.68 ns of setup slack at the slow corner and +0.76 ns
 of hold slack at the fast one in flat timing of the refilled layouts.
 
 The testbench measures a reference latency of 9 cycles and a feedback latency
-of 9 cycles in sign-off runs S16 and S17, with every run passing.
+of 9 cycles in sign-off runs S21 and S22, with every run passing.
 
 Loop update schedule
 --------------------
@@ -811,7 +811,7 @@ controller, east of the coefficient SRAM, and the transport registers of
 where the readout requests keep +3.081 ns of setup slack and the readout
 multiplexer +0.863 ns (S22), so no extra register is needed. One more register
 in each direction would have cost 2 of the 5 cycles of margin and changed the 13 cycles of the specification. The testbench
-measures a loop update of 13 cycles in sign-off runs S16 and S17.
+measures a loop update of 13 cycles in sign-off runs S21 and S22.
 
 Port budgets of the partition
 -----------------------------
