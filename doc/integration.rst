@@ -124,48 +124,47 @@ Crossings between the levels
 
 The top's sign-off times each crossing only up to the partition's pins,
 through the partition's timing view. Flat timing reads the routed netlists and
-parasitics of both levels, here from the sign-off outputs of the ``make
-signoff`` that ran S17, and times every crossing from register to register
-against the top's constraints. In functional mode, setup at the slow corner
-and hold at the fast one, it reads:
+parasitics of both levels, here from the sign-off outputs of the release's
+``make signoff`` (S21 and S22), and times every crossing from register to
+register against the top's constraints. In functional mode, setup at the slow
+corner and hold at the fast one, it reads:
 
 =========================================  ==========  =========
 crossing                                   setup (ns)  hold (ns)
 =========================================  ==========  =========
-lag chain between instances                +5.276      +0.459
-lag chain from the interpolator            +3.677      +0.763
-broadcast (``bc_*``)                       +5.205      +0.189
-readout requests (``rd_en``, ``rd_addr``)  +4.290      +0.234
-readout data (``rd_data``, ``rd_valid``)   +3.216      +0.263
-reset (``rst_n``)                          +0.849      +1.073
-test ports and sweep strap                 +1.303      +0.174
+lag chain between instances                +5.264      +0.465
+lag chain from the interpolator            +3.743      +0.742
+broadcast (``bc_*``)                       +5.323      +0.191
+readout requests (``rd_en``, ``rd_addr``)  +4.190      +0.236
+readout data (``rd_data``, ``rd_valid``)   +3.295      +0.266
+reset (``rst_n``)                          +1.162      +0.696
+test ports and sweep strap                 +1.786      +0.177
 =========================================  ==========  =========
 
-Every crossing closes in functional mode. In ``shift`` both resets are
-bounded to 7.52 ns from the pin, and with ``test_mode`` high the bypass takes
-``rst_n`` to every register of the copies. The top's sign-off stops at each
-copy's pin, where the partition's view counts the copy's clock insertion out of
-the reset's setup arc, although the bound ignores clock latency.
+Every crossing closes in both modes at both corners. In ``shift`` both resets
+are bounded to 7.52 ns from the pin, and with ``test_mode`` high the bypass
+takes ``rst_n`` to every register of the copies. The top's sign-off stops at
+each copy's pin, where the partition's view counts the copy's clock insertion
+out of the reset's setup arc, although the bound ignores clock latency. It
+reads +1.60 ns at ``u_corr0/rst_n`` (S22), while flat timing at the slow
+corner reads +0.262 ns to the registers of ``u_corr0``. The reset reaches the
+copy's input buffer at 4.24 ns and its registers at 7.05 ns::
 
-On the filled top of run 15 this hid an overrun. Its sign-off read +0.73 ns at
-the pins of ``u_corr1`` and ``u_corr2`` (S17), while flat timing in the ``make
-signoff`` of S17 read -0.618 ns at the slow corner into their registers. The
-reset reached the copy's input buffer at 4.95 ns and its registers at
-7.93 ns::
-
-   2    0.0255    0.0446    0.1712    5.1198 ^ u_corr2/input844/X (sg13g2_buf_8)
-                  0.0558    0.0051    7.9303 ^ u_corr2/g_group[3].u_group.swept[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+   2    0.0255    0.0405    0.1194    4.2424 ^ u_corr0/input844/X (sg13g2_buf_8)
+                  0.0558    0.0051    7.0504 ^ u_corr0/g_group[3].u_group.swept[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
                             7.5200    7.5200   max_delay
                            -0.2078    7.3122   library recovery time
-                                     -0.6181   slack (VIOLATED)
+                                      0.2618   slack (MET)
 
-Before the fill the tightest of these paths had +0.489 ns (flat timing on S5
-and S11). The top's layout flow now bounds its part of the bypass into the
-copies' reset pins by the period less their clock insertion at the slow corner,
-1.60 ns (:doc:`plan`, *Clocks, modes and resets*), and run 16 is laid out with
-that bound. Until flat timing of the release layouts confirms the fix, leave
-at least 8.14 ns at the slow corner, the bound plus the overrun of run 15,
-between a change of ``rst_n`` in test mode and the next clock edge.
+With the fill in the parasitics (fill timing) the same bound holds with
++0.219 ns. On the filled top of run 15 flat timing read -0.618 ns here, into
+``u_corr1`` and ``u_corr2`` (the ``make signoff`` of S17), although that top's
+sign-off read +0.73 ns at their pins. The top's layout flow has since bounded
+its part of the bypass into the copies' reset pins by the period less their
+clock insertion at the slow corner, 1.60 ns (:doc:`plan`, *Clocks, modes and
+resets*), and the top of release 1.0 is laid out with that bound. A change of
+``rst_n`` in test mode therefore needs no more than the 7.52 ns of the
+constraints before the next clock edge.
 
 Partition pins
 --------------
@@ -240,21 +239,21 @@ test ports as one group, so the three scan rows share its figures.
 ===============  =======================  ==========  ========  ===========  =============
 crossing         worst ports              budget sum  measured  budget hold  measured hold
 ===============  =======================  ==========  ========  ===========  =============
-lag chain        ``lag_out``, ``lag_in``  6.00        2.02      0.07         0.46
-chain input      ``lag_in``               4.50        3.62      0.15         0.76
-broadcast        ``bc_bank``              4.70        2.09      0.05         0.19
-readout request  ``rd_addr``              4.70        3.01      0.05         0.23
-readout data     ``rd_data``              4.10        4.08      0.05         0.26
-reset            ``rst_n``                6.60        6.45      0.20         1.07
-scan enable      ``scan_en``              7.10        6.00      0.20         0.17
-scan input       ``scan_in``              7.20        6.00      0.02         0.17
-scan output      ``scan_out``             7.20        6.00      0.02         0.17
+lag chain        ``lag_out``, ``lag_in``  6.00        2.04      0.07         0.46
+chain input      ``lag_in``               4.50        3.56      0.15         0.74
+broadcast        ``bc_bank``              4.70        1.98      0.05         0.19
+readout request  ``rd_addr``              4.70        3.11      0.05         0.24
+readout data     ``rd_data``              4.10        4.01      0.05         0.27
+reset            ``rst_n``                6.60        6.14      0.20         0.70
+scan enable      ``scan_en``              7.10        5.51      0.20         0.18
+scan input       ``scan_in``              7.20        5.51      0.02         0.18
+scan output      ``scan_out``             7.20        5.51      0.02         0.18
 ===============  =======================  ==========  ========  ===========  =============
 
 Every crossing takes less of the period than its budget sum, the readout data
-by only 0.02 ns, and every measured hold margin is positive. It exceeds the
+by only 0.09 ns, and every measured hold margin is positive. It exceeds the
 estimate on every row but the scan enable, where the group's figure belongs
-to a scan input (``scan_in[15]`` into ``u_corr3``). The partition meets its own
+to a scan input (``scan_in[7]`` into ``u_corr1``). The partition meets its own
 side of every budget in S16 and S21, where its worst slack is the recovery from
 ``rst_n`` (+0.954 ns).
 
@@ -297,12 +296,12 @@ clock     slow     typical  fast
 
 At the slow corner the top's ``clk`` registers spread over 0.11 ns, and those
 that face the ports lie within 0.062 ns of the mean, those of ``pclk`` within
-0.004 ns (S22). Flat timing gives a mean of 2.855 ns at the slow corner over
-the registers of both levels, with a spread of 0.202 ns, and the means of the
-four copies lie within 33 ps of each other and 13 to 46 ps before the top's. The timing views give the insertion as clock tree path arcs on ``clk``
-and ``pclk``, which a timer counts only on a propagated clock. The views of
-the refilled layouts have not been built yet, so their arcs were not compared
-with these figures.
+0.004 ns (S22). Flat timing of the release layouts gives a mean of 2.857 ns at
+the slow corner over the registers of both levels, with a spread of 0.195 ns,
+and the means of the four copies lie within 26 ps of each other and 13 to
+39 ps before the top's. The timing views give the insertion as clock tree path
+arcs on ``clk`` and ``pclk``, which a timer counts only on a propagated clock.
+Their arcs have not been compared with these figures.
 
 Port timing
 -----------
@@ -449,7 +448,7 @@ of its own, and its functional paths are timed at 133 MHz in ``func``.
 ``test_mode`` opens every clock gate and takes the resets from the ports
 around their synchronizers. Hold ``rst_n`` and ``presetn`` high while the
 chains shift. The layout flow stitches the chains after global placement and
-writes their order to ``build/NAME/scan_chains.txt``. In the refilled layouts
+writes their order to ``build/NAME/scan_chains.txt``. In the release layouts
 the chains have the lengths below, the same as before the fill.
 
 =============  ========  ================
@@ -462,9 +461,9 @@ chains         clock     flops a chain
 
 Chains 0 to 15 hold one lockup latch for each change of clock branch inside a
 partition, and the top's chains hold none. A simulation of the routed netlists
-of the refilled layouts shifts through all 20 chains at 40 ns with no wrong
-bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``, in the ``make signoff``
-of S17). It holds the resets high and does not time them.
+of the release layouts shifts through all 20 chains at 40 ns with no wrong
+bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``, in the release's ``make
+signoff``). It holds the resets high and does not time them.
 
 No scan test patterns exist. The chains have been stitched, timed in shift
 mode and simulated, but no patterns have been generated or simulated for

@@ -192,6 +192,13 @@ flat timing in the ``make signoff`` of S17 found the reset at their registers
 at 7.93 ns, 0.618 ns over the bound at the slow corner. Run 16 is the same top
 laid out again with the bound, on the unchanged partition of run 14.
 
+The release's ``make signoff`` confirms the fix. Its repair pass ends 0.26 ns
+short of the 5.92 ns bound at ``u_corr0/rst_n`` on estimated wires
+(``flow_cts.log``), but flat timing of the routed layouts meets the 7.52 ns
+bound with +0.262 ns at the slow corner, into ``u_corr0``, and with +0.219 ns
+on the filled parasitics of fill timing. The top's own sign-off reads
++1.60 ns at that pin (S22), so only flat timing shows this margin.
+
 Scan and clock gating
 ---------------------
 
@@ -206,8 +213,8 @@ clock. A chain keeps the flops of one clock branch together, and a lockup latch
 passes to another branch. The second stage of each synchronizer follows its
 first, so that no chain ends on a first stage. No chain mixes clocks, and the
 SRAMs are not on scan. The scan shift simulation of the routed netlists of
-run 5 and run 13, and again of the refilled layouts in the ``make signoff``
-of S17, shifts through all 20 chains at 40 ns with no wrong bit.
+run 5 and run 13, and again of runs 14 and 16 in the release's ``make
+signoff``, shifts through all 20 chains at 40 ns with no wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +341,7 @@ the write data misses hold at placement, where the clocks are ideal. The
 repair after the clock tree puts the delay cells in the rows of the channel.
 The least hold slack of sign-off runs S16 and S21 is +0.0546 ns at the fast
 corner, from ``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``,
-and flat
-timing of the refilled layouts reads the same path at +0.0547 ns.
+and flat timing of the release layouts reads the same path at +0.0547 ns.
 
 Lag array
 ~~~~~~~~~
@@ -549,23 +555,23 @@ pins and serves only the APB block.
 Both trees are built with a bound of 0.15 ns on their skew. In run 5 the
 partition's tree has 761 cells. In run 13 the top's tree has 511 buffers on
 ``clk`` and 15 on ``pclk``, and it reaches the partitions' clock pins at 1.37
-to 1.42 ns at the slow corner. Flat timing of the refilled layouts, run in the
-``make signoff`` of S17, gives the insertion of ``clk`` at the registers:
+to 1.42 ns at the slow corner. Flat timing of the release layouts, run in
+its ``make signoff``, gives the insertion of ``clk`` at the registers:
 
 =============  ==================  ======  ==================  ======
 registers      slow, range (ns)    spread  fast, range (ns)    spread
 =============  ==================  ======  ==================  ======
-top's own      2.821 to 2.957      0.137   1.223 to 1.272      0.049
-four copies    2.760 to 2.961      0.168   1.232 to 1.318      0.072
-both levels    2.760 to 2.961      0.202   1.223 to 1.318      0.094
+top's own      2.808 to 2.922      0.114   1.218 to 1.268      0.050
+four copies    2.766 to 2.960      0.168   1.232 to 1.313      0.072
+both levels    2.766 to 2.960      0.195   1.218 to 1.313      0.095
 =============  ==================  ======  ==================  ======
 
-The mean insertion of the four copies lies between 2.834 and 2.867 ns at the
-slow corner and between 1.277 and 1.290 ns at the fast one, so the instances
-differ by at most 33 ps, within the 0.10 ns of the budgets. The top's own
-registers (mean 2.880 ns, S17) are clocked 13 to 46 ps after the copies at the
-slow corner. The spread of the copies is that of each one alone.
-``pclk`` reaches its 85 registers at 0.31 ns with 6 ps of spread. Before the
+The mean insertion of the four copies lies between 2.840 and 2.866 ns at the
+slow corner and between 1.277 and 1.286 ns at the fast one, so the instances
+differ by at most 26 ps, within the 0.10 ns of the budgets. The top's own
+registers (mean 2.879 ns, in S22 as well) are clocked 13 to 39 ps after the
+copies at the slow corner. The spread of the copies is that of each one alone.
+``pclk`` reaches its 85 registers at 0.31 ns with 8 ps of spread. Before the
 fill (S5 and S11) the whole spread was 0.275 ns at the slow corner.
 
 Layers
@@ -778,8 +784,8 @@ Two top paths cross the strip in one cycle. The delay register reaches the
 read address pins of both delay SRAMs through a 9-bit subtraction, with
 +1.573 ns of setup slack in S22. The chain input from the
 interpolator's rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away
-along the outline, has +3.68 ns of setup slack at the slow corner and +0.76 ns
-of hold slack at the fast one in flat timing of the refilled layouts.
+along the outline, has +3.74 ns of setup slack at the slow corner and +0.74 ns
+of hold slack at the fast one in flat timing of the release layouts.
 
 The testbench measures a reference latency of 9 cycles and a feedback latency
 of 9 cycles in sign-off runs S21 and S22, with every run passing.
@@ -908,31 +914,38 @@ In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
 39.78 ns. The routed partition meets its side of the reset budget with
 0.954 ns to spare (S16, S21).
 
-Flat timing of the refilled layouts, in the ``make signoff`` that ran S17,
-times every crossing on the layouts, setup at the slow corner and hold at the
-fast one, in functional mode. The integration notes turn these figures into
-the measured sums of the budgets.
+Flat timing of the release layouts, in the release's ``make signoff``
+(``build/flat/summary.txt``), times every crossing on the layouts, setup at
+the slow corner and hold at the fast one, in functional mode. The integration
+notes turn these figures into the measured sums of the budgets.
 
 ===========================================  ==========  =========
 crossing                                     setup (ns)  hold (ns)
 ===========================================  ==========  =========
-lag chain between instances                  +5.276      +0.459
-lag chain to and from the top                +3.677      +0.763
-broadcast (``bc_*``)                         +5.205      +0.189
-readout requests (``rd_en``, ``rd_addr``)    +4.290      +0.234
-readout data (``rd_data``, ``rd_valid``)     +3.216      +0.263
-reset (``rst_n``)                            +0.849      +1.073
-test ports and sweep strap                   +1.303      +0.174
+lag chain between instances                  +5.264      +0.465
+lag chain to and from the top                +3.743      +0.742
+broadcast (``bc_*``)                         +5.323      +0.191
+readout requests (``rd_en``, ``rd_addr``)    +4.190      +0.236
+readout data (``rd_data``, ``rd_valid``)     +3.295      +0.266
+reset (``rst_n``)                            +1.162      +0.696
+test ports and sweep strap                   +1.786      +0.177
 ===========================================  ==========  =========
 
+All four sessions pass, both modes at both corners, with no failing endpoint.
 In ``shift`` the reset through the bypass is bounded to 7.52 ns from
-``rst_n`` to the registers of the copies. Before the fill (S5 and S11) it held
-with +0.489 ns, into ``u_corr3``. On the filled top of run 15 it failed by
-0.618 ns at the slow corner, into ``u_corr1`` and ``u_corr2``, while the top's
-own sign-off read +0.73 ns at their pins (S17). The ``make signoff`` of S17
-stopped on it, before fill timing and the hand-off views. The cause and the
-bound that the flow now puts on the bypass are given in *Clocks, modes and
-resets*, and the top of run 16 is laid out with it.
+``rst_n`` to the registers of the copies, and it holds with +0.262 ns into
+``u_corr0`` at the slow corner. Before the fill (S5 and S11) it held with
++0.489 ns, into ``u_corr3``. On the filled top of run 15 it failed by
+0.618 ns into ``u_corr1`` and ``u_corr2`` (the ``make signoff`` of S17), which
+led to the bound on the bypass in *Clocks, modes and resets*.
+
+Fill timing (``build/fill-timing/summary.txt``) extracts both levels with
+their fill and without it, and runs flat timing again on the filled
+parasitics. At the slow corner the fill takes 0.072 ns of the top's worst
+setup slack in functional mode (+0.480 to +0.408 ns) and 0.129 ns of the
+partition's (+0.967 to +0.838 ns). Flat timing on the filled parasitics passes
+in both modes, with +0.219 ns on the reset in ``shift``, and the worst hold
+slack of each level grows.
 
 Hold-critical chain crossings
 -----------------------------
@@ -958,11 +971,11 @@ would do that on the crossing from ``u_corr2`` to ``u_corr3``, which needs the
 closest watch. The scan input and output crossings (0.02 ns) are
 hold-critical in the same way and get the same treatment.
 
-In flat timing of the refilled layouts the worst of the three chain
-crossings is the one from ``u_corr0`` to ``u_corr1``, with +0.459 ns of hold
+In flat timing of the release layouts the worst of the three chain
+crossings is the one from ``u_corr2`` to ``u_corr3``, with +0.465 ns of hold
 slack at the fast corner, far above the 0.07 ns of the budget. Before the fill
-it was the one from ``u_corr2`` to ``u_corr3`` (+0.461 ns). The test ports
-have +0.174 ns, from ``scan_in[15]`` into ``u_corr3``.
+it was the same crossing (+0.461 ns). The test ports have +0.177 ns, from
+``scan_in[7]`` into ``u_corr1``.
 
 Open items
 ----------
