@@ -480,9 +480,13 @@ results folder) and the top's merged GDS. It takes about a minute, and
 ``make signoff`` runs it last, after the layouts have been rebuilt and signed
 off. The views are built and never committed. ``build/handoff/MANIFEST`` lists
 every file with its size and SHA-256 checksum, under the commit that built it.
-The views of the layouts before the fill (runs 5 and 13) are recorded in
-*Hand-off views* under ``runs/``, and the figures below come from that record.
-The views of the refilled layouts have not been built yet.
+The figures below come from the views of release 1.0, which its ``make
+signoff`` built from runs 14 and 16 and listed in 21 files under commit
+72b1829. The manifest marks that commit as having uncommitted changes, which
+are the rows that sign-off's ``--record`` wrote to ``runs/signoff.csv`` in the
+same clone. The GDS is the top's ``final.gds`` (SHA-256 a3154d1323ac). The
+views of the layouts before the fill (runs 5 and 13) are recorded in
+*Hand-off views* under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -577,28 +581,30 @@ the safe side.
 =======================================  ======================  ===================  ===================
 ports                                    timing                  slow, ps (port)      fast, ps (port)
 =======================================  ======================  ===================  ===================
-``w_*``                                  setup                   0.0 (w_fb_i[3])      0.0 (w_fb_i[11])
-``w_*``                                  hold                    0.0 (w_fb_i[3])      0.0 (w_fb_q[10])
-``e_*``                                  clock to output, late   +7.3 (e_ref_q[1])    +1.4 (e_ref_i[9])
-``e_*``                                  clock to output, early  -3.0 (e_fb_q[10])    -1.5 (e_fb_q[10])
-APB inputs                               setup                   +2.0 (paddr[6])      +2.5 (paddr[6])
-APB inputs                               hold                    0.0 (pwdata[10])     0.0 (paddr[5])
-APB outputs                              clock to output, late   +0.6 (prdata[13])    +0.5 (prdata[2])
-APB outputs                              clock to output, early  0.0 (prdata[29])     0.0 (prdata[12])
-``scan_en``, ``test_mode``, ``scan_in``  setup                   -232.5 (scan_en)     -43.0 (scan_en)
-``scan_en``, ``test_mode``, ``scan_in``  hold                    0.0 (scan_in[4])     0.0 (scan_in[10])
-``scan_out``                             clock to output, late   +7.5 (scan_out[17])  +0.7 (scan_out[15])
-``scan_out``                             clock to output, early  -2.9 (scan_out[2])   -1.4 (scan_out[1])
-``rst_n``, ``presetn``                   setup                   -234.1 (presetn)     -107.7 (presetn)
+``w_*``                                  setup                   0.0 (w_ref_q[9])     0.0 (w_fb_q[5])
+``w_*``                                  hold                    0.0 (w_ref_i[4])     0.0 (w_fb_q[7])
+``e_*``                                  clock to output, late   +6.4 (e_ref_i[10])   +1.4 (e_ref_i[2])
+``e_*``                                  clock to output, early  -1.9 (e_fb_q[8])     -1.0 (e_fb_q[8])
+APB inputs                               setup                   +3.7 (paddr[6])      +2.6 (paddr[2])
+APB inputs                               hold                    0.0 (paddr[7])       0.0 (pwdata[22])
+APB outputs                              clock to output, late   +0.6 (prdata[22])    +0.4 (prdata[2])
+APB outputs                              clock to output, early  0.0 (pready)         0.0 (prdata[7])
+``scan_en``, ``test_mode``, ``scan_in``  setup                   -218.8 (scan_en)     -95.4 (scan_en)
+``scan_en``, ``test_mode``, ``scan_in``  hold                    0.0 (scan_in[10])    0.0 (scan_in[6])
+``scan_out``                             clock to output, late   +8.7 (scan_out[17])  +0.8 (scan_out[7])
+``scan_out``                             clock to output, early  -3.0 (scan_out[1])   -1.3 (scan_out[1])
+``rst_n``, ``presetn``                   setup                   -219.0 (rst_n)       -102.3 (rst_n)
 =======================================  ======================  ===================  ===================
 
-On clocked paths the view is within 7.5 ps of the block. The ``scan_en`` and
+On clocked paths the view is within 8.7 ps of the block
+(``build/handoff/work/liberty.rst``, 896 port timings). The ``scan_en`` and
 reset rows differ because their worst paths are bounded by
 ``set_max_delay -ignore_clock_latency``: ``scan_en`` into the ``pclk``
 registers, and the resets into their synchronizers. The block times these
 bounds without the clock's insertion, while the view's arcs count it, so the
-view is optimistic there by up to 234 ps at the slow corner. Under the same
-constraints these paths keep over 3.5 ns of slack in the block. The view also
+view is optimistic there by up to 219 ps at the slow corner. Under the same
+constraints these paths keep over 3.3 ns of slack in the block (``scan_en``,
++3.385 ns at the slow corner). The view also
 leaves out the exceptions that name ``-to``, which are the bounds and hold
 false paths between ``clk`` and ``pclk`` inside the block.
 
@@ -619,18 +625,18 @@ has been checked with the partitions' views alone.
 A fresh session then reads the written file alone on the routed top, and the
 target fails unless it gives the same worst setup and hold slack as the
 project's constraints, to 0.1 ps. A failing file is moved to
-``build/handoff/work`` so that the next call writes it again. On the layouts
-before the fill both modes read back equal:
+``build/handoff/work`` so that the next call writes it again. On the release
+layouts both modes read back equal:
 
 =========  ==========================  =========================
 mode       worst setup slack (ns)      worst hold slack (ns)
 =========  ==========================  =========================
-``func``   +0.4424                     +0.0952
-``shift``  +1.1195                     +0.0952
+``func``   +0.4084                     +0.1020
+``shift``  +0.8457                     +0.1020
 =========  ==========================  =========================
 
-These figures come from the flow's extraction. Sign-off extracts the layout
-with its own settings and gives +0.422 ns and +0.087 ns (S11).
+These figures come from the flow's extraction, which sees the fill. Sign-off
+extracts the layout without it and gives +0.409 ns and +0.071 ns (S22).
 
 Software bring-up
 -----------------
