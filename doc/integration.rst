@@ -11,11 +11,11 @@ its supply. The behaviour is specified in :doc:`specification`, the ports and
 registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
 Each figure below names the run that measured it, as ``runs/README.rst``
-lists the runs. The partition's figures come from S16 and the top's from S17,
-the whole sign-off runs of the refilled layouts. Flat timing and the scan
-shift simulation ran on the same layouts in the ``make signoff`` of S17. The
-hand-off views have not been built from them, so their figures still come
-from the layouts before the fill, where they say so.
+lists the runs. The figures are those of release 1.0 (commit 72b1829), whose
+``make signoff`` rebuilt both layouts in a fresh clone. The partition's
+figures come from its sign-off S21, which reads the same as S16, and the
+top's from S22. Flat timing, fill timing, the scan shift simulation and the
+hand-off views ran on the same layouts in the same ``make signoff``.
 
 Placing the block
 -----------------
@@ -200,8 +200,8 @@ of one instance faces ``lag_in`` of the next across its channel. ``make
 check-contexts`` proves this on the routed top (``runs/contexts.rst``). It
 traces every pin of every instance through the top's buffers and inverters to
 the register, port or tie cell at its far end, and compares the four
-instances. On the refilled top all 67 signal pins of every instance are on a
-net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same source in
+instances. On the top of the release all 67 signal pins of every instance are
+on a net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same source in
 all four, and the other pins differ only as the design intends:
 
 =======================================  ============================================
@@ -689,23 +689,14 @@ The items below remain open for integration.
 
    * - item
      - effect on integration
-   * - reset in scan shift
-     - the top of run 15 overran the 7.52 ns bound from ``rst_n`` to the
-       copies' registers by 0.618 ns at the slow corner (S17). Run 16 is laid
-       out with the fix, which flat timing of the release layouts is to
-       confirm.
-   * - hand-off views and fill timing
-     - not yet built from the filled layouts, so the views' figures here are
-       those of the layouts before the fill
    * - scan
      - the chains are stitched, timed and simulated, but no test patterns
        exist
    * - IR drop
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
-       own bumps are not known here
-   * - DRC
-     - the top's sign-off runs take the kit's main DRC rules and the density
-       rules alone (S17); the partition passes all of the kit's rules (S16);
-       the stricter antenna deck found no marker in either GDS before the fill
-       (record *Stricter antenna check*), and no run of it on the refilled
-       ones is recorded
+       own bumps are not known here. The SRAM part of the drop rests on the
+       kit's scalar power values.
+   * - antenna
+     - the stricter antenna deck found no marker in either GDS before the
+       fill (record *Stricter antenna check*), and no run of it on the GDS of
+       the release is recorded

@@ -10,23 +10,31 @@ the logic of the top runs in a strip along the north, from west to east in the
 order of the data flow. The behaviour is specified in :doc:`specification` and
 the ports and registers in :doc:`interface`.
 
-Both levels have been taken to GDS and signed off. Figures in this page come
-from the sources below, which are named where they are used. Run numbers are
-those of the tables in *Layout runs*.
+Both levels have been taken to GDS and signed off. Release 1.0 is commit
+72b1829, and a ``make signoff`` with ``--record`` from a fresh clone of it
+rebuilt both layouts, signed them off and ran the project's own checks.
+Figures in this page come from the sources below, which are named where they
+are used. Run numbers are those of the tables in *Layout runs*.
 
 * Files of the repository, such as the constraints, the sign-off limits and
   the scripts under ``flow/``.
 * The synthesis summaries ``build/dtl_corr/synth.txt`` and
   ``build/bislig_dtl/synth.txt``.
 * The layouts of run 5 of the partition and run 13 of the top, as their
-  records *Partition layout* and *Top layout* give them, and the refilled
-  layouts that ``make final`` built later with the fill of section *Fill*.
-* The whole sign-off runs S16 of the refilled partition and S17 of the
-  refilled top, which both end in SIGNOFF PASS (``report.json`` of each
-  level), and S11 of the top before the fill where a figure says so.
+  records *Partition layout* and *Top layout* give them, and the filled
+  layouts of release 1.0 with the fill of section *Fill*, run 14 of the
+  partition (``final.gds`` a13eaf63943e) and run 16 of the top (``final.gds``
+  a3154d1323ac) as the release's ``make signoff`` built them.
+* The whole sign-off runs of the release, S21 of the partition and S22 of the
+  top, which both end in SIGNOFF PASS (``report.json`` of each level). S16 of
+  the same partition reads the same figures as S21. S17 of the filled top of
+  run 15, and S11 of the top before the fill, are named where a figure comes
+  from them.
 * Flat timing across both levels, as the record *Flat timing* describes it,
-  on the refilled layouts in the ``make signoff`` that ran S17, and on the
-  outputs of S5 and S11 before the fill where a figure says so.
+  and fill timing, both on the release layouts in the same ``make signoff``
+  (``build/flat`` and ``build/fill-timing``). Flat timing on the outputs of S5
+  and S11 before the fill, and in the ``make signoff`` of S17, is named where
+  a figure comes from it.
 
 A figure marked *estimate* has not been measured on a layout, or rests on the
 typical corner or an abstract model alone.
@@ -429,8 +437,8 @@ reach the instance's own transport registers ``g_link[N]`` and scan ports
 neighbouring instance. Beyond that, the contexts may differ only in what
 drives ``lag_in`` of ``u_corr0`` (the interpolator's ``chain_out``
 register), in the unloaded ``lag_out`` of ``u_corr3`` and in the value of the
-``sweep_rev`` strap, which must match the RTL. On the refilled top all 67
-signal pins of the four instances pass, and ``make signoff`` runs the check
+``sweep_rev`` strap, which must match the RTL. On the top of the release all
+67 signal pins of the four instances pass, and ``make signoff`` runs the check
 with the project's other checks (``runs/contexts.rst``).
 
 Top floorplan
@@ -700,6 +708,10 @@ Metal5     54.23%              50.97%                35 to 60%
 TopMetal1  38.54%              38.38%                25 to 70%
 TopMetal2  37.55%              49.67%                25 to 70%
 =========  ==================  ====================  ============
+
+The partition's sign-off also runs the kit's extra rules, which pass in S16
+and S21. The top's sign-off leaves them out, and a run of them by hand on the
+filled top of run 15 found no marker (record *Extra DRC rules at the top*).
 
 Data path along the strip
 -------------------------
@@ -988,18 +1000,21 @@ Open items
      - state
    * - port budgets
      - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
-       timing measures every crossing with margin in functional mode
-   * - reset in shift
-     - the top of run 16 bounds the bypass into the copies by their clock
-       insertion, and the ``make signoff`` of release 1.0 is to confirm it
-       in flat timing, fill timing and the hand-off views
-   * - top DRC
-     - the top's sign-off runs take the kit's main rules and, since the
-       fill, the density rules (S17); the extra rules run on the partition
-       only, which passes them with the density rules (S16)
+       timing of the release measures every crossing with margin in both
+       modes
+   * - scan test
+     - no scan test patterns exist. The chains are stitched, timed in
+       ``shift`` and simulated, but capture patterns and fault coverage are
+       left to the chip.
+   * - antenna
+     - the stricter antenna deck found no marker on the layouts before the
+       fill (record *Stricter antenna check*) and has not been run on those
+       of the release
    * - IR drop
-     - the SRAM part rests on scalar power values, and the top is fed at every
-       TopMetal2 strap pin in place of the chip's bumps
+     - the SRAM part rests on the kit's scalar power values, and the top is
+       fed at every TopMetal2 strap pin in place of the chip's bumps
    * - mutants
-     - three of the twenty control mutants survive at each level (S16 and S17),
-       where no test at the ports can show them
+     - three of the twenty control mutants survive at each level (S21 and
+       S22), where no test at the ports can show them. Of these six, the
+       record *Mutant survivors* proves partition 96 and top 93 equal to the
+       RTL as the testbench sees them, and four stay open.
