@@ -162,9 +162,9 @@ With the fill in the parasitics (fill timing) the same bound holds with
 sign-off read +0.73 ns at their pins. The top's layout flow has since bounded
 its part of the bypass into the copies' reset pins by the period less their
 clock insertion at the slow corner, 1.60 ns (:doc:`plan`, *Clocks, modes and
-resets*), and the top of release 1.0 is laid out with that bound. A change of
-``rst_n`` in test mode therefore needs no more than the 7.52 ns of the
-constraints before the next clock edge.
+resets*), and the top of release 1.0 is laid out with that bound. The tester
+therefore needs to leave only the 7.52 ns of the constraints between a change
+of ``rst_n`` in test mode and the next clock edge.
 
 Partition pins
 --------------
@@ -201,8 +201,8 @@ check-contexts`` proves this on the routed top (``runs/contexts.rst``). It
 traces every pin of every instance through the top's buffers and inverters to
 the register, port or tie cell at its far end, and compares the four
 instances. On the top of the release all 67 signal pins of every instance are
-on a net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same source in
-all four, and the other pins differ only as the design intends:
+on a net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same
+source in all four, and the other pins differ only as the design intends:
 
 =======================================  ============================================
 pins                                     far end in ``u_corrN``
@@ -253,9 +253,9 @@ scan output      ``scan_out``             7.20        5.51      0.02         0.1
 Every crossing takes less of the period than its budget sum, the readout data
 by only 0.09 ns, and every measured hold margin is positive. It exceeds the
 estimate on every row but the scan enable, where the group's figure belongs
-to a scan input (``scan_in[7]`` into ``u_corr1``). The partition meets its own
-side of every budget in S16 and S21, where its worst slack is the recovery from
-``rst_n`` (+0.954 ns).
+to a scan input (``scan_in[7]`` into ``u_corr1``). The partition meets its
+own side of every budget in S16 and S21, where its worst slack is the recovery
+from ``rst_n`` (+0.954 ns).
 
 Clocks and resets
 -----------------
@@ -604,9 +604,9 @@ registers, and the resets into their synchronizers. The block times these
 bounds without the clock's insertion, while the view's arcs count it, so the
 view is optimistic there by up to 219 ps at the slow corner. Under the same
 constraints these paths keep over 3.3 ns of slack in the block (``scan_en``,
-+3.385 ns at the slow corner). The view also
-leaves out the exceptions that name ``-to``, which are the bounds and hold
-false paths between ``clk`` and ``pclk`` inside the block.
++3.385 ns at the slow corner). The view also leaves out the exceptions that
+name ``-to``, which are the bounds and hold false paths between ``clk`` and
+``pclk`` inside the block.
 
 Constraints
 ~~~~~~~~~~~

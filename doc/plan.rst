@@ -308,9 +308,8 @@ a wire-bound array.
 The layout of record confirms the sizes. Run 5 has a core of 931.68 x
 1,213.38 um and 1,130,482 um2. Sign-off runs S16 and S21 of the filled
 layout (run 14) read a utilization of 50.5% after routing, with 378,126 um2 of
-cells and 192,533 um2 of SRAMs. The clock
-tree adds 761 cells and hold repair 125 buffers, and global routing ends with
-no overflow.
+cells and 192,533 um2 of SRAMs. The clock tree adds 761 cells and hold
+repair 125 buffers, and global routing ends with no overflow.
 
 SRAM stack
 ~~~~~~~~~~
@@ -379,9 +378,10 @@ sign-off S16, S21                 +0.954     0    +0.0546
 ================================  =========  ===  =========
 
 In S21, as in S16, the worst path is the recovery from ``rst_n`` to the lag
-counters (+0.954 ns). The worst setup path runs from ``u_sweep.capture_first`` to
-``u_sweep.write_data[29]`` through the read-add-write adder (+1.057 ns). No
-pin exceeds its slew, capacitance or fanout limit.
+counters (+0.954 ns). The worst setup path runs from
+``u_sweep.capture_first`` to ``u_sweep.write_data[29]`` through the
+read-add-write adder (+1.057 ns). No pin exceeds its slew, capacitance or
+fanout limit.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -828,8 +828,9 @@ controller, east of the coefficient SRAM, and the transport registers of
 ``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top,
 where the readout requests keep +3.081 ns of setup slack and the readout
 multiplexer +0.863 ns (S22), so no extra register is needed. One more register
-in each direction would have cost 2 of the 5 cycles of margin and changed the 13 cycles of the specification. The testbench
-measures a loop update of 13 cycles in sign-off runs S21 and S22.
+in each direction would have cost 2 of the 5 cycles of margin and changed the
+13 cycles of the specification. The testbench measures a loop update of 13
+cycles in sign-off runs S21 and S22.
 
 Port budgets of the partition
 -----------------------------
