@@ -14,8 +14,10 @@ Each figure below names the run that measured it, as ``runs/README.rst``
 lists the runs. The figures are those of release 1.0 (commit 72b1829), whose
 ``make signoff`` rebuilt both layouts in a fresh clone. The partition's
 figures come from its sign-off S21, which reads the same as S16, and the
-top's from S22. Flat timing, fill timing, the scan shift simulation and the
-hand-off views ran on the same layouts in the same ``make signoff``.
+top's from S22. The release sign-off runs S23 and S24 (``--release``) pass on
+the same layouts with the same figures. Flat timing, fill timing, the scan
+shift simulation and the hand-off views ran on the same layouts in the same
+``make signoff``.
 
 Placing the block
 -----------------

@@ -26,8 +26,9 @@ are used. Run numbers are those of the tables in *Layout runs*.
   partition (``final.gds`` a13eaf63943e) and run 16 of the top (``final.gds``
   a3154d1323ac) as the release's ``make signoff`` built them.
 * The whole sign-off runs of the release, S21 of the partition and S22 of the
-  top, which both end in SIGNOFF PASS (``report.json`` of each level). S16 of
-  the same partition reads the same figures as S21. S17 of the filled top of
+  top, which both end in SIGNOFF PASS (``report.json`` of each level). The
+  runs with ``--release`` on the same layouts, S23 and S24, pass too and read
+  the same figures, and so does S16 of the same partition. S17 of the filled top of
   run 15, and S11 of the top before the fill, are named where a figure comes
   from them.
 * Flat timing across both levels, as the record *Flat timing* describes it,
