@@ -11,11 +11,13 @@ its supply. The behaviour is specified in :doc:`specification`, the ports and
 registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
 Each figure below names the run that measured it, as ``runs/README.rst``
-lists the runs. The partition's figures come from S16 and the top's from S17,
-the whole sign-off runs of the refilled layouts. Flat timing and the scan
-shift simulation ran on the same layouts in the ``make signoff`` of S17. The
-hand-off views have not been built from them, so their figures still come
-from the layouts before the fill, where they say so.
+lists the runs. The figures are those of release 1.0 (commit 72b1829), whose
+``make signoff`` rebuilt both layouts in a fresh clone. The partition's
+figures come from its sign-off S21, which reads the same as S16, and the
+top's from S22. The release sign-off runs S23 and S24 (``--release``) pass on
+the same layouts with the same figures. Flat timing, fill timing, the scan
+shift simulation and the hand-off views ran on the same layouts in the same
+``make signoff``.
 
 Placing the block
 -----------------
@@ -77,44 +79,45 @@ The testbench measures these latencies at the block's ports:
 =========================================  =====================  ============  =========
 figure                                     limit                  measured      runs
 =========================================  =====================  ============  =========
-reference, west to east ports              9 cycles + ``D``       9 + ``D``     S16, S17
-feedback, west to east ports               that of the reference  9             S16, S17
-loop update after the last bank write      18 cycles              13            S16, S17
+reference, west to east ports              9 cycles + ``D``       9 + ``D``     S21, S22
+feedback, west to east ports               that of the reference  9             S21, S22
+loop update after the last bank write      18 cycles              13            S21, S22
 =========================================  =====================  ============  =========
 
 Stages of the strip
 ~~~~~~~~~~~~~~~~~~~
 
 Every stage of the strip closes in one cycle. The table gives the least slack
-of the registers of each stage in functional mode, setup at the slow corner
-and hold at the fast one, from the timing reports of the top's sign-off run
-S17. The edges of the streams are counted from the sample's arrival at the
-west ports, and those of the readout from the request ``q`` of the loop
-update (:doc:`plan`, *Loop update schedule*).
+at the data pins of the registers of each stage, their scan inputs aside, in
+functional mode, setup at the slow corner and hold at the fast one, from the
+timing reports of the top's sign-off run S22. The edges of the streams are
+counted from the sample's arrival at the west ports, and those of the readout
+from the request ``q`` of the loop update (:doc:`plan`, *Loop update
+schedule*).
 
 ====================  ========================================  ==========  =========
 edge                  stage                                     setup (ns)  hold (ns)
 ====================  ========================================  ==========  =========
-1                     input registers                           +0.979      +0.086
-2                     delay SRAM write pins, bypass register    +2.821      +0.101
-2 + ``D``             delay SRAM read address                   +1.353      +0.099
-3 + ``D``             capture at the delay SRAM pins            +0.274      +0.144
-4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.414      +0.226
-6 + ``D``             eight products                            +0.449      +0.254
-7 + ``D``             sum, round, saturate                      +0.889      +0.395
-8 + ``D``             transport and chain input registers       +5.869      +0.161
-9 + ``D``             east output registers                     +6.099      +0.153
-9 + ``D``             east ports, 3.0 ns outside                +2.085      +0.212
-2, 3                  gain multiplier (feedback)                +0.366      +0.229
-4 to 8                transport registers (feedback)            +5.149      +0.130
-``q``                 readout requests                          +2.903      +0.231
-``q`` + 1, ``q`` + 6  transport registers above the instances   +2.960      +0.169
-``q`` + 7             readout multiplexer                       +1.763      +0.151
-after ``q`` + 7       discriminator and loop filters            +0.280      +0.133
+1                     input registers                           +1.569      +0.088
+2                     delay SRAM write pins, bypass register    +3.023      +0.102
+2 + ``D``             delay SRAM read address                   +1.573      +0.089
+3 + ``D``             capture at the delay SRAM pins            +0.409      +0.142
+4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.078      +0.225
+6 + ``D``             eight products                            +0.655      +0.256
+7 + ``D``             sum, round, saturate                      +0.750      +0.238
+8 + ``D``             transport and chain input registers       +5.988      +0.155
+9 + ``D``             east output registers                     +6.188      +0.150
+9 + ``D``             east ports, 3.0 ns outside                +2.093      +0.213
+2, 3                  gain multiplier (feedback)                +0.723      +0.227
+4 to 8                transport registers (feedback)            +5.209      +0.127
+``q``                 readout requests                          +3.081      +0.231
+``q`` + 1, ``q`` + 6  transport registers above the instances   +2.666      +0.169
+``q`` + 7             readout multiplexer                       +0.863      +0.246
+after ``q`` + 7       discriminator and loop filters            +0.534      +0.140
 ====================  ========================================  ==========  =========
 
-The least setup slack of the top, +0.274 ns, is the capture of a read of delay
-SRAM 1 (``u_datapath.u_delay.capture[1][26]`` from ``A_DOUT[26]``), which the
+The least setup slack of the top, +0.409 ns, is the capture of a read of delay
+SRAM 1 (``u_datapath.u_delay.capture[1][15]`` from ``A_DOUT[15]``), which the
 SRAM's clock-to-output time sets. The stages that only carry the streams east
 keep over 5 ns.
 
@@ -123,42 +126,47 @@ Crossings between the levels
 
 The top's sign-off times each crossing only up to the partition's pins,
 through the partition's timing view. Flat timing reads the routed netlists and
-parasitics of both levels, here from the sign-off outputs of the ``make
-signoff`` that ran S17, and times every crossing from register to register
-against the top's constraints. In functional mode, setup at the slow corner
-and hold at the fast one, it reads:
+parasitics of both levels, here from the sign-off outputs of the release's
+``make signoff`` (S21 and S22), and times every crossing from register to
+register against the top's constraints. In functional mode, setup at the slow
+corner and hold at the fast one, it reads:
 
 =========================================  ==========  =========
 crossing                                   setup (ns)  hold (ns)
 =========================================  ==========  =========
-lag chain between instances                +5.276      +0.459
-lag chain from the interpolator            +3.677      +0.763
-broadcast (``bc_*``)                       +5.205      +0.189
-readout requests (``rd_en``, ``rd_addr``)  +4.290      +0.234
-readout data (``rd_data``, ``rd_valid``)   +3.216      +0.263
-reset (``rst_n``)                          +0.849      +1.073
-test ports and sweep strap                 +1.303      +0.174
+lag chain between instances                +5.264      +0.465
+lag chain from the interpolator            +3.743      +0.742
+broadcast (``bc_*``)                       +5.323      +0.191
+readout requests (``rd_en``, ``rd_addr``)  +4.190      +0.236
+readout data (``rd_data``, ``rd_valid``)   +3.295      +0.266
+reset (``rst_n``)                          +1.162      +0.696
+test ports and sweep strap                 +1.786      +0.177
 =========================================  ==========  =========
 
-Every crossing closes in functional mode. Scan shift does not close: in
-``shift`` both resets are bounded to 7.52 ns from the pin, and with
-``test_mode`` high the bypass takes ``rst_n`` to every register of the
-copies. Flat timing at the slow corner reads -0.618 ns from ``rst_n`` to the
-registers of ``u_corr1`` and ``u_corr2``, and the session fails. The reset
-reaches the copy's input buffer at 4.95 ns and its registers at 7.93 ns::
+Every crossing closes in both modes at both corners. In ``shift`` both resets
+are bounded to 7.52 ns from the pin, and with ``test_mode`` high the bypass
+takes ``rst_n`` to every register of the copies. The top's sign-off stops at
+each copy's pin, where the partition's view counts the copy's clock insertion
+out of the reset's setup arc, although the bound ignores clock latency. It
+reads +1.60 ns at ``u_corr0/rst_n`` (S22), while flat timing at the slow
+corner reads +0.262 ns to the registers of ``u_corr0``. The reset reaches the
+copy's input buffer at 4.24 ns and its registers at 7.05 ns::
 
-   2    0.0255    0.0446    0.1712    5.1198 ^ u_corr2/input844/X (sg13g2_buf_8)
-                  0.0558    0.0051    7.9303 ^ u_corr2/g_group[3].u_group.swept[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+   2    0.0255    0.0405    0.1194    4.2424 ^ u_corr0/input844/X (sg13g2_buf_8)
+                  0.0558    0.0051    7.0504 ^ u_corr0/g_group[3].u_group.swept[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
                             7.5200    7.5200   max_delay
                            -0.2078    7.3122   library recovery time
-                                     -0.6181   slack (VIOLATED)
+                                      0.2618   slack (MET)
 
-The top's own sign-off stops at the copy's pin and reads +0.73 ns at the pins
-of ``u_corr1`` and ``u_corr2`` (S17), so only the flat run shows the overrun.
-Before the fill the tightest of these paths had +0.489 ns (flat timing on S5
-and S11). Until it is closed, the tester
-must leave at least 8.14 ns at the slow corner, the bound plus the overrun,
-between a change of ``rst_n`` in test mode and the next clock edge.
+With the fill in the parasitics (fill timing) the same bound holds with
++0.219 ns. On the filled top of run 15 flat timing read -0.618 ns here, into
+``u_corr1`` and ``u_corr2`` (the ``make signoff`` of S17), although that top's
+sign-off read +0.73 ns at their pins. The top's layout flow has since bounded
+its part of the bypass into the copies' reset pins by the period less their
+clock insertion at the slow corner, 1.60 ns (:doc:`plan`, *Clocks, modes and
+resets*), and the top of release 1.0 is laid out with that bound. The tester
+therefore needs to leave only the 7.52 ns of the constraints between a change
+of ``rst_n`` in test mode and the next clock edge.
 
 Partition pins
 --------------
@@ -194,9 +202,9 @@ of one instance faces ``lag_in`` of the next across its channel. ``make
 check-contexts`` proves this on the routed top (``runs/contexts.rst``). It
 traces every pin of every instance through the top's buffers and inverters to
 the register, port or tie cell at its far end, and compares the four
-instances. On the refilled top all 67 signal pins of every instance are on a
-net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same source in
-all four, and the other pins differ only as the design intends:
+instances. On the top of the release all 67 signal pins of every instance are
+on a net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same
+source in all four, and the other pins differ only as the design intends:
 
 =======================================  ============================================
 pins                                     far end in ``u_corrN``
@@ -233,23 +241,23 @@ test ports as one group, so the three scan rows share its figures.
 ===============  =======================  ==========  ========  ===========  =============
 crossing         worst ports              budget sum  measured  budget hold  measured hold
 ===============  =======================  ==========  ========  ===========  =============
-lag chain        ``lag_out``, ``lag_in``  6.00        2.02      0.07         0.46
-chain input      ``lag_in``               4.50        3.62      0.15         0.76
-broadcast        ``bc_bank``              4.70        2.09      0.05         0.19
-readout request  ``rd_addr``              4.70        3.01      0.05         0.23
-readout data     ``rd_data``              4.10        4.08      0.05         0.26
-reset            ``rst_n``                6.60        6.45      0.20         1.07
-scan enable      ``scan_en``              7.10        6.00      0.20         0.17
-scan input       ``scan_in``              7.20        6.00      0.02         0.17
-scan output      ``scan_out``             7.20        6.00      0.02         0.17
+lag chain        ``lag_out``, ``lag_in``  6.00        2.04      0.07         0.46
+chain input      ``lag_in``               4.50        3.56      0.15         0.74
+broadcast        ``bc_bank``              4.70        1.98      0.05         0.19
+readout request  ``rd_addr``              4.70        3.11      0.05         0.24
+readout data     ``rd_data``              4.10        4.01      0.05         0.27
+reset            ``rst_n``                6.60        6.14      0.20         0.70
+scan enable      ``scan_en``              7.10        5.51      0.20         0.18
+scan input       ``scan_in``              7.20        5.51      0.02         0.18
+scan output      ``scan_out``             7.20        5.51      0.02         0.18
 ===============  =======================  ==========  ========  ===========  =============
 
 Every crossing takes less of the period than its budget sum, the readout data
-by only 0.02 ns, and every measured hold margin is positive. It exceeds the
+by only 0.09 ns, and every measured hold margin is positive. It exceeds the
 estimate on every row but the scan enable, where the group's figure belongs
-to a scan input (``scan_in[15]`` into ``u_corr3``). The partition meets its own
-side of every budget in S16, where its worst slack is the recovery from
-``rst_n`` (+0.954 ns).
+to a scan input (``scan_in[7]`` into ``u_corr1``). The partition meets its
+own side of every budget in S16 and S21, where its worst slack is the recovery
+from ``rst_n`` (+0.954 ns).
 
 Clocks and resets
 -----------------
@@ -278,24 +286,24 @@ Clock balancing
 
 The block's clock trees give the insertion below, from the pin to the mean of
 the block's own registers, which is the point that the port budgets count
-from, as sign-off run S17 measures it. Balance the chip's clock to the block's
+from, as sign-off run S22 measures it. Balance the chip's clock to the block's
 pins with these figures.
 
 ========  =======  =======  =======
 clock     slow     typical  fast
 ========  =======  =======  =======
-``clk``   2.88 ns  1.83 ns  1.25 ns
+``clk``   2.88 ns  1.82 ns  1.24 ns
 ``pclk``  0.31 ns  0.20 ns  0.14 ns
 ========  =======  =======  =======
 
-At the slow corner the top's ``clk`` registers spread over 0.14 ns, and those
-that face the ports lie within 0.048 ns of the mean, those of ``pclk`` within
-0.003 ns (S17). Flat timing gives a mean of 2.855 ns at the slow corner over
-the registers of both levels, with a spread of 0.202 ns, and the means of the
-four copies lie within 33 ps of each other and 13 to 46 ps before the top's. The timing views give the insertion as clock tree path arcs on ``clk``
-and ``pclk``, which a timer counts only on a propagated clock. The views of
-the refilled layouts have not been built yet, so their arcs were not compared
-with these figures.
+At the slow corner the top's ``clk`` registers spread over 0.11 ns, and those
+that face the ports lie within 0.062 ns of the mean, those of ``pclk`` within
+0.004 ns (S22). Flat timing of the release layouts gives a mean of 2.857 ns at
+the slow corner over the registers of both levels, with a spread of 0.195 ns,
+and the means of the four copies lie within 26 ps of each other and 13 to
+39 ps before the top's. The timing views give the insertion as clock tree path
+arcs on ``clk`` and ``pclk``, which a timer counts only on a propagated clock.
+Their arcs have not been compared with these figures.
 
 Port timing
 -----------
@@ -305,10 +313,10 @@ These are the specification's locked limits in
 takes, counted from the mean arrival of the clock at the block's own
 registers. Balance the block's clock like that of any register group, and the
 budgets stand as given. Every input is assumed to be driven by
-``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S17 meets
-every budget in both modes. Its least output setup slack is +2.048 ns
-(``scan_out[15]``, slow corner), its least output hold slack +0.211 ns
-(``prdata[6]``, fast corner) and its least input hold slack +0.065 ns
+``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S22 meets
+every budget in both modes. Its least output setup slack is +1.801 ns
+(``scan_out[17]``, slow corner), its least output hold slack +0.212 ns
+(``prdata[2]``, fast corner) and its least input hold slack +0.071 ns
 (``scan_in[17]``, fast corner).
 
 .. list-table::
@@ -377,21 +385,21 @@ measures these drops with every TopMetal2 strap pin fed:
 =========  =======  =======  =====  ==============
 level      ``VDD``  ``VSS``  limit  run
 =========  =======  =======  =====  ==============
-top        0.135%   0.087%   1.5%   S17
-partition  0.058%   0.050%   1.5%   S16
-block      0.193%   0.137%   3%     sum of the two
+top        0.083%   0.134%   1.5%   S22
+partition  0.058%   0.050%   1.5%   S16, S21
+block      0.141%   0.184%   3%     sum of the two
 =========  =======  =======  =====  ==============
 
 The limits hold no share for the chip grid, whose drop up to the block's pins
-adds to the block's own. Measured, the block takes 0.193% of ``VDD`` and
-0.137% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
-3% per rail has 2.81% and 2.86% left for its own grid, as long as it feeds
+adds to the block's own. Measured, the block takes 0.141% of ``VDD`` and
+0.184% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
+3% per rail has 2.86% and 2.82% left for its own grid, as long as it feeds
 every strap pin. The SRAM part of these figures rests on the scalar power
 values of the kit's SRAM Liberty, so it remains an estimate.
 
-Plan the supply for an estimated 178.6 mW per block. Sign-off run S17 gives
+Plan the supply for an estimated 178.7 mW per block. Sign-off run S22 gives
 this figure at the typical corner on the testbench's workload, with each
-partition counted at the 35.8 mW of S16, and 152.5 mW of it lies in the SRAMs
+partition counted at the 35.8 mW of S21, and 152.5 mW of it lies in the SRAMs
 and partitions.
 
 Fill
@@ -407,8 +415,8 @@ where only its pins and the ends of its supply straps reach the edge.
 
 Sign-off checks the kit's density rules on the GDS of each level, and both
 pass. Every layer from Activ to TopMetal2 lies between 26.97% (GatPoly) and
-54.23% (Metal5) of the partition's area in S16, and between 26.17% (GatPoly)
-and 50.83% (Metal5) of the top's in S17.
+54.23% (Metal5) of the partition's area in S16 and S21, and between 26.17%
+(GatPoly) and 50.97% (Metal5) of the top's in S22.
 
 For the chip this means:
 
@@ -442,7 +450,7 @@ of its own, and its functional paths are timed at 133 MHz in ``func``.
 ``test_mode`` opens every clock gate and takes the resets from the ports
 around their synchronizers. Hold ``rst_n`` and ``presetn`` high while the
 chains shift. The layout flow stitches the chains after global placement and
-writes their order to ``build/NAME/scan_chains.txt``. In the refilled layouts
+writes their order to ``build/NAME/scan_chains.txt``. In the release layouts
 the chains have the lengths below, the same as before the fill.
 
 =============  ========  ================
@@ -455,9 +463,9 @@ chains         clock     flops a chain
 
 Chains 0 to 15 hold one lockup latch for each change of clock branch inside a
 partition, and the top's chains hold none. A simulation of the routed netlists
-of the refilled layouts shifts through all 20 chains at 40 ns with no wrong
-bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``, in the ``make signoff``
-of S17). It holds the resets high and does not time them.
+of the release layouts shifts through all 20 chains at 40 ns with no wrong
+bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``, in the release's ``make
+signoff``). It holds the resets high and does not time them.
 
 No scan test patterns exist. The chains have been stitched, timed in shift
 mode and simulated, but no patterns have been generated or simulated for
@@ -474,9 +482,13 @@ results folder) and the top's merged GDS. It takes about a minute, and
 ``make signoff`` runs it last, after the layouts have been rebuilt and signed
 off. The views are built and never committed. ``build/handoff/MANIFEST`` lists
 every file with its size and SHA-256 checksum, under the commit that built it.
-The views of the layouts before the fill (runs 5 and 13) are recorded in
-*Hand-off views* under ``runs/``, and the figures below come from that record.
-The views of the refilled layouts have not been built yet.
+The figures below come from the views of release 1.0, which its ``make
+signoff`` built from runs 14 and 16 and listed in 21 files under commit
+72b1829. The manifest marks that commit as having uncommitted changes, which
+are the rows that sign-off's ``--record`` wrote to ``runs/signoff.csv`` in the
+same clone. The GDS is the top's ``final.gds`` (SHA-256 a3154d1323ac). The
+views of the layouts before the fill (runs 5 and 13) are recorded in
+*Hand-off views* under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -571,30 +583,32 @@ the safe side.
 =======================================  ======================  ===================  ===================
 ports                                    timing                  slow, ps (port)      fast, ps (port)
 =======================================  ======================  ===================  ===================
-``w_*``                                  setup                   0.0 (w_fb_i[3])      0.0 (w_fb_i[11])
-``w_*``                                  hold                    0.0 (w_fb_i[3])      0.0 (w_fb_q[10])
-``e_*``                                  clock to output, late   +7.3 (e_ref_q[1])    +1.4 (e_ref_i[9])
-``e_*``                                  clock to output, early  -3.0 (e_fb_q[10])    -1.5 (e_fb_q[10])
-APB inputs                               setup                   +2.0 (paddr[6])      +2.5 (paddr[6])
-APB inputs                               hold                    0.0 (pwdata[10])     0.0 (paddr[5])
-APB outputs                              clock to output, late   +0.6 (prdata[13])    +0.5 (prdata[2])
-APB outputs                              clock to output, early  0.0 (prdata[29])     0.0 (prdata[12])
-``scan_en``, ``test_mode``, ``scan_in``  setup                   -232.5 (scan_en)     -43.0 (scan_en)
-``scan_en``, ``test_mode``, ``scan_in``  hold                    0.0 (scan_in[4])     0.0 (scan_in[10])
-``scan_out``                             clock to output, late   +7.5 (scan_out[17])  +0.7 (scan_out[15])
-``scan_out``                             clock to output, early  -2.9 (scan_out[2])   -1.4 (scan_out[1])
-``rst_n``, ``presetn``                   setup                   -234.1 (presetn)     -107.7 (presetn)
+``w_*``                                  setup                   0.0 (w_ref_q[9])     0.0 (w_fb_q[5])
+``w_*``                                  hold                    0.0 (w_ref_i[4])     0.0 (w_fb_q[7])
+``e_*``                                  clock to output, late   +6.4 (e_ref_i[10])   +1.4 (e_ref_i[2])
+``e_*``                                  clock to output, early  -1.9 (e_fb_q[8])     -1.0 (e_fb_q[8])
+APB inputs                               setup                   +3.7 (paddr[6])      +2.6 (paddr[2])
+APB inputs                               hold                    0.0 (paddr[7])       0.0 (pwdata[22])
+APB outputs                              clock to output, late   +0.6 (prdata[22])    +0.4 (prdata[2])
+APB outputs                              clock to output, early  0.0 (pready)         0.0 (prdata[7])
+``scan_en``, ``test_mode``, ``scan_in``  setup                   -218.8 (scan_en)     -95.4 (scan_en)
+``scan_en``, ``test_mode``, ``scan_in``  hold                    0.0 (scan_in[10])    0.0 (scan_in[6])
+``scan_out``                             clock to output, late   +8.7 (scan_out[17])  +0.8 (scan_out[7])
+``scan_out``                             clock to output, early  -3.0 (scan_out[1])   -1.3 (scan_out[1])
+``rst_n``, ``presetn``                   setup                   -219.0 (rst_n)       -102.3 (rst_n)
 =======================================  ======================  ===================  ===================
 
-On clocked paths the view is within 7.5 ps of the block. The ``scan_en`` and
+On clocked paths the view is within 8.7 ps of the block
+(``build/handoff/work/liberty.rst``, 896 port timings). The ``scan_en`` and
 reset rows differ because their worst paths are bounded by
 ``set_max_delay -ignore_clock_latency``: ``scan_en`` into the ``pclk``
 registers, and the resets into their synchronizers. The block times these
 bounds without the clock's insertion, while the view's arcs count it, so the
-view is optimistic there by up to 234 ps at the slow corner. Under the same
-constraints these paths keep over 3.5 ns of slack in the block. The view also
-leaves out the exceptions that name ``-to``, which are the bounds and hold
-false paths between ``clk`` and ``pclk`` inside the block.
+view is optimistic there by up to 219 ps at the slow corner. Under the same
+constraints these paths keep over 3.3 ns of slack in the block (``scan_en``,
++3.385 ns at the slow corner). The view also leaves out the exceptions that
+name ``-to``, which are the bounds and hold false paths between ``clk`` and
+``pclk`` inside the block.
 
 Constraints
 ~~~~~~~~~~~
@@ -613,18 +627,18 @@ has been checked with the partitions' views alone.
 A fresh session then reads the written file alone on the routed top, and the
 target fails unless it gives the same worst setup and hold slack as the
 project's constraints, to 0.1 ps. A failing file is moved to
-``build/handoff/work`` so that the next call writes it again. On the layouts
-before the fill both modes read back equal:
+``build/handoff/work`` so that the next call writes it again. On the release
+layouts both modes read back equal:
 
 =========  ==========================  =========================
 mode       worst setup slack (ns)      worst hold slack (ns)
 =========  ==========================  =========================
-``func``   +0.4424                     +0.0952
-``shift``  +1.1195                     +0.0952
+``func``   +0.4084                     +0.1020
+``shift``  +0.8457                     +0.1020
 =========  ==========================  =========================
 
-These figures come from the flow's extraction. Sign-off extracts the layout
-with its own settings and gives +0.422 ns and +0.087 ns (S11).
+These figures come from the flow's extraction, which sees the fill. Sign-off
+extracts the layout without it and gives +0.409 ns and +0.071 ns (S22).
 
 Software bring-up
 -----------------
@@ -677,23 +691,14 @@ The items below remain open for integration.
 
    * - item
      - effect on integration
-   * - reset in scan shift
-     - flat timing fails the 7.52 ns bound from ``rst_n`` to the copies'
-       registers in ``shift`` by 0.618 ns at the slow corner, so the
-       ``make signoff`` of S17 stopped there
-   * - hand-off views and fill timing
-     - not built from the refilled layouts, because that ``make signoff``
-       stopped before them; the views' figures here are those of the layouts
-       before the fill
    * - scan
      - the chains are stitched, timed and simulated, but no test patterns
        exist
    * - IR drop
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
-       own bumps are not known here
-   * - DRC
-     - the top's sign-off runs take the kit's main DRC rules and the density
-       rules alone (S17); the partition passes all of the kit's rules (S16);
-       the stricter antenna deck found no marker in either GDS before the fill
-       (record *Stricter antenna check*), and no run of it on the refilled
-       ones is recorded
+       own bumps are not known here. The SRAM part of the drop rests on the
+       kit's scalar power values.
+   * - antenna
+     - the stricter antenna deck found no marker in either GDS before the
+       fill (record *Stricter antenna check*), and no run of it on the GDS of
+       the release is recorded

@@ -10,23 +10,32 @@ the logic of the top runs in a strip along the north, from west to east in the
 order of the data flow. The behaviour is specified in :doc:`specification` and
 the ports and registers in :doc:`interface`.
 
-Both levels have been taken to GDS and signed off. Figures in this page come
-from the sources below, which are named where they are used. Run numbers are
-those of the tables in *Layout runs*.
+Both levels have been taken to GDS and signed off. Release 1.0 is commit
+72b1829, and a ``make signoff`` with ``--record`` from a fresh clone of it
+rebuilt both layouts, signed them off and ran the project's own checks.
+Figures in this page come from the sources below, which are named where they
+are used. Run numbers are those of the tables in *Layout runs*.
 
 * Files of the repository, such as the constraints, the sign-off limits and
   the scripts under ``flow/``.
 * The synthesis summaries ``build/dtl_corr/synth.txt`` and
   ``build/bislig_dtl/synth.txt``.
 * The layouts of run 5 of the partition and run 13 of the top, as their
-  records *Partition layout* and *Top layout* give them, and the refilled
-  layouts that ``make final`` built later with the fill of section *Fill*.
-* The whole sign-off runs S16 of the refilled partition and S17 of the
-  refilled top, which both end in SIGNOFF PASS (``report.json`` of each
-  level), and S11 of the top before the fill where a figure says so.
+  records *Partition layout* and *Top layout* give them, and the filled
+  layouts of release 1.0 with the fill of section *Fill*, run 14 of the
+  partition (``final.gds`` a13eaf63943e) and run 16 of the top (``final.gds``
+  a3154d1323ac) as the release's ``make signoff`` built them.
+* The whole sign-off runs of the release, S21 of the partition and S22 of the
+  top, which both end in SIGNOFF PASS (``report.json`` of each level). The
+  runs with ``--release`` on the same layouts, S23 and S24, pass too and read
+  the same figures, and so does S16 of the same partition. S17 of the filled top of
+  run 15, and S11 of the top before the fill, are named where a figure comes
+  from them.
 * Flat timing across both levels, as the record *Flat timing* describes it,
-  on the refilled layouts in the ``make signoff`` that ran S17, and on the
-  outputs of S5 and S11 before the fill where a figure says so.
+  and fill timing, both on the release layouts in the same ``make signoff``
+  (``build/flat`` and ``build/fill-timing``). Flat timing on the outputs of S5
+  and S11 before the fill, and in the ``make signoff`` of S17, is named where
+  a figure comes from it.
 
 A figure marked *estimate* has not been measured on a layout, or rests on the
 typical corner or an abstract model alone.
@@ -172,6 +181,33 @@ two clocks are bounded by a ``set_max_delay`` of 7.52 ns from register to
 register with hold disabled. The reset pins are bounded to 7.52 ns from the
 pin, since in test mode they reach every register through the bypass.
 
+Because the flow holds ``test_mode`` low, the top builds its reset trees for
+the bypass in a pass of its own. ``flow/scripts/cts_repair.tcl`` repairs setup
+a second time after the clock tree with ``test_mode`` high
+(``REPAIR_TEST_MODE`` in ``flow/bislig_dtl/cts.mk``) and then repairs hold
+again with it low. In that pass the bypass into the reset pins of the four
+copies (``BYPASS_PARTITION_PINS``) is bounded to the period less the
+partitions' clock insertion at the slow corner (``BYPASS_PARTITION_INSERTION``,
+1.60 ns in S16 and S21), which gives 7.52 - 1.60 = 5.92 ns. The partition's
+timing view counts its clock insertion out of the setup arc of its ``rst_n``
+pin, while the reset's bound ignores clock latency. Through the views alone the
+top's part of the bypass could therefore run 1.60 ns too long, which only flat
+timing shows. The bound is removed again before hold repair. If the
+partition's clock tree changes, the setting must follow its insertion.
+
+The top of run 15 was laid out before this bound existed. Its sign-off S17
+passed with +0.73 ns at the reset pins of ``u_corr1`` and ``u_corr2``, but
+flat timing in the ``make signoff`` of S17 found the reset at their registers
+at 7.93 ns, 0.618 ns over the bound at the slow corner. Run 16 is the same top
+laid out again with the bound, on the unchanged partition of run 14.
+
+The release's ``make signoff`` confirms the fix. Its repair pass ends 0.26 ns
+short of the 5.92 ns bound at ``u_corr0/rst_n`` on estimated wires
+(``flow_cts.log``), but flat timing of the routed layouts meets the 7.52 ns
+bound with +0.262 ns at the slow corner, into ``u_corr0``, and with +0.219 ns
+on the filled parasitics of fill timing. The top's own sign-off reads
++1.60 ns at that pin (S22), so only flat timing shows this margin.
+
 Scan and clock gating
 ---------------------
 
@@ -186,8 +222,8 @@ clock. A chain keeps the flops of one clock branch together, and a lockup latch
 passes to another branch. The second stage of each synchronizer follows its
 first, so that no chain ends on a first stage. No chain mixes clocks, and the
 SRAMs are not on scan. The scan shift simulation of the routed netlists of
-run 5 and run 13, and again of the refilled layouts in the ``make signoff``
-of S17, shifts through all 20 chains at 40 ns with no wrong bit.
+run 5 and run 13, and again of runs 14 and 16 in the release's ``make
+signoff``, shifts through all 20 chains at 40 ns with no wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +307,10 @@ for. The 48% start leaves room for the broadcast trees and the hold buffers of
 a wire-bound array.
 
 The layout of record confirms the sizes. Run 5 has a core of 931.68 x
-1,213.38 um and 1,130,482 um2. Sign-off run S16 reads a utilization of 50.5%
-after routing, with 378,126 um2 of cells and 192,533 um2 of SRAMs. The clock
-tree adds 761 cells and hold repair 125 buffers, and global routing ends with
-no overflow.
+1,213.38 um and 1,130,482 um2. Sign-off runs S16 and S21 of the filled
+layout (run 14) read a utilization of 50.5% after routing, with 378,126 um2 of
+cells and 192,533 um2 of SRAMs. The clock tree adds 761 cells and hold
+repair 125 buffers, and global routing ends with no overflow.
 
 SRAM stack
 ~~~~~~~~~~
@@ -311,9 +347,9 @@ paper (section "Low-Speed Accumulator").
 The same Liberty gives hold times of up to about 1.2 ns on the data pins, so
 the write data misses hold at placement, where the clocks are ideal. The
 repair after the clock tree puts the delay cells in the rows of the channel.
-The least hold slack of sign-off run S16 is +0.0546 ns at the fast corner, from
-``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``, and flat
-timing of the refilled layouts reads the same path at +0.0547 ns.
+The least hold slack of sign-off runs S16 and S21 is +0.0546 ns at the fast
+corner, from ``u_sweep.write_data[29]`` to pin ``B_DIN[29]`` of ``g_bank[0]``,
+and flat timing of the release layouts reads the same path at +0.0547 ns.
 
 Lag array
 ~~~~~~~~~
@@ -329,8 +365,9 @@ Partition timing
 ~~~~~~~~~~~~~~~~
 
 The table gives the slack of run 5 in functional mode at each stage, setup at
-the slow corner and hold at the fast one, and the figures of sign-off run S16
-of the refilled layout over all modes and corners.
+the slow corner and hold at the fast one, and the figures of sign-off runs S16
+and S21 of the filled layout (run 14) over all modes and corners. The two runs
+read the same figures.
 
 ================================  =========  ===  =========
 stage                             WNS (ns)   TNS  hold (ns)
@@ -338,13 +375,14 @@ stage                             WNS (ns)   TNS  hold (ns)
 placement, ideal clocks           0 (+0.38)  0    -0.23
 clock tree, estimated wires       0 (+0.77)  0    +0.10
 routed, extracted wires           0 (+0.97)  0    +0.07
-sign-off S16                      +0.954     0    +0.0546
+sign-off S16, S21                 +0.954     0    +0.0546
 ================================  =========  ===  =========
 
-In S16 the worst path is the recovery from ``rst_n`` to the lag counters
-(+0.954 ns). The worst setup path runs from ``u_sweep.capture_first`` to
-``u_sweep.write_data[29]`` through the read-add-write adder (+1.057 ns). No
-pin exceeds its slew, capacitance or fanout limit.
+In S21, as in S16, the worst path is the recovery from ``rst_n`` to the lag
+counters (+0.954 ns). The worst setup path runs from
+``u_sweep.capture_first`` to ``u_sweep.write_data[29]`` through the
+read-add-write adder (+1.057 ns). No pin exceeds its slew, capacitance or
+fanout limit.
 
 Partition pins
 ~~~~~~~~~~~~~~
@@ -400,8 +438,8 @@ reach the instance's own transport registers ``g_link[N]`` and scan ports
 neighbouring instance. Beyond that, the contexts may differ only in what
 drives ``lag_in`` of ``u_corr0`` (the interpolator's ``chain_out``
 register), in the unloaded ``lag_out`` of ``u_corr3`` and in the value of the
-``sweep_rev`` strap, which must match the RTL. On the refilled top all 67
-signal pins of the four instances pass, and ``make signoff`` runs the check
+``sweep_rev`` strap, which must match the RTL. On the top of the release all
+67 signal pins of the four instances pass, and ``make signoff`` runs the check
 with the project's other checks (``runs/contexts.rst``).
 
 Top floorplan
@@ -470,8 +508,8 @@ Counted from ``build/bislig_dtl/synth.v`` as ``flow/floorplan.py`` counts
 them, the top's own cells take 324,984 um2 at scan size, and cells and macros
 together cover 84.7% of the core. After placement in run 13 the floorplan
 check reads 346,719 um2 of own cells, 29.8% of the rows that the macros and
-their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S17
-reads 366,088 um2 of cells after routing and 85.3% of the core covered.
+their keep-outs leave free, against an accepted 15 to 55%. Sign-off run S22
+reads 366,159 um2 of cells after routing and 85.4% of the core covered.
 
 Top pins
 ~~~~~~~~
@@ -526,23 +564,23 @@ pins and serves only the APB block.
 Both trees are built with a bound of 0.15 ns on their skew. In run 5 the
 partition's tree has 761 cells. In run 13 the top's tree has 511 buffers on
 ``clk`` and 15 on ``pclk``, and it reaches the partitions' clock pins at 1.37
-to 1.42 ns at the slow corner. Flat timing of the refilled layouts, run in the
-``make signoff`` of S17, gives the insertion of ``clk`` at the registers:
+to 1.42 ns at the slow corner. Flat timing of the release layouts, run in
+its ``make signoff``, gives the insertion of ``clk`` at the registers:
 
 =============  ==================  ======  ==================  ======
 registers      slow, range (ns)    spread  fast, range (ns)    spread
 =============  ==================  ======  ==================  ======
-top's own      2.821 to 2.957      0.137   1.223 to 1.272      0.049
-four copies    2.760 to 2.961      0.168   1.232 to 1.318      0.072
-both levels    2.760 to 2.961      0.202   1.223 to 1.318      0.094
+top's own      2.808 to 2.922      0.114   1.218 to 1.268      0.050
+four copies    2.766 to 2.960      0.168   1.232 to 1.313      0.072
+both levels    2.766 to 2.960      0.195   1.218 to 1.313      0.095
 =============  ==================  ======  ==================  ======
 
-The mean insertion of the four copies lies between 2.834 and 2.867 ns at the
-slow corner and between 1.277 and 1.290 ns at the fast one, so the instances
-differ by at most 33 ps, within the 0.10 ns of the budgets. The top's own
-registers (mean 2.880 ns, S17) are clocked 13 to 46 ps after the copies at the
-slow corner. The spread of the copies is that of each one alone.
-``pclk`` reaches its 85 registers at 0.31 ns with 6 ps of spread. Before the
+The mean insertion of the four copies lies between 2.840 and 2.866 ns at the
+slow corner and between 1.277 and 1.286 ns at the fast one, so the instances
+differ by at most 26 ps, within the 0.10 ns of the budgets. The top's own
+registers (mean 2.879 ns, in S22 as well) are clocked 13 to 39 ps after the
+copies at the slow corner. The spread of the copies is that of each one alone.
+``pclk`` reaches its 85 registers at 0.31 ns with 8 ps of spread. Before the
 fill (S5 and S11) the whole spread was 0.275 ns at the slow corner.
 
 Layers
@@ -571,7 +609,7 @@ Metal1 to Metal5 on the 0.48 um site and 0.42 um grid, and
 ``flow/scripts/fastroute.tcl`` lowers the global routing capacity by 65% on
 Metal2, 50% on Metal3 and 15% on the higher layers. Global routing ends with
 no overflow and detailed routing with no violation at both levels (runs 5 and
-13), and no signal of the partition is routed above Metal5 (S16).
+13), and no signal of the partition is routed above Metal5 (S16, S21).
 
 Power grid
 ----------
@@ -581,8 +619,8 @@ TopMetal1 straps 2.2 um wide every 50.4 um over the whole core with via stacks
 down to every rail, and Metal5 straps 2.0 um wide every 20 um over each SRAM,
 crossing its vertical Metal4 supply pins and joining the TopMetal1 straps.
 The SRAM array supply ``VDDARRAY!`` is tied to ``VDD``. In the routed
-partition both supply nets are connected in one piece, as the grid check of
-sign-off run S16 reports.
+partition both supply nets are connected in one piece, as the grid checks of
+sign-off runs S16 and S21 report.
 
 The top grid (``flow/bislig_dtl/pdn.tcl``) has Metal1 rails, TopMetal1 pairs
 2.2 um wide with 10 um between them, TopMetal2 straps 4.0 um wide every 60 um
@@ -601,16 +639,16 @@ partition pins plus the drop of the partition grid. Both sign-off limits hold
 =========  ==========  =========  =======================================
 level      ``VDD``     ``VSS``    run
 =========  ==========  =========  =======================================
-partition  0.058%      0.050%     S16
-top        0.135%      0.087%     S17, fed at every TopMetal2 strap pin
-both       0.193%      0.137%     sum of the two
+partition  0.058%      0.050%     S16, S21
+top        0.083%      0.134%     S22, fed at every TopMetal2 strap pin
+both       0.141%      0.184%     sum of the two
 =========  ==========  =========  =======================================
 
 The kit's SRAM Liberty gives scalar power values, and the drop is computed
 from the power of the typical corner, so the SRAM part of these figures
-remains an estimate. So does the power, which S17 gives as 178.6 mW for the
+remains an estimate. So does the power, which S22 gives as 178.7 mW for the
 block at the typical corner on the testbench's workload, 152.5 mW of it in the
-macros, and S16 as 35.8 mW for each partition.
+macros, and S16 and S21 as 35.8 mW for each partition.
 
 Fill
 ----
@@ -655,22 +693,26 @@ routes no signal on TopMetal2. If the top's grid or the partitions' row
 moves, the lanes must move with it.
 
 Sign-off checks the kit's density rules at both levels (``[decks] density``).
-Both GDS files pass them, the partition's in S16 and the top's in S17, with
-these densities over the die:
+Both GDS files pass them, the partition's in S16 and S21 and the top's in
+S22, with these densities over the die:
 
 =========  ==================  ====================  ============
-layer      ``dtl_corr`` (S16)  ``bislig_dtl`` (S17)  kit's range
+layer      ``dtl_corr`` (S21)  ``bislig_dtl`` (S22)  kit's range
 =========  ==================  ====================  ============
 Activ      40.57%              38.92%                35 to 55%
 GatPoly    26.97%              26.17%                at least 15%
 Metal1     41.61%              41.14%                35 to 60%
-Metal2     40.22%              40.43%                35 to 60%
-Metal3     41.70%              40.96%                35 to 60%
-Metal4     47.36%              46.94%                35 to 60%
-Metal5     54.23%              50.83%                35 to 60%
-TopMetal1  38.54%              38.32%                25 to 70%
+Metal2     40.22%              40.41%                35 to 60%
+Metal3     41.70%              41.06%                35 to 60%
+Metal4     47.36%              47.12%                35 to 60%
+Metal5     54.23%              50.97%                35 to 60%
+TopMetal1  38.54%              38.38%                25 to 70%
 TopMetal2  37.55%              49.67%                25 to 70%
 =========  ==================  ====================  ============
+
+The partition's sign-off also runs the kit's extra rules, which pass in S16
+and S21. The top's sign-off leaves them out, and a run of them by hand on the
+filled top of run 15 found no marker (record *Extra DRC rules at the top*).
 
 Data path along the strip
 -------------------------
@@ -741,24 +783,25 @@ register, two multiply stages, five transport registers and the east output
 register. Spread evenly, the transport registers leave about 0.7 mm for each
 hop.
 
-Every stage closes in the layout. The worst functional path of the refilled
-top in sign-off run S17 has +0.274 ns of setup slack at the slow corner. It is
-the read of delay SRAM 1 into ``u_datapath.u_delay.capture[1][26]``, which the
-SRAM's clock-to-output time sets. The next is a loop filter product, from
-``u_loops.gain_i_reg[2]`` to ``u_loops.product_q[21]`` (+0.280 ns). Before the
-fill, S11 read +0.422 ns, from ``u_readout.words[128]`` to
+Every stage closes in the layout. The worst functional path of the top of
+release 1.0 (run 16) in sign-off run S22 has +0.409 ns of setup slack at the
+slow corner. It is the read of delay SRAM 1 into
+``u_datapath.u_delay.capture[1][15]``, which the SRAM's clock-to-output time
+sets. The next is a loop filter product, from
+``u_discriminator.gain_error[1]`` to ``u_loops.product_q[23]`` (+0.534 ns).
+Before the fill, S11 read +0.422 ns, from ``u_readout.words[128]`` to
 ``u_discriminator.late_magnitude[31]``. The integration notes give the slack
-of every stage of the strip in S17.
+of every stage of the strip in S22.
 
 Two top paths cross the strip in one cycle. The delay register reaches the
 read address pins of both delay SRAMs through a 9-bit subtraction, with
-+1.353 ns of setup slack in S17. The chain input from the
++1.573 ns of setup slack in S22. The chain input from the
 interpolator's rounding stage to ``lag_in`` of ``u_corr0``, about 2.7 mm away
-along the outline, has +3.68 ns of setup slack at the slow corner and +0.76 ns
-of hold slack at the fast one in flat timing of the refilled layouts.
+along the outline, has +3.74 ns of setup slack at the slow corner and +0.74 ns
+of hold slack at the fast one in flat timing of the release layouts.
 
 The testbench measures a reference latency of 9 cycles and a feedback latency
-of 9 cycles in sign-off runs S16 and S17, with every run passing.
+of 9 cycles in sign-off runs S21 and S22, with every run passing.
 
 Loop update schedule
 --------------------
@@ -784,10 +827,11 @@ edge after the request     step and place
 The longest hops are the request and the returning word between the readout
 controller, east of the coefficient SRAM, and the transport registers of
 ``u_corr0``, each about 2 to 2.7 mm in one cycle. Both lie inside the top,
-where the readout requests keep +2.903 ns of setup slack and the readout
-multiplexer +1.763 ns (S17), so no extra register is needed. One more register in each direction would have cost 2 of the 5 cycles
-of margin and changed the 13 cycles of the specification. The testbench
-measures a loop update of 13 cycles in sign-off runs S16 and S17.
+where the readout requests keep +3.081 ns of setup slack and the readout
+multiplexer +0.863 ns (S22), so no extra register is needed. One more register
+in each direction would have cost 2 of the 5 cycles of margin and changed the
+13 cycles of the specification. The testbench measures a loop update of 13
+cycles in sign-off runs S21 and S22.
 
 Port budgets of the partition
 -----------------------------
@@ -882,33 +926,40 @@ scan output      ``scan_out``             7.20  7.30   0.10   0.02
 
 In ``shift`` each crossing has at least 0.70 ns of slack (scan enable) out of
 39.78 ns. The routed partition meets its side of the reset budget with
-0.954 ns to spare (S16).
+0.954 ns to spare (S16, S21).
 
-Flat timing of the refilled layouts, in the ``make signoff`` that ran S17,
-times every crossing on the layouts, setup at the slow corner and hold at the
-fast one, in functional mode. The integration notes turn these figures into
-the measured sums of the budgets.
+Flat timing of the release layouts, in the release's ``make signoff``
+(``build/flat/summary.txt``), times every crossing on the layouts, setup at
+the slow corner and hold at the fast one, in functional mode. The integration
+notes turn these figures into the measured sums of the budgets.
 
 ===========================================  ==========  =========
 crossing                                     setup (ns)  hold (ns)
 ===========================================  ==========  =========
-lag chain between instances                  +5.276      +0.459
-lag chain to and from the top                +3.677      +0.763
-broadcast (``bc_*``)                         +5.205      +0.189
-readout requests (``rd_en``, ``rd_addr``)    +4.290      +0.234
-readout data (``rd_data``, ``rd_valid``)     +3.216      +0.263
-reset (``rst_n``)                            +0.849      +1.073
-test ports and sweep strap                   +1.303      +0.174
+lag chain between instances                  +5.264      +0.465
+lag chain to and from the top                +3.743      +0.742
+broadcast (``bc_*``)                         +5.323      +0.191
+readout requests (``rd_en``, ``rd_addr``)    +4.190      +0.236
+readout data (``rd_data``, ``rd_valid``)     +3.295      +0.266
+reset (``rst_n``)                            +1.162      +0.696
+test ports and sweep strap                   +1.786      +0.177
 ===========================================  ==========  =========
 
-In ``shift`` the reset through the bypass fails. Its bound of 7.52 ns from
-``rst_n`` to the registers of the copies is overrun by 0.618 ns at the slow
-corner, into ``u_corr1`` and ``u_corr2``, where the reset arrives at 7.93 ns.
-The top's own sign-off stops at the partition pins and reads +0.73 ns there
-(S17), so only the flat run shows the overrun. Before the fill (S5 and S11)
-the same bound held with +0.489 ns, into ``u_corr3``. The flat session fails
-on it, and the ``make signoff`` of S17 stopped there, before fill timing and
-the hand-off views.
+All four sessions pass, both modes at both corners, with no failing endpoint.
+In ``shift`` the reset through the bypass is bounded to 7.52 ns from
+``rst_n`` to the registers of the copies, and it holds with +0.262 ns into
+``u_corr0`` at the slow corner. Before the fill (S5 and S11) it held with
++0.489 ns, into ``u_corr3``. On the filled top of run 15 it failed by
+0.618 ns into ``u_corr1`` and ``u_corr2`` (the ``make signoff`` of S17), which
+led to the bound on the bypass in *Clocks, modes and resets*.
+
+Fill timing (``build/fill-timing/summary.txt``) extracts both levels with
+their fill and without it, and runs flat timing again on the filled
+parasitics. At the slow corner the fill takes 0.072 ns of the top's worst
+setup slack in functional mode (+0.480 to +0.408 ns) and 0.129 ns of the
+partition's (+0.967 to +0.838 ns). Flat timing on the filled parasitics passes
+in both modes, with +0.219 ns on the reset in ``shift``, and the worst hold
+slack of each level grows.
 
 Hold-critical chain crossings
 -----------------------------
@@ -934,11 +985,11 @@ would do that on the crossing from ``u_corr2`` to ``u_corr3``, which needs the
 closest watch. The scan input and output crossings (0.02 ns) are
 hold-critical in the same way and get the same treatment.
 
-In flat timing of the refilled layouts the worst of the three chain
-crossings is the one from ``u_corr0`` to ``u_corr1``, with +0.459 ns of hold
+In flat timing of the release layouts the worst of the three chain
+crossings is the one from ``u_corr2`` to ``u_corr3``, with +0.465 ns of hold
 slack at the fast corner, far above the 0.07 ns of the budget. Before the fill
-it was the one from ``u_corr2`` to ``u_corr3`` (+0.461 ns). The test ports
-have +0.174 ns, from ``scan_in[15]`` into ``u_corr3``.
+it was the same crossing (+0.461 ns). The test ports have +0.177 ns, from
+``scan_in[7]`` into ``u_corr1``.
 
 Open items
 ----------
@@ -951,18 +1002,21 @@ Open items
      - state
    * - port budgets
      - the top's parts in ``flow/budgets.toml`` are still estimates, and flat
-       timing measures every crossing with margin in functional mode
-   * - reset in shift
-     - on the refilled layouts flat timing overruns the 7.52 ns bound from
-       ``rst_n`` to the copies' registers by 0.618 ns at the slow corner, and
-       fill timing and the hand-off views were not rebuilt after it
-   * - top DRC
-     - the top's sign-off runs take the kit's main rules and, since the
-       fill, the density rules (S17); the extra rules run on the partition
-       only, which passes them with the density rules (S16)
+       timing of the release measures every crossing with margin in both
+       modes
+   * - scan test
+     - no scan test patterns exist. The chains are stitched, timed in
+       ``shift`` and simulated, but capture patterns and fault coverage are
+       left to the chip.
+   * - antenna
+     - the stricter antenna deck found no marker on the layouts before the
+       fill (record *Stricter antenna check*) and has not been run on those
+       of the release
    * - IR drop
-     - the SRAM part rests on scalar power values, and the top is fed at every
-       TopMetal2 strap pin in place of the chip's bumps
+     - the SRAM part rests on the kit's scalar power values, and the top is
+       fed at every TopMetal2 strap pin in place of the chip's bumps
    * - mutants
-     - three of the twenty control mutants survive at each level (S16 and S17),
-       where no test at the ports can show them
+     - three of the twenty control mutants survive at each level (S21 and
+       S22), where no test at the ports can show them. Of these six, the
+       record *Mutant survivors* proves partition 96 and top 93 equal to the
+       RTL as the testbench sees them, and four stay open.
