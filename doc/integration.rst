@@ -698,7 +698,3 @@ The items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here. The SRAM part of the drop rests on the
        kit's scalar power values.
-   * - antenna
-     - the stricter antenna deck found no marker in either GDS before the
-       fill (record *Stricter antenna check*), and no run of it on the GDS of
-       the release is recorded

@@ -711,8 +711,10 @@ TopMetal2  37.55%              49.67%                25 to 70%
 =========  ==================  ====================  ============
 
 The partition's sign-off also runs the kit's extra rules, which pass in S16
-and S21. The top's sign-off leaves them out, and a run of them by hand on the
-filled top of run 15 found no marker (record *Extra DRC rules at the top*).
+and S21. The top's sign-off leaves them out, and runs of them by hand on the filled
+tops of runs 15 and 16 found no marker (record *Extra DRC rules at the top*).
+A stricter copy of the kit's antenna deck found no marker in either GDS of
+the release (record *Stricter antenna check*).
 
 Data path along the strip
 -------------------------
@@ -1008,10 +1010,6 @@ Open items
      - no scan test patterns exist. The chains are stitched, timed in
        ``shift`` and simulated, but capture patterns and fault coverage are
        left to the chip.
-   * - antenna
-     - the stricter antenna deck found no marker on the layouts before the
-       fill (record *Stricter antenna check*) and has not been run on those
-       of the release
    * - IR drop
      - the SRAM part rests on the kit's scalar power values, and the top is
        fed at every TopMetal2 strap pin in place of the chip's bumps
