@@ -42,12 +42,14 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
-.PHONY: final views handoff outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: final views handoff handoff-timing outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
 # Keep stamps and stage outputs that only chains of rules reach
 .SECONDARY:
+
+comma := ,
 
 # Content stamps
 # A stamp is rewritten only when the hashes of its inputs or its settings change, so a stage
@@ -303,7 +305,7 @@ fill-timing:
 		FLAT_TOP_DIR=$(FILL_TIMING_DIR)/flat-inputs/bislig_dtl FLAT_PARTITION_DIR=$(FILL_TIMING_DIR)/flat-inputs/dtl_corr
 	@echo "fill-timing: mode, corner, setup and hold without fill, with it, and the change (ns)"
 	@cat $(FILL_TIMING_DIR)/summary.txt
-# Hand-off views of the top, from the databases and GDS of record
+# Hand-off views of both levels, from the databases and GDS of record
 # The layouts are named by their full paths, so that make takes them as they are and never
 # starts a layout stage from here.
 HANDOFF = $(BUILD)/handoff
@@ -311,16 +313,27 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_COMPARED = slow fast
 HANDOFF_MODES = func shift
-HANDOFF_RULES = $(KIT)/rcx_patterns.rules
 HANDOFF_GDS = $(CURDIR)/$(BUILD)/bislig_dtl/final.gds
-HANDOFF_PARTITION_VIEWS = $(CURDIR)/$(PARTITION_VIEWS)
 handoff_db = $(call results,$(1))/6_final.odb
 
-# Libraries of each corner, the partition aside
+# Libraries of each corner
 HANDOFF_LIBS_slow = $(FLAT_LIBS_slow_1p08V_125C)
 HANDOFF_LIBS_typ = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib $(KIT)/lib/$(COEF_SRAM)_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast = $(FLAT_LIBS_fast_1p32V_m40C)
+
+# Extraction rules of each corner
+# The typical corner takes the kit's calibrated rules, which sign-off also uses. The slow and
+# fast corners take them scaled, layer by layer, by the mean ratio of the kit's max and min
+# rules to its nominal ones, with the capacitance at least as far out as sign-off's 12%.
+KIT_RCX = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+HANDOFF_RULES_typ = $(KIT_RCX)/IHP_rcx_patterns.rules
+HANDOFF_RULES_slow = $(HANDOFF_WORK)/rules_slow.rules
+HANDOFF_RULES_fast = $(HANDOFF_WORK)/rules_fast.rules
+HANDOFF_KIT_CORNER_slow = max
+HANDOFF_KIT_CORNER_fast = min
+HANDOFF_BOUND_slow = 1.12
+HANDOFF_BOUND_fast = 0.88
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bislig_dtl.gds bislig_dtl.lef dtl_corr.lef \
 	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)) \
@@ -336,53 +349,88 @@ define handoff_session
 		|| { tail -20 $(HANDOFF_WORK)/$(2).log; rm -f $@; exit 1; }
 endef
 
-# Netlists and parasitics of each level, and the top's abstract
+# Netlists of each level, and the top's abstract
 define handoff_level
 $(HANDOFF)/$(1).v: $(call handoff_db,$(1)) flow/scripts/handoff_level.tcl
-	$$(call handoff_session,netlists and parasitics of $(1)$(if $(2), and its abstract),$(1),flow/scripts/handoff_level.tcl,\
-		HANDOFF_NAME=$(1) HANDOFF_DB=$$< HANDOFF_OUT=$(HANDOFF) HANDOFF_RULES=$(HANDOFF_RULES) \
-		HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_ABSTRACT=$(if $(2),1,0))
+	$$(call handoff_session,netlists of $(1)$(if $(2), and its abstract),$(1),flow/scripts/handoff_level.tcl,\
+		HANDOFF_NAME=$(1) HANDOFF_DB=$$< HANDOFF_OUT=$(HANDOFF) HANDOFF_ABSTRACT=$(if $(2),1,0))
 
-$(addprefix $(HANDOFF)/$(1),.pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(if $(2),.lef)): $(HANDOFF)/$(1).v ;
+$(addprefix $(HANDOFF)/$(1),.pg.v $(if $(2),.lef)): $(HANDOFF)/$(1).v ;
 endef
 $(eval $(call handoff_level,dtl_corr,))
 $(eval $(call handoff_level,bislig_dtl,abstract))
+
+# Scaled rules of the slow and fast corners
+$(HANDOFF_WORK)/rules_%.rules: scripts/corner_rules.py
+	@mkdir -p $(@D)
+	@python3 scripts/corner_rules.py $(HANDOFF_RULES_typ) --nominal $(KIT_RCX)/ihp-sg13g2.nom.magic.rules \
+		--corner $(KIT_RCX)/ihp-sg13g2.$(HANDOFF_KIT_CORNER_$*).magic.rules --capacitance-bound $(HANDOFF_BOUND_$*) \
+		--out $@ | tee $(@D)/rules_$*.txt
+
+# Parasitics of each level and corner, from the routed and filled database
+# Arguments: level, corner
+define handoff_spef
+$(HANDOFF)/$(1)_$(2).spef: $(call handoff_db,$(1)) flow/scripts/handoff_extract.tcl $(filter $(BUILD)/%,$(HANDOFF_RULES_$(2)))
+	$$(call handoff_session,parasitics of $(1) at the $(2) corner,spef_$(1)_$(2),flow/scripts/handoff_extract.tcl,\
+		HANDOFF_NAME=$(1) HANDOFF_DB=$(call handoff_db,$(1)) HANDOFF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
+		HANDOFF_RULES=$(HANDOFF_RULES_$(2)) HANDOFF_SPEF=$$@)
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
+# Rules behind each level's parasitics, for the manifest
+$(HANDOFF_WORK)/parasitics.txt: $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+	@{ $(foreach corner,$(HANDOFF_CORNERS),echo "$(corner) corner, $(foreach level,$(LEVELS),$(level)_$(corner).spef): rules $(notdir $(HANDOFF_RULES_$(corner)))$(if $(filter $(BUILD)/%,$(HANDOFF_RULES_$(corner))), = $(notdir $(HANDOFF_RULES_typ)) scaled by the mean ratio of ihp-sg13g2.$(HANDOFF_KIT_CORNER_$(corner)).magic.rules to ihp-sg13g2.nom.magic.rules$(comma) capacitance at least $(HANDOFF_BOUND_$(corner)) of nominal)$(comma) cut resistances of sg13g2_tech.lef"; \
+		$(if $(filter $(BUILD)/%,$(HANDOFF_RULES_$(corner))),grep "Metal" $(HANDOFF_WORK)/rules_$(corner).txt | sed 's/^corner-rules: /  /';)) } > $@
+
+# Timing view of each level at each corner
+# The first session writes the timer's model of the flat level and times the block's inputs
+# against each clock, the second times the model alone under the same constraints, and any
+# arc of the model that promises more slack than the block has is lengthened by the difference.
+# Arguments: level, partition under it or nothing, corner
+define handoff_liberty
+$(HANDOFF)/$(1)_$(3).lib: $(addprefix $(HANDOFF)/,$(1).v $(1)_$(3).spef $(if $(2),$(2).v $(2)_$(3).spef)) constraints/$(1).sdc \
+		flow/scripts/handoff_liberty.tcl flow/scripts/handoff_model_slack.tcl flow/scripts/port_slack.tcl scripts/liberty_bounds.py
+	$$(call handoff_session,timing model of $(1) at the $(3) corner,liberty_$(1)_$(3),flow/scripts/handoff_liberty.tcl,\
+		HANDOFF_CORNER=$(3) HANDOFF_LEVEL=$(1) HANDOFF_PARTITION=$(2) HANDOFF_OUT=$(HANDOFF) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" \
+		HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL=$(HANDOFF_WORK)/$(1)_$(3).model.lib \
+		HANDOFF_BOUNDS=$(HANDOFF_WORK)/inputs_block_$(1)_$(3).tsv HANDOFF_PORTS=$(HANDOFF_WORK)/ports_block_$(1)_$(3).tsv)
+	$$(call handoff_session,timing of the model of $(1) at the $(3) corner,model_$(1)_$(3),flow/scripts/handoff_model_slack.tcl,\
+		HANDOFF_CORNER=$(3) HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF) HANDOFF_MODEL=$(HANDOFF_WORK)/$(1)_$(3).model.lib \
+		HANDOFF_SHELL=$(HANDOFF_WORK)/shell_$(1)_$(3).v HANDOFF_SDC=constraints/$(1).sdc \
+		HANDOFF_BOUNDS=$(HANDOFF_WORK)/inputs_model_$(1)_$(3).tsv)
+	@python3 scripts/liberty_bounds.py $(HANDOFF_WORK)/$(1)_$(3).model.lib $(HANDOFF_WORK)/inputs_block_$(1)_$(3).tsv \
+		$(HANDOFF_WORK)/inputs_model_$(1)_$(3).tsv $$@ | tee $(HANDOFF_WORK)/bounds_$(1)_$(3).txt
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,dtl_corr,,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,bislig_dtl,dtl_corr,$(corner))))
 
 # GDS, checked for one top cell that holds the four partitions
 $(HANDOFF)/bislig_dtl.gds: $(HANDOFF_GDS) scripts/handoff.py
 	@python3 scripts/handoff.py gds $< $@ --top bislig_dtl --partition dtl_corr --copies 4
 
-# Partition's own views
-$(HANDOFF)/dtl_corr_%.lib: $(HANDOFF_PARTITION_VIEWS)/dtl_corr_%.lib
+# Partition's abstract
+$(HANDOFF)/dtl_corr.lef: $(CURDIR)/$(PARTITION_VIEWS)/dtl_corr.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/dtl_corr.lef: $(HANDOFF_PARTITION_VIEWS)/dtl_corr.lef
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Timing view of the top at each corner, from the flat layout of both levels
-# The same session times the block's own ports, and a second one times the view's under the
-# same constraints.
-$(HANDOFF)/bislig_dtl_%.lib: $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr.v bislig_dtl_%.spef dtl_corr_%.spef) \
-		constraints/bislig_dtl.sdc flow/scripts/handoff_liberty.tcl flow/scripts/handoff_view.tcl flow/scripts/port_slack.tcl
-	$(call handoff_session,timing view of bislig_dtl at the $* corner,liberty_$*,flow/scripts/handoff_liberty.tcl,\
-		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_PARTITION=dtl_corr HANDOFF_OUT=$(HANDOFF) \
-		HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_block_$*.tsv)
+# Port timing of the top's view at each corner, for the comparison with the block
+$(HANDOFF_WORK)/ports_view_%.tsv: $(HANDOFF)/bislig_dtl_%.lib flow/scripts/handoff_view.tcl flow/scripts/port_slack.tcl
 	$(call handoff_session,port timing of the view at the $* corner,view_$*,flow/scripts/handoff_view.tcl,\
 		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-		HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_view_$*.tsv)
+		HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$@)
 
-$(HANDOFF_WORK)/liberty.rst: $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF)/bislig_dtl_$(corner).lib) scripts/handoff.py
+$(HANDOFF_WORK)/liberty.rst: $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF_WORK)/ports_view_$(corner).tsv) scripts/handoff.py
+	@for corner in $(HANDOFF_COMPARED); do cp $(HANDOFF_WORK)/ports_block_bislig_dtl_$$corner.tsv $(HANDOFF_WORK)/ports_block_$$corner.tsv; done
 	@python3 scripts/handoff.py liberty $(HANDOFF_WORK) $@ --corners $(HANDOFF_COMPARED)
 
 # Standalone constraints of each mode, written by the timer on the routed top
-# The top's SPEF files hold one extraction at every corner, so the slow one serves both.
+# The written file holds no parasitics, and the slow corner's serve the session that writes it
+# and the one that reads it back.
 handoff_sdc_env = HANDOFF_MODE=$(1) HANDOFF_DB=$(call handoff_db,bislig_dtl) HANDOFF_SPEF=$(HANDOFF)/bislig_dtl_slow.spef \
 	HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_slow) $(HANDOFF)/dtl_corr_slow.lib" \
 	HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_fast) $(HANDOFF)/dtl_corr_fast.lib"
 
-$(HANDOFF)/bislig_dtl_%.sdc: $(call handoff_db,bislig_dtl) $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr_slow.lib dtl_corr_fast.lib) \
+$(HANDOFF)/bislig_dtl_%.sdc: $(call handoff_db,bislig_dtl) $(addprefix $(HANDOFF)/,bislig_dtl.v bislig_dtl_slow.spef dtl_corr_slow.lib dtl_corr_fast.lib) \
 		constraints/bislig_dtl.sdc flow/scripts/handoff_sdc.tcl
 	$(call handoff_session,constraints of mode $*,sdc_$*,flow/scripts/handoff_sdc.tcl,\
 		$(call handoff_sdc_env,$*) HANDOFF_STEP=write HANDOFF_PROJECT_SDC=constraints/bislig_dtl.sdc \
@@ -398,11 +446,50 @@ $(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF)/bislig_dtl_%.sdc scripts/handoff.py
 		|| { mv -f $< $(HANDOFF_WORK)/bislig_dtl_$*.rejected.sdc; exit 1; }
 	@touch $@
 
-# Every view present and not empty, listed with its checksum
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) FORCE
-	@python3 scripts/handoff.py manifest $@ $(HANDOFF_FILES)
+# Every view present and not empty, listed with its checksum and the rules of its parasitics
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) $(HANDOFF_WORK)/parasitics.txt FORCE
+	@python3 scripts/handoff.py manifest $@ $(HANDOFF_FILES) --notes $(HANDOFF_WORK)/parasitics.txt
 
 handoff: $(HANDOFF)/MANIFEST
+
+# Timing of the flat block from the hand-off's parasitics
+# Each level's hand-off netlist and parasitics stand in for its sign-off outputs. The worst
+# setup and hold paths of each session are timed again with sign-off's parasitics, net by net.
+HANDOFF_TIMING = $(HANDOFF_WORK)/timing
+HANDOFF_FLAT_CORNER_slow_1p08V_125C = slow
+HANDOFF_FLAT_CORNER_fast_1p32V_m40C = fast
+
+handoff_flat_inputs = mkdir -p $(HANDOFF_TIMING)/inputs/$(1)/layout $(HANDOFF_TIMING)/inputs/$(1)/parasitics; \
+	cp $(HANDOFF)/$(1).v $(HANDOFF_TIMING)/inputs/$(1)/layout/final.v; \
+	$(foreach corner,$(FLAT_CORNERS),cp $(HANDOFF)/$(1)_$(HANDOFF_FLAT_CORNER_$(corner)).spef \
+		$(HANDOFF_TIMING)/inputs/$(1)/parasitics/$(corner).spef;)
+
+handoff_nets = echo "handoff-timing: nets of the worst paths, mode $(1) at $(2)"; \
+	SIGNOFF_MODE=$(1) NETS_TOP=bislig_dtl NETS_PARTITION=dtl_corr NETS_LIBS="$(FLAT_LIBS_$(2))" \
+		NETS_TOP_NETLIST=$(HANDOFF)/bislig_dtl.v NETS_PARTITION_NETLIST=$(HANDOFF)/dtl_corr.v \
+		NETS_SIGNOFF_TOP=$(FLAT_TOP_DIR)/parasitics/$(2).spef NETS_SIGNOFF_PARTITION=$(FLAT_PARTITION_DIR)/parasitics/$(2).spef \
+		NETS_HANDOFF_TOP=$(HANDOFF)/bislig_dtl_$(HANDOFF_FLAT_CORNER_$(2)).spef \
+		NETS_HANDOFF_PARTITION=$(HANDOFF)/dtl_corr_$(HANDOFF_FLAT_CORNER_$(2)).spef \
+		NETS_SDC=$(FLAT_SDC) NETS_OUT=$(HANDOFF_TIMING)/nets_$(1)_$(2).tsv \
+		$(FLAT_TIMING) flow/scripts/handoff_net_delays.tcl > $(HANDOFF_TIMING)/nets_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_TIMING)/nets_$(1)_$(2).log; failed=1; };
+
+handoff-timing: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+	@rm -rf $(HANDOFF_TIMING)
+	@$(call handoff_flat_inputs,bislig_dtl) $(call handoff_flat_inputs,dtl_corr)
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(HANDOFF_TIMING)/flat \
+		FLAT_TOP_DIR=$(HANDOFF_TIMING)/inputs/bislig_dtl FLAT_PARTITION_DIR=$(HANDOFF_TIMING)/inputs/dtl_corr || failed=1; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call handoff_nets,$(mode),$(corner)))) \
+	python3 scripts/handoff_parasitics.py $(HANDOFF_TIMING) --signoff $(FLAT_TOP_DIR)/parasitics $(FLAT_PARTITION_DIR)/parasitics \
+		--handoff $(HANDOFF) --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SIGNOFF_CORNER_$(corner))) \
+		--modes $(FLAT_MODES) --flat-corners $(FLAT_CORNERS) || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "handoff-timing: FAILED, see $(HANDOFF_TIMING)"; exit 1; fi; \
+	echo "handoff-timing: passed, see $(HANDOFF_TIMING)/parasitics.rst"
+
+HANDOFF_SIGNOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_SIGNOFF_CORNER_typ = typ_1p20V_25C
+HANDOFF_SIGNOFF_CORNER_fast = fast_1p32V_m40C
 
 # Pictures of the placed and routed levels that exist
 pictures:

@@ -159,6 +159,11 @@ def write_manifest(args):
             for block in iter(lambda: data.read(1 << 20), b""):
                 digest.update(block)
         lines.append(f"{path.stat().st_size:>12}  {digest.hexdigest()}  {path.name}")
+    if args.notes:
+        notes = args.notes.read_text().strip()
+        if not notes:
+            fail(f"{args.notes} is empty")
+        lines += ["", "Parasitics", notes]
     args.out.write_text("\n".join(lines) + "\n")
     say(f"{len(args.files)} files listed in {args.out}, built from {commit}")
 
@@ -190,6 +195,7 @@ def main():
     manifest = commands.add_parser("manifest", help="check the views and list them")
     manifest.add_argument("out", type=Path)
     manifest.add_argument("files", type=Path, nargs="+")
+    manifest.add_argument("--notes", type=Path, help="rules behind the parasitics")
     manifest.set_defaults(run=write_manifest)
 
     args = parser.parse_args()

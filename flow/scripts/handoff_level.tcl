@@ -22,15 +22,6 @@ write_verilog $out/$name.v
 write_verilog -include_pwr_gnd $out/$name.pg.v
 say "wrote $out/$name.v and $out/$name.pg.v"
 
-# Extract the routed wires as the flow's final report does
-# The platform's rules hold a single process corner, so every corner gets the same extraction.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-foreach corner $::env(HANDOFF_CORNERS) {
-  write_spef $out/${name}_$corner.spef
-  say "wrote $out/${name}_$corner.spef"
-}
-
 if { ![info exists ::env(HANDOFF_ABSTRACT)] || !$::env(HANDOFF_ABSTRACT) } {
   exit 0
 }

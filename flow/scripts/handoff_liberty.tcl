@@ -1,10 +1,9 @@
-# Timing view of the top
+# Timing view of a level
 
 set corner $::env(HANDOFF_CORNER)
-set top $::env(HANDOFF_TOP)
+set level $::env(HANDOFF_LEVEL)
 set partition $::env(HANDOFF_PARTITION)
 set folder $::env(HANDOFF_OUT)
-source [file join [file dirname [info script]] port_slack.tcl]
 
 # Report progress
 proc say {text} {
@@ -18,28 +17,33 @@ foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 
-# Link the top with the partition's routed netlist under every copy
-read_verilog $folder/$top.v
-read_verilog $folder/$partition.v
-link_design -hier $top
-set copies [lsort [lmap cell [get_cells -filter "ref_name == $partition" *] { get_full_name $cell }]]
-if { ![llength $copies] } {
-  error "handoff: $top holds no copy of $partition"
+# Link the level, with the partition's routed netlist under every copy at the top
+read_verilog $folder/$level.v
+if { $partition != "" } {
+  read_verilog $folder/$partition.v
 }
-foreach copy $copies {
-  if { ![get_property [get_cells $copy] is_hierarchical] } {
-    error "handoff: $copy is linked as a black box"
+link_design -hier $level
+set copies {}
+if { $partition != "" } {
+  set copies [lsort [lmap cell [get_cells -filter "ref_name == $partition" *] { get_full_name $cell }]]
+  if { ![llength $copies] } {
+    error "handoff: $level holds no copy of $partition"
+  }
+  foreach copy $copies {
+    if { ![get_property [get_cells $copy] is_hierarchical] } {
+      error "handoff: $copy is linked as a black box"
+    }
   }
 }
-say "$top linked flat with $partition under [join $copies {, }], corner $corner"
+say "$level linked flat[expr {[llength $copies] ? " with $partition under [join $copies {, }]" : ""}], corner $corner"
 
-# Read the parasitics of both levels
+# Read the parasitics of this corner
 proc read_parasitics {} {
-  global copies folder partition top corner
+  global copies folder partition level corner
   foreach copy $copies {
     read_spef -path $copy $folder/${partition}_$corner.spef
   }
-  read_spef $folder/${top}_$corner.spef
+  read_spef $folder/${level}_$corner.spef
 }
 read_parasitics
 
@@ -53,11 +57,42 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 read_parasitics
 
-# Time the ports of the block itself
-write_port_slack $::env(HANDOFF_PORTS)
-say "wrote the port slack of the flat block to $::env(HANDOFF_PORTS)"
+# Time the block's own ports for the comparison with the view
+if { [info exists ::env(HANDOFF_PORTS)] && $::env(HANDOFF_PORTS) != "" } {
+  source [file join [file dirname [info script]] port_slack.tcl]
+  write_port_slack $::env(HANDOFF_PORTS)
+  say "wrote the port slack of the flat block to $::env(HANDOFF_PORTS)"
+}
 
-# Write the view
-set liberty $folder/${top}_$corner.lib
-write_timing_model -library_name ${top}_$corner $liberty
-say "wrote $liberty"
+# Write the model
+write_timing_model -library_name ${level}_$corner $::env(HANDOFF_MODEL)
+say "wrote the model to $::env(HANDOFF_MODEL)"
+
+# Worst setup slack from an input to the registers of one clock
+proc clock_slack { port clock } {
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -from [get_ports $port] -to [get_clocks $clock] -group_path_count 1] {
+    set slack [get_property $end slack]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Time each input against each clock, for the model's correction
+# The model counts the clock's insertion into every setup and recovery arc, while the
+# constraints bound some inputs with the insertion ignored, so the view would promise more
+# than the block has there. The model is timed in a session of its own, and each of its arcs
+# that promises more slack is later lengthened by the difference.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set table [open $::env(HANDOFF_BOUNDS) w]
+puts $table "port\tclock\tslack_ns"
+foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
+  if { $port in $clock_ports } continue
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    puts $table "$port\t$clock\t[clock_slack $port $clock]"
+  }
+}
+close $table
+say "wrote the block's slack of each input and clock to $::env(HANDOFF_BOUNDS)"
