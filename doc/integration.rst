@@ -552,11 +552,30 @@ cell, for LVS at chip level, and the others for simulation and timing. The
 top's netlist instantiates ``u_corr0`` to ``u_corr3`` and does not define
 ``dtl_corr``, so read ``dtl_corr.v`` or ``dtl_corr.pg.v`` with it.
 
-The parasitics come from the extraction that the flow's final report runs,
-with the platform's rules (``rcx_patterns.rules``). These rules hold a single
-process corner, so the slow, typical and fast files of a level hold the same
-extraction, and the corners differ in their libraries alone. To time the block
-flat, read the partition's file for each copy with ``read_spef -path``.
+Each level's parasitics are extracted from its routed database, metal fill
+included, once for each corner. The typical file takes the kit's calibrated
+rules (``IHP_rcx_patterns.rules``), which sign-off also uses. The slow and fast
+files take the same rules scaled layer by layer by the mean ratio of the kit's
+max and min rule files to its nominal one, and their capacitance lies at least
+12% above or below nominal, as sign-off's does. Every file counts the cut
+resistances of the technology LEF. The ``Parasitics`` part of ``MANIFEST``
+gives the rules and factors behind each file.
+
+======  ==============================  ===========  =========  ==========
+corner  rules                           capacitance  fringe     resistance
+======  ==============================  ===========  =========  ==========
+slow    calibrated, scaled to max       x1.12        x1.12-1.16  x1.17-1.36
+typ     calibrated                      x1           x1         x1
+fast    calibrated, scaled to min       x0.87-0.88   x0.85-0.88  x0.64-0.83
+======  ==============================  ===========  =========  ==========
+
+The kit's own max, nominal and min rule files are not used as they stand. On
+these layouts they give 2.3 to 2.8 times the capacitance of the calibrated
+rules at the same corner, because their coupling at minimum spacing is about
+four times the oxide's parallel-plate value. Against sign-off's parasitics of
+the same layout, the files carry 9 to 24% more capacitance, most of it from
+the fill, which sign-off's extraction does not see. To time the block flat,
+read the partition's file for each copy with ``read_spef -path``.
 
 Timing views
 ~~~~~~~~~~~~
