@@ -42,6 +42,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: check-scan check-scan-swapped check-scan-fixture
 .PHONY: final views handoff outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
@@ -398,6 +399,64 @@ $(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF)/bislig_dtl_%.sdc scripts/handoff.py
 		|| { mv -f $< $(HANDOFF_WORK)/bislig_dtl_$*.rejected.sdc; exit 1; }
 	@touch $@
 
+# Scan chains of the top as DEF, with a table of their ports, clocks and lengths
+# The stitch records give the order, and every link is confirmed in the routed netlists.
+SCAN_DEF = $(HANDOFF)/bislig_dtl_scan.def
+SCAN_TABLE = $(HANDOFF)/bislig_dtl_scan.txt
+SCAN_NETLISTS = $(HANDOFF)/bislig_dtl.v $(HANDOFF)/dtl_corr.v
+SCAN_LIBS = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
+SCAN_SWAPPED = --chain chain_7 --flops 100 101
+HANDOFF_FILES += $(SCAN_DEF) $(SCAN_TABLE)
+HANDOFF_CHECKS += $(HANDOFF_WORK)/scan.pass
+
+$(SCAN_DEF): $(SCAN_NETLISTS) $(BUILD)/bislig_dtl/scan_chains.txt $(PARTITION_CHAINS) scripts/scan_def.py
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: scan chains of bislig_dtl (log in $(HANDOFF_WORK)/scan_def.log)"
+	@python3 scripts/scan_def.py --top bislig_dtl --netlist $(HANDOFF)/bislig_dtl.v --chains $(BUILD)/bislig_dtl/scan_chains.txt \
+		--partition dtl_corr --partition-netlist $(HANDOFF)/dtl_corr.v --partition-chains $(PARTITION_CHAINS) \
+		--lib $(SCAN_LIBS) --def $@ --table $(SCAN_TABLE) > $(HANDOFF_WORK)/scan_def.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/scan_def.log; rm -f $@ $(SCAN_TABLE); exit 1; }
+	@tail -1 $(HANDOFF_WORK)/scan_def.log
+
+$(SCAN_TABLE): $(SCAN_DEF) ;
+
+# Trace every chain from port to port, without the stitch records, and compare
+# Arguments: top, netlists, libraries, description, table, log
+scan_check = { python3 scripts/check_scan.py --top $(1) --netlist $(2) --lib $(3) --def $(4) --table $(5); \
+	echo $$? > $(6).status; } 2>&1 | tee $(6); status=$$(cat $(6).status)
+
+# The same, where the check must find a difference and nothing else may stop it
+define scan_check_fails
+	@mkdir -p $(dir $(6))
+	@$(call scan_check,$(1),$(2),$(3),$(4),$(5),$(6)); \
+	if [ $$status -eq 1 ] && grep -q "^check scan: differs: " $(6); then echo "check-scan: $(4) fails, as it must"; \
+	else echo "check-scan: $(4) did not fail on a difference (exit $$status)"; exit 1; fi
+endef
+
+$(HANDOFF_WORK)/scan.pass: $(SCAN_DEF) $(SCAN_TABLE) scripts/check_scan.py
+	@rm -f $@
+	@$(call scan_check,bislig_dtl,$(SCAN_NETLISTS),$(SCAN_LIBS),$(SCAN_DEF),$(SCAN_TABLE),$(HANDOFF_WORK)/check_scan.log); \
+	exit $$status
+	@touch $@
+
+check-scan: $(HANDOFF_WORK)/scan.pass
+
+check-scan-swapped: $(SCAN_DEF) $(SCAN_TABLE)
+	@python3 tests/scan/swap_flops.py $(SCAN_DEF) $(HANDOFF_WORK)/scan_swapped.def $(SCAN_SWAPPED)
+	$(call scan_check_fails,bislig_dtl,$(SCAN_NETLISTS),$(SCAN_LIBS),$(HANDOFF_WORK)/scan_swapped.def,$(SCAN_TABLE),\
+		$(HANDOFF_WORK)/check_scan_swapped.log)
+
+# Hand-written netlist of two chains, one through a partition, with a good and a swapped description
+SCAN_FIXTURE = tests/scan
+SCAN_FIXTURE_OUT = $(BUILD)/scan-fixture
+
+check-scan-fixture:
+	@mkdir -p $(SCAN_FIXTURE_OUT)
+	@$(call scan_check,scan_fixture,$(SCAN_FIXTURE)/fixture.v,$(CELL_LIB),$(SCAN_FIXTURE)/good.def,\
+		$(SCAN_FIXTURE)/chains.txt,$(SCAN_FIXTURE_OUT)/good.log); exit $$status
+	$(call scan_check_fails,scan_fixture,$(SCAN_FIXTURE)/fixture.v,$(CELL_LIB),$(SCAN_FIXTURE)/swapped.def,\
+		$(SCAN_FIXTURE)/chains.txt,$(SCAN_FIXTURE_OUT)/swapped.log)
+
 # Every view present and not empty, listed with its checksum
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) FORCE
 	@python3 scripts/handoff.py manifest $@ $(HANDOFF_FILES)
@@ -509,7 +568,7 @@ signoff-ci:
 	$(SIGNOFF) run signoff/dtl_corr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/dtl_corr
 	$(SIGNOFF) run signoff/bislig_dtl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/bislig_dtl
 
-ci: budgets fourstate signoff-ci ci-flow early
+ci: budgets fourstate check-scan-fixture signoff-ci ci-flow early
 
 # Testbench in the simulator, one run for each test of the design file
 SIM_DIR = $(BUILD)/sim
@@ -603,7 +662,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-dtl_corr \
 		scan-sim-bislig_dtl flat-timing fill-timing || failed=1; \
-	$(MAKE) --no-print-directory handoff || failed=1; \
+	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
