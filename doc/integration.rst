@@ -640,6 +640,129 @@ mode       worst setup slack (ns)      worst hold slack (ns)
 These figures come from the flow's extraction, which sees the fill. Sign-off
 extracts the layout without it and gives +0.409 ns and +0.071 ns (S22).
 
+Test
+----
+
+The block's test insertion at chip level needs its scan chains, its test
+protocol and its scan description. Every register of the block is a scan flop
+(``sg13g2_sdfrbpq``), captures on the rising edge of its clock and shifts
+through its ``SCD`` pin while ``scan_en`` is high. The 20 chains have been
+stitched, timed in shift mode and simulated, but no scan test patterns exist,
+because no ATPG tool is installed on the project's machine. No patterns have
+been generated or simulated, and no fault coverage is known.
+
+Test protocol
+~~~~~~~~~~~~~
+
+Two ports select the mode. Both are static during a test, and ``scan_en``
+switches between shift and capture.
+
+===========  ==============  ==============  ===============================================
+mode         ``test_mode``   ``scan_en``     clocks
+===========  ==============  ==============  ===============================================
+function     0               0               ``clk`` at 133 MHz, ``pclk`` at 50 MHz
+shift        1               1               ``clk`` and ``pclk`` at 25 MHz (40 ns)
+capture      1               0               not timed as a mode of its own
+===========  ==============  ==============  ===============================================
+
+Shift is timed by sign-off in the ``shift`` mode of
+``constraints/bislig_dtl.sdc``, which holds both ports high and runs both
+clocks at 40 ns. Capture has no constraints of its own. Its register paths are
+the functional ones, which ``func`` times at 133 MHz with ``test_mode`` low.
+
+With ``test_mode`` high the block behaves as follows:
+
+* Resets. Each reset synchronizer (``dtl_reset_sync``: ``u_main_reset`` on
+  ``clk`` from ``rst_n``, ``u_apb_reset`` on ``pclk`` from ``presetn`` and
+  ``u_main_view`` on ``pclk`` from ``rst_n``) passes its port straight to its
+  output and bypasses its two stages. ``rst_n`` then reaches the ``clk``
+  registers of the top and of the four partitions, and ``presetn`` the
+  ``pclk`` registers, as an asynchronous clear. You must hold both
+  resets high while you shift and capture, or the chains are cleared. The
+  stages of the synchronizers are scan flops of their own and lie in the
+  chains.
+* Clock gates. Each partition gates the counters of its 15 lag groups with
+  ``sg13g2_slgcp_1`` cells whose test enable ``SCE`` is tied to
+  ``test_mode``. The gates are then open, and every gated register takes
+  every ``clk`` pulse in shift and in capture. The top has no clock gates.
+* SRAMs. The three SRAMs of the top (the two delay memories and the
+  coefficient memory) and the two bank SRAMs of each partition are not on
+  scan, and test mode does not block them. Their clock pins take ``clk``
+  ungated, and their enables, addresses and write data come from logic of
+  the scan flops. Every shift and capture pulse can therefore read or write a
+  word at an address set by the chain contents, so an SRAM's contents are
+  lost after a scan test. The registers that take the SRAMs' read data (the
+  banks' ``read_data``, and the ``capture`` registers of the delay and
+  coefficient memories) capture unknown values. Your ATPG must treat the
+  SRAMs as black boxes and mask those captures, unless it models the
+  macros. Their BIST inputs are tied inactive inside the block.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 each
+pass through one partition: chain ``4N + b`` is chain ``b`` of ``u_corrN``.
+Chains 16 to 19 lie in the top. A lockup latch (``sg13g2_dllrq_1``,
+transparent while ``clk`` is low) sits wherever a partition chain passes from
+one branch of the clock tree to another, and it adds no shift cycle. The
+release layouts give these chains:
+
+===================  ==========  ========  ======  ===============
+chains               clock       edge      flops   lockup latches
+===================  ==========  ========  ======  ===============
+0, 4, 8, 12          ``clk``     rising    813     0
+1, 2, 5, 6, 9, 10,   ``clk``     rising    813     5
+13, 14
+3, 7, 11, 15         ``clk``     rising    814     5
+16                   ``clk``     rising    757     0
+17                   ``clk``     rising    758     0
+18                   ``clk``     rising    760     0
+19                   ``pclk``    rising    85      0
+===================  ==========  ========  ======  ===============
+
+The longest chain takes 814 shift cycles, which is 32.6 us at 25 MHz.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+``make handoff`` writes two files of the scan description to
+``build/handoff``, and the manifest lists both.
+
+``bislig_dtl_scan.def`` is a DEF 5.8 file with a ``SCANCHAINS`` section and no
+other content, which most test tools read directly or after merging it into
+the chip's DEF. Each chain is named ``chain_i`` and has the following parts:
+
+* ``+ PARTITION`` names the clock and its edge (``clk_rising``,
+  ``pclk_rising``).
+* ``+ START PIN`` and ``+ STOP PIN`` give the block's scan input and output.
+* ``+ ORDERED`` lists every element from the scan input on. A flop enters by
+  ``SCD`` and leaves by ``Q``. A lockup latch enters by ``D``, leaves by ``Q``
+  and carries ``( BITS 0 )``, so that it does not count in the length.
+
+Instance names are those of the flat block, with ``/`` between the partition
+instance and the instance inside it (``u_corr1/g_group\[13\].u_group...``).
+The brackets of the instance names are escaped as DEF requires. With the
+hierarchical netlists of the hand-off, the part before ``/`` is the instance
+in ``bislig_dtl.v`` and the rest the instance in ``dtl_corr.v``. The chains
+are fixed in the layout, so every element is ``ORDERED``.
+
+``bislig_dtl_scan.txt`` is a table with one row a chain and the columns
+``chain``, ``scan_in``, ``scan_out``, ``clock``, ``edge``, ``length`` (flops)
+and ``latches``.
+
+The description is written from the routed netlists ``bislig_dtl.v`` and
+``dtl_corr.v``. The stitch records of the layout flow
+(``build/NAME/scan_chains.txt``) give the order, and every link is confirmed
+in the netlists. ``make check-scan``, which ``make handoff`` and ``make
+signoff`` run, then traces each chain in the netlists alone. It starts at
+each ``scan_out`` bit and walks back through buffers, inverter pairs, lockup
+latches and the partitions' ports to a scan input. It follows every clock pin
+back through the clock tree and the clock gates to a port, and every scan
+enable back to ``scan_en``. It fails unless the ports, clock, edge, length and
+order of every chain match the description and every scan flop lies on
+exactly one chain. ``make check-scan-swapped`` swaps two flops of chain 7 in a
+copy of the description and requires the check to fail on it.
+
 Software bring-up
 -----------------
 
