@@ -707,18 +707,17 @@ transparent while ``clk`` is low) sits wherever a partition chain passes from
 one branch of the clock tree to another, and it adds no shift cycle. The
 release layouts give these chains:
 
-===================  ==========  ========  ======  ===============
-chains               clock       edge      flops   lockup latches
-===================  ==========  ========  ======  ===============
-0, 4, 8, 12          ``clk``     rising    813     0
-1, 2, 5, 6, 9, 10,   ``clk``     rising    813     5
-13, 14
-3, 7, 11, 15         ``clk``     rising    814     5
-16                   ``clk``     rising    757     0
-17                   ``clk``     rising    758     0
-18                   ``clk``     rising    760     0
-19                   ``pclk``    rising    85      0
-===================  ==========  ========  ======  ===============
+=========================  ==========  ========  ======  ===============
+chains                     clock       edge      flops   lockup latches
+=========================  ==========  ========  ======  ===============
+0, 4, 8, 12                ``clk``     rising    813     0
+1, 2, 5, 6, 9, 10, 13, 14  ``clk``     rising    813     5
+3, 7, 11, 15               ``clk``     rising    814     5
+16                         ``clk``     rising    757     0
+17                         ``clk``     rising    758     0
+18                         ``clk``     rising    760     0
+19                         ``pclk``    rising    85      0
+=========================  ==========  ========  ======  ===============
 
 The longest chain takes 814 shift cycles, which is 32.6 us at 25 MHz.
 
