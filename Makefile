@@ -91,7 +91,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
 	PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) PARTITION_GDS=$(CURDIR)/$(BUILD)/dtl_corr/final.gds
 
-LAYOUT_STAGES = floorplan gp place cts grt route final
+LAYOUT_STAGES = floorplan gp place cts grt route eco final
 .PHONY: $(foreach stage,$(LAYOUT_STAGES),$(addprefix $(stage)-,$(LEVELS)))
 
 # Own inputs of each stage
@@ -102,6 +102,7 @@ stage_files_gp = flow/$(1)/place.mk flow/scripts/scan_stitch.tcl
 stage_files_place = flow/scripts/write_placed_def.tcl
 stage_files_cts = flow/$(1)/cts.mk flow/scripts/cts_repair.tcl
 stage_files_grt = flow/$(1)/route.mk flow/scripts/edge_antennas.tcl flow/scripts/decap_fill.tcl
+stage_files_eco = $(wildcard flow/$(1)/eco.mk) $(if $(filter $(1),$(ECO_LEVELS)),flow/scripts/eco_bypass.tcl)
 stage_files_final = flow/scripts/metal_fill.tcl flow/fill.json scripts/gds_dates.py
 
 $(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v FORCE
@@ -118,6 +119,9 @@ $(BUILD)/%/cts.sum: FORCE
 
 $(BUILD)/%/grt.sum: FORCE
 	$(call stamp,$(call stage_files_grt,$*),)
+
+$(BUILD)/%/eco.sum: FORCE
+	$(call stamp,$(call stage_files_eco,$*),$(filter $*,$(ECO_LEVELS)))
 
 $(BUILD)/%/final.sum: FORCE
 	$(call stamp,$(call stage_files_final,$*),)
@@ -164,11 +168,22 @@ $(BUILD)/%/route.def: $(BUILD)/%/grt.def
 	$(call flow_stage,$*,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@$(call check,$*,5_route,route)
 
+# Scripted ECO on the routed database, for the levels that have one
+# A level without one goes to the fill from its routed database.
+ECO_LEVELS = bislig_dtl
+fill_source = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco,5_route)
+
+$(BUILD)/%/eco.def: $(BUILD)/%/eco.sum $(BUILD)/%/route.def
+	@rm -f $(call results,$*)/5_4_eco.odb
+	$(if $(filter $*,$(ECO_LEVELS)),$(call flow_stage,$*,eco,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_bypass.tcl RUN_LOG_NAME_STEM=5_4_eco))
+	$(if $(filter $*,$(ECO_LEVELS)),@grep "^eco:" $(BUILD)/$*/flow_eco.log)
+	$(if $(filter $*,$(ECO_LEVELS)),@$(call check,$*,5_4_eco,eco),@cp $(BUILD)/$*/route.def $@)
+
 # Final database, DEF and GDS, which sign-off reads
 # The GDS loses the dates of the run, so that the same layout always gives the same file.
-$(BUILD)/%/final.def: $(BUILD)/%/final.sum $(BUILD)/%/route.def
+$(BUILD)/%/final.def: $(BUILD)/%/final.sum $(BUILD)/%/eco.def
 	@rm -f $(call results,$*)/6_1_fill.odb
-	$(call flow_stage,$*,fill,run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_fill.tcl RUN_LOG_NAME_STEM=6_1_fill)
+	$(call flow_stage,$*,fill,run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_fill.tcl RUN_LOG_NAME_STEM=6_1_fill FILL_SOURCE=$(call fill_source,$*))
 	@test -s $(call results,$*)/6_1_fill.odb || { tail -20 $(BUILD)/$*/flow_fill.log; exit 1; }
 	@grep "^fill:" $(BUILD)/$*/flow_fill.log
 	$(call flow_stage,$*,final,do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds)
@@ -572,8 +587,8 @@ $(BUILD)/%/equiv-place.pass: $(BUILD)/%/place.def
 	@touch $@
 
 # The routed netlist, which sign-off's own comparison proves only in part at the top
-$(BUILD)/%/equiv-route.pass: $(BUILD)/%/route.def
-	@$(call prove,$*,$(BUILD)/$*/route.equiv.v,route,--hold scan_en=0 --drop scan_out)
+$(BUILD)/%/equiv-route.pass: $(BUILD)/%/eco.def
+	@$(call prove,$*,$(BUILD)/$*/$(if $(filter $*,$(ECO_LEVELS)),eco,route).equiv.v,route,--hold scan_en=0 --drop scan_out)
 	@touch $@
 
 equiv-routed: $(BUILD)/dtl_corr/equiv-route.pass views

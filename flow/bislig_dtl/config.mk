@@ -63,4 +63,4 @@ export PRE_PDN_TCL = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
 export PDN_TCL = $(FLOW_DESIGN_DIR)/pdn.tcl
 
 # Later stages
-include $(FLOW_DESIGN_DIR)/place.mk $(FLOW_DESIGN_DIR)/cts.mk $(FLOW_DESIGN_DIR)/route.mk
+include $(FLOW_DESIGN_DIR)/place.mk $(FLOW_DESIGN_DIR)/cts.mk $(FLOW_DESIGN_DIR)/route.mk $(FLOW_DESIGN_DIR)/eco.mk
