@@ -43,7 +43,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: check-scan check-scan-swapped check-scan-fixture
-.PHONY: final views handoff handoff-timing outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: final views handoff handoff-timing kit-rules outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
@@ -530,20 +530,21 @@ handoff: $(HANDOFF)/MANIFEST
 # Each level's hand-off netlist and parasitics stand in for its sign-off outputs. The worst
 # setup and hold paths of each session are timed again with sign-off's parasitics, net by net.
 HANDOFF_TIMING = $(HANDOFF_WORK)/timing
+HANDOFF_SPEF_DIR = $(HANDOFF)
 HANDOFF_FLAT_CORNER_slow_1p08V_125C = slow
 HANDOFF_FLAT_CORNER_fast_1p32V_m40C = fast
 
 handoff_flat_inputs = mkdir -p $(HANDOFF_TIMING)/inputs/$(1)/layout $(HANDOFF_TIMING)/inputs/$(1)/parasitics; \
 	cp $(HANDOFF)/$(1).v $(HANDOFF_TIMING)/inputs/$(1)/layout/final.v; \
-	$(foreach corner,$(FLAT_CORNERS),cp $(HANDOFF)/$(1)_$(HANDOFF_FLAT_CORNER_$(corner)).spef \
+	$(foreach corner,$(FLAT_CORNERS),cp $(HANDOFF_SPEF_DIR)/$(1)_$(HANDOFF_FLAT_CORNER_$(corner)).spef \
 		$(HANDOFF_TIMING)/inputs/$(1)/parasitics/$(corner).spef;)
 
 handoff_nets = echo "handoff-timing: nets of the worst paths, mode $(1) at $(2)"; \
 	SIGNOFF_MODE=$(1) NETS_TOP=bislig_dtl NETS_PARTITION=dtl_corr NETS_LIBS="$(FLAT_LIBS_$(2))" \
 		NETS_TOP_NETLIST=$(HANDOFF)/bislig_dtl.v NETS_PARTITION_NETLIST=$(HANDOFF)/dtl_corr.v \
 		NETS_SIGNOFF_TOP=$(FLAT_TOP_DIR)/parasitics/$(2).spef NETS_SIGNOFF_PARTITION=$(FLAT_PARTITION_DIR)/parasitics/$(2).spef \
-		NETS_HANDOFF_TOP=$(HANDOFF)/bislig_dtl_$(HANDOFF_FLAT_CORNER_$(2)).spef \
-		NETS_HANDOFF_PARTITION=$(HANDOFF)/dtl_corr_$(HANDOFF_FLAT_CORNER_$(2)).spef \
+		NETS_HANDOFF_TOP=$(HANDOFF_SPEF_DIR)/bislig_dtl_$(HANDOFF_FLAT_CORNER_$(2)).spef \
+		NETS_HANDOFF_PARTITION=$(HANDOFF_SPEF_DIR)/dtl_corr_$(HANDOFF_FLAT_CORNER_$(2)).spef \
 		NETS_SDC=$(FLAT_SDC) NETS_OUT=$(HANDOFF_TIMING)/nets_$(1)_$(2).tsv \
 		$(FLAT_TIMING) flow/scripts/handoff_net_delays.tcl > $(HANDOFF_TIMING)/nets_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_TIMING)/nets_$(1)_$(2).log; failed=1; };
@@ -556,10 +557,29 @@ handoff-timing: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(foreach corner
 		FLAT_TOP_DIR=$(HANDOFF_TIMING)/inputs/bislig_dtl FLAT_PARTITION_DIR=$(HANDOFF_TIMING)/inputs/dtl_corr || failed=1; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call handoff_nets,$(mode),$(corner)))) \
 	python3 scripts/handoff_parasitics.py $(HANDOFF_TIMING) --signoff $(FLAT_TOP_DIR)/parasitics $(FLAT_PARTITION_DIR)/parasitics \
-		--handoff $(HANDOFF) --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SIGNOFF_CORNER_$(corner))) \
+		--handoff $(HANDOFF_SPEF_DIR) --corners $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SIGNOFF_CORNER_$(corner))) \
 		--modes $(FLAT_MODES) --flat-corners $(FLAT_CORNERS) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "handoff-timing: FAILED, see $(HANDOFF_TIMING)"; exit 1; fi; \
 	echo "handoff-timing: passed, see $(HANDOFF_TIMING)/parasitics.rst"
+
+# Parasitics from the kit's own max, nominal and min rule files, for comparison only
+# These rules carry about four times the calibrated coupling at minimum spacing, so the
+# hand-off scales the calibrated rules instead. This target extracts both levels with them
+# and times the block flat, as the run record of the corner parasitics shows.
+KIT_RULES_DIR = $(HANDOFF_WORK)/kit-rules
+KIT_RULES_slow = max
+KIT_RULES_typ = nom
+KIT_RULES_fast = min
+
+kit-rules: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v)
+	@rm -rf $(KIT_RULES_DIR)
+	@$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),mkdir -p $(KIT_RULES_DIR)/$(level); \
+		echo "kit-rules: $(level) at the $(corner) corner with ihp-sg13g2.$(KIT_RULES_$(corner)).magic.rules"; \
+		HANDOFF_NAME=$(level) HANDOFF_DB=$(call handoff_db,$(level)) HANDOFF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
+			HANDOFF_RULES=$(KIT_RCX)/ihp-sg13g2.$(KIT_RULES_$(corner)).magic.rules HANDOFF_SPEF=$(KIT_RULES_DIR)/$(level)_$(corner).spef \
+			$(PNR) $(PNR_FLAGS) flow/scripts/handoff_extract.tcl > $(KIT_RULES_DIR)/$(level)_$(corner).log 2>&1 \
+			|| { tail -20 $(KIT_RULES_DIR)/$(level)_$(corner).log; exit 1; };))
+	@$(MAKE) --no-print-directory handoff-timing HANDOFF_TIMING=$(KIT_RULES_DIR)/timing HANDOFF_SPEF_DIR=$(KIT_RULES_DIR)
 
 HANDOFF_SIGNOFF_CORNER_slow = slow_1p08V_125C
 HANDOFF_SIGNOFF_CORNER_typ = typ_1p20V_25C

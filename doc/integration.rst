@@ -429,50 +429,6 @@ For the chip this means:
 * Check the density of the whole chip once the block is placed, because the
   kit's windows of 800 x 800 um straddle the block's edge.
 
-Scan and test mode
-------------------
-
-Every flop is a scan flop, and the block has 20 chains, from ``scan_in[i]``
-to ``scan_out[i]``. Chain 19 runs on ``pclk`` and the others on ``clk``.
-Chains 0 to 15 pass through the partitions, four in each. The SRAMs are not
-on scan, and their BIST inputs are tied inactive inside the block.
-
-==================  ==============  ==============  ====================================
-use                 ``test_mode``   ``scan_en``     notes
-==================  ==============  ==============  ====================================
-function            0               0               tie both low in the chip
-scan shift          1               1               both clocks at 25 MHz
-==================  ==============  ==============  ====================================
-
-Capture takes ``test_mode`` = 1 and ``scan_en`` = 0. It is not timed as a mode
-of its own, and its functional paths are timed at 133 MHz in ``func``.
-
-``test_mode`` opens every clock gate and takes the resets from the ports
-around their synchronizers. Hold ``rst_n`` and ``presetn`` high while the
-chains shift. The layout flow stitches the chains after global placement and
-writes their order to ``build/NAME/scan_chains.txt``. In the release layouts
-the chains have the lengths below, the same as before the fill.
-
-=============  ========  ================
-chains         clock     flops a chain
-=============  ========  ================
-0 to 15        ``clk``   813 or 814
-16 to 18       ``clk``   757 to 760
-19             ``pclk``  85
-=============  ========  ================
-
-Chains 0 to 15 hold one lockup latch for each change of clock branch inside a
-partition, and the top's chains hold none. A simulation of the routed netlists
-of the release layouts shifts through all 20 chains at 40 ns with no wrong
-bit (``make scan-sim-dtl_corr scan-sim-bislig_dtl``, in the release's ``make
-signoff``). It holds the resets high and does not time them.
-
-No scan test patterns exist. The chains have been stitched, timed in shift
-mode and simulated, but no patterns have been generated or simulated for
-capture, and no fault coverage is known. You must generate the patterns at
-chip level, with ``test_mode`` and ``scan_en`` as in the table and both resets
-held high.
-
 Hand-off views
 --------------
 
@@ -668,7 +624,10 @@ protocol and its scan description. Every register of the block is a scan flop
 through its ``SCD`` pin while ``scan_en`` is high. The 20 chains have been
 stitched, timed in shift mode and simulated, but no scan test patterns exist,
 because no ATPG tool is installed on the project's machine. No patterns have
-been generated or simulated, and no fault coverage is known.
+been generated or simulated, and no fault coverage is known. A simulation of
+the routed netlists shifts through all 20 chains at 40 ns with no wrong bit
+(``make scan-sim-dtl_corr scan-sim-bislig_dtl``, part of ``make signoff``). It
+holds the resets high and does not time them.
 
 Test protocol
 ~~~~~~~~~~~~~
