@@ -2,7 +2,6 @@
 # Hand-off checks
 
 import argparse
-import csv
 import hashlib
 import shutil
 import subprocess
@@ -10,20 +9,6 @@ import sys
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
-
-# Port groups of the top, in the order of the integration notes
-GROUPS = [
-    ("``w_*``", "in", lambda port: port.startswith("w_")),
-    ("``e_*``", "out", lambda port: port.startswith("e_")),
-    ("APB inputs", "in", lambda port: port.split("[")[0] in
-     {"psel", "penable", "pwrite", "paddr", "pprot", "pstrb", "pwdata"}),
-    ("APB outputs", "out", lambda port: port.split("[")[0] in {"prdata", "pready", "pslverr"}),
-    ("``scan_en``, ``test_mode``, ``scan_in``", "in",
-     lambda port: port.split("[")[0] in {"scan_en", "test_mode", "scan_in"}),
-    ("``scan_out``", "out", lambda port: port.startswith("scan_out")),
-    ("``rst_n``, ``presetn``", "in", lambda port: port in {"rst_n", "presetn"}),
-]
-
 
 def say(text):
     print(f"handoff: {text}", flush=True)
@@ -56,80 +41,157 @@ def check_gds(args):
     shutil.copyfile(args.gds, args.out)
 
 
-def read_slack(path):
-    slack = {}
-    with open(path, newline="") as table:
-        for row in csv.DictReader(table, delimiter="\t"):
-            values = [float(row[key]) if row[key] else None for key in ("setup_ns", "hold_ns")]
-            slack[row["port"]] = (row["direction"], *values)
-    if not slack:
-        fail(f"{path} lists no ports")
-    return slack
+# Timing types by the block's check, early or late
+TYPES = {
+    "setup": "setup",
+    "recovery": "recovery",
+    "hold": "hold",
+    "removal": "removal",
+    "output setup": "clock to output, late",
+    "output hold": "clock to output, early",
+}
+COLUMNS = ["slew_ns", "clock_slew_ns", "load_pf", "pin", "direction", "edge", "delay", "clock", "check", "slack_ns"]
 
 
-def difference(block, view, sign):
-    if block is None and view is None:
-        return None
-    if block is None or view is None:
-        return "one-sided"
-    return sign * (block - view)
+def read_arcs(path):
+    """Worst slack of each arc, keyed by stimulus, pin, edge, delay and clock, with its check."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    arcs = {}
+    pins = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != COLUMNS:
+            fail(f"{path} has the columns {header}, not {COLUMNS}")
+        for number, line in enumerate(table, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(COLUMNS):
+                fail(f"{path}:{number} has {len(fields)} fields: {line.strip()}")
+            row = dict(zip(COLUMNS, fields))
+            pins.setdefault(row["pin"], row["direction"])
+            if row["check"] == "untimed":
+                continue
+            if row["check"] not in TYPES or row["delay"] not in ("max", "min") or row["edge"] not in ("rise", "fall"):
+                fail(f"{path}:{number} is not understood: {line.strip()}")
+            try:
+                slack = float(row["slack_ns"])
+            except ValueError:
+                fail(f"{path}:{number} has no slack: {line.strip()}")
+            key = (row["slew_ns"], row["clock_slew_ns"], row["load_pf"], row["pin"], row["edge"], row["delay"], row["clock"])
+            if key not in arcs or slack < arcs[key][0]:
+                arcs[key] = (slack, row["check"])
+    if not pins:
+        fail(f"{path} lists no pins")
+    return arcs, pins
 
 
-def compare_liberty(args):
-    # Turn slack into port timing
-    # Under the same constraints, a port's setup or hold time, or its clock-to-output time,
-    # moves against its slack, except the early clock-to-output, which moves with its hold slack.
-    quantities = {"in": [("setup", 0, 1), ("hold", 1, 1)],
-                  "out": [("clock to output, late", 0, 1), ("clock to output, early", 1, -1)]}
-    corners = args.corners
-    slack = {corner: (read_slack(args.folder / f"ports_block_{corner}.tsv"),
-                      read_slack(args.folder / f"ports_view_{corner}.tsv")) for corner in corners}
-    for corner, (block, view) in slack.items():
-        if set(block) != set(view):
-            fail(f"the block and the view differ in their ports at {corner}")
-    rows = []
-    one_sided = []
-    compared = 0
-    for label, direction, member in GROUPS:
-        for quantity, column, sign in quantities[direction]:
-            cells = []
-            for corner in corners:
-                block, view = slack[corner]
-                worst = None
-                for port in sorted(block):
-                    if block[port][0] != direction or not member(port):
-                        continue
-                    change = difference(block[port][1 + column], view[port][1 + column], sign)
-                    if change is None:
-                        continue
-                    if change == "one-sided":
-                        one_sided.append(f"{port} {quantity} at {corner}")
-                        continue
-                    compared += 1
-                    if worst is None or abs(change) > abs(worst[0]):
-                        worst = (change, port)
-                if worst is None:
-                    cells.append("not timed")
-                else:
-                    picoseconds = round(worst[0] * 1000, 1) + 0.0
-                    cells.append(f"{picoseconds:+.1f} ({worst[1]})" if picoseconds else f"0.0 ({worst[1]})")
-            if any(cell != "not timed" for cell in cells):
-                rows.append([label, quantity] + cells)
-    if not compared:
-        fail("no port was timed in both the block and the view")
+def liberty_pins(path):
+    """Signal pins of the view's cell, bus members included."""
+    import re
 
-    header = ["ports", "timing"] + [f"{corner}, ps (port)" for corner in corners]
+    if not path.is_file():
+        fail(f"{path} is missing")
+    text = path.read_text()
+    widths = {}
+    for name, body in re.findall(r'type\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{([^}]*)\}', text):
+        bits = dict(re.findall(r"(bit_from|bit_to)\s*:\s*(\d+)", body))
+        if len(bits) == 2:
+            low, high = sorted(int(value) for value in bits.values())
+            widths[name] = range(low, high + 1)
+    pins = set(re.findall(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)', text))
+    for bus, kind in re.findall(r'\bbus\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{\s*bus_type\s*:\s*"?([^";\s]+)', text):
+        if not any(pin.startswith(bus + "[") for pin in pins):
+            if kind not in widths:
+                fail(f"{path}: bus {bus} has no member pins and no width")
+            pins.update(f"{bus}[{bit}]" for bit in widths[kind])
+    if not pins:
+        fail(f"{path} has no pins")
+    return pins
+
+
+def rst_table(header, rows):
     widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
     lines.append(rule)
-    table = "\n".join(lines) + "\n"
-    args.out.write_text(table)
+    return "\n".join(lines) + "\n"
+
+
+def compare_arcs(args):
+    # Read both sides and the view's pins
+    block, block_pins = read_arcs(args.block)
+    view, view_pins = read_arcs(args.view)
+    say(f"{args.level} at {args.corner}: {len(block)} arcs of the block, {len(view)} of the view")
+    problems = []
+    if block_pins != view_pins:
+        only = sorted(set(block_pins) ^ set(view_pins))
+        problems.append(f"the block and the view differ in their pins: {' '.join(only[:10])}")
+    clock_free = set(block_pins)
+    missing = sorted(liberty_pins(args.liberty) - clock_free - set(args.clock))
+    if missing:
+        problems.append(f"pins of {args.liberty.name} that were not timed: {' '.join(missing[:10])}")
+
+    # Compare each arc of the block with the view's
+    # The difference is the view's slack less the block's, so a positive one is optimistic.
+    worst = {}
+    over = []
+    view_only = sorted(set(view) - set(block))
+    for key, (block_slack, check) in sorted(block.items()):
+        slew, clock_slew, load, pin, edge, delay, clock = key
+        kind = TYPES[check]
+        where = f"{pin} {edge} from {clock}" if block_pins[pin] == "out" else f"{pin} {edge} to {clock}"
+        stimulus = f"{slew}/{clock_slew} ns, {load} pF"
+        if key not in view:
+            problems.append(f"{kind} of {where} at {stimulus} has no arc in the view")
+            continue
+        difference = (view[key][0] - block_slack) * 1000
+        entry = worst.setdefault(kind, {"pins": set(), "arcs": 0, "worst": None, "over": 0})
+        entry["pins"].add(pin)
+        entry["arcs"] += 1
+        if entry["worst"] is None or difference > entry["worst"][0]:
+            entry["worst"] = (difference, where, stimulus)
+        if difference > args.limit_ps:
+            entry["over"] += 1
+            over.append((difference, kind, where, stimulus, block_slack, view[key][0]))
+
+    # Write the table of the level and corner
+    rows = []
+    for kind in dict.fromkeys(TYPES.values()):
+        if kind not in worst:
+            continue
+        entry = worst[kind]
+        difference, where, stimulus = entry["worst"]
+        rows.append([kind, str(len(entry["pins"])), str(entry["arcs"]), f"{difference:+.1f}", f"{where}, {stimulus}",
+                     str(entry["over"])])
+    header = ["timing", "pins", "arcs", "worst, ps", "arc, input slew/clock slew, load", f"over {args.limit_ps:g} ps"]
+    table = rst_table(header, rows) if rows else "no arc was compared\n"
+    lines = [table]
+    untimed = sorted(pin for pin in block_pins if not any(key[3] == pin for key in block))
+    if untimed:
+        lines.append(f"untimed in both: {', '.join(untimed)}\n")
+    if view_only:
+        lines.append(f"{len(view_only)} arcs are timed in the view alone, the first {' '.join(view_only[0][3:])}\n")
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text("\n".join(lines))
     print(table, end="")
-    say(f"{compared} port timings compared, largest difference of each group in {args.out}")
-    if one_sided:
-        fail(f"timed on one side only: {', '.join(one_sided[:10])}")
+    compared = sum(entry["arcs"] for entry in worst.values())
+    say(f"{compared} arcs of {len(block_pins)} pins compared, table in {args.out}")
+    if not compared:
+        problems.append("no arc was compared")
+
+    # Name every arc beyond the limit, worst first
+    for difference, kind, where, stimulus, block_slack, view_slack in sorted(over, reverse=True)[:args.show]:
+        print(f"arcs: {args.level} {args.corner}: {kind} of {where} at {stimulus}: view {view_slack:+.4f} ns, "
+              f"block {block_slack:+.4f} ns, {difference:+.1f} ps optimistic", flush=True)
+    if len(over) > args.show:
+        say(f"... and {len(over) - args.show} more arcs beyond {args.limit_ps:g} ps")
+    for problem in problems[:args.show]:
+        print(f"arcs: {args.level} {args.corner}: {problem}", flush=True)
+    if over or problems:
+        fail(f"{args.level} at {args.corner}: {len(over)} arcs more than {args.limit_ps:g} ps optimistic"
+             f"{f', {len(problems)} arcs or pins not compared' if problems else ''}")
+    say(f"{args.level} at {args.corner}: no arc more than {args.limit_ps:g} ps optimistic")
 
 
 def compare_slack(args):
@@ -175,11 +237,17 @@ def main():
     gds.add_argument("--copies", type=int, required=True)
     gds.set_defaults(run=check_gds)
 
-    liberty = commands.add_parser("liberty", help="compare the port timing of the views with the block's")
-    liberty.add_argument("folder", type=Path)
-    liberty.add_argument("out", type=Path)
-    liberty.add_argument("--corners", nargs="+", required=True)
-    liberty.set_defaults(run=compare_liberty)
+    arcs = commands.add_parser("arcs", help="compare every port arc of a view with the flat block")
+    arcs.add_argument("block", type=Path, help="arcs of the flat block")
+    arcs.add_argument("view", type=Path, help="arcs of the view")
+    arcs.add_argument("liberty", type=Path, help="the view itself")
+    arcs.add_argument("out", type=Path)
+    arcs.add_argument("--level", required=True)
+    arcs.add_argument("--corner", required=True)
+    arcs.add_argument("--clock", action="append", default=[], help="clock pin, which has no port arcs")
+    arcs.add_argument("--limit-ps", type=float, default=5.0)
+    arcs.add_argument("--show", type=int, default=20, help="arcs to name on failure")
+    arcs.set_defaults(run=compare_arcs)
 
     slack = commands.add_parser("slack", help="compare the slack of the written constraints with the project's")
     slack.add_argument("sdc", type=Path)
