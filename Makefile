@@ -42,7 +42,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
-.PHONY: final views handoff outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: final views handoff view-arcs arcs-test outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
@@ -309,7 +309,6 @@ fill-timing:
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_COMPARED = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_RULES = $(KIT)/rcx_patterns.rules
 HANDOFF_GDS = $(CURDIR)/$(BUILD)/bislig_dtl/final.gds
@@ -325,7 +324,7 @@ HANDOFF_LIBS_fast = $(FLAT_LIBS_fast_1p32V_m40C)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bislig_dtl.gds bislig_dtl.lef dtl_corr.lef \
 	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)) \
 	$(foreach mode,$(HANDOFF_MODES),bislig_dtl_$(mode).sdc))
-HANDOFF_CHECKS = $(HANDOFF_WORK)/liberty.rst $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).pass)
+HANDOFF_CHECKS = $(ARCS_PASSES) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).pass)
 
 # Router session of the hand-off, with its log
 # Arguments: what it writes, log name, script, environment
@@ -362,19 +361,65 @@ $(HANDOFF)/dtl_corr.lef: $(HANDOFF_PARTITION_VIEWS)/dtl_corr.lef
 	cp $< $@
 
 # Timing view of the top at each corner, from the flat layout of both levels
-# The same session times the block's own ports, and a second one times the view's under the
-# same constraints.
+# The script also writes the flat block's worst port slack to HANDOFF_PORTS.
 $(HANDOFF)/bislig_dtl_%.lib: $(addprefix $(HANDOFF)/,bislig_dtl.v dtl_corr.v bislig_dtl_%.spef dtl_corr_%.spef) \
-		constraints/bislig_dtl.sdc flow/scripts/handoff_liberty.tcl flow/scripts/handoff_view.tcl flow/scripts/port_slack.tcl
+		constraints/bislig_dtl.sdc flow/scripts/handoff_liberty.tcl flow/scripts/port_slack.tcl
 	$(call handoff_session,timing view of bislig_dtl at the $* corner,liberty_$*,flow/scripts/handoff_liberty.tcl,\
 		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_PARTITION=dtl_corr HANDOFF_OUT=$(HANDOFF) \
 		HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_block_$*.tsv)
-	$(call handoff_session,port timing of the view at the $* corner,view_$*,flow/scripts/handoff_view.tcl,\
-		HANDOFF_CORNER=$* HANDOFF_TOP=bislig_dtl HANDOFF_OUT=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) \
-		HANDOFF_SDC=constraints/bislig_dtl.sdc HANDOFF_PORTS=$(HANDOFF_WORK)/ports_view_$*.tsv)
 
-$(HANDOFF_WORK)/liberty.rst: $(foreach corner,$(HANDOFF_COMPARED),$(HANDOFF)/bislig_dtl_$(corner).lib) scripts/handoff.py
-	@python3 scripts/handoff.py liberty $(HANDOFF_WORK) $@ --corners $(HANDOFF_COMPARED)
+# Arcs of every view against its flat level
+# Each level and corner takes two sessions, one on the flat block from the hand-off's netlists
+# and parasitics and one on a single copy of the view, which make -j can run side by side.
+# ARCS_HANDOFF can name another hand-off folder, which is read and never written.
+ARCS_HANDOFF = $(HANDOFF)
+ARCS_DIR = $(HANDOFF_WORK)/arcs
+ARCS_SLEWS = 0.02 1.0
+ARCS_CLOCK_SLEWS = 0.02 1.0
+ARCS_LOADS = 0.010 0.100
+ARCS_LIMIT_PS = 5
+ARCS_PARTITION_bislig_dtl = dtl_corr
+ARCS_PARTITION_dtl_corr =
+ARCS_PASSES = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(ARCS_DIR)/$(level)_$(corner).pass))
+
+$(ARCS_DIR)/arcs.sum: FORCE
+	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS) / $(ARCS_HANDOFF))
+
+# Arguments: side, level, corner
+define arcs_session
+	@mkdir -p $(ARCS_DIR)
+	@echo "arcs: $(2) $(1) at the $(3) corner (log in $(ARCS_DIR)/$(2)_$(3)_$(1).log)"
+	@ARCS_SIDE=$(1) ARCS_LEVEL=$(2) ARCS_PARTITION=$(ARCS_PARTITION_$(2)) ARCS_CORNER=$(3) ARCS_HANDOFF=$(ARCS_HANDOFF) \
+		ARCS_LIBS="$(HANDOFF_LIBS_$(3))" ARCS_SDC=constraints/$(2).sdc ARCS_SLEWS="$(ARCS_SLEWS)" \
+		ARCS_CLOCK_SLEWS="$(ARCS_CLOCK_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" ARCS_WORK=$(ARCS_DIR) ARCS_OUT=$@ \
+		$(PNR) $(PNR_FLAGS) flow/scripts/handoff_arcs.tcl > $(ARCS_DIR)/$(2)_$(3)_$(1).log 2>&1 \
+		|| { tail -20 $(ARCS_DIR)/$(2)_$(3)_$(1).log; rm -f $@; exit 1; }
+endef
+
+# Arguments: level, corner
+define arcs_rules
+$(ARCS_DIR)/$(1)_$(2)_block.tsv: $(ARCS_DIR)/arcs.sum constraints/$(1).sdc \
+		$(addprefix $(ARCS_HANDOFF)/,$(1).v $(1)_$(2).spef $(if $(ARCS_PARTITION_$(1)),$(ARCS_PARTITION_$(1)).v $(ARCS_PARTITION_$(1))_$(2).spef))
+	$$(call arcs_session,block,$(1),$(2))
+
+$(ARCS_DIR)/$(1)_$(2)_view.tsv: $(ARCS_DIR)/arcs.sum constraints/$(1).sdc $(addprefix $(ARCS_HANDOFF)/,$(1).v $(1)_$(2).lib)
+	$$(call arcs_session,view,$(1),$(2))
+
+$(ARCS_DIR)/$(1)_$(2).pass: $(ARCS_DIR)/$(1)_$(2)_block.tsv $(ARCS_DIR)/$(1)_$(2)_view.tsv scripts/handoff.py
+	@rm -f $$@
+	@python3 scripts/handoff.py arcs $$(filter %.tsv,$$^) $(ARCS_HANDOFF)/$(1)_$(2).lib $(ARCS_DIR)/$(1)_$(2).rst \
+		--level $(1) --corner $(2) $(addprefix --clock ,$(CLOCKS_$(1))) --limit-ps $(ARCS_LIMIT_PS)
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call arcs_rules,$(level),$(corner)))))
+
+view-arcs: $(ARCS_PASSES)
+
+# The arc comparison on a one-register block, which must pass on its own view and fail on
+# views with optimistic or missing arcs and on a cut table
+arcs-test:
+	@python3 tests/arcs/check_arcs.py --router "$(PNR) $(PNR_FLAGS)" --lib $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--out $(BUILD)/arcs-test
 
 # Standalone constraints of each mode, written by the timer on the routed top
 # The top's SPEF files hold one extraction at every corner, so the slow one serves both.
@@ -509,7 +554,7 @@ signoff-ci:
 	$(SIGNOFF) run signoff/dtl_corr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/dtl_corr
 	$(SIGNOFF) run signoff/bislig_dtl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/bislig_dtl
 
-ci: budgets fourstate signoff-ci ci-flow early
+ci: budgets fourstate arcs-test signoff-ci ci-flow early
 
 # Testbench in the simulator, one run for each test of the design file
 SIM_DIR = $(BUILD)/sim
