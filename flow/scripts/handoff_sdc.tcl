@@ -36,22 +36,94 @@ if { $step == "write" } {
 read_spef $spef
 
 # Record the worst slack
-proc worst { side } {
-  with_output_to_variable text { report_worst_slack -$side -digits 4 }
-  if { ![regexp {(-?[0-9]+\.[0-9]+)\s*$} $text -> slack] } {
-    error "handoff: no worst $side slack in '$text'"
+# The budgets are exact for setup at the slow corner and hold at the fast one, so these two are
+# compared. The other two are logged.
+proc worst { side scene } {
+  set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+  if { [llength $ends] == 0 } {
+    error "handoff: no $side path at the $scene corner"
   }
-  return $slack
+  return [format "%.4f" [get_property [lindex $ends 0] slack]]
 }
-set setup [worst max]
-set hold [worst min]
+set setup [worst max slow]
+set hold [worst min fast]
 set file [open $::env(HANDOFF_SLACK) w]
 puts $file "mode $mode setup $setup hold $hold"
 close $file
-say "mode $mode, worst setup slack $setup ns, worst hold slack $hold ns"
+say "mode $mode, worst setup slack $setup ns (slow), worst hold slack $hold ns (fast)"
+say "mode $mode, worst setup slack [worst max fast] ns (fast), worst hold slack [worst min slow] ns (slow)"
 
-# Write the constraints as the timer holds them
+# Find the clock's launch arrival at a reference pin in one corner
+proc reference_arrival { pin scene side } {
+  with_output_to_variable text {
+    report_checks -from [get_pins $pin] -scenes $scene -path_delay ${side}_rise \
+      -format full_clock_expanded -digits 6
+  }
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+) \^ (\S+) \(} $line -> time name] && $name eq $pin } {
+      return $time
+    }
+  }
+  error "handoff: no clock arrival at $pin in corner $scene"
+}
+
 if { $step == "write" } {
-  write_sdc -digits 6 $::env(HANDOFF_SDC)
+  # Write the constraints as the timer holds them
+  set written $::env(HANDOFF_SDC).timer
+  write_sdc -digits 6 $written
+
+  # Take the reference pins out of the port budgets
+  # The budgets are written with -reference_pin at one of the top's registers, which does not
+  # exist when the block is read as its Liberty view. Each such budget is shifted by the clock's
+  # arrival at that pin instead, the late arrival at the slow corner on -max rows and the early
+  # arrival at the fast corner on -min rows, so it holds exactly for setup at the slow corner and
+  # hold at the fast one. Inputs gain the arrival and outputs lose it.
+  set pattern {^(set_(input|output)_delay) (-?[0-9.]+) (.*-(min|max) .*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+  set source [open $written r]
+  set target [open $::env(HANDOFF_SDC) w]
+  set moved 0
+  set case_line ""
+  while { [gets $source line] >= 0 } {
+    if { [regexp $pattern $line -> command direction value middle side pin rest] } {
+      set key "$pin $side"
+      if { ![info exists arrival($key)] } {
+        set scene [expr {$side == "max" ? "slow" : "fast"}]
+        set arrival($key) [reference_arrival $pin $scene $side]
+        say [format "clock arrives at %s at %.4f ns (%s, %s)" $pin $arrival($key) $scene $side]
+      }
+      if { $direction == "input" } {
+        set value [expr {$value + $arrival($key)}]
+      } else {
+        set value [expr {$value - $arrival($key)}]
+      }
+      set line [format "%s %.6f %s%s" $command $value $middle $rest]
+      incr moved
+    }
+    # Let the driving cell come from whichever corner's library is loaded
+    if { [string match "set_driving_cell *" $line] } {
+      regsub { -library \S+} $line {} line
+    }
+    if { [regexp {^set_case_analysis .*\{test_mode\}} $line] } {
+      set case_line $line
+    }
+    if { [regexp {get_(pins|cells|nets)} $line] } {
+      error "handoff: the constraints still name an internal object: $line"
+    }
+    puts $target $line
+  }
+  close $source
+  say "moved $moved port budgets off their reference pins"
+
+  # Carry test mode's case analysis
+  # The timing views have no arcs from test_mode, so the integrator's timing sees the mode only
+  # through this line.
+  set test_value [expr {$mode == "shift" ? 1 : 0}]
+  if { $case_line == "" } {
+    puts $target "set_case_analysis $test_value \[get_ports {test_mode}\]"
+  } elseif { ![string match "set_case_analysis $test_value *" $case_line] } {
+    error "handoff: mode $mode holds test_mode by '$case_line'"
+  }
+  close $target
+  file delete $written
   say "wrote $::env(HANDOFF_SDC)"
 }
