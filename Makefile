@@ -404,6 +404,92 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) FORCE
 
 handoff: $(HANDOFF)/MANIFEST
 
+# Trial integration of two copies, from the hand-off views alone
+# The wrapper's layout, GDS and timing read only the files in $(TRIAL_VIEWS) and the kit.
+TRIAL = $(BUILD)/trial-wrapper
+TRIAL_VIEWS = $(HANDOFF)
+TRIAL_THREADS = 4
+TRIAL_MODES = func shift
+TRIAL_CORNERS = slow fast
+TRIAL_LEFS = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(TRIAL_VIEWS)/bislig_dtl.lef
+TRIAL_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+TRIAL_DRC_WALL_S = 5400
+TRIAL_LIBS_slow = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TRIAL_LIBS_fast = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# The budgets hold exactly for setup at the slow corner and hold at the fast one.
+TRIAL_JUDGE_slow = setup
+TRIAL_JUDGE_fast = hold
+.PHONY: trial-wrapper
+
+$(TRIAL)/bislig_pair.v: $(TRIAL_VIEWS)/bislig_dtl.lef scripts/trial_wrapper.py
+	@mkdir -p $(@D)
+	@python3 scripts/trial_wrapper.py netlist $< $@
+
+# Floorplan, supply and routes of the wrapper
+$(TRIAL)/bislig_pair.def: $(TRIAL)/bislig_pair.v $(TRIAL_VIEWS)/bislig_dtl.lef flow/wrapper/layout.tcl flow/wrapper/settings.tcl
+	@echo "trial-wrapper: layout (log in $(TRIAL)/layout.log)"
+	@WRAPPER_OUT=$(TRIAL) WRAPPER_LEFS="$(TRIAL_LEFS)" WRAPPER_NETLIST=$< WRAPPER_TOP=bislig_pair \
+		WRAPPER_TRACKS=$(KIT)/make_tracks.tcl $(PNR) $(PNR_FLAGS) flow/wrapper/layout.tcl > $(TRIAL)/layout.log 2>&1 \
+		|| { tail -20 $(TRIAL)/layout.log; rm -f $@; exit 1; }
+	@grep 'All shapes on net' $(TRIAL)/layout.log
+	@grep 'Number of violations' $(TRIAL)/layout.log | tail -1
+
+$(TRIAL)/bislig_pair.odb: $(TRIAL)/bislig_pair.def ;
+
+# Wrapper GDS with the hand-off GDS in both copies
+$(TRIAL)/bislig_pair.gds: $(TRIAL)/bislig_pair.def $(TRIAL_VIEWS)/bislig_dtl.gds scripts/trial_wrapper.py
+	@$(PYTHON_EXE) scripts/trial_wrapper.py gds $< $(TRIAL_VIEWS)/bislig_dtl.gds $@ \
+		--lyt $(KIT)/sg13g2.lyt --map $(KIT)/sg13g2.map $(addprefix --lef ,$(KIT)/lef/sg13g2_tech.lef $(TRIAL_VIEWS)/bislig_dtl.lef)
+
+# Kit's main DRC rules on the merged GDS
+$(TRIAL)/drc.pass: $(TRIAL)/bislig_pair.gds scripts/trial_wrapper.py
+	@rm -rf $@ $(TRIAL)/drc
+	@echo "trial-wrapper: DRC of the merged GDS on $(TRIAL_THREADS) cores (log in $(TRIAL)/drc.log)"
+	@start=$$(date +%s); \
+	timeout $(TRIAL_DRC_WALL_S) $(PYTHON_EXE) $(TRIAL_DRC) --path=$(CURDIR)/$< --topcell=bislig_pair \
+		--run_dir=$(CURDIR)/$(TRIAL)/drc --mp=$(TRIAL_THREADS) --density_thr=$(TRIAL_THREADS) \
+		--disable_extra_rules > $(TRIAL)/drc.log 2>&1; \
+	status=$$?; echo "trial-wrapper: DRC ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+	python3 scripts/trial_wrapper.py drc $(TRIAL)/drc $(TRIAL)/drc.rst --status $$status
+	@touch $@
+
+# Wrapper constraints from the block's standalone constraints
+$(TRIAL)/bislig_pair_%.sdc: $(TRIAL_VIEWS)/bislig_dtl_%.sdc scripts/trial_wrapper.py
+	@mkdir -p $(@D)
+	@python3 scripts/trial_wrapper.py sdc $< $@
+
+# Port slack of the wrapper and of the flat block, and their differences
+define trial_timing
+$(TRIAL)/ports_wrapper_$(1)_$(2).tsv: $(TRIAL)/bislig_pair.odb $(TRIAL)/bislig_pair_$(1).sdc $(TRIAL_VIEWS)/bislig_dtl_$(2).lib \
+		flow/wrapper/timing.tcl flow/scripts/port_slack.tcl
+	@echo "trial-wrapper: wrapper timing in mode $(1) at the $(2) corner (log in $(TRIAL)/timing_$(1)_$(2).log)"
+	@WRAPPER_MODE=$(1) WRAPPER_CORNER=$(2) WRAPPER_OUT=$(TRIAL) WRAPPER_PORT_SLACK=flow/scripts/port_slack.tcl \
+		WRAPPER_LIBS="$(TRIAL_LIBS_$(2)) $(TRIAL_VIEWS)/bislig_dtl_$(2).lib" WRAPPER_DB=$(TRIAL)/bislig_pair.odb \
+		WRAPPER_RULES=$(HANDOFF_RULES) WRAPPER_SDC=$(TRIAL)/bislig_pair_$(1).sdc \
+		$(PNR) $(PNR_FLAGS) flow/wrapper/timing.tcl > $(TRIAL)/timing_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(TRIAL)/timing_$(1)_$(2).log; rm -f $$@; exit 1; }
+
+$(TRIAL)/ports_block_$(1)_$(2).tsv: $(TRIAL_VIEWS)/bislig_dtl_$(1).sdc $(addprefix $(TRIAL_VIEWS)/,bislig_dtl.v dtl_corr.v bislig_dtl_$(2).spef dtl_corr_$(2).spef) \
+		flow/wrapper/block_timing.tcl flow/scripts/port_slack.tcl
+	@mkdir -p $(TRIAL)
+	@echo "trial-wrapper: flat block timing in mode $(1) at the $(2) corner (log in $(TRIAL)/block_$(1)_$(2).log)"
+	@WRAPPER_MODE=$(1) WRAPPER_CORNER=$(2) WRAPPER_VIEWS=$(TRIAL_VIEWS) WRAPPER_PORT_SLACK=flow/scripts/port_slack.tcl \
+		WRAPPER_LIBS="$(HANDOFF_LIBS_$(2))" WRAPPER_SDC=$(TRIAL_VIEWS)/bislig_dtl_$(1).sdc WRAPPER_PORTS=$$@ \
+		$(PNR) $(PNR_FLAGS) flow/wrapper/block_timing.tcl > $(TRIAL)/block_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(TRIAL)/block_$(1)_$(2).log; rm -f $$@; exit 1; }
+
+$(TRIAL)/compare_$(1)_$(2).tsv: $(TRIAL)/ports_block_$(1)_$(2).tsv $(TRIAL)/ports_wrapper_$(1)_$(2).tsv scripts/trial_wrapper.py
+	@python3 scripts/trial_wrapper.py compare $$(wordlist 1,2,$$^) $$@ --label "$(1) $(2)" --judge $(TRIAL_JUDGE_$(2)) \
+		> $(TRIAL)/compare_$(1)_$(2).txt; status=$$$$?; cat $(TRIAL)/compare_$(1)_$(2).txt; \
+		test $$$$status -eq 0 || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(eval $(call trial_timing,$(mode),$(corner)))))
+
+trial-wrapper: PNR_THREADS = $(TRIAL_THREADS)
+trial-wrapper: $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(TRIAL)/compare_$(mode)_$(corner).tsv)) \
+		$(TRIAL)/drc.pass
+	@echo "trial-wrapper: PASS, layout, timing and DRC of two copies from the hand-off views"
+
 # Pictures of the placed and routed levels that exist
 pictures:
 	python3 scripts/layout_pictures.py
@@ -596,7 +682,7 @@ scan-sim:
 
 # Sign-off of every level from a clean build, with the project's own checks after it
 signoff:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat fill-timing handoff)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat fill-timing handoff trial-wrapper)
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -604,6 +690,7 @@ signoff:
 	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-dtl_corr \
 		scan-sim-bislig_dtl flat-timing fill-timing || failed=1; \
 	$(MAKE) --no-print-directory handoff || failed=1; \
+	$(MAKE) --no-print-directory trial-wrapper || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
@@ -613,4 +700,4 @@ doc-images: pictures
 	convert $(BUILD)/dtl_corr_routed.png -resize 480x doc/images/dtl_corr.png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff handoff)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff handoff trial-wrapper)

@@ -1,0 +1,335 @@
+#!/usr/bin/env python3
+# Trial wrapper of two blocks
+
+import argparse
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+COPIES = ("pol0", "pol1")
+BLOCK = "bislig_dtl"
+WRAPPER = "bislig_pair"
+
+
+def say(text):
+    print(f"trial-wrapper: {text}", flush=True)
+
+
+def fail(text):
+    print(f"trial-wrapper: FAIL: {text}", flush=True)
+    sys.exit(1)
+
+
+def read_pins(lef):
+    """Signal pins of the block's abstract, as name, direction and width"""
+    text = Path(lef).read_text()
+    macro = re.search(rf"^MACRO {BLOCK}\b(.*?)^END {BLOCK}\b", text, re.S | re.M)
+    if not macro:
+        fail(f"{lef} has no macro {BLOCK}")
+    buses = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", macro.group(1), re.S | re.M):
+        use = re.search(r"USE (\w+)", body)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        direction = re.search(r"DIRECTION (\w+)", body)
+        if not direction:
+            fail(f"pin {name} of {lef} has no direction")
+        base, _, index = name.partition("[")
+        entry = buses.setdefault(base, [direction.group(1).lower(), set()])
+        if entry[0] != direction.group(1).lower():
+            fail(f"bus {base} of {lef} mixes directions")
+        if index:
+            entry[1].add(int(index.rstrip("]")))
+    pins = []
+    for base, (direction, bits) in sorted(buses.items()):
+        if bits and bits != set(range(max(bits) + 1)):
+            fail(f"bus {base} of {lef} has gaps")
+        pins.append((base, direction, max(bits) + 1 if bits else 0))
+    return pins
+
+
+def write_netlist(args):
+    pins = read_pins(args.lef)
+    lines = [f"module {WRAPPER} ("]
+    ports = [f"{copy}_{name}" for copy in COPIES for name, _, _ in pins]
+    lines.append("  " + ",\n  ".join(ports))
+    lines.append(");")
+    for copy in COPIES:
+        for name, direction, width in pins:
+            kind = "input" if direction == "input" else "output"
+            bits = f" [{width - 1}:0]" if width else ""
+            lines.append(f"  {kind}{bits} {copy}_{name};")
+    for copy in COPIES:
+        connections = ",\n    ".join(f".{name}({copy}_{name})" for name, _, _ in pins)
+        lines.append(f"  {BLOCK} u_{copy} (\n    {connections}\n  );")
+    lines.append("endmodule")
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    bits = sum(max(width, 1) for _, _, width in pins)
+    say(f"wrote {args.out}: {len(COPIES)} copies of {BLOCK}, {bits} signal pins each, {bits * len(COPIES)} ports")
+
+
+def write_gds(args):
+    import klayout.db as db
+
+    # Read the routed wrapper with the kit's layer map
+    tech = db.Technology()
+    tech.load(str(args.lyt))
+    options = tech.load_layout_options
+    options.lefdef_config.map_file = str(args.map)
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.lef_files = [str(lef) for lef in args.lef]
+    layout = db.Layout()
+    layout.read(str(args.def_file), options)
+    top = layout.cell(WRAPPER)
+    if top is None:
+        fail(f"{args.def_file} holds no cell {WRAPPER}")
+    say(f"read {args.def_file}: {layout.cells()} cells")
+
+    # Replace the abstract with the hand-off layout
+    # The hand-off tree is copied under the abstract's cell, so that its own cells get names
+    # of their own where they clash with the wrapper's via cells.
+    block = layout.cell(BLOCK)
+    if block is None:
+        fail(f"{args.def_file} places no {BLOCK}")
+    block.clear()
+    handoff = db.Layout()
+    handoff.read(str(args.gds))
+    tops = [cell.name for cell in handoff.top_cells()]
+    if tops != [BLOCK]:
+        fail(f"{args.gds} has the top cells {tops}, not {BLOCK} alone")
+    block.copy_tree(handoff.cell(BLOCK))
+    copies = sum(1 for instance in top.each_inst() if instance.cell.name == BLOCK)
+    if copies != len(COPIES):
+        fail(f"{WRAPPER} places {BLOCK} {copies} times, not {len(COPIES)}")
+
+    # Keep the wrapper's tree alone
+    orphans = [cell.name for cell in layout.top_cells() if cell.name != WRAPPER]
+    for name in orphans:
+        layout.delete_cell(layout.cell(name).cell_index())
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [WRAPPER]:
+        fail(f"merged layout has the top cells {tops}")
+    layout.write(str(args.out))
+    box = top.dbbox()
+    say(f"wrote {args.out}: {box.width():.2f} x {box.height():.2f} um, {copies} copies of {BLOCK}, "
+        f"{layout.cells()} cells")
+
+
+def sdc_commands(path):
+    """Commands of a written SDC file, with continued lines joined"""
+    commands = []
+    pending = ""
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        commands.append(pending + line)
+        pending = ""
+    if pending:
+        fail(f"{path} ends inside a command")
+    return commands
+
+
+def write_sdc(args):
+    commands = sdc_commands(args.sdc)
+    clocks = set()
+    for command in commands:
+        match = re.match(r"create_clock -name (\S+) ", command)
+        if match:
+            clocks.add(match.group(1))
+    if not clocks:
+        fail(f"{args.sdc} creates no clock")
+
+    # Rename every port and clock for each copy
+    # Budgets must name ports and clocks alone, since the block is a Liberty cell here.
+    faults = []
+    shared = []
+    copied = {copy: [] for copy in COPIES}
+    for command in commands:
+        name = command.split()[0]
+        if name == "current_design":
+            continue
+        if name == "set_timing_derate":
+            shared.append(command)
+            continue
+        internal = re.findall(r"get_(?:pins|cells|nets) \{([^}]*)\}", command)
+        if internal:
+            faults.append((command, internal))
+            continue
+        for copy in COPIES:
+            text = re.sub(r"(get_ports|get_clocks) \{([^}]*)\}",
+                          lambda match: f"{match.group(1)} {{{copy}_{match.group(2)}}}", command)
+            text = re.sub(r"create_clock -name (\S+)", lambda match: f"create_clock -name {copy}_{match.group(1)}", text)
+            text = re.sub(r"^(set_clock_uncertainty .*) (\S+)$",
+                          lambda match: f"{match.group(1)} {copy}_{match.group(2)}"
+                          if match.group(2) in clocks else match.group(0), text)
+            copied[copy].append(text)
+
+    # Report every budget that names an object inside the block
+    if faults:
+        pins = sorted({pin for _, names in faults for pin in names})
+        for pin in pins:
+            say(f"{args.sdc} names {pin}, which the Liberty view does not have")
+        fail(f"{len(faults)} commands of {args.sdc} name objects inside the block")
+
+    lines = [f"# {WRAPPER}, from {Path(args.sdc).name}", f"current_design {WRAPPER}"]
+    for copy in COPIES:
+        lines += copied[copy]
+    lines += shared
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    say(f"wrote {args.out}: {len(commands)} commands of {Path(args.sdc).name} for {len(COPIES)} copies")
+
+
+# Port groups, in the order of the integration notes
+GROUPS = [
+    ("w_*", lambda port: port.startswith("w_")),
+    ("e_*", lambda port: port.startswith("e_")),
+    ("APB inputs", lambda port: port.split("[")[0] in
+     {"psel", "penable", "pwrite", "paddr", "pprot", "pstrb", "pwdata"}),
+    ("APB outputs", lambda port: port.split("[")[0] in {"prdata", "pready", "pslverr"}),
+    ("scan_en, test_mode, scan_in", lambda port: port.split("[")[0] in {"scan_en", "test_mode", "scan_in"}),
+    ("scan_out", lambda port: port.startswith("scan_out")),
+    ("rst_n, presetn", lambda port: port in {"rst_n", "presetn"}),
+]
+
+
+def read_ports(path):
+    ports = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["port", "direction", "setup_ns", "hold_ns"]:
+        fail(f"{path} is not a port slack table")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 4:
+            fail(f"{path}: unparsed line '{line}'")
+        ports[fields[0]] = tuple(float(value) if value else None for value in fields[2:])
+    return ports
+
+
+def compare_ports(args):
+    block = read_ports(args.block)
+    wrapper = read_ports(args.wrapper)
+    rows = []
+    for copy in COPIES:
+        names = {port[len(copy) + 1:] for port in wrapper if port.startswith(copy + "_")}
+        if names != set(block):
+            missing = sorted(set(block) ^ names)[:5]
+            fail(f"ports of {copy} in {args.wrapper} differ from {args.block}: {missing}")
+        for port in sorted(block):
+            for side, index in (("setup", 0), ("hold", 1)):
+                own = block[port][index]
+                seen = wrapper[f"{copy}_{port}"][index]
+                if (own is None) != (seen is None):
+                    fail(f"{copy}_{port} is timed for {side} in one table only")
+                if own is not None:
+                    rows.append((copy, port, side, own, seen, seen - own))
+    if not rows:
+        fail(f"no timed port in {args.block}")
+
+    # Write every port, and the widest difference of each group
+    with open(args.out, "w") as table:
+        table.write("copy\tport\tside\tblock_ns\twrapper_ns\tdifference_ps\n")
+        for copy, port, side, own, seen, difference in rows:
+            table.write(f"{copy}\t{port}\t{side}\t{own:.4f}\t{seen:.4f}\t{difference * 1000:+.1f}\n")
+    worst = min(rows, key=lambda row: row[5])
+    say(f"{args.label}: {len(rows)} port slacks compared, wrapper less block from "
+        f"{min(row[5] for row in rows) * 1000:+.1f} ps ({worst[0]}_{worst[1]} {worst[2]}) to "
+        f"{max(row[5] for row in rows) * 1000:+.1f} ps")
+    for name, member in GROUPS:
+        for side in ("setup", "hold"):
+            group = [row for row in rows if member(row[1]) and row[2] == side]
+            if group:
+                low = min(group, key=lambda row: row[5])
+                high = max(group, key=lambda row: row[5])
+                least = min(group, key=lambda row: row[4])
+                say(f"{args.label}: {name} {side}: {low[5] * 1000:+.1f} ({low[0]}_{low[1]}) to "
+                    f"{high[5] * 1000:+.1f} ps, least wrapper slack {least[4]:+.4f} ns ({least[0]}_{least[1]})")
+    # Judge only the side that the budgets hold exactly at this corner
+    negative = [row for row in rows if row[4] < 0 and row[2] in args.judge]
+    if negative:
+        fail(f"{args.label}: {len(negative)} wrapper port slacks of {'/'.join(args.judge)} are negative")
+    say(f"{args.label}: every {'/'.join(args.judge)} slack of the wrapper's ports is positive")
+
+
+def check_drc(args):
+    import xml.etree.ElementTree as tree
+
+    folder = Path(args.folder)
+    if args.status != 0:
+        fail(f"the DRC run ended with status {args.status}, see {folder}")
+    logs = sorted(path for path in folder.glob("*.log") if not path.name.startswith("drc_run_"))
+    reports = sorted(folder.glob("*.lyrdb"))
+    if not reports:
+        fail(f"{folder} holds no DRC report")
+    missing = [log.name for log in logs if not log.with_suffix(".lyrdb").exists()]
+    if missing:
+        fail(f"DRC tables without a report: {', '.join(missing)}")
+
+    # Count the markers of every rule
+    counts = {}
+    for report in reports:
+        root = tree.parse(report).getroot()
+        for category in root.iter("category"):
+            counts.setdefault(category.findtext("name"), 0)
+        for item in root.iter("item"):
+            rule = item.findtext("category").strip("'")
+            counts[rule] = counts.get(rule, 0) + 1
+    broken = {rule: count for rule, count in counts.items() if count}
+    with open(args.out, "w") as summary:
+        summary.write(f"{len(reports)} tables, {len(counts)} rules, {sum(broken.values())} markers\n")
+        for rule, count in sorted(counts.items()):
+            summary.write(f"{rule}\t{count}\n")
+    say(f"DRC: {len(reports)} tables, {len(counts)} rules, {sum(broken.values())} markers")
+    if broken:
+        for rule, count in sorted(broken.items()):
+            say(f"DRC: {rule}: {count} markers")
+        fail(f"DRC found markers on {len(broken)} rules")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    netlist = commands.add_parser("netlist")
+    netlist.add_argument("lef")
+    netlist.add_argument("out")
+    netlist.set_defaults(run=write_netlist)
+
+    gds = commands.add_parser("gds")
+    gds.add_argument("def_file")
+    gds.add_argument("gds")
+    gds.add_argument("out")
+    gds.add_argument("--lyt", required=True)
+    gds.add_argument("--map", required=True)
+    gds.add_argument("--lef", action="append", required=True)
+    gds.set_defaults(run=write_gds)
+
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("sdc")
+    sdc.add_argument("out")
+    sdc.set_defaults(run=write_sdc)
+
+    compare = commands.add_parser("compare")
+    compare.add_argument("block")
+    compare.add_argument("wrapper")
+    compare.add_argument("out")
+    compare.add_argument("--label", required=True)
+    compare.add_argument("--judge", action="append", choices=["setup", "hold"], required=True)
+    compare.set_defaults(run=compare_ports)
+
+    drc = commands.add_parser("drc")
+    drc.add_argument("folder")
+    drc.add_argument("out")
+    drc.add_argument("--status", type=int, required=True)
+    drc.set_defaults(run=check_drc)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()
