@@ -70,6 +70,47 @@ def write_netlist(args):
     say(f"wrote {args.out}: {len(COPIES)} copies of {BLOCK}, {bits} signal pins each, {bits * len(COPIES)} ports")
 
 
+def read_pin_shapes(lef):
+    """Every pin rectangle of the block's abstract, as name, layer and box in microns"""
+    text = Path(lef).read_text()
+    shapes = []
+    for name, body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.S | re.M):
+        layer = None
+        for line in body.splitlines():
+            match = re.match(r"\s*LAYER (\S+)", line)
+            if match:
+                layer = match.group(1)
+            match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+            if match:
+                shapes.append((name, layer, tuple(float(value) for value in match.groups())))
+    return shapes
+
+
+def read_layer_map(path):
+    """GDS layer and datatype of each routing layer's drawn metal"""
+    layers = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and "NET" in fields[1].split(","):
+            layers[fields[0]] = (int(fields[2]), int(fields[3]))
+    return layers
+
+
+def check_pins(layout, block, shapes, layers):
+    """Every pin of the abstract must be drawn metal in the block's GDS"""
+    import klayout.db as db
+
+    bad = []
+    for name, layer, box in shapes:
+        number, datatype = layers[layer]
+        index = layout.find_layer(number, datatype)
+        wanted = db.Region(db.DBox(*box).to_itype(layout.dbu))
+        drawn = db.Region(block.begin_shapes_rec_touching(index, db.DBox(*box))) if index is not None else db.Region()
+        if not (wanted - drawn).is_empty():
+            bad.append(f"{name} on {layer} at {box}")
+    return bad
+
+
 def write_gds(args):
     import klayout.db as db
 
@@ -79,7 +120,7 @@ def write_gds(args):
     options = tech.load_layout_options
     options.lefdef_config.map_file = str(args.map)
     options.lefdef_config.read_lef_with_def = False
-    options.lefdef_config.lef_files = [str(lef) for lef in args.lef]
+    options.lefdef_config.lef_files = [str(Path(lef).resolve()) for lef in args.lef]
     layout = db.Layout()
     layout.read(str(args.def_file), options)
     top = layout.cell(WRAPPER)
@@ -100,6 +141,15 @@ def write_gds(args):
     if tops != [BLOCK]:
         fail(f"{args.gds} has the top cells {tops}, not {BLOCK} alone")
     block.copy_tree(handoff.cell(BLOCK))
+
+    # Check the abstract's pins against the hand-off layout
+    shapes = read_pin_shapes(args.lef[-1])
+    bad = check_pins(layout, block, shapes, read_layer_map(args.map))
+    for text in bad[:10]:
+        say(f"pin of the abstract not drawn in the GDS: {text}")
+    if bad:
+        fail(f"{len(bad)} of {len(shapes)} pin shapes of {args.lef[-1]} are not drawn in {args.gds}")
+    say(f"all {len(shapes)} pin shapes of the abstract are drawn in the hand-off GDS")
     copies = sum(1 for instance in top.each_inst() if instance.cell.name == BLOCK)
     if copies != len(COPIES):
         fail(f"{WRAPPER} places {BLOCK} {copies} times, not {len(COPIES)}")
