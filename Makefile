@@ -442,12 +442,14 @@ $(TRIAL)/bislig_pair.gds: $(TRIAL)/bislig_pair.def $(TRIAL_VIEWS)/bislig_dtl.gds
 		--lyt $(KIT)/sg13g2.lyt --map $(KIT)/sg13g2.map $(addprefix --lef ,$(KIT)/lef/sg13g2_tech.lef $(TRIAL_VIEWS)/bislig_dtl.lef)
 
 # Kit's main DRC rules on the merged GDS
+# The kit's runner gives every one of its parallel decks the density thread count, so that
+# count stays at 1 and the decks alone use the cores.
 $(TRIAL)/drc.pass: $(TRIAL)/bislig_pair.gds scripts/trial_wrapper.py
 	@rm -rf $@ $(TRIAL)/drc
 	@echo "trial-wrapper: DRC of the merged GDS on $(TRIAL_THREADS) cores (log in $(TRIAL)/drc.log)"
 	@start=$$(date +%s); \
 	timeout $(TRIAL_DRC_WALL_S) $(PYTHON_EXE) $(TRIAL_DRC) --path=$(CURDIR)/$< --topcell=bislig_pair \
-		--run_dir=$(CURDIR)/$(TRIAL)/drc --mp=$(TRIAL_THREADS) --density_thr=$(TRIAL_THREADS) \
+		--run_dir=$(CURDIR)/$(TRIAL)/drc --mp=$(TRIAL_THREADS) --density_thr=1 \
 		--disable_extra_rules > $(TRIAL)/drc.log 2>&1; \
 	status=$$?; echo "trial-wrapper: DRC ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	python3 scripts/trial_wrapper.py drc $(TRIAL)/drc $(TRIAL)/drc.rst --status $$status
