@@ -3,9 +3,7 @@
 
 import argparse
 import re
-import subprocess
 import sys
-import time
 from pathlib import Path
 
 COPIES = ("pol0", "pol1")
@@ -58,9 +56,8 @@ def write_netlist(args):
     lines.append(");")
     for copy in COPIES:
         for name, direction, width in pins:
-            kind = "input" if direction == "input" else "output"
             bits = f" [{width - 1}:0]" if width else ""
-            lines.append(f"  {kind}{bits} {copy}_{name};")
+            lines.append(f"  {direction}{bits} {copy}_{name};")
     for copy in COPIES:
         connections = ",\n    ".join(f".{name}({copy}_{name})" for name, _, _ in pins)
         lines.append(f"  {BLOCK} u_{copy} (\n    {connections}\n  );")
@@ -298,6 +295,7 @@ def compare_ports(args):
                 least = min(group, key=lambda row: row[4])
                 say(f"{args.label}: {name} {side}: {low[5] * 1000:+.1f} ({low[0]}_{low[1]}) to "
                     f"{high[5] * 1000:+.1f} ps, least wrapper slack {least[4]:+.4f} ns ({least[0]}_{least[1]})")
+
     # Judge only the side that the budgets hold exactly at this corner
     negative = [row for row in rows if row[4] < 0 and row[2] in args.judge]
     if negative:
@@ -308,16 +306,20 @@ def compare_ports(args):
 def check_drc(args):
     import xml.etree.ElementTree as tree
 
+    # Every deck must have run to its end
+    # The kit's runner merges the decks' reports into one and deletes the others, so each
+    # deck's log is read for its closing line instead.
     folder = Path(args.folder)
-    if args.status != 0:
-        fail(f"the DRC run ended with status {args.status}, see {folder}")
     logs = sorted(path for path in folder.glob("*.log") if not path.name.startswith("drc_run_"))
-    reports = sorted(folder.glob("*.lyrdb"))
+    if not logs:
+        fail(f"{folder} holds no DRC log")
+    unfinished = [log.name for log in logs if not re.search(r"completed in [0-9.]+ seconds", log.read_text())]
+    if unfinished:
+        fail(f"DRC decks that did not finish: {', '.join(unfinished)}")
+    merged = sorted(folder.glob("*_full.lyrdb"))
+    reports = merged or sorted(folder.glob("*.lyrdb"))
     if not reports:
         fail(f"{folder} holds no DRC report")
-    missing = [log.name for log in logs if not log.with_suffix(".lyrdb").exists()]
-    if missing:
-        fail(f"DRC tables without a report: {', '.join(missing)}")
 
     # Count the markers of every rule
     counts = {}
@@ -330,14 +332,16 @@ def check_drc(args):
             counts[rule] = counts.get(rule, 0) + 1
     broken = {rule: count for rule, count in counts.items() if count}
     with open(args.out, "w") as summary:
-        summary.write(f"{len(reports)} tables, {len(counts)} rules, {sum(broken.values())} markers\n")
+        summary.write(f"{len(logs)} decks, {len(counts)} rules, {sum(broken.values())} markers\n")
         for rule, count in sorted(counts.items()):
             summary.write(f"{rule}\t{count}\n")
-    say(f"DRC: {len(reports)} tables, {len(counts)} rules, {sum(broken.values())} markers")
+    say(f"DRC: {len(logs)} decks, {len(counts)} rules, {sum(broken.values())} markers")
+    for rule, count in sorted(broken.items()):
+        say(f"DRC: {rule}: {count} markers")
     if broken:
-        for rule, count in sorted(broken.items()):
-            say(f"DRC: {rule}: {count} markers")
         fail(f"DRC found markers on {len(broken)} rules")
+    if args.status != 0:
+        fail(f"the DRC run ended with status {args.status}, see {folder}")
 
 
 def main():

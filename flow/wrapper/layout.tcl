@@ -120,9 +120,10 @@ global_route -verbose
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 say "routed"
 
-# Check the routes
+# Report antenna ratios
 check_antennas
-set block [ord::get_db_block]
+
+# Check that every signal net has a wire
 set unrouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "SIGNAL" } continue
