@@ -43,7 +43,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: check-scan check-scan-swapped check-scan-fixture
-.PHONY: final views handoff handoff-timing kit-rules view-arcs arcs-test outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
+.PHONY: final views handoff handoff-timing kit-rules view-arcs arcs-test arcs-release-1.0 outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
 all: synth
 
@@ -397,24 +397,54 @@ $(HANDOFF_WORK)/parasitics.txt: $(foreach level,$(LEVELS),$(foreach corner,$(HAN
 	@{ $(foreach corner,$(HANDOFF_CORNERS),echo "$(corner) corner, $(foreach level,$(LEVELS),$(level)_$(corner).spef): rules $(notdir $(HANDOFF_RULES_$(corner)))$(if $(filter $(BUILD)/%,$(HANDOFF_RULES_$(corner))), = $(notdir $(HANDOFF_RULES_typ)) scaled by the mean ratio of ihp-sg13g2.$(HANDOFF_KIT_CORNER_$(corner)).magic.rules to ihp-sg13g2.nom.magic.rules$(comma) capacitance at least $(HANDOFF_BOUND_$(corner)) of nominal)$(comma) cut resistances of sg13g2_tech.lef"; \
 		$(if $(filter $(BUILD)/%,$(HANDOFF_RULES_$(corner))),grep "Metal" $(HANDOFF_WORK)/rules_$(corner).txt | sed 's/^corner-rules: /  /';)) } > $@
 
+# Port arcs of a level or of a view, swept over input slews, clock slews and output loads
+# Arguments: side, level, corner, hand-off folder, view or nothing for the folder's own
+ARCS_SLEWS = 0.02 1.0
+ARCS_CLOCK_SLEWS = 0.02 1.0
+ARCS_LOADS = 0.010 0.100
+ARCS_LIMIT_PS = 5
+ARCS_PARTITION_bislig_dtl = dtl_corr
+ARCS_PARTITION_dtl_corr =
+
+define arcs_session
+	@mkdir -p $(@D)
+	@echo "arcs: $(2) $(1)$(if $(5), $(notdir $(5))) at the $(3) corner (log in $(basename $@).log)"
+	@ARCS_SIDE=$(1) ARCS_LEVEL=$(2) ARCS_PARTITION=$(ARCS_PARTITION_$(2)) ARCS_CORNER=$(3) ARCS_HANDOFF=$(4) ARCS_VIEW=$(5) \
+		ARCS_LIBS="$(HANDOFF_LIBS_$(3))" ARCS_SDC=constraints/$(2).sdc ARCS_SLEWS="$(ARCS_SLEWS)" \
+		ARCS_CLOCK_SLEWS="$(ARCS_CLOCK_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" ARCS_WORK=$(@D) ARCS_OUT=$@ \
+		$(PNR) $(PNR_FLAGS) flow/scripts/handoff_arcs.tcl > $(basename $@).log 2>&1 \
+		|| { tail -20 $(basename $@).log; rm -f $@; exit 1; }
+endef
+
 # Timing view of each level at each corner
-# The first session writes the timer's model of the flat level and times the block's inputs
-# against each clock, the second times the model alone under the same constraints, and any
-# arc of the model that promises more slack than the block has is lengthened by the difference.
+# The timer writes a model of the flat level. Its arcs and the block's are swept alike, and
+# each constraint arc of the model that promises more slack than the block anywhere in the
+# sweep is lengthened by the largest difference. The clock's insertion, which the model counts
+# into bounds that the constraints set with clock latency ignored, is the main cause.
 # Arguments: level, partition under it or nothing, corner
+HANDOFF_BOUNDS = $(HANDOFF_WORK)/bounds
+
+$(HANDOFF_BOUNDS)/arcs.sum: FORCE
+	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS))
+
 define handoff_liberty
-$(HANDOFF)/$(1)_$(3).lib: $(addprefix $(HANDOFF)/,$(1).v $(1)_$(3).spef $(if $(2),$(2).v $(2)_$(3).spef)) constraints/$(1).sdc \
-		flow/scripts/handoff_liberty.tcl flow/scripts/handoff_model_slack.tcl flow/scripts/port_slack.tcl scripts/liberty_bounds.py
+$(HANDOFF_WORK)/$(1)_$(3).model.lib: $(addprefix $(HANDOFF)/,$(1).v $(1)_$(3).spef $(if $(2),$(2).v $(2)_$(3).spef)) constraints/$(1).sdc \
+		flow/scripts/handoff_liberty.tcl
 	$$(call handoff_session,timing model of $(1) at the $(3) corner,liberty_$(1)_$(3),flow/scripts/handoff_liberty.tcl,\
 		HANDOFF_CORNER=$(3) HANDOFF_LEVEL=$(1) HANDOFF_PARTITION=$(2) HANDOFF_OUT=$(HANDOFF) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" \
-		HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL=$(HANDOFF_WORK)/$(1)_$(3).model.lib \
-		HANDOFF_BOUNDS=$(HANDOFF_WORK)/inputs_block_$(1)_$(3).tsv HANDOFF_PORTS=$(HANDOFF_WORK)/ports_block_$(1)_$(3).tsv)
-	$$(call handoff_session,timing of the model of $(1) at the $(3) corner,model_$(1)_$(3),flow/scripts/handoff_model_slack.tcl,\
-		HANDOFF_CORNER=$(3) HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF) HANDOFF_MODEL=$(HANDOFF_WORK)/$(1)_$(3).model.lib \
-		HANDOFF_SHELL=$(HANDOFF_WORK)/shell_$(1)_$(3).v HANDOFF_SDC=constraints/$(1).sdc \
-		HANDOFF_BOUNDS=$(HANDOFF_WORK)/inputs_model_$(1)_$(3).tsv)
-	@python3 scripts/liberty_bounds.py $(HANDOFF_WORK)/$(1)_$(3).model.lib $(HANDOFF_WORK)/inputs_block_$(1)_$(3).tsv \
-		$(HANDOFF_WORK)/inputs_model_$(1)_$(3).tsv $$@ | tee $(HANDOFF_WORK)/bounds_$(1)_$(3).txt
+		HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL=$$@)
+
+$(HANDOFF_BOUNDS)/$(1)_$(3)_block.tsv: $(HANDOFF_BOUNDS)/arcs.sum constraints/$(1).sdc \
+		$(addprefix $(HANDOFF)/,$(1).v $(1)_$(3).spef $(if $(2),$(2).v $(2)_$(3).spef))
+	$$(call arcs_session,block,$(1),$(3),$(HANDOFF),)
+
+$(HANDOFF_BOUNDS)/$(1)_$(3)_model.tsv: $(HANDOFF_BOUNDS)/arcs.sum constraints/$(1).sdc $(HANDOFF)/$(1).v $(HANDOFF_WORK)/$(1)_$(3).model.lib
+	$$(call arcs_session,view,$(1),$(3),$(HANDOFF),$(HANDOFF_WORK)/$(1)_$(3).model.lib)
+
+$(HANDOFF)/$(1)_$(3).lib: $(HANDOFF_WORK)/$(1)_$(3).model.lib $(HANDOFF_BOUNDS)/$(1)_$(3)_block.tsv $(HANDOFF_BOUNDS)/$(1)_$(3)_model.tsv \
+		scripts/liberty_bounds.py
+	@python3 scripts/liberty_bounds.py $$(wordlist 1,3,$$^) $$@ > $(HANDOFF_BOUNDS)/$(1)_$(3).txt; \
+		status=$$$$?; cat $(HANDOFF_BOUNDS)/$(1)_$(3).txt; exit $$$$status
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,dtl_corr,,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,bislig_dtl,dtl_corr,$(corner))))
@@ -434,36 +464,19 @@ $(HANDOFF)/dtl_corr.lef: $(CURDIR)/$(PARTITION_VIEWS)/dtl_corr.lef
 # ARCS_HANDOFF can name another hand-off folder, which is read and never written.
 ARCS_HANDOFF = $(HANDOFF)
 ARCS_DIR = $(HANDOFF_WORK)/arcs
-ARCS_SLEWS = 0.02 1.0
-ARCS_CLOCK_SLEWS = 0.02 1.0
-ARCS_LOADS = 0.010 0.100
-ARCS_LIMIT_PS = 5
-ARCS_PARTITION_bislig_dtl = dtl_corr
-ARCS_PARTITION_dtl_corr =
 ARCS_PASSES = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(ARCS_DIR)/$(level)_$(corner).pass))
 
 $(ARCS_DIR)/arcs.sum: FORCE
 	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS) / $(ARCS_HANDOFF))
 
-# Arguments: side, level, corner
-define arcs_session
-	@mkdir -p $(ARCS_DIR)
-	@echo "arcs: $(2) $(1) at the $(3) corner (log in $(ARCS_DIR)/$(2)_$(3)_$(1).log)"
-	@ARCS_SIDE=$(1) ARCS_LEVEL=$(2) ARCS_PARTITION=$(ARCS_PARTITION_$(2)) ARCS_CORNER=$(3) ARCS_HANDOFF=$(ARCS_HANDOFF) \
-		ARCS_LIBS="$(HANDOFF_LIBS_$(3))" ARCS_SDC=constraints/$(2).sdc ARCS_SLEWS="$(ARCS_SLEWS)" \
-		ARCS_CLOCK_SLEWS="$(ARCS_CLOCK_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" ARCS_WORK=$(ARCS_DIR) ARCS_OUT=$@ \
-		$(PNR) $(PNR_FLAGS) flow/scripts/handoff_arcs.tcl > $(ARCS_DIR)/$(2)_$(3)_$(1).log 2>&1 \
-		|| { tail -20 $(ARCS_DIR)/$(2)_$(3)_$(1).log; rm -f $@; exit 1; }
-endef
-
 # Arguments: level, corner
 define arcs_rules
 $(ARCS_DIR)/$(1)_$(2)_block.tsv: $(ARCS_DIR)/arcs.sum constraints/$(1).sdc \
 		$(addprefix $(ARCS_HANDOFF)/,$(1).v $(1)_$(2).spef $(if $(ARCS_PARTITION_$(1)),$(ARCS_PARTITION_$(1)).v $(ARCS_PARTITION_$(1))_$(2).spef))
-	$$(call arcs_session,block,$(1),$(2))
+	$$(call arcs_session,block,$(1),$(2),$(ARCS_HANDOFF),)
 
 $(ARCS_DIR)/$(1)_$(2)_view.tsv: $(ARCS_DIR)/arcs.sum constraints/$(1).sdc $(addprefix $(ARCS_HANDOFF)/,$(1).v $(1)_$(2).lib)
-	$$(call arcs_session,view,$(1),$(2))
+	$$(call arcs_session,view,$(1),$(2),$(ARCS_HANDOFF),)
 
 $(ARCS_DIR)/$(1)_$(2).pass: $(ARCS_DIR)/$(1)_$(2)_block.tsv $(ARCS_DIR)/$(1)_$(2)_view.tsv scripts/handoff.py
 	@rm -f $$@
@@ -474,6 +487,32 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call arcs_rules,$(level),$(corner)))))
 
 view-arcs: $(ARCS_PASSES)
+
+# The arc comparison on the top's views of release 1.0, which must fail
+# Release 1.0 is laid out again from its commit in a clone of this repository, and its own
+# hand-off is compared, so this also shows that the release still builds.
+RELEASE_1_0 = 72b1829
+RELEASE_1_0_DIR = $(BUILD)/release-1.0
+RELEASE_1_0_HANDOFF = $(CURDIR)/$(RELEASE_1_0_DIR)/repo/build/handoff
+
+$(RELEASE_1_0_HANDOFF)/MANIFEST:
+	@rm -rf $(RELEASE_1_0_DIR)
+	@git clone -q $(CURDIR) $(RELEASE_1_0_DIR)/repo
+	@git -C $(RELEASE_1_0_DIR)/repo checkout -q $(RELEASE_1_0)
+	@echo "release-1.0: layouts and hand-off of $(RELEASE_1_0) (log in $(RELEASE_1_0_DIR)/build.log)"
+	@MAKEFLAGS= $(MAKE) -C $(RELEASE_1_0_DIR)/repo final handoff > $(RELEASE_1_0_DIR)/build.log 2>&1 \
+		|| { tail -20 $(RELEASE_1_0_DIR)/build.log; exit 1; }
+	@cd $(RELEASE_1_0_DIR)/repo/build && sha256sum dtl_corr/final.gds bislig_dtl/final.gds | sed 's/^/release-1.0: /'
+
+arcs-release-1.0: $(RELEASE_1_0_HANDOFF)/MANIFEST
+	@status=0; $(MAKE) --no-print-directory -k ARCS_HANDOFF=$(RELEASE_1_0_HANDOFF) ARCS_DIR=$(RELEASE_1_0_DIR)/arcs \
+		$(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_1_0_DIR)/arcs/bislig_dtl_$(corner).pass) > $(RELEASE_1_0_DIR)/arcs.log 2>&1 || status=$$?; \
+	grep "FAIL" $(RELEASE_1_0_DIR)/arcs.log; \
+	for corner in $(HANDOFF_CORNERS); do \
+		grep -q "FAIL: bislig_dtl at $$corner: [0-9]* arcs more than $(ARCS_LIMIT_PS) ps optimistic$$" $(RELEASE_1_0_DIR)/arcs.log \
+			|| { echo "arcs-release-1.0: the top's $$corner view of release 1.0 did not fail on optimism (exit $$status)"; exit 1; }; \
+	done; \
+	echo "arcs-release-1.0: the top's views of release 1.0 fail at every corner, as they must"
 
 # The arc comparison on a one-register block, which must pass on its own view and fail on
 # views with optimistic or missing arcs and on a cut table
@@ -907,7 +946,7 @@ scan-sim:
 
 # Sign-off of every level from a clean build, with the project's own checks after it
 signoff:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat fill-timing handoff scan-fixture trial-wrapper)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat fill-timing handoff scan-fixture trial-wrapper release-1.0)
 	$(MAKE) --no-print-directory final
 	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -916,6 +955,7 @@ signoff:
 		scan-sim-bislig_dtl flat-timing fill-timing || failed=1; \
 	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
+	$(MAKE) --no-print-directory arcs-release-1.0 || failed=1; \
 	$(MAKE) --no-print-directory trial-wrapper || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed, see above"; exit 1; fi
 

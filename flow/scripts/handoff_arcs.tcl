@@ -54,7 +54,8 @@ if { $side == "block" } {
   read_parasitics
   say "$level linked flat[expr {[llength $copies] ? " with $partition under [join $copies {, }]" : ""}], corner $corner"
 } elseif { $side == "view" } {
-  read_liberty [need $folder/${level}_$corner.lib]
+  set view [expr {[info exists ::env(ARCS_VIEW)] && $::env(ARCS_VIEW) != "" ? $::env(ARCS_VIEW) : "$folder/${level}_$corner.lib"}]
+  read_liberty [need $view]
 
   # Take the shell's ports from the level's netlist, so that the constraints find the same ports
   set file [open [need $folder/$level.v]]
@@ -77,7 +78,7 @@ if { $side == "block" } {
     error "arcs: no ports found in $folder/$level.v"
   }
   file mkdir $::env(ARCS_WORK)
-  set shell $::env(ARCS_WORK)/${level}_view_$corner.v
+  set shell [file rootname $::env(ARCS_OUT)]_shell.v
   set file [open $shell w]
   puts $file "module ${level}_view ([join $ports {, }]);"
   puts $file [join $declarations "\n"]
@@ -86,7 +87,7 @@ if { $side == "block" } {
   close $file
   read_verilog $shell
   link_design ${level}_view
-  say "linked one copy of ${level}_$corner.lib with [llength $ports] ports"
+  say "linked one copy of [file tail $view] with [llength $ports] ports"
 } else {
   error "arcs: ARCS_SIDE must be block or view, not '$side'"
 }

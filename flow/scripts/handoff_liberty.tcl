@@ -57,42 +57,6 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 read_parasitics
 
-# Time the block's own ports for the comparison with the view
-if { [info exists ::env(HANDOFF_PORTS)] && $::env(HANDOFF_PORTS) != "" } {
-  source [file join [file dirname [info script]] port_slack.tcl]
-  write_port_slack $::env(HANDOFF_PORTS)
-  say "wrote the port slack of the flat block to $::env(HANDOFF_PORTS)"
-}
-
 # Write the model
 write_timing_model -library_name ${level}_$corner $::env(HANDOFF_MODEL)
 say "wrote the model to $::env(HANDOFF_MODEL)"
-
-# Worst setup slack from an input to the registers of one clock
-proc clock_slack { port clock } {
-  set worst ""
-  foreach end [find_timing_paths -path_delay max -from [get_ports $port] -to [get_clocks $clock] -group_path_count 1] {
-    set slack [get_property $end slack]
-    if { $worst == "" || $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-# Time each input against each clock, for the model's correction
-# The model counts the clock's insertion into every setup and recovery arc, while the
-# constraints bound some inputs with the insertion ignored, so the view would promise more
-# than the block has there. The model is timed in a session of its own, and each of its arcs
-# that promises more slack is later lengthened by the difference.
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-set table [open $::env(HANDOFF_BOUNDS) w]
-puts $table "port\tclock\tslack_ns"
-foreach port [lsort [lmap port [all_inputs] { get_full_name $port }]] {
-  if { $port in $clock_ports } continue
-  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    puts $table "$port\t$clock\t[clock_slack $port $clock]"
-  }
-}
-close $table
-say "wrote the block's slack of each input and clock to $::env(HANDOFF_BOUNDS)"
