@@ -536,54 +536,62 @@ read the partition's file for each copy with ``read_spef -path``.
 Timing views
 ~~~~~~~~~~~~
 
-Each corner's Liberty view is written in a session of its own, with that
+Each level has a Liberty view at each corner, read flat from the netlists and
+parasitics above: the top with the partition's routed netlist under each copy,
+the partition alone. Each corner is written in a session of its own, with that
 corner's libraries alone, because with several corners loaded the fast view
-gets the slow clock-to-output. The block is read flat: the top's netlist is
-linked with the partition's routed netlist under each copy, and each level's
-SPEF is read. The constraints are those of the layout flow, with
-``SIGNOFF_MODE`` unset and ``PORT_DRIVERS=0``, as for the partition's views.
-The clocks run at their functional periods, ``scan_en`` is free and
-``test_mode`` is held low, so ``test_mode`` has no arcs in the view. Its
-timing in scan shift is in ``bislig_dtl_shift.sdc``. No driving cell is
+gets the slow clock-to-output. The constraints are those of the layout flow,
+with ``SIGNOFF_MODE`` unset and ``PORT_DRIVERS=0``, so no driving cell is
 counted into the arcs. The clock tree's insertion is given as clock tree path
 arcs on ``clk`` and ``pclk``, which count only on a propagated clock.
 
-The same session times every data port of the flat block, and a second session
-times one copy of the written view under the same constraints. The table gives
-the largest difference of each group of ports, as the view's time less the
-block's, with the port where it occurs. A setup or hold time that grows, a late
-clock-to-output that grows and an early clock-to-output that shrinks are on
-the safe side.
+The views describe the functional mode. ``test_mode`` is a static pin: hold it
+low for functional timing and high for scan, by case analysis, as both
+standalone constraint files do. The top's view has no arcs from it. In scan
+shift the resets reach every register through the bypass, which the views do
+not model, so do not time ``rst_n`` and ``presetn`` in shift from the views.
+Their shift bound of 7.52 ns from the pin is in ``bislig_dtl_shift.sdc`` and is
+met inside the block at sign-off. Every other port times alike in both modes.
 
-=======================================  ======================  ===================  ===================
-ports                                    timing                  slow, ps (port)      fast, ps (port)
-=======================================  ======================  ===================  ===================
-``w_*``                                  setup                   0.0 (w_ref_q[9])     0.0 (w_fb_q[5])
-``w_*``                                  hold                    0.0 (w_ref_i[4])     0.0 (w_fb_q[7])
-``e_*``                                  clock to output, late   +6.4 (e_ref_i[10])   +1.4 (e_ref_i[2])
-``e_*``                                  clock to output, early  -1.9 (e_fb_q[8])     -1.0 (e_fb_q[8])
-APB inputs                               setup                   +3.7 (paddr[6])      +2.6 (paddr[2])
-APB inputs                               hold                    0.0 (paddr[7])       0.0 (pwdata[22])
-APB outputs                              clock to output, late   +0.6 (prdata[22])    +0.4 (prdata[2])
-APB outputs                              clock to output, early  0.0 (pready)         0.0 (prdata[7])
-``scan_en``, ``test_mode``, ``scan_in``  setup                   -218.8 (scan_en)     -95.4 (scan_en)
-``scan_en``, ``test_mode``, ``scan_in``  hold                    0.0 (scan_in[10])    0.0 (scan_in[6])
-``scan_out``                             clock to output, late   +8.7 (scan_out[17])  +0.8 (scan_out[7])
-``scan_out``                             clock to output, early  -3.0 (scan_out[1])   -1.3 (scan_out[1])
-``rst_n``, ``presetn``                   setup                   -219.0 (rst_n)       -102.3 (rst_n)
-=======================================  ======================  ===================  ===================
+The timer's own model is not handed off as written. Where the constraints bound
+an input with ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``presetn``
+and ``scan_en`` into the ``pclk`` registers), the model counts the clock's
+insertion into the arc, which the block does not, and on inputs with long wires
+its tables under-count a slow input edge. Both the model and the flat block are
+therefore timed at every data pin over input slews of 0.02 and 1.0 ns, clock
+slews of 0.02 and 1.0 ns and output loads of 0.01 and 0.1 pF, and each setup,
+recovery, hold and removal arc of the model that promises more slack than the
+block anywhere in that sweep is lengthened by the largest difference. The
+largest corrections at the slow corner are 3.10 ns on ``rst_n`` to ``clk``,
+0.51 ns on ``rst_n``, ``presetn`` and ``scan_en`` to ``pclk``, 74 ps on
+``w_fb_i[0]`` at the top, and 8.3 ps on ``rd_addr[3]`` of the partition.
 
-On clocked paths the view is within 8.7 ps of the block
-(``build/handoff/work/liberty.rst``, 896 port timings). The ``scan_en`` and
-reset rows differ because their worst paths are bounded by
-``set_max_delay -ignore_clock_latency``: ``scan_en`` into the ``pclk``
-registers, and the resets into their synchronizers. The block times these
-bounds without the clock's insertion, while the view's arcs count it, so the
-view is optimistic there by up to 219 ps at the slow corner. Under the same
-constraints these paths keep over 3.3 ns of slack in the block (``scan_en``,
-+3.385 ns at the slow corner). The view also leaves out the exceptions that
-name ``-to``, which are the bounds and hold false paths between ``clk`` and
-``pclk`` inside the block.
+``make handoff`` then compares every arc of each corrected view with the flat
+block over the same sweep, in fresh sessions, and fails if any arc is more than
+5 ps optimistic or is timed on one side only. A setup, hold, recovery or
+removal time that grows, a late clock-to-output that grows and an early one
+that shrinks are on the safe side. The worst differences, as the view's slack
+less the block's:
+
+==========  ======  =====  ========  =====  ========  ======  =====
+level       corner  setup  recovery  hold   removal   late    early
+==========  ======  =====  ========  =====  ========  ======  =====
+top         slow    +0.1   +0.0      +0.0   \-        +1.8    -0.1
+top         typ     +0.1   +0.0      +0.1   \-        +2.2    -0.0
+top         fast    +0.1   -0.0      +0.1   \-        +1.9    +0.0
+partition   slow    +0.1   +0.0      +0.0   +0.0      +0.5    -0.2
+partition   typ     +0.1   +0.0      +0.0   -0.0      +0.1    -0.1
+partition   fast    +0.1   -0.0      +0.0   -0.0      +0.2    +0.0
+==========  ======  =====  ========  =====  ========  ======  =====
+
+All figures are in ps, over 7,176 arcs at 232 pins of the top and 2,096 arcs
+at 66 pins of the partition, at each corner. ``late`` and ``early`` are the
+clock-to-output times. Seven inputs of the top are timed on neither side
+(``paddr[1:0]``, ``penable``, ``pprot[2:0]`` and ``test_mode``), since the RTL
+does not read them or they are held by case analysis. The top's views of
+release 1.0, compared in the same way, are up to 2.89 ns optimistic at the slow
+corner on the recovery of ``rst_n``, with 224 to 236 arcs over the limit at
+each corner (``make arcs-release-1.0``).
 
 Constraints
 ~~~~~~~~~~~

@@ -39,6 +39,8 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
 14   dtl_corr    d9bbc33   GDS         0 (+0.84)  0    +0.09      0         0    570,660    Fill and density
 15   bislig_dtl  d9bbc33   GDS         0 (+0.50)  0    +0.10      0         0    5,226,457  Fill and density
 16   bislig_dtl  72b1829   GDS         0 (+0.41)  0    +0.10      0         0    5,226,527  Release 1.0
+17   bislig_dtl  8a2cd46   GDS         0 (+0.41)  0    +0.10      0         0    5,226,232  Reset bypass ECO at
+                                                                                           the top
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -47,7 +49,9 @@ with the same sources for the layout. From run 10 on, the top has the narrower o
 channels of 39.84 um. Runs 14 and 15 add Activ and metal fill to both levels, and their
 slack is read with the fill in the flow's extraction, which costs the partition 0.13 ns against
 run 5. Run 16 rebuilds the top with the reset bypass into the partitions bounded in its
-test-mode repair. Runs 14 and 16 are the layouts of release 1.0.
+test-mode repair. Runs 14 and 16 are the layouts of release 1.0. Run 17 is run 16 with seven
+buffers taken out of the chain from ``rst_n`` to the reset bypass by a scripted ECO stage on the
+routed database.
 
 Sign-off runs
 -------------
@@ -79,6 +83,8 @@ S21  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
 S22  bislig_dtl  run 16  whole, ``make signoff``    +0.40925    +0.071097  PASS
 S23  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
 S24  bislig_dtl  run 16  whole, ``--release``       +0.40925    +0.071097  PASS
+S25  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
+S26  bislig_dtl  run 17  whole, ``make signoff``    +0.40925    +0.071097  PASS
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -107,6 +113,12 @@ S21 to S24 are the release runs: a ``make signoff`` with ``--record`` in a fresh
 commit 72b1829, then ``--release`` at both levels in the same clone. The ``make signoff`` passed at both levels
 and in every check of the project after them, flat timing included, and took 88 minutes. The
 record *Release 1.0* gives the figures.
+
+S25 and S26 come from ``make signoff`` in the working checkout at commit 81c61a0, without
+``--record``. The top's layout is run 17, after the ECO on the reset bypass, and S26 gives the
+worst setup and hold slack of S22 in ``func``: the ECO changed only the reset's path, whose
+worst slack in ``shift`` at the slow corner is +0.8686 ns in S26. The top's DRC took 1,289 s
+and the partition's 856 s. The record *Reset bypass ECO at the top* gives the cause.
 
 S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
 folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for

@@ -8,6 +8,7 @@ import sys
 
 HEADER = re.compile(r"^Metal (\d+) ")
 NUMBER = re.compile(r"^-?[0-9.]")
+DIST = re.compile(r"^DIST count (\d+) ")
 
 
 def tables(path):
@@ -74,15 +75,29 @@ def main():
             factors[(layer, column)] = widen(factor, bound)
 
     # Scale every row of the calibrated rules by its layer's factors
+    # Each table must hold the rows that its DIST line counts, so that a cut file fails.
     scaled = 0
     header = None
+    expected = None
+    table_rows = 0
+    layers = set()
     lines = []
     with open(options.calibrated) as file:
-        for line in file:
+        for number, line in enumerate(file, 1):
             match = HEADER.match(line)
             if match:
                 header = int(match.group(1))
                 scaled_columns = columns(line)
+            count = DIST.match(line)
+            if count:
+                expected = int(count.group(1))
+                table_rows = 0
+            elif line.startswith("END DIST"):
+                if expected is None or table_rows != expected:
+                    sys.exit(f"corner-rules: {options.calibrated}:{number}: table of {table_rows} rows where {expected} are given")
+                expected = None
+            elif expected is not None and line.split() and len(line.split()) != 4:
+                sys.exit(f"corner-rules: {options.calibrated}:{number}: unreadable row '{line.strip()}'")
             fields = line.split()
             if header is not None and len(fields) == 4 and NUMBER.match(fields[0]):
                 try:
@@ -95,9 +110,16 @@ def main():
                     values[column] *= factors[(header, column)]
                 line = " ".join(f"{value:.6g}" for value in values) + "\n"
                 scaled += 1
+                table_rows += 1
+                layers.add(header)
             lines.append(line)
+    if expected is not None:
+        sys.exit(f"corner-rules: {options.calibrated} ends inside a table")
     if not scaled:
         sys.exit(f"corner-rules: no row of {options.calibrated} was scaled")
+    missing = sorted({layer for layer, _ in factors} - layers)
+    if missing:
+        sys.exit(f"corner-rules: {options.calibrated} has no rows for Metal {', '.join(map(str, missing))}")
     with open(options.out, "w") as file:
         file.writelines(lines)
 
