@@ -50,3 +50,6 @@ FLAT_TIMING = $(PNR) $(PNR_FLAGS)
 # Checks of a placed stage, on the database and the logs
 FLOW_CHECK_TCL = tools/flow_check.tcl
 FLOW_CHECK = tools/flow_check.py
+
+# Induction on a miter of the RTL and a mutant, where equivalence ends undecided
+PROVER = sby
