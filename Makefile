@@ -800,7 +800,7 @@ MUTANT_PROOFS = corr-1 corr-96 top-93 caught-corr-28 caught-site-4
 MUTANT_OPEN = open-corr-104 open-corr-110 open-top-96 open-top-110 unchanged-model caught-model-107
 .PHONY: mutant-open $(MUTANT_PROOFS) $(MUTANT_OPEN)
 
-mutant = EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
+mutant = $(MUTANT_LIMIT) EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
 	--out $(MUTANT_DIR)/$@ --lib $(CELL_LIB) --model $(PROOF_SRAM) --clock clk --reset rst_n=0 \
 	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(1)
 corr = $(call mutant,--top dtl_corr $(1) $(call sources,dtl_corr))
@@ -836,6 +836,42 @@ unchanged-model:
 	@$(call corr,--mutate none)
 caught-model-107:
 	@$(call corr,--mutate 'stuck_one:u_sweep.write_bank' --expect different)
+
+# Second attempts at the four open survivors, each on 4 threads and stopped at 20 minutes
+# The top ties sweep_rev of every partition, to 0 for u_corr0 and u_corr2 where these mutants
+# sit, so the attempts hold it there. With sweep_rev free, a first pass that turns round
+# halfway leaves words unwritten, which no run of the top can do.
+RETRY_THREADS = 4
+RETRY_WALL_S = 1200
+MUTANT_RETRY = retry-corr-104 retry-corr-110 retry-top-96 retry-top-110
+.PHONY: mutant-retry $(MUTANT_RETRY) caught-induct-4
+
+mutant-retry: $(MUTANT_RETRY) caught-induct-4
+
+# Induction on a miter of the site and its mutant, strengthened by the invariants in
+# tb/proof/*.inv. Both designs share one memory for each bank, written from the golden's pins,
+# which the miter asserts equal to the mutant's.
+INDUCT_SOURCES = $(SITE_SOURCES) tb/proof/sg13g2_slgcp_1.v
+induct = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
+	--top dtl_corr_site --out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --pair tb/proof/sram_pair.v \
+	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --hold sweep_rev=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) \
+	--invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES)
+
+retry-corr-104:
+	@$(call induct,--mutate 'never_reset:u_corr.u_readout.read_enable' --invariants tb/proof/site_banks.inv --invariants tb/proof/corr_104.inv)
+retry-corr-110:
+	@$(call induct,--mutate 'never_reset:u_corr.u_sweep.read_enable' --invariants tb/proof/site_banks.inv --invariants tb/proof/corr_110.inv)
+retry-top-96:
+	@$(call induct,--mutate 'never_reset:u_corr.broadcast_valid' --pins --invariants tb/proof/top_96.inv)
+caught-induct-4:
+	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --expect different)
+
+# The equivalence checker on the paced site as the top drives it
+retry-top-110: MUTANT_THREADS = $(RETRY_THREADS)
+retry-top-110: MUTANT_WALL_S = $(shell expr $(RETRY_WALL_S) - 60)
+retry-top-110: MUTANT_LIMIT = timeout $(RETRY_WALL_S) env
+retry-top-110:
+	@$(call paced,--mutate 'stuck_one:u_site.u_corr.u_sweep.value_enable' --hold sweep_rev=0)
 
 # Port budgets of the partition on every crossing
 budgets:
