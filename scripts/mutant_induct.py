@@ -322,7 +322,8 @@ def main():
     code = run([prover, "-f", "miter.sby"], out / "prove.log", cwd=out, limit=remaining + 60)
     log = (out / "prove.log").read_text(errors="replace")
     status = re.findall(r"DONE \((\w+), rc=(\d+)\)", log)
-    failed = re.findall(r"Assert failed in miter: (\S+)", log)
+    # a failed step of the induction is no difference, only a failed base case or BMC is
+    failed = [name for step, name in re.findall(r"\] (\S+): .*Assert failed in miter: (\S+)", log) if "induction" not in step]
     verdict = status[-1][0] if status else ("TIMEOUT" if code is None else f"NO STATUS (exit {code})")
     for name in failed[:8]:
         print(f"{out.name}: assertion failed: {name}")
