@@ -837,10 +837,9 @@ unchanged-model:
 caught-model-107:
 	@$(call corr,--mutate 'stuck_one:u_sweep.write_bank' --expect different)
 
-# Second attempts at the four open survivors, each on 4 threads and stopped at 20 minutes
-# The top ties sweep_rev of every partition, to 0 for u_corr0 and u_corr2 where these mutants
-# sit, so the attempts hold it there. With sweep_rev free, a first pass that turns round
-# halfway leaves words unwritten, which no run of the top can do.
+# Second attempts at the four open survivors, each stopped at 20 minutes on at most 4 threads
+# Partition mutants 104 and 110 sit in all four partitions, and the top ties sweep_rev to 0 in
+# u_corr0 and u_corr2 and to 1 in u_corr1 and u_corr3, so the induction leaves it free.
 RETRY_THREADS = 4
 RETRY_WALL_S = 1200
 MUTANT_RETRY = retry-corr-104 retry-corr-110 retry-top-96 retry-top-110
@@ -850,11 +849,12 @@ mutant-retry: $(MUTANT_RETRY) caught-induct-4
 
 # Induction on a miter of the site and its mutant, strengthened by the invariants in
 # tb/proof/*.inv. Both designs share one memory for each bank, written from the golden's pins,
-# which the miter asserts equal to the mutant's.
-INDUCT_SOURCES = $(SITE_SOURCES) tb/proof/sg13g2_slgcp_1.v
+# which the miter asserts equal to the mutant's. The caught mutant runs as a bounded check,
+# because the induction's own base case is only 3 steps deep.
+INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
 induct = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
 	--top dtl_corr_site --out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --pair tb/proof/sram_pair.v \
-	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --hold sweep_rev=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) \
+	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) \
 	--invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES)
 
 retry-corr-104:
@@ -864,9 +864,11 @@ retry-corr-110:
 retry-top-96:
 	@$(call induct,--mutate 'never_reset:u_corr.broadcast_valid' --pins --invariants tb/proof/top_96.inv)
 caught-induct-4:
-	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --expect different)
+	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --mode bmc --depth 40 --expect different)
 
-# The equivalence checker on the paced site as the top drives it
+# The equivalence checker on the paced site, with sweep_rev held at 0 as the top ties it in
+# u_corr2. A first pass that turns round halfway leaves stale words unwritten, which no run of
+# the top can do.
 retry-top-110: MUTANT_THREADS = $(RETRY_THREADS)
 retry-top-110: MUTANT_WALL_S = $(shell expr $(RETRY_WALL_S) - 60)
 retry-top-110: MUTANT_LIMIT = timeout $(RETRY_WALL_S) env
