@@ -845,7 +845,7 @@ RETRY_WALL_S = 1200
 MUTANT_RETRY = retry-corr-104 retry-corr-110 retry-top-96 retry-top-110
 .PHONY: mutant-retry $(MUTANT_RETRY) caught-induct-4
 
-mutant-retry: $(MUTANT_RETRY) caught-induct-4
+mutant-retry: caught-induct-4 $(MUTANT_RETRY)
 
 # Induction on a miter of the site and its mutant, strengthened by the invariants in
 # tb/proof/*.inv. Both designs share one memory for each bank, written from the golden's pins,
