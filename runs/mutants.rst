@@ -97,37 +97,147 @@ reports the bank's write data for number 28 and ``rd_seen[0]`` for number 4. A p
 ``dtl_corr`` as top the checker finds ``rd_data[0]`` different in 14 s. It is proved only as the
 top reads it, which is the only way that the testbench can see it.
 
+Second attempts
+---------------
+
+Each of the four survivors that the checker left undecided was given one more proof of another
+kind, on at most 4 threads and stopped at 20 minutes. You run them one at a time with
+``make retry-corr-104``, ``make retry-corr-110``, ``make retry-top-96`` and
+``make retry-top-110``. ``make mutant-retry`` runs the caught mutant first and then all four in
+turn, and fails while any attempt ends without a decided pass. The results below are from
+c3f7fc1.
+
+Three attempts are inductions on a miter. ``scripts/mutant_induct.py`` flattens the site
+(``dtl_corr_site``) with Yosys, places the RTL and its mutant side by side in one module with
+shared inputs, and proves the result by k-induction at depth 3 with the open prover that
+``tools/flow.mk`` names. Every register and clock gate latch of one copy is asserted equal to
+its twin, and so is every output port. The few signals that a mutant is allowed to change are
+asserted equal only under a condition, given in ``tb/proof/*.inv``:
+
+==================  ==========================================  ====================================
+file                signals                                     asserted equal while
+==================  ==========================================  ====================================
+``site_gates.inv``  the enable latch of each of the 15 clock    ``main_rst_n`` is high
+                    gates
+``site_banks.inv``  each bank's macro read data and read data   a read of that bank is on its way to
+                    register                                    the readout, or to the sweep outside
+                                                                a first pass
+``site_banks.inv``  the sweep's ``write_data``                  ``write_enable`` is high
+``corr_104.inv``    ``u_readout.read_enable``                   ``main_rst_n`` is high
+``corr_110.inv``    ``u_sweep.read_enable``                     ``main_rst_n`` is high
+``top_96.inv``      ``broadcast_valid``                         ``main_rst_n`` is high
+==================  ==========================================  ====================================
+
+These conditions are assertions of the miter, not assumptions, so a pass proves them with the
+rest. Both copies share one memory for each bank (``tb/proof/sram_pair.v``). It is written from
+the RTL's port B, whose enables, address and data the miter asserts equal to the mutant's, and
+each copy keeps its own port A and read data register. Mutant 96 of the top should leave the
+banks alone, so there every pin of both macros is asserted equal and the mutant takes the RTL's
+read data. The prover runs with ``multiclock on``: ``clk`` and ``rst_n`` are free in every step,
+which covers resets in the middle of a run and reset pulses between two edges. ``rst_n`` is
+assumed low in the first step alone, and ``test_mode`` and ``scan_en`` are held at 0.
+``sweep_rev`` is free. The top ties it to 0 in ``u_corr0`` and ``u_corr2`` and to 1 in
+``u_corr1`` and ``u_corr3``, so the proofs of partition mutants 104 and 110 hold in all four
+partitions.
+
+The fourth attempt takes the checker's job on the paced site again, with ``sweep_rev`` held at
+0 as the top ties it in ``u_corr2``, where mutant 110 of the top sits, and with 4 threads
+instead of 1. The first attempt left ``sweep_rev`` free, and a pass whose direction changes
+halfway leaves stale words unwritten, which no run of the top can do.
+
+===================  ===========  ================================  ==========  =====
+job                  mutant       method                            answer      time
+===================  ===========  ================================  ==========  =====
+``retry-corr-104``   partition    induction, site                   PASS        217 s
+                     104
+``retry-corr-110``   partition    induction, site                   PASS        210 s
+                     110
+``retry-top-96``     top 96       induction, site, macros at their  PASS        566 s
+                                  pins
+``retry-top-110``    top 110      checker, paced site,              undecided   981 s
+                                  ``sweep_rev`` = 0
+``caught-induct-4``  partition 4  bounded check of the same         difference  16 s
+                     (caught)     miter, 40 steps                   found
+===================  ===========  ================================  ==========  =====
+
+A pass of an induction ends as follows:
+
+.. code-block:: text
+
+   retry-corr-104: 479 registers paired, 21 invariants, 2 macros paired
+   SBY  2:28:08 [miter] summary: successful proof by k-induction.
+   SBY  2:28:08 [miter] DONE (PASS, rc=0)
+   retry-corr-104: PASS (prover PASS, expected PASS)
+
+Only the prover's own PASS passes a job. An undecided answer, an error or the time limit fails
+it, and a failed step of the induction is not counted as a found difference.
+
+The caught job shows that the miter can fail. Mutant 4 of the partition (``u_readout.read_bank``
+stuck at 1) is caught by sign-off and was found different by ``caught-site-4``. The induction's
+own base case is only 3 steps deep, which is too short to reach it, so the job runs the same
+miter as a bounded check of 40 steps. It fails at step 6, at the third edge of ``clk``, on
+``assert_u_corr_u_readout_capture_bank``. Note that this is a register inside the partition,
+not a port, and it differs as soon as the reset is released.
+
+``retry-top-110`` ended undecided: the checker used up its search at 968 s without finding a
+relation between the registers of the two designs (exit 2, 981 s with synthesis). It is the
+relation that the first attempt lacked as well, and holding ``sweep_rev`` did not supply it. The
+job found no trace either, because no port differed in any of its runs. No testbench run was
+added, because no attempt found a trace that the testbench could reach.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The banks in the inductions are the pair model, not the macro model of the checker's jobs. It
+  starts with the same words in both copies, and a read of the word being written on the same
+  edge gives both copies one free value, where the testbench's model gives x.
+* The clock gate is the testbench's model (``tb/models/sg13g2_slgcp_1.v``), not the kit's cell.
+* The inductions cover the RTL of the site alone, with the top's reset synchronizer and transport
+  registers in front of the partition. They say nothing of the netlists or of scan.
+
 Left open
 ---------
 
-Four survivors are settled neither by a test nor by a proof, and stay listed as weaknesses of
-the testbench. ``make mutant-open`` repeats their proofs, each with a limit of 900 s, and fails
-for as long as they end undecided.
+One survivor, mutant 110 of the top, is settled neither by a test nor by a proof, and stays
+listed as a weakness of the testbench. The other three are proved equivalent by the second
+attempts above, and partition mutants 104 and 110 are proved in all four partitions.
+``make mutant-open`` repeats the first proofs of all four with the checker, each with a limit of
+900 s, and fails for as long as they end undecided. ``make mutant-retry`` fails for as long as
+top 110 does.
 
-==============  ===========================================  ===============================================
-mutant          why no test shows it                         proofs tried and the checker's answer
-==============  ===========================================  ===============================================
-partition 104   the top's ``rd_en`` is reset with the        ``dtl_corr``: NOT-EQUIVALENT at the macro's
-                partition, so an extra read falls on an      ``A_MEN``, because ``rd_en`` is free in reset.
-                edge of the reset, and its word is never     Site with the macro model: INCONCLUSIVE at
-                read                                         832 s
-partition 110   the extra read at the first edge of a        ``dtl_corr`` and site, both with the macro
-                reset is never read                          model: INCONCLUSIVE at 832 and 830 s
-top 96          the top's ``bc_valid`` is reset with the     ``dtl_corr``: NOT-EQUIVALENT, because
-                partition, and ``broadcast_valid`` only      ``bc_valid`` is free in reset. Site, macros at
-                drives ``feedback_valid``, which is held in  their pins: INCONCLUSIVE at 571 and at 1426 s
-                reset
-top 110         passes run back to back, and the first       paced site with the macro model: INCONCLUSIVE
-                pass replaces the stale words                at 1410 s
-==============  ===========================================  ===============================================
+==============  ===================================  ====================================  ========================
+mutant          why no test shows it                 first proofs and the checker's        second attempt
+                                                     answer
+==============  ===================================  ====================================  ========================
+partition 104   the top's ``rd_en`` is reset with    ``dtl_corr``: NOT-EQUIVALENT at the   induction on the site:
+                the partition, so an extra read      macro's ``A_MEN``, because ``rd_en``  PASS in 217 s, settled
+                falls on an edge of the reset, and   is free in reset. Site with the
+                its word is never read               macro model: INCONCLUSIVE at 832 s
+partition 110   the extra read at the first edge of  ``dtl_corr`` and site, both with the  induction on the site:
+                a reset is never read                macro model: INCONCLUSIVE at 832 and  PASS in 210 s, settled
+                                                     830 s
+top 96          the top's ``bc_valid`` is reset      ``dtl_corr``: NOT-EQUIVALENT,         induction on the site:
+                with the partition, and              because ``bc_valid`` is free in       PASS in 566 s, settled
+                ``broadcast_valid`` only drives      reset. Site, macros at their pins:
+                ``feedback_valid``, which is held    INCONCLUSIVE at 571 and at 1426 s
+                in reset
+top 110         passes run back to back, and the     paced site with the macro model:      paced site with
+                first pass replaces the stale words  INCONCLUSIVE at 1410 s                ``sweep_rev`` = 0:
+                                                                                           undecided at 968 s,
+                                                                                           open
+==============  ===================================  ====================================  ========================
 
-The checker ends each undecided proof with "no relation between the registers was found". Each
+The checker ended each of the first proofs with no relation between the registers found. Each
 needs a relation that holds only under a condition: that a macro's read data differs only until
 the next read of its bank, that ``broadcast_valid`` differs only while the synchronizer holds
-the reset, or that the sweep never idles once the first pass has begun. The macro model of the
-proofs (``tb/proof/RM_IHPSG13_2P_256x32_c2_bm_bist.v``) runs both ports on ``A_CLK``, as the
-wrapper clocks them, and reads x where both ports take one word on the same edge, as the
-testbench's model does. Its job was checked on the partition: the unchanged RTL against itself
+the reset, or that the sweep never idles once the first pass has begun. The inductions state the
+first two as conditional assertions and prove them. Top 110 needs more than the third: the
+mutant writes stale words into bank 0 before the first pass, so its memory differs from the
+RTL's until that pass rewrites each of those words, and a relation over the words of a bank is
+beyond the miter's shared memory. The macro model of the proofs
+(``tb/proof/RM_IHPSG13_2P_256x32_c2_bm_bist.v``) runs both ports on ``A_CLK``, as the wrapper
+clocks them, and reads x where both ports take one word on the same edge, as the testbench's
+model does. Its job was checked on the partition: the unchanged RTL against itself
 ended EQUIVALENT in 4m11, and caught mutant 107 (``u_sweep.write_bank`` stuck at 1) ended
 NOT-EQUIVALENT at ``rd_data[0]`` in 3m47.
 
@@ -157,5 +267,6 @@ Both levels pass the check's bars (85% and 70%) with 96.7% and 85% at the partit
 85% at the top. Sign-off still lists all seven as survivors, because it does not read the
 project's proofs. Its own proof of mutant 1 of the partition ended undecided in both runs here.
 Of the seven, ``make mutant-proofs`` settles mutants 1 and 96 of the partition and 93 of the
-top. The runs on 92ad957 took 3 cores and those on 6e2b2da 4, which the times in the table
-reflect.
+top, and ``make mutant-retry`` settles 104 and 110 of the partition and 96 of the top, which
+leaves 110 of the top open. The runs on 92ad957 took 3 cores and those on 6e2b2da 4, which the
+times in the table reflect.
