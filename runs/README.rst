@@ -133,5 +133,5 @@ flat timing across both levels in the record *Flat timing*. The views for chip i
 check of the partition's pin assignment in its four placed contexts on the refilled top is in the
 record *Pin assignment in the placed contexts*.
 
-The mutants that survive sign-off's mutant check, and the proofs of three of them, are in the
+The mutants that survive sign-off's mutant check, and the proofs of six of them, are in the
 record *Mutant survivors*.
