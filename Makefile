@@ -800,7 +800,7 @@ MUTANT_PROOFS = corr-1 corr-96 top-93 caught-corr-28 caught-site-4
 MUTANT_OPEN = open-corr-104 open-corr-110 open-top-96 open-top-110 unchanged-model caught-model-107
 .PHONY: mutant-open $(MUTANT_PROOFS) $(MUTANT_OPEN)
 
-mutant = EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
+mutant = $(MUTANT_LIMIT) EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
 	--out $(MUTANT_DIR)/$@ --lib $(CELL_LIB) --model $(PROOF_SRAM) --clock clk --reset rst_n=0 \
 	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(1)
 corr = $(call mutant,--top dtl_corr $(1) $(call sources,dtl_corr))
@@ -836,6 +836,44 @@ unchanged-model:
 	@$(call corr,--mutate none)
 caught-model-107:
 	@$(call corr,--mutate 'stuck_one:u_sweep.write_bank' --expect different)
+
+# Second attempts at the four open survivors, each stopped at 20 minutes on at most 4 threads
+# Partition mutants 104 and 110 sit in all four partitions, and the top ties sweep_rev to 0 in
+# u_corr0 and u_corr2 and to 1 in u_corr1 and u_corr3, so the induction leaves it free.
+RETRY_THREADS = 4
+RETRY_WALL_S = 1200
+MUTANT_RETRY = retry-corr-104 retry-corr-110 retry-top-96 retry-top-110
+.PHONY: mutant-retry $(MUTANT_RETRY) caught-induct-4
+
+mutant-retry: caught-induct-4 $(MUTANT_RETRY)
+
+# Induction on a miter of the site and its mutant, strengthened by the invariants in
+# tb/proof/*.inv. Both designs share one memory for each bank, written from the golden's pins,
+# which the miter asserts equal to the mutant's. The caught mutant runs as a bounded check,
+# because the induction's own base case is only 3 steps deep.
+INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
+induct = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
+	--top dtl_corr_site --out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --pair tb/proof/sram_pair.v \
+	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) \
+	--invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES)
+
+retry-corr-104:
+	@$(call induct,--mutate 'never_reset:u_corr.u_readout.read_enable' --invariants tb/proof/site_banks.inv --invariants tb/proof/corr_104.inv)
+retry-corr-110:
+	@$(call induct,--mutate 'never_reset:u_corr.u_sweep.read_enable' --invariants tb/proof/site_banks.inv --invariants tb/proof/corr_110.inv)
+retry-top-96:
+	@$(call induct,--mutate 'never_reset:u_corr.broadcast_valid' --pins --invariants tb/proof/top_96.inv)
+caught-induct-4:
+	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --mode bmc --depth 40 --expect different)
+
+# The equivalence checker on the paced site, with sweep_rev held at 0 as the top ties it in
+# u_corr2. A first pass that turns round halfway leaves stale words unwritten, which no run of
+# the top can do.
+retry-top-110: MUTANT_THREADS = $(RETRY_THREADS)
+retry-top-110: MUTANT_WALL_S = $(shell expr $(RETRY_WALL_S) - 60)
+retry-top-110: MUTANT_LIMIT = timeout $(RETRY_WALL_S) env
+retry-top-110:
+	@$(call paced,--mutate 'stuck_one:u_site.u_corr.u_sweep.value_enable' --hold sweep_rev=0)
 
 # Port budgets of the partition on every crossing
 budgets:
