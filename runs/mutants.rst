@@ -185,6 +185,11 @@ relation that the first attempt lacked as well, and holding ``sweep_rev`` did no
 job found no trace either, because no port differed in any of its runs. No testbench run was
 added, because no attempt found a trace that the testbench could reach.
 
+``make mutant-retry`` on 162daa3 repeated all five jobs in 32 minutes with the same answers. The
+caught mutant differed in 15 s, the inductions passed in 216, 190 and 553 s, and
+``retry-top-110`` stayed undecided at 943 s, so the target failed there (exit 2), as it must
+while that mutant stays open.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
