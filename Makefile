@@ -843,9 +843,13 @@ caught-model-107:
 RETRY_THREADS = 4
 RETRY_WALL_S = 1200
 MUTANT_RETRY = retry-corr-104 retry-corr-110 retry-top-96 retry-top-110
-.PHONY: mutant-retry $(MUTANT_RETRY) caught-induct-4
+.PHONY: mutant-retry mutant-settled $(MUTANT_RETRY) caught-induct-4
 
 mutant-retry: caught-induct-4 $(MUTANT_RETRY)
+
+# The attempts that settle their mutants, with the caught one, which sign-off's make target runs
+MUTANT_SETTLED = caught-induct-4 retry-corr-104 retry-corr-110 retry-top-96
+mutant-settled: $(MUTANT_SETTLED)
 
 # Induction on a miter of the site and its mutant, strengthened by the invariants in
 # tb/proof/*.inv. Both designs share one memory for each bank, written from the golden's pins,
@@ -993,8 +997,7 @@ signoff:
 		scan-sim-bislig_dtl flat-timing fill-timing || failed=1; \
 	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory arcs-release-1.0 || failed=1; \
-	$(MAKE) --no-print-directory trial-wrapper || failed=1; \
+	$(MAKE) --no-print-directory -j 6 -k arcs-release-1.0 trial-wrapper mutant-settled || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
