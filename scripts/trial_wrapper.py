@@ -325,9 +325,9 @@ def check_drc(args):
     counts = {}
     for report in reports:
         root = tree.parse(report).getroot()
-        for category in root.iter("category"):
+        for category in root.find("categories").iter("category"):
             counts.setdefault(category.findtext("name"), 0)
-        for item in root.iter("item"):
+        for item in root.find("items").iter("item"):
             rule = item.findtext("category").strip("'")
             counts[rule] = counts.get(rule, 0) + 1
     broken = {rule: count for rule, count in counts.items() if count}
