@@ -681,6 +681,10 @@ TRIAL_LIBS_fast = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # The budgets hold exactly for setup at the slow corner and hold at the fast one.
 TRIAL_JUDGE_slow = setup
 TRIAL_JUDGE_fast = hold
+# The views are written with test_mode low and have no path through the reset bypass, so the
+# resets in shift are reported apart and not judged. Their bound is met inside the block.
+TRIAL_OUTSIDE_func =
+TRIAL_OUTSIDE_shift = rst_n presetn
 .PHONY: trial-wrapper
 
 $(TRIAL)/bislig_pair.v: $(TRIAL_VIEWS)/bislig_dtl.lef scripts/trial_wrapper.py
@@ -733,6 +737,8 @@ $(TRIAL)/ports_wrapper_$(1)_$(2).tsv: $(TRIAL)/bislig_pair.odb $(TRIAL)/bislig_p
 		$(PNR) $(PNR_FLAGS) flow/wrapper/timing.tcl > $(TRIAL)/timing_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(TRIAL)/timing_$(1)_$(2).log; rm -f $$@; exit 1; }
 
+$(TRIAL)/ports_view_$(1)_$(2).tsv: $(TRIAL)/ports_wrapper_$(1)_$(2).tsv ;
+
 $(TRIAL)/ports_block_$(1)_$(2).tsv: $(TRIAL_VIEWS)/bislig_dtl_$(1).sdc $(addprefix $(TRIAL_VIEWS)/,bislig_dtl.v dtl_corr.v bislig_dtl_$(2).spef dtl_corr_$(2).spef) \
 		flow/wrapper/block_timing.tcl flow/scripts/port_slack.tcl
 	@mkdir -p $(TRIAL)
@@ -742,15 +748,18 @@ $(TRIAL)/ports_block_$(1)_$(2).tsv: $(TRIAL_VIEWS)/bislig_dtl_$(1).sdc $(addpref
 		$(PNR) $(PNR_FLAGS) flow/wrapper/block_timing.tcl > $(TRIAL)/block_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(TRIAL)/block_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-$(TRIAL)/compare_$(1)_$(2).tsv: $(TRIAL)/ports_block_$(1)_$(2).tsv $(TRIAL)/ports_wrapper_$(1)_$(2).tsv scripts/trial_wrapper.py
-	@python3 scripts/trial_wrapper.py compare $$(wordlist 1,2,$$^) $$@ --label "$(1) $(2)" --judge $(TRIAL_JUDGE_$(2)) \
-		> $(TRIAL)/compare_$(1)_$(2).txt; status=$$$$?; cat $(TRIAL)/compare_$(1)_$(2).txt; \
-		test $$$$status -eq 0 || { rm -f $$@; exit 1; }
+$(TRIAL)/compare_$(1)_$(2).pass: $(addprefix $(TRIAL)/ports_,block_$(1)_$(2).tsv view_$(1)_$(2).tsv wrapper_$(1)_$(2).tsv) \
+		scripts/trial_wrapper.py
+	@rm -f $$@
+	@python3 scripts/trial_wrapper.py compare $$(wordlist 1,3,$$^) $(TRIAL)/compare_$(1)_$(2).tsv --label "$(1) $(2)" \
+		--judge $(TRIAL_JUDGE_$(2)) --limit-ps $(ARCS_LIMIT_PS) $(addprefix --outside ,$(TRIAL_OUTSIDE_$(1))) \
+		> $(TRIAL)/compare_$(1)_$(2).txt; status=$$$$?; cat $(TRIAL)/compare_$(1)_$(2).txt; test $$$$status -eq 0
+	@touch $$@
 endef
 $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(eval $(call trial_timing,$(mode),$(corner)))))
 
 trial-wrapper: PNR_THREADS = $(TRIAL_THREADS)
-trial-wrapper: $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(TRIAL)/compare_$(mode)_$(corner).tsv)) \
+trial-wrapper: $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(TRIAL)/compare_$(mode)_$(corner).pass)) \
 		$(TRIAL)/drc.pass
 	@echo "trial-wrapper: PASS, layout, timing and DRC of two copies from the hand-off views"
 

@@ -244,7 +244,7 @@ GROUPS = [
 ]
 
 
-def read_ports(path):
+def read_ports(path, prefix=""):
     ports = {}
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0].split("\t") != ["port", "direction", "setup_ns", "hold_ns"]:
@@ -253,54 +253,82 @@ def read_ports(path):
         fields = line.split("\t")
         if len(fields) != 4:
             fail(f"{path}: unparsed line '{line}'")
-        ports[fields[0]] = tuple(float(value) if value else None for value in fields[2:])
+        if fields[0].startswith(prefix):
+            ports[fields[0][len(prefix):]] = tuple(float(value) if value else None for value in fields[2:])
     return ports
+
+
+def span(rows, column):
+    low = min(rows, key=lambda row: row[column])
+    high = max(rows, key=lambda row: row[column])
+    return (f"{low[column] * 1000:+.1f} ({low[0]}_{low[1]}) to "
+            f"{high[column] * 1000:+.1f} ps ({high[0]}_{high[1]})")
 
 
 def compare_ports(args):
     block = read_ports(args.block)
-    wrapper = read_ports(args.wrapper)
     rows = []
+    outside = []
+    untimed = set()
     for copy in COPIES:
-        names = {port[len(copy) + 1:] for port in wrapper if port.startswith(copy + "_")}
-        if names != set(block):
-            missing = sorted(set(block) ^ names)[:5]
-            fail(f"ports of {copy} in {args.wrapper} differ from {args.block}: {missing}")
+        view = read_ports(args.view, copy + "_")
+        wrapper = read_ports(args.wrapper, copy + "_")
+        for table, path in ((view, args.view), (wrapper, args.wrapper)):
+            if set(table) != set(block):
+                fail(f"ports of {copy} in {path} differ from {args.block}: {sorted(set(block) ^ set(table))[:5]}")
         for port in sorted(block):
             for side, index in (("setup", 0), ("hold", 1)):
-                own = block[port][index]
-                seen = wrapper[f"{copy}_{port}"][index]
-                if (own is None) != (seen is None):
-                    fail(f"{copy}_{port} is timed for {side} in one table only")
-                if own is not None:
-                    rows.append((copy, port, side, own, seen, seen - own))
+                slacks = (block[port][index], view[port][index], wrapper[port][index])
+                if all(slack is None for slack in slacks):
+                    untimed.add(f"{port} {side}")
+                    continue
+                if any(slack is None for slack in slacks):
+                    fail(f"{copy}_{port} is timed for {side} in some tables only: block, view, wrapper = {slacks}")
+                own, seen, wired = slacks
+                row = (copy, port, side, own, seen, wired, seen - own, wired - own)
+                (outside if port in args.outside else rows).append(row)
     if not rows:
         fail(f"no timed port in {args.block}")
 
-    # Write every port, and the widest difference of each group
+    # Write every port, with the rows outside the views marked
     with open(args.out, "w") as table:
-        table.write("copy\tport\tside\tblock_ns\twrapper_ns\tdifference_ps\n")
-        for copy, port, side, own, seen, difference in rows:
-            table.write(f"{copy}\t{port}\t{side}\t{own:.4f}\t{seen:.4f}\t{difference * 1000:+.1f}\n")
-    worst = min(rows, key=lambda row: row[5])
-    say(f"{args.label}: {len(rows)} port slacks compared, wrapper less block from "
-        f"{min(row[5] for row in rows) * 1000:+.1f} ps ({worst[0]}_{worst[1]} {worst[2]}) to "
-        f"{max(row[5] for row in rows) * 1000:+.1f} ps")
+        table.write("copy\tport\tside\tblock_ns\tview_ns\twrapper_ns\tview_less_block_ps\twrapper_less_block_ps\trow\n")
+        for kind, group in (("compared", rows), ("outside the views", outside)):
+            for copy, port, side, own, seen, wired, gain, loss in group:
+                table.write(f"{copy}\t{port}\t{side}\t{own:.4f}\t{seen:.4f}\t{wired:.4f}\t"
+                            f"{gain * 1000:+.1f}\t{loss * 1000:+.1f}\t{kind}\n")
+
+    # Report each group at the budgets' loads and with the wires
+    say(f"{args.label}: {len(rows)} port slacks compared, {len(outside)} outside the views, "
+        f"untimed in every table: {', '.join(sorted(untimed)) or 'none'}")
     for name, member in GROUPS:
         for side in ("setup", "hold"):
             group = [row for row in rows if member(row[1]) and row[2] == side]
             if group:
-                low = min(group, key=lambda row: row[5])
-                high = max(group, key=lambda row: row[5])
-                least = min(group, key=lambda row: row[4])
-                say(f"{args.label}: {name} {side}: {low[5] * 1000:+.1f} ({low[0]}_{low[1]}) to "
-                    f"{high[5] * 1000:+.1f} ps, least wrapper slack {least[4]:+.4f} ns ({least[0]}_{least[1]})")
+                least = min(group, key=lambda row: row[5])
+                say(f"{args.label}: {name} {side}: view less block {span(group, 6)}; "
+                    f"wrapper less block {span(group, 7)}; least wrapper slack {least[5]:+.4f} ns ({least[0]}_{least[1]})")
+    for copy, port, side, own, seen, wired, _, _ in outside:
+        say(f"{args.label}: {copy}_{port} {side} is outside the views: block {own:+.4f} ns, "
+            f"view {seen:+.4f} ns, wrapper {wired:+.4f} ns")
 
-    # Judge only the side that the budgets hold exactly at this corner
-    negative = [row for row in rows if row[4] < 0 and row[2] in args.judge]
-    if negative:
-        fail(f"{args.label}: {len(negative)} wrapper port slacks of {'/'.join(args.judge)} are negative")
-    say(f"{args.label}: every {'/'.join(args.judge)} slack of the wrapper's ports is positive")
+    # Judge the views against the flat block at the same load
+    # The wrapper's wires only add delay, so a loss at a port is expected. A view that promises
+    # more slack than the flat block under the same constraints is a fault at any corner.
+    optimistic = [row for row in rows if row[6] * 1000 > args.limit_ps]
+    for copy, port, side, own, seen, _, gain, _ in sorted(optimistic, key=lambda row: -row[6])[:10]:
+        say(f"{args.label}: view optimistic at {copy}_{port} {side}: {gain * 1000:+.1f} ps "
+            f"(block {own:+.4f} ns, view {seen:+.4f} ns)")
+
+    # Judge the wrapper on the side that the budgets hold exactly at this corner
+    negative = [row for row in rows if row[5] < 0 and row[2] in args.judge]
+    for copy, port, side, _, _, wired, _, _ in sorted(negative, key=lambda row: row[5])[:10]:
+        say(f"{args.label}: negative wrapper slack at {copy}_{port} {side}: {wired:+.4f} ns")
+    if optimistic or negative:
+        fail(f"{args.label}: {len(optimistic)} port slacks of the views more than {args.limit_ps:g} ps above "
+             f"the flat block's, {len(negative)} negative {'/'.join(args.judge)} slacks of the wrapper")
+    say(f"{args.label}: no view above the flat block by more than {args.limit_ps:g} ps, "
+        f"every {'/'.join(args.judge)} slack of the wrapper positive")
 
 
 def check_drc(args):
@@ -369,10 +397,13 @@ def main():
 
     compare = commands.add_parser("compare")
     compare.add_argument("block")
+    compare.add_argument("view")
     compare.add_argument("wrapper")
     compare.add_argument("out")
     compare.add_argument("--label", required=True)
     compare.add_argument("--judge", action="append", choices=["setup", "hold"], required=True)
+    compare.add_argument("--limit-ps", type=float, required=True)
+    compare.add_argument("--outside", action="append", default=[])
     compare.set_defaults(run=compare_ports)
 
     drc = commands.add_parser("drc")
