@@ -599,6 +599,10 @@ propagated. The reference registers belong to the top itself, so the file
 also names only objects that exist when the partitions are read flat, but it
 has been checked with the partitions' views alone.
 
+``test_mode`` is a static pin. The timing views have no arcs from it, so each
+file carries its case analysis, 0 in ``func`` and 1 in ``shift``, and your
+chip constraints must hold it the same way.
+
 A fresh session then reads the written file alone on the routed top, and the
 target fails unless it gives the same worst setup and hold slack as the
 project's constraints, to 0.1 ps. A failing file is moved to
@@ -740,6 +744,162 @@ order of every chain match the description and every scan flop lies on
 exactly one chain. ``make check-scan-swapped`` swaps two flops of chain 7 in a
 copy of the description and requires the check to fail on it.
 
+Trial integration
+-----------------
+
+``make trial-wrapper`` lays out and times a wrapper ``bislig_pair`` with two
+copies of the block, from the files in ``build/handoff`` and the kit alone,
+and ``make signoff`` runs it after ``make handoff``. You can read its scripts
+in ``flow/wrapper`` as a worked example of the steps that your own floorplan
+takes. The target fails when a step fails, when the DRC finds a marker, when
+a view promises more slack than the flat block, and when a port of the
+wrapper has negative slack on the side that its budget holds exactly.
+
+The copies ``u_pol0`` and ``u_pol1`` stand side by side in R0:
+
+=================  ====================================================
+item               value
+=================  ====================================================
+die                8,087.46 x 1,755.48 um
+``u_pol0`` origin  (79.80, 80.16) um
+``u_pol1`` origin  (4,083.66, 80.16) um
+channel            79.86 um between the copies
+ports              468, one for each signal pin of each copy
+supply             TopMetal1 and TopMetal2 ring, TopMetal1 pair in the
+                   channel, TopMetal2 straps over the block's straps
+=================  ====================================================
+
+Each origin lies on the Metal4 pitch (0.42 um) in x and the Metal3 pitch
+(0.48 um) in y, so the edge pins stay on the wrapper's tracks. The channel
+takes the east streams of ``u_pol0`` and the west streams of ``u_pol1`` to the
+north edge of the die. A port is the pin's name with the prefix ``pol0_`` or
+``pol1_`` (``pol1_w_ref_i[3]``). The clocks and resets are separate ports as
+well, because the two copies share nothing and each copy's budgets then apply
+to its own ports unchanged.
+
+The wrapper's TopMetal2 straps are 4 um wide every 60 um, with VSS 29.34 um
+and VDD 59.34 um above each origin, exactly over the block's strap pins. The
+block's obstruction leaves only the minimum spacing of 2 um beside each strap,
+and the router's grid generator draws no strap into such a hole. The wrapper
+script therefore draws each strap pin again as a wire that runs 5 um past both
+edges of the block, and it fails unless every shape of ``VDD`` and ``VSS`` is
+connected.
+
+Checks
+~~~~~~
+
+===========  ===============================================================
+step         pass condition
+===========  ===============================================================
+layout       no violation after detailed routing, both supplies connected
+GDS          every one of the abstract's 286 pin shapes is drawn in the
+             hand-off GDS, and the merged file has one top cell
+DRC          no marker from the kit's main rules (``run_drc.py`` without the
+             extra rules) on the merged GDS of the whole die
+views        at every timed port, in both modes and at both corners, the
+             view's setup and hold slack at the budget's own load is at most
+             5 ps above the flat block's, the resets in ``shift`` apart
+wrapper      no negative setup slack at the slow corner and no negative
+             hold slack at the fast corner at any port, in both modes
+===========  ===============================================================
+
+On the views of commit 2db232b the DRC of the whole die takes 45 minutes on
+four threads and finds markers on two rules. AFil.g fails because the wrapper
+draws no fill. The blocks carry 38.9% Activ over their own area, and with no
+fill outside them the die reaches 34.32% against the kit's minimum of 35%.
+Your chip must therefore carry Activ fill outside the blocks, at least 5.7% of
+that area on this die. The coefficient SRAM
+(``RM_IHPSG13_1P_256x48_c2_bm_bist``) gives 768 markers of
+``metal1_pin_Offgrid``, from 192 Metal1 pin polygons off the 5 nm grid in the
+kit's own GDS of the macro, and your DRC will show them as well.
+
+The timing reads the Liberty views and the standalone constraints copied onto
+each copy's ports. Every port is timed three times under the same
+constraints:
+
+* flat block, from ``bislig_dtl.v``, ``dtl_corr.v`` and both levels' SPEF of
+  the corner;
+* view, the wrapper without its own wires, so that each view pin sees exactly
+  the driving cell and load of the budget;
+* wrapper, with its wires extracted by ``IHP_rcx_patterns.rules`` at both
+  corners.
+
+The wrapper's wires only add load and delay, so a loss of slack between the
+flat block and the wrapper is expected, and only the wrapper's own slack is
+judged. The view against the flat block is a like-for-like comparison, and a
+view that reports more slack than the block is optimistic, which your chip
+timing cannot detect. The limit of 5 ps is that of the arc comparison in
+*Timing views*. Because both sides read the same budgets, the comparison also
+holds at the two corner and side pairs where the budgets themselves are not
+exact. Six inputs (``paddr[1:0]``, ``penable``, ``pprot[2:0]``) have no
+timing arcs because the RTL does not read them, ``scan_en`` and ``test_mode``
+are held by case analysis, and the resets have no hold check. These ports are
+untimed in all three, and every other port is compared, 224 for setup and 222
+for hold in each copy.
+
+On the views of commit 2db232b the ranges in ``func``, as view less block and
+wrapper less block, are (ps):
+
+==============  ================  ================  ================  ================
+ports           view, setup slow  wrapper, setup    view, hold fast   wrapper, hold
+                                  slow                                fast
+==============  ================  ================  ================  ================
+``w_*``         -182.1 to -1.1    -255.8 to -1.7    -0.5 to +40.7     -1.3 to +66.1
+``e_*``         -9.3 to -2.4      -220.5 to -24.8   -0.4 to +0.9      +10.2 to +74.2
+APB inputs      -4.1 to +2.6      -3.7 to +3.1      -1.7 to +0.4      -3.2 to -0.8
+APB outputs     -3.8 to -3.3      -47.6 to -46.7    +1.4              +16.2 to +16.6
+``scan_in``     -30.5 to +2.4     -30.4 to +1.2     -1.6 to +9.4      -2.9 to +8.6
+``scan_out``    -7.0 to -3.2      -47.6 to -31.8    +0.1 to +1.2      +11.1 to +14.7
+resets          -239.9 to -236.2  -249.4 to -245.6  \-                \-
+==============  ================  ================  ================  ================
+
+``shift`` gives the same figures to 0.3 ps, apart from the resets below. The
+least slack of the wrapper is +1.0972 ns (setup at the slow corner,
+``pol1_w_fb_q[2]``) and +0.1574 ns (hold at the fast corner,
+``pol0_pwdata[10]``). Beyond the view's own difference, the losses come from
+the wrapper's wires. An ``e_*`` output drives the wire to its port on top of
+the 10 fF load of the budget, and the longest wire of the channel runs 416.5
+um.
+
+The views fail the comparison at inputs with a large pin capacitance. The
+standalone constraints drive every input from an ``sg13g2_buf_4``. In the view
+that driver sees the pin capacitance as one lumped load, while in the block it
+drives the net's RC tree, whose resistance shields part of the capacitance. At
+``w_fb_i[0]`` (0.2885 pF) the driver takes 111.1 ps in the view and 49.9 ps in
+the block at the fast corner, so the data arrives later through the view, and
+the view reports 40.7 ps more hold slack and 89.9 ps less setup slack.
+Nineteen ``w_*`` inputs and ``scan_in[3:0]`` exceed the limit at the fast
+corner. At the slow corner 24 ``w_*`` inputs and ``scan_in[3:0]`` exceed it,
+by up to 93.0 ps. Until the views are corrected, time hold at these ports from
+the flat netlists, or take 41 ps off the view's hold slack at the fast corner.
+Setup at the same ports is pessimistic and safe.
+
+In ``func`` the views give the resets 236 to 240 ps less slack than the
+block at the slow corner, and 139 to 140 ps less at the fast one. This is on
+the safe side.
+
+Shift-mode timing of the resets from the views is not valid. The views are
+written with ``test_mode`` low, so they have no path through the reset bypass,
+which in ``shift`` takes ``rst_n`` and ``presetn`` straight to the registers'
+asynchronous clears. At the slow corner the flat block gives ``rst_n`` +0.5235
+ns and the view +5.8567 ns, and ``presetn`` +6.2070 ns against +6.8060 ns. The
+target reports these four rows apart, with the block's, the view's and the
+wrapper's slack, and does not judge them. For the resets in scan shift, use
+the bound of ``bislig_dtl_shift.sdc`` instead (``set_max_delay 7.52
+-ignore_clock_latency`` from both reset ports), which sign-off meets inside
+the block. The flat block meets it with +0.5235 ns at the slow corner.
+
+The standalone files give each port budget relative to the clock's edge at the
+port. The arrival at the reference register of the project's constraints is
+added to each budget, the late arrival at the slow corner on ``-max`` rows and
+the early arrival at the fast corner on ``-min`` rows, so the budgets are
+exact for setup at the slow corner and hold at the fast one. The readback
+check compares these two figures. At the other two corners the budgets of
+inputs are pessimistic by the spread of the clock's insertion between the
+corners. At the slow corner the flat block then reads -1.2641 ns of hold slack
+at ``w_ref_valid`` and the wrapper -1.2400 ns, in both modes. Time hold at the
+fast corner.
+
 Software bring-up
 -----------------
 
@@ -798,3 +958,7 @@ The items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here. The SRAM part of the drop rests on the
        kit's scalar power values.
+   * - hold in the timing views
+     - at inputs with a large pin capacitance the views report up to 41 ps
+       more hold slack at the fast corner than the block under the same
+       driving cell, as *Trial integration* shows

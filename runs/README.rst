@@ -123,3 +123,7 @@ record *Pin assignment in the placed contexts*.
 
 The mutants that survive sign-off's mutant check, and the proofs of three of them, are in the
 record *Mutant survivors*.
+
+A wrapper with two copies of the block, laid out, checked and timed from the hand-off views
+alone (``make trial-wrapper``), and the faults that it found in the views, are in the record
+*Trial integration of two copies*.
