@@ -402,6 +402,7 @@ $(HANDOFF_WORK)/parasitics.txt: $(foreach level,$(LEVELS),$(foreach corner,$(HAN
 ARCS_SLEWS = 0.02 1.0
 ARCS_CLOCK_SLEWS = 0.02 1.0
 ARCS_LOADS = 0.010 0.100
+ARCS_DRIVERS = sg13g2_buf_4/X
 ARCS_LIMIT_PS = 5
 ARCS_PARTITION_bislig_dtl = dtl_corr
 ARCS_PARTITION_dtl_corr =
@@ -411,7 +412,7 @@ define arcs_session
 	@echo "arcs: $(2) $(1)$(if $(5), $(notdir $(5))) at the $(3) corner (log in $(basename $@).log)"
 	@ARCS_SIDE=$(1) ARCS_LEVEL=$(2) ARCS_PARTITION=$(ARCS_PARTITION_$(2)) ARCS_CORNER=$(3) ARCS_HANDOFF=$(4) ARCS_VIEW=$(5) \
 		ARCS_LIBS="$(HANDOFF_LIBS_$(3))" ARCS_SDC=constraints/$(2).sdc ARCS_SLEWS="$(ARCS_SLEWS)" \
-		ARCS_CLOCK_SLEWS="$(ARCS_CLOCK_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" ARCS_WORK=$(@D) ARCS_OUT=$@ \
+		ARCS_CLOCK_SLEWS="$(ARCS_CLOCK_SLEWS)" ARCS_LOADS="$(ARCS_LOADS)" ARCS_DRIVERS="$(ARCS_DRIVERS)" ARCS_WORK=$(@D) ARCS_OUT=$@ \
 		$(PNR) $(PNR_FLAGS) flow/scripts/handoff_arcs.tcl > $(basename $@).log 2>&1 \
 		|| { tail -20 $(basename $@).log; rm -f $@; exit 1; }
 endef
@@ -425,7 +426,7 @@ endef
 HANDOFF_BOUNDS = $(HANDOFF_WORK)/bounds
 
 $(HANDOFF_BOUNDS)/arcs.sum: FORCE
-	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS))
+	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS) / $(ARCS_DRIVERS))
 
 define handoff_liberty
 $(HANDOFF_WORK)/$(1)_$(3).model.lib: $(addprefix $(HANDOFF)/,$(1).v $(1)_$(3).spef $(if $(2),$(2).v $(2)_$(3).spef)) constraints/$(1).sdc \
@@ -467,7 +468,7 @@ ARCS_DIR = $(HANDOFF_WORK)/arcs
 ARCS_PASSES = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(ARCS_DIR)/$(level)_$(corner).pass))
 
 $(ARCS_DIR)/arcs.sum: FORCE
-	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS) / $(ARCS_HANDOFF))
+	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS) / $(ARCS_DRIVERS) / $(ARCS_HANDOFF))
 
 # Arguments: level, corner
 define arcs_rules
@@ -709,16 +710,29 @@ $(TRIAL)/bislig_pair.gds: $(TRIAL)/bislig_pair.def $(TRIAL_VIEWS)/bislig_dtl.gds
 
 # Kit's main DRC rules on the merged GDS
 # The kit's runner gives every one of its parallel decks the density thread count, so that
-# count stays at 1 and the decks alone use the cores.
-$(TRIAL)/drc.pass: $(TRIAL)/bislig_pair.gds scripts/trial_wrapper.py
-	@rm -rf $@ $(TRIAL)/drc
+# count stays at 1 and the decks alone use the cores. It exits 1 when it finds a marker.
+$(TRIAL)/drc/status: $(TRIAL)/bislig_pair.gds
+	@rm -rf $(@D)
 	@echo "trial-wrapper: DRC of the merged GDS on $(TRIAL_THREADS) cores (log in $(TRIAL)/drc.log)"
 	@start=$$(date +%s); \
 	timeout $(TRIAL_DRC_WALL_S) $(PYTHON_EXE) $(TRIAL_DRC) --path=$(CURDIR)/$< --topcell=bislig_pair \
-		--run_dir=$(CURDIR)/$(TRIAL)/drc --mp=$(TRIAL_THREADS) --density_thr=1 \
+		--run_dir=$(CURDIR)/$(@D) --mp=$(TRIAL_THREADS) --density_thr=1 \
 		--disable_extra_rules > $(TRIAL)/drc.log 2>&1; \
 	status=$$?; echo "trial-wrapper: DRC ended with status $$status after $$(( $$(date +%s) - start )) s"; \
-	python3 scripts/trial_wrapper.py drc $(TRIAL)/drc $(TRIAL)/drc.rst --status $$status
+	echo $$status > $@
+
+# Judge the markers
+# The kit's coefficient SRAM has Metal1 pins off the 5 nm grid in its own layout, and sign-off
+# takes the kit's macros as black boxes, so markers inside them are listed and not counted. The
+# wrapper adds no fill of its own, so the die's global Activ density (AFil.g) is listed and not
+# counted either. The block's own density is judged by sign-off.
+TRIAL_DRC_KIT_CELLS = RM_IHPSG13_.*
+TRIAL_DRC_UNCOUNTED_RULES = AFil.g
+
+$(TRIAL)/drc.pass: $(TRIAL)/drc/status scripts/trial_wrapper.py
+	@rm -f $@
+	@python3 scripts/trial_wrapper.py drc $(TRIAL)/drc $(TRIAL)/drc.rst --status $$(cat $<) \
+		$(addprefix --uncounted-cell ,$(TRIAL_DRC_KIT_CELLS)) $(addprefix --uncounted-rule ,$(TRIAL_DRC_UNCOUNTED_RULES))
 	@touch $@
 
 # Wrapper constraints from the block's standalone constraints

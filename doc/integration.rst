@@ -557,11 +557,15 @@ The timer's own model is not handed off as written. Where the constraints bound
 an input with ``set_max_delay -ignore_clock_latency`` (``rst_n``, ``presetn``
 and ``scan_en`` into the ``pclk`` registers), the model counts the clock's
 insertion into the arc, which the block does not, and on inputs with long wires
-its tables under-count a slow input edge. Both the model and the flat block are
-therefore timed at every data pin over input slews of 0.02 and 1.0 ns, clock
-slews of 0.02 and 1.0 ns and output loads of 0.01 and 0.1 pF, and each setup,
-recovery, hold and removal arc of the model that promises more slack than the
-block anywhere in that sweep is lengthened by the largest difference. The
+its tables under-count a slow input edge. A cell that drives an input with a
+long wire also sees the view's pin capacitance as one lumped load, where the
+block's wire resistance shields part of it, so the data arrives later through
+the view and its hold slack looks larger. Both the model and the flat block are
+therefore timed at every data pin over input slews of 0.02 and 1.0 ns, with
+the inputs driven by the standalone constraints' ``sg13g2_buf_4`` as well,
+clock slews of 0.02 and 1.0 ns and output loads of 0.01 and 0.1 pF, and each
+setup, recovery, hold and removal arc of the model that promises more slack
+than the block anywhere in that sweep is lengthened by the largest difference. The
 largest corrections at the slow corner are 3.10 ns on ``rst_n`` to ``clk``,
 0.51 ns on ``rst_n``, ``presetn`` and ``scan_en`` to ``pclk``, 74 ps on
 ``w_fb_i[0]`` at the top, and 8.3 ps on ``rd_addr[3]`` of the partition.
@@ -759,9 +763,10 @@ Trial integration
 copies of the block, from the files in ``build/handoff`` and the kit alone,
 and ``make signoff`` runs it after ``make handoff``. You can read its scripts
 in ``flow/wrapper`` as a worked example of the steps that your own floorplan
-takes. The target fails when a step fails, when the DRC finds a marker, when
-a view promises more slack than the flat block, and when a port of the
-wrapper has negative slack on the side that its budget holds exactly.
+takes. The target fails when a step fails, when the DRC finds a marker that
+it counts, when a view promises more slack than the flat block, and when a
+port of the wrapper has negative slack on the side that its budget holds
+exactly.
 
 The copies ``u_pol0`` and ``u_pol1`` stand side by side in R0:
 
@@ -802,8 +807,10 @@ step         pass condition
 layout       no violation after detailed routing, both supplies connected
 GDS          every one of the abstract's 286 pin shapes is drawn in the
              hand-off GDS, and the merged file has one top cell
-DRC          no marker from the kit's main rules (``run_drc.py`` without the
-             extra rules) on the merged GDS of the whole die
+DRC          no counted marker from the kit's main rules (``run_drc.py``
+             without the extra rules) on the merged GDS of the whole die.
+             Markers inside the kit's macros and the die's global Activ
+             density (AFil.g) are listed and not counted
 views        at every timed port, in both modes and at both corners, the
              view's setup and hold slack at the budget's own load is at most
              5 ps above the flat block's, the resets in ``shift`` apart
@@ -819,7 +826,9 @@ Your chip must therefore carry Activ fill outside the blocks, at least 5.7% of
 that area on this die. The coefficient SRAM
 (``RM_IHPSG13_1P_256x48_c2_bm_bist``) gives 768 markers of
 ``metal1_pin_Offgrid``, from 192 Metal1 pin polygons off the 5 nm grid in the
-kit's own GDS of the macro, and your DRC will show them as well.
+kit's own GDS of the macro, and your DRC will show them as well. The target
+lists both and does not count them: sign-off also takes the kit's macros as
+black boxes, and the wrapper's fill is the chip's concern, not the block's.
 
 The timing reads the Liberty views and the standalone constraints copied onto
 each copy's ports. Every port is timed three times under the same
@@ -869,8 +878,8 @@ the wrapper's wires. An ``e_*`` output drives the wire to its port on top of
 the 10 fF load of the budget, and the longest wire of the channel runs 416.5
 um.
 
-The views fail the comparison at inputs with a large pin capacitance. The
-standalone constraints drive every input from an ``sg13g2_buf_4``. In the view
+The views of commit 2db232b failed the comparison at inputs with a large pin
+capacitance. The standalone constraints drive every input from an ``sg13g2_buf_4``. In the view
 that driver sees the pin capacitance as one lumped load, while in the block it
 drives the net's RC tree, whose resistance shields part of the capacitance. At
 ``w_fb_i[0]`` (0.2885 pF) the driver takes 111.1 ps in the view and 49.9 ps in
@@ -878,9 +887,12 @@ the block at the fast corner, so the data arrives later through the view, and
 the view reports 40.7 ps more hold slack and 89.9 ps less setup slack.
 Nineteen ``w_*`` inputs and ``scan_in[3:0]`` exceed the limit at the fast
 corner. At the slow corner 24 ``w_*`` inputs and ``scan_in[3:0]`` exceed it,
-by up to 93.0 ps. Until the views are corrected, time hold at these ports from
-the flat netlists, or take 41 ps off the view's hold slack at the fast corner.
-Setup at the same ports is pessimistic and safe.
+by up to 93.0 ps. The views are now corrected for it: the arc comparison of
+*Timing views* drives the inputs from the same ``sg13g2_buf_4``, and the
+generator lengthens each hold arc by the difference, up to 46 ps at the fast
+corner and 100 ps at the slow one at ``w_fb_i[0]``. With the corrected views
+every ``w_*`` input reads 1.2 to 2.9 ps less hold slack through the view than
+in the block. Setup at the same ports is pessimistic and safe.
 
 In ``func`` the views give the resets 236 to 240 ps less slack than the
 block at the slow corner, and 139 to 140 ps less at the fast one. This is on

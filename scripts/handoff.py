@@ -2,6 +2,7 @@
 # Hand-off checks
 
 import argparse
+import re
 import hashlib
 import shutil
 import subprocess
@@ -141,7 +142,10 @@ def compare_arcs(args):
         slew, clock_slew, load, pin, edge, delay, clock = key
         kind = TYPES[check]
         where = f"{pin} {edge} from {clock}" if block_pins[pin] == "out" else f"{pin} {edge} to {clock}"
-        stimulus = f"{slew}/{clock_slew} ns, {load} pF"
+        if re.fullmatch(r"[0-9.]+", slew):
+            stimulus = f"{slew}/{clock_slew} ns, {load} pF"
+        else:
+            stimulus = f"{slew} driving/{clock_slew} ns, {load} pF"
         if key not in view:
             problems.append(f"{kind} of {where} at {stimulus} has no arc in the view")
             continue

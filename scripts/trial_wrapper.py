@@ -349,27 +349,42 @@ def check_drc(args):
     if not reports:
         fail(f"{folder} holds no DRC report")
 
-    # Count the markers of every rule
+    # Count the markers of every rule, apart from those that the trial does not judge
+    # Markers inside a kit macro's own cell are listed and not counted, because sign-off also
+    # takes the kit's macros as black boxes. So are the rules given as uncounted, with the reason
+    # that the make file gives for them.
     counts = {}
+    uncounted = {}
     for report in reports:
         root = tree.parse(report).getroot()
         for category in root.find("categories").iter("category"):
-            counts.setdefault(category.findtext("name"), 0)
+            counts.setdefault(category.findtext("name").strip("'"), 0)
         for item in root.find("items").iter("item"):
             rule = item.findtext("category").strip("'")
-            counts[rule] = counts.get(rule, 0) + 1
+            cell = item.findtext("cell") or ""
+            if any(re.fullmatch(pattern, cell) for pattern in args.uncounted_cell):
+                uncounted[(rule, f"inside {cell}")] = uncounted.get((rule, f"inside {cell}"), 0) + 1
+            elif rule in args.uncounted_rule:
+                uncounted[(rule, "rule not judged")] = uncounted.get((rule, "rule not judged"), 0) + 1
+            else:
+                counts[rule] = counts.get(rule, 0) + 1
     broken = {rule: count for rule, count in counts.items() if count}
+    total = sum(broken.values()) + sum(uncounted.values())
     with open(args.out, "w") as summary:
-        summary.write(f"{len(logs)} decks, {len(counts)} rules, {sum(broken.values())} markers\n")
+        summary.write(f"{len(logs)} decks, {len(counts)} rules, {total} markers, {sum(uncounted.values())} of them not counted\n")
         for rule, count in sorted(counts.items()):
             summary.write(f"{rule}\t{count}\n")
-    say(f"DRC: {len(logs)} decks, {len(counts)} rules, {sum(broken.values())} markers")
+        for (rule, where), count in sorted(uncounted.items()):
+            summary.write(f"{rule}\t{count}\tnot counted, {where}\n")
+    say(f"DRC: {len(logs)} decks, {len(counts)} rules, {total} markers")
+    for (rule, where), count in sorted(uncounted.items()):
+        say(f"DRC: {rule}: {count} markers, not counted ({where})")
     for rule, count in sorted(broken.items()):
         say(f"DRC: {rule}: {count} markers")
     if broken:
         fail(f"DRC found markers on {len(broken)} rules")
-    if args.status != 0:
-        fail(f"the DRC run ended with status {args.status}, see {folder}")
+    if args.status not in (0, 1) or (args.status == 1) != (total > 0):
+        fail(f"the DRC run ended with status {args.status} and {total} markers, see {folder}")
 
 
 def main():
@@ -410,6 +425,8 @@ def main():
     drc.add_argument("folder")
     drc.add_argument("out")
     drc.add_argument("--status", type=int, required=True)
+    drc.add_argument("--uncounted-cell", action="append", default=[], help="cell whose own markers are listed only")
+    drc.add_argument("--uncounted-rule", action="append", default=[], help="rule whose markers are listed only")
     drc.set_defaults(run=check_drc)
 
     args = parser.parse_args()

@@ -57,6 +57,11 @@ if { $side == "block" } {
   set view [expr {[info exists ::env(ARCS_VIEW)] && $::env(ARCS_VIEW) != "" ? $::env(ARCS_VIEW) : "$folder/${level}_$corner.lib"}]
   read_liberty [need $view]
 
+  # Read the cell libraries too, for the driving cells
+  foreach lib $::env(ARCS_LIBS) {
+    read_liberty [need $lib]
+  }
+
   # Take the shell's ports from the level's netlist, so that the constraints find the same ports
   set file [open [need $folder/$level.v]]
   set text [read $file]
@@ -142,10 +147,25 @@ proc port_rows {table stimulus port direction} {
   }
 }
 
-# Sweep the stimulus over every data port
+# Time every data port under one stimulus
+proc sweep {table stimulus} {
+  global data_inputs outputs
+  set start [clock milliseconds]
+  foreach port [concat $data_inputs $outputs] {
+    set begin [clock milliseconds]
+    port_rows $table $stimulus $port [expr {$port in $outputs ? "out" : "in"}]
+    if { [clock milliseconds] - $begin > 5000 } {
+      say "$port took [format %.1f [expr {([clock milliseconds] - $begin) / 1000.0}]] s"
+    }
+  }
+  say "timed [join $stimulus /] in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
+}
+
+# Sweep input slews, clock slews and output loads over every data port
 set slews $::env(ARCS_SLEWS)
 set clock_slews $::env(ARCS_CLOCK_SLEWS)
 set loads $::env(ARCS_LOADS)
+set drivers [expr {[info exists ::env(ARCS_DRIVERS)] ? $::env(ARCS_DRIVERS) : ""}]
 set table [open $::env(ARCS_OUT).part w]
 puts $table [join {slew_ns clock_slew_ns load_pf pin direction edge delay clock check slack_ns} "\t"]
 foreach load $loads {
@@ -153,19 +173,28 @@ foreach load $loads {
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew [get_ports $clock_ports]
     foreach slew $slews {
-      set start [clock milliseconds]
       if { [llength $data_inputs] } {
         set_input_transition $slew [get_ports $data_inputs]
       }
-      set stimulus [list $slew $clock_slew $load]
-      foreach port [concat $data_inputs $outputs] {
-        set begin [clock milliseconds]
-        port_rows $table $stimulus $port [expr {$port in $outputs ? "out" : "in"}]
-        if { [clock milliseconds] - $begin > 5000 } {
-          say "$port took [format %.1f [expr {([clock milliseconds] - $begin) / 1000.0}]] s"
-        }
-      }
-      say "timed slew $slew ns, clock slew $clock_slew ns, load $load pF in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s"
+      sweep $table [list $slew $clock_slew $load]
+    }
+  }
+}
+
+# Drive the data inputs from cells as well
+# A cell that drives a view's lumped pin capacitance is slower than one that drives the block's
+# wire, which shields part of it, so a view can promise hold slack that the block lacks. The
+# drivers come last, since a later input transition would not replace them.
+foreach driver $drivers {
+  lassign [split $driver /] cell pin
+  if { [llength $data_inputs] } {
+    set_driving_cell -lib_cell $cell -pin $pin [get_ports $data_inputs]
+  }
+  foreach load $loads {
+    set_load $load [get_ports $outputs]
+    foreach clock_slew $clock_slews {
+      set_input_transition $clock_slew [get_ports $clock_ports]
+      sweep $table [list $cell $clock_slew $load]
     }
   }
 }
