@@ -517,13 +517,13 @@ max and min rule files to its nominal one, and their capacitance lies at least
 resistances of the technology LEF. The ``Parasitics`` part of ``MANIFEST``
 gives the rules and factors behind each file.
 
-======  ==============================  ===========  =========  ==========
-corner  rules                           capacitance  fringe     resistance
-======  ==============================  ===========  =========  ==========
+======  ==============================  ===========  ==========  ==========
+corner  rules                           coupling     fringe      resistance
+======  ==============================  ===========  ==========  ==========
 slow    calibrated, scaled to max       x1.12        x1.12-1.16  x1.17-1.36
-typ     calibrated                      x1           x1         x1
+typ     calibrated                      x1           x1          x1
 fast    calibrated, scaled to min       x0.87-0.88   x0.85-0.88  x0.64-0.83
-======  ==============================  ===========  =========  ==========
+======  ==============================  ===========  ==========  ==========
 
 The kit's own max, nominal and min rule files are not used as they stand. On
 these layouts they give 2.3 to 2.8 times the capacitance of the calibrated
@@ -568,7 +568,8 @@ setup, recovery, hold and removal arc of the model that promises more slack
 than the block anywhere in that sweep is lengthened by the largest difference. The
 largest corrections at the slow corner are 3.10 ns on ``rst_n`` to ``clk``,
 0.51 ns on ``rst_n``, ``presetn`` and ``scan_en`` to ``pclk``, 74 ps on
-``w_fb_i[0]`` at the top, and 8.3 ps on ``rd_addr[3]`` of the partition.
+``w_fb_i[0]`` at the top, and 8.3 ps on ``rd_addr[3]`` of the partition, and
+on hold 100 ps at ``w_fb_i[0]`` and 13.8 ps at ``rd_addr[2]``.
 
 ``make handoff`` then compares every arc of each corrected view with the flat
 block over the same sweep, in fresh sessions, and fails if any arc is more than
@@ -581,14 +582,14 @@ less the block's:
 level       corner  setup  recovery  hold   removal   late    early
 ==========  ======  =====  ========  =====  ========  ======  =====
 top         slow    +0.1   +0.0      +0.0   \-        +1.8    -0.1
-top         typ     +0.1   +0.0      +0.1   \-        +2.2    -0.0
-top         fast    +0.1   -0.0      +0.1   \-        +1.9    +0.0
+top         typ     +0.1   +0.0      +0.0   \-        +2.2    -0.0
+top         fast    +0.1   -0.0      +0.0   \-        +1.9    +0.0
 partition   slow    +0.1   +0.0      +0.0   +0.0      +0.5    -0.2
-partition   typ     +0.1   +0.0      +0.0   -0.0      +0.1    -0.1
+partition   typ     +0.1   +0.0      +0.0   +0.0      +0.1    -0.1
 partition   fast    +0.1   -0.0      +0.0   -0.0      +0.2    +0.0
 ==========  ======  =====  ========  =====  ========  ======  =====
 
-All figures are in ps, over 7,176 arcs at 232 pins of the top and 2,096 arcs
+All figures are in ps, over 10,764 arcs at 232 pins of the top and 3,144 arcs
 at 66 pins of the partition, at each corner. ``late`` and ``early`` are the
 clock-to-output times. Seven inputs of the top are timed on neither side
 (``paddr[1:0]``, ``penable``, ``pprot[2:0]`` and ``test_mode``), since the RTL

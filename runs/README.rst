@@ -40,7 +40,7 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
 15   bislig_dtl  d9bbc33   GDS         0 (+0.50)  0    +0.10      0         0    5,226,457  Fill and density
 16   bislig_dtl  72b1829   GDS         0 (+0.41)  0    +0.10      0         0    5,226,527  Release 1.0
 17   bislig_dtl  8a2cd46   GDS         0 (+0.41)  0    +0.10      0         0    5,226,232  Reset bypass ECO at
-                                                                                           the top
+                                                                                            the top
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve

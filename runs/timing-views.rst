@@ -1,7 +1,7 @@
 Timing views without optimism
 =============================
 
-Sources: commit 2db232b, on the layouts of the partition's run 14 (``final.gds`` a13eaf63943e)
+Sources: commit 2db232b, and c8e5ba2 for the driving cell (see below), on the layouts of the partition's run 14 (``final.gds`` a13eaf63943e)
 and the top after its scripted ECO (``final.gds`` 2611002ec68f), with the per-corner parasitics
 of the record *Parasitics at each corner*. Release 1.0's views were rebuilt from commit 72b1829
 by ``make arcs-release-1.0``, which laid out both levels again in a clone in three minutes and
@@ -10,7 +10,8 @@ gave the release's checksums (a13eaf63943e and a3154d1323ac).
 Every view is now compared with its flat level arc by arc. ``flow/scripts/handoff_arcs.tcl``
 times each data pin of the flat level, and of one copy of the view in a shell with the same
 ports, for each clock, data edge and check, at input slews of 0.02 and 1.0 ns, clock slews of
-0.02 and 1.0 ns and output loads of 0.01 and 0.1 pF. ``scripts/handoff.py arcs`` compares the two
+0.02 and 1.0 ns and output loads of 0.01 and 0.1 pF. From c8e5ba2 on, the data inputs are also
+driven by ``sg13g2_buf_4``, the driving cell of the standalone constraints. ``scripts/handoff.py arcs`` compares the two
 tables and fails on an arc more than 5 ps optimistic, on an arc timed on one side only and on a
 row that it cannot read. Its small case (``make arcs-test``, in CI) passes on a one-register
 block's own view and fails on three spoiled ones.
@@ -57,22 +58,32 @@ sweeps time different arcs, or if an optimistic check has no arc in the model to
 were seen once, on a block table cut to 200 rows and on a model with the setup arcs of
 ``scan_en`` removed.
 
-==========  ======  =================  ============================================
-level       corner  arcs lengthened    largest
-==========  ======  =================  ============================================
-top         slow    447                3101.6 ps, ``rst_n`` rise to ``clk``
-top         typ     266                1949.2 ps, ``rst_n`` rise to ``clk``
-top         fast    251                1306.9 ps, ``rst_n`` rise to ``clk``
-partition   slow    100                8.3 ps, ``rd_addr[3]`` fall
-partition   typ     101                6.0 ps, ``rd_addr[3]`` rise
-partition   fast    100                4.6 ps, ``rd_addr[2]`` rise
-==========  ======  =================  ============================================
+==========  ======  ===============  ======================================  ================================
+level       corner  arcs lengthened  largest setup or recovery                largest hold or removal
+==========  ======  ===============  ======================================  ================================
+top         slow    447              3101.6 ps, ``rst_n`` rise to ``clk``    100.3 ps, ``w_fb_i[0]``
+top         typ     445              1949.2 ps, ``rst_n`` rise to ``clk``    71.1 ps, ``w_fb_i[0]``
+top         fast    449              1306.9 ps, ``rst_n`` rise to ``clk``    46.2 ps, ``w_fb_i[0]``
+partition   slow    100              8.3 ps, ``rd_addr[3]`` fall             13.8 ps, ``rd_addr[2]``
+partition   typ     101              6.0 ps, ``rd_addr[3]`` rise             9.8 ps, ``rd_addr[2]``
+partition   fast    100              4.6 ps, ``rd_addr[2]`` rise             7.7 ps, ``rd_addr[2]``
+==========  ======  ===============  ======================================  ================================
+
+The hold column comes from the driving cell. On 2db232b, without it, the largest hold
+correction was 1.0 ps, and the trial integration (record *Trial integration of two copies*)
+then found the top's views up to 93.0 ps optimistic in hold at the slow corner and 40.7 ps at
+the fast one, at inputs with long wires such as ``w_fb_i[0]`` (0.2885 pF). A driving cell sees
+the view's pin capacitance as one lumped load and takes 111.1 ps there at the fast corner,
+against 49.9 ps into the block's wire, whose resistance shields part of it. The data then
+arrives later through the view, and its hold slack looks larger. With the driving cell in the
+sweep, the generator lengthens those hold arcs by the difference.
 
 Result
 ------
 
-All six views pass (``build/handoff/work/arcs/*.rst``). Worst optimism in ps, as the view's slack
-less the block's:
+All six views of c8e5ba2 pass (``build/handoff/work/arcs/*.rst`` of ``make handoff`` in the
+working checkout, with the sources of c8e5ba2). Worst optimism in ps, as the view's slack less
+the block's:
 
 ==========  ======  =====  ========  =====  ========  ===========  ============
 level       corner  setup  recovery  hold   removal   clock to     clock to
@@ -80,21 +91,24 @@ level       corner  setup  recovery  hold   removal   clock to     clock to
                                                       late         early
 ==========  ======  =====  ========  =====  ========  ===========  ============
 top         slow    +0.1   +0.0      +0.0   \-        +1.8         -0.1
-top         typ     +0.1   +0.0      +0.1   \-        +2.2         -0.0
-top         fast    +0.1   -0.0      +0.1   \-        +1.9         +0.0
+top         typ     +0.1   +0.0      +0.0   \-        +2.2         -0.0
+top         fast    +0.1   -0.0      +0.0   \-        +1.9         +0.0
 partition   slow    +0.1   +0.0      +0.0   +0.0      +0.5         -0.2
-partition   typ     +0.1   +0.0      +0.0   -0.0      +0.1         -0.1
+partition   typ     +0.1   +0.0      +0.0   +0.0      +0.1         -0.1
 partition   fast    +0.1   -0.0      +0.0   -0.0      +0.2         +0.0
 ==========  ======  =====  ========  =====  ========  ===========  ============
 
-Each top view compares 7,176 arcs at 232 pins and each partition view 2,096 arcs at 66 pins.
+Each top view compares 10,764 arcs at 232 pins and each partition view 3,144 arcs at 66 pins.
+The worst hold rows are now at the driving cell, where the view is within 0.1 ps of the block.
 ``paddr[1:0]``, ``penable``, ``pprot[2:0]`` and ``test_mode`` are untimed on both sides.
 
 Not checked
 -----------
 
-The sweep covers the corners of the slew and load ranges and no point inside them, and the
-correction is exact only there. The views describe ``func``: with ``test_mode`` high the resets
+The sweep covers the corners of the slew and load ranges and one driving cell, and no point
+inside them, and the correction is exact only there. A weaker driving cell than
+``sg13g2_buf_4`` would see more of the lumped capacitance and could find hold optimism at the
+long-wire inputs again. The views describe ``func``: with ``test_mode`` high the resets
 reach the registers through the bypass, which the views do not model, and the integration notes
 say so. The lengthened arcs are pessimistic at the other points of their tables, by up to the
 full correction.
