@@ -973,13 +973,19 @@ The items below remain open for integration.
    * - item
      - effect on integration
    * - scan
-     - the chains are stitched, timed and simulated, but no test patterns
-       exist
+     - the chains are stitched, timed, simulated and described in
+       ``bislig_dtl_scan.def``, but no test patterns and no fault coverage
+       exist, because no ATPG tool is installed on the project's machine
    * - IR drop
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here. The SRAM part of the drop rests on the
        kit's scalar power values.
    * - hold in the timing views
-     - at inputs with a large pin capacitance the views report up to 41 ps
-       more hold slack at the fast corner than the block under the same
-       driving cell, as *Trial integration* shows
+     - the views' hold arcs are corrected for an ``sg13g2_buf_4`` driving
+       each input. A weaker driver at an input with a long wire, such as
+       ``w_fb_i[0]``, can see more of the view's lumped pin capacitance, so
+       time hold there from the flat netlists if you drive it more weakly
+   * - timing views in scan shift
+     - the views describe the functional mode and do not model the reset
+       bypass, so time ``rst_n`` and ``presetn`` in shift with the bound of
+       ``bislig_dtl_shift.sdc``
