@@ -438,12 +438,12 @@ results folder) and the top's merged GDS. It takes about a minute, and
 ``make signoff`` runs it last, after the layouts have been rebuilt and signed
 off. The views are built and never committed. ``build/handoff/MANIFEST`` lists
 every file with its size and SHA-256 checksum, under the commit that built it.
-The figures below come from the views of release 1.0, which its ``make
-signoff`` built from runs 14 and 16 and listed in 21 files under commit
-72b1829. The manifest marks that commit as having uncommitted changes, which
+The figures below come from the views of release 1.1, which its ``make
+signoff`` built from runs 14 and 17 and listed in 23 files under commit
+c8e5ba2. The manifest marks that commit as having uncommitted changes, which
 are the rows that sign-off's ``--record`` wrote to ``runs/signoff.csv`` in the
-same clone. The GDS is the top's ``final.gds`` (SHA-256 a3154d1323ac). The
-views of the layouts before the fill (runs 5 and 13) are recorded in
+same clone. The GDS is the top's ``final.gds`` (SHA-256 2611002ec68f). The
+views of release 1.0 and of the layouts before the fill are recorded in
 *Hand-off views* under ``runs/``.
 
 .. list-table::
@@ -462,7 +462,8 @@ views of the layouts before the fill (runs 5 and 13) are recorded in
      - the top's final database
    * - timing
      - ``bislig_dtl_slow.lib``, ``bislig_dtl_typ.lib``, ``bislig_dtl_fast.lib``
-     - the flat top, from the netlists and parasitics below
+     - the flat top, from the netlists and parasitics below, corrected
+       against it (*Timing views*)
    * - netlists
      - ``bislig_dtl.v``, ``dtl_corr.v``, and ``bislig_dtl.pg.v``,
        ``dtl_corr.pg.v`` with supply pins
@@ -470,14 +471,19 @@ views of the layouts before the fill (runs 5 and 13) are recorded in
    * - parasitics
      - ``bislig_dtl_CORNER.spef``, ``dtl_corr_CORNER.spef`` for ``slow``,
        ``typ`` and ``fast``
-     - the flow's extraction of each final database
+     - an extraction of each final database at each corner
    * - constraints
      - ``bislig_dtl_func.sdc``, ``bislig_dtl_shift.sdc``
      - ``constraints/bislig_dtl.sdc``, written out by the timer
+   * - scan
+     - ``bislig_dtl_scan.def``, ``bislig_dtl_scan.txt``
+     - the stitch records, confirmed in the routed netlists (*Scan
+       description*)
    * - partition
      - ``dtl_corr.lef``, ``dtl_corr_slow.lib``, ``dtl_corr_typ.lib``,
        ``dtl_corr_fast.lib``
-     - copies of ``build/dtl_corr/views`` (``make views``)
+     - the abstract of ``build/dtl_corr/views``, and the partition's own
+       timing views, written and corrected as the top's
 
 The target fails when a session fails, when a view is missing or empty, and
 when a check below does not pass. Set ``PNR_THREADS`` on the make line to
@@ -819,7 +825,7 @@ wrapper      no negative setup slack at the slow corner and no negative
              hold slack at the fast corner at any port, in both modes
 ===========  ===============================================================
 
-On the views of commit 2db232b the DRC of the whole die takes 45 minutes on
+On the views of release 1.1 the DRC of the whole die takes 46 minutes on
 four threads and finds markers on two rules. AFil.g fails because the wrapper
 draws no fill. The blocks carry 38.9% Activ over their own area, and with no
 fill outside them the die reaches 34.32% against the kit's minimum of 35%.
@@ -855,25 +861,25 @@ are held by case analysis, and the resets have no hold check. These ports are
 untimed in all three, and every other port is compared, 224 for setup and 222
 for hold in each copy.
 
-On the views of commit 2db232b the ranges in ``func``, as view less block and
+On the views of release 1.1 the ranges in ``func``, as view less block and
 wrapper less block, are (ps):
 
 ==============  ================  ================  ================  ================
 ports           view, setup slow  wrapper, setup    view, hold fast   wrapper, hold
                                   slow                                fast
 ==============  ================  ================  ================  ================
-``w_*``         -182.1 to -1.1    -255.8 to -1.7    -0.5 to +40.7     -1.3 to +66.1
+``w_*``         -182.1 to -1.1    -255.8 to -1.7    -1.2              -2.0 to +32.7
 ``e_*``         -9.3 to -2.4      -220.5 to -24.8   -0.4 to +0.9      +10.2 to +74.2
-APB inputs      -4.1 to +2.6      -3.7 to +3.1      -1.7 to +0.4      -3.2 to -0.8
+APB inputs      -4.1 to +2.6      -3.7 to +3.1      -1.9 to -1.8      -3.3 to -2.9
 APB outputs     -3.8 to -3.3      -47.6 to -46.7    +1.4              +16.2 to +16.6
-``scan_in``     -30.5 to +2.4     -30.4 to +1.2     -1.6 to +9.4      -2.9 to +8.6
+``scan_in``     -30.5 to +2.4     -30.4 to +1.2     -1.8 to -1.2      -3.2 to -1.4
 ``scan_out``    -7.0 to -3.2      -47.6 to -31.8    +0.1 to +1.2      +11.1 to +14.7
 resets          -239.9 to -236.2  -249.4 to -245.6  \-                \-
 ==============  ================  ================  ================  ================
 
 ``shift`` gives the same figures to 0.3 ps, apart from the resets below. The
 least slack of the wrapper is +1.0972 ns (setup at the slow corner,
-``pol1_w_fb_q[2]``) and +0.1574 ns (hold at the fast corner,
+``pol1_w_fb_q[2]``) and +0.1567 ns (hold at the fast corner,
 ``pol0_pwdata[10]``). Beyond the view's own difference, the losses come from
 the wrapper's wires. An ``e_*`` output drives the wire to its port on top of
 the 10 fF load of the budget, and the longest wire of the channel runs 416.5

@@ -85,6 +85,10 @@ S23  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
 S24  bislig_dtl  run 16  whole, ``--release``       +0.40925    +0.071097  PASS
 S25  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
 S26  bislig_dtl  run 17  whole, ``make signoff``    +0.40925    +0.071097  PASS
+S27  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
+S28  bislig_dtl  run 17  whole, ``make signoff``    +0.40925    +0.071097  PASS
+S29  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
+S30  bislig_dtl  run 17  whole, ``--release``       +0.40925    +0.071097  PASS
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -120,6 +124,10 @@ worst setup and hold slack of S22 in ``func``: the ECO changed only the reset's 
 worst slack in ``shift`` at the slow corner is +0.8686 ns in S26. The top's DRC took 1,289 s
 and the partition's 856 s. The record *Reset bypass ECO at the top* gives the cause.
 
+S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
+clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own
+``--out``. The record *Release 1.1* gives the figures.
+
 S12 to S15 come from two runs of ``make signoff``, each in a fresh clone with an empty build
 folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5 and 13 byte for
 byte and passed at both levels and in all of the project's own checks. They are in the record
@@ -135,6 +143,12 @@ record *Pin assignment in the placed contexts*.
 
 The mutants that survive sign-off's mutant check, and the proofs of six of them, are in the
 record *Mutant survivors*.
+
+The hand-off's parasitics at each corner and their comparison with sign-off's are in the record
+*Parasitics at each corner*, the ECO that this comparison called for in the record *Reset
+bypass ECO at the top*, and the arc comparison and correction of the six timing views in the
+record *Timing views without optimism*. The scan description of the hand-off and its check are
+in the record *Scan description in the hand-off*.
 
 A wrapper with two copies of the block, laid out, checked and timed from the hand-off views
 alone (``make trial-wrapper``), and the faults that it found in the views, are in the record

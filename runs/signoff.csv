@@ -4,7 +4,7 @@ bislig_dtl,bench_lags_per_partition,120
 bislig_dtl,bench_loop_update_cycles,13
 bislig_dtl,bench_ref_latency_cycles,9
 bislig_dtl,bench_sign_products_per_cycle,960
-bislig_dtl,cell_area_um2,366159
+bislig_dtl,cell_area_um2,365863
 bislig_dtl,core_area_um2,6.12361e+06
 bislig_dtl,die_area_um2,6.25941e+06
 bislig_dtl,excepted_endpoints,5968
@@ -15,11 +15,11 @@ bislig_dtl,gap_free_ratio,1
 bislig_dtl,hold_slack_ns,0.071097
 bislig_dtl,max_delays_ns,7.52
 bislig_dtl,period_ns,7.52
-bislig_dtl,power_mw,178.655
+bislig_dtl,power_mw,178.654
 bislig_dtl,setup_slack_ns,0.40925
 bislig_dtl,synth_cells,21012
 bislig_dtl,timed_endpoints,14765
-bislig_dtl,wire_length_um,1.49819e+06
+bislig_dtl,wire_length_um,1.49824e+06
 dtl_corr,bench_fb_latency_cycles,9
 dtl_corr,bench_lags_per_partition,120
 dtl_corr,bench_loop_update_cycles,13

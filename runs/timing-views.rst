@@ -34,7 +34,10 @@ typ       +346.2, ``scan_en`` pclk    +1870.3, ``rst_n`` clk           236
 fast      +250.6, ``scan_en`` pclk    +1279.7, ``rst_n`` clk           224
 ========  ==========================  ===============================  ============
 
-The worst arcs are at a clock slew of 1.0 ns. The port group comparison of release 1.0 timed
+The worst arcs are at a clock slew of 1.0 ns. In the release run of 1.1 (record *Release 1.1*),
+with the driving cell in the sweep, the same views fail with 488, 476 and 458 arcs over the limit
+at the slow, typical and fast corners, and their hold arcs are up to 72.9, 64.7 and 50.6 ps
+optimistic at ``w_fb_i[0]``. The port group comparison of release 1.0 timed
 the view at one slew and one load and saw 219 ps on the same pins.
 
 Cause and fix

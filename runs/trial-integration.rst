@@ -152,6 +152,39 @@ by 5.33 ns at the slow corner and ``presetn`` by 0.60 ns. The integrator uses th
 -ignore_clock_latency``), which sign-off meets inside the block, and which the flat block
 meets here with +0.5235 ns at the slow corner.
 
+Release 1.1
+-----------
+
+Commit c8e5ba2 corrected the views for the hold fault above: the arc comparison and the
+generator's sweep now drive every data input from ``sg13g2_buf_4`` as well, and the hold arcs
+at the long-wire inputs are lengthened by up to 46.2 ps at the fast corner and 100.3 ps at the
+slow one (record *Timing views without optimism*). The same commit made the DRC step list
+markers inside the kit's macros and on AFil.g without counting them, for the reasons given
+above, and fail on any other marker or on a run status that disagrees with the report.
+
+The release run's ``make signoff`` ran ``make trial-wrapper`` on its own hand-off, in a fresh
+clone of c8e5ba2 (record *Release 1.1*). Every timing comparison passed::
+
+   trial-wrapper: func slow: no view above the flat block by more than 5 ps, every setup slack of the wrapper positive
+   trial-wrapper: func fast: no view above the flat block by more than 5 ps, every hold slack of the wrapper positive
+   trial-wrapper: shift slow: no view above the flat block by more than 5 ps, every setup slack of the wrapper positive
+   trial-wrapper: shift fast: no view above the flat block by more than 5 ps, every hold slack of the wrapper positive
+
+The ``w_*`` inputs now read 2.9 ps less hold slack through the view than in the block at the
+slow corner and 1.2 ps less at the fast one. The least slacks of the wrapper are +1.0972 ns of
+setup at the slow corner (``pol1_w_fb_q[2]``, as before) and +0.1567 ns of hold at the fast one
+(``pol0_pwdata[10]``, +0.1574 ns before). The resets in ``shift`` read as before. The DRC of the merged GDS
+gave::
+
+   trial-wrapper: DRC ended with status 1 after 2771 s
+   trial-wrapper: DRC: 38 decks, 598 rules, 769 markers
+   trial-wrapper: DRC: AFil.g: 1 markers, not counted (rule not judged)
+   trial-wrapper: DRC: metal1_pin_Offgrid: 768 markers, not counted (inside RM_IHPSG13_1P_256x48_c2_bm_bist)
+   trial-wrapper: PASS, layout, timing and DRC of two copies from the hand-off views
+
+These are the markers of the run on 2db232b, now listed instead of counted. The trial took
+2,771 s of DRC on four threads while other checks of the same ``make signoff`` ran beside it.
+
 Findings of release 1.0's views
 -------------------------------
 
@@ -230,5 +263,6 @@ Unchecked
 LVS of the wrapper, antenna rules at chip level and the kit's extra DRC rules were not run. The
 wrapper draws no fill, so AFil.g fails on the whole die. Its wires are extracted with the
 typical rules at both corners, because the scaled corner rules are not part of the hand-off.
-The Liberty fault above was not fixed, and ``make trial-wrapper`` fails on these views until it
-is, as it does on the two DRC rules.
+On the views of 2db232b, ``make trial-wrapper`` failed on the Liberty fault above and on the
+two DRC rules. From c8e5ba2 on, the views are corrected and the two rules are listed without
+being counted, as described in *Release 1.1*.
