@@ -123,3 +123,7 @@ release 1.0.
 
 Release 1.0 still builds: ``make arcs-release-1.0``, part of the run above, laid out commit
 72b1829 again in a clone and gave its checksums a13eaf63943e and a3154d1323ac.
+
+Continuous integration, ``.ci/run`` with an empty ``HOME`` in a fresh clone, passed on c8e5ba2
+in 443 s and on 83cdb6e, which records these runs, in 413 s. It runs the small cases of the scan
+check and the arc comparison, and none of the checks that need routed layouts.
