@@ -1,9 +1,15 @@
 // Bislig-DTL common sizes
 
+`ifndef DTL_LAGS
+`define DTL_LAGS 120
+`endif
+
 package dtl_pkg;
 
   // correlator size
-  localparam int LAGS = 120;
+  // Lags per partition are a build parameter: a build sets DTL_LAGS (128 for the derivative),
+  // and the released build takes the default of 120. Every width below holds at 128 as well.
+  localparam int LAGS = `DTL_LAGS;
   localparam int PARTITIONS = 4;
   localparam int TOTAL_LAGS = PARTITIONS * LAGS;
   localparam int WORDS = 2 * LAGS;
