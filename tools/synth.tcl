@@ -22,6 +22,12 @@ set options {}
 foreach box $::env(SYNTH_BLACKBOXES) {
     lappend options -blackbox $box
 }
+# Macros of the build, such as its lag count; none for the released build
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend options -define $define
+    }
+}
 read_rtl -top $top {*}$options {*}$::env(SYNTH_FILES)
 link_design $top
 
