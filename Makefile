@@ -3,7 +3,15 @@
 include tools/flow.mk
 
 BUILD = build
-LEVELS = dtl_corr bislig_dtl
+
+# Lags per partition of the build: the released build takes 120, and any other count builds
+# the levels dtl_corr_lN and bislig_dtl_lN in folders of their own, with DTL_LAGS set
+LAGS = 120
+SUFFIX = $(if $(filter 120,$(LAGS)),,_l$(LAGS))
+DEFINES = $(if $(SUFFIX),DTL_LAGS=$(LAGS))
+PART = dtl_corr$(SUFFIX)
+TOP = bislig_dtl$(SUFFIX)
+LEVELS = $(PART) $(TOP)
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS =
