@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="input held at a value, as NAME=VALUE")
     parser.add_argument("--drop", action="append", default=[], help="output that the netlist copy lacks")
     parser.add_argument("--stages", help="folder of the synthesis stages, as hints")
+    parser.add_argument("--define", action="append", default=[], help="macro of the build, as NAME=VALUE")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("files", nargs="+", help="RTL sources in order")
@@ -42,6 +43,7 @@ def main():
     command += [word for lib in args.lib for word in ("--lib", lib)]
     command += [word for box in args.blackbox for word in ("--blackbox", box)]
     command += [word for port in args.drop for word in ("--remove-port", port)]
+    command += [word for define in args.define for word in ("-D", define)]
     command += [str(Path(name).resolve()) for name in args.files]
     with open(out / "ref.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
