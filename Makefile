@@ -12,6 +12,8 @@ DEFINES = $(if $(SUFFIX),DTL_LAGS=$(LAGS))
 PART = dtl_corr$(SUFFIX)
 TOP = bislig_dtl$(SUFFIX)
 LEVELS = $(PART) $(TOP)
+MODULES = dtl_corr bislig_dtl
+module = $(patsubst %$(SUFFIX),%,$(1))
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 SIGNOFF_FLAGS =
@@ -26,11 +28,15 @@ COEF_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
 BANK_VIEWS = $(SRAM)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib
 COEF_VIEWS = $(KIT)/lib/$(COEF_SRAM)_slow_1p08V_125C.lib
 
+# A level's setting kept under its module's name, and its constraints
+setting = $($(1)_$(call module,$(2)))
+sdc = constraints/$(call module,$(1)).sdc
+
 # Sources of a level, in the order of its design file
 json = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))$(2); print(v if isinstance(v, str) else " ".join(v))' designs/$(1).json)
 sources = $(call json,$(1),["files"])
 
-# Partition
+# Partition, with the settings of each level under its module's name
 LIBS_dtl_corr = $(CELL_LIB) $(BANK_VIEWS)
 LEFS_dtl_corr = $(CELL_LEF) $(SRAM)/lef/$(BANK_SRAM).lef
 BOXES_dtl_corr =
@@ -39,7 +45,7 @@ RESETS_dtl_corr = rst_n
 CLOCKS_dtl_corr = clk
 
 # Top, with the partition as a black box that takes its built views once they exist
-PARTITION_VIEWS = $(BUILD)/dtl_corr/views
+PARTITION_VIEWS = $(BUILD)/$(PART)/views
 LIBS_bislig_dtl = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS) $(wildcard $(PARTITION_VIEWS)/dtl_corr_slow.lib)
 LEFS_bislig_dtl = $(CELL_LEF) $(SRAM)/lef/$(BANK_SRAM).lef $(KIT)/lef/$(COEF_SRAM).lef $(wildcard $(PARTITION_VIEWS)/dtl_corr.lef)
 BOXES_bislig_dtl = dtl_corr
@@ -50,6 +56,7 @@ CLOCKS_bislig_dtl = clk pclk
 .PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+.PHONY: signoff-build $(addprefix signoff-l,120 128)
 .PHONY: check-scan check-scan-swapped check-scan-fixture
 .PHONY: final views handoff handoff-timing kit-rules view-arcs arcs-test arcs-release-1.0 outlines pictures check-floorplan flat-timing fill-timing $(addprefix timing-,$(LEVELS)) $(addprefix outline-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS))
 
@@ -77,39 +84,41 @@ synth: $(addprefix synth-,$(LEVELS))
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 
 $(BUILD)/%/synth.sum: FORCE
-	$(call stamp,$(call sources,$*) $(SYNTH_TCL) constraints/$*.sdc $(filter $(BUILD)/%,$(LIBS_$*) $(LEFS_$*)),\
-		$(SYNTH) $(SYNTH_THREADS) $(SYNTH_DONT_USE) $(LIBS_$*) $(LEFS_$*) $(BOXES_$*) $(RESETS_$*))
+	$(call stamp,$(call sources,$*) $(SYNTH_TCL) $(call sdc,$*) $(filter $(BUILD)/%,$(call setting,LIBS,$*) $(call setting,LEFS,$*)),\
+		$(SYNTH) $(SYNTH_THREADS) $(SYNTH_DONT_USE) $(call setting,LIBS,$*) $(call setting,LEFS,$*) $(call setting,BOXES,$*) \
+		$(call setting,RESETS,$*) $(DEFINES))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	@echo "synth: $* (log in $(@D)/synth.log)"
 	@rm -rf $(@D)/stages
-	@SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-		SYNTH_LIBS="$(LIBS_$*)" SYNTH_LEFS="$(LEFS_$*)" SYNTH_BLACKBOXES="$(BOXES_$*)" SYNTH_RESETS="$(RESETS_$*)" \
-		SYNTH_SDC=constraints/$*.sdc SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_FILES="$(call sources,$*)" \
+	@SYNTH_TOP=$(call module,$*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_LIBS="$(call setting,LIBS,$*)" SYNTH_LEFS="$(call setting,LEFS,$*)" SYNTH_BLACKBOXES="$(call setting,BOXES,$*)" \
+		SYNTH_RESETS="$(call setting,RESETS,$*)" SYNTH_DEFINES="$(DEFINES)" \
+		SYNTH_SDC=$(call sdc,$*) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_FILES="$(call sources,$*)" \
 		$(SYNTH) $(SYNTH_TCL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; rm -f $@; exit 1; }
-	@python3 scripts/cell_counts.py $@ $(LIBS_$*) | tee $(@D)/synth.txt
+	@python3 scripts/cell_counts.py $@ $(call setting,LIBS,$*) | tee $(@D)/synth.txt
 
 # Layout through the open flow, with the router in place of OpenROAD
 # Each stage runs the flow's do- targets, which look at no dates. A stage is redone when the
 # stamp of its own scripts and settings changes, or when the stage before it was redone, and
 # the flow keeps the database of every stage in its results folder.
-results = $(CURDIR)/$(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
-logs = $(CURDIR)/$(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(1)/base
+results = $(CURDIR)/$(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(call module,$(1))/base
+logs = $(CURDIR)/$(BUILD)/$(1)/orfs/logs/ihp-sg13g2/$(call module,$(1))/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
-	PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) PARTITION_GDS=$(CURDIR)/$(BUILD)/dtl_corr/final.gds
+	PARTITION_VIEWS=$(CURDIR)/$(PARTITION_VIEWS) PARTITION_GDS=$(CURDIR)/$(BUILD)/$(PART)/final.gds
 
 LAYOUT_STAGES = floorplan gp place cts grt route eco final
 .PHONY: $(foreach stage,$(LAYOUT_STAGES),$(addprefix $(stage)-,$(LEVELS)))
 
 # Own inputs of each stage
-stage_files_floorplan = $(BUILD)/$(1)/synth.v constraints/$(1).sdc $(VIEWS_$(1)) \
-	$(addprefix flow/$(1)/,config.mk outline.mk floorplan.tcl pins.tcl pdn.tcl) \
+stage_files_floorplan = $(BUILD)/$(1)/synth.v $(call sdc,$(1)) $(call setting,VIEWS,$(1)) \
+	$(addprefix flow/$(call module,$(1))/,config.mk floorplan.tcl pins.tcl pdn.tcl) $(addprefix flow/$(1)/,config.mk outline.mk) \
 	$(addprefix flow/scripts/,make_tracks.tcl fastroute.tcl cut_rows.tcl pin_rows.tcl scan_swap.tcl)
-stage_files_gp = flow/$(1)/place.mk flow/scripts/scan_stitch.tcl
+stage_files_gp = flow/$(call module,$(1))/place.mk flow/scripts/scan_stitch.tcl
 stage_files_place = flow/scripts/write_placed_def.tcl
-stage_files_cts = flow/$(1)/cts.mk flow/scripts/cts_repair.tcl
-stage_files_grt = flow/$(1)/route.mk flow/scripts/edge_antennas.tcl flow/scripts/decap_fill.tcl
+stage_files_cts = flow/$(call module,$(1))/cts.mk flow/scripts/cts_repair.tcl
+stage_files_grt = flow/$(call module,$(1))/route.mk flow/scripts/edge_antennas.tcl flow/scripts/decap_fill.tcl
 stage_files_eco = $(wildcard flow/$(1)/eco.mk) $(if $(filter $(1),$(ECO_LEVELS)),flow/scripts/eco_bypass.tcl)
 stage_files_final = flow/scripts/metal_fill.tcl flow/fill.json scripts/gds_dates.py
 
@@ -141,7 +150,7 @@ define flow_stage
 endef
 
 # Check a stage's database and write its DEF and the netlist for equivalence
-check = CHECK_DB=$(call results,$(1))/$(2).odb CHECK_SDC=constraints/$(1).sdc CHECK_LIBS="$(LIBS_$(1))" \
+check = CHECK_DB=$(call results,$(1))/$(2).odb CHECK_SDC=$(call sdc,$(1)) CHECK_LIBS="$(call setting,LIBS,$(1))" \
 	CHECK_OUT=$(BUILD)/$(1)/$(3) $(PNR) $(PNR_FLAGS) $(FLOW_CHECK_TCL) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -20 $(BUILD)/$(1)/$(3).log; exit 1; }
 
@@ -150,7 +159,7 @@ $(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.sum
 	@rm -rf $(BUILD)/$*/orfs
 	@mkdir -p $(call results,$*)
 	@cp $(BUILD)/$*/synth.v $(call results,$*)/1_2_yosys.v
-	@cp constraints/$*.sdc $(call results,$*)/1_2_yosys.sdc
+	@cp $(call sdc,$*) $(call results,$*)/1_2_yosys.sdc
 	$(call flow_stage,$*,floorplan,do-1_synth do-floorplan)
 	@$(call check,$*,2_floorplan,floorplan)
 
@@ -202,21 +211,21 @@ $(BUILD)/%/final.def: $(BUILD)/%/final.sum $(BUILD)/%/eco.def
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def ;
 
 # The top's GDS takes in the partition's
-$(BUILD)/bislig_dtl/final.def: $(BUILD)/dtl_corr/final.gds
+$(BUILD)/$(TOP)/final.def: $(BUILD)/$(PART)/final.gds
 
 # Partition views, one session a corner; the slow one also writes the abstract
 VIEW_CORNERS = slow typ fast
 VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/dtl_corr_$(corner).lib) $(PARTITION_VIEWS)/dtl_corr.lef
 
-$(BUILD)/dtl_corr/views.sum: FORCE
+$(BUILD)/$(PART)/views.sum: FORCE
 	$(call stamp,flow/scripts/write_views.tcl,$(VIEW_CORNERS))
 
-$(PARTITION_VIEWS)/dtl_corr_%.lib: $(BUILD)/dtl_corr/views.sum $(BUILD)/dtl_corr/final.def
-	@echo "views: dtl_corr at the $* corner (log in $(BUILD)/dtl_corr/views_$*.log)"
+$(PARTITION_VIEWS)/dtl_corr_%.lib: $(BUILD)/$(PART)/views.sum $(BUILD)/$(PART)/final.def
+	@echo "views: $(PART) at the $* corner (log in $(BUILD)/$(PART)/views_$*.log)"
 	@mkdir -p $(PARTITION_VIEWS)
-	@$(call orfs,dtl_corr) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$* RUN_LOG_NAME_STEM=views_$* \
-		VIEWS_DIR=$(CURDIR)/$(PARTITION_VIEWS) > $(BUILD)/dtl_corr/views_$*.log 2>&1 \
-		|| { tail -20 $(BUILD)/dtl_corr/views_$*.log; rm -f $@; exit 1; }
+	@$(call orfs,$(PART)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl CORNERS=$* RUN_LOG_NAME_STEM=views_$* \
+		VIEWS_DIR=$(CURDIR)/$(PARTITION_VIEWS) > $(BUILD)/$(PART)/views_$*.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(PART)/views_$*.log; rm -f $@; exit 1; }
 
 $(PARTITION_VIEWS)/dtl_corr.lef: $(PARTITION_VIEWS)/dtl_corr_slow.lib ;
 
@@ -225,9 +234,9 @@ views: $(VIEW_FILES)
 # Stages by level
 # The top reads the partition's views in synthesis and in every stage, so a first make builds
 # them and a second one, which sees them, makes the top.
-$(foreach stage,$(LAYOUT_STAGES),$(stage)-dtl_corr): %-dtl_corr: $(BUILD)/dtl_corr/%.def
-$(foreach stage,$(LAYOUT_STAGES),$(stage)-bislig_dtl): %-bislig_dtl: views
-	@$(MAKE) --no-print-directory $(BUILD)/bislig_dtl/$*.def
+$(foreach stage,$(LAYOUT_STAGES),$(stage)-$(PART)): %-$(PART): $(BUILD)/$(PART)/%.def
+$(foreach stage,$(LAYOUT_STAGES),$(stage)-$(TOP)): %-$(TOP): views
+	@$(MAKE) --no-print-directory $(BUILD)/$(TOP)/$*.def
 
 place: $(addprefix place-,$(LEVELS))
 final: $(addprefix final-,$(LEVELS))
@@ -238,7 +247,7 @@ $(BUILD)/%/gp.pass: $(BUILD)/%/gp.def
 	@touch $@
 
 # Floorplan and scan checks of a placed level, and the outlines they hold it to
-floorplan_check = python3 scripts/check_floorplan.py $(1) $(2) $(if $(filter bislig_dtl,$(1)),--lef $(PARTITION_VIEWS)/dtl_corr.lef)
+floorplan_check = python3 scripts/check_floorplan.py $(1) $(2) $(if $(filter $(TOP),$(1)),--lef $(PARTITION_VIEWS)/dtl_corr.lef)
 
 $(BUILD)/%/gp.floorplan.pass: $(BUILD)/%/gp.def
 	@$(call floorplan_check,$*,$<) --global-placement
@@ -248,9 +257,9 @@ $(BUILD)/%/place.floorplan.pass: $(BUILD)/%/place.def
 	@$(call floorplan_check,$*,$<)
 	@touch $@
 
-check-floorplan-dtl_corr: $(BUILD)/dtl_corr/place.floorplan.pass
-check-floorplan-bislig_dtl: views
-	@$(MAKE) --no-print-directory $(BUILD)/bislig_dtl/place.floorplan.pass
+check-floorplan-$(PART): $(BUILD)/$(PART)/place.floorplan.pass
+check-floorplan-$(TOP): views
+	@$(MAKE) --no-print-directory $(BUILD)/$(TOP)/place.floorplan.pass
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
 $(addprefix outline-,$(LEVELS)): outline-%: $(BUILD)/%/synth.v
@@ -271,10 +280,10 @@ $(addprefix timing-,$(LEVELS)): timing-%:
 
 # Flat timing of the top with the partition's own netlist and parasitics under each copy, from
 # the sign-off outputs of both levels, in one session for each mode and corner
-FLAT_DIR = $(BUILD)/flat
+FLAT_DIR = $(BUILD)/flat$(SUFFIX)
 FLAT_SDC = constraints/bislig_dtl.sdc
-FLAT_TOP_DIR = $(BUILD)/signoff/bislig_dtl
-FLAT_PARTITION_DIR = $(BUILD)/signoff/dtl_corr
+FLAT_TOP_DIR = $(BUILD)/signoff/$(TOP)
+FLAT_PARTITION_DIR = $(BUILD)/signoff/$(PART)
 FLAT_MODES = func shift
 FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FLAT_LIBS_slow_1p08V_125C = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
@@ -301,7 +310,7 @@ flat-timing:
 # Timing with and without metal fill, by the flow's own extraction
 # Sign-off's extraction leaves the fill out, so this bounds its effect: each level at the slow
 # and fast corners in both modes, then flat timing of both levels from the filled parasitics.
-FILL_TIMING_DIR = $(BUILD)/fill-timing
+FILL_TIMING_DIR = $(BUILD)/fill-timing$(SUFFIX)
 FILL_TIMING_CORNERS = slow fast
 FILL_TIMING_FLAT_CORNER_slow = slow_1p08V_125C
 FILL_TIMING_FLAT_CORNER_fast = fast_1p32V_m40C
@@ -324,20 +333,20 @@ fill-timing:
 	@$(foreach level,$(LEVELS),$(foreach mode,$(FLAT_MODES),mkdir -p $(FILL_TIMING_DIR)/$(level); \
 		$(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_timing_session,$(level),$(mode),$(corner)))))
 	@cat $(FILL_TIMING_DIR)/*/*/summary_*.txt > $(FILL_TIMING_DIR)/summary.txt
-	@$(call fill_flat_inputs,bislig_dtl,$(FLAT_TOP_DIR)) $(call fill_flat_inputs,dtl_corr,$(FLAT_PARTITION_DIR))
+	@$(call fill_flat_inputs,$(TOP),$(FLAT_TOP_DIR)) $(call fill_flat_inputs,$(PART),$(FLAT_PARTITION_DIR))
 	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FILL_TIMING_DIR)/flat \
-		FLAT_TOP_DIR=$(FILL_TIMING_DIR)/flat-inputs/bislig_dtl FLAT_PARTITION_DIR=$(FILL_TIMING_DIR)/flat-inputs/dtl_corr
+		FLAT_TOP_DIR=$(FILL_TIMING_DIR)/flat-inputs/$(TOP) FLAT_PARTITION_DIR=$(FILL_TIMING_DIR)/flat-inputs/$(PART)
 	@echo "fill-timing: mode, corner, setup and hold without fill, with it, and the change (ns)"
 	@cat $(FILL_TIMING_DIR)/summary.txt
 # Hand-off views of both levels, from the databases and GDS of record
 # The layouts are named by their full paths, so that make takes them as they are and never
 # starts a layout stage from here.
-HANDOFF = $(BUILD)/handoff
+HANDOFF = $(BUILD)/handoff$(SUFFIX)
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
-HANDOFF_GDS = $(CURDIR)/$(BUILD)/bislig_dtl/final.gds
-handoff_db = $(call results,$(1))/6_final.odb
+HANDOFF_GDS = $(CURDIR)/$(BUILD)/$(TOP)/final.gds
+handoff_db = $(call results,$(1)$(SUFFIX))/6_final.odb
 
 # Libraries of each corner
 HANDOFF_LIBS_slow = $(FLAT_LIBS_slow_1p08V_125C)
@@ -359,7 +368,7 @@ HANDOFF_BOUND_slow = 1.12
 HANDOFF_BOUND_fast = 0.88
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,bislig_dtl.gds bislig_dtl.lef dtl_corr.lef \
-	$(foreach level,$(LEVELS),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)) \
+	$(foreach level,$(MODULES),$(level).v $(level).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef $(level)_$(corner).lib)) \
 	$(foreach mode,$(HANDOFF_MODES),bislig_dtl_$(mode).sdc))
 HANDOFF_CHECKS = $(ARCS_PASSES) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).pass)
 
@@ -398,11 +407,11 @@ $(HANDOFF)/$(1)_$(2).spef: $(call handoff_db,$(1)) flow/scripts/handoff_extract.
 		HANDOFF_NAME=$(1) HANDOFF_DB=$(call handoff_db,$(1)) HANDOFF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 		HANDOFF_RULES=$(HANDOFF_RULES_$(2)) HANDOFF_SPEF=$$@)
 endef
-$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
+$(foreach level,$(MODULES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
 # Rules behind each level's parasitics, for the manifest
-$(HANDOFF_WORK)/parasitics.txt: $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
-	@{ $(foreach corner,$(HANDOFF_CORNERS),echo "$(corner) corner, $(foreach level,$(LEVELS),$(level)_$(corner).spef): rules $(notdir $(HANDOFF_RULES_$(corner)))$(if $(filter $(BUILD)/%,$(HANDOFF_RULES_$(corner))), = $(notdir $(HANDOFF_RULES_typ)) scaled by the mean ratio of ihp-sg13g2.$(HANDOFF_KIT_CORNER_$(corner)).magic.rules to ihp-sg13g2.nom.magic.rules$(comma) capacitance at least $(HANDOFF_BOUND_$(corner)) of nominal)$(comma) cut resistances of sg13g2_tech.lef"; \
+$(HANDOFF_WORK)/parasitics.txt: $(foreach level,$(MODULES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+	@{ $(foreach corner,$(HANDOFF_CORNERS),echo "$(corner) corner, $(foreach level,$(MODULES),$(level)_$(corner).spef): rules $(notdir $(HANDOFF_RULES_$(corner)))$(if $(filter $(BUILD)/%,$(HANDOFF_RULES_$(corner))), = $(notdir $(HANDOFF_RULES_typ)) scaled by the mean ratio of ihp-sg13g2.$(HANDOFF_KIT_CORNER_$(corner)).magic.rules to ihp-sg13g2.nom.magic.rules$(comma) capacitance at least $(HANDOFF_BOUND_$(corner)) of nominal)$(comma) cut resistances of sg13g2_tech.lef"; \
 		$(if $(filter $(BUILD)/%,$(HANDOFF_RULES_$(corner))),grep "Metal" $(HANDOFF_WORK)/rules_$(corner).txt | sed 's/^corner-rules: /  /';)) } > $@
 
 # Port arcs of a level or of a view, swept over input slews, clock slews and output loads
@@ -473,7 +482,7 @@ $(HANDOFF)/dtl_corr.lef: $(CURDIR)/$(PARTITION_VIEWS)/dtl_corr.lef
 # ARCS_HANDOFF can name another hand-off folder, which is read and never written.
 ARCS_HANDOFF = $(HANDOFF)
 ARCS_DIR = $(HANDOFF_WORK)/arcs
-ARCS_PASSES = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(ARCS_DIR)/$(level)_$(corner).pass))
+ARCS_PASSES = $(foreach level,$(MODULES),$(foreach corner,$(HANDOFF_CORNERS),$(ARCS_DIR)/$(level)_$(corner).pass))
 
 $(ARCS_DIR)/arcs.sum: FORCE
 	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS) / $(ARCS_DRIVERS) / $(ARCS_HANDOFF))
@@ -493,7 +502,7 @@ $(ARCS_DIR)/$(1)_$(2).pass: $(ARCS_DIR)/$(1)_$(2)_block.tsv $(ARCS_DIR)/$(1)_$(2
 		--level $(1) --corner $(2) $(addprefix --clock ,$(CLOCKS_$(1))) --limit-ps $(ARCS_LIMIT_PS)
 	@touch $$@
 endef
-$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call arcs_rules,$(level),$(corner)))))
+$(foreach level,$(MODULES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call arcs_rules,$(level),$(corner)))))
 
 view-arcs: $(ARCS_PASSES)
 
@@ -562,10 +571,10 @@ SCAN_SWAPPED = --chain chain_7 --flops 100 101
 HANDOFF_FILES += $(SCAN_DEF) $(SCAN_TABLE)
 HANDOFF_CHECKS += $(HANDOFF_WORK)/scan.pass
 
-$(SCAN_DEF): $(SCAN_NETLISTS) $(BUILD)/bislig_dtl/scan_chains.txt $(PARTITION_CHAINS) scripts/scan_def.py
+$(SCAN_DEF): $(SCAN_NETLISTS) $(BUILD)/$(TOP)/scan_chains.txt $(PARTITION_CHAINS) scripts/scan_def.py
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: scan chains of bislig_dtl (log in $(HANDOFF_WORK)/scan_def.log)"
-	@python3 scripts/scan_def.py --top bislig_dtl --netlist $(HANDOFF)/bislig_dtl.v --chains $(BUILD)/bislig_dtl/scan_chains.txt \
+	@python3 scripts/scan_def.py --top bislig_dtl --netlist $(HANDOFF)/bislig_dtl.v --chains $(BUILD)/$(TOP)/scan_chains.txt \
 		--partition dtl_corr --partition-netlist $(HANDOFF)/dtl_corr.v --partition-chains $(PARTITION_CHAINS) \
 		--lib $(SCAN_LIBS) --def $@ --table $(SCAN_TABLE) > $(HANDOFF_WORK)/scan_def.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/scan_def.log; rm -f $@ $(SCAN_TABLE); exit 1; }
@@ -639,7 +648,7 @@ handoff_nets = echo "handoff-timing: nets of the worst paths, mode $(1) at $(2)"
 		$(FLAT_TIMING) flow/scripts/handoff_net_delays.tcl > $(HANDOFF_TIMING)/nets_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_TIMING)/nets_$(1)_$(2).log; failed=1; };
 
-handoff-timing: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+handoff-timing: $(foreach level,$(MODULES),$(HANDOFF)/$(level).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
 	@rm -rf $(HANDOFF_TIMING)
 	@$(call handoff_flat_inputs,bislig_dtl) $(call handoff_flat_inputs,dtl_corr)
 	@failed=0; \
@@ -661,9 +670,9 @@ KIT_RULES_slow = max
 KIT_RULES_typ = nom
 KIT_RULES_fast = min
 
-kit-rules: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).v)
+kit-rules: $(foreach level,$(MODULES),$(HANDOFF)/$(level).v)
 	@rm -rf $(KIT_RULES_DIR)
-	@$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),mkdir -p $(KIT_RULES_DIR)/$(level); \
+	@$(foreach level,$(MODULES),$(foreach corner,$(HANDOFF_CORNERS),mkdir -p $(KIT_RULES_DIR)/$(level); \
 		echo "kit-rules: $(level) at the $(corner) corner with ihp-sg13g2.$(KIT_RULES_$(corner)).magic.rules"; \
 		HANDOFF_NAME=$(level) HANDOFF_DB=$(call handoff_db,$(level)) HANDOFF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 			HANDOFF_RULES=$(KIT_RCX)/ihp-sg13g2.$(KIT_RULES_$(corner)).magic.rules HANDOFF_SPEF=$(KIT_RULES_DIR)/$(level)_$(corner).spef \
@@ -787,12 +796,13 @@ trial-wrapper: $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$
 
 # Pictures of the placed and routed levels that exist
 pictures:
-	python3 scripts/layout_pictures.py
+	python3 scripts/layout_pictures.py $(LEVELS)
 
 # Equivalence of the last netlist of a stage with the RTL
-prove = EQUIV="$(EQUIV)" SYNTH_REF="$(SYNTH_REF)" python3 $(EQUIV_RUN) --top $(1) --netlist $(2) --out $(BUILD)/$(1)/equiv/$(3) --stages $(BUILD)/$(1)/stages \
-	--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(addprefix --lib ,$(LIBS_$(1))) $(addprefix --blackbox ,$(BOXES_$(1))) \
-	$(addprefix --clock ,$(CLOCKS_$(1))) $(4) $(call sources,$(1))
+prove = EQUIV="$(EQUIV)" SYNTH_REF="$(SYNTH_REF)" python3 $(EQUIV_RUN) --top $(call module,$(1)) --netlist $(2) --out $(BUILD)/$(1)/equiv/$(3) \
+	--stages $(BUILD)/$(1)/stages --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) $(addprefix --lib ,$(call setting,LIBS,$(1))) \
+	$(addprefix --blackbox ,$(call setting,BOXES,$(1))) $(addprefix --clock ,$(call setting,CLOCKS,$(1))) $(addprefix --define ,$(DEFINES)) \
+	$(4) $(call sources,$(1))
 
 $(BUILD)/%/equiv-synth.pass: $(BUILD)/%/synth.v
 	@$(call prove,$*,$<,synth,)
@@ -811,12 +821,12 @@ $(BUILD)/%/equiv-route.pass: $(BUILD)/%/eco.def
 	@$(call prove,$*,$(BUILD)/$*/$(if $(filter $*,$(ECO_LEVELS)),eco,route).equiv.v,route,--hold scan_en=0 --drop scan_out)
 	@touch $@
 
-equiv-routed: $(BUILD)/dtl_corr/equiv-route.pass views
-	@$(MAKE) --no-print-directory $(BUILD)/bislig_dtl/equiv-route.pass
+equiv-routed: $(BUILD)/$(PART)/equiv-route.pass views
+	@$(MAKE) --no-print-directory $(BUILD)/$(TOP)/equiv-route.pass
 
-equiv: equiv-dtl_corr
-equiv-dtl_corr: $(BUILD)/dtl_corr/equiv-place.pass
-equiv-bislig_dtl: $(BUILD)/bislig_dtl/equiv-synth.pass
+equiv: equiv-$(PART)
+equiv-$(PART): $(BUILD)/$(PART)/equiv-place.pass
+equiv-$(TOP): $(BUILD)/$(TOP)/equiv-synth.pass
 
 # Mutants that no run of the testbench can show, proved equal to the RTL at the ports
 # Each proof starts from two ticks of reset and then leaves every input free but the test
@@ -916,37 +926,40 @@ budgets:
 
 # Pin assignment of the partition in the four placed contexts of the routed top
 check-contexts:
-	python3 scripts/check_contexts.py $(BUILD)/bislig_dtl/final.def --lef $(PARTITION_VIEWS)/dtl_corr.lef
+	python3 scripts/check_contexts.py $(BUILD)/$(TOP)/final.def --lef $(PARTITION_VIEWS)/dtl_corr.lef
 
 # Early sign-off of constraints: the partition as CI places it, the top as synthesized
 early: $(addprefix early-,$(LEVELS))
-early-dtl_corr: $(BUILD)/dtl_corr/gp.def
-	$(SIGNOFF) run signoff/dtl_corr.toml --early $<
-early-bislig_dtl: $(BUILD)/bislig_dtl/synth.v
-	$(SIGNOFF) run signoff/bislig_dtl.toml --early $<
+early-$(PART): $(BUILD)/$(PART)/gp.def
+	$(SIGNOFF) run signoff/$(PART).toml --early $< --out $(BUILD)/signoff-early/$(PART)
+early-$(TOP): $(BUILD)/$(TOP)/synth.v
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff-early/$(TOP)
 
 # Continuous integration
-ci-flow: $(BUILD)/dtl_corr/gp.pass $(BUILD)/dtl_corr/gp.floorplan.pass $(BUILD)/dtl_corr/equiv-gp.pass
+ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass
+
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 signoff-ci:
-	$(SIGNOFF) run signoff/dtl_corr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/dtl_corr
-	$(SIGNOFF) run signoff/bislig_dtl.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/bislig_dtl
+	$(SIGNOFF) run signoff/$(PART).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(PART)
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(TOP)
 
 ci: budgets fourstate check-scan-fixture arcs-test signoff-ci ci-flow early
 
 # Testbench in the simulator, one run for each test of the design file
-SIM_DIR = $(BUILD)/sim
-BENCH_TOP = $(call json,bislig_dtl,["bench"]["top"])
-BENCH_FILES = $(call sources,bislig_dtl) $(wildcard tb/models/*.v) $(call json,bislig_dtl,["bench"]["files"])
-BENCH_RUNS = $(call json,bislig_dtl,["bench"]["plusargs"])
+SIM_DIR = $(BUILD)/sim$(SUFFIX)
+BENCH_TOP = $(call json,$(TOP),["bench"]["top"])
+BENCH_FILES = $(call sources,$(TOP)) $(wildcard tb/models/*.v) $(call json,$(TOP),["bench"]["files"])
+BENCH_RUNS = $(call json,$(TOP),["bench"]["plusargs"])
+BENCH_DEFINES = $(addprefix -D,$(DEFINES))
 
 $(SIM_DIR)/bench.sum: FORCE
-	$(call stamp,$(BENCH_FILES),$(SIM_BUILD) $(SIM_FLAGS))
+	$(call stamp,$(BENCH_FILES),$(SIM_BUILD) $(SIM_FLAGS) $(BENCH_DEFINES))
 
 $(SIM_DIR)/obj/bench: $(SIM_DIR)/bench.sum
 	@echo "sim: building $(BENCH_TOP) (log in $(SIM_DIR)/build.log)"
 	@rm -rf $(SIM_DIR)/obj
-	@$(SIM_BUILD) $(SIM_FLAGS) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+	@$(SIM_BUILD) $(SIM_FLAGS) $(BENCH_DEFINES) --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
 		|| { tail -20 $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/obj/bench
@@ -960,11 +973,11 @@ sim: $(SIM_DIR)/obj/bench
 
 # Four-state reset check in the simulator
 # FOURSTATE_ROOT can name a copy of the repository's rtl/ folder, to run the check on altered RTL.
-FOURSTATE_DIR = $(BUILD)/fourstate
+FOURSTATE_DIR = $(BUILD)/fourstate$(SUFFIX)
 FOURSTATE_ROOT = .
 FOURSTATE_TOP = bislig_dtl_reset_tb
-FOURSTATE_FILES = $(addprefix $(FOURSTATE_ROOT)/,$(call sources,bislig_dtl)) $(wildcard tb/models/*.v) \
-	tests/fourstate/$(FOURSTATE_TOP).sv
+FOURSTATE_FILES = $(addprefix +define+,$(DEFINES)) $(addprefix $(FOURSTATE_ROOT)/,$(call sources,$(TOP))) \
+	$(wildcard tb/models/*.v) tests/fourstate/$(FOURSTATE_TOP).sv
 
 fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
@@ -979,9 +992,9 @@ fourstate:
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS = $(wildcard tb/models/RM_*.v)
 SCAN_HOLDS = scan_en=1 test_mode=1
-PARTITION_CHAINS = $(BUILD)/dtl_corr/scan_chains.txt
-SCAN_PARTS_bislig_dtl = $(BUILD)/dtl_corr/scan/netlist.v $(PARTITION_CHAINS)
-SCAN_OPTIONS_bislig_dtl = --models $(BUILD)/dtl_corr/scan/netlist.v --partition u_corr0=$(PARTITION_CHAINS):0 \
+PARTITION_CHAINS = $(BUILD)/$(PART)/scan_chains.txt
+SCAN_PARTS_bislig_dtl = $(BUILD)/$(PART)/scan/netlist.v $(PARTITION_CHAINS)
+SCAN_OPTIONS_bislig_dtl = --models $(BUILD)/$(PART)/scan/netlist.v --partition u_corr0=$(PARTITION_CHAINS):0 \
 	--partition u_corr1=$(PARTITION_CHAINS):4 --partition u_corr2=$(PARTITION_CHAINS):8 \
 	--partition u_corr3=$(PARTITION_CHAINS):12
 
@@ -1009,33 +1022,57 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call scan_netlist,$(level))))
 
 $(addprefix scan-sim-,$(LEVELS)): scan-sim-%: $(BUILD)/%/scan/netlist.v
-	$(call scan_sim,$*,$<,$(BUILD)/$*/scan_chains.txt,$(BUILD)/$*/scan,$(SCAN_OPTIONS_$*),$(SCAN_HOLDS) $(addsuffix =1,$(RESETS_$*)))
+	$(call scan_sim,$(call module,$*),$<,$(BUILD)/$*/scan_chains.txt,$(BUILD)/$*/scan,$(call setting,SCAN_OPTIONS,$*),\
+		$(SCAN_HOLDS) $(addsuffix =1,$(call setting,RESETS,$*)))
 
-scan-sim-bislig_dtl: $(SCAN_PARTS_bislig_dtl)
+scan-sim-$(TOP): $(SCAN_PARTS_bislig_dtl)
 
 # Any other netlist, given by SCAN_TOP, SCAN_NETLIST, SCAN_CHAINS and SCAN_DIR
 scan-sim:
 	$(call scan_sim,$(SCAN_TOP),$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR),,$(SCAN_HOLDS) $(SCAN_RESETS))
 
-# Sign-off of every level from a clean build, with the project's own checks after it
+# Sign-off of both builds from a clean build folder, with the project's own checks after it
+# The layouts run one after the other at the router's pinned thread count, and then each
+# build's sign-off and checks run beside the other's, with its output in a log of its own.
+SIGNOFF_BUILDS = 120 128
+SIGNOFF_BUILD_JOBS = 7
+SIGNOFF_CHECK_JOBS = 3
+
 signoff:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff flat fill-timing handoff scan-fixture trial-wrapper release-1.0)
+	rm -rf $(addprefix $(BUILD)/,$(foreach lags,$(SIGNOFF_BUILDS),$(call build_folders,$(lags))) scan-fixture)
+	$(foreach lags,$(SIGNOFF_BUILDS),$(MAKE) --no-print-directory LAGS=$(lags) final views &&) true
+	@failed=0; $(MAKE) --no-print-directory -j 2 -k $(addprefix signoff-l,$(SIGNOFF_BUILDS)) || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: a build failed sign-off or a check of the project, see above"; exit 1; fi
+
+# Folders of a build, from its lag count
+build_folders = $(foreach name,dtl_corr bislig_dtl signoff/dtl_corr signoff/bislig_dtl flat fill-timing handoff trial-wrapper mutants \
+	$(if $(filter 120,$(1)),release-1.0),$(name)$(if $(filter 120,$(1)),,_l$(1)))
+
+$(addprefix signoff-l,$(SIGNOFF_BUILDS)): signoff-l%:
+	@echo "signoff: build of $* lags (log in $(BUILD)/signoff-l$*.log)"
+	@status=0; $(MAKE) --no-print-directory LAGS=$* SIGNOFF_JOBS=$(SIGNOFF_BUILD_JOBS) signoff-build > $(BUILD)/signoff-l$*.log 2>&1 \
+		|| status=$$?; \
+	grep -E "^SIGNOFF |: (PASS|FAIL|passed|FAILED)|EQUIVALENT|PASS$$|must$$|^signoff:" $(BUILD)/signoff-l$*.log | sed 's/^/l$*: /'; \
+	exit $$status
+
+# Sign-off and the project's checks of one build, whose layouts exist
+signoff-build:
 	$(MAKE) --no-print-directory final
-	$(SIGNOFF) run signoff/dtl_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/bislig_dtl.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-dtl_corr \
-		scan-sim-bislig_dtl flat-timing fill-timing || failed=1; \
+	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-$(PART) \
+		scan-sim-$(TOP) flat-timing fill-timing || failed=1; \
 	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j 6 -k arcs-release-1.0 trial-wrapper mutant-settled || failed=1; \
-	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed, see above"; exit 1; fi
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0) trial-wrapper mutant-settled || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
 doc-images: pictures
 	@mkdir -p doc/images
-	convert $(BUILD)/bislig_dtl_routed.png -resize 1000x doc/images/bislig_dtl.png
-	convert $(BUILD)/dtl_corr_routed.png -resize 480x doc/images/dtl_corr.png
+	convert $(BUILD)/$(TOP)_routed.png -resize 1000x doc/images/$(TOP).png
+	convert $(BUILD)/$(PART)_routed.png -resize 480x doc/images/$(PART).png
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) sim signoff handoff trial-wrapper)
+	rm -rf $(addprefix $(BUILD)/,$(call build_folders,$(LAGS)) sim$(SUFFIX))

@@ -117,7 +117,7 @@ def write_outline(path, title, values):
     print(f"floorplan: wrote {path}")
 
 
-def partition(netlist):
+def partition(level, netlist):
     target = PARTITION
     masters = read_masters([PLATFORM / "lef" / "sg13g2_stdcell.lef",
                             SRAM / "lef" / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"])
@@ -134,12 +134,12 @@ def partition(netlist):
     die_width = core_width + 2 * target["margin_x"]
     die_height = core_height + 2 * target["margin_y"]
     utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
-    print(f"floorplan: dtl_corr cells {sum(counts.values())}, cell area {cell_area:.0f} um2 "
+    print(f"floorplan: {level} cells {sum(counts.values())}, cell area {cell_area:.0f} um2 "
           f"(flops at scan size), macro area {macro_area:.0f} um2")
-    print(f"floorplan: dtl_corr die {die_width:.2f} x {die_height:.2f} um, "
+    print(f"floorplan: {level} die {die_width:.2f} x {die_height:.2f} um, "
           f"utilization {utilization:.1f}%")
 
-    write_outline(FLOW / "dtl_corr" / "outline.mk", "Outline of dtl_corr", {
+    write_outline(FLOW / level / "outline.mk", f"Outline of {level}", {
         "DIE_AREA": (0.0, 0.0, die_width, die_height),
         "CORE_AREA": (target["margin_x"], target["margin_y"],
                       die_width - target["margin_x"], die_height - target["margin_y"]),
@@ -152,9 +152,9 @@ def partition(netlist):
     })
 
 
-def top(netlist):
+def top(level, partition_level, netlist):
     target = TOP
-    block = read_outline(FLOW / "dtl_corr" / "outline.mk")
+    block = read_outline(FLOW / partition_level / "outline.mk")
     _, _, block_width, block_height = map(float, block["DIE_AREA"].split())
 
     # Partitions in a row along the south
@@ -191,24 +191,27 @@ def top(netlist):
         values["FLOORPLAN_CELL_AREA"] = cell_area
         values["FLOORPLAN_MACRO_AREA"] = macro_area
         values["FLOORPLAN_UTILIZATION"] = 100 * (cell_area + macro_area) / core
-        print(f"floorplan: bislig_dtl cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2, "
+        print(f"floorplan: {level} cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2, "
               f"utilization {values['FLOORPLAN_UTILIZATION']:.1f}%")
-    print(f"floorplan: bislig_dtl die {die_width:.2f} x {die_height:.2f} um "
+    print(f"floorplan: {level} die {die_width:.2f} x {die_height:.2f} um "
           f"({die_width / die_height:.2f}:1)")
-    write_outline(FLOW / "bislig_dtl" / "outline.mk", "Outline of bislig_dtl", values)
+    write_outline(FLOW / level / "outline.mk", f"Outline of {level}", values)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Derive the outlines from the synthesized netlists")
-    parser.add_argument("level", choices=["dtl_corr", "bislig_dtl"])
+    parser.add_argument("level", help="dtl_corr or bislig_dtl, with _lN for a build of N lags")
     parser.add_argument("netlist", nargs="?", help="synthesized netlist of the level")
     arguments = parser.parse_args()
-    if arguments.level == "dtl_corr":
+    match = re.fullmatch(r"(dtl_corr|bislig_dtl)(_l\d+)?", arguments.level)
+    if not match:
+        parser.error(f"unknown level {arguments.level}")
+    if match.group(1) == "dtl_corr":
         if not arguments.netlist:
             parser.error("the partition needs its netlist")
-        partition(arguments.netlist)
+        partition(arguments.level, arguments.netlist)
     else:
-        top(arguments.netlist)
+        top(arguments.level, "dtl_corr" + (match.group(2) or ""), arguments.netlist)
 
 
 if __name__ == "__main__":

@@ -65,9 +65,15 @@ class Check:
             print(f"  note {text}, left to legalization")
 
 
+def module_of(level):
+    return re.sub(r"_l\d+$", "", level)
+
+
 def read_settings(level):
+    # A build of another lag count keeps its module's settings and has an outline of its own
     settings = {}
-    for path in sorted((REPO / "flow" / level).glob("*.mk")):
+    folders = [module_of(level)] + ([level] if level != module_of(level) else [])
+    for path in [path for folder in folders for path in sorted((REPO / "flow" / folder).glob("*.mk"))]:
         for line in path.read_text().splitlines():
             match = re.match(r"export\s+(\w+)\s*\??=\s*(.*)$", line)
             if match:
@@ -491,13 +497,17 @@ def check_scan(design, settings, check):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
-    parser.add_argument("level", choices=sorted(PIN_SIDES))
+    parser.add_argument("level", help="dtl_corr or bislig_dtl, with _lN for a build of N lags")
     parser.add_argument("def_file", help="placed DEF of the level")
     parser.add_argument("--lef", action="append", default=[], help="further LEF with macros")
     parser.add_argument("--global-placement", action="store_true",
                         help="the DEF is not legalized yet, so halos and keep-outs are only noted")
     arguments = parser.parse_args()
 
+    kind = module_of(arguments.level)
+    if kind not in PIN_SIDES:
+        parser.error(f"unknown level {arguments.level}")
+    suffix = arguments.level[len(kind):]
     settings = read_settings(arguments.level)
     print(f"check floorplan: {arguments.level} from {arguments.def_file}")
     design = read_def(arguments.def_file)
@@ -505,16 +515,16 @@ def main():
     lefs += sorted({SRAM_LEF / f"{item['master']}.lef" for item in design["components"].values()
                     if (SRAM_LEF / f"{item['master']}.lef").exists()})
     masters = read_masters(lefs + arguments.lef)
-    if arguments.level == "bislig_dtl" and "dtl_corr" not in masters:
-        block = read_settings("dtl_corr")["DIE_AREA"].split()
+    if kind == "bislig_dtl" and "dtl_corr" not in masters:
+        block = read_settings("dtl_corr" + suffix)["DIE_AREA"].split()
         masters["dtl_corr"] = (float(block[2]), float(block[3]))
     unknown = sorted({item["master"] for item in design["components"].values()} - set(masters))
     if unknown:
         sys.exit(f"check floorplan: no LEF for {', '.join(unknown)}")
 
     check = Check(legalized=not arguments.global_placement)
-    core, cells, macros, boxes = check_common(arguments.level, design, masters, settings, check)
-    if arguments.level == "dtl_corr":
+    core, cells, macros, boxes = check_common(kind, design, masters, settings, check)
+    if kind == "dtl_corr":
         check_partition(design, masters, settings, check, core, cells, macros, boxes)
     else:
         check_top(design, masters, settings, check, core, cells, macros, boxes)

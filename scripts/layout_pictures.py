@@ -11,7 +11,7 @@ from pathlib import Path
 REPO = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 SRAM_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
-LEVELS = ["dtl_corr", "bislig_dtl"]
+LEVELS = ["dtl_corr", "bislig_dtl", "dtl_corr_l128", "bislig_dtl_l128"]
 
 # DEF of each stage that the flow checks, under build/LEVEL
 STAGES = {"placed": "place", "clocked": "cts", "routed": "final"}
@@ -24,7 +24,7 @@ def macro_lefs(def_file, extra):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a PNG of each level at each stage that exists")
-    parser.add_argument("levels", nargs="*", help=f"levels to draw, of {', '.join(LEVELS)} (default: both)")
+    parser.add_argument("levels", nargs="*", help=f"levels to draw, of {', '.join(LEVELS)} (default: all)")
     parser.add_argument("--build", type=Path, default=REPO / "build")
     parser.add_argument("--stage", action="append", choices=sorted(STAGES),
                         help="stages to draw (default: all that exist)")
@@ -46,8 +46,9 @@ def main():
             suffix = "_area" if arguments.area else ""
             picture = arguments.build / f"{level}_{stage}{suffix}.png"
             extra = list(arguments.lef)
-            if level == "bislig_dtl" and not extra:
-                extra = [arguments.build / "dtl_corr" / "views" / "dtl_corr.lef"]
+            if level.startswith("bislig_dtl") and not extra:
+                partition = level.replace("bislig_dtl", "dtl_corr")
+                extra = [arguments.build / partition / "views" / "dtl_corr.lef"]
             missing = [path for path in [def_file] + extra if not path.exists()]
             if missing:
                 print(f"pictures: {level} {stage} skipped, {missing[0]} is missing")

@@ -4,7 +4,9 @@ FLOW_DESIGN_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))
 FLOW_SCRIPTS_DIR := $(abspath $(FLOW_DESIGN_DIR)/../scripts)
 REPO_DIR := $(abspath $(FLOW_DESIGN_DIR)/../..)
 
-include $(FLOW_DESIGN_DIR)/outline.mk
+# A build of another lag count names its own outline's folder
+FLOW_OUTLINE_DIR ?= $(FLOW_DESIGN_DIR)
+include $(FLOW_OUTLINE_DIR)/outline.mk
 
 # Design
 export DESIGN_NAME = bislig_dtl

@@ -1,0 +1,14 @@
+# Outline of bislig_dtl_l128
+# Written by flow/floorplan.py from the synthesized netlist
+
+export DIE_AREA = 0.00 0.00 3998.88 1617.84
+export CORE_AREA = 14.88 11.34 3984.00 1606.50
+export PARTITION_ORIGINS = 19.68 26.46 1019.52 26.46 2019.36 26.46 3019.20 26.46
+export PARTITION_KEEPOUT = 5.00
+export STRIP_HEIGHT = 290.00
+export TOP_SRAM_WEST = 400.00
+export TOP_SRAM_GAP = 20.00
+export TOP_SRAM_HALO = 5.00
+export FLOORPLAN_CELL_AREA = 323469.42
+export FLOORPLAN_MACRO_AREA = 5038883.94
+export FLOORPLAN_UTILIZATION = 84.69
