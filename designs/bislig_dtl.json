@@ -42,7 +42,7 @@
     "top": "bislig_dtl_tb",
     "files": ["tb/bislig_dtl_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases/l120"],
     "plusargs": [
       "+test=workload",
       "+test=latency",

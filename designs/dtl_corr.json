@@ -40,7 +40,7 @@
       "tb/bislig_dtl_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases/l120"],
     "instance": "dut.u_corr0",
     "plusargs": [
       "+test=workload",

@@ -238,6 +238,7 @@ module bislig_dtl_tb;
 
   // load the APB case and the clk header
   task automatic load_case();
+    string case_path;
     string line;
     string kind;
     string rdata_token;
@@ -261,9 +262,10 @@ module bislig_dtl_tb;
     end
 
     latency_run = (test_name == "latency");
-    clk_file = $fopen({"tests/cases/", test_name, ".clk"}, "r");
+    case_path = $sformatf("tests/cases/l%0d/%s", dtl_pkg::LAGS, test_name);
+    clk_file = $fopen({case_path, ".clk"}, "r");
     if (clk_file == 0) begin
-      report({"cannot open tests/cases/", test_name, ".clk"});
+      report({"cannot open ", case_path, ".clk"});
       return;
     end
     if (!next_line(clk_file, line) || $sscanf(line, "C %d", cycles) != 1 || cycles <= 0) begin
@@ -271,9 +273,9 @@ module bislig_dtl_tb;
       return;
     end
 
-    file = $fopen({"tests/cases/", test_name, ".apb"}, "r");
+    file = $fopen({case_path, ".apb"}, "r");
     if (file == 0) begin
-      report({"cannot open tests/cases/", test_name, ".apb"});
+      report({"cannot open ", case_path, ".apb"});
       return;
     end
     last_end = -1;
