@@ -10,18 +10,13 @@ from collections import deque
 
 import numpy as np
 
-LAGS = 120
+DEFAULT_LAGS = 120
 INSTANCES = 4
-TOTAL_LAGS = INSTANCES * LAGS
-PASS_LENGTH = 2 * LAGS
 DEPTH = 512
 PHASES = 256
-ID_VALUE = LAGS | (INSTANCES << 16)
 
-SETTLE_LONG = 4 * LAGS + 16
 SETTLE_LOOP = 32
 DELAY_LOW = 1 << 23
-DELAY_HIGH = (TOTAL_LAGS - 1) * (1 << 23) - 1
 
 CLK_PERIOD_PS = 7520
 PCLK_PERIOD_PS = 20000
@@ -339,7 +334,23 @@ def _sweep_tables():
     return lags, parts, words
 
 
-SWEEP_LAG, SWEEP_PART, SWEEP_WORD = _sweep_tables()
+def configure(lags):
+    """Set the lags per partition and every size that follows from them."""
+    global LAGS, TOTAL_LAGS, PASS_LENGTH, ID_VALUE, SETTLE_LONG, DELAY_HIGH, SWEEP_LAG, SWEEP_PART, SWEEP_WORD
+
+    # a lag group holds 8 lags, and a bank word address has 8 bits
+    if lags % 8 or not 8 <= lags <= 128:
+        raise ValueError("lags per partition must be a multiple of 8 from 8 to 128, not %d" % lags)
+    LAGS = lags
+    TOTAL_LAGS = INSTANCES * LAGS
+    PASS_LENGTH = 2 * LAGS
+    ID_VALUE = LAGS | (INSTANCES << 16)
+    SETTLE_LONG = 4 * LAGS + 16
+    DELAY_HIGH = (TOTAL_LAGS - 1) * (1 << 23) - 1
+    SWEEP_LAG, SWEEP_PART, SWEEP_WORD = _sweep_tables()
+
+
+configure(DEFAULT_LAGS)
 
 
 def word_slot(instance, word):
@@ -1170,9 +1181,12 @@ def run_files(path, verbose=True):
 def main():
     parser = argparse.ArgumentParser(description="Run Bislig-DTL cases on the reference model and compare.")
     parser.add_argument("cases", nargs="+", help="case name, or path without extension")
+    parser.add_argument("--lags", type=int, default=DEFAULT_LAGS, help="lags per partition (default %(default)s)")
     parser.add_argument("--quiet", action="store_true", help="print only the result lines")
     arguments = parser.parse_args()
-    cases_dir = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    configure(arguments.lags)
+    cases_dir = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases",
+                             "l%d" % LAGS)
     results = []
     for case in arguments.cases:
         path = case if os.path.exists(case + ".clk") else os.path.join(cases_dir, case)

@@ -3,11 +3,27 @@
 import os
 import sys
 
+import pytest
+
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
 
+import dtl_model as model  # noqa: E402
 from dtl_model import (  # noqa: E402
-    DELAY_HIGH, DELAY_LOW, ID_VALUE, PRODUCT_IMAGINARY, PRODUCT_REAL, TOTAL_LAGS, ApbSlave, CoefficientStore,
-    Correlator, FeedbackPath, Interpolator, delay_step, discriminate, gain_step, magnitude, normalize, sign_code)
+    DELAY_LOW, PRODUCT_IMAGINARY, PRODUCT_REAL, ApbSlave, CoefficientStore, Correlator, FeedbackPath,
+    Interpolator, delay_step, discriminate, gain_step, magnitude, normalize, sign_code)
+
+# span, ID, highest D and pass length of each build
+BUILDS = {
+    120: (480, 0x00040078, 478, 240),
+    128: (512, 0x00040080, 510, 256),
+}
+
+
+@pytest.fixture(autouse=True, params=sorted(BUILDS), ids=lambda lags: "l%d" % lags)
+def lags(request):
+    model.configure(request.param)
+    yield request.param
+    model.configure(model.DEFAULT_LAGS)
 
 
 def feedback_output(fi, fq, gi, gq):
@@ -57,9 +73,11 @@ def test_normalization():
 
 
 def test_delay_loop_clamp():
+    high = model.DELAY_HIGH
     assert delay_step(100 << 23, 0, 1000, 2, 8) == ((100 << 23) + 128000 + 2000, 2000)
     assert delay_step(DELAY_LOW, 1000, -100, 2, 8) == (DELAY_LOW, 1000)
-    assert delay_step(DELAY_HIGH - 100, -5, 100, 2, 8) == (DELAY_HIGH, -5)
+    assert delay_step(high - 100, -5, 100, 2, 8) == (high, -5)
+    assert delay_step(high - 100, -5, -100, 2, 8) == (high - 100 - 12800 - 5 - 200, -205)
     assert delay_step(DELAY_LOW, (1 << 31) - 10, 32767, 15, 0)[1] == (1 << 31) - 1
 
 
@@ -88,10 +106,32 @@ def test_sign_products():
     assert PRODUCT_REAL[positive_positive][sign_code((0, 5, 5))] == 0
 
 
-def test_sizes():
-    assert TOTAL_LAGS == 480
-    assert ID_VALUE == 0x00040078
-    assert DELAY_HIGH >> 23 == 478
+def test_sizes(lags):
+    span, identity, highest, pass_length = BUILDS[lags]
+    assert model.TOTAL_LAGS == span
+    assert model.ID_VALUE == identity
+    assert model.DELAY_HIGH >> 23 == highest
+    assert (model.DELAY_HIGH >> 15) & 0xFF == 255
+    assert model.PASS_LENGTH == pass_length
+    assert model.SETTLE_LONG == 2 * pass_length + 16
+
+
+def test_lag_counts_outside_the_build():
+    for lags in (0, 124, 136):
+        with pytest.raises(ValueError):
+            model.configure(lags)
+
+
+def test_sweep_order():
+    # every instance sweeps each of its words once a pass
+    for instance in range(model.INSTANCES):
+        assert sorted(model.SWEEP_WORD[:, instance]) == list(range(model.PASS_LENGTH))
+
+    # odd instances run backwards, so the last lag's imaginary part is the first word of u_corr3
+    assert (model.SWEEP_LAG[0, 0], model.SWEEP_PART[0, 0]) == (0, 0)
+    assert (model.SWEEP_LAG[0, 3], model.SWEEP_PART[0, 3]) == (model.TOTAL_LAGS - 1, 1)
+    assert (model.SWEEP_LAG[-1, 1], model.SWEEP_PART[-1, 1]) == (model.LAGS, 0)
+    assert (model.SWEEP_LAG[-1, 2], model.SWEEP_PART[-1, 2]) == (3 * model.LAGS - 1, 1)
 
 
 def test_coefficient_reset_is_identity():
@@ -101,8 +141,12 @@ def test_coefficient_reset_is_identity():
 
 
 def test_lag_past_the_end_reads_zero():
-    assert Correlator().read(0, TOTAL_LAGS, 0) == 0
-    assert Correlator().read(1, 511, 1) == 0
+    correlator = Correlator()
+    correlator.banks[1][3][-1] = 7
+    assert correlator.read(1, model.TOTAL_LAGS - 1, 1) == 7
+    for lag in range(model.TOTAL_LAGS, 512):
+        assert correlator.read(0, lag, 0) == 0
+        assert correlator.read(1, lag, 1) == 0
 
 
 class Idle:
