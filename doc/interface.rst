@@ -102,7 +102,8 @@ listed read as 0 and ignore writes. A write must have ``pstrb`` = 4'b1111.
 offset     name          access  fields
 =========  ============  ======  ================================================
 0x000      ``ID``        RO      [15:0] ``LAGS``, lags per partition;
-                                 [19:16] number of partitions (4)
+                                 [19:16] number of partitions (4). Reads
+                                 0x0004_0078 at 120 lags, 0x0004_0080 at 128
 0x004      ``CTRL``      RW      [0] ``EN`` datapath enable; [1] ``DLOOP`` delay
                                  loop enable; [2] ``GLOOP`` gain loop enable;
                                  [3] ``HOLD`` hold mode
@@ -124,9 +125,10 @@ offset     name          access  fields
                                  ([11:0], [27:16]), +4 taps 2 and 3
 =========  ============  ======  ================================================
 
-A ``LAGDATA`` read of a lag of 480 or above returns 0. Each ``LAGDATA`` read sets
-``LAGIDX`` to the next word modulo 960, so the imaginary part of lag 479 is
-followed by the real part of lag 0.
+Each ``LAGDATA`` read sets ``LAGIDX`` to the next word modulo 8 x ``LAGS``, so
+the imaginary part of the last lag (479 or 511) is followed by the real part of
+lag 0. At 120 lags a ``LAGDATA`` read of lags 480 to 511 returns 0. At 128 lags
+every value of ``LAGIDX.LAG`` is a lag of the correlator.
 
 Reset values: ``CTRL`` 0, ``PERIOD`` 1, ``DELAY`` 0, ``GAIN`` ``GI`` = 0x4000
 and ``GQ`` = 0, ``LOOPCFG`` ``KP`` = 2, ``KI`` = 8, ``KG`` = 4, ``LAGIDX`` 0,
@@ -159,3 +161,31 @@ software write of ``DELAY`` or ``GAIN``    the software value is taken and the
 on the edge of a loop update               loop's result for that register is
                                            dropped
 =========================================  ==========================================
+
+Sizes of the two builds
+-----------------------
+
+The released build has 120 lags per partition, and the derivative build is
+built with the macro ``DTL_LAGS=128``. Ports, registers and timing are the same
+in both, and you can tell the builds apart by the ``ID`` register. These
+figures follow from the lag count:
+
+=====================================  =============================  =============================
+figure                                 120 lags                       128 lags
+=====================================  =============================  =============================
+``ID`` register                        0x0004_0078                    0x0004_0080
+correlator span                        lags 0 to 479                  lags 0 to 511
+``LAGDATA`` words before the wrap      960                            1,024
+sign products per cycle                960                            1,024
+pass length                            240 cycles                     256 cycles
+longest period (``M`` = 2^23 - 1)      2,013,265,680 cycles (15.1 s)  2,147,483,392 cycles (16.1 s)
+shortest period (``M`` = 1)            240 cycles (1.8 us)            256 cycles (1.9 us)
+highest ``D`` that the loop sets       478                            510
+words used in each bank SRAM           240 of 256 (``rd_addr`` 0      all 256 (``rd_addr`` 0
+                                       to 239)                        to 255)
+clock gates per partition              15 (groups of 8 lags)          16 (groups of 8 lags)
+=====================================  =============================  =============================
+
+The longest period at 128 lags is 2^31 - 256 cycles, so its largest sum still
+fits the signed 32-bit accumulator. The derivation is in :doc:`specification`
+(*Widths*).

@@ -337,7 +337,9 @@ With the shift ``KG`` from ``LOOPCFG``:
 
 This rotates ``G`` by a small angle against the phase of the prompt lag, which
 drives its imaginary part to zero. The gain loop runs whenever the prompt lag
-exists, which it always does.
+exists. The delay loop keeps ``D`` within the span, so the prompt lag is missing
+only after a software write of a ``D`` above 4 x ``LAGS`` - 1, and neither loop
+then updates.
 
 Banks that the loops ignore
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,18 +474,50 @@ is in reset the west ports accept no sample.
 Widths
 ------
 
-``LAGS`` is 120. A first synthesis at 128 lags gave 18,128 cells for the
-partition, and 120 lags come nearest the planned 17,000 (17,014 cells). The
-correlator therefore spans 480 lags and forms 960 sign products a cycle, and a
-pass takes 240 cycles.
+The lag count per partition is a build parameter. ``dtl_pkg`` takes ``LAGS``
+from the macro ``DTL_LAGS``, which is 120 unless the build defines it. The
+released build keeps 120 lags, because a first synthesis at 128 lags gave
+18,128 cells for the partition and 120 lags come nearest the planned 17,000
+(17,014 cells). The derivative build defines ``DTL_LAGS=128``, so that its
+correlator spans the whole delay range of 0 to 511. Every rule of this
+document holds in both builds. The sizes that follow from ``LAGS`` are:
+
+========================================  =========================  =============  =============
+size                                      rule                       120 lags       128 lags
+========================================  =========================  =============  =============
+correlator span (lags)                    4 x ``LAGS``               480            512
+sign products per cycle                   8 x ``LAGS``               960            1,024
+pass length (cycles)                      2 x ``LAGS``               240            256
+words used in each bank SRAM (of 256)     2 x ``LAGS``               240            256
+lag groups and clock gates per partition  ``LAGS`` / 8               15             16
+``ID`` register                           2^18 + ``LAGS``            0x0004_0078    0x0004_0080
+highest ``D`` of the delay loop           4 x ``LAGS`` - 2           478            510
+long settle time (cycles)                 4 x ``LAGS`` + 16          496            528
+longest period (cycles)                   (2^23 - 1) x 2 x ``LAGS``  2,013,265,680  2,147,483,392
+shortest period (cycles)                  2 x ``LAGS``               240            256
+========================================  =========================  =============  =============
 
 The counters and accumulators follow from the shortest and longest integration
 times, as the VLBA correlator memo on accumulators and prescalers derives
 (sections "Total Length" and "High-speed Accumulator Length"):
 
-* The longest period of ``M`` = 2^23 - 1 passes of 240 cycles is
-  2,013,265,680 cycles (15.1 s at 133 MHz). Its largest sum, one count a
-  cycle, fits a signed 32-bit accumulator.
-* A counter is swept every 2 x ``LAGS`` = 240 cycles, so its sum lies within
-  +-240, which fits a signed 10-bit counter.
-* The shortest period is one pass, 240 cycles or 1.8 us.
+* ``PERIOD.M`` has 23 bits, so the longest period is 2^23 - 1 passes. At 128
+  lags that is 2,147,483,392 cycles (16.1 s at 133 MHz), which is 2^31 - 256.
+  Its largest sum, one count a cycle, lies 255 below 2^31 - 1 and fits the
+  signed 32-bit accumulator. At 120 lags the longest period is 2,013,265,680
+  cycles (15.1 s).
+* A counter is swept once a pass, so its swept value is the sum of
+  2 x ``LAGS`` increments of -1, 0 or +1. It lies within +-240 at 120 lags and
+  +-256 at 128 lags, which fits a signed 10-bit counter (-512 to 511).
+* The shortest period is one pass, 240 cycles (1.8 us) at 120 lags and 256
+  cycles (1.9 us) at 128 lags.
+
+A lag group holds 8 lags and a bank word address has 8 bits, so ``LAGS`` must
+be a multiple of 8 and at most 128. At 128 lags the sweep writes every word of
+both bank SRAMs.
+
+With 120 lags, ``LAGIDX.LAG`` and a ``D`` written by software can lie past the
+last lag (480 to 511). A ``LAGDATA`` read of such a lag returns 0, and with the
+prompt lag there neither loop updates. With 128 lags no 9-bit value lies past
+the last lag, so the test cases of that build leave out the step that writes
+``D`` = 4 x ``LAGS`` and the ``LAGDATA`` read past the last lag.
