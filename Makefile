@@ -53,7 +53,7 @@ VIEWS_bislig_dtl = $(wildcard $(PARTITION_VIEWS)/*)
 RESETS_bislig_dtl = rst_n presetn
 CLOCKS_bislig_dtl = clk pclk
 
-.PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
+.PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-build ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: signoff-build $(addprefix signoff-l,120 128)
@@ -922,7 +922,7 @@ retry-top-110:
 
 # Port budgets of the partition on every crossing
 budgets:
-	python3 scripts/check_budgets.py
+	python3 scripts/check_budgets.py --partition signoff/$(PART).toml
 
 # Pin assignment of the partition in the four placed contexts of the routed top
 check-contexts:
@@ -944,7 +944,12 @@ signoff-ci:
 	$(SIGNOFF) run signoff/$(PART).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(PART)
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(TOP)
 
-ci: budgets fourstate check-scan-fixture arcs-test signoff-ci ci-flow early
+# Both builds, one after the other
+ci-build: budgets fourstate signoff-ci ci-flow early
+
+ci: check-scan-fixture arcs-test
+	$(MAKE) --no-print-directory ci-build
+	$(MAKE) --no-print-directory LAGS=128 ci-build
 
 # Testbench in the simulator, one run for each test of the design file
 SIM_DIR = $(BUILD)/sim$(SUFFIX)
