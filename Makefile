@@ -532,6 +532,26 @@ arcs-release-1.0: $(RELEASE_1_0_HANDOFF)/MANIFEST
 	done; \
 	echo "arcs-release-1.0: the top's views of release 1.0 fail at every corner, as they must"
 
+# Release 1.1 laid out again from its commit, whose GDS files must equal the released build's
+RELEASE_1_1 = c8e5ba2
+RELEASE_1_1_DIR = $(BUILD)/release-1.1
+.PHONY: release-1.1
+
+release-1.1: $(BUILD)/dtl_corr/final.gds $(BUILD)/bislig_dtl/final.gds
+	@rm -rf $(RELEASE_1_1_DIR)
+	@git clone -q $(CURDIR) $(RELEASE_1_1_DIR)/repo
+	@git -C $(RELEASE_1_1_DIR)/repo checkout -q $(RELEASE_1_1)
+	@echo "release-1.1: layouts of $(RELEASE_1_1) (log in $(RELEASE_1_1_DIR)/build.log)"
+	@MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_DIR)/repo final > $(RELEASE_1_1_DIR)/build.log 2>&1 \
+		|| { tail -20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	@for level in dtl_corr bislig_dtl; do \
+		released=$$(sha256sum < $(RELEASE_1_1_DIR)/repo/build/$$level/final.gds | cut -c1-12); \
+		built=$$(sha256sum < $(BUILD)/$$level/final.gds | cut -c1-12); \
+		echo "release-1.1: $$level final.gds $$released from $(RELEASE_1_1), $$built from this build"; \
+		[ "$$released" = "$$built" ] || { echo "release-1.1: $$level differs"; exit 1; }; \
+	done; \
+	echo "release-1.1: both GDS files equal release 1.1's"
+
 # The arc comparison on a one-register block, which must pass on its own view and fail on
 # views with optimistic or missing arcs and on a cut table
 arcs-test:
@@ -1051,7 +1071,7 @@ signoff:
 
 # Folders of a build, from its lag count
 build_folders = $(foreach name,dtl_corr bislig_dtl signoff/dtl_corr signoff/bislig_dtl flat fill-timing handoff trial-wrapper mutants \
-	$(if $(filter 120,$(1)),release-1.0),$(name)$(if $(filter 120,$(1)),,_l$(1)))
+	$(if $(filter 120,$(1)),release-1.0 release-1.1),$(name)$(if $(filter 120,$(1)),,_l$(1)))
 
 $(addprefix signoff-l,$(SIGNOFF_BUILDS)): signoff-l%:
 	@echo "signoff: build of $* lags (log in $(BUILD)/signoff-l$*.log)"
@@ -1070,7 +1090,7 @@ signoff-build:
 		scan-sim-$(TOP) flat-timing fill-timing || failed=1; \
 	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0) trial-wrapper mutant-settled || failed=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.1) trial-wrapper mutant-settled || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
