@@ -513,12 +513,26 @@ def case_acquisition():
     from the peak the signs of both streams are unrelated, so every lag's counters step both
     ways. In ping-pong mode, with G turned by 90 degrees before each swap so that the two
     banks differ, single LAGDATA reads reach the main side just before a swap, during the six
-    readout edges of the loops and just after them."""
-    edges = 40000
-    test = Case("acquisition", edges, case_acquisition.__doc__)
+    readout edges of the loops and just after them.{repeated}"""
+    # A full span also acquires on both sides of every instance edge and on the last lag.
+    prompts = instance_edges() + [model.TOTAL_LAGS - 1] if full_span() else []
+    described = ""
+    if prompts:
+        listed = ", ".join(str(prompt) for prompt in prompts[:-1]) + " and %d" % prompts[-1]
+        described = (" The acquisition is then repeated with the prompt lag at %s in turn. Each time the "
+                     "feedback lags the reference by D + 100/256 samples and DELAY is set to that D with "
+                     "mu = 100, so that at the swaps that follow the loops read the early, prompt and late "
+                     "lags from both sides of an instance edge, or without the late lag at %d. A bank is then "
+                     "held, and lags D - 2 to D + 2 are read, wrapping to lag 0 past the last lag."
+                     % (listed, prompts[-1]))
+
+    # allow about 1,500 edges for each acquisition at an edge
+    edges = 40000 + 1500 * len(prompts)
+    test = Case("acquisition", edges, case_acquisition.__doc__, repeated=described)
     test.tail = 200
     signal = Signal(2)
-    test.streams.delayed(0, edges, signal, 150 + 100 / 256, 0.9 * np.exp(0.3j), noise=15.0, seed=2)
+    gain = 0.9 * np.exp(0.3j)
+    test.streams.delayed(0, edges, signal, 150 + 100 / 256, gain, noise=15.0, seed=2)
 
     def program(context):
         yield from context.start()
@@ -567,18 +581,51 @@ def case_acquisition():
             number += 1
         yield context.read(REG_STATUS, "STATUS")
 
+        # acquire at the instance edges
+        for prompt in prompts:
+            start = context.now() + 40
+            context.drive(start, edges, lambda streams, first, stop: streams.delayed(
+                first, stop, signal, prompt + 100 / 256, gain, noise=15.0, seed=first))
+            transfer = yield context.write(REG_DELAY, delay_value(prompt, 100), "DELAY %d" % prompt)
+            since = transfer.access_edge
+
+            # Hold no earlier than 1,000 edges after the change, because the held bank must begin
+            # after the chain and the delay memory have flushed the old setting (4 x LAGS + D edges).
+            yield context.wait_clk(start + 1000)
+            transfer = yield context.write(REG_CTRL, CTRL_EN | CTRL_HOLD, "hold",
+                                           main_edge=context.mid_pass(context.now()))
+            asked = transfer.access_edge
+            yield context.wait_for(lambda: context.main.period.held and context.swaps()[-1][1] > asked)
+            held = context.swaps()[-1][1]
+            yield context.wait_clk(held + 24)
+            bank = 1 - context.main.period.bank
+            snapshot = [[context.bank_word(bank, lag, part) for part in (0, 1)]
+                        for lag in range(model.TOTAL_LAGS)]
+            swaps = context.count("swap", since)
+
+            # read around the peak
+            words = yield from context.read_lags(2 * (prompt - 2), 10)
+            context.notes.setdefault("edges", []).append((prompt, swaps, snapshot, words))
+            yield context.write(REG_CTRL, CTRL_EN, "ping-pong", main_edge=context.mid_pass(context.now()))
+
     test.program = program
     test.checks += [check_unknown_reads, check_acquisition]
     return test
 
 
+def magnitudes(bank):
+    """The discriminator's magnitude of every lag, max + min/2 of the parts."""
+    return [max(abs(re), abs(im)) + (min(abs(re), abs(im)) >> 1) for re, im in bank]
+
+
 def check_acquisition(top, context):
-    """The peak of the held bank is at lag D, and reads near swaps take the bank complete then."""
+    """The peak of every held bank is at lag D, the reads around it return that bank, and reads
+    near swaps take the bank complete then."""
     peak = context.notes["peak"]
-    magnitudes = [max(abs(re), abs(im)) + (min(abs(re), abs(im)) >> 1) for re, im in peak]
-    assert int(np.argmax(magnitudes)) == 150, int(np.argmax(magnitudes))
+    levels = magnitudes(peak)
+    assert int(np.argmax(levels)) == 150, int(np.argmax(levels))
     print("  [acquisition] held peak at lag %d, magnitudes of lags 148 to 152: %s" % (
-        int(np.argmax(magnitudes)), magnitudes[148:153]))
+        int(np.argmax(levels)), levels[148:153]))
 
     # the full read returns the held bank, with words of both signs in every instance
     words = [signed(word, 32) for word in context.notes["bank"]]
@@ -597,6 +644,22 @@ def check_acquisition(top, context):
         assert banks[0] != banks[1] and value in banks
         print("  [acquisition] LAGDATA at L%+d issued at L%+d, SRAM read at L%+d, read %d, banks %s" % (
             offset, issue - launch, issue + 3 - launch, value, banks))
+
+    # every acquisition at an instance edge peaks at its own D
+    span = model.TOTAL_LAGS
+    for prompt, swaps, bank, words in context.notes.get("edges", []):
+        levels = magnitudes(bank)
+        found = int(np.argmax(levels))
+        around = [(prompt + offset) % span for offset in range(-2, 3)]
+        instances = sorted({lag // model.LAGS for lag in (prompt - 1, prompt, prompt + 1) if lag < span})
+        readout = " and ".join("u_corr%d" % instance for instance in instances)
+        print("  [acquisition] D = %d: %d swaps reading %s, held peak at lag %d, magnitudes of lags %s: %s" % (
+            prompt, swaps, readout, found, ", ".join(str(lag) for lag in around), [levels[lag] for lag in around]))
+        assert found == prompt, (prompt, found)
+        assert [signed(word, 32) for word in words] == [value for lag in around for value in bank[lag]]
+        assert swaps >= 2
+    if full_span():
+        assert [note[0] for note in context.notes.get("edges", [])] == instance_edges() + [span - 1]
 
 
 @case
