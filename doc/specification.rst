@@ -520,4 +520,6 @@ With 120 lags, ``LAGIDX.LAG`` and a ``D`` written by software can lie past the
 last lag (480 to 511). A ``LAGDATA`` read of such a lag returns 0, and with the
 prompt lag there neither loop updates. With 128 lags no 9-bit value lies past
 the last lag, so the test cases of that build leave out the step that writes
-``D`` = 4 x ``LAGS`` and the ``LAGDATA`` read past the last lag.
+``D`` = 4 x ``LAGS`` and the ``LAGDATA`` read past the last lag. Their tracking
+and acquisition cases put the prompt lag on both sides of every instance
+boundary and on the last lag (127, 128, 255, 256, 383, 384 and 511).
