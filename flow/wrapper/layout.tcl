@@ -17,13 +17,37 @@ read_verilog $::env(WRAPPER_NETLIST)
 link_design $::env(WRAPPER_TOP)
 say "linked $::env(WRAPPER_TOP)"
 
+# Derive the origins and die from the abstract
+# The sums are kept in database units, so that every origin lands exactly on a track.
+set block [ord::get_db_block]
+set first [$block findInst u_pol0]
+set master [$first getMaster]
+set width [$master getWidth]
+set height [$master getHeight]
+set pitch_x [expr {round($track_pitch_x * 1000)}]
+set pitch_y [expr {round($track_pitch_y * 1000)}]
+set margin_x [expr {round($block_margin * 1000.0 / $pitch_x) * $pitch_x}]
+set margin_y [expr {round($block_margin * 1000.0 / $pitch_y) * $pitch_y}]
+set second_x [expr {round(($margin_x + $width + $block_gap * 1000.0) / $pitch_x) * $pitch_x}]
+set die_x [expr {$second_x + $width + $margin_x}]
+set die_y [expr {$height + 2 * $margin_y}]
+set inset [expr {round($core_margin * 1000)}]
+proc microns {dbu} {
+  return [format %.3f [expr {$dbu / 1000.0}]]
+}
+set block_origins [list [list [microns $margin_x] [microns $margin_y]] [list [microns $second_x] [microns $margin_y]]]
+set die_area [list 0 0 [microns $die_x] [microns $die_y]]
+set core_area [list [microns $inset] [microns $inset] [microns [expr {$die_x - $inset}]] [microns [expr {$die_y - $inset}]]]
+say "[$master getName] is [microns $width] x [microns $height] um"
+say "die $die_area, core $core_area, gap [microns [expr {$second_x - $margin_x - $width}]] um"
+
 # Size the die
 initialize_floorplan -die_area $die_area -core_area $core_area -site CoreSite
 source $::env(WRAPPER_TRACKS)
 
 # Place both blocks
 set index 0
-foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]] {
+foreach inst [lsort [lmap inst [$block getInsts] { $inst getName }]] {
   place_inst -name $inst -location [lindex $block_origins $index] -orientation R0 -status FIRM
   say "placed $inst at [lindex $block_origins $index]"
   incr index
@@ -39,10 +63,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the blocks' lowest TopMetal2 strap of each supply
-set block [ord::get_db_block]
 set core [$block getCoreArea]
-set first [$block findInst u_pol0]
-set master [$first getMaster]
 foreach supply {VDD VSS} {
   set lowest {}
   foreach mpin [[$master findMTerm $supply] getMPins] {
