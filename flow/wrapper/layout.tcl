@@ -139,7 +139,15 @@ foreach supply {VDD VSS} {
 set_routing_layers -signal $signal_layers
 global_route -verbose
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
-say "routed"
+
+# Stop on any violation left by the router
+set report [open $out/route_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+if { $violations > 0 } {
+  error "trial-wrapper: the router left $violations violations, see $out/route_drc.rpt"
+}
+say "routed without violations"
 
 # Report antenna ratios
 check_antennas
