@@ -677,6 +677,9 @@ HANDOFF_SIGNOFF_CORNER_fast = fast_1p32V_m40C
 
 # Trial integration of two copies, from the hand-off views alone
 # The wrapper's layout, GDS and timing read only the files in $(TRIAL_VIEWS) and the kit.
+# To run it on another hand-off, such as build/handoff_l128, give TRIAL_VIEWS and a TRIAL folder of
+# its own. A copy of this build's hand-off must be named by another path (an absolute one will do),
+# because make otherwise rebuilds $(HANDOFF) from the block's layouts.
 TRIAL = $(BUILD)/trial-wrapper
 TRIAL_VIEWS = $(HANDOFF)
 TRIAL_THREADS = 4
