@@ -185,6 +185,111 @@ gave::
 These are the markers of the run on 2db232b, now listed instead of counted. The trial took
 2,771 s of DRC on four threads while other checks of the same ``make signoff`` ran beside it.
 
+Floorplan from the abstract
+---------------------------
+
+Before commit 94db885 the wrapper's origins, die and core were literals for a block of
+3,924 x 1,595.16 um. The derivative at 128 lags per partition is expected at about
+4,000 x 1,620 um, and with those literals its copies would stand 3.86 um apart and the second
+copy would run over the ring. The layout script now reads the width W and height H from the
+SIZE of the abstract that it loads anyway, and sizes the wrapper from them with the margin and
+gap of ``flow/wrapper/settings.tcl`` (80 um each, rounded to the nearest track):
+
+=================  ===========================================================================
+item               rule
+=================  ===========================================================================
+``u_pol0`` origin  (x0, y0), with 80 um rounded to the nearest Metal4 track (0.42 um) in x and
+                   Metal3 track (0.48 um) in y, which gives (79.80, 80.16) um
+``u_pol1`` origin  (x1, y0), with x0 + W + 80 um rounded to the nearest Metal4 track
+die                (x1 + W + x0) x (H + 2 y0)
+core               the die less 40 um on every side
+=================  ===========================================================================
+
+The sums are kept in database units, so every origin lies exactly on a track and the gap stays
+within 0.21 um of 80 um. The ring (two 10 um rings 5 um apart, 5 um outside the core, whose edges snap inward to the
+rows) then lies within 39 um of the die's edge, and every block clears it by more than 42 um. The channel
+holds the 25 um TopMetal1 pair. The offset of the TopMetal2 straps was already taken from the
+abstract's lowest strap pin, and the unused ``top2_offset`` was dropped. Commit e8deb6b also
+makes the layout step fail when the router leaves a violation, because the old script passed
+with 52 of them on the larger block (below).
+
+Released size
+~~~~~~~~~~~~~
+
+You can run the trial on a copy of a hand-off with ``make trial-wrapper TRIAL_VIEWS=$PWD/build/handoff``.
+The copy was taken from ``build/handoff`` of the main checkout and checked against its
+``MANIFEST``, which reads "commit 62b761b with uncommitted changes". The absolute path keeps
+make from rebuilding the hand-off from layouts that the build folder does not hold. The
+scripts were those of commit 94db885. The layout step gave::
+
+   trial-wrapper: bislig_dtl is 3924.000 x 1595.160 um
+   trial-wrapper: die 0 0 8087.460 1755.480, core 40.000 40.000 8047.460 1715.480, gap 79.860 um
+   trial-wrapper: placed u_pol0 at 79.800 80.160
+   trial-wrapper: placed u_pol1 at 4083.660 80.160
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   [INFO DRT-0199]   Number of violations = 0.
+
+These are the literals of the old settings, and the routed DEF is the same, byte for byte, as
+the one that the old scripts wrote in the main checkout from the same hand-off. The layout of
+e8deb6b writes it unchanged as well. All four timing comparisons passed with the least slacks of
+*Release 1.1* (+1.0972 ns of setup at the slow corner at ``pol1_w_fb_q[2]``, +0.1567 ns of hold
+at the fast one at ``pol0_pwdata[10]``), and the DRC of the merged GDS gave the record's
+markers::
+
+   trial-wrapper: DRC ended with status 1 after 3094 s
+   trial-wrapper: DRC: 38 decks, 598 rules, 769 markers
+   trial-wrapper: DRC: AFil.g: 1 markers, not counted (rule not judged)
+   trial-wrapper: DRC: metal1_pin_Offgrid: 768 markers, not counted (inside RM_IHPSG13_1P_256x48_c2_bm_bist)
+   trial-wrapper: PASS, layout, timing and DRC of two copies from the hand-off views
+
+The DRC took 52 minutes on four threads with a machine load of up to 39 from other work. Its
+longest decks were ``density`` (2,153 s, one thread) and ``angle`` (1,051 s).
+
+A block of 4,000 x 1,620 um
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No abstract of the derivative exists yet. A test copy of the released ``bislig_dtl.lef`` was
+made outside the repository with its SIZE line changed from ``3924 BY 1595.16`` to
+``4000 BY 1620`` and nothing else, so the pins and obstructions keep their released places.
+Only the wrapper's layout was run on it, with ``TRIAL_VIEWS`` naming the copy's folder and a
+``TRIAL`` folder of its own. The old scripts of 420f429 were run on the same copy for comparison.
+
+=======================  =======================  =======================  =======================
+figure                   released, derived        4,000 um, literals       4,000 um, derived
+=======================  =======================  =======================  =======================
+die (um)                 8,087.46 x 1,755.48      8,087.46 x 1,755.48      8,239.48 x 1,780.32
+``u_pol1`` origin (um)   (4,083.66, 80.16)        (4,083.66, 80.16)        (4,159.68, 80.16)
+gap (um)                 79.86                    3.86                     79.88
+least clearance, block   42.02                    none, ``u_pol1``         43.58
+to ring (um)                                      covers the east ring
+TopMetal1 pair           both in the channel      VDD over ``u_pol0``,     both in the channel
+                                                  VSS missing
+straps joined            26 + 26 a copy           26 + 26 a copy           26 + 26 a copy
+router violations        0                        52, Outside Die          0
+=======================  =======================  =======================  =======================
+
+With the literals, each strap drawn 5 um past ``u_pol1`` ends at 8,088.66 um, beyond the die's
+edge at 8,087.46 um::
+
+   violation type: Outside Die
+   	srcs: net:VSS
+   	bbox = (8087.4600, 109.5000) - (8088.6600, 113.5000) on Layer TopMetal2
+   [WARNING DRT-9910] 52 violations are left after 2 rounds; this layout does not close.
+
+The derived floorplan places both copies, joins every strap and routes clean::
+
+   trial-wrapper: bislig_dtl is 4000.000 x 1620.000 um
+   trial-wrapper: die 0 0 8239.480 1780.320, core 40.000 40.000 8199.480 1740.320, gap 79.880 um
+   trial-wrapper: placed u_pol1 at 4159.680 80.160
+   trial-wrapper: joined 26 VSS straps of u_pol1
+   trial-wrapper: routed without violations
+
+The routes of this test say little. The copy's east pins sit 76 um and its north pins 24.84 um
+inside the grown outline, where the copy has no obstruction, and 293 of the 468 nets run
+through these strips. The global router's tightest area lies there too (near (3,994.2,
+1,638.0) um). A real abstract obstructs its whole outline and has its pins on its edges.
+
 Findings of release 1.0's views
 -------------------------------
 
@@ -266,3 +371,10 @@ typical rules at both corners, because the scaled corner rules are not part of t
 On the views of 2db232b, ``make trial-wrapper`` failed on the Liberty fault above and on the
 two DRC rules. From c8e5ba2 on, the views are corrected and the two rules are listed without
 being counted, as described in *Release 1.1*.
+
+The derived floorplan was checked at the released size with the whole trial, and at
+4,000 x 1,620 um with the layout step alone on a grown copy of the released abstract. No GDS,
+DRC or timing was run at the larger size, and its routes do not stand for the derivative's. The
+wrapper expects the derivative's macro to be named ``bislig_dtl``, and its netlist step stops
+otherwise. It also expects the block's TopMetal2 straps every 60 um, as in the release, and
+``top2_pitch`` must follow any change.
