@@ -709,7 +709,7 @@ HANDOFF_SIGNOFF_CORNER_fast = fast_1p32V_m40C
 # To run it on another hand-off, such as build/handoff_l128, give TRIAL_VIEWS and a TRIAL folder of
 # its own. A copy of this build's hand-off must be named by another path (an absolute one will do),
 # because make otherwise rebuilds $(HANDOFF) from the block's layouts.
-TRIAL = $(BUILD)/trial-wrapper
+TRIAL = $(BUILD)/trial-wrapper$(SUFFIX)
 TRIAL_VIEWS = $(HANDOFF)
 TRIAL_THREADS = 4
 TRIAL_MODES = func shift
