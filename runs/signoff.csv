@@ -37,3 +37,20 @@ dtl_corr,setup_slack_ns,0.953868
 dtl_corr,synth_cells,17036
 dtl_corr,timed_endpoints,19866
 dtl_corr,wire_length_um,789050
+dtl_corr_l128,bench_fb_latency_cycles,9
+dtl_corr_l128,bench_lags_per_partition,128
+dtl_corr_l128,bench_loop_update_cycles,13
+dtl_corr_l128,bench_ref_latency_cycles,9
+dtl_corr_l128,bench_sign_products_per_cycle,1024
+dtl_corr_l128,cell_area_um2,399642
+dtl_corr_l128,core_area_um2,1.17475e+06
+dtl_corr_l128,die_area_um2,1.19388e+06
+dtl_corr_l128,excepted_endpoints,0
+dtl_corr_l128,exceptions,4
+dtl_corr_l128,hold_slack_ns,0.051417
+dtl_corr_l128,period_ns,7.52
+dtl_corr_l128,power_mw,37.4887
+dtl_corr_l128,setup_slack_ns,1.00591
+dtl_corr_l128,synth_cells,18109
+dtl_corr_l128,timed_endpoints,21082
+dtl_corr_l128,wire_length_um,829966
