@@ -993,6 +993,48 @@ slack at the fast corner, far above the 0.07 ns of the budget. Before the fill
 it was the same crossing (+0.461 ns). The test ports have +0.177 ns, from
 ``scan_in[7]`` into ``u_corr1``.
 
+Derivative at 128 lags
+----------------------
+
+The derivative builds the same RTL with 128 lags per partition (``make
+LAGS=128``), so that the four partitions span 512 lags, the whole delay range.
+Its levels are ``dtl_corr_l128`` and ``bislig_dtl_l128``. Only the outlines
+differ from the plan above: every rule of the floorplan, the pins, the clock
+trees, the power grid and the port budgets is the same, and
+``flow/floorplan.py`` derives both outlines from the derivative's own synthesis
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 120 lags
+     - 128 lags
+   * - partition cells at synthesis
+     - 17,036
+     - 18,109
+   * - partition cell area, flops at scan size
+     - 349,334 um2
+     - 371,128 um2
+   * - partition die at 48%
+     - 941.28 x 1,220.94 um
+     - 960.00 x 1,243.62 um
+   * - words used in each bank SRAM
+     - 240 of 256
+     - all 256
+   * - top die
+     - 3,924.00 x 1,595.16 um
+     - 3,998.88 x 1,617.84 um
+   * - channels between partitions
+     - 39.84 um
+     - 39.84 um
+
+The SRAM stack keeps its place at the south of the partition, with a
+read-add-write channel of 78.49 um between the pin rows, and the top keeps its
+north strip of 290 um. Layouts 18 and 19 are the derivative's, and the record
+*Derivative at 128 lags* gives their figures.
+
 Open items
 ----------
 

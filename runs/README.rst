@@ -41,6 +41,10 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
 16   bislig_dtl  72b1829   GDS         0 (+0.41)  0    +0.10      0         0    5,226,527  Release 1.0
 17   bislig_dtl  8a2cd46   GDS         0 (+0.41)  0    +0.10      0         0    5,226,232  Reset bypass ECO at
                                                                                             the top
+18   dtl_corr    f83de16   GDS         0 (+0.89)  0    +0.10      0         0    592,175    Derivative at 128
+     \_l128                                                                                 lags
+19   bislig_dtl  f83de16   GDS         0 (+0.22)  0    +0.10      0         0    5,398,920  Derivative at 128
+     \_l128                                                                                 lags
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -52,6 +56,9 @@ run 5. Run 16 rebuilds the top with the reset bypass into the partitions bounded
 test-mode repair. Runs 14 and 16 are the layouts of release 1.0. Run 17 is run 16 with seven
 buffers taken out of the chain from ``rst_n`` to the reset bypass by a scripted ECO stage on the
 routed database.
+Runs 18 and 19 are the first layouts of the derivative at 128 lags, built with ``make LAGS=128``
+in folders of their own. At the same commit, f83de16, the released build was synthesized and laid
+out again and gave the GDS files of runs 14 and 17 byte for byte.
 
 Sign-off runs
 -------------
@@ -89,6 +96,8 @@ S27  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
 S28  bislig_dtl  run 17  whole, ``make signoff``    +0.40925    +0.071097  PASS
 S29  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
 S30  bislig_dtl  run 17  whole, ``--release``       +0.40925    +0.071097  PASS
+S31  dtl_corr    run 18  whole, with ``--record``   +1.0059     +0.051417  PASS
+     \_l128                                                                                 lags
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
