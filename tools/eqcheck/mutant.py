@@ -82,6 +82,7 @@ def main():
     parser.add_argument("--reset", action="append", default=[], help="reset input and its active value, as NAME=VALUE")
     parser.add_argument("--reset-cycles", type=int, default=2)
     parser.add_argument("--hold", action="append", default=[], help="input held at a value, as NAME=VALUE")
+    parser.add_argument("--define", action="append", default=[], help="macro of the build, as NAME=VALUE")
     parser.add_argument("--no-control-rule", action="store_true", help="let a gated clock pulse where the RTL's does not")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--wall", type=int, default=900)
@@ -103,7 +104,8 @@ def main():
     # Flatten the RTL with the macros and cells as boxes
     script = [f"read_liberty -lib {lib}"]
     script += [f"read_verilog -lib {model}" for model in models]
-    script += ["read_slang " + " ".join(files), f"hierarchy -top {args.top}", "proc", "flatten", "opt_clean",
+    defines = [word for define in args.define for word in ("-D", define)]
+    script += ["read_slang " + " ".join(defines + files), f"hierarchy -top {args.top}", "proc", "flatten", "opt_clean",
                f"write_json {out / 'flat.json'}"]
     (out / "flat.ys").write_text("\n".join(script) + "\n")
     if run([yosys, "-q", "-s", str(out / "flat.ys")], out / "flat.log"):
@@ -141,6 +143,7 @@ def main():
     command = os.environ.get("SYNTH_REF", "gatesyn ref").split() + ["--top", args.top, "--lib", lib,
                                                                    "-o", str(inputs / "ref.v"), "--findings", str(inputs / "findings.txt")]
     command += [word for box in args.blackbox for word in ("--blackbox", box)]
+    command += defines
     if run(command + models + files, out / "ref.log"):
         sys.exit(f"mutant: the reference failed, see {out / 'ref.log'}")
 
