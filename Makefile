@@ -823,9 +823,10 @@ equiv-bislig_dtl: $(BUILD)/bislig_dtl/equiv-synth.pass
 # ports, which the testbench holds at 0. The site is the partition behind the top's reset
 # synchronizer and transport registers, and the paced site adds the top's period controller.
 # A mutant that sign-off catches must fail, to show that the same job can find a difference.
-MUTANT_DIR = $(BUILD)/mutants
+MUTANT_DIR = $(BUILD)/mutants$(SUFFIX)
+MUTANT_DEFINES = $(addprefix --define ,$(DEFINES))
 PROOF_SRAM = tb/proof/$(BANK_SRAM).v
-SITE_SOURCES = $(call sources,dtl_corr) rtl/dtl_reset_sync.sv rtl/dtl_corr_link.sv tb/proof/dtl_corr_site.sv
+SITE_SOURCES = $(call sources,$(PART)) rtl/dtl_reset_sync.sv rtl/dtl_corr_link.sv tb/proof/dtl_corr_site.sv
 PACED_SOURCES = $(SITE_SOURCES) rtl/dtl_period_ctrl.sv tb/proof/dtl_corr_paced.sv
 MUTANT_PROOFS = corr-1 corr-96 top-93 caught-corr-28 caught-site-4
 MUTANT_OPEN = open-corr-104 open-corr-110 open-top-96 open-top-110 unchanged-model caught-model-107
@@ -833,8 +834,8 @@ MUTANT_OPEN = open-corr-104 open-corr-110 open-top-96 open-top-110 unchanged-mod
 
 mutant = $(MUTANT_LIMIT) EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
 	--out $(MUTANT_DIR)/$@ --lib $(CELL_LIB) --model $(PROOF_SRAM) --clock clk --reset rst_n=0 \
-	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(1)
-corr = $(call mutant,--top dtl_corr $(1) $(call sources,dtl_corr))
+	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(MUTANT_DEFINES) $(1)
+corr = $(call mutant,--top dtl_corr $(1) $(call sources,$(PART)))
 site = $(call mutant,--top dtl_corr_site $(1) $(SITE_SOURCES))
 paced = $(call mutant,--top dtl_corr_paced $(1) $(PACED_SOURCES))
 
@@ -889,7 +890,7 @@ mutant-settled: $(MUTANT_SETTLED)
 INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
 induct = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
 	--top dtl_corr_site --out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --pair tb/proof/sram_pair.v \
-	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) \
+	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) \
 	--invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES)
 
 retry-corr-104:

@@ -277,6 +277,7 @@ def main():
     parser.add_argument("--pins", action="store_true", help="compare the macros at all their pins")
     parser.add_argument("--reset", required=True, help="reset input and its active value, as NAME=VALUE")
     parser.add_argument("--hold", action="append", default=[], help="input held at a value, as NAME=VALUE")
+    parser.add_argument("--define", action="append", default=[], help="macro of the build, as NAME=VALUE")
     parser.add_argument("--mode", choices=["prove", "bmc"], default="prove")
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1200)
@@ -294,7 +295,7 @@ def main():
     print(f"{out.name}: {args.top} {args.mutate}, {args.mode} at depth {args.depth}, expected {args.expect}", flush=True)
 
     # Flatten the RTL with the macros as boxes
-    files = " ".join(str(Path(name).resolve()) for name in args.files)
+    files = " ".join([f"-D {define}" for define in args.define] + [str(Path(name).resolve()) for name in args.files])
     script = [f"read_verilog -lib {Path(args.box_model).resolve()}", f"read_slang {files}", f"hierarchy -top {args.top}",
               "proc", "flatten", "opt_clean", f"write_json {out / 'flat.json'}"]
     (out / "flat.ys").write_text("\n".join(script) + "\n")
