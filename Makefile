@@ -886,12 +886,15 @@ mutant-settled: $(MUTANT_SETTLED)
 # Induction on a miter of the site and its mutant, strengthened by the invariants in
 # tb/proof/*.inv. Both designs share one memory for each bank, written from the golden's pins,
 # which the miter asserts equal to the mutant's. The caught mutant runs as a bounded check,
-# because the induction's own base case is only 3 steps deep.
+# because the induction's own base case is only 3 steps deep, and must fail on the register
+# that shows its change, not on any other assertion.
+# The clock gate invariants are written for every group of 8 lags, so their count follows LAGS.
 INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
+INDUCT_GROUPS = $(shell expr $(LAGS) / 8)
 induct = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
 	--top dtl_corr_site --out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --pair tb/proof/sram_pair.v \
 	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) \
-	--invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES)
+	--invariants tb/proof/site_gates.inv --count group=$(INDUCT_GROUPS) $(1) $(INDUCT_SOURCES)
 
 retry-corr-104:
 	@$(call induct,--mutate 'never_reset:u_corr.u_readout.read_enable' --invariants tb/proof/site_banks.inv --invariants tb/proof/corr_104.inv)
@@ -900,7 +903,8 @@ retry-corr-110:
 retry-top-96:
 	@$(call induct,--mutate 'never_reset:u_corr.broadcast_valid' --pins --invariants tb/proof/top_96.inv)
 caught-induct-4:
-	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --mode bmc --depth 40 --expect different)
+	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --mode bmc --depth 40 --expect different \
+	--found u_corr.u_readout.capture_bank)
 
 # The equivalence checker on the paced site, with sweep_rev held at 0 as the top ties it in
 # u_corr2. A first pass that turns round halfway leaves stale words unwritten, which no run of

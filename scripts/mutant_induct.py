@@ -122,6 +122,15 @@ def mutate(module, change):
     sys.exit(f"induct: unknown change {change}")
 
 
+def expand(line, counts):
+    lines = [line]
+    for name in dict.fromkeys(re.findall(r"\$(\w+)", line)):
+        if name not in counts:
+            sys.exit(f"induct: no count for ${name} in '{line}'")
+        lines = [text.replace(f"${name}", str(value)) for text in lines for value in range(counts[name])]
+    return lines
+
+
 def build_miter(design, top, change, holds, reset, box, pins_only, invariants):
     golden = design["modules"][top]
     mutant = copy.deepcopy(golden)
@@ -235,6 +244,11 @@ def build_miter(design, top, change, holds, reset, box, pins_only, invariants):
         miter.check("$assert", miter.binary("$logic_or", miter.unary("$logic_not", condition, 1), equal, 1),
                     "when_" + re.sub(r"\W", "_", name))
 
+    # Refuse a latch that starts free with no invariant, which would fail the first step in both modes
+    for name, cell in golden["cells"].items():
+        if cell["type"] == "$dlatch" and not any(cell["connections"]["Q"] == golden["netnames"][other]["bits"] for other in relaxed):
+            sys.exit(f"induct: latch {name} has no invariant")
+
     # Pair every other register and latch, and every output
     paired = 0
     names = {tuple(net["bits"]): name for name, net in golden["netnames"].items() if not net.get("hide_name")}
@@ -270,7 +284,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the run")
     parser.add_argument("--mutate", required=True, help="never_reset:REG, stuck_one:SIGNAL or none")
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
+    parser.add_argument("--found", help="signal whose assertion a different mutant must fail")
     parser.add_argument("--invariants", action="append", default=[], help="file of lines 'SIGNAL when CONDITION'")
+    parser.add_argument("--count", action="append", default=[],
+                        help="index of the invariants and its count, as NAME=COUNT: a line with $NAME stands for each value from 0")
     parser.add_argument("--box", required=True, help="macro module, paired by sram_pair")
     parser.add_argument("--box-model", required=True, help="file that declares the macro's pins")
     parser.add_argument("--pair", required=True, help="file of the module sram_pair")
@@ -303,10 +320,13 @@ def main():
         sys.exit(f"induct: flattening failed, see {out / 'flat.log'}")
 
     # Build the miter with its assertions
+    counts = {name: int(count) for name, count in (item.split("=") for item in args.count)}
     invariants = []
     for name in args.invariants:
-        lines = Path(name).read_text().splitlines()
-        invariants += [line for line in lines if line.strip() and not line.lstrip().startswith("#")]
+        for line in Path(name).read_text().splitlines():
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            invariants += expand(line, counts)
     design = json.loads((out / "flat.json").read_text())
     miter, paired, relaxed, boxes = build_miter(design, args.top, args.mutate, args.hold, args.reset, args.box, args.pins, invariants)
     (out / "miter.json").write_text(json.dumps(miter))
@@ -334,6 +354,9 @@ def main():
     # Only a proof passes an equivalent mutant, and only a failed assertion passes a different one
     wanted = "PASS" if args.expect == "equivalent" else "FAIL"
     passed = verdict == wanted and (args.expect == "equivalent" or failed)
+    if args.found and "assert_" + re.sub(r"\W", "_", args.found) not in failed:
+        print(f"{out.name}: no failed assertion on {args.found}")
+        passed = False
     print(f"{out.name}: {'PASS' if passed else 'FAIL'} (prover {verdict}, expected {wanted})")
     sys.exit(0 if passed else 1)
 
