@@ -93,6 +93,36 @@ class Signal:
     def __ne__(self, other):
         return Signal(self.miter, self.miter.binary("$ne", self.bits, self.other(other), 1))
 
+    def __lt__(self, other):
+        return Signal(self.miter, self.miter.binary("$lt", self.bits, self.other(other), 1))
+
+    def __le__(self, other):
+        return Signal(self.miter, self.miter.binary("$le", self.bits, self.other(other), 1))
+
+    def __gt__(self, other):
+        return Signal(self.miter, self.miter.binary("$gt", self.bits, self.other(other), 1))
+
+    def __ge__(self, other):
+        return Signal(self.miter, self.miter.binary("$ge", self.bits, self.other(other), 1))
+
+    # sums and differences wrap at the width of the wider side
+    def __add__(self, other):
+        bits = self.other(other)
+        return Signal(self.miter, self.miter.binary("$add", self.bits, bits, max(len(self.bits), len(bits))))
+
+    def __sub__(self, other):
+        bits = self.other(other)
+        return Signal(self.miter, self.miter.binary("$sub", self.bits, bits, max(len(self.bits), len(bits))))
+
+    def __rshift__(self, other):
+        return Signal(self.miter, self.miter.binary("$shr", self.bits, self.other(other), len(self.bits)))
+
+    def __getitem__(self, index):
+        return Signal(self.miter, [self.bits[index]])
+
+    __rand__ = __and__
+    __ror__ = __or__
+
 
 def mutate(module, change):
     kind, _, name = change.partition(":")
@@ -131,7 +161,7 @@ def expand(line, counts):
     return lines
 
 
-def build_miter(design, top, change, holds, reset, box, pins_only, invariants):
+def build_miter(design, top, change, holds, reset, box, pair, pins_only, invariants, properties):
     golden = design["modules"][top]
     mutant = copy.deepcopy(golden)
     mutate(mutant, change)
@@ -187,6 +217,9 @@ def build_miter(design, top, change, holds, reset, box, pins_only, invariants):
         miter.check("$assert", miter.binary("$eq", a, b, 1), label)
 
     # Pair the macros: one memory, written from the golden's pins, read by each design
+    # A pair with stale words takes the mutant's write port as well, and names its stale bits.
+    stale = pair == "sram_stale_pair"
+    extra = {}
     constant = {"A_WEN": "0", "A_BIST_EN": "0", "B_BIST_EN": "0", "B_REN": "0"}
     for name in boxes:
         gold, other = golden["cells"][name], mutant["cells"][name]
@@ -209,16 +242,24 @@ def build_miter(design, top, change, holds, reset, box, pins_only, invariants):
         else:
             ports.update({"MUTANT_MEN": ("input", ["0"]), "MUTANT_REN": ("input", ["0"]),
                           "MUTANT_ADDR": ("input", ["0"] * 8), "MUTANT_DOUT": ("output", miter.new_bits(32))})
-        miter.add("sram_pair", {}, ports, name=f"pair.{name}")
+        if stale:
+            for port in ("B_MEN", "B_WEN", "B_ADDR", "B_DIN"):
+                ports[f"MUTANT_{port}"] = ("input", pin(mutant_bit, other, port))
+            ports["STALE"] = ("output", miter.new_bits(256))
+            extra[f"{name}.stale"] = ports["STALE"][1]
+            miter.nets[f"pair.{name}.stale"] = {"hide_name": 0, "bits": ports["STALE"][1], "attributes": {}}
+        miter.add(pair, {}, ports, name=f"pair.{name}")
 
         # Compare the pins that the memory takes from the golden alone
         label = re.sub(r"\W", "_", name)
         for port, direction in gold["port_directions"].items():
             if direction != "input" or port in ("B_ADDR", "B_DIN") or (port in read and not pins_only):
                 continue
+            if stale and port in ("B_MEN", "B_WEN"):
+                continue
             same(pin(gold_bit, gold, port), pin(mutant_bit, other, port), f"{label}_{port}")
         enable = pin(gold_bit, gold, "B_MEN")
-        for port in ("B_ADDR", "B_DIN"):
+        for port in () if stale else ("B_ADDR", "B_DIN"):
             equal = miter.binary("$eq", pin(gold_bit, gold, port), pin(mutant_bit, other, port), 1)
             miter.check("$assert", miter.binary("$logic_or", miter.unary("$logic_not", enable, 1), equal, 1), f"{label}_{port}")
 
@@ -229,20 +270,27 @@ def build_miter(design, top, change, holds, reset, box, pins_only, invariants):
         name = name.strip()
         if name not in golden["netnames"]:
             sys.exit(f"induct: no signal {name} for an invariant")
-        expression = re.sub(r"\{([^}]+)\}", lambda match: f"net({match.group(1)!r})", condition)
-        relaxed[name] = expression
+        relaxed[name] = condition
 
     def net(name):
+        if name in extra:
+            return Signal(miter, extra[name])
         if name not in golden["netnames"]:
             sys.exit(f"induct: no signal {name} in a condition")
         return Signal(miter, [gold_bit(bit) for bit in golden["netnames"][name]["bits"]])
 
+    def condition(text):
+        return eval(re.sub(r"\{([^}]+)\}", lambda match: f"net({match.group(1)!r})", text), {"net": net}).bits
+
     for name, expression in relaxed.items():
         bits = golden["netnames"][name]["bits"]
-        condition = eval(expression, {"net": net}).bits
         equal = miter.binary("$eq", [gold_bit(bit) for bit in bits], [mutant_bit(bit) for bit in bits], 1)
-        miter.check("$assert", miter.binary("$logic_or", miter.unary("$logic_not", condition, 1), equal, 1),
+        miter.check("$assert", miter.binary("$logic_or", miter.unary("$logic_not", condition(expression), 1), equal, 1),
                     "when_" + re.sub(r"\W", "_", name))
+
+    # State the properties of the golden that the invariants rest on
+    for number, text in enumerate(properties, 1):
+        miter.check("$assert", miter.unary("$reduce_bool", condition(text), 1), f"always_{number}")
 
     # Refuse a latch that starts free with no invariant, which would fail the first step in both modes
     for name, cell in golden["cells"].items():
@@ -275,7 +323,7 @@ def build_miter(design, top, change, holds, reset, box, pins_only, invariants):
              for port, value in golden["ports"].items() if value["direction"] == "input" and port not in dict(h.split("=") for h in holds)}
     result = {"creator": "mutant_induct", "modules": {"miter": {"attributes": {"top": "00000000000000000000000000000001"},
                                                                "ports": ports, "cells": miter.cells, "netnames": miter.nets}}}
-    return result, paired, len(relaxed), len(boxes)
+    return result, paired, len(relaxed) + len(properties), len(boxes)
 
 
 def main():
@@ -284,13 +332,14 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the run")
     parser.add_argument("--mutate", required=True, help="never_reset:REG, stuck_one:SIGNAL or none")
     parser.add_argument("--expect", choices=["equivalent", "different"], default="equivalent")
-    parser.add_argument("--found", help="signal whose assertion a different mutant must fail")
-    parser.add_argument("--invariants", action="append", default=[], help="file of lines 'SIGNAL when CONDITION'")
+    parser.add_argument("--found", help="signal whose assertion, paired or under its condition, a different mutant must fail")
+    parser.add_argument("--invariants", action="append", default=[], help="file of lines 'SIGNAL when CONDITION', or 'always CONDITION' of the golden alone")
+    parser.add_argument("--let", action="append", default=[], help="constant of the invariants, as NAME=VALUE for $NAME")
     parser.add_argument("--count", action="append", default=[],
                         help="index of the invariants and its count, as NAME=COUNT: a line with $NAME stands for each value from 0")
-    parser.add_argument("--box", required=True, help="macro module, paired by sram_pair")
+    parser.add_argument("--box", required=True, help="macro module, paired by the module of --pair")
     parser.add_argument("--box-model", required=True, help="file that declares the macro's pins")
-    parser.add_argument("--pair", required=True, help="file of the module sram_pair")
+    parser.add_argument("--pair", required=True, help="file of the pair module, sram_pair or sram_stale_pair, named as the file")
     parser.add_argument("--pins", action="store_true", help="compare the macros at all their pins")
     parser.add_argument("--reset", required=True, help="reset input and its active value, as NAME=VALUE")
     parser.add_argument("--hold", action="append", default=[], help="input held at a value, as NAME=VALUE")
@@ -321,14 +370,23 @@ def main():
 
     # Build the miter with its assertions
     counts = {name: int(count) for name, count in (item.split("=") for item in args.count)}
+    constants = dict(item.split("=") for item in args.let)
     invariants = []
+    properties = []
     for name in args.invariants:
         for line in Path(name).read_text().splitlines():
             if not line.strip() or line.lstrip().startswith("#"):
                 continue
-            invariants += expand(line, counts)
+            for key, value in constants.items():
+                line = line.replace(f"${key}", value)
+            if line.startswith("always "):
+                properties += expand(line[len("always "):], counts)
+            else:
+                invariants += expand(line, counts)
     design = json.loads((out / "flat.json").read_text())
-    miter, paired, relaxed, boxes = build_miter(design, args.top, args.mutate, args.hold, args.reset, args.box, args.pins, invariants)
+    pair = Path(args.pair).stem
+    miter, paired, relaxed, boxes = build_miter(design, args.top, args.mutate, args.hold, args.reset, args.box, pair, args.pins,
+                                                invariants, properties)
     (out / "miter.json").write_text(json.dumps(miter))
     print(f"{out.name}: {paired} registers paired, {relaxed} invariants, {boxes} macros paired", flush=True)
 
@@ -336,7 +394,7 @@ def main():
     engine = "smtbmc yices"
     remaining = max(60, int(args.wall - (time.monotonic() - start)))
     lines = ["[options]", f"mode {args.mode}", f"depth {args.depth}", "multiclock on", f"timeout {remaining}", "", "[engines]", engine, "",
-             "[script]", "read_json miter.json", "read_verilog -formal sram_pair.v", "hierarchy -top miter", "proc", "flatten",
+             "[script]", "read_json miter.json", f"read_verilog -formal {Path(args.pair).name}", "hierarchy -top miter", "proc", "flatten",
              "opt_clean", "", "[files]", str(out / "miter.json"), str(Path(args.pair).resolve()), ""]
     (out / "miter.sby").write_text("\n".join(lines))
     print(f"{out.name}: proving, stopped after {remaining} s", flush=True)
@@ -354,7 +412,8 @@ def main():
     # Only a proof passes an equivalent mutant, and only a failed assertion passes a different one
     wanted = "PASS" if args.expect == "equivalent" else "FAIL"
     passed = verdict == wanted and (args.expect == "equivalent" or failed)
-    if args.found and "assert_" + re.sub(r"\W", "_", args.found) not in failed:
+    label = re.sub(r"\W", "_", args.found or "")
+    if args.found and not {f"assert_{label}", f"assert_when_{label}"} & set(failed):
         print(f"{out.name}: no failed assertion on {args.found}")
         passed = False
     print(f"{out.name}: {'PASS' if passed else 'FAIL'} (prover {verdict}, expected {wanted})")
