@@ -891,10 +891,11 @@ mutant-settled: $(MUTANT_SETTLED)
 # The clock gate invariants are written for every group of 8 lags, so their count follows LAGS.
 INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
 INDUCT_GROUPS = $(shell expr $(LAGS) / 8)
-induct = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
-	--top dtl_corr_site --out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --pair tb/proof/sram_pair.v \
-	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) \
-	--invariants tb/proof/site_gates.inv --count group=$(INDUCT_GROUPS) $(1) $(INDUCT_SOURCES)
+INDUCT_WORDS = $(shell expr 2 \* $(LAGS))
+induct_job = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
+	--out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --reset rst_n=0 --hold test_mode=0 --hold scan_en=0 \
+	--depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) --count group=$(INDUCT_GROUPS) --let words=$(INDUCT_WORDS) $(1)
+induct = $(call induct_job,--top dtl_corr_site --pair tb/proof/sram_pair.v --invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES))
 
 retry-corr-104:
 	@$(call induct,--mutate 'never_reset:u_corr.u_readout.read_enable' --invariants tb/proof/site_banks.inv --invariants tb/proof/corr_104.inv)
@@ -905,6 +906,24 @@ retry-top-96:
 caught-induct-4:
 	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --mode bmc --depth 40 --expect different \
 	--found u_corr.u_readout.capture_bank)
+
+# Third attempt at top mutant 110: induction on the paced site, with sweep_rev held at 0 as the
+# top ties it in u_corr2. The banks keep a stale bit for each word that the mutant's extra writes
+# leave apart from the golden's, and the invariants in tb/proof/top_110.inv show that the first
+# pass clears them before any read that reaches an output. The site's count of edges since the
+# main reset dates these words.
+# Caught partition mutant 107 (u_sweep.write_bank stuck at 1) shows that the stale bits can
+# carry a difference to a read of the bank.
+AGED_SOURCES = $(SITE_SOURCES) rtl/dtl_period_ctrl.sv tb/proof/dtl_corr_aged.sv tb/models/sg13g2_slgcp_1.v
+aged = $(call induct_job,--top dtl_corr_aged --pair tb/proof/sram_stale_pair.v --hold sweep_rev=0 \
+	--invariants tb/proof/aged_site.inv $(1) $(AGED_SOURCES))
+.PHONY: induct-top-110 caught-stale-107
+
+induct-top-110:
+	@$(call aged,--mutate 'stuck_one:u_site.u_corr.u_sweep.value_enable' --invariants tb/proof/top_110.inv)
+caught-stale-107:
+	@$(call aged,--mutate 'stuck_one:u_site.u_corr.u_sweep.write_bank' --mode bmc --depth 40 --expect different \
+	--found 'u_site.u_corr.g_bank[1].u_bank.macro_data')
 
 # The equivalence checker on the paced site, with sweep_rev held at 0 as the top ties it in
 # u_corr2. A first pass that turns round halfway leaves stale words unwritten, which no run of
