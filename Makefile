@@ -1052,7 +1052,8 @@ signoff:
 		scan-sim-bislig_dtl flat-timing fill-timing || failed=1; \
 	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j 6 -k arcs-release-1.0 trial-wrapper mutant-settled || failed=1; \
+	$(MAKE) --no-print-directory -j 6 -k arcs-release-1.0 trial-wrapper mutant-settled \
+		induct-top-110 caught-stale-107 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts

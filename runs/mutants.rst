@@ -117,8 +117,8 @@ asserted equal only under a condition, given in ``tb/proof/*.inv``:
 ==================  ==========================================  ====================================
 file                signals                                     asserted equal while
 ==================  ==========================================  ====================================
-``site_gates.inv``  the enable latch of each of the 15 clock    ``main_rst_n`` is high
-                    gates
+``site_gates.inv``  the enable latch of the clock gate of each  ``main_rst_n`` is high
+                    group (15 at 120 lags, 16 at 128)
 ``site_banks.inv``  each bank's macro read data and read data   a read of that bank is on its way to
                     register                                    the readout, or to the sweep outside
                                                                 a first pass
@@ -200,15 +200,166 @@ What was not checked
 * The inductions cover the RTL of the site alone, with the top's reset synchronizer and transport
   registers in front of the partition. They say nothing of the netlists or of scan.
 
+Third attempt at top 110
+------------------------
+
+Mutant 110 writes words of bank 0 that the RTL does not write, before the first pass after a
+reset. The shared memory of the second attempts cannot hold both copies of such a bank, because
+the miter asserts the write pins of the two copies equal and fails at the first extra write. The
+third attempt gives each word of a bank a stale bit instead (``tb/proof/sram_stale_pair.v``).
+The memory holds the RTL's words. A stale bit is set where the two writes of one edge leave
+that word apart in the two copies, and cleared where both copies write it alike. A read of a
+stale word gives the mutant a free value of its own, so the model covers every content of the
+mutant's bank that agrees with the RTL's outside the stale words. A stale word that reaches a
+consumer then fails the bank invariants, which ``tb/proof/aged_site.inv`` states for this top as
+``site_banks.inv`` does for the site.
+
+The top is ``tb/proof/dtl_corr_aged.sv``, the paced site with a counter ``reset_age`` of the
+edges since the main reset, which stops at 15. Nothing of the design reads it. The invariants in
+``tb/proof/top_110.inv`` state where the mutant may part from the RTL and why that never reaches
+an output:
+
+===========================  ====================================================================
+invariant                    holds
+===========================  ====================================================================
+mutant's ``capture_enable``  equal to the RTL's at age 0 and from age 7 on
+mutant's ``write_enable``    equal to the RTL's at age 0 and from age 8 on
+stale words                  only words 0 to 3 of bank 0, and word W only up to age 8 + W, the
+                             age at which the first pass rewrites it
+passes back to back          the sweep's slot trails the period controller's by 4 edges, modulo
+                             2 x LAGS, and from age 15 on every enable of the sweep's pipeline
+                             is high
+first 14 edges after reset   the period controller's slot equals the age, every bank select is
+                             0, and the first flags, enables and addresses of each stage of the
+                             sweep are those of the age
+readout in those edges       its pending reads are of bank 1
+===========================  ====================================================================
+
+Each of these is an assertion of the miter, proved by the induction with the rest. Lines that
+begin with ``always`` state a property of the RTL copy alone. The job assumes no more than the
+second attempts do, with ``sweep_rev`` held as the top holds it where the mutant sits:
+
+==================================  =========================================================
+assumption                          reason
+==================================  =========================================================
+``rst_n`` is low in the first step  every run starts from a reset, as in the other inductions
+``test_mode`` and ``scan_en`` are   the testbench holds them
+held at 0
+``sweep_rev`` is held at 0          the top ties it to 0 in ``u_corr2``
+no word is stale in the first step  both copies' banks start with the same words, as in the
+                                    pair model of the other inductions
+==================================  =========================================================
+
+You run it with ``make induct-top-110``, and with ``make LAGS=128 induct-top-110`` for the
+derivative. It is an induction at depth 3 with the same prover and the same limit of 20 minutes
+as the second attempts. ``make caught-stale-107`` runs caught partition mutant 107
+(``u_sweep.write_bank`` stuck at 1) on the same top and pair, without ``top_110.inv``, as a
+bounded check of 40 steps. It must fail on the read data of bank 1, which is where that mutant's
+writes into bank 1 reach a read through the stale bits. Results on b6d9289:
+
+====================  =====  ============================================  =====
+job                   lags   answer                                        time
+====================  =====  ============================================  =====
+``induct-top-110``    120    PASS, 494 registers paired, 58 invariants     503 s
+``induct-top-110``    128    PASS, 523 registers paired, 59 invariants     407 s
+``caught-stale-107``  120    difference at step 22, on the read data of    91 s
+                             bank 1
+``caught-stale-107``  128    difference at step 22, on the read data of    55 s
+                             bank 1
+====================  =====  ============================================  =====
+
+The pass at 120 lags ends as follows:
+
+.. code-block:: text
+
+   induct-top-110: 494 registers paired, 58 invariants, 2 macros paired
+   SBY  6:56:41 [miter] engine_0.induction: ##   0:08:14  Temporal induction successful.
+   SBY  6:56:41 [miter] summary: successful proof by k-induction.
+   SBY  6:56:41 [miter] DONE (PASS, rc=0)
+   induct-top-110: PASS (prover PASS, expected PASS)
+
+To see that the mutant's extra writes do mark words stale, the same miter was run once at 120
+lags as a bounded check of 30 steps with one more property, that bank 0 holds no stale word. It
+failed at step 10 in 25 s, a few edges after the reset. This check is not a make target.
+
+``make mutant-retry`` still runs the checker's job ``retry-top-110``, which is unchanged. It was
+not run again after release 1.1, where it ended undecided at 968 s, so ``make mutant-retry``
+is taken to fail on it still.
+
+Inductions at both lag counts
+-----------------------------
+
+The inductions now take the lag count of the build, so ``make LAGS=128 mutant-settled`` proves
+the 128-lag derivative. Two things tied them to 120 lags. No read of the RTL in the mutant jobs
+took the build's macros, so a derivative build would have proved the released RTL. And
+``site_gates.inv`` listed the clock gates of 15 groups. At 128 lags the partition has 16 groups
+of 8 lags, and the latch of the last gate was paired without a condition. A latch has no reset
+and starts free in each copy, so the base case fails in its first step.
+
+Every read of the RTL in the mutant proofs and inductions now takes the macros of ``DEFINES``,
+and each build writes to its own folder (``build/mutants`` and ``build/mutants_l128``).
+``site_gates.inv`` holds one line with the index ``$group``, whose count make gives as LAGS / 8.
+The induction script refuses a latch that no invariant names, so a gate left out stops the job
+before the prover runs.
+
+The fixed list was run once at 128 lags on 8c20bcf, which passes the macros but still reads the
+list of 15 gates:
+
+.. code-block:: text
+
+   retry-corr-104: 509 registers paired, 21 invariants, 2 macros paired
+   retry-corr-104: assertion failed: assert_u_corr_g_group_15__u_group_u_gate_u_cell_enable
+   retry-corr-104: FAIL in 10 s
+
+Note that ``caught-induct-4`` passed on the same commit (11 s), but on that latch at step 0 and
+not on the register that shows its mutant. The caught job now names that register
+(``--found u_corr.u_readout.capture_bank``) and fails where another assertion fails instead.
+
+``make mutant-settled`` at both builds, first on 5463f62 with ``-j 2`` and then on b6d9289 with
+one job at a time beside the third attempt:
+
+=====================  ==================  ============  ============  ============  ============
+job                    fixed list, 128     120,          128,          120,          128,
+                       lags, 8c20bcf       5463f62       5463f62       b6d9289       b6d9289
+=====================  ==================  ============  ============  ============  ============
+``caught-induct-4``    difference on the   difference,   difference,   difference    difference
+                       gate latch of       17 s          21 s          at step 6,    at step 6,
+                       group 15, step 0,                               17 s          11 s
+                       11 s
+``retry-corr-104``     FAIL at step 0,     PASS, 259 s   PASS, 453 s   PASS, 215 s   PASS, 139 s
+                       10 s
+``retry-corr-110``     not run             PASS, 255 s   PASS, 387 s   PASS, 202 s   PASS, 125 s
+``retry-top-96``       not run             PASS, 700 s   PASS, 476 s   PASS, 593 s   PASS, 170 s
+``mutant-settled``                         exit 0,       exit 0,       exit 0,       exit 0,
+                                           961 s         886 s         1030 s        447 s
+=====================  ==================  ============  ============  ============  ============
+
+Every difference found after the fix is on ``u_corr.u_readout.capture_bank``, as on c3f7fc1. At 128
+lags the inductions pair 508 registers instead of 479 and state one more gate invariant. Other
+jobs shared the machine during these runs (load average 14 to 34 on 15 cores), so a job's time
+varied by up to a factor of four between runs.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The checker's jobs (``make mutant-proofs`` and ``make mutant-open``) now read the macros too,
+  but were not run again, at either lag count.
+* The third attempt holds only with ``sweep_rev`` at 0, that is in ``u_corr0`` and ``u_corr2``.
+  Mutant 110 of the top sits in ``u_corr2``.
+* ``induct-top-110`` and ``caught-stale-107`` are not part of ``make mutant-settled``;
+  ``make signoff`` runs them beside it, at both builds.
+* The notes on the pair model, the clock gate model and the RTL in the section above hold for
+  the third attempt as well.
+
 Left open
 ---------
 
-One survivor, mutant 110 of the top, is settled neither by a test nor by a proof, and stays
-listed as a weakness of the testbench. The other three are proved equivalent by the second
-attempts above, and partition mutants 104 and 110 are proved in all four partitions.
-``make mutant-open`` repeats the first proofs of all four with the checker, each with a limit of
-900 s, and fails for as long as they end undecided. ``make mutant-retry`` fails for as long as
-top 110 does.
+Every survivor is now settled by a proof. Mutant 110 of the top is proved equivalent by the
+third attempt at both lag counts, and the other three of the four below by the second attempts.
+Partition mutants 104 and 110 are proved in all four partitions. ``make mutant-open`` repeats
+the first proofs of all four with the checker, each with a limit of 900 s, and fails for as long
+as they end undecided. ``make mutant-retry`` fails for as long as the checker's job on top 110
+does, although the third attempt settles that mutant.
 
 ==============  ===================================  ====================================  ========================
 mutant          why no test shows it                 first proofs and the checker's        second attempt
@@ -228,8 +379,11 @@ top 96          the top's ``bc_valid`` is reset      ``dtl_corr``: NOT-EQUIVALEN
                 in reset
 top 110         passes run back to back, and the     paced site with the macro model:      paced site with
                 first pass replaces the stale words  INCONCLUSIVE at 1410 s                ``sweep_rev`` = 0:
-                                                                                           undecided at 968 s,
-                                                                                           open
+                                                                                           undecided at 968 s.
+                                                                                           Third attempt,
+                                                                                           induction with stale
+                                                                                           words: PASS in 503 s,
+                                                                                           settled
 ==============  ===================================  ====================================  ========================
 
 The checker ended each of the first proofs with no relation between the registers found. Each
@@ -239,7 +393,8 @@ the reset, or that the sweep never idles once the first pass has begun. The indu
 first two as conditional assertions and prove them. Top 110 needs more than the third: the
 mutant writes stale words into bank 0 before the first pass, so its memory differs from the
 RTL's until that pass rewrites each of those words, and a relation over the words of a bank is
-beyond the miter's shared memory. The macro model of the proofs
+beyond the miter's shared memory. The third attempt states that relation with a stale bit for
+each word. The macro model of the proofs
 (``tb/proof/RM_IHPSG13_2P_256x32_c2_bm_bist.v``) runs both ports on ``A_CLK``, as the wrapper
 clocks them, and reads x where both ports take one word on the same edge, as the testbench's
 model does. Its job was checked on the partition: the unchanged RTL against itself
