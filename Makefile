@@ -856,9 +856,10 @@ equiv-$(TOP): $(BUILD)/$(TOP)/equiv-synth.pass
 # ports, which the testbench holds at 0. The site is the partition behind the top's reset
 # synchronizer and transport registers, and the paced site adds the top's period controller.
 # A mutant that sign-off catches must fail, to show that the same job can find a difference.
-MUTANT_DIR = $(BUILD)/mutants
+MUTANT_DIR = $(BUILD)/mutants$(SUFFIX)
+MUTANT_DEFINES = $(addprefix --define ,$(DEFINES))
 PROOF_SRAM = tb/proof/$(BANK_SRAM).v
-SITE_SOURCES = $(call sources,dtl_corr) rtl/dtl_reset_sync.sv rtl/dtl_corr_link.sv tb/proof/dtl_corr_site.sv
+SITE_SOURCES = $(call sources,$(PART)) rtl/dtl_reset_sync.sv rtl/dtl_corr_link.sv tb/proof/dtl_corr_site.sv
 PACED_SOURCES = $(SITE_SOURCES) rtl/dtl_period_ctrl.sv tb/proof/dtl_corr_paced.sv
 MUTANT_PROOFS = corr-1 corr-96 top-93 caught-corr-28 caught-site-4
 MUTANT_OPEN = open-corr-104 open-corr-110 open-top-96 open-top-110 unchanged-model caught-model-107
@@ -866,8 +867,8 @@ MUTANT_OPEN = open-corr-104 open-corr-110 open-top-96 open-top-110 unchanged-mod
 
 mutant = $(MUTANT_LIMIT) EQUIV="$(EQUIV)" SYNTH="$(SYNTH)" SYNTH_REF="$(SYNTH_REF)" FLATTEN="$(FLATTEN)" python3 $(EQUIV_MUTANT) \
 	--out $(MUTANT_DIR)/$@ --lib $(CELL_LIB) --model $(PROOF_SRAM) --clock clk --reset rst_n=0 \
-	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(1)
-corr = $(call mutant,--top dtl_corr $(1) $(call sources,dtl_corr))
+	--hold test_mode=0 --hold scan_en=0 --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL_S) $(MUTANT_DEFINES) $(1)
+corr = $(call mutant,--top dtl_corr $(1) $(call sources,$(PART)))
 site = $(call mutant,--top dtl_corr_site $(1) $(SITE_SOURCES))
 paced = $(call mutant,--top dtl_corr_paced $(1) $(PACED_SOURCES))
 
@@ -918,12 +919,16 @@ mutant-settled: $(MUTANT_SETTLED)
 # Induction on a miter of the site and its mutant, strengthened by the invariants in
 # tb/proof/*.inv. Both designs share one memory for each bank, written from the golden's pins,
 # which the miter asserts equal to the mutant's. The caught mutant runs as a bounded check,
-# because the induction's own base case is only 3 steps deep.
+# because the induction's own base case is only 3 steps deep, and must fail on the register
+# that shows its change, not on any other assertion.
+# The clock gate invariants are written for every group of 8 lags, so their count follows LAGS.
 INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
-induct = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
-	--top dtl_corr_site --out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --pair tb/proof/sram_pair.v \
-	--reset rst_n=0 --hold test_mode=0 --hold scan_en=0 --depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) \
-	--invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES)
+INDUCT_GROUPS = $(shell expr $(LAGS) / 8)
+INDUCT_WORDS = $(shell expr 2 \* $(LAGS))
+induct_job = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
+	--out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --reset rst_n=0 --hold test_mode=0 --hold scan_en=0 \
+	--depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) --count group=$(INDUCT_GROUPS) --let words=$(INDUCT_WORDS) $(1)
+induct = $(call induct_job,--top dtl_corr_site --pair tb/proof/sram_pair.v --invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES))
 
 retry-corr-104:
 	@$(call induct,--mutate 'never_reset:u_corr.u_readout.read_enable' --invariants tb/proof/site_banks.inv --invariants tb/proof/corr_104.inv)
@@ -932,7 +937,26 @@ retry-corr-110:
 retry-top-96:
 	@$(call induct,--mutate 'never_reset:u_corr.broadcast_valid' --pins --invariants tb/proof/top_96.inv)
 caught-induct-4:
-	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --mode bmc --depth 40 --expect different)
+	@$(call induct,--mutate 'stuck_one:u_corr.u_readout.read_bank' --invariants tb/proof/site_banks.inv --mode bmc --depth 40 --expect different \
+	--found u_corr.u_readout.capture_bank)
+
+# Third attempt at top mutant 110: induction on the paced site, with sweep_rev held at 0 as the
+# top ties it in u_corr2. The banks keep a stale bit for each word that the mutant's extra writes
+# leave apart from the golden's, and the invariants in tb/proof/top_110.inv show that the first
+# pass clears them before any read that reaches an output. The site's count of edges since the
+# main reset dates these words.
+# Caught partition mutant 107 (u_sweep.write_bank stuck at 1) shows that the stale bits can
+# carry a difference to a read of the bank.
+AGED_SOURCES = $(SITE_SOURCES) rtl/dtl_period_ctrl.sv tb/proof/dtl_corr_aged.sv tb/models/sg13g2_slgcp_1.v
+aged = $(call induct_job,--top dtl_corr_aged --pair tb/proof/sram_stale_pair.v --hold sweep_rev=0 \
+	--invariants tb/proof/aged_site.inv $(1) $(AGED_SOURCES))
+.PHONY: induct-top-110 caught-stale-107
+
+induct-top-110:
+	@$(call aged,--mutate 'stuck_one:u_site.u_corr.u_sweep.value_enable' --invariants tb/proof/top_110.inv)
+caught-stale-107:
+	@$(call aged,--mutate 'stuck_one:u_site.u_corr.u_sweep.write_bank' --mode bmc --depth 40 --expect different \
+	--found 'u_site.u_corr.g_bank[1].u_bank.macro_data')
 
 # The equivalence checker on the paced site, with sweep_rev held at 0 as the top ties it in
 # u_corr2. A first pass that turns round halfway leaves stale words unwritten, which no run of
@@ -1093,7 +1117,8 @@ signoff-build:
 		scan-sim-$(TOP) flat-timing fill-timing || failed=1; \
 	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.1) trial-wrapper mutant-settled || failed=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.1) trial-wrapper mutant-settled \
+		induct-top-110 caught-stale-107 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
