@@ -419,7 +419,8 @@ $(HANDOFF_WORK)/parasitics.txt: $(foreach level,$(MODULES),$(foreach corner,$(HA
 ARCS_SLEWS = 0.02 1.0
 ARCS_CLOCK_SLEWS = 0.02 1.0
 ARCS_LOADS = 0.010 0.100
-ARCS_DRIVERS = sg13g2_buf_4/X
+# The standalone constraints' driver and the weakest driver that the hold arcs are corrected for
+ARCS_DRIVERS = sg13g2_buf_4/X sg13g2_buf_1/X
 ARCS_LIMIT_PS = 5
 ARCS_PARTITION_bislig_dtl = dtl_corr
 ARCS_PARTITION_dtl_corr =
