@@ -419,8 +419,9 @@ $(HANDOFF_WORK)/parasitics.txt: $(foreach level,$(MODULES),$(foreach corner,$(HA
 ARCS_SLEWS = 0.02 1.0
 ARCS_CLOCK_SLEWS = 0.02 1.0
 ARCS_LOADS = 0.010 0.100
-# The standalone constraints' driver and the weakest driver that the hold arcs are corrected for
-ARCS_DRIVERS = sg13g2_buf_4/X sg13g2_buf_1/X
+# Every buffer of the kit, because the views' hold optimism at a long input wire does not follow
+# the drive strength: sg13g2_buf_2 exceeds both sg13g2_buf_1 and sg13g2_buf_4 at the typical corner
+ARCS_DRIVERS = sg13g2_buf_1/X sg13g2_buf_2/X sg13g2_buf_4/X sg13g2_buf_8/X sg13g2_buf_16/X
 ARCS_LIMIT_PS = 5
 ARCS_PARTITION_bislig_dtl = dtl_corr
 ARCS_PARTITION_dtl_corr =

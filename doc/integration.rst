@@ -568,8 +568,9 @@ long wire also sees the view's pin capacitance as one lumped load, where the
 block's wire resistance shields part of it, so the data arrives later through
 the view and its hold slack looks larger. Both the model and the flat block are
 therefore timed at every data pin over input slews of 0.02 and 1.0 ns, with
-the inputs driven by the standalone constraints' ``sg13g2_buf_4`` as well,
-clock slews of 0.02 and 1.0 ns and output loads of 0.01 and 0.1 pF, and each
+the inputs driven by each buffer of the kit as well (``sg13g2_buf_1``,
+``_2``, ``_4``, ``_8`` and ``_16``), clock slews of 0.02 and 1.0 ns and output
+loads of 0.01 and 0.1 pF, and each
 setup, recovery, hold and removal arc of the model that promises more slack
 than the block anywhere in that sweep is lengthened by the largest difference. The
 largest corrections at the slow corner are 3.10 ns on ``rst_n`` to ``clk``,
@@ -577,12 +578,34 @@ largest corrections at the slow corner are 3.10 ns on ``rst_n`` to ``clk``,
 ``w_fb_i[0]`` at the top, and 8.3 ps on ``rd_addr[3]`` of the partition, and
 on hold 100 ps at ``w_fb_i[0]`` and 13.8 ps at ``rd_addr[2]``.
 
+The hold optimism of the uncorrected view at a long input wire does not
+follow the driver's strength. At ``w_fb_i[0]`` of the top (0.2885 pF), the
+largest hold differences of the uncorrected view against the block were, in ps:
+
+======  ==========  ==========  ==========  ==========  ===========
+corner  ``buf_1``   ``buf_2``   ``buf_4``   ``buf_8``   ``buf_16``
+======  ==========  ==========  ==========  ==========  ===========
+slow    89.7        97.7        100.3       89.3        61.2
+typ     66.4        73.3        71.1        53.2        31.8
+fast    47.2        51.1        46.2        32.5        17.4
+======  ==========  ==========  ==========  ==========  ===========
+
+Views corrected for ``sg13g2_buf_4`` alone, as in release 1.1, were therefore
+up to 4.9 ps optimistic at the fast corner when ``sg13g2_buf_2`` drove that
+input, and 2.2 ps at the typical corner. The correction now takes the largest
+difference over the five drivers, so an input driven by any of them reads no
+more hold slack through the view than in the block. Drive each data input
+from one of these buffers or a cell of like strength. A driver outside this
+set, a weaker one in particular, is not covered: if you use one at a ``w_*``
+input, time hold there from the flat netlists.
+
 ``make handoff`` then compares every arc of each corrected view with the flat
 block over the same sweep, in fresh sessions, and fails if any arc is more than
 5 ps optimistic or is timed on one side only. A setup, hold, recovery or
 removal time that grows, a late clock-to-output that grows and an early one
-that shrinks are on the safe side. The worst differences, as the view's slack
-less the block's:
+that shrinks are on the safe side. The figures below come from ``make handoff``
+of the released build with the five drivers, whose layouts are release 1.1's
+byte for byte. The worst differences, as the view's slack less the block's:
 
 ==========  ======  =====  ========  =====  ========  ======  =====
 level       corner  setup  recovery  hold   removal   late    early
@@ -590,12 +613,12 @@ level       corner  setup  recovery  hold   removal   late    early
 top         slow    +0.1   +0.0      +0.0   \-        +1.8    -0.1
 top         typ     +0.1   +0.0      +0.0   \-        +2.2    -0.0
 top         fast    +0.1   -0.0      +0.0   \-        +1.9    +0.0
-partition   slow    +0.1   +0.0      +0.0   +0.0      +0.5    -0.2
+partition   slow    +0.1   +0.0      +0.0   -0.0      +0.5    -0.2
 partition   typ     +0.1   +0.0      +0.0   +0.0      +0.1    -0.1
 partition   fast    +0.1   -0.0      +0.0   -0.0      +0.2    +0.0
 ==========  ======  =====  ========  =====  ========  ======  =====
 
-All figures are in ps, over 10,764 arcs at 232 pins of the top and 3,144 arcs
+All figures are in ps, over 25,116 arcs at 232 pins of the top and 7,336 arcs
 at 66 pins of the partition, at each corner. ``late`` and ``early`` are the
 clock-to-output times. Seven inputs of the top are timed on neither side
 (``paddr[1:0]``, ``penable``, ``pprot[2:0]`` and ``test_mode``), since the RTL
@@ -899,7 +922,10 @@ by up to 93.0 ps. The views are now corrected for it: the arc comparison of
 generator lengthens each hold arc by the difference, up to 46 ps at the fast
 corner and 100 ps at the slow one at ``w_fb_i[0]``. With the corrected views
 every ``w_*`` input reads 1.2 to 2.9 ps less hold slack through the view than
-in the block. Setup at the same ports is pessimistic and safe.
+in the block. Setup at the same ports is pessimistic and safe. The views
+of release 1.2 take the largest difference over five buffers (*Timing views*),
+which lengthens the hold arcs at ``w_fb_i[0]`` by up to 4.9 ps more at the fast
+corner, and ``make signoff`` times the trial on them.
 
 In ``func`` the views give the resets 236 to 240 ps less slack than the
 block at the slow corner, and 139 to 140 ps less at the fast one. This is on
@@ -986,11 +1012,6 @@ The items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here. The SRAM part of the drop rests on the
        kit's scalar power values.
-   * - hold in the timing views
-     - the views' hold arcs are corrected for an ``sg13g2_buf_4`` driving
-       each input. A weaker driver at an input with a long wire, such as
-       ``w_fb_i[0]``, can see more of the view's lumped pin capacitance, so
-       time hold there from the flat netlists if you drive it more weakly
    * - timing views in scan shift
      - the views describe the functional mode and do not model the reset
        bypass, so time ``rst_n`` and ``presetn`` in shift with the bound of

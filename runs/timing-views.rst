@@ -115,3 +115,30 @@ long-wire inputs again. The views describe ``func``: with ``test_mode`` high the
 reach the registers through the bypass, which the views do not model, and the integration notes
 say so. The lengthened arcs are pessimistic at the other points of their tables, by up to the
 full correction.
+
+Drivers of the hold correction (release 1.2)
+--------------------------------------------
+
+Release 1.1 corrected the views' hold arcs for one driving cell, sg13g2_buf_4. The sweep
+of make handoff now drives every data input from each buffer of the kit in turn
+(``ARCS_DRIVERS`` in the Makefile: ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16``), beside
+the two ideal slews, and lengthens each arc by the largest difference over all of them.
+``make -j 4 handoff`` of the released build on ee2f1e6 (with the change uncommitted; layouts byte for byte
+release 1.1's) took 20 minutes and passed: no arc of the six views more than 5 ps optimistic,
+over 25,116 arcs at 232 pins of the top and 7,336 at 66 pins of the partition at each corner.
+The uncorrected top view's largest hold difference at ``w_fb_i[0]``, read from
+``build/handoff/work/bounds/bislig_dtl_CORNER_{block,model}.tsv`` of that run, in ps:
+
+======  ==========  ==========  ==========  ==========  ===========
+corner  ``buf_1``   ``buf_2``   ``buf_4``   ``buf_8``   ``buf_16``
+======  ==========  ==========  ==========  ==========  ===========
+slow    89.7        97.7        100.3       89.3        61.2
+typ     66.4        73.3        71.1        53.2        31.8
+fast    47.2        51.1        46.2        32.5        17.4
+======  ==========  ==========  ==========  ==========  ===========
+
+The difference does not fall with the drive strength: ``sg13g2_buf_2`` sets it at the typical
+and fast corners, so views corrected for ``sg13g2_buf_4`` alone were up to 4.9 ps optimistic
+there (fast corner). The partition's largest hold difference, at ``rd_addr[2]``, is 13.8 ps at
+the slow corner under ``sg13g2_buf_4`` and ``_8``. A driver outside the five buffers is not
+covered, which the integration notes say (*Timing views*).
