@@ -119,8 +119,8 @@ full correction.
 Drivers of the hold correction (release 1.2)
 --------------------------------------------
 
-Release 1.1 corrected the views' hold arcs for one driving cell, sg13g2_buf_4. The sweep
-of make handoff now drives every data input from each buffer of the kit in turn
+Release 1.1 corrected the views' hold arcs for one driving cell, ``sg13g2_buf_4``. The sweep
+of ``make handoff`` now drives every data input from each buffer of the kit in turn
 (``ARCS_DRIVERS`` in the Makefile: ``sg13g2_buf_1``, ``_2``, ``_4``, ``_8`` and ``_16``), beside
 the two ideal slews, and lengthens each arc by the largest difference over all of them.
 ``make -j 4 handoff`` of the released build on ee2f1e6 (with the change uncommitted; layouts byte for byte
