@@ -1117,7 +1117,7 @@ signoff-build:
 	@failed=0; \
 	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-$(PART) \
 		scan-sim-$(TOP) flat-timing fill-timing || failed=1; \
-	$(MAKE) --no-print-directory handoff check-scan || failed=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.1) trial-wrapper mutant-settled \
 		induct-top-110 caught-stale-107 || failed=1; \
