@@ -98,6 +98,9 @@ S29  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
 S30  bislig_dtl  run 17  whole, ``--release``       +0.40925    +0.071097  PASS
 S31  dtl_corr    run 18  whole, with ``--record``   +1.0059     +0.051417  PASS
      \_l128                                                                                 lags
+S32  bislig_dtl  run 19  whole, with ``--record``   +0.23256    +0.088017  FAIL: levels and LVS, no run
+     \_l128                                                                                 of the partition in the build
+                                                                                            folder
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -132,6 +135,14 @@ S25 and S26 come from ``make signoff`` in the working checkout at commit 81c61a0
 worst setup and hold slack of S22 in ``func``: the ECO changed only the reset's path, whose
 worst slack in ``shift`` at the slow corner is +0.8686 ns in S26. The top's DRC took 1,289 s
 and the partition's 856 s. The record *Reset bypass ECO at the top* gives the cause.
+
+S31 and S32 judged the 128-lag derivative in the working checkout. S31 passed at the partition
+(commit 7b5bf2e). S32, on commit f4a2226 with the same layouts, was run after the build folder
+had been emptied and the layouts rebuilt byte for byte, but without the partition's own run in
+it: it passed 28 checks, setup and hold included, and failed ``levels`` (no run of the
+partition has judged its GDS) and the ``inside`` item of LVS for the same reason. Its power,
+35.56 mW, leaves the four partitions out for the same reason, so its recorded figures were not
+kept. The record *Derivative at 128 lags* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

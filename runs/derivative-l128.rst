@@ -109,3 +109,41 @@ routed, extracted wires            +0.89 / +0.10      +0.22 / +0.10
 The placed top's -0.08 ns, with ideal clocks, is on the reset from the main synchronizer to the
 interpolator's taps, and the clock tree takes it up. The routed partition's worst setup path
 runs from ``rst_n`` to the sweep's write address.
+
+Sign-off and the project's checks
+---------------------------------
+
+In the working checkout, on the layouts above (runs 18 and 19 of ``runs/README.rst``):
+
+=====================================================  ==========================================
+run or check                                           result
+=====================================================  ==========================================
+``signoff run signoff/dtl_corr_l128.toml -j 8          SIGNOFF PASS (S31, commit 7b5bf2e): setup
+--record``                                             +1.0059 ns, hold +0.051417 ns, 37.489 mW
+``signoff run signoff/bislig_dtl_l128.toml -j 8        SIGNOFF FAIL (S32, commit f4a2226): 28
+--record``                                             checks passed, setup +0.23256 ns, hold
+                                                       +0.088017 ns; ``levels`` and LVS
+                                                       ``inside/dtl_corr`` failed, since the
+                                                       build folder held no run of the partition
+``make LAGS=128 budgets``                              18 passed, 0 failed
+``make LAGS=128 check-floorplan``                      PASS at both levels (0 misses)
+``make LAGS=128 check-contexts``                       PASS, 67 pins alike in 4 contexts
+``make LAGS=128 equiv-routed``                         EQUIVALENT at both levels, the top's ECO
+                                                       netlist included
+``make LAGS=128 fourstate``                            RESET CHECK PASS
+``make LAGS=128 scan-sim-dtl_corr scan-sim-bislig_dtl``  SCAN SIM PASS at both levels
+``make LAGS=128 handoff``                              23 files; no arc of the six views more
+                                                       than 5 ps optimistic (sweep with
+                                                       ``sg13g2_buf_4`` alone, before d469ff0)
+early sign-off of the top, layout checks only          every check passed, slack 45 of 45
+(``build/signoff-early/bislig_dtl_l128-layout``)
+=====================================================  ==========================================
+
+Apart from S32, these ran before the build folder was emptied by a restart of the machine, on
+the commits of f83de16 to fc9a738, whose layouts are those of runs 18 and 19. S32 ran after the
+layouts had been rebuilt from f4a2226 with the same ``final.gds`` checksums as runs 18 and 19,
+and without the partition's own run in the build folder, which ``levels`` needs. Its power of
+35.56 mW is the top's own cells alone, for the same reason. The sign-off of both derivative
+levels together, the flat timing, the filled layout's timing, the hand-off timing, the trial of
+two copies and the mutant inductions at 128 lags are in the release run of ``make signoff``
+(record *Release 1.2*).
