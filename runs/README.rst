@@ -137,9 +137,9 @@ worst slack in ``shift`` at the slow corner is +0.8686 ns in S26. The top's DRC 
 and the partition's 856 s. The record *Reset bypass ECO at the top* gives the cause.
 
 S31 and S32 judged the 128-lag derivative in the working checkout. S31 passed at the partition
-(commit 7b5bf2e). S32, on commit f4a2226 with the same layouts, was run after the build folder
-had been emptied and the layouts rebuilt byte for byte, but without the partition's own run in
-it: it passed 28 checks, setup and hold included, and failed ``levels`` (no run of the
+(commit 7b5bf2e). S32, on commit f4a2226, was run after the build folder had been emptied and the layouts
+rebuilt from fc9a738 (``final.gds`` 534e02d2f323 and d4be6585a0ff), without the partition's own
+run in it: it passed 28 checks, setup and hold included, and failed ``levels`` (no run of the
 partition has judged its GDS) and the ``inside`` item of LVS for the same reason. Its power,
 35.56 mW, leaves the four partitions out for the same reason, so its recorded figures were not
 kept. The record *Derivative at 128 lags* gives the figures.

@@ -141,8 +141,9 @@ early sign-off of the top, layout checks only          every check passed, slack
 
 Apart from S32, these ran before the build folder was emptied by a restart of the machine, on
 the commits of f83de16 to fc9a738, whose layouts are those of runs 18 and 19. S32 ran after the
-layouts had been rebuilt from f4a2226 with the same ``final.gds`` checksums as runs 18 and 19,
-and without the partition's own run in the build folder, which ``levels`` needs. Its power of
+layouts had been rebuilt from fc9a738 (``final.gds`` 534e02d2f323 for the partition and
+d4be6585a0ff for the top). The first build's checksums were not written down, so it is not
+shown that these are byte for byte the layouts of runs 18 and 19. S32 ran without the partition's own run in the build folder, which ``levels`` needs. Its power of
 35.56 mW is the top's own cells alone, for the same reason. The sign-off of both derivative
 levels together, the flat timing, the filled layout's timing, the hand-off timing, the trial of
 two copies and the mutant inductions at 128 lags are in the release run of ``make signoff``
