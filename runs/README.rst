@@ -101,6 +101,12 @@ S31  dtl_corr    run 18  whole, with ``--record``   +1.0059     +0.051417  PASS
 S32  bislig_dtl  run 19  whole, with ``--record``   +0.23256    +0.088017  FAIL: levels and LVS, no run
      \_l128                                                                                 of the partition in the build
                                                                                             folder
+S33  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
+S34  bislig_dtl  run 17  whole, ``make signoff``    +0.40925    +0.071097  PASS
+S35  dtl_corr    run 18  whole, ``make signoff``    +1.005915   +0.051417  PASS
+     \_l128
+S36  bislig_dtl  run 19  whole, ``make signoff``    +0.232562   +0.088017  PASS
+     \_l128
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -143,6 +149,11 @@ run in it: it passed 28 checks, setup and hold included, and failed ``levels`` (
 partition has judged its GDS) and the ``inside`` item of LVS for the same reason. Its power,
 35.56 mW, leaves the four partitions out for the same reason, so its recorded figures were not
 kept. The record *Derivative at 128 lags* gives the figures.
+
+S33 to S36 come from the release run of release 1.2, a ``make signoff`` with ``--record`` in a
+fresh clone of commit 8e8d58d, which rebuilt all four layouts (the derivative's with the
+checksums of the working checkout's rebuild). The record *Release 1.2 run* gives the figures
+and the one check of the project that failed.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

@@ -118,10 +118,10 @@ In the working checkout, on the layouts above (runs 18 and 19 of ``runs/README.r
 =====================================================  ==========================================
 run or check                                           result
 =====================================================  ==========================================
-``signoff run signoff/dtl_corr_l128.toml -j 8          SIGNOFF PASS (S31, commit 7b5bf2e): setup
---record``                                             +1.0059 ns, hold +0.051417 ns, 37.489 mW
-``signoff run signoff/bislig_dtl_l128.toml -j 8        SIGNOFF FAIL (S32, commit f4a2226): 28
---record``                                             checks passed, setup +0.23256 ns, hold
+sign-off of ``dtl_corr_l128``, ``-j 8 --record``       SIGNOFF PASS (S31, commit 7b5bf2e): setup
+\                                                      +1.0059 ns, hold +0.051417 ns, 37.489 mW
+sign-off of ``bislig_dtl_l128``, ``-j 8 --record``     SIGNOFF FAIL (S32, commit f4a2226): 28
+\                                                      checks passed, setup +0.23256 ns, hold
                                                        +0.088017 ns; ``levels`` and LVS
                                                        ``inside/dtl_corr`` failed, since the
                                                        build folder held no run of the partition
@@ -131,7 +131,7 @@ run or check                                           result
 ``make LAGS=128 equiv-routed``                         EQUIVALENT at both levels, the top's ECO
                                                        netlist included
 ``make LAGS=128 fourstate``                            RESET CHECK PASS
-``make LAGS=128 scan-sim-dtl_corr scan-sim-bislig_dtl``  SCAN SIM PASS at both levels
+``make LAGS=128 scan-sim-LEVEL``, both levels          SCAN SIM PASS at both levels
 ``make LAGS=128 handoff``                              23 files; no arc of the six views more
                                                        than 5 ps optimistic (sweep with
                                                        ``sg13g2_buf_4`` alone, before d469ff0)
@@ -148,3 +148,15 @@ shown that these are byte for byte the layouts of runs 18 and 19. S32 ran withou
 levels together, the flat timing, the filled layout's timing, the hand-off timing, the trial of
 two copies and the mutant inductions at 128 lags are in the release run of ``make signoff``
 (record *Release 1.2*).
+
+Pictures
+--------
+
+``doc/images/dtl_corr_l128.png`` and ``doc/images/bislig_dtl_l128.png`` were drawn from the
+release run's routed layouts by ``make LAGS=128 doc-images`` (which runs
+``scripts/layout_pictures.py``) in the same clone.
+
+.. image:: ../doc/images/bislig_dtl_l128.png
+   :width: 640
+   :alt: routed 128-lag top with its four partitions along the south and the strip of SRAMs
+         and logic along the north

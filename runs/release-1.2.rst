@@ -1,0 +1,93 @@
+Release 1.2 run
+===============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 8e8d58d with an empty
+build folder, with the specification's lock beside the clone. It laid out the 120-lag build and
+then the 128-lag build, one after the other on the router's eight threads, and then signed off
+each build and ran its project checks beside the other's (seven sign-off jobs a build). It took
+101 minutes and ended with exit 2: every sign-off passed, and one check of the project failed at
+the derivative.
+
+Layouts
+-------
+
+====================  ==============  ===============================================
+level                 ``final.gds``   compared with
+====================  ==============  ===============================================
+``dtl_corr``          a13eaf63943e    release 1.1's, equal
+``bislig_dtl``        2611002ec68f    release 1.1's, equal
+``dtl_corr_l128``     534e02d2f323    the working checkout's rebuild from fc9a738, equal
+``bislig_dtl_l128``   d4be6585a0ff    the working checkout's rebuild from fc9a738, equal
+====================  ==============  ===============================================
+
+``make release-1.1``, inside the run, laid out c8e5ba2 again and got a13eaf63943e and
+2611002ec68f.
+
+Sign-off
+--------
+
+===  ===================  ===========  =========  =======  ========  ===  =======
+run  level                setup, ns    hold, ns   IR drop  power,    DRC  verdict
+                                                           mW
+===  ===================  ===========  =========  =======  ========  ===  =======
+S33  ``dtl_corr``         +0.953868    +0.054602  0.058%   35.8      0    PASS, 29 checks
+S34  ``bislig_dtl``       +0.40925     +0.071097  0.134%   178.7     0    PASS, 30 checks
+S35  ``dtl_corr_l128``    +1.005915    +0.051417  0.082%   37.5      0    PASS, 29 checks
+S36  ``bislig_dtl_l128``  +0.232562    +0.088017  0.089%   185.5     0    PASS, 30 checks
+===  ===================  ===========  =========  =======  ========  ===  =======
+
+Setup is the worst of both modes at the slow corner, hold at the fast corner, power at the
+typical corner. ``--record`` added the 21 figures of ``bislig_dtl_l128`` to
+``runs/signoff.csv`` and changed no other row.
+
+Checks of the project
+---------------------
+
+Both builds passed the port budgets (18 of 18), the four-state reset check, the floorplan checks
+of both levels, the pin assignment in four contexts (67 pins), the equivalence proof of both
+routed netlists, the scan shift simulation at both levels, the hand-off with 23 files and no
+arc of the six views more than 5 ps optimistic over the five drivers, the scan check (20
+chains: 15,372 scan flops at 120 lags, 16,182 at 128), the trial of two copies (layout, timing,
+and DRC with 769 markers, all of the two kinds that it lists without counting), the settled
+inductions (``caught-induct-4``, ``retry-corr-104``, ``retry-corr-110``, ``retry-top-96``),
+and the third attempt at top mutant 110 with its caught mutant (``induct-top-110`` PASS in
+352 s at 120 lags and 287 s at 128, ``caught-stale-107`` different as it must be). At 120 lags,
+release 1.0's top views failed the arc comparison, as they must, and ``make release-1.1``
+gave release 1.1's checksums.
+
+Flat timing across both levels, worst slack of every path in ns, setup / hold:
+
+============  ==================  ==================  ==================  ==================
+mode, corner  120 lags,           120 lags,           128 lags,           128 lags,
+              sign-off's          hand-off's          sign-off's          hand-off's
+              parasitics          parasitics          parasitics          parasitics
+============  ==================  ==================  ==================  ==================
+func, slow    +0.4076 / +0.1839   +0.2617 / +0.2822   +0.2317 / +0.2159   -0.0424 / +0.2764
+func, fast    +2.9932 / +0.0547   +2.9496 / +0.0847   +2.9932 / +0.0804   +2.9596 / +0.0950
+shift, slow   +0.8681 / +0.1839   +0.5235 / +0.2822   +0.2315 / +0.2158   -0.0426 / +0.2766
+shift, fast   +4.7139 / +0.0548   +4.6681 / +0.0847   +4.6293 / +0.0805   +4.5775 / +0.0950
+============  ==================  ==================  ==================  ==================
+
+The flow's own extraction with the fill (``make LAGS=128 fill-timing``) gave +0.2163 ns flat
+in ``func`` at the slow corner.
+
+The miss
+--------
+
+``make LAGS=128 handoff-timing`` failed: timed flat with the hand-off's parasitics, which are
+extracted from the filled databases, the derivative's top misses setup at the slow corner by
+0.0424 ns in ``func`` and 0.0426 ns in ``shift``. The worst path runs from the main reset
+synchronizer (``u_main_reset.stage[1]``) to ``u_corr3/u_sweep.capture_address[1]``, the
+reset's way to the farthest partition. Sign-off's extraction, which leaves out the fill, gives
+the same layout +0.232562 ns (S36), and the released build's top has +0.2617 ns with the
+hand-off's parasitics. It was not fixed in this session: the fix belongs in the top's scripted
+ECO stage, as the reset bypass's was in release 1.1, and the derivative's hand-off is not to be
+used for setup at the slow corner until then.
+
+Not run
+-------
+
+* ``signoff run CONFIG --release`` at the four configurations was started in the same clone
+  after the run above, each with ``--out build/signoff-release/CONFIG`` and three jobs; its
+  result is given below if it ended within the session.
+* ``.ci/run`` was not run on 8e8d58d or later commits.
