@@ -80,7 +80,13 @@ extracted from the filled databases, the derivative's top misses setup at the sl
 synchronizer (``u_main_reset.stage[1]``) to ``u_corr3/u_sweep.capture_address[1]``, the
 reset's way to the farthest partition. Sign-off's extraction, which leaves out the fill, gives
 the same layout +0.232562 ns (S36), and the released build's top has +0.2617 ns with the
-hand-off's parasitics. It was not fixed in this session: the fix belongs in the top's scripted
+hand-off's parasitics. The path, read from ``build/handoff_l128/work/timing/flat/func/slow_1p08V_125C/setup.rpt``, is
+a recovery check: the reset leaves the synchronizer at 3.59 ns (clock insertion 3.24 ns),
+crosses the top through the bypass multiplexer and six buffers in 2.04 ns, and then runs
+through 18 buffers inside ``u_corr3``, most of them ``rebuffer*`` and ``load_slew*`` cells of
+the partition's timing repair, in 2.95 ns, to arrive at 8.57 ns. The buffer chain inside the
+partition, which is the same in all four copies, is the larger part. It was not fixed in this
+session: the fix belongs in the top's scripted
 ECO stage, as the reset bypass's was in release 1.1, and the derivative's hand-off is not to be
 used for setup at the slow corner until then.
 
