@@ -90,10 +90,16 @@ session: the fix belongs in the top's scripted
 ECO stage, as the reset bypass's was in release 1.1, and the derivative's hand-off is not to be
 used for setup at the slow corner until then.
 
+Release runs
+------------
+
+``signoff run signoff/CONFIG.toml --release -j 3 --out build/signoff-release/CONFIG`` then ran
+in the same clone at all four configurations side by side: SIGNOFF PASS at each, with the
+release bars and ``signoff/pending`` empty. S37 ``dtl_corr`` (30 checks, +0.953868 /
++0.054602 ns), S38 ``bislig_dtl`` (31, +0.40925 / +0.071097), S39 ``dtl_corr_l128`` (30,
++1.005915 / +0.051417), S40 ``bislig_dtl_l128`` (31, +0.232562 / +0.088017).
+
 Not run
 -------
 
-* ``signoff run CONFIG --release`` at the four configurations was started in the same clone
-  after the run above, each with ``--out build/signoff-release/CONFIG`` and three jobs; its
-  result is given below if it ended within the session.
 * ``.ci/run`` was not run on 8e8d58d or later commits.
