@@ -119,8 +119,8 @@ stage_files_gp = flow/$(call module,$(1))/place.mk flow/scripts/scan_stitch.tcl
 stage_files_place = flow/scripts/write_placed_def.tcl
 stage_files_cts = flow/$(call module,$(1))/cts.mk flow/scripts/cts_repair.tcl
 stage_files_grt = flow/$(call module,$(1))/route.mk flow/scripts/edge_antennas.tcl flow/scripts/decap_fill.tcl
-stage_files_eco = $(wildcard flow/$(1)/eco.mk) $(if $(filter $(1),$(ECO_LEVELS)),flow/scripts/eco_bypass.tcl)
-stage_files_final = flow/scripts/metal_fill.tcl flow/fill.json scripts/gds_dates.py
+stage_files_eco = $(wildcard flow/$(1)/eco.mk) $(ECO_SCRIPT_$(1)) $(ECO_INPUTS_$(1))
+stage_files_final = flow/scripts/metal_fill.tcl flow/scripts/fill_procs.tcl flow/fill.json scripts/gds_dates.py
 
 $(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v FORCE
 	$(call stamp,$(call stage_files_floorplan,$*),$(PNR) $(PNR_THREADS) $(FLOW_HOME))
@@ -186,13 +186,21 @@ $(BUILD)/%/route.def: $(BUILD)/%/grt.def
 	@$(call check,$*,5_route,route)
 
 # Scripted ECO on the routed database, for the levels that have one
-# A level without one goes to the fill from its routed database.
-ECO_LEVELS = bislig_dtl
+# A level without one goes to the fill from its routed database. The released top thins the
+# reset bypass's buffer chain; the derivative's top repairs setup by sizing against the slow
+# corner's extraction rules, which it extracts with the hand-off's rules of both corners.
+ECO_LEVELS = bislig_dtl bislig_dtl_l128
+ECO_SCRIPT_bislig_dtl = flow/scripts/eco_bypass.tcl
+ECO_SCRIPT_bislig_dtl_l128 = flow/scripts/eco_setup.tcl
+ECO_RULES_DIR = $(BUILD)/rules
+ECO_INPUTS_bislig_dtl_l128 = $(ECO_RULES_DIR)/rules_slow.rules $(ECO_RULES_DIR)/rules_fast.rules flow/scripts/fill_procs.tcl flow/fill.json
 fill_source = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco,5_route)
+
+$(BUILD)/bislig_dtl_l128/eco.sum: $(ECO_INPUTS_bislig_dtl_l128)
 
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.sum $(BUILD)/%/route.def
 	@rm -f $(call results,$*)/5_4_eco.odb
-	$(if $(filter $*,$(ECO_LEVELS)),$(call flow_stage,$*,eco,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_bypass.tcl RUN_LOG_NAME_STEM=5_4_eco))
+	$(if $(filter $*,$(ECO_LEVELS)),$(call flow_stage,$*,eco,run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) RUN_LOG_NAME_STEM=5_4_eco ECO_RULES_DIR=$(CURDIR)/$(ECO_RULES_DIR)))
 	$(if $(filter $*,$(ECO_LEVELS)),@grep "^eco:" $(BUILD)/$*/flow_eco.log)
 	$(if $(filter $*,$(ECO_LEVELS)),@$(call check,$*,5_4_eco,eco),@cp $(BUILD)/$*/route.def $@)
 
@@ -392,12 +400,19 @@ endef
 $(eval $(call handoff_level,dtl_corr,))
 $(eval $(call handoff_level,bislig_dtl,abstract))
 
-# Scaled rules of the slow and fast corners
-$(HANDOFF_WORK)/rules_%.rules: scripts/corner_rules.py
+# Scaled rules of the slow and fast corners, for the hand-off and for the layout's ECO
+define corner_rules
 	@mkdir -p $(@D)
 	@python3 scripts/corner_rules.py $(HANDOFF_RULES_typ) --nominal $(KIT_RCX)/ihp-sg13g2.nom.magic.rules \
 		--corner $(KIT_RCX)/ihp-sg13g2.$(HANDOFF_KIT_CORNER_$*).magic.rules --capacitance-bound $(HANDOFF_BOUND_$*) \
 		--out $@ | tee $(@D)/rules_$*.txt
+endef
+
+$(HANDOFF_WORK)/rules_%.rules: scripts/corner_rules.py
+	$(corner_rules)
+
+$(ECO_RULES_DIR)/rules_%.rules: scripts/corner_rules.py
+	$(corner_rules)
 
 # Parasitics of each level and corner, from the routed and filled database
 # Arguments: level, corner
