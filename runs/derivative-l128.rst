@@ -128,8 +128,10 @@ sign-off of ``bislig_dtl_l128``, ``-j 8 --record``     SIGNOFF FAIL (S32, commit
 ``make LAGS=128 budgets``                              18 passed, 0 failed
 ``make LAGS=128 check-floorplan``                      PASS at both levels (0 misses)
 ``make LAGS=128 check-contexts``                       PASS, 67 pins alike in 4 contexts
-``make LAGS=128 equiv-routed``                         EQUIVALENT at both levels, the top's ECO
-                                                       netlist included
+``make LAGS=128 equiv-routed``                         EQUIVALENT at both levels (the
+                                                       derivative's top had no ECO stage
+                                                       then; earlier text said that its ECO
+                                                       netlist was included)
 ``make LAGS=128 fourstate``                            RESET CHECK PASS
 ``make LAGS=128 scan-sim-LEVEL``, both levels          SCAN SIM PASS at both levels
 ``make LAGS=128 handoff``                              23 files; no arc of the six views more
@@ -148,6 +150,58 @@ shown that these are byte for byte the layouts of runs 18 and 19. S32 ran withou
 levels together, the flat timing, the filled layout's timing, the hand-off timing, the trial of
 two copies and the mutant inductions at 128 lags are in the release run of ``make signoff``
 (record *Release 1.2*).
+
+Setup ECO of the top
+--------------------
+
+The release run at 8e8d58d found the filled top short of setup at the slow corner, timed flat
+with the hand-off's parasitics: -0.0424 ns in ``func``, -0.0426 ns in ``shift``, on the APB
+crossing from ``u_apb.address[7]`` to ``u_loops.product_i[30]`` (record *Release 1.2 runs*).
+Sign-off's extraction, without the fill, had +0.232562 ns on the same layout. The hand-off's
+slow rules are the calibrated rules scaled layer by layer by the kit's max-to-nominal ratios
+(capacitance +12 to +16%, resistance +17 to +36%), and with them the fill took 0.10 ns off
+this path: the top alone, extracted so without the fill, gave +0.0604 ns, and with it
+-0.0426 ns.
+
+Commit 809578f gives ``bislig_dtl_l128`` a scripted ECO stage of its own on the routed
+database, ``flow/scripts/eco_setup.tcl`` with the settings of ``flow/bislig_dtl_l128/eco.mk``
+(the released top keeps its bypass ECO, and its GDS stays as it was). The stage:
+
+* puts the metal fill in as the fill stage does (``flow/scripts/fill_procs.tcl``, now shared
+  by both), extracts the slow and fast corners with the hand-off's rules and the technology
+  LEF's cut resistances, and takes the fill out again;
+* reads the top's constraints in the functional mode behind the clock tree, as sign-off does
+  (the flow's own mode leaves scan enable free, and so times shift paths at 7.52 ns);
+* sizes one cell a round on the worst path at the slow corner, to the next smaller or larger
+  drive of its kind, keeping the change that gains most at that path's end while no other
+  end gets worse and hold at the fast corner stays at or above the lower of its start and
+  0.05 ns, until the worst path has 0.05 ns (the margin for the new routes and the fill
+  around them);
+* takes the decap and fill cells from under each resized cell, legalizes, takes the wires of
+  every net of a changed or moved cell out, routes them again, checks routing and antennas,
+  fills the gaps, extracts again as before and fails if setup or hold is still missed.
+
+The router's own setup repair, given only sizing and also with every move, took back each
+change that it tried on this path (``tools/README.rst``, section "Setup ECO of the derivative's
+top"). From ``build/bislig_dtl_l128/flow_eco.log`` of the rebuild at 809578f::
+
+   eco: before the repair, slow corner: setup -0.0424 ns, hold +0.2848 ns
+   eco: round 1, rebuffer2164 from sg13g2_inv_1 to sg13g2_inv_2: u_loops.product_i[30]$_DFF_PP0_/D -0.0424 -> +0.0550 ns, worst +0.0481 ns
+   eco: round 2, fanout7155 from sg13g2_buf_2 to sg13g2_buf_4: u_loops.product_i[30]$_DFF_PP0_/D +0.0481 -> +0.1130 ns, worst +0.0641 ns
+   eco: 2 cells resized
+   eco: 2 decap and fill cells taken out
+   eco: 4 nets to route again, 4 of them with wires taken out
+   eco: after the repair, slow corner: setup +0.0641 ns, hold +0.2848 ns
+   eco: after the repair, fast corner: setup +2.9749 ns, hold +0.0915 ns
+
+The routing had no violations and no antenna faults. Run with ``ECO_ROUNDS=0`` on a copy of the
+routed database, the stage changed nothing and stopped with ``eco: timing still missed after
+the repair`` at -0.0424 ns, and wrote no database. The top's GDS is now 486158919289; the
+partitions' and the released build's GDS are unchanged (534e02d2f323, a13eaf63943e,
+2611002ec68f). In the working checkout, ``make -j 4 LAGS=128 handoff-timing`` then timed the
+flat layout with the hand-off's parasitics at +0.0641 / +0.0950 ns (``func``, slow setup /
+fast hold) and +0.1064 / +0.0950 ns (``shift``); the whole target needs sign-off's
+parasitics too and ran in the second release run (record *Release 1.2 runs*).
 
 Pictures
 --------

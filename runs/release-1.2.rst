@@ -1,5 +1,8 @@
-Release 1.2 run
-===============
+Release 1.2 runs
+================
+
+First run, at 8e8d58d
+---------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 8e8d58d with an empty
 build folder, with the specification's lock beside the clone. It laid out the 120-lag build and
@@ -9,7 +12,7 @@ each build and ran its project checks beside the other's (seven sign-off jobs a 
 the derivative.
 
 Layouts
--------
+~~~~~~~
 
 ====================  ==============  ===============================================
 level                 ``final.gds``   compared with
@@ -24,7 +27,7 @@ level                 ``final.gds``   compared with
 2611002ec68f.
 
 Sign-off
---------
+~~~~~~~~
 
 ===  ===================  ===========  =========  =======  ========  ===  =======
 run  level                setup, ns    hold, ns   IR drop  power,    DRC  verdict
@@ -41,7 +44,7 @@ typical corner. ``--record`` added the 21 figures of ``bislig_dtl_l128`` to
 ``runs/signoff.csv`` and changed no other row.
 
 Checks of the project
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Both builds passed the port budgets (18 of 18), the four-state reset check, the floorplan checks
 of both levels, the pin assignment in four contexts (67 pins), the equivalence proof of both
@@ -72,26 +75,30 @@ The flow's own extraction with the fill (``make LAGS=128 fill-timing``) gave +0.
 in ``func`` at the slow corner.
 
 The miss
---------
+~~~~~~~~
 
 ``make LAGS=128 handoff-timing`` failed: timed flat with the hand-off's parasitics, which are
 extracted from the filled databases, the derivative's top misses setup at the slow corner by
-0.0424 ns in ``func`` and 0.0426 ns in ``shift``. The worst path runs from the main reset
-synchronizer (``u_main_reset.stage[1]``) to ``u_corr3/u_sweep.capture_address[1]``, the
-reset's way to the farthest partition. Sign-off's extraction, which leaves out the fill, gives
-the same layout +0.232562 ns (S36), and the released build's top has +0.2617 ns with the
-hand-off's parasitics. The path, read from ``build/handoff_l128/work/timing/flat/func/slow_1p08V_125C/setup.rpt``, is
-a recovery check: the reset leaves the synchronizer at 3.59 ns (clock insertion 3.24 ns),
-crosses the top through the bypass multiplexer and six buffers in 2.04 ns, and then runs
-through 18 buffers inside ``u_corr3``, most of them ``rebuffer*`` and ``load_slew*`` cells of
-the partition's timing repair, in 2.95 ns, to arrive at 8.57 ns. The buffer chain inside the
-partition, which is the same in all four copies, is the larger part. It was not fixed in this
-session: the fix belongs in the top's scripted
-ECO stage, as the reset bypass's was in release 1.1, and the derivative's hand-off is not to be
-used for setup at the slow corner until then.
+0.0424 ns in ``func`` and 0.0426 ns in ``shift``. Sign-off's extraction, which leaves out the
+fill, gives the same layout +0.232562 ns (S36), and the released build's top has +0.2617 ns
+with the hand-off's parasitics.
 
-Release runs
-------------
+The worst path, the one that ``summary.txt`` names in
+``build/handoff_l128/work/timing/flat/func/slow_1p08V_125C``, is an APB crossing: from the
+APB's address register ``u_apb.address[7]`` (``pclk``) through the decode of the gain write
+and the selected gain into the loop filter's product ``u_loops.product_i[30]`` (``clk``),
+under the crossing's 7.52 ns ``set_max_delay`` without clock latency. It arrives at 7.2220 ns
+against 7.1796 ns required (setup time 0.3404 ns), through 35 cells of the top, among them
+``sg13g2_inv_1`` cells driving seven and eight loads. Earlier text of this record named the
+reset's recovery from ``u_main_reset.stage[1]`` into ``u_corr3/u_sweep.capture_address[1]``
+instead; that path heads ``setup.rpt``, which lists the asynchronous group first, and it
+has +1.5088 ns.
+
+The repair is the derivative top's scripted ECO stage, in ``runs/derivative-l128.rst``
+(section "Setup ECO of the top") and the second run below.
+
+Release runs at 8e8d58d
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/CONFIG.toml --release -j 3 --out build/signoff-release/CONFIG`` then ran
 in the same clone at all four configurations side by side: SIGNOFF PASS at each, with the
