@@ -437,9 +437,10 @@ of record: the final database of each level (``6_final.odb`` in the flow's
 results folder) and the top's merged GDS. ``make LAGS=128 handoff`` writes the
 128-lag derivative's views, under the same file names, to
 ``build/handoff_l128``, with every check of the released build's. Its flat
-timing with these parasitics misses setup at the slow corner by 0.042 ns
-(``runs/release-1.2.rst``), so do not use the derivative's views for setup at
-that corner until that is fixed. The hand-off takes about twenty minutes with
+timing with these parasitics meets setup by +0.0641 ns at the slow corner in
+the functional mode, after the top's setup ECO of commit 809578f; before it,
+the same timing missed by 0.042 ns (``runs/release-1.2.rst``). The hand-off
+takes about twenty minutes with
 the arc sweep over five drivers, and
 ``make signoff`` runs it last, after the layouts have been rebuilt and signed
 off. The views are built and never committed. ``build/handoff/MANIFEST`` lists

@@ -45,6 +45,10 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
      \_l128                                                                                 lags
 19   bislig_dtl  f83de16   GDS         0 (+0.22)  0    +0.10      0         0    5,398,920  Derivative at 128
      \_l128                                                                                 lags
+20   dtl_corr    809578f   GDS         not timed  \-   \-         \-        \-   \-         Release 1.2 runs
+     \_l128
+21   bislig_dtl  809578f   GDS         0 (+0.28)  0    +0.10      0         0    5,398,924  Derivative at 128
+     \_l128                                                                                 lags
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -59,6 +63,11 @@ routed database.
 Runs 18 and 19 are the first layouts of the derivative at 128 lags, built with ``make LAGS=128``
 in folders of their own. At the same commit, f83de16, the released build was synthesized and laid
 out again and gave the GDS files of runs 14 and 17 byte for byte.
+Run 21 is the derivative's top with its setup ECO on the routed database (two cells resized),
+timed here with the flow's extraction and the fill in ``make LAGS=128 timing-bislig_dtl_l128
+TIMING_STAGE=6_final`` in the working checkout; run 20 is the derivative's partition rebuilt at
+the same commit, which gave the GDS of the first release run (534e02d2f323) and was not timed
+apart from its sign-off. Both were rebuilt byte for byte in the second release run.
 
 Sign-off runs
 -------------
@@ -107,6 +116,24 @@ S35  dtl_corr    run 18  whole, ``make signoff``    +1.005915   +0.051417  PASS
      \_l128
 S36  bislig_dtl  run 19  whole, ``make signoff``    +0.232562   +0.088017  PASS
      \_l128
+S37  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
+S38  bislig_dtl  run 17  whole, ``--release``       +0.40925    +0.071097  PASS
+S39  dtl_corr    run 18  whole, ``--release``       +1.005915   +0.051417  PASS
+     \_l128
+S40  bislig_dtl  run 19  whole, ``--release``       +0.232562   +0.088017  PASS
+     \_l128
+S41  dtl_corr    run 14  whole, ``make signoff``    +0.953868   +0.054602  PASS
+S42  bislig_dtl  run 17  whole, ``make signoff``    +0.40925    +0.071097  PASS
+S43  dtl_corr    run 20  whole, ``make signoff``    +1.005915   +0.051417  PASS
+     \_l128
+S44  bislig_dtl  run 21  whole, ``make signoff``    +0.238002   +0.088128  PASS
+     \_l128
+S45  dtl_corr    run 14  whole, ``--release``       +0.953868   +0.054602  PASS
+S46  bislig_dtl  run 17  whole, ``--release``       +0.40925    +0.071097  PASS
+S47  dtl_corr    run 20  whole, ``--release``       +1.005915   +0.051417  PASS
+     \_l128
+S48  bislig_dtl  run 21  whole, ``--release``       +0.238002   +0.088128  PASS
+     \_l128
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -150,10 +177,14 @@ partition has judged its GDS) and the ``inside`` item of LVS for the same reason
 35.56 mW, leaves the four partitions out for the same reason, so its recorded figures were not
 kept. The record *Derivative at 128 lags* gives the figures.
 
-S33 to S36 come from the release run of release 1.2, a ``make signoff`` with ``--record`` in a
-fresh clone of commit 8e8d58d, which rebuilt all four layouts (the derivative's with the
-checksums of the working checkout's rebuild). The record *Release 1.2 run* gives the figures
-and the one check of the project that failed.
+S33 to S36 come from the first release run of release 1.2, a ``make signoff`` with ``--record``
+in a fresh clone of commit 8e8d58d, which rebuilt all four layouts (the derivative's with the
+checksums of the working checkout's rebuild), and S37 to S40 from ``--release`` in the same
+clone. The one check of the project that failed there, the derivative's flat setup with the
+hand-off's parasitics, led to the top's setup ECO of run 21. S41 to S44 come from the second
+release run, a ``make signoff`` with ``--record`` in a fresh clone of 809578f, in which every
+check of the project passed at both builds, and S45 to S48 from ``--release`` in that clone.
+The record *Release 1.2 runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

@@ -149,7 +149,7 @@ shown that these are byte for byte the layouts of runs 18 and 19. S32 ran withou
 35.56 mW is the top's own cells alone, for the same reason. The sign-off of both derivative
 levels together, the flat timing, the filled layout's timing, the hand-off timing, the trial of
 two copies and the mutant inductions at 128 lags are in the release run of ``make signoff``
-(record *Release 1.2*).
+(record *Release 1.2 runs*).
 
 Setup ECO of the top
 --------------------
@@ -201,13 +201,14 @@ partitions' and the released build's GDS are unchanged (534e02d2f323, a13eaf6394
 2611002ec68f). In the working checkout, ``make -j 4 LAGS=128 handoff-timing`` then timed the
 flat layout with the hand-off's parasitics at +0.0641 / +0.0950 ns (``func``, slow setup /
 fast hold) and +0.1064 / +0.0950 ns (``shift``); the whole target needs sign-off's
-parasitics too and ran in the second release run (record *Release 1.2 runs*).
+parasitics too, and passed in the second release run with the same figures (record *Release
+1.2 runs*).
 
 Pictures
 --------
 
 ``doc/images/dtl_corr_l128.png`` and ``doc/images/bislig_dtl_l128.png`` were drawn from the
-release run's routed layouts by ``make LAGS=128 doc-images`` (which runs
+second release run's routed layouts (commit 809578f, after the top's setup ECO) by ``make LAGS=128 doc-images`` (which runs
 ``scripts/layout_pictures.py``) in the same clone.
 
 .. image:: ../doc/images/bislig_dtl_l128.png

@@ -25,7 +25,7 @@ bislig_dtl_l128,bench_lags_per_partition,128
 bislig_dtl_l128,bench_loop_update_cycles,13
 bislig_dtl_l128,bench_ref_latency_cycles,9
 bislig_dtl_l128,bench_sign_products_per_cycle,1024
-bislig_dtl_l128,cell_area_um2,360033
+bislig_dtl_l128,cell_area_um2,360040
 bislig_dtl_l128,core_area_um2,6.33138e+06
 bislig_dtl_l128,die_area_um2,6.46955e+06
 bislig_dtl_l128,excepted_endpoints,5976
@@ -33,11 +33,11 @@ bislig_dtl_l128,exceptions,10
 bislig_dtl_l128,fb_latency_above_ref_cycles,0
 bislig_dtl_l128,fb_latency_below_ref_cycles,0
 bislig_dtl_l128,gap_free_ratio,1
-bislig_dtl_l128,hold_slack_ns,0.088017
+bislig_dtl_l128,hold_slack_ns,0.088128
 bislig_dtl_l128,max_delays_ns,7.52
 bislig_dtl_l128,period_ns,7.52
 bislig_dtl_l128,power_mw,185.516
-bislig_dtl_l128,setup_slack_ns,0.232562
+bislig_dtl_l128,setup_slack_ns,0.238002
 bislig_dtl_l128,synth_cells,20808
 bislig_dtl_l128,timed_endpoints,14777
 bislig_dtl_l128,wire_length_um,1.48291e+06
