@@ -45,12 +45,12 @@ The same check was run once on the 128-lag layouts of commit 809578f, after the 
 on the same terms, side by side on one core each. Each report database held its 31 categories
 and no item:
 
-==================  ============  ========  =======
-level               GDS           markers   minutes
-==================  ============  ========  =======
-``dtl_corr_l128``   534e02d2f323  0         6
-``bislig_dtl_l128`` 486158919289  0         17
-==================  ============  ========  =======
+====================  ============  ========  =======
+level                 GDS           markers   minutes
+====================  ============  ========  =======
+``dtl_corr_l128``     534e02d2f323  0         6
+``bislig_dtl_l128``   486158919289  0         17
+====================  ============  ========  =======
 
 The released build's layouts in release 1.2 are release 1.1's byte for byte. Of these, the
 partition's (a13eaf63943e) is the one checked above; the top's (2611002ec68f) was not
