@@ -215,4 +215,5 @@ Continuous integration
 
 ``.ci/run`` was not run on 8e8d58d. It passed, with an empty ``HOME`` in a fresh clone, at
 93bdd2a (13 minutes 49 seconds) and at a293fbd (16 minutes 47 seconds), whose sources and flow
-are 809578f's.
+are 809578f's, and at 4721a31 (13 minutes 0 seconds), the commit that records the second
+release run; the only later change is the mended table of ``runs/antenna-strict.rst``.
