@@ -549,25 +549,27 @@ arcs-release-1.0: $(RELEASE_1_0_HANDOFF)/MANIFEST
 	done; \
 	echo "arcs-release-1.0: the top's views of release 1.0 fail at every corner, as they must"
 
-# Release 1.1 laid out again from its commit, whose GDS files must equal the released build's
-RELEASE_1_1 = c8e5ba2
-RELEASE_1_1_DIR = $(BUILD)/release-1.1
-.PHONY: release-1.1
+# Release 1.2 laid out again from its commit at both builds, whose GDS files must give the
+# checksums recorded at its release
+RELEASE_1_2 = 809578f
+RELEASE_1_2_DIR = $(BUILD)/release-1.2
+RELEASE_1_2_GDS = dtl_corr:a13eaf63943e bislig_dtl:2611002ec68f dtl_corr_l128:534e02d2f323 bislig_dtl_l128:486158919289
+.PHONY: release-1.2
 
-release-1.1: $(BUILD)/dtl_corr/final.gds $(BUILD)/bislig_dtl/final.gds
-	@rm -rf $(RELEASE_1_1_DIR)
-	@git clone -q $(CURDIR) $(RELEASE_1_1_DIR)/repo
-	@git -C $(RELEASE_1_1_DIR)/repo checkout -q $(RELEASE_1_1)
-	@echo "release-1.1: layouts of $(RELEASE_1_1) (log in $(RELEASE_1_1_DIR)/build.log)"
-	@MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_DIR)/repo final > $(RELEASE_1_1_DIR)/build.log 2>&1 \
-		|| { tail -20 $(RELEASE_1_1_DIR)/build.log; exit 1; }
-	@for level in dtl_corr bislig_dtl; do \
-		released=$$(sha256sum < $(RELEASE_1_1_DIR)/repo/build/$$level/final.gds | cut -c1-12); \
-		built=$$(sha256sum < $(BUILD)/$$level/final.gds | cut -c1-12); \
-		echo "release-1.1: $$level final.gds $$released from $(RELEASE_1_1), $$built from this build"; \
-		[ "$$released" = "$$built" ] || { echo "release-1.1: $$level differs"; exit 1; }; \
+release-1.2:
+	@rm -rf $(RELEASE_1_2_DIR)
+	@git clone -q $(CURDIR) $(RELEASE_1_2_DIR)/repo
+	@git -C $(RELEASE_1_2_DIR)/repo checkout -q $(RELEASE_1_2)
+	@echo "release-1.2: layouts of $(RELEASE_1_2) at both builds (log in $(RELEASE_1_2_DIR)/build.log)"
+	@{ MAKEFLAGS= $(MAKE) -C $(RELEASE_1_2_DIR)/repo final && MAKEFLAGS= $(MAKE) -C $(RELEASE_1_2_DIR)/repo LAGS=128 final; } \
+		> $(RELEASE_1_2_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
+	@failed=0; for entry in $(RELEASE_1_2_GDS); do \
+		level=$${entry%%:*}; recorded=$${entry#*:}; \
+		built=$$(sha256sum < $(RELEASE_1_2_DIR)/repo/build/$$level/final.gds | cut -c1-12); \
+		echo "release-1.2: $$level final.gds $$built, recorded $$recorded"; \
+		[ "$$built" = "$$recorded" ] || { echo "release-1.2: $$level differs"; failed=1; }; \
 	done; \
-	echo "release-1.1: both GDS files equal release 1.1's"
+	[ $$failed -eq 0 ] && echo "release-1.2: all four GDS files equal release 1.2's"
 
 # The arc comparison on a one-register block, which must pass on its own view and fail on
 # views with optimistic or missing arcs and on a cut table
@@ -938,13 +940,16 @@ mutant-settled: $(MUTANT_SETTLED)
 # which the miter asserts equal to the mutant's. The caught mutant runs as a bounded check,
 # because the induction's own base case is only 3 steps deep, and must fail on the register
 # that shows its change, not on any other assertion.
-# The clock gate invariants are written for every group of 8 lags, so their count follows LAGS.
+# The clock gate invariants are written for every gate of every group of 8 lags, so their count
+# follows LAGS: a gate serves one part of two lags in the 120-lag build and of one lag otherwise,
+# as rtl/dtl_pkg.sv sets GATE_LAGS.
 INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
 INDUCT_GROUPS = $(shell expr $(LAGS) / 8)
+INDUCT_SPANS = $(if $(filter 120,$(LAGS)),4,8)
 INDUCT_WORDS = $(shell expr 2 \* $(LAGS))
 induct_job = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
 	--out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --reset rst_n=0 --hold test_mode=0 --hold scan_en=0 \
-	--depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) --count group=$(INDUCT_GROUPS) --let words=$(INDUCT_WORDS) $(1)
+	--depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) --count group=$(INDUCT_GROUPS) --count span=$(INDUCT_SPANS) --let words=$(INDUCT_WORDS) $(1)
 induct = $(call induct_job,--top dtl_corr_site --pair tb/proof/sram_pair.v --invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES))
 
 retry-corr-104:
@@ -984,6 +989,67 @@ retry-top-110: MUTANT_LIMIT = timeout $(RETRY_WALL_S) env
 retry-top-110:
 	@$(call paced,--mutate 'stuck_one:u_site.u_corr.u_sweep.value_enable' --hold sweep_rev=0)
 
+# Current density of each level's supply grid, clock nets and sign broadcast, from the
+# currents and activity that sign-off wrote, against the technology LEF's DC limits
+CURRENT_DIR = $(BUILD)/current-density$(SUFFIX)
+.PHONY: current-density current-density-test power-breakdown
+
+current-density:
+	@mkdir -p $(CURRENT_DIR)
+	@failed=0; for level in $(LEVELS); do \
+		python3 scripts/check_current_density.py $(BUILD)/signoff/$$level $$level --out $(CURRENT_DIR) \
+			> $(CURRENT_DIR)/$$level.log 2>&1 || failed=1; \
+		tail -1 $(CURRENT_DIR)/$$level.log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The check on small fixtures, which must pass on the good one and fail on each bad one
+current-density-test:
+	@bash tests/current_density/run.sh
+
+# Power of both levels by unit and kind, from sign-off's power check, and each level's power
+# against its target in the specification (doc/specification.rst, section "Power")
+POWER_DIR = $(BUILD)/power$(SUFFIX)
+POWER_TARGET_MW_dtl_corr = 32.1
+POWER_TARGET_MW_bislig_dtl = 160.7
+POWER_TARGET_MW_dtl_corr_l128 = 33.7
+POWER_TARGET_MW_bislig_dtl_l128 = 166.9
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@$(foreach level,$(LEVELS),python3 -c 'import json, sys; level, target = sys.argv[1], float(sys.argv[3]); \
+		power = json.load(open(sys.argv[2]))["figures"]["power_mw"]; \
+		print(f"power: {level} {power:.2f} mW, target at most {target} mW, " + ("met" if power <= target else "MISSED")); \
+		sys.exit(power > target)' $(level) $(BUILD)/signoff/$(level)/report.json $(POWER_TARGET_MW_$(level)) &&) true
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(PART) --tsv $(POWER_DIR)/$(PART).tsv > $(POWER_DIR)/$(PART).txt
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(TOP) --top-partition-power $(BUILD)/signoff/$(PART) \
+		--tsv $(POWER_DIR)/$(TOP).tsv > $(POWER_DIR)/$(TOP).txt
+	@echo "power-breakdown: tables in $(POWER_DIR)"
+
+# Power estimate of a level's globally routed layout, with wires estimated from the placement
+# and the workload's activity. Sign-off's power check, run on the stage's DEF, simulates that
+# netlist on the workload and writes the activity, and then stops at extraction, since the DEF
+# has no wires yet; the estimate takes the activity from there.
+ESTIMATE_DIR = $(BUILD)/estimate
+ESTIMATE_STAGE = grt
+ESTIMATE_LIBS = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)/lib/$(BANK_SRAM)_typ_1p20V_25C.lib \
+	$(KIT)/lib/$(COEF_SRAM)_typ_1p20V_25C.lib $(wildcard $(PARTITION_VIEWS)/dtl_corr_typ.lib)
+ESTIMATE_LEFS = $(call setting,LEFS,$(1))
+.PHONY: $(addprefix power-estimate-,$(LEVELS))
+
+$(addprefix power-estimate-,$(LEVELS)): power-estimate-%: $(BUILD)/%/$(ESTIMATE_STAGE).def
+	@mkdir -p $(ESTIMATE_DIR)
+	@sed -e 's|^include|name = "$*_$(ESTIMATE_STAGE)"\ninclude|' -e 's|^def = .*|def = "$<"|' -e '/^gds = /d' \
+		signoff/$*.toml > $(ESTIMATE_DIR)/$*.toml
+	@-$(SIGNOFF) run $(ESTIMATE_DIR)/$*.toml --only power -j 4 --out $(ESTIMATE_DIR)/$* > $(ESTIMATE_DIR)/$*.activity.log 2>&1
+	@test -s $(ESTIMATE_DIR)/$*/activity/activity.tcl || { echo "power-estimate: no activity for $*"; exit 1; }
+	@ESTIMATE_LIBS="$(ESTIMATE_LIBS)" ESTIMATE_LEFS="$(call ESTIMATE_LEFS,$*)" ESTIMATE_DEF=$< \
+		ESTIMATE_ACTIVITY=$(ESTIMATE_DIR)/$*/activity/activity.tcl \
+		openroad -no_init -no_splash -threads 4 -exit flow/scripts/power_estimate.tcl > $(ESTIMATE_DIR)/$*.txt 2>&1 \
+		|| { tail -5 $(ESTIMATE_DIR)/$*.txt; exit 1; }
+	@grep -A10 "^Group" $(ESTIMATE_DIR)/$*.txt | grep -E "^(Sequential|Combinational|Clock|Macro|Total) "
+	@grep "^estimate:" $(ESTIMATE_DIR)/$*.txt
+
 # Port budgets of the partition on every crossing
 budgets:
 	python3 scripts/check_budgets.py --partition signoff/$(PART).toml
@@ -1011,7 +1077,7 @@ signoff-ci:
 # Both builds, one after the other
 ci-build: budgets fourstate signoff-ci ci-flow early
 
-ci: check-scan-fixture arcs-test
+ci: check-scan-fixture arcs-test current-density-test
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1114,8 +1180,8 @@ signoff:
 	if [ $$failed -ne 0 ]; then echo "signoff: a build failed sign-off or a check of the project, see above"; exit 1; fi
 
 # Folders of a build, from its lag count
-build_folders = $(foreach name,dtl_corr bislig_dtl signoff/dtl_corr signoff/bislig_dtl flat fill-timing handoff trial-wrapper mutants \
-	$(if $(filter 120,$(1)),release-1.0 release-1.1),$(name)$(if $(filter 120,$(1)),,_l$(1)))
+build_folders = $(foreach name,dtl_corr bislig_dtl signoff/dtl_corr signoff/bislig_dtl flat fill-timing handoff trial-wrapper mutants current-density power \
+	$(if $(filter 120,$(1)),release-1.0 release-1.2),$(name)$(if $(filter 120,$(1)),,_l$(1)))
 
 $(addprefix signoff-l,$(SIGNOFF_BUILDS)): signoff-l%:
 	@echo "signoff: build of $* lags (log in $(BUILD)/signoff-l$*.log)"
@@ -1131,10 +1197,10 @@ signoff-build:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-$(PART) \
-		scan-sim-$(TOP) flat-timing fill-timing || failed=1; \
+		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.1) trial-wrapper mutant-settled \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.2) trial-wrapper mutant-settled \
 		induct-top-110 caught-stale-107 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 

@@ -259,13 +259,30 @@ In shift mode every top port has 10 ns of the 40 ns period and every partition
 port 12 ns. Each end of the lag chain gets about half of the period, 21 ns,
 because the chain runs between two partitions.
 
-The partition gates its counter clocks with one ``dtl_clock_gate``
-(``sg13g2_slgcp_1``) for each group of 8 lags, 15 in all. A gate is enabled
-when the group's copy of the broadcast valid bit is set or when the sweep
-takes one of its counters, and ``test_mode`` opens it for scan. This is the
-clock inhibit that the multichannel correlator paper combines with the
-multiplier (section "Multiplier"). The chain flops shift every cycle and are
-not gated. The top has no clock gates.
+The partition gates its counter clocks with ``dtl_clock_gate`` cells
+(``sg13g2_slgcp_1``) in each group of 8 lags. Exactly one part of a lag's sign
+product is zero, so in a valid cycle exactly one of its two counters steps. A
+gate serves one part of ``GATE_LAGS`` neighbouring lags and is enabled by a
+step of one of its counters (``GATE``). The group's copy of the sweep select
+opens all of the group's gates while the sweep reads the group, since a swept
+counter restarts even with a zero step, and ``test_mode`` opens them for scan
+(``SCE``). This is the clock inhibit that the multichannel correlator paper
+combines with the multiplier (section "Multiplier"). The chain flops shift every
+cycle and are not gated. The top has no clock gates.
+
+``GATE_LAGS`` is 1 at 128 lags, a gate for each counter, 256 in all. At 120
+lags the gates of all 240 counters cost about 6,600 um2 of synthesized cells,
+where the locked outline of ``dtl_corr`` (1,160,000 um2 at the 48% start)
+leaves about 5,200 um2 above release 1.2's synthesis. ``GATE_LAGS`` is
+therefore 2 there, 120 gates, each clocking two counters of one part. Such a
+gate passes a clock in about three quarters of the valid cycles, against half
+for a gate per counter (``runs/power.rst``).
+
+Scan stitching keeps each gate's flops together in a chain and orders the gated
+branches in a serpentine through their centres. A lockup latch is placed only
+where a chain passes between the free branch and a gated one. Between two
+gated branches the tree builder balances the clocks, and the flow repairs hold
+in shift mode, so sign-off's shift-mode hold check judges those hops.
 
 Partition floorplan
 -------------------

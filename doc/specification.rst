@@ -93,6 +93,11 @@ forced to 0) unless ``j`` is at most the number of writes before edge ``r``.
 This applies to the primary read (``j`` = ``D``) and to the skipped entry of a
 downward step (``j`` = ``D`` + 1).
 
+The skipped entry is read from its SRAM only at a downward step, the one step
+that uses it. Every entry is still written at every edge, because each word
+carries both valid bits and a skipped write would leave a stale word that later
+reads as valid.
+
 Steps of the integer delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -482,20 +487,21 @@ released build keeps 120 lags, because a first synthesis at 128 lags gave
 correlator spans the whole delay range of 0 to 511. Every rule of this
 document holds in both builds. The sizes that follow from ``LAGS`` are:
 
-========================================  =========================  =============  =============
-size                                      rule                       120 lags       128 lags
-========================================  =========================  =============  =============
-correlator span (lags)                    4 x ``LAGS``               480            512
-sign products per cycle                   8 x ``LAGS``               960            1,024
-pass length (cycles)                      2 x ``LAGS``               240            256
-words used in each bank SRAM (of 256)     2 x ``LAGS``               240            256
-lag groups and clock gates per partition  ``LAGS`` / 8               15             16
-``ID`` register                           2^18 + ``LAGS``            0x0004_0078    0x0004_0080
-highest ``D`` of the delay loop           4 x ``LAGS`` - 2           478            510
-long settle time (cycles)                 4 x ``LAGS`` + 16          496            528
-longest period (cycles)                   (2^23 - 1) x 2 x ``LAGS``  2,013,265,680  2,147,483,392
-shortest period (cycles)                  2 x ``LAGS``               240            256
-========================================  =========================  =============  =============
+========================================  ============================  =============  =============
+size                                      rule                          120 lags       128 lags
+========================================  ============================  =============  =============
+correlator span (lags)                    4 x ``LAGS``                  480            512
+sign products per cycle                   8 x ``LAGS``                  960            1,024
+pass length (cycles)                      2 x ``LAGS``                  240            256
+words used in each bank SRAM (of 256)     2 x ``LAGS``                  240            256
+lag groups per partition                  ``LAGS`` / 8                  15             16
+counter clock gates per partition         2 x ``LAGS`` / ``GATE_LAGS``  120            256
+``ID`` register                           2^18 + ``LAGS``               0x0004_0078    0x0004_0080
+highest ``D`` of the delay loop           4 x ``LAGS`` - 2              478            510
+long settle time (cycles)                 4 x ``LAGS`` + 16             496            528
+longest period (cycles)                   (2^23 - 1) x 2 x ``LAGS``     2,013,265,680  2,147,483,392
+shortest period (cycles)                  2 x ``LAGS``                  240            256
+========================================  ============================  =============  =============
 
 The counters and accumulators follow from the shortest and longest integration
 times, as the VLBA correlator memo on accumulators and prescalers derives
@@ -523,3 +529,25 @@ the last lag, so the test cases of that build leave out the step that writes
 ``D`` = 4 x ``LAGS`` and the ``LAGDATA`` read past the last lag. Their tracking
 and acquisition cases put the prompt lag on both sides of every instance
 boundary and on the last lag (127, 128, 255, 256, 383, 384 and 511).
+
+Power
+-----
+
+Power is measured by sign-off's power check at the typical corner (1.20 V,
+25 C) on the testbench's ``workload`` run, with the extracted parasitics of the
+routed layout. A top level's figure holds its four partitions. Release 1.3
+must take at least 10% off release 1.2's figure at every level of both builds,
+on the same workload, with nothing else of the function or the targets changed.
+
+=====================  ====================  ==============
+level                  release 1.2 (mW)      target (mW)
+=====================  ====================  ==============
+``dtl_corr``           35.77                 at most 32.1
+``bislig_dtl``         178.65                at most 160.7
+``dtl_corr_l128``      37.49                 at most 33.7
+``bislig_dtl_l128``    185.52                at most 166.9
+=====================  ====================  ==============
+
+These targets are not among the locked limits of the sign-off configurations.
+``make signoff`` compares each level's measured power with them, and the
+measured figures are recorded in ``runs/signoff.csv``.

@@ -22,7 +22,11 @@ module dtl_corr_group
   logic                                          feedback_valid;
   logic                                          sweep_hit;
   logic [INDEX_BITS-1:0]                         sweep_index;
-  logic                                          counter_clk;
+  logic [GROUP_LAGS-1:0]                         real_steps;
+  logic [GROUP_LAGS-1:0]                         imaginary_steps;
+  logic [GROUP_LAGS/GATE_LAGS-1:0]               real_clks;
+  logic [GROUP_LAGS/GATE_LAGS-1:0]               imaginary_clks;
+  logic                                          counters_open;
   logic [GROUP_LAGS:0][2:0]                      chain;
   logic [2*GROUP_LAGS-1:0][COUNTER_BITS-1:0]     counts;
   logic [2*GROUP_LAGS-1:0]                       sweeps;
@@ -45,13 +49,28 @@ module dtl_corr_group
     end
   end
 
-  // gate the counter clock
-  dtl_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (feedback_valid | sweep_hit),
-    .test_enable (test_mode),
-    .gated_clk   (counter_clk)
-  );
+  // gate the counter clocks
+  // Exactly one part of each lag's sign product is zero, so one of its two counters steps in a
+  // valid cycle. Each gate serves one part of GATE_LAGS lags and opens on a step of its counters.
+  // It also opens through the whole sweep of the group, since a swept counter restarts even with
+  // a zero step, and in test mode.
+  assign counters_open = sweep_hit | test_mode;
+
+  for (genvar span = 0; span < GROUP_LAGS / GATE_LAGS; span++) begin : g_span
+    dtl_clock_gate u_real_gate (
+      .clk         (clk),
+      .enable      (|real_steps[span*GATE_LAGS+:GATE_LAGS]),
+      .test_enable (counters_open),
+      .gated_clk   (real_clks[span])
+    );
+
+    dtl_clock_gate u_imaginary_gate (
+      .clk         (clk),
+      .enable      (|imaginary_steps[span*GATE_LAGS+:GATE_LAGS]),
+      .test_enable (counters_open),
+      .gated_clk   (imaginary_clks[span])
+    );
+  end
 
   // decode the swept word
   always_comb begin
@@ -66,7 +85,8 @@ module dtl_corr_group
   for (genvar lag = 0; lag < GROUP_LAGS; lag++) begin : g_lag
     dtl_corr_lag u_lag (
       .clk             (clk),
-      .counter_clk     (counter_clk),
+      .real_clk        (real_clks[lag/GATE_LAGS]),
+      .imaginary_clk   (imaginary_clks[lag/GATE_LAGS]),
       .rst_n           (rst_n),
       .chain_in        (chain[lag]),
       .chain           (chain[lag+1]),
@@ -74,6 +94,8 @@ module dtl_corr_group
       .feedback_valid  (feedback_valid),
       .sweep_real      (sweeps[2*lag]),
       .sweep_imaginary (sweeps[2*lag+1]),
+      .real_steps      (real_steps[lag]),
+      .imaginary_steps (imaginary_steps[lag]),
       .real_count      (counts[2*lag]),
       .imaginary_count (counts[2*lag+1])
     );

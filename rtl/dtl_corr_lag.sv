@@ -4,7 +4,8 @@ module dtl_corr_lag
   import dtl_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    counter_clk,
+  input  logic                    real_clk,
+  input  logic                    imaginary_clk,
   input  logic                    rst_n,
   input  logic [2:0]              chain_in,
   output logic [2:0]              chain,
@@ -12,6 +13,8 @@ module dtl_corr_lag
   input  logic                    feedback_valid,
   input  logic                    sweep_real,
   input  logic                    sweep_imaginary,
+  output logic                    real_steps,
+  output logic                    imaginary_steps,
   output logic [COUNTER_BITS-1:0] real_count,
   output logic [COUNTER_BITS-1:0] imaginary_count
 );
@@ -52,13 +55,23 @@ module dtl_corr_lag
   assign real_base = sweep_real ? '0 : real_count;
   assign imaginary_base = sweep_imaginary ? '0 : imaginary_count;
 
+  // report the steps to the clock gates
+  assign real_steps = real_step[0];
+  assign imaginary_steps = imaginary_step[0];
+
   // add the step
-  always_ff @(posedge counter_clk or negedge rst_n) begin
+  always_ff @(posedge real_clk or negedge rst_n) begin
     if (!rst_n) begin
       real_count <= '0;
-      imaginary_count <= '0;
     end else begin
       real_count <= real_base + real_step;
+    end
+  end
+
+  always_ff @(posedge imaginary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      imaginary_count <= '0;
+    end else begin
       imaginary_count <= imaginary_base + imaginary_step;
     end
   end

@@ -30,6 +30,8 @@ module dtl_delay_memory (
   logic [8:0]  primary_entry;
   logic [8:0]  previous_entry;
   logic        collision;
+  logic        skip_read;
+  logic [9:0]  down_delay;
   logic [1:0]  read_enable;
   logic [7:0]  read_address [2];
   logic [31:0] read_data [2];
@@ -73,8 +75,8 @@ module dtl_delay_memory (
     end
   end
 
-  // Read the primary entry and the one before it on every edge. The even one of
-  // the two lies in SRAM 0 and the odd one in SRAM 1, which gives these word addresses.
+  // Address the primary entry and the one before it. The even one of the two lies in
+  // SRAM 0 and the odd one in SRAM 1, which gives these word addresses.
   assign primary_entry = write_pointer - delay_d;
   assign previous_entry = write_pointer + ~delay_d;
   assign read_address[0] = primary_entry[8:1];
@@ -84,8 +86,14 @@ module dtl_delay_memory (
   // arbitrate a read and a write of one word. This happens only at D = 0 and
   // D = 511, where that read is never used.
   assign collision = (delay_d == 9'd0) | (delay_d == 9'd511);
-  assign read_enable[0] = write_pointer[0] | ~collision;
-  assign read_enable[1] = ~write_pointer[0] | ~collision;
+
+  // Read the skipped entry only where D falls by one, the only step at which the
+  // interpolator takes it. Every write stays, because each word carries both valid bits.
+  // The last D less one is kept in a register of its own, so that the SRAM enables wait
+  // on a compare alone.
+  assign skip_read = {1'b0, delay_d} == down_delay;
+  assign read_enable[0] = (~primary_entry[0] | skip_read) & (write_pointer[0] | ~collision);
+  assign read_enable[1] = (primary_entry[0] | skip_read) & (~write_pointer[0] | ~collision);
 
   // Hold even entries in SRAM 0 and odd ones in SRAM 1
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -104,11 +112,13 @@ module dtl_delay_memory (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
+      down_delay <= 10'h3ff;
       last_delay <= '0;
       read_count <= '0;
       read_parity <= 1'b0;
     end else begin
       read_delay <= delay_d;
+      down_delay <= {1'b0, delay_d} - 10'd1;
       last_delay <= read_delay;
       read_count <= write_count;
       read_parity <= primary_entry[0];

@@ -14,6 +14,11 @@ package dtl_pkg;
   localparam int TOTAL_LAGS = PARTITIONS * LAGS;
   localparam int WORDS = 2 * LAGS;
 
+  // lags whose counters of one part share a clock gate
+  // A gate for each counter fits the 128-lag partition's outline. The 120-lag partition's
+  // locked outline leaves room for half as many, so there a gate serves two neighbouring lags.
+  localparam int GATE_LAGS = LAGS == 120 ? 2 : 1;
+
   // sample and accumulator widths
   localparam int SAMPLE_BITS = 12;
   localparam int COUNTER_BITS = 10;

@@ -134,8 +134,9 @@ proc distance { flops name point } {
 }
 
 # Split each clock's flops into its chains
-# Branches are kept together, the ungated one first and gated ones from west to east, so
-# that a chain changes branch rarely. Each chain then runs from the end nearer its scan input.
+# Branches are kept together, the ungated one first and the gated ones in a serpentine through
+# their centres, so that a chain changes branch rarely and each hop between branches is short.
+# Each chain then runs from the end nearer its scan input.
 set chains {}
 set clocks {}
 foreach entry $::env(SCAN_CHAINS) {
@@ -152,14 +153,20 @@ dict for {clock indices} $clocks {
   if { $branches == {} } {
     error "scan stitch: no scan flops on $clock"
   }
-  set ranked {}
+  set ungated {}
+  set centres {}
   dict for {branch names} $branches {
+    if { ![dict get $flops [lindex $names 0] gated] } {
+      lappend ungated $branch
+      continue
+    }
     set x [expr {[tcl::mathop::+ {*}[lmap name $names {dict get $flops $name x}]] / [llength $names]}]
-    lappend ranked [list [expr {[dict get $flops [lindex $names 0] gated] ? $x : -1}] $branch]
+    set y [expr {[tcl::mathop::+ {*}[lmap name $names {dict get $flops $name y}]] / [llength $names]}]
+    dict set centres $branch [dict create x [expr {int($x)}] y [expr {int($y)}]]
   }
   set order {}
-  foreach entry [lsort -real -index 0 $ranked] {
-    lappend order {*}[serpentine $flops [dict get $branches [lindex $entry 1]]]
+  foreach branch [concat $ungated [serpentine $centres [dict keys $centres]]] {
+    lappend order {*}[serpentine $flops [dict get $branches $branch]]
   }
 
   set count [llength $indices]
@@ -258,8 +265,11 @@ dict for {index chain} $chains {
     set flop [dict get $flops $name]
     set inst [dict get $flop inst]
 
-    # Hold the shifted bit for half a cycle where the chain changes branch
-    if { $previous != "" && [dict get $flops $previous branch] != [dict get $flop branch] } {
+    # Hold the shifted bit for half a cycle where the chain passes between the free branch and a gated one
+    # Gated branches of one clock are balanced with each other by the tree builder, and the flow
+    # repairs hold in shift mode, so a change between two gated branches takes no latch.
+    if { $previous != "" && [dict get $flops $previous branch] != [dict get $flop branch]
+         && [dict get $flops $previous gated] != [dict get $flop gated] } {
       set stem "scan_lockup_${index}_$count"
       set lockup [odb::dbInst_create $block $lockup_master $stem]
       set tie [odb::dbInst_create $block $tie_master "${stem}_tie"]
