@@ -186,21 +186,27 @@ $(BUILD)/%/route.def: $(BUILD)/%/grt.def
 	@$(call check,$*,5_route,route)
 
 # Scripted ECO on the routed database, for the levels that have one
-# A level without one goes to the fill from its routed database. The released top thins the
-# reset bypass's buffer chain; the derivative's top repairs setup by sizing against the slow
+# A level without one goes to the fill from its routed database. Both tops thin the reset
+# bypass's buffer chain; the derivative's top then repairs setup by sizing against the slow
 # corner's extraction rules, which it extracts with the hand-off's rules of both corners.
 ECO_LEVELS = bislig_dtl bislig_dtl_l128
 ECO_SCRIPT_bislig_dtl = flow/scripts/eco_bypass.tcl
 ECO_SCRIPT_bislig_dtl_l128 = flow/scripts/eco_setup.tcl
+ECO_BYPASS_FIRST = bislig_dtl_l128
 ECO_RULES_DIR = $(BUILD)/rules
-ECO_INPUTS_bislig_dtl_l128 = $(ECO_RULES_DIR)/rules_slow.rules $(ECO_RULES_DIR)/rules_fast.rules flow/scripts/fill_procs.tcl flow/fill.json
+ECO_INPUTS_bislig_dtl_l128 = $(ECO_RULES_DIR)/rules_slow.rules $(ECO_RULES_DIR)/rules_fast.rules flow/scripts/fill_procs.tcl flow/fill.json \
+	flow/scripts/eco_bypass.tcl
 fill_source = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco,5_route)
 
 $(BUILD)/bislig_dtl_l128/eco.sum: $(ECO_INPUTS_bislig_dtl_l128)
 
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.sum $(BUILD)/%/route.def
-	@rm -f $(call results,$*)/5_4_eco.odb
-	$(if $(filter $*,$(ECO_LEVELS)),$(call flow_stage,$*,eco,run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) RUN_LOG_NAME_STEM=5_4_eco ECO_RULES_DIR=$(CURDIR)/$(ECO_RULES_DIR)))
+	@rm -f $(call results,$*)/5_4_eco.odb $(call results,$*)/5_3_eco_bypass.odb
+	$(if $(filter $*,$(ECO_BYPASS_FIRST)),$(call flow_stage,$*,eco_bypass,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_bypass.tcl \
+		RUN_LOG_NAME_STEM=5_3_eco_bypass ECO_OUTPUT=5_3_eco_bypass.odb))
+	$(if $(filter $*,$(ECO_BYPASS_FIRST)),@grep "^eco:" $(BUILD)/$*/flow_eco_bypass.log)
+	$(if $(filter $*,$(ECO_LEVELS)),$(call flow_stage,$*,eco,run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT_$*) RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_RULES_DIR=$(CURDIR)/$(ECO_RULES_DIR) $(if $(filter $*,$(ECO_BYPASS_FIRST)),ECO_INPUT=5_3_eco_bypass.odb)))
 	$(if $(filter $*,$(ECO_LEVELS)),@grep "^eco:" $(BUILD)/$*/flow_eco.log)
 	$(if $(filter $*,$(ECO_LEVELS)),@$(call check,$*,5_4_eco,eco),@cp $(BUILD)/$*/route.def $@)
 

@@ -1,7 +1,9 @@
 # Bypass chain ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco.odb"}]
+load_design $input 5_route.sdc
 set block [ord::get_db_block]
 
 # Follow the single-load buffer chain from the port
@@ -75,5 +77,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-puts "eco: wrote $::env(RESULTS_DIR)/5_4_eco.odb"
+orfs_write_db $::env(RESULTS_DIR)/$output
+puts "eco: wrote $::env(RESULTS_DIR)/$output"
