@@ -13,7 +13,7 @@ from pathlib import Path
 UNITS = [
     (r"g_group\[\d+\]\.u_group\.g_lag\[\d+\]\.u_lag\.\w+_count\[", "lag counters"),
     (r"g_group\[\d+\]\.u_group\.g_lag\[\d+\]\.u_lag\.chain\[", "lag chain"),
-    (r"g_group\[\d+\]\.u_group\.u_gate\.", "gates"),
+    (r"g_group\[\d+\]\.u_group\.(g_span\[\d+\]\.)?u_(\w+_)?gate\.", "gates"),
     (r"g_group\[\d+\]\.u_group\.swept\[", "swept words"),
     (r"g_group\[\d+\]\.u_group\.", "group copies"),
     (r"(u_datapath\.u_\w+)\.", r"\1"),
