@@ -1,7 +1,7 @@
 Bislig-DTL integration notes
 ============================
 
-``bislig_dtl`` is a hard block of 3,924.00 x 1,595.16 um in IHP SG13G2. It
+``bislig_dtl`` is a hard block of 3,935.52 x 1,598.94 um in IHP SG13G2. It
 aligns the feedback receiver stream of one polarization to its transmit
 reference and hands both to the predistortion estimator. You place two per
 chip, one for each polarization. Each instance runs from the converter sample
@@ -48,8 +48,8 @@ Floorplan
 
 The four copies of the partition ``dtl_corr``, ``u_corr0`` to ``u_corr3``,
 stand in R0 in a row along the south, with ``u_corr0`` at the west. Each is
-941.28 x 1,220.94 um, with its lower edge at y = 26.46 um and its west edge at
-x = 19.68, 1,000.80, 1,981.92 and 2,963.04 um. The three channels between them
+944.16 x 1,224.72 um, with its lower edge at y = 26.46 um and its west edge at
+x = 19.68, 1,003.68, 1,987.68 and 2,971.68 um. The three channels between them
 are 39.84 um wide. The top's own logic lies in a strip along the north, and
 its three SRAMs hang from the north edge of the core with their pins facing
 south into the strip:
@@ -57,9 +57,9 @@ south into the strip:
 =====================================  ============  ============
 SRAM                                   x             lower edge
 =====================================  ============  ============
-delay memory, even entries             414.72 um     1,446.85 um
-delay memory, odd entries              1,137.60 um   1,446.85 um
-coefficients                           1,860.48 um   1,465.04 um
+delay memory, even entries             414.72 um     1,450.63 um
+delay memory, odd entries              1,137.60 um   1,450.63 um
+coefficients                           1,860.48 um   1,468.82 um
 =====================================  ============  ============
 
 The strip follows the data flow from west to east. The streams enter at the
@@ -67,7 +67,7 @@ west edge, where the input registers and the gain multiplier sit. The
 reference is written into the delay SRAMs, read back ``D`` cycles later and
 interpolated under the coefficient SRAM. Both streams are then carried east to
 the output registers at the east edge. The period controller, the readout,
-the discriminator, the loop filters and the APB slave lie in the 1,452 um east
+the discriminator, the loop filters and the APB slave lie in the 1,464 um east
 of the coefficient SRAM. The signs of both streams enter the lag chain at the
 west edge of ``u_corr0`` and pass east through the four instances, so lag 0
 lies at the west and lag 479 at the east. Each instance has a set of

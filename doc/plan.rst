@@ -5,7 +5,7 @@ Bislig-DTL is built in two levels. The top level ``bislig_dtl`` holds the
 stream datapath, the loops, the APB port and three SRAMs, and it places four
 instances ``u_corr0`` to ``u_corr3`` of the hardened partition ``dtl_corr``.
 Each partition holds 120 consecutive lags and two accumulator SRAMs. The
-partitions stand in a row along the south of a 3,924 x 1,595 um outline, and
+partitions stand in a row along the south of a 3,936 x 1,599 um outline, and
 the logic of the top runs in a strip along the north, from west to east in the
 order of the data flow. The behaviour is specified in :doc:`specification` and
 the ports and registers in :doc:`interface`.
@@ -52,27 +52,30 @@ Levels and partitioning
      - ``bislig_dtl`` (own logic)
      - requirement
    * - cells
-     - 17,036
-     - 21,012 (20,462 without buffers and ties)
+     - 17,225
+     - 21,112 (20,497 without buffers and ties)
      - about 17,000 and 15,000
    * - registers
      - 3,253
-     - 2,360
+     - 2,371
      -
    * - clock gates
-     - 15
+     - 120
      - 0
      -
    * - cell area
-     - 302,063 um2
-     - 290,619 um2
+     - 305,375 um2
+     - 292,559 um2
      -
    * - SRAMs
      - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
      - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist, 1 x RM_IHPSG13_1P_256x48_c2_bm_bist
      - 11 in all
 
-The block holds 4 x 17,036 + 21,012 = 89,156 cells and 11 SRAMs.
+The block holds 4 x 17,225 + 21,112 = 90,012 cells and 11 SRAMs. Release 1.2
+had 17,036 cells in the partition (15 clock gates, 302,063 um2) and 21,012 in
+the top. At 128 lags the partition has 18,502 cells with 3,455 registers and
+256 clock gates (329,350 um2), and the top 20,791.
 
 The correlator is hardened because it is the part that repeats.
 Four identical units of 120 lags follow the grouping of the multichannel
@@ -298,25 +301,28 @@ The partition is sized from its synthesized netlist by
    * - step
      - value
    * - cell area, flops at the area of their scan equivalent
-     - 349,334 um2 (302,063 um2 as synthesized)
+     - 352,647 um2 (305,375 um2 as synthesized)
    * - macro area, 2 x 702.83 x 136.97 um
      - 192,533 um2
    * - core area at 48% utilization
-     - 1,128,889 um2
+     - 1,135,792 um2
    * - core width at a height of 1.30 times the width, on the 0.48 um site
-     - 931.68 um (1,941 sites)
+     - 934.56 um (1,947 sites)
    * - core height, rounded up to whole 3.78 um rows
-     - 1,213.38 um (321 rows)
+     - 1,217.16 um (322 rows)
    * - margins, 10 sites and one row
      - 4.80 um and 3.78 um
    * - die
-     - 941.28 x 1,220.94 um
+     - 944.16 x 1,224.72 um
    * - starting utilization
      - 47.93%
 
-This outline is frozen, and the specification holds it as a goal: a die of at
-most 1,160,000 um2 (``die_area_um2``), against the 1,149,246 um2 of the die
-above.
+The specification holds the outline as a goal: a die of at most 1,160,000 um2
+(``die_area_um2``), against the 1,156,332 um2 of the die above. Release 1.2's
+synthesis (349,334 um2 at scan size, 302,063 um2 as synthesized) gave a die of
+941.28 x 1,220.94 um (1,149,246 um2), and a die of the limit holds at most
+about 354,500 um2 of cells at scan size. The counter gates of release 1.3 had
+to fit in the 5,200 um2 between the two.
 
 The aspect of 1.30 sets the shape of the top. Four partitions in a row with
 the strip above them come to 2.46:1, close to the 2.5:1 that the outline asks
@@ -471,29 +477,30 @@ partition outline and writes ``flow/bislig_dtl/outline.mk``:
 
    * - step
      - value
-   * - four partitions of 941.28 um and three channels of 83 sites (39.84 um)
-     - 3,884.64 um
+   * - four partitions of 944.16 um and three channels of 83 sites (39.84 um)
+     - 3,896.16 um
    * - on each side, the keep-out rounded down to 10 sites (4.80 um) and the
        core margin (31 sites, 14.88 um)
      - 19.68 um
    * - die width
-     - 3,924.00 um
+     - 3,935.52 um
    * - core margin (3 rows) and 4 rows below the partitions
      - 26.46 um, the partitions' lower edge
    * - that edge, the partition height, a 55 um band and the 290 um strip
-     - 1,592.40 um
+     - 1,596.18 um
    * - die height, rounded up to whole rows
-     - 1,595.16 um (422 rows)
+     - 1,598.94 um (423 rows)
    * - aspect
      - 2.46:1
    * - core
-     - 3,894.24 x 1,572.48 um, 6,123,615 um2
+     - 3,905.76 x 1,576.26 um, 6,156,492 um2
 
 This outline is frozen too, and the specification holds the top to a die of
-at most 6,320,000 um2 (``die_area_um2``), against the 6,259,408 um2 above.
+at most 6,320,000 um2 (``die_area_um2``), against the 6,292,660 um2 above
+(release 1.2's die was 3,924.00 x 1,595.16 um, 6,259,408 um2).
 
-The partitions are placed in R0 at x = 19.68, 1,000.80, 1,981.92 and 2,963.04
-um, a pitch of 981.12 um, with ``u_corr0`` at the west. A keep-out of 5 um
+The partitions are placed in R0 at x = 19.68, 1,003.68, 1,987.68 and 2,971.68
+um, a pitch of 984.00 um, with ``u_corr0`` at the west. A keep-out of 5 um
 surrounds each, and the rows are cut 5 um from the macros. The core margin is
 at most 14.88 um, and the channels keep 29.84 um of rows between the keep-outs
 for the clock trunk and the hold cells of the lag chain. A channel of 39.84 um
@@ -1029,20 +1036,20 @@ in the same way.
      - 120 lags
      - 128 lags
    * - partition cells at synthesis
-     - 17,036
-     - 18,109
+     - 17,225
+     - 18,502
    * - partition cell area, flops at scan size
-     - 349,334 um2
-     - 371,128 um2
+     - 352,647 um2
+     - 379,556 um2
    * - partition die at 48%
-     - 941.28 x 1,220.94 um
-     - 960.00 x 1,243.62 um
+     - 944.16 x 1,224.72 um
+     - 967.20 x 1,254.96 um
    * - words used in each bank SRAM
      - 240 of 256
      - all 256
    * - top die
-     - 3,924.00 x 1,595.16 um
-     - 3,998.88 x 1,617.84 um
+     - 3,935.52 x 1,598.94 um
+     - 4,027.68 x 1,629.18 um
    * - channels between partitions
      - 39.84 um
      - 39.84 um
