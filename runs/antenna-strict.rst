@@ -55,3 +55,23 @@ level                 GDS           markers   minutes
 The released build's layouts in release 1.2 are release 1.1's byte for byte. Of these, the
 partition's (a13eaf63943e) is the one checked above; the top's (2611002ec68f) was not
 checked.
+
+Release 1.3
+-----------
+
+The same check was run once on the four layouts of release 1.3 (commit 387ea09), on the same
+terms, on one core each. The partitions' GDS files are those of the working checkout's layout
+at 7c4fe8b, which the release run rebuilt byte for byte, and the tops' are the release run's
+own. Each report database held its 31 categories and no item:
+
+====================  ============  ========  =======
+level                 GDS           markers   minutes
+====================  ============  ========  =======
+``dtl_corr``          d900a9506266  0         5
+``bislig_dtl``        d92880a5a7bb  0         18
+``dtl_corr_l128``     dadd1e0dcfa5  0         6
+``bislig_dtl_l128``   bfff6fc0b0d8  0         19
+====================  ============  ========  =======
+
+Release 1.2's top at 120 lags (2611002ec68f) was still not checked, since release 1.3 replaces
+that layout.
