@@ -73,5 +73,5 @@ level                 GDS           markers   minutes
 ``bislig_dtl_l128``   bfff6fc0b0d8  0         19
 ====================  ============  ========  =======
 
-Release 1.2's top at 120 lags (2611002ec68f) was still not checked, since release 1.3 replaces
-that layout.
+The same check then ran on release 1.2's top at 120 lags (2611002ec68f, in the clone of
+809578f), which had not been checked before: 31 categories and no item, in 20 minutes.
