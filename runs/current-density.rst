@@ -255,3 +255,26 @@ wire lies on the layer::
 Via2 and Via3 repeat Via1's line at every level. The clock and sign nets' via lines are left out,
 because they name the same nets with the same figures as the wire lines: every narrowest wire
 (0.2 um) and every smallest via (one cut) has the same 0.4 mA limit.
+
+Release 1.3
+-----------
+
+``make signoff`` runs the check at every level of both builds, as ``make current-density``.
+In release 1.3's release run (commit 387ea09, sign-off runs S53 to S56) all four levels passed:
+
+====================  ======  =======  =======  =======  ======  =======
+level                 run     supply,  supply,  clock    sign    verdict
+                              wires    vias
+====================  ======  =======  =======  =======  ======  =======
+``dtl_corr``          S53     0.0945   0.0271   0.0393   0.0052  PASS
+``bislig_dtl``        S54     0.1591   0.0250   0.0451   0.0094  PASS
+``dtl_corr_l128``     S55     0.1138   0.0293   0.0792   0.0065  PASS
+``bislig_dtl_l128``   S56     0.1346   0.0256   0.0422   0.0119  PASS
+====================  ======  =======  =======  =======  ======  =======
+
+The worst supply items are again Metal1 followpins. At 120 lags the partition's worst supply
+ratio fell from 0.1230 to 0.0945 with its power, and the gated clocks brought more clock nets
+into the check (the gates' outputs and their buffers). The worst clock item, a net of the
+derivative's partition's tree (``clknet_9_3_0_clk``, Via4 and 0.2 um of Metal5), stays below 0.08
+of its limit. The tables of every layer are in
+``build/current-density/LEVEL.current-density.txt`` of the run.
