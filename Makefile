@@ -927,7 +927,8 @@ unchanged-model:
 caught-model-107:
 	@$(call corr,--mutate 'stuck_one:u_sweep.write_bank' --expect different)
 
-# Second attempts at the four open survivors, each stopped at 20 minutes on at most 4 threads
+# Second attempts at the four open survivors on at most 4 threads, the checker's stopped at 20
+# minutes and the inductions at 40
 # Partition mutants 104 and 110 sit in all four partitions, and the top ties sweep_rev to 0 in
 # u_corr0 and u_corr2 and to 1 in u_corr1 and u_corr3, so the induction leaves it free.
 RETRY_THREADS = 4
@@ -953,9 +954,13 @@ INDUCT_SOURCES = $(SITE_SOURCES) tb/models/sg13g2_slgcp_1.v
 INDUCT_GROUPS = $(shell expr $(LAGS) / 8)
 INDUCT_SPANS = $(if $(filter 120,$(LAGS)),4,8)
 INDUCT_WORDS = $(shell expr 2 \* $(LAGS))
-induct_job = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(RETRY_WALL_S) python3 scripts/mutant_induct.py \
+# Each induction has 40 minutes. With an invariant for every counter gate, top mutant 110's took
+# 734 s at 128 lags (299 invariants) beside other runs, and ran past a 20-minute wall once while
+# the machine carried about twice as many jobs as cores.
+INDUCT_WALL_S = 2400
+induct_job = FLATTEN="$(FLATTEN)" PROVER="$(PROVER)" timeout $(INDUCT_WALL_S) python3 scripts/mutant_induct.py \
 	--out $(MUTANT_DIR)/$@ --box $(BANK_SRAM) --box-model $(PROOF_SRAM) --reset rst_n=0 --hold test_mode=0 --hold scan_en=0 \
-	--depth 3 --wall $(shell expr $(RETRY_WALL_S) - 30) $(MUTANT_DEFINES) --count group=$(INDUCT_GROUPS) --count span=$(INDUCT_SPANS) --let words=$(INDUCT_WORDS) $(1)
+	--depth 3 --wall $(shell expr $(INDUCT_WALL_S) - 30) $(MUTANT_DEFINES) --count group=$(INDUCT_GROUPS) --count span=$(INDUCT_SPANS) --let words=$(INDUCT_WORDS) $(1)
 induct = $(call induct_job,--top dtl_corr_site --pair tb/proof/sram_pair.v --invariants tb/proof/site_gates.inv $(1) $(INDUCT_SOURCES))
 
 retry-corr-104:

@@ -101,7 +101,8 @@ Second attempts
 ---------------
 
 Each of the four survivors that the checker left undecided was given one more proof of another
-kind, on at most 4 threads and stopped at 20 minutes. You run them one at a time with
+kind, on at most 4 threads and stopped at 20 minutes (the inductions at 40 minutes from
+release 1.3 on, since they name every counter gate's latch). You run them one at a time with
 ``make retry-corr-104``, ``make retry-corr-110``, ``make retry-top-96`` and
 ``make retry-top-110``. ``make mutant-retry`` runs the caught mutant first and then all four in
 turn, and fails while any attempt ends without a decided pass. The results below are from
@@ -251,8 +252,8 @@ no word is stale in the first step  both copies' banks start with the same words
 ==================================  =========================================================
 
 You run it with ``make induct-top-110``, and with ``make LAGS=128 induct-top-110`` for the
-derivative. It is an induction at depth 3 with the same prover and the same limit of 20 minutes
-as the second attempts. ``make caught-stale-107`` runs caught partition mutant 107
+derivative. It is an induction at depth 3 with the same prover and the same limit as the second
+attempts' inductions (20 minutes, and 40 from release 1.3 on). ``make caught-stale-107`` runs caught partition mutant 107
 (``u_sweep.write_bank`` stuck at 1) on the same top and pair, without ``top_110.inv``, as a
 bounded check of 40 steps. It must fail on the read data of bank 1, which is where that mutant's
 writes into bank 1 reach a read through the stale bits. Results on b6d9289:
