@@ -712,10 +712,11 @@ With ``test_mode`` high the block behaves as follows:
   resets high while you shift and capture, or the chains are cleared. The
   stages of the synchronizers are scan flops of their own and lie in the
   chains.
-* Clock gates. Each partition gates the counters of its 15 lag groups with
-  ``sg13g2_slgcp_1`` cells whose test enable ``SCE`` is tied to
-  ``test_mode``. The gates are then open, and every gated register takes
-  every ``clk`` pulse in shift and in capture. The top has no clock gates.
+* Clock gates. Each partition gates its counters with ``sg13g2_slgcp_1``
+  cells, 120 at 120 lags and 256 at 128, whose test enable ``SCE`` is the
+  group's sweep select or ``test_mode``. The gates are open while
+  ``test_mode`` is high, and every gated register takes every ``clk`` pulse
+  in shift and in capture. The top has no clock gates.
 * SRAMs. The three SRAMs of the top (the two delay memories and the
   coefficient memory) and the two bank SRAMs of each partition are not on
   scan, and test mode does not block them. Their clock pins take ``clk``

@@ -183,7 +183,8 @@ shortest period (``M`` = 1)            240 cycles (1.8 us)            256 cycles
 highest ``D`` that the loop sets       478                            510
 words used in each bank SRAM           240 of 256 (``rd_addr`` 0      all 256 (``rd_addr`` 0
                                        to 239)                        to 255)
-clock gates per partition              15 (groups of 8 lags)          16 (groups of 8 lags)
+clock gates per partition              120 (one for each part of two  256 (one for each counter)
+                                       lags)
 =====================================  =============================  =============================
 
 The longest period at 128 lags is 2^31 - 256 cycles, so its largest sum still
