@@ -49,6 +49,14 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
      \_l128
 21   bislig_dtl  809578f   GDS         0 (+0.28)  0    +0.10      0         0    5,398,924  Derivative at 128
      \_l128                                                                                 lags
+22   dtl_corr    7c4fe8b   GDS         0 (+0.83)  0    +0.10      9         0    572,764    Release 1.3 runs
+23   bislig_dtl  7c4fe8b   GDS         0 (+0.35)  0    +0.09      1         0    5,253,841  Release 1.3 runs
+24   dtl_corr    7c4fe8b   GDS         0 (+0.86)  0    +0.09      1         0    601,740    Release 1.3 runs
+     \_l128
+25   bislig_dtl  7c4fe8b   GDS         0 (+0.25)  0    +0.10      1         0    \-         Release 1.3 runs
+     \_l128
+26   bislig_dtl  387ea09   GDS         0 (+0.43)  0    +0.09      1         0    5,480,823  Release 1.3 runs
+     \_l128
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -68,6 +76,10 @@ timed here with the flow's extraction and the fill in ``make LAGS=128 timing-bis
 TIMING_STAGE=6_final`` in the working checkout; run 20 is the derivative's partition rebuilt at
 the same commit, which gave the GDS of the first release run (534e02d2f323) and was not timed
 apart from its sign-off. Both were rebuilt byte for byte in the second release run.
+Runs 22 to 25 are the layouts of the counter gates and of the delay memory's single read, built
+in the working checkout from the sources of commit 7c4fe8b; run 26 is run 25 with the reset
+bypass's buffer chain thinned by the derivative top's ECO stage before its setup ECO (commit
+387ea09). The release run of release 1.3 rebuilt runs 22, 23, 24 and 26 byte for byte.
 
 Sign-off runs
 -------------
@@ -134,6 +146,25 @@ S47  dtl_corr    run 20  whole, ``--release``       +1.005915   +0.051417  PASS
      \_l128
 S48  bislig_dtl  run 21  whole, ``--release``       +0.238002   +0.088128  PASS
      \_l128
+S49  dtl_corr    run 22  whole                      +0.941991   +0.068034  FAIL, only ``record`` (new power)
+S50  bislig_dtl  run 23  whole                      +0.52824    +0.092242  FAIL: levels, LVS and record, no
+                                                                           passing run of the partition
+S51  dtl_corr    run 24  whole                      +0.966788   +0.050596  FAIL, only ``record`` (new power
+     \_l128                                                                and cells)
+S52  bislig_dtl  run 25  whole                      +0.261594   +0.0843    FAIL: levels, LVS and record, and
+     \_l128                                                                DRC, whose run was killed
+S53  dtl_corr    run 22  whole, ``make signoff``    +0.941991   +0.068034  PASS
+S54  bislig_dtl  run 23  whole, ``make signoff``    +0.52824    +0.092242  PASS
+S55  dtl_corr    run 24  whole, ``make signoff``    +0.966788   +0.050596  PASS
+     \_l128
+S56  bislig_dtl  run 26  whole, ``make signoff``    +0.579083   +0.084317  PASS
+     \_l128
+S57  dtl_corr    run 22  whole, ``--release``       +0.941991   +0.068034  PASS
+S58  bislig_dtl  run 23  whole, ``--release``       +0.52824    +0.092242  PASS
+S59  dtl_corr    run 24  whole, ``--release``       +0.966788   +0.050596  PASS
+     \_l128
+S60  bislig_dtl  run 26  whole, ``--release``       +0.579083   +0.084317  PASS
+     \_l128
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -185,6 +216,16 @@ hand-off's parasitics, led to the top's setup ECO of run 21. S41 to S44 come fro
 release run, a ``make signoff`` with ``--record`` in a fresh clone of 809578f, in which every
 check of the project passed at both builds, and S45 to S48 from ``--release`` in that clone.
 The record *Release 1.2 runs* gives the figures.
+
+S49 to S52 judged the layouts of the counter gates in the working checkout, four side by side
+on four cores each, without ``--record``. Each failed ``record`` on its new power and, at the
+tops, ``levels`` and the ``inside`` item of LVS, since no passing run of the partition was in
+the build folder, and their power (30.47 and 30.40 mW) leaves the partitions out for the same
+reason. The DRC of S52 was killed at 7.3 GB while the four runs and two antenna checks shared
+the machine. S53 to S56 come from the first release run of release 1.3, a ``make signoff`` with
+``--record`` in a fresh clone of 387ea09, in which one check of the project timed out (top
+mutant 110's induction at 128 lags), and S57 to S60 from ``--release`` in that clone. The record
+*Release 1.3 runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

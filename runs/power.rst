@@ -307,3 +307,243 @@ the clock pins' tables of the kit only if the power analysis takes the two pins 
 independent. An access whose enable is high in half of the cycles, such as the delay memory's
 writes, would then be counted in a quarter of them, so the SRAM figures above are probably low.
 This was not checked further, and the figures are given as measured.
+
+Release 1.3
+-----------
+
+Release 1.3 (commit 387ea09) takes the power of every level below its target in the
+specification (*Bislig-DTL specification*, section "Power"). Each change was judged first by
+``make power-estimate-LEVEL``, which times the globally routed layout with the workload's
+activity and wires estimated from the placement (``flow/scripts/power_estimate.tcl``). The
+activity comes from sign-off's power check run on the stage's DEF, which simulates that netlist
+on the workload and stops at extraction, since the DEF has no wires yet. At the tops the
+partitions carry no power in this estimate, so it covers the top's own cells.
+
+Global route
+~~~~~~~~~~~~
+
+Estimates in mW at the typical corner. Release 1.2's are of its layouts in the clone of 809578f,
+release 1.3's of the layouts that its release run rebuilt byte for byte (the partitions from the
+working checkout at 7c4fe8b, the tops from 387ea09).
+
+======================  =======  ==========  =====  ======  =============  =====
+level                   release  sequential  clock   macro  combinational  total
+======================  =======  ==========  =====  ======  =============  =====
+``dtl_corr``            1.2           18.8   6.73    6.90           2.74   35.2
+``dtl_corr``            1.3           15.0   5.72    6.90           2.81   30.4
+``dtl_corr_l128``       1.2           20.0   7.00    6.99           2.90   36.9
+``dtl_corr_l128``       1.3           14.7   6.68    6.99           2.98   31.3
+``bislig_dtl``, own     1.2           14.9   5.40    9.40           4.38   34.1
+``bislig_dtl``, own     1.3           15.0   5.47    4.25           4.37   29.1
+``bislig_dtl_l128``,    1.2           14.9   5.54    9.40           4.32   34.2
+own
+``bislig_dtl_l128``,    1.3           15.0   5.33    4.25           4.45   29.0
+own
+======================  =======  ==========  =====  ======  =============  =====
+
+The counter gates attack the partition's sequential figure (the counters' registers alone went
+from 13.37 to 9.64 mW at 120 lags and from 14.26 to 9.01 mW at 128 in these estimates) and the
+clock tree below the gates. The delay memory's single read attacks the top's macro figure. The
+estimate of release 1.2's partition came within 0.6 mW of its sign-off figure (35.2 against
+35.77 mW).
+
+Sign-off
+~~~~~~~~
+
+The release run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 387ea09,
+measured (figures of ``report.json``, in mW):
+
+===  ===================  =============  ======  =====  ==========  =============  ======  =========  ========  =======
+run  level                ``final.gds``   total  clock  sequential  combinational   macro  switching  internal  leakage
+===  ===================  =============  ======  =====  ==========  =============  ======  =========  ========  =======
+S53  ``dtl_corr``         d900a9506266    31.02   5.90       15.19           3.02    6.91       6.25     24.73     0.04
+S54  ``bislig_dtl``       d92880a5a7bb   154.53   5.78       15.30           5.11  128.34       7.53     22.89     0.05
+S55  ``dtl_corr_l128``    dadd1e0dcfa5    31.92   6.89       14.84           3.20    7.00       6.46     25.42     0.04
+S56  ``bislig_dtl_l128``  bfff6fc0b0d8   158.08   5.65       15.29           5.18  131.96       7.49     22.86     0.05
+===  ===================  =============  ======  =====  ==========  =============  ======  =========  ========  =======
+
+=====================  =============  ======  =========  =====
+level                  release 1.2    target  release    saved
+                                              1.3
+=====================  =============  ======  =========  =====
+``dtl_corr``           35.77          32.1    31.02      13.3%
+``bislig_dtl``         178.65         160.7   154.53     13.5%
+``dtl_corr_l128``      37.49          33.7    31.92      14.9%
+``bislig_dtl_l128``    185.52         166.9   158.08     14.8%
+=====================  =============  ======  =========  =====
+
+At 120 lags a gate serves one part of two neighbouring lags (120 gates), at 128 lags one
+counter (256 gates), because the 120-lag partition's locked outline had room for half the gates
+(*Bislig-DTL plan*, section "Scan and clock gating"). The 128-lag partition saves more on its registers (9.07
+against 9.69 mW for 8 more lags) but spends it on its gates and their buffers (1.73 against
+0.85 mW) and on a larger clock tree (6.89 against 5.90 mW), so both partitions come out near
+31 to 32 mW.
+
+The tables below come from the same commands as release 1.2's, run with the script of commit
+5cb973b, which counts the counters' gates as a unit of their own, on the release run's
+sign-off folders. At 120 lags the gates' unit holds their clock buffers too.
+
+``dtl_corr``
+~~~~~~~~~~~~
+
+S53, 31.02 mW. The 347 cells split between tied units carry 0.145 mW.
+
+====================  =====  =========  =====  =====  ======  =========  =====
+unit                  cells  registers  clock  logic  macros  total, mW  share
+====================  =====  =========  =====  =====  ======  =========  =====
+lag counters          15139      9.691  2.379  2.502   0.000     14.572  47.0%
+``g_bank[*].u_bank``    828      0.467  0.218  0.153   6.909      7.747  25.0%
+lag chain               628      2.102  1.469  0.001   0.000      3.572  11.5%
+swept words            2443      0.895  0.436  0.041   0.000      1.372   4.4%
+``u_sweep``             514      0.836  0.315  0.143   0.000      1.294   4.2%
+group copies            238      0.896  0.181  0.076   0.000      1.154   3.7%
+gates                   291      0.000  0.794  0.052   0.000      0.845   2.7%
+``u_readout``           198      0.255  0.105  0.008   0.000      0.369   1.2%
+port registers           24      0.045  0.005  0.001   0.000      0.051   0.2%
+(none)                51480      0.000  0.000  0.033   0.000      0.033   0.1%
+ports                    75      0.000  0.000  0.007   0.000      0.007   0.0%
+====================  =====  =========  =====  =====  ======  =========  =====
+
+=======================  =====  ========  =========  =======  =========  =====
+kind                     cells  internal  switching  leakage  total, mW  share
+=======================  =====  ========  =========  =======  =========  =====
+registers                 3253    14.511      0.672    0.002     15.186  49.0%
+macros                       2     6.898      0.011    0.000      6.909  22.3%
+clock tree                 856     1.573      3.642    0.000      5.215  16.8%
+other logic              13258     1.065      1.612    0.002      2.679   8.6%
+clock gates                120     0.557      0.130    0.000      0.687   2.2%
+hold and repair buffers   2378     0.122      0.183    0.000      0.305   1.0%
+fill and decap           51453     0.000      0.000    0.033      0.033   0.1%
+lockup latches               1     0.002      0.000    0.000      0.002   0.0%
+tie cells                  509     0.000      0.000    0.000      0.000   0.0%
+antenna diodes              27     0.000      0.000    0.000      0.000   0.0%
+=======================  =====  ========  =========  =======  =========  =====
+
+``bislig_dtl``
+~~~~~~~~~~~~~~
+
+S54, 154.53 mW, with each partition at the 31.02 mW of S53. The 63 cells split between tied
+units carry 0.107 mW. The delay memory's unit fell from 11.53 to 6.38 mW and its two SRAMs from
+9.41 to 4.27 mW.
+
+=============================  =====  =========  =====  =====  ======  =========  =====
+unit                           cells  registers  clock  logic  macros  total, mW  share
+=============================  =====  =========  =====  =====  ======  =========  =====
+``u_corr1``                       10      0.000  0.017  0.000  31.016     31.033  20.1%
+``u_corr0``                       22      0.000  0.013  0.004  31.016     31.033  20.1%
+``u_corr3``                       12      0.000  0.014  0.000  31.016     31.030  20.1%
+``u_corr2``                       10      0.000  0.013  0.000  31.016     31.029  20.1%
+``u_datapath.u_delay``          1300      1.281  0.415  0.416   4.270      6.382   4.1%
+``u_datapath.u_interpolator``   6366      2.775  0.939  2.304   0.000      6.018   3.9%
+``u_readout``                   2036      2.048  1.134  0.012   0.000      3.193   2.1%
+``u_datapath.u_gain``           3725      1.135  0.356  1.574   0.000      3.066   2.0%
+``u_datapath.u_output``          343      1.635  0.443  0.000   0.000      2.078   1.3%
+``u_loops``                     4642      1.332  0.687  0.004   0.000      2.023   1.3%
+``u_discriminator``             3252      1.355  0.540  0.002   0.000      1.896   1.2%
+``g_link[*].u_link``             368      1.052  0.446  0.014   0.000      1.513   1.0%
+``u_datapath.u_coefficients``    985      0.950  0.231  0.001   0.002      1.184   0.8%
+``u_regs``                       731      0.696  0.235  0.012   0.000      0.943   0.6%
+``u_datapath.u_input``           163      0.476  0.094  0.290   0.000      0.860   0.6%
+``u_period``                     370      0.377  0.140  0.004   0.000      0.521   0.3%
+ports                            140      0.000  0.000  0.421   0.000      0.421   0.3%
+``u_apb``                        400      0.172  0.065  0.009   0.000      0.246   0.2%
+(none)                         69300      0.000  0.000  0.045   0.000      0.045   0.0%
+``u_main_reset``                   2      0.012  0.000  0.000   0.000      0.012   0.0%
+``u_apb_reset``                    3      0.004  0.000  0.000   0.000      0.004   0.0%
+``u_main_view``                    2      0.004  0.000  0.000   0.000      0.004   0.0%
+=============================  =====  =========  =====  =====  ======  =========  =====
+
+=======================  =====  ========  =========  =======  =========  =====
+kind                     cells  internal  switching  leakage  total, mW  share
+=======================  =====  ========  =========  =======  =========  =====
+macros                       7   103.163     25.021    0.152    128.336  83.0%
+registers                 2371    14.476      0.827    0.002     15.304   9.9%
+clock tree                 586     2.614      3.167    0.000      5.781   3.7%
+other logic              17940     1.318      2.249    0.002      3.569   2.3%
+hold and repair buffers   3289     0.233      1.265    0.000      1.498   1.0%
+fill and decap           69028     0.000      0.000    0.045      0.045   0.0%
+tie cells                  690     0.000      0.000    0.000      0.000   0.0%
+antenna diodes             272     0.000      0.000    0.000      0.000   0.0%
+=======================  =====  ========  =========  =======  =========  =====
+
+``dtl_corr_l128``
+~~~~~~~~~~~~~~~~~
+
+S55, 31.92 mW. The 371 cells split between tied units carry 0.177 mW.
+
+====================  =====  =========  =====  =====  ======  =========  =====
+unit                  cells  registers  clock  logic  macros  total, mW  share
+====================  =====  =========  =====  =====  ======  =========  =====
+lag counters          16573      9.071  2.134  2.717   0.000     13.922  43.6%
+``g_bank[*].u_bank``    812      0.479  0.220  0.161   7.005      7.865  24.6%
+lag chain               636      2.258  1.716  0.001   0.000      3.975  12.5%
+gates                   365      0.000  1.732  0.002   0.000      1.735   5.4%
+swept words            2556      0.947  0.456  0.042   0.000      1.445   4.5%
+``u_sweep``             494      0.830  0.325  0.146   0.000      1.301   4.1%
+group copies            239      0.944  0.186  0.086   0.000      1.216   3.8%
+``u_readout``           190      0.263  0.116  0.002   0.000      0.381   1.2%
+port registers           19      0.042  0.000  0.001   0.000      0.043   0.1%
+(none)                54233      0.000  0.000  0.034   0.000      0.034   0.1%
+ports                    73      0.000  0.000  0.002   0.000      0.002   0.0%
+====================  =====  =========  =====  =====  ======  =========  =====
+
+=======================  =====  ========  =========  =======  =========  =====
+kind                     cells  internal  switching  leakage  total, mW  share
+=======================  =====  ========  =========  =======  =========  =====
+registers                 3455    14.112      0.716    0.002     14.830  46.5%
+macros                       2     6.993      0.012    0.000      7.005  21.9%
+clock tree                1144     1.851      3.701    0.000      5.552  17.4%
+other logic              14188     1.160      1.670    0.002      2.832   8.9%
+clock gates                256     1.167      0.166    0.000      1.333   4.2%
+hold and repair buffers   2403     0.132      0.197    0.000      0.329   1.0%
+fill and decap           54206     0.000      0.000    0.034      0.034   0.1%
+lockup latches               1     0.005      0.000    0.000      0.005   0.0%
+tie cells                  509     0.000      0.000    0.000      0.000   0.0%
+antenna diodes              27     0.000      0.000    0.000      0.000   0.0%
+=======================  =====  ========  =========  =======  =========  =====
+
+``bislig_dtl_l128``
+~~~~~~~~~~~~~~~~~~~
+
+S56, 158.08 mW, with each partition at the 31.92 mW of S55. The 59 cells split between tied
+units carry 0.296 mW.
+
+=============================  =====  =========  =====  =====  ======  =========  =====
+unit                           cells  registers  clock  logic  macros  total, mW  share
+=============================  =====  =========  =====  =====  ======  =========  =====
+``u_corr0``                       22      0.000  0.010  0.004  31.921     31.935  20.2%
+``u_corr3``                       11      0.000  0.010  0.000  31.921     31.931  20.2%
+``u_corr1``                       10      0.000  0.010  0.000  31.921     31.930  20.2%
+``u_corr2``                        9      0.000  0.008  0.000  31.921     31.928  20.2%
+``u_datapath.u_delay``          1328      1.272  0.361  0.426   4.271      6.330   4.0%
+``u_datapath.u_interpolator``   6354      2.791  0.990  2.322   0.000      6.103   3.9%
+``u_readout``                   1791      2.051  1.002  0.009   0.000      3.061   1.9%
+``u_datapath.u_gain``           3715      1.116  0.297  1.573   0.000      2.986   1.9%
+``u_datapath.u_output``          322      1.643  0.415  0.000   0.000      2.058   1.3%
+``u_loops``                     4570      1.323  0.715  0.003   0.000      2.041   1.3%
+``u_discriminator``             3150      1.355  0.574  0.001   0.000      1.930   1.2%
+``g_link[*].u_link``             390      1.061  0.390  0.014   0.000      1.466   0.9%
+``u_datapath.u_coefficients``    995      0.935  0.290  0.001   0.001      1.228   0.8%
+``u_regs``                       708      0.700  0.280  0.017   0.000      0.997   0.6%
+``u_datapath.u_input``           184      0.469  0.114  0.370   0.000      0.953   0.6%
+``u_period``                     368      0.386  0.123  0.004   0.000      0.513   0.3%
+ports                            110      0.000  0.000  0.382   0.000      0.382   0.2%
+``u_apb``                        394      0.172  0.064  0.008   0.000      0.244   0.2%
+(none)                         72395      0.000  0.000  0.047   0.000      0.047   0.0%
+``u_main_reset``                   2      0.012  0.000  0.000   0.000      0.012   0.0%
+``u_apb_reset``                    3      0.004  0.000  0.000   0.000      0.004   0.0%
+``u_main_view``                    4      0.004  0.000  0.000   0.000      0.004   0.0%
+=============================  =====  =========  =====  =====  ======  =========  =====
+
+=======================  =====  ========  =========  =======  =========  =====
+kind                     cells  internal  switching  leakage  total, mW  share
+=======================  =====  ========  =========  =======  =========  =====
+macros                       7   105.929     25.867    0.160    131.955  83.5%
+registers                 2371    14.487      0.806    0.002     15.295   9.7%
+clock tree                 521     2.563      3.087    0.000      5.650   3.6%
+other logic              17501     1.316      2.277    0.002      3.595   2.3%
+hold and repair buffers   3354     0.239      1.301    0.001      1.541   1.0%
+fill and decap           72122     0.000      0.000    0.047      0.047   0.0%
+tie cells                  689     0.000      0.000    0.000      0.000   0.0%
+antenna diodes             272     0.000      0.000    0.000      0.000   0.0%
+=======================  =====  ========  =========  =======  =========  =====
