@@ -165,6 +165,18 @@ S59  dtl_corr    run 24  whole, ``--release``       +0.966788   +0.050596  PASS
      \_l128
 S60  bislig_dtl  run 26  whole, ``--release``       +0.579083   +0.084317  PASS
      \_l128
+S61  dtl_corr    run 22  whole, ``make signoff``    +0.941991   +0.068034  PASS
+S62  bislig_dtl  run 23  whole, ``make signoff``    +0.52824    +0.092242  PASS
+S63  dtl_corr    run 24  whole, ``make signoff``    +0.966788   +0.050596  PASS
+     \_l128
+S64  bislig_dtl  run 26  whole, ``make signoff``    +0.579083   +0.084317  PASS
+     \_l128
+S65  dtl_corr    run 22  whole, ``--release``       +0.941991   +0.068034  PASS
+S66  bislig_dtl  run 23  whole, ``--release``       +0.52824    +0.092242  PASS
+S67  dtl_corr    run 24  whole, ``--release``       +0.966788   +0.050596  PASS
+     \_l128
+S68  bislig_dtl  run 26  whole, ``--release``       +0.579083   +0.084317  PASS
+     \_l128
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -224,8 +236,10 @@ the build folder, and their power (30.47 and 30.40 mW) leaves the partitions out
 reason. The DRC of S52 was killed at 7.3 GB while the four runs and two antenna checks shared
 the machine. S53 to S56 come from the first release run of release 1.3, a ``make signoff`` with
 ``--record`` in a fresh clone of 387ea09, in which one check of the project timed out (top
-mutant 110's induction at 128 lags), and S57 to S60 from ``--release`` in that clone. The record
-*Release 1.3 runs* gives the figures.
+mutant 110's induction at 128 lags), and S57 to S60 from ``--release`` in that clone. S61 to S64
+come from the second release run, a ``make signoff`` with ``--record`` in a fresh
+clone of 06c7761, in which every check of the project passed at both builds, and S65 to S68
+from ``--release`` in that clone. The record *Release 1.3 runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

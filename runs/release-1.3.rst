@@ -164,3 +164,32 @@ the floor takes them: +0.2380 (top, sign-off's, ``func``), +0.2367 (flat, sign-o
 +0.0641 and +0.1064 (flat, hand-off's), each met by the 128-lag figure beside it. The lowest hold
 of all is the 128-lag partition's own, +0.0506 ns in both modes, which release 1.2 had at
 +0.0514 ns.
+
+Second release run, at 06c7761
+------------------------------
+
+Commit 06c7761 gives every mutant induction 40 minutes in place of 20 and changes nothing else.
+``make signoff SIGNOFF_FLAGS=--record`` ran again in a fresh clone of it with an empty build
+folder, this time with the specification's lock beside the clone from the start, and with the
+four release runs below as the only other load once the sign-offs had ended. It took 150
+minutes and ended with exit 0. It rebuilt all four
+layouts byte for byte (d900a9506266, d92880a5a7bb, dadd1e0dcfa5, bfff6fc0b0d8) and ended in
+SIGNOFF PASS at every level with the lock judged: S61 ``dtl_corr`` (29 checks), S62
+``bislig_dtl`` (30), S63 ``dtl_corr_l128`` (29), S64 ``bislig_dtl_l128`` (30), each with the
+figures of S53 to S56. ``--record`` wrote the same figures as the first run.
+
+Every check of the project passed at both builds, with the same figures as in the first run:
+port budgets, the four-state check, the floorplan checks, the four contexts, both equivalence
+proofs, the scan shift simulations, flat timing and fill timing, the current density check, the
+power targets, the hand-off and its scan check, the flat timing with the hand-off's parasitics,
+the trial of two copies, and all settled inductions. Top mutant 110's induction passed in 546 s
+at 120 lags and 899 s at 128 (with 163 and 299 invariants). At 120 lags release 1.0's top views
+failed the arc comparison, as they must, and ``make release-1.2`` gave release 1.2's four
+checksums.
+
+``signoff run signoff/CONFIG.toml --release -j 3 --out build/signoff-release/CONFIG`` then ran in
+the same clone at all four configurations side by side, starting while the project's checks
+ran. Each ended in SIGNOFF PASS with the release bars, the lock judged and ``signoff/pending``
+empty: S65 ``dtl_corr`` (30 checks, 33 minutes), S66 ``bislig_dtl`` (31, 51 minutes), S67
+``dtl_corr_l128`` (30, 42 minutes), S68 ``bislig_dtl_l128`` (31, 54 minutes), each with the
+setup and hold of S57 to S60.
