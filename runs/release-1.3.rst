@@ -7,6 +7,10 @@ single read of the delay memory (*Bislig-DTL plan*, section "Scan and clock gati
 *Bislig-DTL specification*, section "Delay memory"). The record *Power* gives the breakdown
 that named them and their estimates at global route.
 
+The workload is the specification's: its testbench, memory and cell models and both builds'
+cases are in the specification's lock, and the project's copies already equalled them
+(``signoff lock``: 0 of 56 locked files missing or changed).
+
 First layouts
 -------------
 
