@@ -106,4 +106,87 @@ foreach inst $lockups {
         odb::dbNet_destroy $high
     }
 }
+
+# Take the unused spare cells out of that netlist
+# A spare whose inputs are all on its island's ties has no partner in the RTL, and a spare flop
+# with D tied low is a register that the checker refuses. A spare that an ECO has joined to the
+# logic stays in. The chain through an unused spare flop is bridged, as at a lockup latch.
+proc spare_unused { inst } {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal] || $pin in {CLK SCD SCE}} {
+            continue
+        }
+        if {![regexp {^spare_\d+_(low_\d+|high)$} [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 0
+            }
+        }
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]] && [spare_unused $inst]} {
+            lappend spares $inst
+        }
+    }
+}
+set taken 0
+foreach inst $spares {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input ne "NULL"} {
+        set input [$scan_input getNet]
+        set output [[$inst findITerm Q] getNet]
+        if {$output ne "NULL"} {
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] != $inst} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            foreach bterm [$output getBTerms] {
+                $bterm disconnect
+                $bterm connect $input
+            }
+        }
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    incr taken
+}
+set ties {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_tie} [$inst getName]]} {
+        lappend ties $inst
+    }
+}
+foreach inst $ties {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            break
+        }
+    }
+}
+puts "flow check: $taken unused spare cells left out of the equivalence netlist"
+
 write_verilog $prefix.equiv.v
