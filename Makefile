@@ -115,7 +115,7 @@ LAYOUT_STAGES = floorplan gp place cts grt route eco final
 stage_files_floorplan = $(BUILD)/$(1)/synth.v $(call sdc,$(1)) $(call setting,VIEWS,$(1)) \
 	$(addprefix flow/$(call module,$(1))/,config.mk floorplan.tcl pins.tcl pdn.tcl) $(addprefix flow/$(1)/,config.mk outline.mk) \
 	$(addprefix flow/scripts/,make_tracks.tcl fastroute.tcl cut_rows.tcl pin_rows.tcl scan_swap.tcl)
-stage_files_gp = flow/$(call module,$(1))/place.mk flow/scripts/scan_stitch.tcl
+stage_files_gp = flow/$(call module,$(1))/place.mk $(addprefix flow/scripts/,global_place_end.tcl spare_islands.tcl scan_stitch.tcl)
 stage_files_place = flow/scripts/write_placed_def.tcl
 stage_files_cts = flow/$(call module,$(1))/cts.mk flow/scripts/cts_repair.tcl
 stage_files_grt = flow/$(call module,$(1))/route.mk flow/scripts/edge_antennas.tcl flow/scripts/decap_fill.tcl
@@ -152,7 +152,7 @@ endef
 # Check a stage's database and write its DEF and the netlist for equivalence
 check = CHECK_DB=$(call results,$(1))/$(2).odb CHECK_SDC=$(call sdc,$(1)) CHECK_LIBS="$(call setting,LIBS,$(1))" \
 	CHECK_OUT=$(BUILD)/$(1)/$(3) $(PNR) $(PNR_FLAGS) $(FLOW_CHECK_TCL) > $(BUILD)/$(1)/$(3).log 2>&1 \
-	|| { tail -20 $(BUILD)/$(1)/$(3).log; exit 1; }
+	|| { tail -20 $(BUILD)/$(1)/$(3).log; rm -f $(BUILD)/$(1)/$(3).def; exit 1; }
 
 # Floorplan, from a fresh results folder with the synthesized netlist and its constraints
 $(BUILD)/%/floorplan.def: $(BUILD)/%/floorplan.sum
@@ -264,17 +264,40 @@ $(BUILD)/%/gp.pass: $(BUILD)/%/gp.def
 floorplan_check = python3 scripts/check_floorplan.py $(1) $(2) $(if $(filter $(TOP),$(1)),--lef $(PARTITION_VIEWS)/dtl_corr.lef)
 
 $(BUILD)/%/gp.floorplan.pass: $(BUILD)/%/gp.def
-	@$(call floorplan_check,$*,$<) --global-placement
+	@$(call floorplan_check,$*,$<) --global-placement --islands
 	@touch $@
 
 $(BUILD)/%/place.floorplan.pass: $(BUILD)/%/place.def
 	@$(call floorplan_check,$*,$<)
 	@touch $@
 
-check-floorplan-$(PART): $(BUILD)/$(PART)/place.floorplan.pass
+# The spare islands again on the routed and filled layout
+$(BUILD)/%/final.floorplan.pass: $(BUILD)/%/final.def
+	@$(call floorplan_check,$*,$<) --islands
+	@touch $@
+
+check-floorplan-$(PART): $(BUILD)/$(PART)/place.floorplan.pass $(BUILD)/$(PART)/final.floorplan.pass
 check-floorplan-$(TOP): views
-	@$(MAKE) --no-print-directory $(BUILD)/$(TOP)/place.floorplan.pass
+	@$(MAKE) --no-print-directory $(BUILD)/$(TOP)/place.floorplan.pass $(BUILD)/$(TOP)/final.floorplan.pass
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# The island check on spoiled copies of the partition's placement, each of which must fail
+ISLAND_FIXTURE_OUT = $(BUILD)/islands-fixture$(SUFFIX)
+ISLAND_SPOILS = loose moved tie clock
+.PHONY: check-islands-fixture
+
+check-islands-fixture: $(BUILD)/$(PART)/gp.def
+	@mkdir -p $(ISLAND_FIXTURE_OUT)
+	@for kind in $(ISLAND_SPOILS); do \
+		python3 tests/islands/spoil_def.py $$kind $< $(ISLAND_FIXTURE_OUT)/$$kind.def || exit 1; \
+		if $(call floorplan_check,$(PART),$(ISLAND_FIXTURE_OUT)/$$kind.def) --global-placement --islands \
+			> $(ISLAND_FIXTURE_OUT)/$$kind.log 2>&1; then \
+			echo "check-islands-fixture: the island check passed the placement with $$kind spoiled"; exit 1; fi; \
+		grep -q "check floorplan: $(PART) FAIL" $(ISLAND_FIXTURE_OUT)/$$kind.log \
+			|| { tail -5 $(ISLAND_FIXTURE_OUT)/$$kind.log; exit 1; }; \
+		grep MISS $(ISLAND_FIXTURE_OUT)/$$kind.log; \
+		echo "check-islands-fixture: $$kind fails the check, as it must"; \
+	done
 
 $(addprefix outline-,$(LEVELS)): outline-%: $(BUILD)/%/synth.v
 	python3 flow/floorplan.py $* $<
@@ -1077,7 +1100,7 @@ early-$(TOP): $(BUILD)/$(TOP)/synth.v
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff-early/$(TOP)
 
 # Continuous integration
-ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass
+ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass check-islands-fixture
 
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 

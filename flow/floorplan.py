@@ -6,6 +6,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 FLOW = Path(__file__).resolve().parent
@@ -14,6 +15,27 @@ SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" 
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+REPO = FLOW.parent
+LIBERTY = PLATFORM / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+
+# Spare island: cells and counts
+# Every spare input is tied, 26 in all, and no tie takes more than the kit's fanout limit of 8.
+ISLAND = {
+    "sg13g2_sdfrbp_1": 2,
+    "sg13g2_nand2_1": 2,
+    "sg13g2_nor2_1": 2,
+    "sg13g2_inv_1": 2,
+    "sg13g2_mux2_1": 1,
+    "sg13g2_xor2_1": 1,
+    "sg13g2_a21oi_1": 1,
+    "sg13g2_o21ai_1": 1,
+    "sg13g2_buf_4": 1,
+    "sg13g2_tielo": 3,
+    "sg13g2_tiehi": 1,
+}
+
+# Share of the top's own cell area given to its islands
+TOP_SPARE_SHARE = 0.02
 
 # Flops are counted at the area of the scan flop that replaces them after the floorplan.
 SCAN_TWINS = {
@@ -117,6 +139,52 @@ def write_outline(path, title, values):
     print(f"floorplan: wrote {path}")
 
 
+def partition_die(cell_area, macro_area, sram):
+    target = PARTITION
+    core_area = (cell_area + macro_area) / target["utilization"]
+    core_width = snap(math.sqrt(core_area / target["aspect"]), SITE_WIDTH)
+    core_height = snap(core_area / core_width, ROW_HEIGHT, math.ceil)
+    if core_width < sram["width"] + 2 * target["bank_edge_halo"]:
+        sys.exit("floorplan: the core is narrower than a bank SRAM")
+    return core_width + 2 * target["margin_x"], core_height + 2 * target["margin_y"]
+
+
+def partition_sites(count, die_width, die_height, sram):
+    target = PARTITION
+    left = target["margin_x"]
+    right = die_width - target["margin_x"]
+    bottom = target["margin_y"]
+    top = die_height - target["margin_y"]
+    middle = (left + right) / 2
+    channel_y = bottom + sram["height"] + target["bank_channel"] / 2
+    stack_top = bottom + round((sram["height"] + target["bank_channel"]) / ROW_HEIGHT) * ROW_HEIGHT \
+        + sram["height"] + target["bank_halo"]
+
+    # Control first: the sweep and readout in the read-add-write channel and on top of the SRAM
+    # stack, then the input registers along the north edge
+    quarter = (right - left) / 4
+    control = [(middle, channel_y), (middle, stack_top + 40), (middle, top - 20),
+               (middle - quarter, stack_top + 40), (middle + quarter, stack_top + 40),
+               (middle - quarter, channel_y), (middle + quarter, channel_y),
+               (middle - quarter, top - 20), (middle + quarter, top - 20)]
+    control = control[:min(len(control), max(3, round(count / 4)))][:count]
+
+    # A grid over the lag array for the rest
+    grid = count - len(control)
+    sites = list(control)
+    if grid > 0:
+        area_left, area_right = left + 40, right - 40
+        area_bottom, area_top = stack_top + 100, top - 80
+        columns = max(1, math.ceil(math.sqrt(grid * (area_right - area_left) / (area_top - area_bottom))))
+        rows = math.ceil(grid / columns)
+        for row in range(rows):
+            here = min(columns, grid - row * columns)
+            y = area_bottom + (row + 0.5) * (area_top - area_bottom) / rows
+            for column in range(here):
+                sites.append((area_left + (column + 0.5) * (area_right - area_left) / here, y))
+    return sites
+
+
 def partition(level, netlist):
     target = PARTITION
     masters = read_masters([PLATFORM / "lef" / "sg13g2_stdcell.lef",
@@ -125,31 +193,127 @@ def partition(level, netlist):
     cell_area, macro_area = areas(counts, masters)
     sram = masters["RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
-    # Size the core from the utilization and aspect
-    core_area = (cell_area + macro_area) / target["utilization"]
-    core_width = snap(math.sqrt(core_area / target["aspect"]), SITE_WIDTH)
-    core_height = snap(core_area / core_width, ROW_HEIGHT, math.ceil)
-    if core_width < sram["width"] + 2 * target["bank_edge_halo"]:
-        sys.exit("floorplan: the core is narrower than a bank SRAM")
-    die_width = core_width + 2 * target["margin_x"]
-    die_height = core_height + 2 * target["margin_y"]
-    utilization = 100 * (cell_area + macro_area) / (core_width * core_height)
+    # Fit as many islands as both locked dies allow, the partition's and the top's
+    island = island_area()
+    partition_limit = die_limit(level)
+    top_level = level.replace("dtl_corr", "bislig_dtl")
+    top_limit = die_limit(top_level)
+    fits = []
+    for count in range(0, 201):
+        width, height = partition_die(cell_area + count * island, macro_area, sram)
+        top_width, top_height = top_die(width, height)
+        if width * height <= partition_limit and top_width * top_height <= top_limit:
+            fits.append(count)
+    if not fits:
+        sys.exit(f"floorplan: {level} fits no die within {partition_limit:.0f} um2")
+    spares = fits[-1]
+    spare_area = spares * island
+    die_width, die_height = partition_die(cell_area + spare_area, macro_area, sram)
+    top_width, top_height = top_die(die_width, die_height)
+    core_area = (die_width - 2 * target["margin_x"]) * (die_height - 2 * target["margin_y"])
+    utilization = 100 * (cell_area + spare_area + macro_area) / core_area
     print(f"floorplan: {level} cells {sum(counts.values())}, cell area {cell_area:.0f} um2 "
           f"(flops at scan size), macro area {macro_area:.0f} um2")
-    print(f"floorplan: {level} die {die_width:.2f} x {die_height:.2f} um, "
-          f"utilization {utilization:.1f}%")
+    print(f"floorplan: {level} {spares} spare islands of {island:.2f} um2, {spare_area:.0f} um2")
+    print(f"floorplan: {level} die {die_width:.2f} x {die_height:.2f} um = {die_width * die_height:.0f} um2 "
+          f"(limit {partition_limit:.0f}), utilization {utilization:.1f}%")
+    print(f"floorplan: {top_level} die {top_width:.2f} x {top_height:.2f} um = {top_width * top_height:.0f} um2 "
+          f"(limit {top_limit:.0f})")
 
     write_outline(FLOW / level / "outline.mk", f"Outline of {level}", {
         "DIE_AREA": (0.0, 0.0, die_width, die_height),
         "CORE_AREA": (target["margin_x"], target["margin_y"],
                       die_width - target["margin_x"], die_height - target["margin_y"]),
         "FLOORPLAN_CELL_AREA": cell_area,
+        "FLOORPLAN_SPARE_AREA": spare_area,
         "FLOORPLAN_MACRO_AREA": macro_area,
         "FLOORPLAN_UTILIZATION": utilization,
         "BANK_CHANNEL": target["bank_channel"],
         "BANK_HALO": target["bank_halo"],
         "BANK_EDGE_HALO": target["bank_edge_halo"],
+        "SPARE_ISLANDS": str(spares),
+        "SPARE_SITES": [value for site in partition_sites(spares, die_width, die_height, sram)
+                        for value in site],
     })
+
+
+def island_area():
+    areas = {}
+    name = None
+    for line in LIBERTY.read_text().splitlines():
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            name = match.group(1)
+        match = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+        if match and name in ISLAND:
+            areas[name] = float(match.group(1))
+            name = None
+    missing = sorted(set(ISLAND) - set(areas))
+    if missing:
+        sys.exit(f"floorplan: no area in {LIBERTY.name} for {', '.join(missing)}")
+    return sum(areas[cell] * count for cell, count in ISLAND.items())
+
+
+def die_limit(level):
+    path = REPO / "signoff" / f"{level}.limits.toml"
+    goals = tomllib.loads(path.read_text()).get("goal", [])
+    limits = [goal["max"] for goal in goals if goal.get("figure") == "die_area_um2"]
+    if len(limits) != 1:
+        sys.exit(f"floorplan: {path.name} has {len(limits)} die area goals")
+    return float(limits[0])
+
+
+def top_die(block_width, block_height):
+    target = TOP
+    row_width = target["instances"] * block_width + (target["instances"] - 1) * target["channel"]
+    side = target["margin_x"] + snap(target["keepout"], SITE_WIDTH, math.floor)
+    block_y = target["margin_y"] + target["south_rows"] * ROW_HEIGHT
+    die_height = snap(block_y + block_height + target["north_gap"] + target["strip"], ROW_HEIGHT,
+                      math.ceil)
+    return row_width + 2 * side, die_height
+
+
+def top_sites(count, die_width, die_height, block_y, block_height, masters):
+    target = TOP
+    left = target["margin_x"]
+    right = die_width - target["margin_x"]
+    top = die_height - target["margin_y"]
+    strip_bottom = block_y + block_height + target["keepout"]
+
+    # The SRAMs hang from the north edge west to east: two delay SRAMs, then the coefficients
+    widths = [masters["RM_IHPSG13_2P_256x32_c2_bm_bist"]["width"]] * 2 + \
+        [masters["RM_IHPSG13_1P_256x48_c2_bm_bist"]["width"]]
+    heights = [masters["RM_IHPSG13_2P_256x32_c2_bm_bist"]["height"]] * 2 + \
+        [masters["RM_IHPSG13_1P_256x48_c2_bm_bist"]["height"]]
+    sram_east = left + target["sram_west"] + sum(widths) + (len(widths) - 1) * target["sram_gap"]
+    under_srams = top - max(heights) - target["sram_halo"]
+
+    # Half of the islands among the control logic around the APB pins, east of the SRAMs, where
+    # the register file, the loops and the readout are placed
+    control = count // 2
+    apb_centre = (sram_east + right) / 2
+    control_left, control_right = sram_east - 400, apb_centre + 300
+    sites = []
+    columns = max(1, math.ceil(control / 3))
+    for index in range(control):
+        row, column = divmod(index, columns)
+        here = min(columns, control - row * columns)
+        x = control_left + (column + 0.5) * (control_right - control_left) / here
+        ceiling = top - 20 if x > sram_east + 20 else under_srams - 10
+        y = strip_bottom + 15 + row * (ceiling - strip_bottom - 30) / 2
+        sites.append((x, y))
+
+    # The rest in two rows under the SRAMs, over the datapath
+    rest = count - control
+    datapath_left, datapath_right = left + 200, control_left - 40
+    for index in range(rest):
+        row = index % 2
+        column = index // 2
+        here = math.ceil(rest / 2) if row == 0 else rest // 2
+        x = datapath_left + (column + 0.5) * (datapath_right - datapath_left) / here
+        y = strip_bottom + 20 + row * (under_srams - strip_bottom - 60)
+        sites.append((x, y))
+    return sites
 
 
 def top(level, partition_level, netlist):
@@ -158,12 +322,9 @@ def top(level, partition_level, netlist):
     _, _, block_width, block_height = map(float, block["DIE_AREA"].split())
 
     # Partitions in a row along the south
-    row_width = target["instances"] * block_width + (target["instances"] - 1) * target["channel"]
+    die_width, die_height = top_die(block_width, block_height)
     side = target["margin_x"] + snap(target["keepout"], SITE_WIDTH, math.floor)
-    die_width = row_width + 2 * side
     block_y = target["margin_y"] + target["south_rows"] * ROW_HEIGHT
-    die_height = snap(block_y + block_height + target["north_gap"] + target["strip"], ROW_HEIGHT,
-                      math.ceil)
     origins = []
     for index in range(target["instances"]):
         origins += [side + index * (block_width + target["channel"]), block_y]
@@ -180,10 +341,10 @@ def top(level, partition_level, netlist):
         "TOP_SRAM_GAP": target["sram_gap"],
         "TOP_SRAM_HALO": target["sram_halo"],
     }
+    masters = read_masters([PLATFORM / "lef" / "sg13g2_stdcell.lef",
+                            SRAM / "lef" / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef",
+                            SRAM / "lef" / "RM_IHPSG13_1P_256x48_c2_bm_bist.lef"])
     if netlist:
-        masters = read_masters([PLATFORM / "lef" / "sg13g2_stdcell.lef",
-                                SRAM / "lef" / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef",
-                                SRAM / "lef" / "RM_IHPSG13_1P_256x48_c2_bm_bist.lef"])
         masters["dtl_corr"] = {"width": block_width, "height": block_height, "block": True}
         counts = count_cells(netlist, masters)
         cell_area, macro_area = areas(counts, masters)
@@ -193,8 +354,20 @@ def top(level, partition_level, netlist):
         values["FLOORPLAN_UTILIZATION"] = 100 * (cell_area + macro_area) / core
         print(f"floorplan: {level} cell area {cell_area:.0f} um2, macro area {macro_area:.0f} um2, "
               f"utilization {values['FLOORPLAN_UTILIZATION']:.1f}%")
-    print(f"floorplan: {level} die {die_width:.2f} x {die_height:.2f} um "
-          f"({die_width / die_height:.2f}:1)")
+
+        # Islands in the strip's rows, from the top's own cell area
+        island = island_area()
+        spares = int(TOP_SPARE_SHARE * cell_area / island)
+        values["FLOORPLAN_SPARE_AREA"] = spares * island
+        values["SPARE_ISLANDS"] = str(spares)
+        values["SPARE_SITES"] = [value for site in top_sites(spares, die_width, die_height, block_y,
+                                                            block_height, masters) for value in site]
+        print(f"floorplan: {level} {spares} spare islands of {island:.2f} um2, {spares * island:.0f} um2")
+    limit = die_limit(level)
+    print(f"floorplan: {level} die {die_width:.2f} x {die_height:.2f} um = {die_width * die_height:.0f} um2 "
+          f"(limit {limit:.0f}, {die_width / die_height:.2f}:1)")
+    if die_width * die_height > limit:
+        sys.exit(f"floorplan: {level} is larger than its locked die")
     write_outline(FLOW / level / "outline.mk", f"Outline of {level}", values)
 
 

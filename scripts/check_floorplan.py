@@ -495,6 +495,123 @@ def check_scan(design, settings, check):
                      (f", not {', '.join(split)}" if split else ""))
 
 
+# Spare island: each cell's master, and the input pins that go to a tie
+ISLAND = {
+    "flop_0": "sg13g2_sdfrbp_1", "flop_1": "sg13g2_sdfrbp_1",
+    "nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1",
+    "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1",
+    "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
+    "mux2": "sg13g2_mux2_1", "xor2": "sg13g2_xor2_1",
+    "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1", "buf4": "sg13g2_buf_4",
+}
+TIED = {
+    "sg13g2_sdfrbp_1": {"D": "low", "RESET_B": "high"},
+    "sg13g2_nand2_1": {"A": "low", "B": "low"}, "sg13g2_nor2_1": {"A": "low", "B": "low"},
+    "sg13g2_inv_1": {"A": "low"}, "sg13g2_mux2_1": {"A0": "low", "A1": "low", "S": "low"},
+    "sg13g2_xor2_1": {"A": "low", "B": "low"}, "sg13g2_buf_4": {"A": "low"},
+    "sg13g2_a21oi_1": {"A1": "low", "A2": "low", "B1": "low"},
+    "sg13g2_o21ai_1": {"A1": "low", "A2": "low", "B1": "low"},
+}
+TIES = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
+TIE_LOADS = 8
+ISLAND_REACH = 100.0
+
+
+def check_islands(design, masters, settings, check):
+    count = int(settings.get("SPARE_ISLANDS", "0"))
+    values = [float(value) for value in settings.get("SPARE_SITES", "").split()]
+    check.expect(count > 0 and len(values) == 2 * count,
+                 f"{count} spare islands in the outline, {len(values) // 2} sites")
+    sites = list(zip(values[0::2], values[1::2]))
+    components = design["components"]
+    pins_of = {}
+    port_nets = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                port_nets[pin] = net
+            elif instance in components:
+                pins_of.setdefault(instance, {})[pin] = net
+
+    # Tie nets and their loads
+    tie_nets = {}
+    for name, item in components.items():
+        if name.startswith("spare_") and item["master"] in TIES:
+            pin, level = TIES[item["master"]]
+            net = pins_of.get(name, {}).get(pin)
+            if net:
+                loads = [(instance, other) for instance, other in design["nets"][net]
+                         if instance in components and instance != name]
+                tie_nets[net] = (level, name, loads)
+    heavy = [f"{tie} ({len(loads)})" for level, tie, loads in tie_nets.values() if len(loads) > TIE_LOADS]
+    check.expect(tie_nets and not heavy, f"{len(tie_nets)} spare ties, each with at most {TIE_LOADS} loads" +
+                 (f", not {', '.join(heavy[:3])}" if heavy else ""))
+
+    # Clock nets behind buffers and inverters only, so that a gated branch does not count
+    behind = {}
+    for name, item in components.items():
+        pins = pins_of.get(name, {})
+        if BUFFERS.match(item["master"]) and "X" in pins:
+            behind[pins["X"]] = pins.get("A")
+        elif INVERTERS.match(item["master"]) and "Y" in pins:
+            behind[pins["Y"]] = pins.get("A")
+
+    def free_root(net):
+        seen = set()
+        while net in behind and net not in seen:
+            seen.add(net)
+            net = behind[net]
+        return next((port for port, port_net in port_nets.items() if port_net == net), None)
+
+    # Each island: its cells, fixed, together and near its site, with tied inputs and a free clock
+    problems = []
+    clocks = {}
+    for index, (site_x, site_y) in enumerate(sites):
+        names = {suffix: f"spare_{index}_{suffix}" for suffix in ISLAND}
+        ties = [name for name, item in components.items()
+                if name.startswith(f"spare_{index}_tie") and item["master"] in TIES]
+        wrong = [name for suffix, name in names.items()
+                 if name not in components or components[name]["master"] != ISLAND[suffix]]
+        if wrong or len(ties) < 4:
+            problems.append(f"island {index} lacks {', '.join(wrong[:2]) or 'ties'}")
+            continue
+        cells = list(names.values()) + ties
+        loose = [name for name in cells if components[name]["status"] not in ("FIXED", "COVER")]
+        if loose:
+            problems.append(f"{loose[0]} is {components[loose[0]]['status']}, not FIXED")
+        boxes = [box_of(components[name], masters) for name in cells]
+        left, bottom = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        right, top = max(box[2] for box in boxes), max(box[3] for box in boxes)
+        centre_x, centre_y = (left + right) / 2, (bottom + top) / 2
+        if right - left > 60.0 or top - bottom > 2 * 3.78 + TOLERANCE:
+            problems.append(f"island {index} spreads over {right - left:.1f} x {top - bottom:.1f} um")
+        if abs(centre_x - site_x) + abs(centre_y - site_y) > ISLAND_REACH:
+            problems.append(f"island {index} at ({centre_x:.1f}, {centre_y:.1f}), "
+                            f"away from its site ({site_x:.1f}, {site_y:.1f})")
+        for suffix, name in names.items():
+            pins = pins_of.get(name, {})
+            for pin, level in TIED[ISLAND[suffix]].items():
+                tie = tie_nets.get(pins.get(pin))
+                if not tie or tie[0] != level or not tie[1].startswith(f"spare_{index}_"):
+                    problems.append(f"{name}/{pin} is not on a tie {level} of its island")
+            if suffix.startswith("flop"):
+                root = free_root(pins.get("CLK"))
+                clocks[root] = clocks.get(root, 0) + 1
+                if root != "clk":
+                    problems.append(f"{name}/CLK is on {root or 'no port'}, not the free branch of clk")
+                if pins.get("SCE") != port_nets.get("scan_en") and free_root(pins.get("SCE")) != "scan_en":
+                    problems.append(f"{name}/SCE is not on scan_en")
+    stray = [name for name in components if re.match(r"spare_(\d+)_", name)
+             and int(re.match(r"spare_(\d+)_", name).group(1)) >= count]
+    if stray:
+        problems.append(f"{len(stray)} spare cells of no island, such as {stray[0]}")
+    spares = len([name for name in components if name.startswith("spare_")])
+    check.expect(not problems, f"{spares} spare cells in {count} islands, fixed at their sites, tied, "
+                 f"flops on {', '.join(f'{clock} ({number})' for clock, number in clocks.items())}" +
+                 (f", not: {'; '.join(problems[:4])}" + (f" (+{len(problems) - 4} more)" if len(problems) > 4 else "")
+                  if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
     parser.add_argument("level", help="dtl_corr or bislig_dtl, with _lN for a build of N lags")
@@ -502,6 +619,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF with macros")
     parser.add_argument("--global-placement", action="store_true",
                         help="the DEF is not legalized yet, so halos and keep-outs are only noted")
+    parser.add_argument("--islands", action="store_true",
+                        help="check the spare islands too, on a placed or routed DEF")
     arguments = parser.parse_args()
 
     kind = module_of(arguments.level)
@@ -529,6 +648,8 @@ def main():
     else:
         check_top(design, masters, settings, check, core, cells, macros, boxes)
     check_scan(design, settings, check)
+    if arguments.islands:
+        check_islands(design, masters, settings, check)
 
     misses = f"{check.misses} miss" + ("" if check.misses == 1 else "es")
     print(f"check floorplan: {arguments.level} {'PASS' if check.misses == 0 else 'FAIL'} ({misses})")

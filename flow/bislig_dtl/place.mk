@@ -4,7 +4,7 @@ export PLACE_DENSITY = 0.60
 
 # Scan chains of the top's own flops, stitched by location after global placement
 # Chains 0 to 15 pass through the partitions, as the RTL connects them.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/global_place_end.tcl
 export SCAN_CHAINS = clk:16 clk:17 clk:18 pclk:19
 
 # Instances of dtl_sync and dtl_reset_sync, whose first stage must not end a chain
