@@ -578,27 +578,27 @@ arcs-release-1.0: $(RELEASE_1_0_HANDOFF)/MANIFEST
 	done; \
 	echo "arcs-release-1.0: the top's views of release 1.0 fail at every corner, as they must"
 
-# Release 1.2 laid out again from its commit at both builds, whose GDS files must give the
+# Release 1.3 laid out again from its commit at both builds, whose GDS files must give the
 # checksums recorded at its release
-RELEASE_1_2 = 809578f
-RELEASE_1_2_DIR = $(BUILD)/release-1.2
-RELEASE_1_2_GDS = dtl_corr:a13eaf63943e bislig_dtl:2611002ec68f dtl_corr_l128:534e02d2f323 bislig_dtl_l128:486158919289
-.PHONY: release-1.2
+RELEASE_1_3 = 06c7761
+RELEASE_1_3_DIR = $(BUILD)/release-1.3
+RELEASE_1_3_GDS = dtl_corr:d900a9506266 bislig_dtl:d92880a5a7bb dtl_corr_l128:dadd1e0dcfa5 bislig_dtl_l128:bfff6fc0b0d8
+.PHONY: release-1.3
 
-release-1.2:
-	@rm -rf $(RELEASE_1_2_DIR)
-	@git clone -q $(CURDIR) $(RELEASE_1_2_DIR)/repo
-	@git -C $(RELEASE_1_2_DIR)/repo checkout -q $(RELEASE_1_2)
-	@echo "release-1.2: layouts of $(RELEASE_1_2) at both builds (log in $(RELEASE_1_2_DIR)/build.log)"
-	@{ MAKEFLAGS= $(MAKE) -C $(RELEASE_1_2_DIR)/repo final && MAKEFLAGS= $(MAKE) -C $(RELEASE_1_2_DIR)/repo LAGS=128 final; } \
-		> $(RELEASE_1_2_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_2_DIR)/build.log; exit 1; }
-	@failed=0; for entry in $(RELEASE_1_2_GDS); do \
+release-1.3:
+	@rm -rf $(RELEASE_1_3_DIR)
+	@git clone -q $(CURDIR) $(RELEASE_1_3_DIR)/repo
+	@git -C $(RELEASE_1_3_DIR)/repo checkout -q $(RELEASE_1_3)
+	@echo "release-1.3: layouts of $(RELEASE_1_3) at both builds (log in $(RELEASE_1_3_DIR)/build.log)"
+	@{ MAKEFLAGS= $(MAKE) -C $(RELEASE_1_3_DIR)/repo final && MAKEFLAGS= $(MAKE) -C $(RELEASE_1_3_DIR)/repo LAGS=128 final; } \
+		> $(RELEASE_1_3_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_1_3_DIR)/build.log; exit 1; }
+	@failed=0; for entry in $(RELEASE_1_3_GDS); do \
 		level=$${entry%%:*}; recorded=$${entry#*:}; \
-		built=$$(sha256sum < $(RELEASE_1_2_DIR)/repo/build/$$level/final.gds | cut -c1-12); \
-		echo "release-1.2: $$level final.gds $$built, recorded $$recorded"; \
-		[ "$$built" = "$$recorded" ] || { echo "release-1.2: $$level differs"; failed=1; }; \
+		built=$$(sha256sum < $(RELEASE_1_3_DIR)/repo/build/$$level/final.gds | cut -c1-12); \
+		echo "release-1.3: $$level final.gds $$built, recorded $$recorded"; \
+		[ "$$built" = "$$recorded" ] || { echo "release-1.3: $$level differs"; failed=1; }; \
 	done; \
-	[ $$failed -eq 0 ] && echo "release-1.2: all four GDS files equal release 1.2's"
+	[ $$failed -eq 0 ] && echo "release-1.3: all four GDS files equal release 1.3's"
 
 # The arc comparison on a one-register block, which must pass on its own view and fail on
 # views with optimistic or missing arcs and on a cut table
@@ -1215,7 +1215,7 @@ signoff:
 
 # Folders of a build, from its lag count
 build_folders = $(foreach name,dtl_corr bislig_dtl signoff/dtl_corr signoff/bislig_dtl flat fill-timing handoff trial-wrapper mutants current-density power \
-	$(if $(filter 120,$(1)),release-1.0 release-1.2),$(name)$(if $(filter 120,$(1)),,_l$(1)))
+	$(if $(filter 120,$(1)),release-1.0 release-1.3),$(name)$(if $(filter 120,$(1)),,_l$(1)))
 
 $(addprefix signoff-l,$(SIGNOFF_BUILDS)): signoff-l%:
 	@echo "signoff: build of $* lags (log in $(BUILD)/signoff-l$*.log)"
@@ -1234,7 +1234,7 @@ signoff-build:
 		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.2) trial-wrapper mutant-settled \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3) trial-wrapper mutant-settled \
 		induct-top-110 caught-stale-107 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
@@ -1243,6 +1243,13 @@ doc-images: pictures
 	@mkdir -p doc/images
 	convert $(BUILD)/$(TOP)_routed.png -resize 1000x doc/images/$(TOP).png
 	convert $(BUILD)/$(PART)_routed.png -resize 480x doc/images/$(PART).png
+
+# Spare island tables of both builds for the integration notes, from their routed layouts
+ISLAND_LEVELS = dtl_corr bislig_dtl dtl_corr_l128 bislig_dtl_l128
+.PHONY: doc-islands
+
+doc-islands:
+	python3 scripts/island_table.py doc/spare_islands.rst $(foreach level,$(ISLAND_LEVELS),$(level)=$(BUILD)/$(level)/final.def)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(call build_folders,$(LAGS)) sim$(SUFFIX))

@@ -961,6 +961,29 @@ corners. At the slow corner the flat block then reads -1.2641 ns of hold slack
 at ``w_ref_valid`` and the wrapper -1.2400 ns, in both modes. Time hold at the
 fast corner.
 
+Spare cells
+-----------
+
+Each level holds islands of spare cells in its base layers, so that a change
+of function after this release can be made in the metal and via layers
+alone. Every island has the same 17 cells: two scan flops
+(``sg13g2_sdfrbp_1``), two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an
+A21OI, an O21AI and a BUF_4, with three ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` that hold every input. The plan's section "Spare cells"
+gives the mix, the area and how the count and the sites were derived.
+
+All cells of an island are fixed. Its gates and ties are don't-touch, and its
+flops sit on the free-running branch of ``clk`` with their scan pins in the
+chains, so they appear in the scan description like any other flop. No
+island is on ``pclk``. Island ``i`` names its cells ``spare_i_<cell>``
+(``spare_4_flop_1``, ``spare_4_o21ai``) and its tie nets ``spare_i_low_0`` to
+``spare_i_low_2`` and ``spare_i_high``. The tables below give each island's
+lower-left corner in the level's own coordinates, its clock and its tie nets,
+read from the routed layouts by ``make doc-islands``. In the top, the
+partition's islands stand at the same place in every copy.
+
+.. include:: spare_islands.rst
+
 Software bring-up
 -----------------
 

@@ -304,21 +304,24 @@ The partition is sized from its synthesized netlist by
      - 352,647 um2 (305,375 um2 as synthesized)
    * - macro area, 2 x 702.83 x 136.97 um
      - 192,533 um2
+   * - spare islands, 7 of 272.16 um2 (section "Spare cells")
+     - 1,905 um2
    * - core area at 48% utilization
-     - 1,135,792 um2
+     - 1,139,765 um2
    * - core width at a height of 1.30 times the width, on the 0.48 um site
-     - 934.56 um (1,947 sites)
+     - 936.48 um (1,951 sites)
    * - core height, rounded up to whole 3.78 um rows
      - 1,217.16 um (322 rows)
    * - margins, 10 sites and one row
      - 4.80 um and 3.78 um
    * - die
-     - 944.16 x 1,224.72 um
+     - 946.08 x 1,224.72 um
    * - starting utilization
-     - 47.93%
+     - 48.00%
 
 The specification holds the outline as a goal: a die of at most 1,160,000 um2
-(``die_area_um2``), against the 1,156,332 um2 of the die above. Release 1.2's
+(``die_area_um2``), against the 1,158,683 um2 of the die above (1,156,332 um2
+in release 1.3, before the spare cells). Release 1.2's
 synthesis (349,334 um2 at scan size, 302,063 um2 as synthesized) gave a die of
 941.28 x 1,220.94 um (1,149,246 um2), and a die of the limit holds at most
 about 354,500 um2 of cells at scan size. The counter gates of release 1.3 had
@@ -739,6 +742,86 @@ and S21. The top's sign-off leaves them out, and runs of them by hand on the fil
 tops of runs 15 and 16 found no marker (record *Extra DRC rules at the top*).
 A stricter copy of the kit's antenna deck found no marker in either GDS of
 the release (record *Stricter antenna check*).
+
+Spare cells
+-----------
+
+Every level carries islands of spare cells in its base layers, so that a later
+change of function can be made in the metal and via layers alone. An island
+holds the cells that a loop or register change usually needs: a register bit
+with its set, clear and readback, an inverted or qualified condition, a
+retimed signal or a buffered net.
+
+===================  =====  ==================================================
+cell                 count  connection
+===================  =====  ==================================================
+``sg13g2_sdfrbp_1``  2      D low, RESET_B high, CLK on ``clk``, scan in chain
+``sg13g2_nand2_1``   2      inputs low
+``sg13g2_nor2_1``    2      inputs low
+``sg13g2_inv_1``     2      input low
+``sg13g2_mux2_1``    1      inputs low
+``sg13g2_xor2_1``    1      inputs low
+``sg13g2_a21oi_1``   1      inputs low
+``sg13g2_o21ai_1``   1      inputs low
+``sg13g2_buf_4``     1      input low
+``sg13g2_tielo``     3      8 loads each
+``sg13g2_tiehi``     1      the two RESET_B pins
+===================  =====  ==================================================
+
+The island's 26 tied inputs need at least four ties, because the kit's
+Liberty allows 8 loads on each. By the typical Liberty's areas the island
+covers 272.16 um2, in two rows of 32.2 and 39.8 um. Its instances are named
+``spare_<island>_<cell>`` (``spare_3_flop_0``, ``spare_3_nand2_1``,
+``spare_3_tielo_2``) and its tie nets ``spare_<island>_low_<n>`` and
+``spare_<island>_high``.
+
+``flow/scripts/spare_islands.tcl`` creates the islands at the end of global
+placement, ahead of the scan stitching, and fixes them in place. Each island
+goes to the clear spot nearest its site, stepping 10 um across and a row up
+or down, clear of the SRAMs' halos and the keep-outs. Detailed placement then
+moves the other cells off them. The gates and ties are don't-touch, so that
+repair neither sizes, removes nor uses them. The spare flops are not, because
+scan stitching and the tree builder must reconnect their pins. They join the
+chains like any other flop on the free branch of ``clk``, and the tree builder
+balances them, so an ECO that takes one connects no clock. No island is on
+``pclk``: the register file, the loops and the readout run on ``clk``.
+
+The floorplan script derives the count and the sites. In the partition the
+spare area enters the 48% start, and the count is the largest for which both
+the partition's die and the top built from four of them stay within their
+limits. At the top the islands take 2% of its own cell area in the strip's
+rows, which are about 30% used, and the die does not change.
+
+===================  =======  ==========  ====================  ============
+level                islands  spare area  die (um2)             limit (um2)
+===================  =======  ==========  ====================  ============
+``dtl_corr``         7        1,905 um2   1,158,683             1,160,000
+``dtl_corr_l128``    34       9,253 um2   1,230,805             1,240,000
+``bislig_dtl``       24       6,532 um2   6,304,940             6,320,000
+``bislig_dtl_l128``  23       6,260 um2   6,642,546             6,650,000
+===================  =======  ==========  ====================  ============
+
+An eighth island at 120 lags would make the partition 1,162,259 um2, and a
+35th at 128 lags the top 6,657,886 um2, so the partition binds in the
+released build and the top in the derivative.
+
+The sites are denser where the control logic lies. In the partition the
+first sites go to the read-add-write channel between the SRAMs and the space
+above the stack, where the sweep and readout control are placed, and to the
+input registers along the north edge. The rest form a grid over the lag
+array. At the top, half of the islands stand in three rows among the register
+file, the loops, the readout and the APB slave, east of the SRAMs around the
+APB pins, and the other half in two rows under the SRAMs along the datapath.
+No island stands in the channels between the partitions. The sites and the
+count are in each level's ``outline.mk`` (``SPARE_SITES``, ``SPARE_ISLANDS``),
+and the integration notes list every island.
+
+The equivalence netlists of every stage leave out each spare whose inputs are
+all on its island's ties, and bridge the chain through an unused spare flop
+as at a lockup latch. A spare that an ECO has joined to the logic stays in.
+The floorplan check holds each island's cells, fixed status, site, ties and
+clock on the placed and the routed layout (``--islands``), and
+``make check-islands-fixture`` shows it failing on four spoiled placements.
 
 Data path along the strip
 -------------------------
