@@ -1041,6 +1041,12 @@ current-density:
 current-density-test:
 	@bash tests/current_density/run.sh
 
+# Base layer XOR on small fixtures, where a moved base shape must fail
+.PHONY: base-xor-test
+
+base-xor-test:
+	@PYTHON_EXE=$(PYTHON_EXE) bash tests/gds_xor/run.sh $(BUILD)/base-xor-test
+
 # Power of both levels by unit and kind, from sign-off's power check, and each level's power
 # against its target in the specification (doc/specification.rst, section "Power")
 POWER_DIR = $(BUILD)/power$(SUFFIX)
@@ -1111,7 +1117,7 @@ signoff-ci:
 # Both builds, one after the other
 ci-build: budgets fourstate signoff-ci ci-flow early
 
-ci: check-scan-fixture arcs-test current-density-test
+ci: check-scan-fixture arcs-test current-density-test base-xor-test
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1230,12 +1236,12 @@ signoff-build:
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-contexts equiv-routed scan-sim-$(PART) \
-		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown || failed=1; \
+	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-islands-fixture check-contexts equiv-routed scan-sim-$(PART) \
+		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3) trial-wrapper mutant-settled \
-		induct-top-110 caught-stale-107 || failed=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3) \
+		trial-wrapper mutant-settled induct-top-110 caught-stale-107 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
