@@ -1047,6 +1047,24 @@ current-density-test:
 base-xor-test:
 	@PYTHON_EXE=$(PYTHON_EXE) bash tests/gds_xor/run.sh $(BUILD)/base-xor-test
 
+# Stricter antenna check of each level's GDS, with the kit's deck changed so that a diode
+# protects a gate only on the layers at and above the one that joins it (sign-off's closing
+# notes, ihp-sg13g2). It runs on one thread a level and takes 5 to 30 minutes.
+ANTENNA_DIR = $(BUILD)/antenna-strict$(SUFFIX)
+ANTENNA_WALL_S = 5400
+.PHONY: antenna-strict antenna-strict-test $(addprefix antenna-strict-,$(LEVELS))
+
+antenna-strict: $(addprefix antenna-strict-,$(LEVELS))
+
+$(addprefix antenna-strict-,$(LEVELS)): antenna-strict-%:
+	@$(PYTHON_EXE) scripts/antenna_strict.py run $(BUILD)/$*/final.gds --top $(call module,$*) --out $(ANTENNA_DIR)/$* \
+		--threads 1 --timeout $(ANTENNA_WALL_S)
+
+# The same deck on a gate whose diode only a higher metal reaches, which must fail, and on the
+# same gate with its diode on Metal1, which must pass
+antenna-strict-test:
+	@PYTHON_EXE=$(PYTHON_EXE) bash tests/antenna_strict/run.sh $(BUILD)/antenna-strict-test
+
 # Power of both levels by unit and kind, from sign-off's power check, and each level's power
 # against its target in the specification (doc/specification.rst, section "Power")
 POWER_DIR = $(BUILD)/power$(SUFFIX)
@@ -1117,7 +1135,7 @@ signoff-ci:
 # Both builds, one after the other
 ci-build: budgets fourstate signoff-ci ci-flow early
 
-ci: check-scan-fixture arcs-test current-density-test base-xor-test
+ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1221,7 +1239,7 @@ signoff:
 
 # Folders of a build, from its lag count
 build_folders = $(foreach name,dtl_corr bislig_dtl signoff/dtl_corr signoff/bislig_dtl flat fill-timing handoff trial-wrapper mutants current-density power \
-	$(if $(filter 120,$(1)),release-1.0 release-1.3),$(name)$(if $(filter 120,$(1)),,_l$(1)))
+	antenna-strict $(if $(filter 120,$(1)),release-1.0 release-1.3),$(name)$(if $(filter 120,$(1)),,_l$(1)))
 
 $(addprefix signoff-l,$(SIGNOFF_BUILDS)): signoff-l%:
 	@echo "signoff: build of $* lags (log in $(BUILD)/signoff-l$*.log)"
@@ -1241,7 +1259,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3) \
-		trial-wrapper mutant-settled induct-top-110 caught-stale-107 || failed=1; \
+		trial-wrapper antenna-strict-$(TOP) mutant-settled induct-top-110 caught-stale-107 antenna-strict-$(PART) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
