@@ -115,7 +115,7 @@ LAYOUT_STAGES = floorplan gp place cts grt route eco final
 stage_files_floorplan = $(BUILD)/$(1)/synth.v $(call sdc,$(1)) $(call setting,VIEWS,$(1)) \
 	$(addprefix flow/$(call module,$(1))/,config.mk floorplan.tcl pins.tcl pdn.tcl) $(addprefix flow/$(1)/,config.mk outline.mk) \
 	$(addprefix flow/scripts/,make_tracks.tcl fastroute.tcl cut_rows.tcl pin_rows.tcl scan_swap.tcl)
-stage_files_gp = flow/$(call module,$(1))/place.mk $(addprefix flow/scripts/,global_place_end.tcl spare_islands.tcl scan_stitch.tcl)
+stage_files_gp = flow/$(call module,$(1))/place.mk $(addprefix flow/scripts/,global_place_end.tcl capture_at_pins.tcl spare_islands.tcl scan_stitch.tcl)
 stage_files_place = flow/scripts/write_placed_def.tcl
 stage_files_cts = flow/$(call module,$(1))/cts.mk flow/scripts/cts_repair.tcl
 stage_files_grt = flow/$(call module,$(1))/route.mk flow/scripts/edge_antennas.tcl flow/scripts/decap_fill.tcl

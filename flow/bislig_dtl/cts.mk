@@ -26,3 +26,8 @@ export KEEP_PORT_BUFFERS = 1
 
 # Hold margin for the SRAM inputs
 export HOLD_SLACK_MARGIN = 0.1
+
+# Setup margin of the repairs
+# The top's worst paths lie within a few tenths of a nanosecond of each other, and sign-off read
+# them up to 0.07 ns below the flow, so the repairs work every path of less than 0.3 ns.
+export SETUP_SLACK_MARGIN = 0.3

@@ -7,6 +7,10 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/global_place_end.tcl
 export SCAN_CHAINS = clk:16 clk:17 clk:18 pclk:19
 
+# Delay memory registers that take the SRAMs' read data, placed at their pins
+# The read path leaves no time for wire after the SRAM's 5.5 ns clock-to-output time.
+export CAPTURE_REGISTERS = u_datapath.u_delay.capture*
+
 # Instances of dtl_sync and dtl_reset_sync, whose first stage must not end a chain
 export SCAN_SYNCHRONIZERS = u_main_reset u_apb_reset u_main_view u_apb.u_acknowledge_sync u_regs.u_request_sync
 
