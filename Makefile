@@ -187,17 +187,19 @@ $(BUILD)/%/route.def: $(BUILD)/%/grt.def
 
 # Scripted ECO on the routed database, for the levels that have one
 # A level without one goes to the fill from its routed database. Both tops thin the reset
-# bypass's buffer chain; the derivative's top then repairs setup by sizing against the slow
-# corner's extraction rules, which it extracts with the hand-off's rules of both corners.
+# bypass's buffer chain, then repair setup by sizing against the slow corner's extraction
+# rules, which they extract with the hand-off's rules of both corners.
 ECO_LEVELS = bislig_dtl bislig_dtl_l128
-ECO_SCRIPT_bislig_dtl = flow/scripts/eco_bypass.tcl
+ECO_SCRIPT_bislig_dtl = flow/scripts/eco_setup.tcl
 ECO_SCRIPT_bislig_dtl_l128 = flow/scripts/eco_setup.tcl
-ECO_BYPASS_FIRST = bislig_dtl_l128
+ECO_BYPASS_FIRST = bislig_dtl bislig_dtl_l128
 ECO_RULES_DIR = $(BUILD)/rules
-ECO_INPUTS_bislig_dtl_l128 = $(ECO_RULES_DIR)/rules_slow.rules $(ECO_RULES_DIR)/rules_fast.rules flow/scripts/fill_procs.tcl flow/fill.json \
+ECO_INPUTS_bislig_dtl = $(ECO_RULES_DIR)/rules_slow.rules $(ECO_RULES_DIR)/rules_fast.rules flow/scripts/fill_procs.tcl flow/fill.json \
 	flow/scripts/eco_bypass.tcl
+ECO_INPUTS_bislig_dtl_l128 = $(ECO_INPUTS_bislig_dtl)
 fill_source = $(if $(filter $(1),$(ECO_LEVELS)),5_4_eco,5_route)
 
+$(BUILD)/bislig_dtl/eco.sum: $(ECO_INPUTS_bislig_dtl)
 $(BUILD)/bislig_dtl_l128/eco.sum: $(ECO_INPUTS_bislig_dtl_l128)
 
 $(BUILD)/%/eco.def: $(BUILD)/%/eco.sum $(BUILD)/%/route.def

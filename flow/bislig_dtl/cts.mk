@@ -14,10 +14,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_repair.tcl
 
 # Second setup repair with test mode high, for the reset bypass that scan shift uses
-# The partitions' clock insertion at the slow corner (1.60 ns in sign-off S16) comes off the
-# bypass into their reset pins.
+# The partitions' clock insertion at the slow corner comes off the bypass into their reset
+# pins. It was 1.60 ns in sign-off S16, and the spare islands took the released partition's to
+# 1.67 ns (to g_bank[0].u_bank.read_data[5]), where the hand-off's parasitics read the bypass
+# into u_corr1 0.014 ns late. The bound keeps 0.23 ns more, as the partition of release 1.3
+# had against the 1.60 ns.
 export REPAIR_TEST_MODE = 1
-export BYPASS_PARTITION_INSERTION = 1.60
+export BYPASS_PARTITION_INSERTION = 1.90
 export BYPASS_PARTITION_PINS = u_corr*/rst_n
 
 # Port buffers out of the repairs' reach

@@ -217,11 +217,9 @@ if { [dict size $before] != [llength [$block getInsts]] } {
 puts "eco: [llength $resized] cells resized"
 
 # Make room for the larger cells
-# The decap and fill cells under a resized cell go, and the gaps left at the end take fill
-# cells.
-proc overlaps { a b } {
-  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
-}
+# The decap and fill cells in a resized cell's row within its growth and 10 um of either edge
+# go, since the larger cell may overlap only real neighbours, which the legalizer then shifts
+# into the room. The gaps left at the end take fill cells.
 set spacers {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "CORE_SPACER" } {
@@ -231,8 +229,13 @@ foreach inst [$block getInsts] {
 set under {}
 foreach inst $resized {
   set box [$inst getBBox]
+  set old_width [[[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]] getWidth]
+  set grown [expr {[$box dx] - $old_width + 10 * [$block getDbUnitsPerMicron]}]
+  set left [expr {[$box xMin] - $grown}]
+  set right [expr {[$box xMax] + $grown}]
   foreach spacer $spacers {
-    if { [overlaps $box [$spacer getBBox]] } {
+    set other [$spacer getBBox]
+    if { [$other xMin] < $right && $left < [$other xMax] && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax] } {
       dict set under [$spacer getName] $spacer
     }
   }
