@@ -867,6 +867,134 @@ trial-wrapper: $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$
 		$(TRIAL)/drc.pass
 	@echo "trial-wrapper: PASS, layout, timing and DRC of two copies from the hand-off views"
 
+# Metal-only ECO trial on the spare cells, at both levels of the 120-lag build
+# The base layouts are named by their full paths, so that make takes them as they are and
+# never starts a layout stage of $(BUILD) from here.
+ECO_TRIAL = $(BUILD)/eco-trial
+ECO_TRIAL_LEVELS = dtl_corr bislig_dtl
+ECO_CHANGES = flow/eco/trial
+ECO_SCRIPTS = $(addprefix flow/eco/,eco_procs.tcl eco_patch.tcl eco_route.tcl eco_splice.tcl)
+ECO_VARIANT = eco
+ECO_THREADS = 4
+ECO_SIGNOFF_CHECKS = drc,lvs,antenna,timing
+ECO_SIGNOFF_JUDGED = drc lvs antenna corners parasitics slack clocks electrical sdc constrained exceptions
+ECO_MODES = func shift
+ECO_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+ECO_LIBS_dtl_corr_slow_1p08V_125C = $(FLAT_LIBS_slow_1p08V_125C)
+ECO_LIBS_dtl_corr_fast_1p32V_m40C = $(FLAT_LIBS_fast_1p32V_m40C)
+ECO_LIBS_bislig_dtl_slow_1p08V_125C = $(FLAT_LIBS_slow_1p08V_125C) $(PARTITION_VIEWS)/dtl_corr_slow.lib
+ECO_LIBS_bislig_dtl_fast_1p32V_m40C = $(FLAT_LIBS_fast_1p32V_m40C) $(PARTITION_VIEWS)/dtl_corr_fast.lib
+eco_base = $(CURDIR)/$(BUILD)/$(1)
+eco_results = $(CURDIR)/$(ECO_TRIAL)/$(1)/orfs/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+eco_orfs = $(call orfs,$(1)) WORK_HOME=$(CURDIR)/$(ECO_TRIAL)/$(1)/orfs FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
+.PHONY: eco-trial eco-trial-lags
+
+eco-trial-lags:
+	@[ "$(LAGS)" = 120 ] || { echo "eco-trial: the trial is of the 120-lag build"; exit 1; }
+
+# Fill rules of each layer alone, to fill one layer again around new wires
+$(ECO_TRIAL)/fill-rules/rules.done: flow/fill.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+		[json.dump(dict(rules, layers={name: layer}), open(f"{sys.argv[2]}/{name}.json", "w"), indent=2) for name, layer in rules["layers"].items()]' \
+		$< $(@D)
+	@touch $@
+
+# Patched RTL of a level, in a copy of the sources
+$(ECO_TRIAL)/%/src/patched: $(ECO_CHANGES)/%.patch $(wildcard rtl/*.sv)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r rtl $(@D)/rtl
+	@patch -s -p1 -d $(@D) < $<
+	@echo "eco-trial: $* RTL patched with $<"
+	@touch $@
+
+# One router session of the ECO, run by the open flow in the trial's variant
+# Arguments: level, step
+define eco_step
+	@echo "eco-trial: $(1) $(2) (log in $(ECO_TRIAL)/$(1)/eco_$(2).log)"
+	@$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco_$(2).tcl RUN_LOG_NAME_STEM=eco_$(2) \
+		ECO_BASE=$(call results,$(1))/6_final.odb ECO_CHANGE=$(CURDIR)/$(ECO_CHANGES)/$(1).tcl ECO_OUT=$(CURDIR)/$(ECO_TRIAL)/$(1)/eco \
+		ECO_FILL_RULES_DIR=$(CURDIR)/$(ECO_TRIAL)/fill-rules > $(ECO_TRIAL)/$(1)/eco_$(2).log 2>&1 \
+		|| { tail -20 $(ECO_TRIAL)/$(1)/eco_$(2).log; exit 1; }
+	@grep "^eco: .*\(taken\|in all\|drawn\)" $(ECO_TRIAL)/$(1)/eco_$(2).log || true
+
+endef
+
+# ECO of a level: the change, the routing of its nets alone, the new wiring spliced into the
+# database with the fill drawn again where it needs room, then the flow's final report and GDS
+$(ECO_TRIAL)/%/final.def: $(CURDIR)/$(BUILD)/%/final.def $(ECO_CHANGES)/%.tcl $(ECO_SCRIPTS) $(ECO_TRIAL)/fill-rules/rules.done
+	@rm -rf $(ECO_TRIAL)/$*/orfs $(ECO_TRIAL)/$*/eco
+	@mkdir -p $(ECO_TRIAL)/$*/eco $(call eco_results,$*)
+	@cp $(call results,$*)/5_route.sdc $(call eco_results,$*)/5_route.sdc
+	$(foreach step,patch route splice,$(call eco_step,$*,$(step)))
+	@test -s $(call eco_results,$*)/6_1_fill.odb
+	@echo "eco-trial: $* final report and GDS (log in $(ECO_TRIAL)/$*/eco_final.log)"
+	@$(call eco_orfs,$*) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds > $(ECO_TRIAL)/$*/eco_final.log 2>&1 \
+		|| { tail -20 $(ECO_TRIAL)/$*/eco_final.log; exit 1; }
+	@cp $(call eco_results,$*)/6_final.gds $(ECO_TRIAL)/$*/final.gds
+	@python3 scripts/gds_dates.py $(ECO_TRIAL)/$*/final.gds
+	@cp $(call eco_results,$*)/6_final.def $@
+	@touch $(ECO_TRIAL)/$*/final.gds
+
+$(ECO_TRIAL)/%/final.gds: $(ECO_TRIAL)/%/final.def ;
+
+# Equivalence of the ECO netlist to the patched RTL, with the spares that it left unused taken out
+$(ECO_TRIAL)/%/equiv.pass: $(ECO_TRIAL)/%/final.def $(ECO_TRIAL)/%/src/patched
+	@rm -f $@
+	@CHECK_DB=$(call eco_results,$*)/6_final.odb CHECK_SDC=$(call sdc,$*) CHECK_LIBS="$(call setting,LIBS,$*)" \
+		CHECK_OUT=$(ECO_TRIAL)/$*/netlist $(PNR) $(PNR_FLAGS) $(FLOW_CHECK_TCL) > $(ECO_TRIAL)/$*/netlist.log 2>&1 \
+		|| { tail -20 $(ECO_TRIAL)/$*/netlist.log; exit 1; }
+	@grep "unused spare" $(ECO_TRIAL)/$*/netlist.log
+	@EQUIV="$(EQUIV)" SYNTH_REF="$(SYNTH_REF)" python3 $(EQUIV_RUN) --top $* --netlist $(ECO_TRIAL)/$*/netlist.equiv.v \
+		--out $(ECO_TRIAL)/$*/equiv --threads $(ECO_THREADS) --wall $(EQUIV_WALL_S) $(addprefix --lib ,$(call setting,LIBS,$*)) \
+		$(addprefix --blackbox ,$(call setting,BOXES,$*)) $(addprefix --clock ,$(call setting,CLOCKS,$*)) --hold scan_en=0 --drop scan_out \
+		$(addprefix $(ECO_TRIAL)/$*/src/,$(call sources,$*))
+	@touch $@
+
+# Base layers of the ECO GDS against this build's GDS, which must not differ
+$(ECO_TRIAL)/%/xor.pass: $(ECO_TRIAL)/%/final.gds $(CURDIR)/$(BUILD)/%/final.gds
+	@rm -f $@
+	@$(PYTHON_EXE) scripts/gds_base_xor.py --top $* --threads $(ECO_THREADS) --report $(ECO_TRIAL)/$*/xor.txt \
+		$(call eco_base,$*)/final.gds $(ECO_TRIAL)/$*/final.gds
+	@touch $@
+
+# Sign-off's decks, antennas and timing on the ECO layout, each of which must pass
+# The top's LVS needs a run of the partition's decks on the GDS that it takes in.
+eco_signoff = rm -rf $(ECO_TRIAL)/signoff/$(1); mkdir -p $(ECO_TRIAL)/signoff; \
+	echo "eco-trial: sign-off of $(2) with $(3) (log in $(ECO_TRIAL)/signoff/$(1).log)"; \
+	$(SIGNOFF) run $(2) --only $(3) -j $(ECO_THREADS) --out $(ECO_TRIAL)/signoff/$(1) > $(ECO_TRIAL)/signoff/$(1).log 2>&1; \
+	tail -1 $(ECO_TRIAL)/signoff/$(1).log; \
+	python3 -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+		failed = [name + " " + checks.get(name, {}).get("status", "not run") for name in sys.argv[2:] \
+			if checks.get(name, {}).get("status") not in ("pass", "n/a")]; \
+		print("eco-trial: " + ("FAILED: " + ", ".join(failed) if failed else "passed: " + " ".join(sys.argv[2:]))); \
+		sys.exit(bool(failed))' $(ECO_TRIAL)/signoff/$(1)/report.json $(4)
+
+$(ECO_TRIAL)/signoff/dtl_corr-base/report.json: $(call eco_base,dtl_corr)/final.gds
+	@$(call eco_signoff,dtl_corr-base,signoff/dtl_corr.toml,drc$(comma)lvs,drc lvs)
+
+$(ECO_TRIAL)/%/signoff.pass: $(ECO_TRIAL)/%/final.gds $(ECO_CHANGES)/%.toml
+	@rm -f $@
+	@$(call eco_signoff,$*,$(ECO_CHANGES)/$*.toml,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_JUDGED))
+	@touch $@
+
+$(ECO_TRIAL)/bislig_dtl/signoff.pass: $(ECO_TRIAL)/signoff/dtl_corr-base/report.json
+
+# Slack of the paths through the changed nets, from sign-off's netlist and parasitics of the ECO
+$(ECO_TRIAL)/%/paths.txt: $(ECO_TRIAL)/%/signoff.pass flow/eco/eco_paths.tcl
+	@rm -f $@
+	@$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+		ECO_MODE=$(mode) ECO_CORNER=$(corner) ECO_TOP=$* ECO_LIBS="$(ECO_LIBS_$*_$(corner))" ECO_SIGNOFF=$(ECO_TRIAL)/signoff/$* \
+		ECO_SDC=$(CURDIR)/$(call sdc,$*) ECO_NETS=$(ECO_TRIAL)/$*/eco/changed_nets.txt ECO_REPORT=$(ECO_TRIAL)/$*/paths_$(mode)_$(corner) \
+		$(PNR) $(PNR_FLAGS) flow/eco/eco_paths.tcl > $(ECO_TRIAL)/$*/paths_$(mode)_$(corner).log 2>&1 \
+		|| { tail -20 $(ECO_TRIAL)/$*/paths_$(mode)_$(corner).log; exit 1; };))
+	@cat $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_TRIAL)/$*/paths_$(mode)_$(corner).tsv)) > $@
+	@grep -h "^eco-paths: .* through" $(ECO_TRIAL)/$*/paths_*.log
+
+eco-trial: PNR_THREADS = $(ECO_THREADS)
+eco-trial: eco-trial-lags $(foreach level,$(ECO_TRIAL_LEVELS),$(addprefix $(ECO_TRIAL)/$(level)/,equiv.pass xor.pass signoff.pass paths.txt))
+	@echo "eco-trial: PASS, equivalence, base-layer XOR and sign-off's decks, antennas and timing at both levels"
+
 # Pictures of the placed and routed levels that exist
 pictures:
 	python3 scripts/layout_pictures.py $(LEVELS)
@@ -1241,7 +1369,7 @@ signoff:
 
 # Folders of a build, from its lag count
 build_folders = $(foreach name,dtl_corr bislig_dtl signoff/dtl_corr signoff/bislig_dtl flat fill-timing handoff trial-wrapper mutants current-density power \
-	antenna-strict $(if $(filter 120,$(1)),release-1.0 release-1.3),$(name)$(if $(filter 120,$(1)),,_l$(1)))
+	antenna-strict $(if $(filter 120,$(1)),release-1.0 release-1.3 eco-trial),$(name)$(if $(filter 120,$(1)),,_l$(1)))
 
 $(addprefix signoff-l,$(SIGNOFF_BUILDS)): signoff-l%:
 	@echo "signoff: build of $* lags (log in $(BUILD)/signoff-l$*.log)"
@@ -1260,7 +1388,7 @@ signoff-build:
 		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3) \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3 eco-trial) \
 		trial-wrapper antenna-strict-$(TOP) mutant-settled induct-top-110 caught-stale-107 antenna-strict-$(PART) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 

@@ -984,6 +984,78 @@ partition's islands stand at the same place in every copy.
 
 .. include:: spare_islands.rst
 
+Metal-only ECO
+--------------
+
+A change of function on a released layout is made on these spares by the ECO
+stage. It starts from a level's routed and filled database and changes only
+the metal and via layers, so the base masks of the release stay as they are.
+You describe the change in a Tcl file of connections, written by hand from the
+routed netlist (``build/LEVEL/final.def``), because gate and net names of the
+layout differ from those of the RTL. Two commands are available in it:
+
+=================================  =========================================================
+command                            effect
+=================================  =========================================================
+``eco_connect INST PIN NET``       moves the pin to the net, which is created if it is new
+``eco_rename SPARE NAME``          gives a taken spare flop the name of the register that it
+                                   stands for, so that equivalence pairs it with the RTL
+=================================  =========================================================
+
+The stage runs in four steps, each in a router session of its own:
+
+#. The change is applied to ``6_final.odb``. A spare that gets a pin moved
+   loses its don't-touch and its pin is taken off its tie net. The step stops
+   if a cell was added or removed, if a changed net has no driver or more than
+   one, or if a gate's output is left without a load. The wires of every
+   changed net are taken out.
+#. The changed nets are routed alone, in a scratch session that reads the
+   patched DEF. Every other net is held as special wiring and the fill is set
+   aside, so that the router moves no neighbour and no clock trunk. Antenna
+   repair uses layer jumps only. A diode or any other new cell stops the
+   step.
+#. The new wiring is laid into the patched database. A fill shape that lies
+   within its layer's fill spacing of a new wire is taken out, and that layer
+   alone is filled again over the area of the shape. The base layers and all
+   other fill are kept, and new fill over a partition is dropped. The step
+   checks the antenna rules on the changed nets again.
+#. The flow writes its final report and the GDS as the flow variant ``eco``.
+
+The layout is then held to four checks, and every one must pass:
+
+* Equivalence of the ECO netlist to the patched RTL, with the unused spares
+  left out of the netlist.
+* An XOR of every base layer against the release's GDS, which must find no
+  difference. The metal and via masks that differ are listed.
+* Sign-off's DRC with the density rules, LVS, the antenna rules and timing in
+  both modes.
+* The worst setup and hold slack through each changed net, in ``func`` and
+  ``shift`` at the slow and fast corners.
+
+``make eco-trial`` runs the stage and its checks on both levels of the
+120-lag build, with a change at each level that the RTL does not take. It
+needs the layouts and the partition's views of ``make final views``, and it
+never starts a layout stage of ``build/``. The files of the trial are in
+``flow/eco/trial``:
+
+======================  ===============================================================
+file                    content
+======================  ===============================================================
+``LEVEL.patch``         the RTL change, applied to a copy of ``rtl/`` in the trial's folder
+``LEVEL.tcl``           the same change as connections of spare cells
+``LEVEL.toml``          sign-off of the ECO layout
+======================  ===============================================================
+
+The partition's change qualifies ``rd_valid``, which is set only when the
+captured bank differs from the sweep's. The top's change adds a sticky bit 18
+to ``STATUS``, set by a hold and cleared by a read of ``STATUS``. The trial
+writes everything into ``build/eco-trial``. The ECO layout of each level is
+``LEVEL/final.gds``, sign-off's runs are in ``signoff/``, and the slack through
+the changed nets is in ``LEVEL/paths.txt``. The top takes the partition's
+release GDS, so its sign-off needs a DRC and LVS run of the partition on that
+GDS, which the trial runs first (``signoff/dtl_corr-base``). The figures of
+the trial are in the record *Metal-only ECO trial*.
+
 Software bring-up
 -----------------
 

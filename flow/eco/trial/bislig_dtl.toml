@@ -1,0 +1,88 @@
+# bislig_dtl sign-off of the ECO trial
+
+include = "signoff/bislig_dtl.limits.toml"
+design = "designs/bislig_dtl.json"
+
+[files]
+synth = "build/bislig_dtl/synth.v"
+def = "build/eco-trial/bislig_dtl/final.def"
+gds = "build/eco-trial/bislig_dtl/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bislig_dtl.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bislig_dtl.sdc"]
+
+# Delay memory and accumulator banks
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+# Coefficient memory
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+
+# Correlator partition
+[[macro]]
+name = "dtl_corr"
+lef = "build/dtl_corr/views/dtl_corr.lef"
+gds = "build/dtl_corr/final.gds"
+lib = { slow = "build/dtl_corr/views/dtl_corr_slow.lib", typical = "build/dtl_corr/views/dtl_corr_typ.lib", fast = "build/dtl_corr/views/dtl_corr_fast.lib" }
+# The partition's own decks on this GDS, run by the trial, clear it for the top's LVS
+report = "build/eco-trial/signoff/dtl_corr-base/report.json"
+
+# APB crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge"]
+reason = "the request and the acknowledge of the APB handshake each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address", "u_apb.write_data", "u_apb.write", "u_regs.read_data"]
+reason = "address, write data, direction and read data stay in registers for the whole handshake and are taken only once the synchronized request or acknowledge shows"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted at once and released through two-flop synchronizers of their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode takes both resets from the ports around the synchronizers, and the tester holds them released while the chains shift"
+
+# Unread APB inputs
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "every register is a 32-bit word, so the byte offset is not decoded, and the block grants every protection level"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave takes a transfer on psel and answers no earlier than the access phase, so that a transfer whose setup phase fell in the slave's reset is still served"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Design rule decks
+# The top is over 10,000 cells, so its runs take the kit's main rules alone, as a release does.
+# The extra rules run on one core and took most of the partition's 48-minute run; on the four
+# partitions and the strip they would not end within a working session. The partition's own
+# runs keep them.
+[decks]
+extra_rules = false
+density = true
