@@ -190,11 +190,14 @@ a second time after the clock tree with ``test_mode`` high
 (``REPAIR_TEST_MODE`` in ``flow/bislig_dtl/cts.mk``) and then repairs hold
 again with it low. In that pass the bypass into the reset pins of the four
 copies (``BYPASS_PARTITION_PINS``) is bounded to the period less the
-partitions' clock insertion at the slow corner (``BYPASS_PARTITION_INSERTION``,
-1.60 ns in S16 and S21), which gives 7.52 - 1.60 = 5.92 ns. The partition's
+partitions' clock insertion at the slow corner (``BYPASS_PARTITION_INSERTION``).
+It was 1.60 ns in S16 and S21, which gives 7.52 - 1.60 = 5.92 ns. The spare
+islands of release 1.4 took the released partition's insertion to about
+1.67 ns, and the setting is now 1.90 ns, which keeps the 0.23 ns that release
+1.3's partition had left below 1.60 ns. The partition's
 timing view counts its clock insertion out of the setup arc of its ``rst_n``
 pin, while the reset's bound ignores clock latency. Through the views alone the
-top's part of the bypass could therefore run 1.60 ns too long, which only flat
+top's part of the bypass could therefore run too long by that insertion, which only flat
 timing shows. The bound is removed again before hold repair. If the
 partition's clock tree changes, the setting must follow its insertion.
 
@@ -901,6 +904,15 @@ sets. The next is a loop filter product, from
 Before the fill, S11 read +0.422 ns, from ``u_readout.words[128]`` to
 ``u_discriminator.late_magnitude[31]``. The integration notes give the slack
 of every stage of the strip in S22.
+
+Global placement ends by putting each register that takes an SRAM output
+under its pin (``flow/scripts/capture_at_pins.tcl``). Left to itself, the
+placer pulls these registers toward the bank multiplexer, and with the spare
+islands of release 1.4 it left one 0.7 mm from its pin, at +0.139 ns. The top's
+repairs work every path below 0.3 ns (``SETUP_SLACK_MARGIN``), and after
+routing both tops size cells against the hand-off's corner extraction rules up
+to +0.30 ns (``flow/scripts/eco_setup.tcl``), because those rules read the long
+wires of the strip up to 0.4 ns slower than sign-off's extraction.
 
 Two top paths cross the strip in one cycle. The delay register reaches the
 read address pins of both delay SRAMs through a 9-bit subtraction, with
