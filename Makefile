@@ -922,6 +922,8 @@ endef
 
 # ECO of a level: the change, the routing of its nets alone, the new wiring spliced into the
 # database with the fill drawn again where it needs room, then the flow's final report and GDS
+# The final steps run one after the other, because under make -j the GDS merge started before
+# the final DEF was written.
 $(ECO_TRIAL)/%/final.def: $(CURDIR)/$(BUILD)/%/final.def $(ECO_CHANGES)/%.tcl $(ECO_SCRIPTS) $(ECO_TRIAL)/fill-rules/rules.done
 	@rm -rf $(ECO_TRIAL)/$*/orfs $(ECO_TRIAL)/$*/eco
 	@mkdir -p $(ECO_TRIAL)/$*/eco $(call eco_results,$*)
@@ -929,7 +931,7 @@ $(ECO_TRIAL)/%/final.def: $(CURDIR)/$(BUILD)/%/final.def $(ECO_CHANGES)/%.tcl $(
 	$(foreach step,patch route splice,$(call eco_step,$*,$(step)))
 	@test -s $(call eco_results,$*)/6_1_fill.odb
 	@echo "eco-trial: $* final report and GDS (log in $(ECO_TRIAL)/$*/eco_final.log)"
-	@$(call eco_orfs,$*) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds > $(ECO_TRIAL)/$*/eco_final.log 2>&1 \
+	@$(call eco_orfs,$*) -j1 do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds > $(ECO_TRIAL)/$*/eco_final.log 2>&1 \
 		|| { tail -20 $(ECO_TRIAL)/$*/eco_final.log; exit 1; }
 	@cp $(call eco_results,$*)/6_final.gds $(ECO_TRIAL)/$*/final.gds
 	@python3 scripts/gds_dates.py $(ECO_TRIAL)/$*/final.gds
