@@ -811,10 +811,10 @@ The copies ``u_pol0`` and ``u_pol1`` stand side by side in R0:
 =================  ====================================================
 item               value
 =================  ====================================================
-die                8,087.46 x 1,755.48 um
+die                8,125.98 x 1,759.26 um
 ``u_pol0`` origin  (79.80, 80.16) um
-``u_pol1`` origin  (4,083.66, 80.16) um
-channel            79.86 um between the copies
+``u_pol1`` origin  (4,102.98, 80.16) um
+channel            79.98 um between the copies
 ports              468, one for each signal pin of each copy
 supply             TopMetal1 and TopMetal2 ring, TopMetal1 pair in the
                    channel, TopMetal2 straps over the block's straps
@@ -835,6 +835,11 @@ and the router's grid generator draws no strap into such a hole. The wrapper
 script therefore draws each strap pin again as a wire that runs 5 um past both
 edges of the block, and it fails unless every shape of ``VDD`` and ``VSS`` is
 connected.
+
+In the release run of release 1.4 the trial passed at both builds on that
+release's views. The DRC of the whole die took 41 minutes at 120 lags and 46
+at 128 on four threads, and it listed AFil.g and the coefficient SRAM's off-grid pins,
+which are described below, without counting them.
 
 Checks
 ~~~~~~

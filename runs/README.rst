@@ -57,6 +57,17 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
      \_l128
 26   bislig_dtl  387ea09   GDS         0 (+0.43)  0    +0.09      1         0    5,480,823  Release 1.3 runs
      \_l128
+27   dtl_corr    86f97d6   GDS         0 (+0.73)  0    +0.08      2         0    574,049    Spare cells
+28   bislig_dtl  86f97d6   GDS         0 (+0.21)  0    +0.08      2         0    5,276,603  Spare cells
+29   dtl_corr    86f97d6   GDS         0 (+0.90)  0    +0.07      10        0    613,933    Spare cells
+     \_l128
+30   bislig_dtl  86f97d6   GDS         0 (+0.59)  0    +0.10      2         0    5,551,926  Spare cells
+     \_l128
+31   dtl_corr    7e48aed   GDS         0 (+0.90)  0    +0.14      10        0    613,933    Spare cells
+     \_l128
+32   bislig_dtl  e5dd482   GDS         0 (+0.81)  0    +0.09      1         0    5,275,621  Spare cells
+33   bislig_dtl  e5dd482   GDS         0 (+0.79)  0    +0.10      2         0    5,563,964  Spare cells
+     \_l128
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -80,6 +91,12 @@ Runs 22 to 25 are the layouts of the counter gates and of the delay memory's sin
 in the working checkout from the sources of commit 7c4fe8b; run 26 is run 25 with the reset
 bypass's buffer chain thinned by the derivative top's ECO stage before its setup ECO (commit
 387ea09). The release run of release 1.3 rebuilt runs 22, 23, 24 and 26 byte for byte.
+Runs 27 to 30 are the first layouts with spare islands, built in the working checkout from the
+sources of commit 86f97d6. Run 31 is the derivative partition with its hold margin raised, and
+runs 32 and 33 are the tops with their capture registers at the SRAM pins, a setup margin in
+their repairs, the sizing ECO against the corner rules and the wider reset bypass bound, each
+on the partition of runs 27 and 31 (record *Spare cells*). The release run of release 1.4
+rebuilt runs 27, 31, 32 and 33 byte for byte.
 
 Sign-off runs
 -------------
@@ -177,6 +194,37 @@ S67  dtl_corr    run 24  whole, ``--release``       +0.966788   +0.050596  PASS
      \_l128
 S68  bislig_dtl  run 26  whole, ``--release``       +0.579083   +0.084317  PASS
      \_l128
+S69  dtl_corr    run 27  drc, lvs                   \-          \-         partial, all items pass
+S70  bislig_dtl  ECO of  drc, lvs, antenna, timing  +0.138763   +0.080901  partial, all items pass
+                 run 28
+S71  dtl_corr    ECO of  drc, lvs, antenna, timing  +0.851711   +0.054715  partial, all items pass
+                 run 27
+S72  dtl_corr    run 27  whole                      +0.85299    +0.056036  PASS
+S73  bislig_dtl  run 28  whole                      +0.138763   +0.080901  FAIL: levels, LVS and record, no
+                                                                           passing run of the partition
+S74  dtl_corr    run 29  whole                      +1.019311   +0.031486  FAIL, only ``record`` (new power
+     \_l128                                                                and area)
+S75  dtl_corr    run 31  whole                      +0.968249   +0.106649  FAIL, only ``record`` (new power
+     \_l128                                                                and area)
+S76  bislig_dtl  run 32  whole                      +0.7033     +0.092848  FAIL, only ``record`` (new power,
+                                                                           area and slack)
+S77  dtl_corr    run 27  whole, ``make signoff``    +0.85299    +0.056036  PASS
+S78  bislig_dtl  run 32  whole, ``make signoff``    +0.7033     +0.092848  PASS
+S79  dtl_corr    run 31  whole, ``make signoff``    +0.968249   +0.106649  PASS
+     \_l128
+S80  bislig_dtl  run 33  whole, ``make signoff``    +0.753372   +0.088989  PASS
+     \_l128
+S81  dtl_corr    run 27  drc, lvs                   \-          \-         partial, all items pass
+S82  bislig_dtl  ECO of  drc, lvs, antenna, timing  +0.7033     +0.092848  partial, all items pass
+                 run 32
+S83  dtl_corr    ECO of  drc, lvs, antenna, timing  +0.851711   +0.054715  partial, all items pass
+                 run 27
+S84  dtl_corr    run 27  whole, ``--release``       +0.85299    +0.056036  PASS
+S85  bislig_dtl  run 32  whole, ``--release``       +0.7033     +0.092848  PASS
+S86  dtl_corr    run 31  whole, ``--release``       +0.968249   +0.106649  PASS
+     \_l128
+S87  bislig_dtl  run 33  whole, ``--release``       +0.753372   +0.088989  PASS
+     \_l128
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -241,6 +289,17 @@ come from the second release run, a ``make signoff`` with ``--record`` in a fres
 clone of 06c7761, in which every check of the project passed at both builds, and S65 to S68
 from ``--release`` in that clone. The record *Release 1.3 runs* gives the figures.
 
+S69 to S71 belong to the first run of the metal-only ECO trial (``make eco-trial``), on layout
+runs 27 and 28 in the working checkout. S69 judged the partition's base GDS, which the top's ECO
+takes in, and S70 and S71 the ECO layouts of both levels. S72 to S76 judged the layouts with
+spare islands in the working checkout without ``--record``, each beside other runs on four to
+six cores. S73 ran before any run of the partition was in the build folder, and S74 read the
+derivative partition's hold at +0.031 ns, which led to run 31 (record *Spare cells*).
+S77 to S80 come from the release run of release 1.4, a ``make signoff`` with ``--record`` in a
+fresh clone of 1fdd8f9, and S84 to S87 from ``--release`` in that clone. S81 to S83 belong to
+``make -j 3 eco-trial`` at f8cf982 in the same clone, after the ECO trial had stopped inside the
+``make signoff``. The record *Release 1.4 runs* gives the figures.
+
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own
 ``--out``. The record *Release 1.1* gives the figures.
@@ -250,8 +309,8 @@ folder: A at commit 6a14833 and B at e606b21. Each rebuilt the layouts of runs 5
 byte and passed at both levels and in all of the project's own checks. They are in the record
 *Sign-off from a clean checkout*.
 
-The stricter antenna check of both GDS files of record is in the record *Stricter antenna
-check*, the extra DRC rules at the top in the record *Extra DRC rules at the top*, a check of
+The stricter antenna check, which ``make signoff`` runs at all four levels, is in the record
+*Stricter antenna check*, the extra DRC rules at the top in the record *Extra DRC rules at the top*, a check of
 the partition's density in the record *Density rules of the partition*, and
 flat timing across both levels in the record *Flat timing*. The views for chip integration that
 ``make handoff`` writes from the layouts of record are in the record *Hand-off views*, and the
