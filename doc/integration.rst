@@ -958,9 +958,16 @@ the block. The flat block meets it with +0.5235 ns at the slow corner.
 The standalone files give each port budget relative to the clock's edge at the
 port. The arrival at the reference register of the project's constraints is
 added to each budget, the late arrival at the slow corner on ``-max`` rows and
-the early arrival at the fast corner on ``-min`` rows, so the budgets are
-exact for setup at the slow corner and hold at the fast one. The readback
-check compares these two figures. At the other two corners the budgets of
+the early arrival at the fast corner on ``-min`` rows. This is exact for the
+inputs, where the reference register's clock launches. At an output it
+captures, and the timer then takes the early arrival at the slow corner for
+setup and the late one at the fast corner for hold, so the output budgets of
+the standalone files are too generous by the clock's spread between the two,
+less the reconvergence credit: 0.26 ns for setup at ``scan_out[12]`` of the
+120-lag top in release 1.4. Until the files are corrected, tighten each output
+budget by that spread, or time the block with the project's constraints. The
+readback check compares the worst setup at the slow corner and hold at the
+fast one, and the 120-lag functional file of release 1.4 failed it. At the other two corners the budgets of
 inputs are pessimistic by the spread of the clock's insertion between the
 corners. At the slow corner the flat block then reads -1.2641 ns of hold slack
 at ``w_ref_valid`` and the wrapper -1.2400 ns, in both modes. Time hold at the
@@ -1120,6 +1127,12 @@ The items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here. The SRAM part of the drop rests on the
        kit's scalar power values.
+   * - output budgets of the standalone constraints
+     - each output's budget is moved by the late clock arrival at its
+       reference register where the timer captures with the early one, so it
+       is too generous by that spread less the reconvergence credit (0.26 ns
+       at ``scan_out[12]`` of the 120-lag top). The 120-lag functional file
+       failed its readback in release 1.4 (*Trial integration*)
    * - timing views in scan shift
      - the views describe the functional mode and do not model the reset
        bypass, so time ``rst_n`` and ``presetn`` in shift with the bound of

@@ -88,12 +88,18 @@ on ``scan_out[12]`` from ``u_corr3/scan_out[0]`` through the kept port buffer
    handoff: read back: mode func setup 0.4244 hold 0.0696
    handoff: FAIL: build/handoff/bislig_dtl_func.sdc does not time the top as the project's constraints do
 
-The standalone file therefore gives at least one output budget more slack than the project's
-constraints, by at least 0.076 ns, where the budget has been moved off its reference pin onto
-the clock's arrival there. In release 1.3 the worst path with both files lay inside the top, so
-the check did not see the ports. The file was moved aside, as the target does with a file that
-fails, so the 120-lag hand-off of this run has no ``MANIFEST``. The cause was not traced
-further and is listed as open. At 128 lags the readback passed.
+Timed to ``scan_out[12]`` alone, the two files differ by 0.2645 ns (+0.3487 against
++0.6131 ns). The project's constraint references the budget to the clock at
+``g_link[0].u_link.rd_en``, and for a setup check the timer takes that register's early
+arrival at the slow corner (3.0907 ns) with 0.0609 ns of reconvergence credit. The standalone
+file moves every ``-max`` budget by the late arrival there (3.4161 ns), which is exact for an
+input, where the reference clock launches, but too generous for an output, where it captures.
+The same conversion was in the hand-offs of releases 1.1 to 1.3, whose readbacks passed only
+because their worst paths lay inside the top. A fix would move output budgets by the early
+arrival at the slow corner and the late one at the fast corner, which leaves them pessimistic
+by the reconvergence credit, and would need a readback that accepts that; it was not made or
+run in this release. The file was moved aside, as the target does with a file that fails, so
+the 120-lag hand-off of this run has no ``MANIFEST``. At 128 lags the readback passed.
 
 Flat timing across both levels, worst slack of every path in ns, setup / hold:
 
