@@ -743,8 +743,10 @@ TopMetal2  37.55%              49.67%                25 to 70%
 The partition's sign-off also runs the kit's extra rules, which pass in S16
 and S21. The top's sign-off leaves them out, and runs of them by hand on the filled
 tops of runs 15 and 16 found no marker (record *Extra DRC rules at the top*).
-A stricter copy of the kit's antenna deck found no marker in either GDS of
-the release (record *Stricter antenna check*).
+A stricter copy of the kit's antenna deck, which counts a diode only where it
+is joined at or below the layer being judged, runs in ``make signoff`` at all
+four levels (``make antenna-strict``). It found no marker on any of release
+1.4's layouts (record *Stricter antenna check*).
 
 Spare cells
 -----------

@@ -143,3 +143,22 @@ From the partition's run at 120 lags::
 
 The tops were not run here. The next release run of ``make signoff`` is their first run in
 make, and the earlier runs by hand took 17 to 30 minutes for a top.
+
+Release 1.4
+~~~~~~~~~~~
+
+The release run of release 1.4 at 1fdd8f9 (record *Release 1.4 runs*) ran the check on all four
+layouts, on one thread each beside its other checks. Each report database held its 31
+categories and no item:
+
+====================  ============  ========  =======
+level                 GDS           markers   minutes
+====================  ============  ========  =======
+``dtl_corr``          9ea2daff3e83  0         6.5
+``bislig_dtl``        8ea09109c70a  0         18.4
+``dtl_corr_l128``     147944813734  0         7.5
+``bislig_dtl_l128``   2a0188b52535  0         17.9
+====================  ============  ========  =======
+
+The derivative partition's GDS of the runs above (c7a10fbd17b5) was laid out again with its
+raised hold margin before the release run, so its figure there is of an earlier layout.
