@@ -621,8 +621,10 @@ $(HANDOFF)/bislig_dtl_%.sdc: $(call handoff_db,bislig_dtl) $(addprefix $(HANDOFF
 		$(call handoff_sdc_env,$*) HANDOFF_STEP=write HANDOFF_PROJECT_SDC=constraints/bislig_dtl.sdc \
 		HANDOFF_SDC=$@ HANDOFF_SLACK=$(HANDOFF_WORK)/sdc_$*.written)
 
-# Read each mode's constraints back on the routed top, which must give the same worst slack
-# A file that fails is moved aside, so that the next call writes it again.
+# Read each mode's constraints back on the routed top
+# The worst setup slack at the slow corner and hold at the fast one must equal the project's, or
+# be stricter by no more than the reconvergence credit that the file leaves out, as the file
+# states it. A file that fails is moved aside, so that the next call writes it again.
 $(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF)/bislig_dtl_%.sdc scripts/handoff.py
 	@rm -f $@
 	$(call handoff_session,constraints of mode $* read back,sdc_$*_readback,flow/scripts/handoff_sdc.tcl,\
@@ -630,6 +632,13 @@ $(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF)/bislig_dtl_%.sdc scripts/handoff.py
 	@python3 scripts/handoff.py slack $< $(HANDOFF_WORK)/sdc_$*.written $(HANDOFF_WORK)/sdc_$*.readback \
 		|| { mv -f $< $(HANDOFF_WORK)/bislig_dtl_$*.rejected.sdc; exit 1; }
 	@touch $@
+
+# The readback comparison on written slack records, where a standalone file more generous than
+# the project's constraints, or stricter than its credit bound, must fail
+.PHONY: readback-test
+
+readback-test:
+	@bash tests/readback/run.sh $(BUILD)/readback-test
 
 # Scan chains of the top as DEF, with a table of their ports, clocks and lengths
 # The stitch records give the order, and every link is confirmed in the routed netlists.
@@ -1267,7 +1276,7 @@ signoff-ci:
 # Both builds, one after the other
 ci-build: budgets fourstate signoff-ci ci-flow early
 
-ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test
+ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1387,7 +1396,7 @@ signoff-build:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-islands-fixture check-contexts equiv-routed scan-sim-$(PART) \
-		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test || failed=1; \
+		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test readback-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3 eco-trial) \

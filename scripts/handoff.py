@@ -198,12 +198,44 @@ def compare_arcs(args):
     say(f"{args.level} at {args.corner}: no arc more than {args.limit_ps:g} ps optimistic")
 
 
+SLACK_LINE = re.compile(r"^mode (\S+) setup (-?\d+\.\d+) hold (-?\d+\.\d+)$")
+CREDIT_LINE = re.compile(r"^# reconvergence credit left out: setup (\d+\.\d+) hold (\d+\.\d+)$")
+ROUNDING = 0.0001  # the slacks are compared as written, to four places
+
+
+def read_slack(path):
+    text = path.read_text().strip()
+    match = SLACK_LINE.match(text)
+    if not match:
+        fail(f"{path} is not a slack record: {text!r}")
+    return match.group(1), {"setup": float(match.group(2)), "hold": float(match.group(3))}
+
+
 def compare_slack(args):
-    written = args.written.read_text().split()
-    readback = args.readback.read_text().split()
-    say(f"written:   {' '.join(written)}")
-    say(f"read back: {' '.join(readback)}")
-    if written != readback:
+    """The standalone file must time the top as the project's constraints do, or more strictly by no
+    more than the reconvergence credit that it leaves out, and never more generously."""
+    mode, written = read_slack(args.written)
+    mode_back, readback = read_slack(args.readback)
+    if mode != mode_back:
+        fail(f"{args.written} holds mode {mode} and {args.readback} mode {mode_back}")
+    credits = [CREDIT_LINE.match(line) for line in args.sdc.read_text().splitlines()]
+    credits = [match for match in credits if match]
+    if len(credits) != 1:
+        fail(f"{args.sdc} gives its reconvergence credit {len(credits)} times, not once")
+    credit = {"setup": float(credits[0].group(1)), "hold": float(credits[0].group(2))}
+    failed = False
+    for check in ("setup", "hold"):
+        pessimism = written[check] - readback[check]
+        verdict = "equal" if abs(pessimism) < ROUNDING / 2 else f"{pessimism * 1000:+.1f} ps pessimistic"
+        say(f"mode {mode} {check}: project {written[check]:+.4f} ns, standalone {readback[check]:+.4f} ns, "
+            f"{verdict}, credit left out at most {credit[check]:.4f} ns")
+        if pessimism < -ROUNDING:
+            say(f"mode {mode} {check}: the standalone file is {-pessimism * 1000:.1f} ps more generous")
+            failed = True
+        elif pessimism > credit[check] + ROUNDING:
+            say(f"mode {mode} {check}: the standalone file is stricter than its credit bound")
+            failed = True
+    if failed:
         fail(f"{args.sdc} does not time the top as the project's constraints do")
 
 

@@ -75,21 +75,37 @@ if { $step == "write" } {
   # Take the reference pins out of the port budgets
   # The budgets are written with -reference_pin at one of the top's registers, which does not
   # exist when the block is read as its Liberty view. Each such budget is shifted by the clock's
-  # arrival at that pin instead, the late arrival at the slow corner on -max rows and the early
-  # arrival at the fast corner on -min rows, so it holds exactly for setup at the slow corner and
-  # hold at the fast one. Inputs gain the arrival and outputs lose it.
+  # arrival at that pin instead, as the timer takes it there: setup is judged at the slow corner
+  # and hold at the fast one, an input's reference pin launches (the late arrival on -max rows,
+  # the early one on -min rows) and an output's captures (the early arrival on -max rows, the late
+  # one on -min rows). Inputs gain the arrival and outputs lose it. The reconvergence credit that
+  # the timer gives between a reference pin and the block's own register is lost, so the file is
+  # pessimistic by at most the clock's late-to-early spread at the reference pin, and that bound
+  # is written into the file for its readback.
   set pattern {^(set_(input|output)_delay) (-?[0-9.]+) (.*-(min|max) .*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
   set source [open $written r]
   set target [open $::env(HANDOFF_SDC) w]
   set moved 0
   set case_line ""
+  array set credit {setup 0.0 hold 0.0}
   while { [gets $source line] >= 0 } {
     if { [regexp $pattern $line -> command direction value middle side pin rest] } {
-      set key "$pin $side"
+      # The side of the clock's arrival that the timer takes at the reference pin
+      set scene [expr {$side == "max" ? "slow" : "fast"}]
+      if { $direction == "input" } {
+        set taken $side
+      } else {
+        set taken [expr {$side == "max" ? "min" : "max"}]
+      }
+      set key "$pin $scene $taken"
       if { ![info exists arrival($key)] } {
-        set scene [expr {$side == "max" ? "slow" : "fast"}]
-        set arrival($key) [reference_arrival $pin $scene $side]
-        say [format "clock arrives at %s at %.4f ns (%s, %s)" $pin $arrival($key) $scene $side]
+        set arrival($key) [reference_arrival $pin $scene $taken]
+        set spread [expr {abs([reference_arrival $pin $scene max] - [reference_arrival $pin $scene min])}]
+        say [format "clock arrives at %s at %.4f ns (%s, %s), spread %.4f ns" $pin $arrival($key) $scene $taken $spread]
+        set check [expr {$side == "max" ? "setup" : "hold"}]
+        if { $spread > $credit($check) } {
+          set credit($check) $spread
+        }
       }
       if { $direction == "input" } {
         set value [expr {$value + $arrival($key)}]
@@ -113,6 +129,11 @@ if { $step == "write" } {
   }
   close $source
   say "moved $moved port budgets off their reference pins"
+
+  # Give the bound of the lost reconvergence credit
+  puts $target [format "# reconvergence credit left out: setup %.6f hold %.6f" $credit(setup) $credit(hold)]
+  say [format "reconvergence credit left out: at most %.4f ns of setup (slow), %.4f ns of hold (fast)" \
+    $credit(setup) $credit(hold)]
 
   # Carry test mode's case analysis
   # The timing views have no arcs from test_mode, so the integrator's timing sees the mode only
