@@ -652,10 +652,16 @@ has been checked with the partitions' views alone.
 file carries its case analysis, 0 in ``func`` and 1 in ``shift``, and your
 chip constraints must hold it the same way.
 
-A fresh session then reads the written file alone on the routed top, and the
-target fails unless it gives the same worst setup and hold slack as the
-project's constraints, to 0.1 ps. A failing file is moved to
-``build/handoff/work`` so that the next call writes it again. On the release
+A fresh session then reads the written file alone on the routed top, and
+compares its worst setup slack at the slow corner and hold at the fast one
+with the project's constraints. The target fails if the file is more generous
+than the project's constraints by more than 0.1 ps, the rounding of the
+compared figures, or stricter by more than the reconvergence credit that the
+file leaves out, whose bound the file states in a comment (*Trial
+integration*, below). A
+failing file is moved to ``build/handoff/work`` so that the next call writes
+it again; ``make readback-test`` shows the comparison failing on eight written
+records. On the release
 layouts both modes read back equal:
 
 =========  ==========================  =========================
@@ -956,18 +962,21 @@ the bound of ``bislig_dtl_shift.sdc`` instead (``set_max_delay 7.52
 the block. The flat block meets it with +0.5235 ns at the slow corner.
 
 The standalone files give each port budget relative to the clock's edge at the
-port. The arrival at the reference register of the project's constraints is
-added to each budget, the late arrival at the slow corner on ``-max`` rows and
-the early arrival at the fast corner on ``-min`` rows. This is exact for the
-inputs, where the reference register's clock launches. At an output it
-captures, and the timer then takes the early arrival at the slow corner for
-setup and the late one at the fast corner for hold, so the output budgets of
-the standalone files are too generous by the clock's spread between the two,
-less the reconvergence credit: 0.26 ns for setup at ``scan_out[12]`` of the
-120-lag top in release 1.4. Until the files are corrected, tighten each output
-budget by that spread, or time the block with the project's constraints. The
-readback check compares the worst setup at the slow corner and hold at the
-fast one, and the 120-lag functional file of release 1.4 failed it. At the other two corners the budgets of
+port. Each budget is moved by the clock's arrival at the reference register of
+the project's constraints as the timer takes it there: setup at the slow
+corner and hold at the fast one, the launching arrival at an input (late on
+``-max`` rows, early on ``-min`` rows) and the capturing arrival at an output
+(early on ``-max`` rows, late on ``-min`` rows). Inputs gain the arrival and
+outputs lose it. The timer's reconvergence credit between the reference
+register and the block's own register is then lost, so the files are stricter
+than the project's constraints by at most the clock's late-to-early spread at
+the reference register, which each file states in its comment line
+``# reconvergence credit left out``. The hand-offs of releases 1.1 to 1.3, and
+release 1.4's first hand-off, moved the output budgets by the launching
+arrival, which made them too generous by that spread less the credit (0.26 ns
+for setup at ``scan_out[12]`` of the 120-lag top); the 120-lag functional file
+failed its readback by 0.076 ns in release 1.4's first release run, and files
+from those hand-offs should not be used. At the other two corners the budgets of
 inputs are pessimistic by the spread of the clock's insertion between the
 corners. At the slow corner the flat block then reads -1.2641 ns of hold slack
 at ``w_ref_valid`` and the wrapper -1.2400 ns, in both modes. Time hold at the
@@ -1127,12 +1136,10 @@ The items below remain open for integration.
      - the top's figure assumes every TopMetal2 strap pin fed, and the chip's
        own bumps are not known here. The SRAM part of the drop rests on the
        kit's scalar power values.
-   * - output budgets of the standalone constraints
-     - each output's budget is moved by the late clock arrival at its
-       reference register where the timer captures with the early one, so it
-       is too generous by that spread less the reconvergence credit (0.26 ns
-       at ``scan_out[12]`` of the 120-lag top). The 120-lag functional file
-       failed its readback in release 1.4 (*Trial integration*)
+   * - port budgets of the standalone constraints
+     - the files leave out the timer's reconvergence credit at the reference
+       registers, so they are stricter than the project's constraints by up to
+       the bound that each file states (*Trial integration*)
    * - timing views in scan shift
      - the views describe the functional mode and do not model the reset
        bypass, so time ``rst_n`` and ``presetn`` in shift with the bound of
