@@ -1002,6 +1002,39 @@ $(ECO_TRIAL)/%/paths.txt: $(ECO_TRIAL)/%/signoff.pass flow/eco/eco_paths.tcl
 	@cat $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_TRIAL)/$*/paths_$(mode)_$(corner).tsv)) > $@
 	@grep -h "^eco-paths: .* through" $(ECO_TRIAL)/$*/paths_*.log
 
+# Directed simulation of each trial change, on the patched RTL and then on rtl/
+# The run on rtl/ must reach the testbench's own FAIL line with errors counted, which shows that
+# its checks see the change. A run that ends any other way fails the target.
+ECO_SIM = $(BUILD)/eco-trial-sim
+ECO_SIM_TOP_dtl_corr = dtl_corr_readout_tb
+ECO_SIM_TOP_bislig_dtl = dtl_regs_held_tb
+ECO_SIM_RTL_dtl_corr = dtl_pkg.sv dtl_corr_readout.sv
+ECO_SIM_RTL_bislig_dtl = dtl_pkg.sv dtl_sync.sv dtl_reset_sync.sv dtl_apb_slave.sv dtl_regs.sv
+ECO_SIM_LINE_PASS = ECO CHECK PASS ([1-9][0-9]* checks, 0 errors)
+ECO_SIM_LINE_FAIL = ECO CHECK FAIL ([1-9][0-9]* checks, [1-9][0-9]* errors)
+ECO_SIM_STATUS_PASS = -eq
+ECO_SIM_STATUS_FAIL = -ne
+.PHONY: eco-trial-sim
+
+# One run of a level's testbench
+# Arguments: level, run, RTL folder, verdict that the run must end with (PASS or FAIL)
+define eco_sim_run
+	@rm -rf $(ECO_SIM)/$(1)/$(2) && mkdir -p $(ECO_SIM)/$(1)/$(2)
+	@printf '%s\n' $(addprefix $(3)/,$(ECO_SIM_RTL_$(1))) tests/eco_trial/$(ECO_SIM_TOP_$(1)).sv > $(ECO_SIM)/$(1)/$(2)/files.f
+	@echo "eco-trial-sim: $(ECO_SIM_TOP_$(1)) on $(3), must end in $(4) (log in $(ECO_SIM)/$(1)/$(2)/run.log)"
+	@{ $(call sim_rtl,$(ECO_SIM)/$(1)/$(2)/files.f,$(ECO_SIM_TOP_$(1))); echo $$? > $(ECO_SIM)/$(1)/$(2)/status; } 2>&1 \
+		| tee $(ECO_SIM)/$(1)/$(2)/run.log
+	@status=$$(cat $(ECO_SIM)/$(1)/$(2)/status); \
+		[ "$$status" $(ECO_SIM_STATUS_$(4)) 0 ] && grep -qx "$(ECO_SIM_LINE_$(4))" $(ECO_SIM)/$(1)/$(2)/run.log \
+		&& echo "eco-trial-sim: $(1) $(2) ended in $(4) as required (exit $$status)" \
+		|| { echo "eco-trial-sim: FAILED, $(1) $(2) did not end in its own $(4) line (exit $$status)"; exit 1; }
+
+endef
+
+eco-trial-sim: $(foreach level,$(ECO_TRIAL_LEVELS),$(ECO_TRIAL)/$(level)/src/patched)
+	$(foreach level,$(ECO_TRIAL_LEVELS),$(call eco_sim_run,$(level),patched,$(ECO_TRIAL)/$(level)/src/rtl,PASS)$(call eco_sim_run,$(level),base,rtl,FAIL))
+	@echo "eco-trial-sim: PASS, both trial changes pass their testbenches, which fail on rtl/"
+
 eco-trial: PNR_THREADS = $(ECO_THREADS)
 eco-trial: eco-trial-lags $(foreach level,$(ECO_TRIAL_LEVELS),$(addprefix $(ECO_TRIAL)/$(level)/,equiv.pass xor.pass signoff.pass paths.txt))
 	@echo "eco-trial: PASS, equivalence, base-layer XOR and sign-off's decks, antennas and timing at both levels"
@@ -1276,7 +1309,7 @@ signoff-ci:
 # Both builds, one after the other
 ci-build: budgets fourstate signoff-ci ci-flow early
 
-ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test
+ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test eco-trial-sim
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1399,7 +1432,7 @@ signoff-build:
 		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test readback-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3 eco-trial) \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3 eco-trial eco-trial-sim) \
 		trial-wrapper antenna-strict-$(TOP) mutant-settled induct-top-110 caught-stale-107 antenna-strict-$(PART) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
