@@ -188,11 +188,42 @@ old ones included, the worst hold is the new flop's scan output into ``spare_6_f
 has no hold check in ``shift``, where the reset is held released, and +1.8922 ns of removal
 margin in ``func`` at the slow corner and +0.7215 ns at the fast corner.
 
+Simulation of the changes
+-------------------------
+
+``make eco-trial-sim`` (commit 52ceb63) simulates each change at the RTL with a directed
+testbench in ``tests/eco_trial``, first on the patched sources, where it must pass, and then on
+``rtl/``, where it must reach its own FAIL line with errors counted. The top's testbench holds
+the APB slave and the register file with the top's reset synchronizers, so that every read
+crosses from ``pclk`` to ``clk`` and back. It reads ``STATUS`` eight times, with new ``BANKS``
+and ``CBANK`` fields before each read, and compares the whole word. The partition's testbench
+drives the readout with a model of the two banks and sends seven reads, two of which see the
+sweep take their bank before the output edge.
+
+==============  =================================  ===============  ===============
+level           what is checked                    patched sources  ``rtl/``
+==============  =================================  ===============  ===============
+``bislig_dtl``  the bit set by ``held``, kept      PASS, 8 checks   FAIL, 4 errors
+                after it falls, cleared by a
+                ``STATUS`` read, kept while
+                ``held`` is high, and not cleared
+                by a ``CTRL`` read
+``dtl_corr``    ``rd_valid`` and the word of each  PASS, 48 checks  FAIL, 2 errors
+                read, and no ``rd_valid`` when
+                the sweep has taken the read's
+                bank
+==============  =================================  ===============  ===============
+
+The sticky bit is seen only through ``STATUS``, so its first read after reset passes on
+``rtl/`` too. The partition's bank model is behavioural, and the swap during a read is a case
+that the design never makes (``doc/interface.rst``), so the full testbench could not
+reach it. The word that a dropped read leaves in ``rd_data`` is not checked.
+
 Not checked
 -----------
 
 The trial ran sign-off's decks, antennas and timing alone (``--only``), so the ECO layouts were
 not simulated, and sign-off's own equivalence, structure, crossing and scan checks did not judge
 them. The top's DRC, like its release runs, leaves out the kit's extra rules. The changes were
-not simulated at the RTL either: the patched RTL is the reference of the equivalence proofs, and
-its behaviour was taken as written.
+simulated at the RTL alone (above), and the ECO netlists are tied to that RTL by the
+equivalence proofs.
