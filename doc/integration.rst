@@ -1,7 +1,7 @@
 Bislig-DTL integration notes
 ============================
 
-``bislig_dtl`` is a hard block of 3,935.52 x 1,598.94 um in IHP SG13G2. It
+``bislig_dtl`` is a hard block of 3,943.20 x 1,598.94 um in IHP SG13G2. It
 aligns the feedback receiver stream of one polarization to its transmit
 reference and hands both to the predistortion estimator. You place two per
 chip, one for each polarization. Each instance runs from the converter sample
@@ -11,13 +11,20 @@ its supply. The behaviour is specified in :doc:`specification`, the ports and
 registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
 Each figure below names the run that measured it, as ``runs/README.rst``
-lists the runs. The figures are those of release 1.0 (commit 72b1829), whose
-``make signoff`` rebuilt both layouts in a fresh clone. The partition's
-figures come from its sign-off S21, which reads the same as S16, and the
-top's from S22. The release sign-off runs S23 and S24 (``--release``) pass on
-the same layouts with the same figures. Flat timing, fill timing, the scan
-shift simulation and the hand-off views ran on the same layouts in the same
-``make signoff``.
+lists the runs. The figures are those of release 1.4 (commit 017fef8). Its
+layouts were built twice by a ``make signoff`` from an empty build folder, at
+1fdd8f9 and at 017fef8, and came out byte for byte the same, with the same
+figures in sign-off (record *Release 1.4 runs*). The partition's sign-off
+figures are cited from S77 and the top's from S78, and S88 and S89 of the
+second run read the same. The release sign-off runs S95 and S96
+(``--release``) pass on the same layouts with the same figures. Flat timing,
+fill timing and the scan shift simulation ran on the same layouts in both
+runs. The hand-off views, the standalone constraints and the trial
+integration are those of the second run, which made the constraints again
+with the corrected output budgets (*Trial integration*). The 128-lag
+derivative has its own sign-off runs, S79 and S80, and S90 and S91. A figure
+that this release did not measure again names the release that it comes
+from.
 
 Placing the block
 -----------------
@@ -39,7 +46,7 @@ south      ``clk``, ``rst_n``, ``scan_en``, ``test_mode``  Metal4  44
 
 The stream pins sit in the north part of the west and east edges, centred
 145 um below the north edge. ``clk`` enters near the middle of the south edge
-(x = 1,962.24 um), and the APB pins lie on the north edge east of the
+(x = 1,971.84 um), and the APB pins lie on the north edge east of the
 coefficient SRAM. The block routes its signals up to TopMetal1 and its supply
 on TopMetal2, so no chip-level wire can cross it.
 
@@ -48,8 +55,8 @@ Floorplan
 
 The four copies of the partition ``dtl_corr``, ``u_corr0`` to ``u_corr3``,
 stand in R0 in a row along the south, with ``u_corr0`` at the west. Each is
-944.16 x 1,224.72 um, with its lower edge at y = 26.46 um and its west edge at
-x = 19.68, 1,003.68, 1,987.68 and 2,971.68 um. The three channels between them
+946.08 x 1,224.72 um, with its lower edge at y = 26.46 um and its west edge at
+x = 19.68, 1,005.60, 1,991.52 and 2,977.44 um. The three channels between them
 are 39.84 um wide. The top's own logic lies in a strip along the north, and
 its three SRAMs hang from the north edge of the core with their pins facing
 south into the strip:
@@ -67,7 +74,7 @@ west edge, where the input registers and the gain multiplier sit. The
 reference is written into the delay SRAMs, read back ``D`` cycles later and
 interpolated under the coefficient SRAM. Both streams are then carried east to
 the output registers at the east edge. The period controller, the readout,
-the discriminator, the loop filters and the APB slave lie in the 1,464 um east
+the discriminator, the loop filters and the APB slave lie in the 1,471 um east
 of the coefficient SRAM. The signs of both streams enter the lag chain at the
 west edge of ``u_corr0`` and pass east through the four instances, so lag 0
 lies at the west and lag 479 at the east. Each instance has a set of
@@ -79,9 +86,9 @@ The testbench measures these latencies at the block's ports:
 =========================================  =====================  ============  =========
 figure                                     limit                  measured      runs
 =========================================  =====================  ============  =========
-reference, west to east ports              9 cycles + ``D``       9 + ``D``     S21, S22
-feedback, west to east ports               that of the reference  9             S21, S22
-loop update after the last bank write      18 cycles              13            S21, S22
+reference, west to east ports              9 cycles + ``D``       9 + ``D``     S77, S78
+feedback, west to east ports               that of the reference  9             S77, S78
+loop update after the last bank write      18 cycles              13            S77, S78
 =========================================  =====================  ============  =========
 
 Stages of the strip
@@ -90,7 +97,7 @@ Stages of the strip
 Every stage of the strip closes in one cycle. The table gives the least slack
 at the data pins of the registers of each stage, their scan inputs aside, in
 functional mode, setup at the slow corner and hold at the fast one, from the
-timing reports of the top's sign-off run S22. The edges of the streams are
+timing reports of the top's sign-off run S78. The edges of the streams are
 counted from the sample's arrival at the west ports, and those of the readout
 from the request ``q`` of the loop update (:doc:`plan`, *Loop update
 schedule*).
@@ -98,49 +105,49 @@ schedule*).
 ====================  ========================================  ==========  =========
 edge                  stage                                     setup (ns)  hold (ns)
 ====================  ========================================  ==========  =========
-1                     input registers                           +1.569      +0.088
-2                     delay SRAM write pins, bypass register    +3.023      +0.102
-2 + ``D``             delay SRAM read address                   +1.573      +0.089
-3 + ``D``             capture at the delay SRAM pins            +0.409      +0.142
-4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.078      +0.225
-6 + ``D``             eight products                            +0.655      +0.256
-7 + ``D``             sum, round, saturate                      +0.750      +0.238
-8 + ``D``             transport and chain input registers       +5.988      +0.155
-9 + ``D``             east output registers                     +6.188      +0.150
-9 + ``D``             east ports, 3.0 ns outside                +2.093      +0.213
-2, 3                  gain multiplier (feedback)                +0.723      +0.227
-4 to 8                transport registers (feedback)            +5.209      +0.127
-``q``                 readout requests                          +3.081      +0.231
-``q`` + 1, ``q`` + 6  transport registers above the instances   +2.666      +0.169
-``q`` + 7             readout multiplexer                       +0.863      +0.246
-after ``q`` + 7       discriminator and loop filters            +0.534      +0.140
+1                     input registers                           +1.036      +0.098
+2                     delay SRAM write pins, bypass register    +1.783      +0.105
+2 + ``D``             delay SRAM read address                   +0.703      +0.096
+3 + ``D``             capture at the delay SRAM pins            +1.187      +0.155
+4 + ``D``, 5 + ``D``  bank multiplexer, window, broadcast       +2.573      +0.195
+6 + ``D``             eight products                            +1.032      +0.177
+7 + ``D``             sum, round, saturate                      +1.059      +0.227
+8 + ``D``             transport and chain input registers       +5.993      +0.137
+9 + ``D``             east output registers                     +6.014      +0.111
+9 + ``D``             east ports, 3.0 ns outside                +2.656      +0.209
+2, 3                  gain multiplier (feedback)                +1.082      +0.215
+4 to 8                transport registers (feedback)            +5.894      +0.099
+``q``                 readout requests                          +2.003      +0.273
+``q`` + 1, ``q`` + 6  transport registers above the instances   +3.357      +0.179
+``q`` + 7             readout multiplexer                       +0.888      +0.243
+after ``q`` + 7       discriminator and loop filters            +0.906      +0.159
 ====================  ========================================  ==========  =========
 
-The least setup slack of the top, +0.409 ns, is the capture of a read of delay
-SRAM 1 (``u_datapath.u_delay.capture[1][15]`` from ``A_DOUT[15]``), which the
-SRAM's clock-to-output time sets. The stages that only carry the streams east
-keep over 5 ns.
+The least setup slack of the top, +0.703 ns, is the read address of delay
+SRAM 0 (``A_ADDR[7]`` of ``u_datapath.u_delay.g_bank[0].u_sram.u_macro`` from
+``u_loops.delay[25]``), which passes the subtraction of the delay from the
+write pointer. The stages that only carry the streams east keep over 5 ns.
 
 Crossings between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's sign-off times each crossing only up to the partition's pins,
 through the partition's timing view. Flat timing reads the routed netlists and
-parasitics of both levels, here from the sign-off outputs of the release's
-``make signoff`` (S21 and S22), and times every crossing from register to
+parasitics of both levels, here from the sign-off outputs of the release
+run's ``make signoff`` (S77 and S78), and times every crossing from register to
 register against the top's constraints. In functional mode, setup at the slow
 corner and hold at the fast one, it reads:
 
 =========================================  ==========  =========
 crossing                                   setup (ns)  hold (ns)
 =========================================  ==========  =========
-lag chain between instances                +5.264      +0.465
-lag chain from the interpolator            +3.743      +0.742
-broadcast (``bc_*``)                       +5.323      +0.191
-readout requests (``rd_en``, ``rd_addr``)  +4.190      +0.236
-readout data (``rd_data``, ``rd_valid``)   +3.295      +0.266
-reset (``rst_n``)                          +1.162      +0.696
-test ports and sweep strap                 +1.786      +0.177
+lag chain between instances                +4.999      +0.539
+lag chain from the interpolator            +3.493      +0.879
+broadcast (``bc_*``)                       +5.426      +0.217
+readout requests (``rd_en``, ``rd_addr``)  +4.306      +0.233
+readout data (``rd_data``, ``rd_valid``)   +3.533      +0.281
+reset (``rst_n``)                          +1.382      +0.776
+test ports and sweep strap                 +1.080      +0.165
 =========================================  ==========  =========
 
 Every crossing closes in both modes at both corners. In ``shift`` both resets
@@ -148,25 +155,26 @@ are bounded to 7.52 ns from the pin, and with ``test_mode`` high the bypass
 takes ``rst_n`` to every register of the copies. The top's sign-off stops at
 each copy's pin, where the partition's view counts the copy's clock insertion
 out of the reset's setup arc, although the bound ignores clock latency. It
-reads +1.60 ns at ``u_corr0/rst_n`` (S22), while flat timing at the slow
-corner reads +0.262 ns to the registers of ``u_corr0``. The reset reaches the
-copy's input buffer at 4.24 ns and its registers at 7.05 ns::
+reads +2.63 ns at ``u_corr0/rst_n`` (S78), while flat timing at the slow
+corner reads +1.127 ns to the registers of ``u_corr0``. The reset reaches the
+copy's input buffer at 3.38 ns and its registers at 6.17 ns::
 
-   2    0.0255    0.0405    0.1194    4.2424 ^ u_corr0/input844/X (sg13g2_buf_8)
-                  0.0558    0.0051    7.0504 ^ u_corr0/g_group[3].u_group.swept[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+   1    0.0188    0.0749    0.1428    3.3798 ^ u_corr0/input831/X (sg13g2_buf_2)
+                  0.0988    0.0038    6.1691 ^ u_corr0/g_bank[0].u_bank.read_data[5]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
                             7.5200    7.5200   max_delay
-                           -0.2078    7.3122   library recovery time
-                                      0.2618   slack (MET)
+                           -0.2240    7.2960   library recovery time
+                                      1.1270   slack (MET)
 
 With the fill in the parasitics (fill timing) the same bound holds with
-+0.219 ns. On the filled top of run 15 flat timing read -0.618 ns here, into
++1.041 ns. On the filled top of run 15 flat timing read -0.618 ns here, into
 ``u_corr1`` and ``u_corr2`` (the ``make signoff`` of S17), although that top's
 sign-off read +0.73 ns at their pins. The top's layout flow has since bounded
-its part of the bypass into the copies' reset pins by the period less their
-clock insertion at the slow corner, 1.60 ns (:doc:`plan`, *Clocks, modes and
-resets*), and the top of release 1.0 is laid out with that bound. The tester
-therefore needs to leave only the 7.52 ns of the constraints between a change
-of ``rst_n`` in test mode and the next clock edge.
+its part of the bypass into the copies' reset pins by the period less a
+setting that covers their clock insertion at the slow corner, 1.90 ns in
+release 1.4 (:doc:`plan`, *Clocks, modes and resets*), and the top of release
+1.4 is laid out with that bound. The tester therefore needs to leave only the
+7.52 ns of the constraints between a change of ``rst_n`` in test mode and the
+next clock edge.
 
 Partition pins
 --------------
@@ -202,9 +210,10 @@ of one instance faces ``lag_in`` of the next across its channel. ``make
 check-contexts`` proves this on the routed top (``runs/contexts.rst``). It
 traces every pin of every instance through the top's buffers and inverters to
 the register, port or tie cell at its far end, and compares the four
-instances. On the top of the release all 67 signal pins of every instance are
-on a net. ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` reach the same
-source in all four, and the other pins differ only as the design intends:
+instances. On the top of release 1.4 all 67 signal pins of every instance are
+on a net (the release run's ``make check-contexts``). ``clk``, ``rst_n``,
+``scan_en`` and ``test_mode`` reach the same source in all four, and the other
+pins differ only as the design intends:
 
 =======================================  ============================================
 pins                                     far end in ``u_corrN``
@@ -241,23 +250,24 @@ test ports as one group, so the three scan rows share its figures.
 ===============  =======================  ==========  ========  ===========  =============
 crossing         worst ports              budget sum  measured  budget hold  measured hold
 ===============  =======================  ==========  ========  ===========  =============
-lag chain        ``lag_out``, ``lag_in``  6.00        2.04      0.07         0.46
-chain input      ``lag_in``               4.50        3.56      0.15         0.74
-broadcast        ``bc_bank``              4.70        1.98      0.05         0.19
-readout request  ``rd_addr``              4.70        3.11      0.05         0.24
-readout data     ``rd_data``              4.10        4.01      0.05         0.27
-reset            ``rst_n``                6.60        6.14      0.20         0.70
-scan enable      ``scan_en``              7.10        5.51      0.20         0.18
-scan input       ``scan_in``              7.20        5.51      0.02         0.18
-scan output      ``scan_out``             7.20        5.51      0.02         0.18
+lag chain        ``lag_out``, ``lag_in``  6.00        2.30      0.07         0.54
+chain input      ``lag_in``               4.50        3.81      0.15         0.88
+broadcast        ``bc_bank``              4.70        1.87      0.05         0.22
+readout request  ``rd_addr``              4.70        2.99      0.05         0.23
+readout data     ``rd_data``              4.10        3.77      0.05         0.28
+reset            ``rst_n``                6.60        5.92      0.20         0.78
+scan enable      ``scan_en``              7.10        6.22      0.20         0.17
+scan input       ``scan_in``              7.20        6.22      0.02         0.17
+scan output      ``scan_out``             7.20        6.22      0.02         0.17
 ===============  =======================  ==========  ========  ===========  =============
 
 Every crossing takes less of the period than its budget sum, the readout data
-by only 0.09 ns, and every measured hold margin is positive. It exceeds the
+by only 0.33 ns, and every measured hold margin is positive. It exceeds the
 estimate on every row but the scan enable, where the group's figure belongs
 to a scan input (``scan_in[7]`` into ``u_corr1``). The partition meets its
-own side of every budget in S16 and S21, where its worst slack is the recovery
-from ``rst_n`` (+0.954 ns).
+own side of every budget in S77. Its least setup slack at a port is the
+recovery from ``rst_n`` (+1.016 ns), and its worst slack of all, +0.853 ns,
+lies on a path inside it.
 
 Clocks and resets
 -----------------
@@ -286,22 +296,22 @@ Clock balancing
 
 The block's clock trees give the insertion below, from the pin to the mean of
 the block's own registers, which is the point that the port budgets count
-from, as sign-off run S22 measures it. Balance the chip's clock to the block's
+from, as sign-off run S78 measures it. Balance the chip's clock to the block's
 pins with these figures.
 
 ========  =======  =======  =======
 clock     slow     typical  fast
 ========  =======  =======  =======
-``clk``   2.88 ns  1.82 ns  1.24 ns
-``pclk``  0.31 ns  0.20 ns  0.14 ns
+``clk``   3.06 ns  1.95 ns  1.34 ns
+``pclk``  0.30 ns  0.20 ns  0.14 ns
 ========  =======  =======  =======
 
-At the slow corner the top's ``clk`` registers spread over 0.11 ns, and those
-that face the ports lie within 0.062 ns of the mean, those of ``pclk`` within
-0.004 ns (S22). Flat timing of the release layouts gives a mean of 2.857 ns at
-the slow corner over the registers of both levels, with a spread of 0.195 ns,
-and the means of the four copies lie within 26 ps of each other and 13 to
-39 ps before the top's. The timing views give the insertion as clock tree path
+At the slow corner the top's ``clk`` registers spread over 0.18 ns, and those
+that face the ports lie within 0.112 ns of the mean, those of ``pclk`` within
+0.004 ns (S78). Flat timing of the release layouts gives a mean of 3.001 ns at
+the slow corner over the registers of both levels, with a spread of 0.238 ns,
+and the means of the four copies lie within 17 ps of each other and 66 to
+83 ps before the top's. The timing views give the insertion as clock tree path
 arcs on ``clk`` and ``pclk``, which a timer counts only on a propagated clock.
 Their arcs have not been compared with these figures.
 
@@ -313,11 +323,11 @@ These are the specification's locked limits in
 takes, counted from the mean arrival of the clock at the block's own
 registers. Balance the block's clock like that of any register group, and the
 budgets stand as given. Every input is assumed to be driven by
-``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S22 meets
-every budget in both modes. Its least output setup slack is +1.801 ns
-(``scan_out[17]``, slow corner), its least output hold slack +0.212 ns
-(``prdata[2]``, fast corner) and its least input hold slack +0.071 ns
-(``scan_in[17]``, fast corner).
+``sg13g2_buf_4`` and every output to drive 10 fF. Sign-off run S78 meets
+every budget in both modes. Its least output setup slack is +0.978 ns
+(``scan_out[12]``, slow corner), its least output hold slack +0.209 ns
+(``e_fb_q[1]``, fast corner) and its least input hold slack +0.098 ns
+(``w_ref_valid``, fast corner).
 
 .. list-table::
    :header-rows: 1
@@ -385,22 +395,24 @@ measures these drops with every TopMetal2 strap pin fed:
 =========  =======  =======  =====  ==============
 level      ``VDD``  ``VSS``  limit  run
 =========  =======  =======  =====  ==============
-top        0.083%   0.134%   1.5%   S22
-partition  0.058%   0.050%   1.5%   S16, S21
-block      0.141%   0.184%   3%     sum of the two
+top        0.156%   0.068%   1.5%   S78
+partition  0.063%   0.041%   1.5%   S77
+block      0.219%   0.109%   3%     sum of the two
 =========  =======  =======  =====  ==============
 
 The limits hold no share for the chip grid, whose drop up to the block's pins
-adds to the block's own. Measured, the block takes 0.141% of ``VDD`` and
-0.184% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
-3% per rail has 2.86% and 2.82% left for its own grid, as long as it feeds
+adds to the block's own. Measured, the block takes 0.219% of ``VDD`` and
+0.109% of ``VSS``, so a chip that holds the drop from its bumps to any cell to
+3% per rail has 2.78% and 2.89% left for its own grid, as long as it feeds
 every strap pin. The SRAM part of these figures rests on the scalar power
 values of the kit's SRAM Liberty, so it remains an estimate.
 
-Plan the supply for an estimated 178.7 mW per block. Sign-off run S22 gives
-this figure at the typical corner on the testbench's workload, with each
-partition counted at the 35.8 mW of S21, and 152.5 mW of it lies in the SRAMs
-and partitions.
+Plan the supply for an estimated 156.6 mW per block, which is within the
+specification's limit of 160.7 mW (:doc:`specification`, *Power*). Sign-off
+run S78 gives this figure at the typical corner on the testbench's workload,
+with each partition counted at the 31.38 mW of S77, and 129.8 mW of it lies in
+the SRAMs and partitions. Release 1.0's figure was 178.7 mW (S22), so a supply
+planned from it is larger than needed.
 
 Fill
 ----
@@ -414,9 +426,9 @@ between fill shapes on Metal1 to Metal5, and 3 um on TopMetal1 and TopMetal2
 where only its pins and the ends of its supply straps reach the edge.
 
 Sign-off checks the kit's density rules on the GDS of each level, and both
-pass. Every layer from Activ to TopMetal2 lies between 26.97% (GatPoly) and
-54.23% (Metal5) of the partition's area in S16 and S21, and between 26.17%
-(GatPoly) and 50.97% (Metal5) of the top's in S22.
+pass. Every layer from Activ to TopMetal2 lies between 27.02% (GatPoly) and
+53.78% (Metal5) of the partition's area in S77, and between 26.18%
+(GatPoly) and 50.59% (Metal5) of the top's in S78.
 
 For the chip this means:
 
@@ -436,22 +448,24 @@ Hand-off views
 of record: the final database of each level (``6_final.odb`` in the flow's
 results folder) and the top's merged GDS. ``make LAGS=128 handoff`` writes the
 128-lag derivative's views, under the same file names, to
-``build/handoff_l128``, with every check of the released build's. Its flat
-timing with these parasitics meets setup by +0.0641 ns at the slow corner in
-the functional mode, after the top's setup ECO of commit 809578f; before it,
-the same timing missed by 0.042 ns (``runs/release-1.2.rst``). The hand-off
-takes about twenty minutes with
-the arc sweep over five drivers, and
-``make signoff`` runs it last, after the layouts have been rebuilt and signed
-off. The views are built and never committed. ``build/handoff/MANIFEST`` lists
-every file with its size and SHA-256 checksum, under the commit that built it.
-The figures below come from the views of release 1.1, which its ``make
-signoff`` built from runs 14 and 17 and listed in 23 files under commit
-c8e5ba2. The manifest marks that commit as having uncommitted changes, which
-are the rows that sign-off's ``--record`` wrote to ``runs/signoff.csv`` in the
-same clone. The GDS is the top's ``final.gds`` (SHA-256 2611002ec68f). The
-views of release 1.0 and of the layouts before the fill are recorded in
-*Hand-off views* under ``runs/``.
+``build/handoff_l128``, with every check of the released build's. In the
+release run of release 1.4 its flat timing with these parasitics meets setup
+by +0.616 ns at the slow corner in the functional mode, on the layouts of S79
+and S80. In release 1.2 the same timing missed by 0.042 ns until the top's
+setup ECO of commit 809578f (``runs/release-1.2.rst``). The hand-off takes about twenty minutes with the arc sweep over five
+drivers, and ``make signoff`` runs it last, after the layouts have been
+rebuilt and signed off. The views are built and never committed.
+``build/handoff/MANIFEST`` lists every file with its size and SHA-256
+checksum, under the commit that built it.
+The figures below come from the views of release 1.4, which its second
+release run built at commit 017fef8 from the layouts of S88 and S89, equal to
+layout runs 27 and 32. The GDS is the top's ``final.gds`` (SHA-256
+8ea09109c70a). The ``MANIFEST`` of both builds' hand-offs lists their files
+under commit 017fef8. In the first release run, at 1fdd8f9, the functional
+constraints of the 120-lag top failed their readback (*Trial integration*).
+The views of
+release 1.0 and of the layouts before the fill are recorded in *Hand-off
+views* under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -539,11 +553,12 @@ fast    calibrated, scaled to min       x0.87-0.88   x0.85-0.88  x0.64-0.83
 ======  ==============================  ===========  ==========  ==========
 
 The kit's own max, nominal and min rule files are not used as they stand. On
-these layouts they give 2.3 to 2.8 times the capacitance of the calibrated
-rules at the same corner, because their coupling at minimum spacing is about
-four times the oxide's parallel-plate value. Against sign-off's parasitics of
-the same layout, the files carry 9 to 24% more capacitance, most of it from
-the fill, which sign-off's extraction does not see. To time the block flat,
+the layouts of release 1.1 they gave 2.3 to 2.8 times the capacitance of the
+calibrated rules at the same corner, because their coupling at minimum spacing
+is about four times the oxide's parallel-plate value. Against sign-off's
+parasitics of the same layout, the files of release 1.4 carry 9 to 24% more
+capacitance (``make handoff-timing`` in its release run), most of it from the
+fill, which sign-off's extraction does not see. To time the block flat,
 read the partition's file for each copy with ``read_spef -path``.
 
 Timing views
@@ -579,27 +594,31 @@ the inputs driven by each buffer of the kit as well (``sg13g2_buf_1``,
 ``_2``, ``_4``, ``_8`` and ``_16``), clock slews of 0.02 and 1.0 ns and output
 loads of 0.01 and 0.1 pF, and each
 setup, recovery, hold and removal arc of the model that promises more slack
-than the block anywhere in that sweep is lengthened by the largest difference. The
-largest corrections at the slow corner are 3.10 ns on ``rst_n`` to ``clk``,
-0.51 ns on ``rst_n``, ``presetn`` and ``scan_en`` to ``pclk``, 74 ps on
-``w_fb_i[0]`` at the top, and 8.3 ps on ``rd_addr[3]`` of the partition, and
-on hold 100 ps at ``w_fb_i[0]`` and 13.8 ps at ``rd_addr[2]``.
+than the block anywhere in that sweep is lengthened by the largest difference.
+In release 1.4 the largest corrections at the slow corner are 3.27 ns on
+``rst_n`` to ``clk``, 0.51 ns on ``rst_n``, ``presetn`` and ``scan_en`` to
+``pclk``, 98 ps on ``w_fb_i[0]`` at the top, and 7.2 ps on ``rd_addr[7]`` of
+the partition, and on hold 133 ps at ``w_fb_i[0]`` and 12.1 ps at
+``rd_addr[7]``.
 
 The hold optimism of the uncorrected view at a long input wire does not
-follow the driver's strength. At ``w_fb_i[0]`` of the top (0.2885 pF), the
-largest hold differences of the uncorrected view against the block were, in ps:
+follow the driver's strength. At ``w_fb_i[0]`` of the top (0.301 pF at the
+fast corner and 0.395 pF at the slow one in the views of release 1.4), the
+largest hold differences of the uncorrected view against the block are, in ps:
 
 ======  ==========  ==========  ==========  ==========  ===========
 corner  ``buf_1``   ``buf_2``   ``buf_4``   ``buf_8``   ``buf_16``
 ======  ==========  ==========  ==========  ==========  ===========
-slow    89.7        97.7        100.3       89.3        61.2
-typ     66.4        73.3        71.1        53.2        31.8
-fast    47.2        51.1        46.2        32.5        17.4
+slow    128.6       132.7       129.2       90.7        63.5
+typ     98.7        99.9        83.9        55.8        30.1
+fast    74.8        70.9        49.7        30.8        16.7
 ======  ==========  ==========  ==========  ==========  ===========
 
-Views corrected for ``sg13g2_buf_4`` alone, as in release 1.1, were therefore
-up to 4.9 ps optimistic at the fast corner when ``sg13g2_buf_2`` drove that
-input, and 2.2 ps at the typical corner. The correction now takes the largest
+On the layouts of release 1.1, views corrected for ``sg13g2_buf_4`` alone
+were up to 4.9 ps optimistic at the fast corner when ``sg13g2_buf_2`` drove
+that input, and 2.2 ps at the typical corner. On release 1.4's layouts such a
+view would read 25.1 ps more hold slack than the block at the fast corner with
+``sg13g2_buf_1`` as the driver. The correction now takes the largest
 difference over the five drivers, so an input driven by any of them reads no
 more hold slack through the view than in the block. Drive each data input
 from one of these buffers or a cell of like strength. A driver outside this
@@ -611,18 +630,18 @@ block over the same sweep, in fresh sessions, and fails if any arc is more than
 5 ps optimistic or is timed on one side only. A setup, hold, recovery or
 removal time that grows, a late clock-to-output that grows and an early one
 that shrinks are on the safe side. The figures below come from ``make handoff``
-of the released build with the five drivers, whose layouts are release 1.1's
-byte for byte. The worst differences, as the view's slack less the block's:
+in release 1.4's release run, on the layouts of S77 and S78. The worst
+differences, as the view's slack less the block's:
 
 ==========  ======  =====  ========  =====  ========  ======  =====
 level       corner  setup  recovery  hold   removal   late    early
 ==========  ======  =====  ========  =====  ========  ======  =====
-top         slow    +0.1   +0.0      +0.0   \-        +1.8    -0.1
+top         slow    +0.1   +0.0      +0.0   \-        +1.3    -0.2
 top         typ     +0.1   +0.0      +0.0   \-        +2.2    -0.0
-top         fast    +0.1   -0.0      +0.0   \-        +1.9    +0.0
-partition   slow    +0.1   +0.0      +0.0   -0.0      +0.5    -0.2
-partition   typ     +0.1   +0.0      +0.0   +0.0      +0.1    -0.1
-partition   fast    +0.1   -0.0      +0.0   -0.0      +0.2    +0.0
+top         fast    +0.1   +0.0      +0.0   \-        +0.8    -0.0
+partition   slow    +0.1   +0.0      +0.0   +0.0      +0.0    -0.1
+partition   typ     +0.1   +0.0      +0.0   -0.0      +0.8    -0.0
+partition   fast    +0.1   +0.1      +0.0   -0.0      +0.8    -0.1
 ==========  ======  =====  ========  =====  ========  ======  =====
 
 All figures are in ps, over 25,116 arcs at 232 pins of the top and 7,336 arcs
@@ -660,27 +679,33 @@ compared figures, or stricter by more than the reconvergence credit that the
 file leaves out, whose bound the file states in a comment (*Trial
 integration*, below). A
 failing file is moved to ``build/handoff/work`` so that the next call writes
-it again; ``make readback-test`` shows the comparison failing on eight written
-records. On the release
-layouts both modes read back equal:
+it again, and ``make readback-test`` shows the comparison failing on written
+records. On the release layouts the files read back as follows (second
+release run of release 1.4):
 
-=========  ==========================  =========================
-mode       worst setup slack (ns)      worst hold slack (ns)
-=========  ==========================  =========================
-``func``   +0.4084                     +0.1020
-``shift``  +0.8457                     +0.1020
-=========  ==========================  =========================
+=========  ==============================  ==============================
+mode       worst setup slack (ns),         worst hold slack (ns),
+           project's and standalone        project's and standalone
+=========  ==============================  ==============================
+``func``   +0.3487 and +0.2878             +0.0696 and +0.0696
+``shift``  +0.9849 and +0.9849             +0.0696 and +0.0696
+=========  ==============================  ==============================
 
-These figures come from the flow's extraction, which sees the fill. Sign-off
-extracts the layout without it and gives +0.409 ns and +0.071 ns (S22).
+The functional file is 60.9 ps stricter at the slow corner, within its bound
+of 0.3253 ns, and the bound of hold is 0.1480 ns. These figures come from the
+hand-off's slow and fast parasitics, which are extracted from the filled
+layout. Sign-off extracts the layout without the fill and gives +0.703 ns and
++0.093 ns (S78). At 128 lags both modes read back equal: +0.6159 ns of setup
+in ``func`` and +0.5592 ns in ``shift``, and +0.1031 ns of hold in both.
 
 Test
 ----
 
 The block's test insertion at chip level needs its scan chains, its test
 protocol and its scan description. Every register of the block is a scan flop
-(``sg13g2_sdfrbpq``), captures on the rising edge of its clock and shifts
-through its ``SCD`` pin while ``scan_en`` is high. The 20 chains have been
+(``sg13g2_sdfrbpq``, and ``sg13g2_sdfrbp_1`` in the spare islands), captures
+on the rising edge of its clock and shifts through its ``SCD`` pin while
+``scan_en`` is high. The 20 chains have been
 stitched, timed in shift mode and simulated, but no scan test patterns exist,
 because no ATPG tool is installed on the project's machine. No patterns have
 been generated or simulated, and no fault coverage is known. A simulation of
@@ -743,21 +768,22 @@ pass through one partition: chain ``4N + b`` is chain ``b`` of ``u_corrN``.
 Chains 16 to 19 lie in the top. A lockup latch (``sg13g2_dllrq_1``,
 transparent while ``clk`` is low) sits wherever a partition chain passes from
 one branch of the clock tree to another, and it adds no shift cycle. The
-release layouts give these chains:
+layouts of release 1.4 give these chains (the scan description and ``make
+check-scan`` of its release run):
 
-=========================  ==========  ========  ======  ===============
-chains                     clock       edge      flops   lockup latches
-=========================  ==========  ========  ======  ===============
-0, 4, 8, 12                ``clk``     rising    813     0
-1, 2, 5, 6, 9, 10, 13, 14  ``clk``     rising    813     5
-3, 7, 11, 15               ``clk``     rising    814     5
-16                         ``clk``     rising    757     0
-17                         ``clk``     rising    758     0
-18                         ``clk``     rising    760     0
-19                         ``pclk``    rising    85      0
-=========================  ==========  ========  ======  ===============
+============================  ==========  ========  ======  ===============
+chains                        clock       edge      flops   lockup latches
+============================  ==========  ========  ======  ===============
+0, 4, 8, 12                   ``clk``     rising    816     0
+1, 5, 9, 13                   ``clk``     rising    817     1
+2, 3, 6, 7, 10, 11, 14, 15    ``clk``     rising    817     0
+16                            ``clk``     rising    777     0
+17                            ``clk``     rising    777     0
+18                            ``clk``     rising    779     0
+19                            ``pclk``    rising    85      0
+============================  ==========  ========  ======  ===============
 
-The longest chain takes 814 shift cycles, which is 32.6 us at 25 MHz.
+The longest chain takes 817 shift cycles, which is 32.7 us at 25 MHz.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -842,9 +868,9 @@ script therefore draws each strap pin again as a wire that runs 5 um past both
 edges of the block, and it fails unless every shape of ``VDD`` and ``VSS`` is
 connected.
 
-In the release run of release 1.4 the trial passed at both builds on that
-release's views. The DRC of the whole die took 41 minutes at 120 lags and 46
-at 128 on four threads, and it listed AFil.g and the coefficient SRAM's off-grid pins,
+In both release runs of release 1.4 the trial passed at both builds on that
+release's views. In the second the DRC of the whole die took 36 minutes at
+120 lags and 38 at 128 on four threads, and it listed AFil.g and the coefficient SRAM's off-grid pins,
 which are described below, without counting them.
 
 Checks
@@ -867,13 +893,12 @@ wrapper      no negative setup slack at the slow corner and no negative
              hold slack at the fast corner at any port, in both modes
 ===========  ===============================================================
 
-On the views of release 1.1 the DRC of the whole die takes 46 minutes on
-four threads and finds markers on two rules. AFil.g fails because the wrapper
-draws no fill. The blocks carry 38.9% Activ over their own area, and with no
-fill outside them the die reaches 34.32% against the kit's minimum of 35%.
-Your chip must therefore carry Activ fill outside the blocks, at least 5.7% of
-that area on this die. The coefficient SRAM
-(``RM_IHPSG13_1P_256x48_c2_bm_bist``) gives 768 markers of
+On the views of release 1.4 the DRC of the whole die finds markers on two
+rules. AFil.g fails because the wrapper draws no fill. The blocks carry 38.95%
+Activ over their own area (S78), and with no fill outside them the die reaches
+34.35% against the kit's minimum of 35%. Your chip must therefore carry Activ
+fill outside the blocks, at least 5.5% of that area on this die. The
+coefficient SRAM (``RM_IHPSG13_1P_256x48_c2_bm_bist``) gives 768 markers of
 ``metal1_pin_Offgrid``, from 192 Metal1 pin polygons off the 5 nm grid in the
 kit's own GDS of the macro, and your DRC will show them as well. The target
 lists both and does not count them: sign-off also takes the kit's macros as
@@ -903,28 +928,30 @@ are held by case analysis, and the resets have no hold check. These ports are
 untimed in all three, and every other port is compared, 224 for setup and 222
 for hold in each copy.
 
-On the views of release 1.1 the ranges in ``func``, as view less block and
+On the views of release 1.4 the ranges in ``func``, as view less block and
 wrapper less block, are (ps):
 
 ==============  ================  ================  ================  ================
 ports           view, setup slow  wrapper, setup    view, hold fast   wrapper, hold
                                   slow                                fast
 ==============  ================  ================  ================  ================
-``w_*``         -182.1 to -1.1    -255.8 to -1.7    -1.2              -2.0 to +32.7
-``e_*``         -9.3 to -2.4      -220.5 to -24.8   -0.4 to +0.9      +10.2 to +74.2
-APB inputs      -4.1 to +2.6      -3.7 to +3.1      -1.9 to -1.8      -3.3 to -2.9
-APB outputs     -3.8 to -3.3      -47.6 to -46.7    +1.4              +16.2 to +16.6
-``scan_in``     -30.5 to +2.4     -30.4 to +1.2     -1.8 to -1.2      -3.2 to -1.4
-``scan_out``    -7.0 to -3.2      -47.6 to -31.8    +0.1 to +1.2      +11.1 to +14.7
-resets          -239.9 to -236.2  -249.4 to -245.6  \-                \-
+``w_*``         -238.1 to -1.2    -320.9 to -1.8    -33.9 to -1.2     -33.6 to +38.1
+``e_*``         -9.2 to -2.7      -217.4 to -25.0   -0.0 to +0.9      +10.5 to +75.9
+APB inputs      -4.1 to +3.6      -3.7 to +4.2      -3.4 to -3.0      -4.8 to -4.1
+APB outputs     -5.2 to -4.5      -52.2 to -48.2    +2.3              +17.2 to +18.2
+``scan_in``     -26.4 to +3.8     -26.1 to +2.4     -3.3 to -1.2      -4.7 to -1.6
+``scan_out``    -6.8 to -3.2      -47.4 to -31.6    -0.3 to +2.1      +11.0 to +14.7
+resets          -238.2 to -236.8  -247.7 to -246.3  \-                \-
 ==============  ================  ================  ================  ================
 
-``shift`` gives the same figures to 0.3 ps, apart from the resets below. The
-least slack of the wrapper is +1.0972 ns (setup at the slow corner,
-``pol1_w_fb_q[2]``) and +0.1567 ns (hold at the fast corner,
-``pol0_pwdata[10]``). Beyond the view's own difference, the losses come from
+``shift`` gives the same figures to 0.1 ps, apart from the resets below. The
+least slack of the wrapper is +0.2470 ns (setup at the slow corner,
+``pol1_scan_out[12]``) and +0.0127 ns (hold at the fast corner,
+``pol1_e_fb_q[1]``). Both lie at outputs, whose budgets in the standalone
+constraints leave out the reconvergence credit (up to 0.3253 ns of setup and
+0.1480 ns of hold), so the block itself has more slack there. Beyond the view's own difference, the losses come from
 the wrapper's wires. An ``e_*`` output drives the wire to its port on top of
-the 10 fF load of the budget, and the longest wire of the channel runs 416.5
+the 10 fF load of the budget, and the longest wire of the channel runs 415.9
 um.
 
 The views of commit 2db232b failed the comparison at inputs with a large pin
@@ -946,20 +973,20 @@ of release 1.2 take the largest difference over five buffers (*Timing views*),
 which lengthens the hold arcs at ``w_fb_i[0]`` by up to 4.9 ps more at the fast
 corner, and ``make signoff`` times the trial on them.
 
-In ``func`` the views give the resets 236 to 240 ps less slack than the
-block at the slow corner, and 139 to 140 ps less at the fast one. This is on
+In ``func`` the views give the resets 237 to 238 ps less slack than the
+block at the slow corner, and 138 to 139 ps less at the fast one. This is on
 the safe side.
 
 Shift-mode timing of the resets from the views is not valid. The views are
 written with ``test_mode`` low, so they have no path through the reset bypass,
 which in ``shift`` takes ``rst_n`` and ``presetn`` straight to the registers'
-asynchronous clears. At the slow corner the flat block gives ``rst_n`` +0.5235
-ns and the view +5.8567 ns, and ``presetn`` +6.2070 ns against +6.8060 ns. The
+asynchronous clears. At the slow corner the flat block gives ``rst_n`` +0.6758
+ns and the view +5.4204 ns, and ``presetn`` +6.2176 ns against +6.8134 ns. The
 target reports these four rows apart, with the block's, the view's and the
 wrapper's slack, and does not judge them. For the resets in scan shift, use
 the bound of ``bislig_dtl_shift.sdc`` instead (``set_max_delay 7.52
 -ignore_clock_latency`` from both reset ports), which sign-off meets inside
-the block. The flat block meets it with +0.5235 ns at the slow corner.
+the block. The flat block meets it with +0.6758 ns at the slow corner.
 
 The standalone files give each port budget relative to the clock's edge at the
 port. Each budget is moved by the clock's arrival at the reference register of
@@ -978,8 +1005,8 @@ for setup at ``scan_out[12]`` of the 120-lag top); the 120-lag functional file
 failed its readback by 0.076 ns in release 1.4's first release run, and files
 from those hand-offs should not be used. At the other two corners the budgets of
 inputs are pessimistic by the spread of the clock's insertion between the
-corners. At the slow corner the flat block then reads -1.2641 ns of hold slack
-at ``w_ref_valid`` and the wrapper -1.2400 ns, in both modes. Time hold at the
+corners. At the slow corner the flat block then reads -1.3476 ns of hold slack
+at ``w_ref_valid`` and the wrapper -1.3554 ns, in both modes. Time hold at the
 fast corner.
 
 Spare cells

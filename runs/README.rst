@@ -225,6 +225,23 @@ S86  dtl_corr    run 31  whole, ``--release``       +0.968249   +0.106649  PASS
      \_l128
 S87  bislig_dtl  run 33  whole, ``--release``       +0.753372   +0.088989  PASS
      \_l128
+S88  dtl_corr    run 27  whole, ``make signoff``    +0.85299    +0.056036  PASS
+S89  bislig_dtl  run 32  whole, ``make signoff``    +0.7033     +0.092848  PASS
+S90  dtl_corr    run 31  whole, ``make signoff``    +0.968249   +0.106649  PASS
+     \_l128
+S91  bislig_dtl  run 33  whole, ``make signoff``    +0.753372   +0.088989  PASS
+     \_l128
+S92  dtl_corr    run 27  drc, lvs                   \-          \-         partial, all items pass
+S93  bislig_dtl  ECO of  drc, lvs, antenna, timing  +0.7033     +0.092848  partial, all items pass
+                 run 32
+S94  dtl_corr    ECO of  drc, lvs, antenna, timing  +0.851711   +0.054715  partial, all items pass
+                 run 27
+S95  dtl_corr    run 27  whole, ``--release``       +0.85299    +0.056036  PASS
+S96  bislig_dtl  run 32  whole, ``--release``       +0.7033     +0.092848  PASS
+S97  dtl_corr    run 31  whole, ``--release``       +0.968249   +0.106649  PASS
+     \_l128
+S98  bislig_dtl  run 33  whole, ``--release``       +0.753372   +0.088989  PASS
+     \_l128
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -298,7 +315,10 @@ derivative partition's hold at +0.031 ns, which led to run 31 (record *Spare cel
 S77 to S80 come from the release run of release 1.4, a ``make signoff`` with ``--record`` in a
 fresh clone of 1fdd8f9, and S84 to S87 from ``--release`` in that clone. S81 to S83 belong to
 ``make -j 3 eco-trial`` at f8cf982 in the same clone, after the ECO trial had stopped inside the
-``make signoff``. The record *Release 1.4 runs* gives the figures.
+``make signoff``. S88 to S98 come from the second release run of release 1.4, a ``make
+signoff`` with ``--record`` in a fresh clone of 017fef8, which built layout runs 27, 32, 31
+and 33 again byte for byte: S88 to S91 are its sign-offs, S92 to S94 its ECO trial and S95 to
+S98 the ``--release`` runs in that clone. The record *Release 1.4 runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

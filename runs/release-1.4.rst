@@ -7,6 +7,92 @@ function, the ports, the targets and release 1.3's power targets are unchanged. 
 its models and both builds' cases are those of the specification's lock, which sign-off's lock
 check judged in every run below.
 
+Release run, at 017fef8
+-----------------------
+
+The first release run, at 1fdd8f9 (below), left the readback of the 120-lag hand-off's
+functional constraints failing. Commit 47e6567 moves each output budget of the standalone
+constraints by the clock arrival that the timer takes at its reference register when it
+captures there, the early arrival at the slow corner on ``-max`` rows and the late one at the
+fast corner on ``-min`` rows, where the first run's files moved them by the launching arrival.
+The file then leaves out only the timer's reconvergence credit between the reference register
+and the block's own register, which can make it stricter and never more generous. It states
+the bound of that credit, the largest late-to-early spread of the clock at its reference
+registers, in a comment line, and the readback now fails a file more generous than the
+project's constraints by more than 0.1 ps or stricter by more than that bound. ``make
+readback-test`` holds the comparison to eight written records, six of which must fail,
+among them the first run's figures (75.7 ps more generous).
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran in a fresh clone of 017fef8 with an empty
+build folder and the specification's lock beside the clone. It took 132 minutes and ended
+with exit 0. It rebuilt all four layouts byte for byte as the first run did (9ea2daff3e83,
+8ea09109c70a, 147944813734, 2a0188b52535), and sign-off read the same figures at every level,
+apart from the simulation's run time (S88 to S91). ``--record`` left ``runs/signoff.csv``
+unchanged. Every check of the project passed at both builds: the port budgets
+(18 of 18), the four-state reset check, the floorplan and island checks with the island
+check's four spoiled placements, the pin assignment in four contexts (67 pins), the equivalence
+proofs of the routed netlists, the scan shift simulation through every chain, the scan check of
+the hand-off (20 chains as described), flat timing with sign-off's and the hand-off's
+parasitics, the current density, the power targets (31.38, 156.62, 32.59 and 161.24 mW), the
+fixtures of the base-layer XOR and of the readback, the stricter antenna deck at all four
+levels (no marker, 4.9 to 19.2 minutes), the settled inductions and their caught mutants, the
+trial of two copies at both builds, and at 120 lags the ECO trial, release 1.0's views failing
+as they must and the rebuild of release 1.3::
+
+   release-1.3: all four GDS files equal release 1.3's
+   eco-trial: PASS, equivalence, base-layer XOR and sign-off's decks, antennas and timing at both levels
+   trial-wrapper: PASS, layout, timing and DRC of two copies from the hand-off views
+
+The readback of the standalone constraints, with the hand-off's slow and fast parasitics:
+
+=====================  ======  ========================  ========================  ==========
+build                  mode    setup, slow (ns):          hold, fast (ns):          credit
+                               project's, standalone      project's, standalone     bound (ns)
+=====================  ======  ========================  ========================  ==========
+120 lags               func    +0.3487, +0.2878          +0.0696, +0.0696          0.3253,
+                                                                                    0.1480
+120 lags               shift   +0.9849, +0.9849          +0.0696, +0.0696          the same
+128 lags               func    +0.6159, +0.6159          +0.1031, +0.1031          0.2892,
+                                                                                    0.1311
+128 lags               shift   +0.5592, +0.5592          +0.1031, +0.1031          the same
+=====================  ======  ========================  ========================  ==========
+
+::
+
+   handoff: mode func setup: project +0.3487 ns, standalone +0.2878 ns, +60.9 ps pessimistic, credit left out at most 0.3253 ns
+   handoff: mode func hold: project +0.0696 ns, standalone +0.0696 ns, equal, credit left out at most 0.1480 ns
+
+Both hand-offs have their ``MANIFEST``, under commit 017fef8. The trial of two copies reads the
+standalone constraints, so its least wrapper slacks at the outputs fell by the credit that the
+files leave out, to +0.2470 ns of setup at the slow corner (``pol1_scan_out[12]``, +0.5723 ns in
+the first run) and +0.0127 ns of hold at the fast corner (``pol1_e_fb_q[1]``, +0.1608 ns). Its
+view-to-block and wrapper-to-block ranges are those of the first run to 0.1 ps. The ECO trial
+ran inside this ``make signoff`` and wrote the first run's two ECO layouts byte for byte
+(c76b6d36dda4 and 285032f65910), with the same slack through the changed nets (S92 to S94).
+
+``signoff run signoff/CONFIG.toml --release -j 3 --out build/signoff-release/CONFIG`` ran in the
+same clone at all four configurations side by side, once the four sign-offs of the ``make
+signoff`` had ended and while its checks ran. Each ended in SIGNOFF PASS with the release bars,
+the lock judged and ``signoff/pending`` empty, with the figures of S88 to S91:
+
+===  ===================  ======  =======
+run  level                checks  minutes
+===  ===================  ======  =======
+S95  ``dtl_corr``         30      30
+S96  ``bislig_dtl``       31      46
+S97  ``dtl_corr_l128``    30      35
+S98  ``bislig_dtl_l128``  31      49
+===  ===================  ======  =======
+
+Commit 52ceb63 added ``make eco-trial-sim`` after this run started (record *Metal-only ECO
+trial*, *Simulation of the changes*), so this ``make signoff`` did not run it. After the run the clone was brought to e1f9e5f, and
+``make eco-trial-sim`` passed there on the same sources::
+
+   eco-trial-sim: PASS, both trial changes pass their testbenches, which fail on rtl/
+
+The margins against release 1.3 were not computed again, because the layouts and every figure
+that ``scripts/margins.py`` reads are those of the first run (*Margins*, below).
+
 Release run, at 1fdd8f9
 -----------------------
 
@@ -95,10 +181,9 @@ arrival at the slow corner (3.0907 ns) with 0.0609 ns of reconvergence credit. T
 file moves every ``-max`` budget by the late arrival there (3.4161 ns), which is exact for an
 input, where the reference clock launches, but too generous for an output, where it captures.
 The same conversion was in the hand-offs of releases 1.1 to 1.3, whose readbacks passed only
-because their worst paths lay inside the top. A fix would move output budgets by the early
+because their worst paths lay inside the top. Commit 47e6567 moves output budgets by the early
 arrival at the slow corner and the late one at the fast corner, which leaves them pessimistic
-by the reconvergence credit, and would need a readback that accepts that; it was not made or
-run in this release. The file was moved aside, as the target does with a file that fails, so
+by the reconvergence credit, with a readback that accepts that (*Release run, at 017fef8*). The file was moved aside, as the target does with a file that fails, so
 the 120-lag hand-off of this run has no ``MANIFEST``. At 128 lags the readback passed.
 
 Flat timing across both levels, worst slack of every path in ns, setup / hold:
