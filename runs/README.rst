@@ -244,6 +244,24 @@ S98  bislig_dtl  run 33  whole, ``--release``       +0.753372   +0.088989  PASS
      \_l128
 ===  ==========  ======  =========================  ==========  =========  =====================================
 
+Sign-off runs after S98 follow in their own table:
+
+====  ==========  ======  =========================  ==========  =========  =======================
+run   level       layout  checks                     setup (ns)  hold (ns)  verdict
+====  ==========  ======  =========================  ==========  =========  =======================
+S99   dtl_corr    run 27  whole, ``make signoff``    +0.85299    +0.056036  PASS
+S100  bislig_dtl  run 32  whole, ``make signoff``    +0.7033     +0.092848  PASS
+S101  dtl_corr    run 31  whole, ``make signoff``    +0.968249   +0.106649  PASS
+      \_l128
+S102  bislig_dtl  run 33  whole, ``make signoff``    +0.753372   +0.088989  PASS
+      \_l128
+S103  dtl_corr    run 27  drc, lvs                   \-          \-         partial, all items pass
+S104  bislig_dtl  ECO of  drc, lvs, antenna, timing  +0.7033     +0.092848  partial, all items pass
+                  run 32
+S105  dtl_corr    ECO of  drc, lvs, antenna, timing  +0.851711   +0.054715  partial, all items pass
+                  run 27
+====  ==========  ======  =========================  ==========  =========  =======================
+
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
 left out as for a release. It failed only the structure check, on six inputs that the RTL does
 not read (``paddr[1:0]``, ``penable`` and ``pprot[2:0]``). With these listed as allowed, with
@@ -319,6 +337,8 @@ fresh clone of 1fdd8f9, and S84 to S87 from ``--release`` in that clone. S81 to 
 signoff`` with ``--record`` in a fresh clone of 017fef8, which built layout runs 27, 32, 31
 and 33 again byte for byte: S88 to S91 are its sign-offs, S92 to S94 its ECO trial and S95 to
 S98 the ``--release`` runs in that clone. The record *Release 1.4 runs* gives the figures.
+S99 to S105 come from one more ``make signoff`` with ``--record`` in a fresh clone of 35ed797,
+which adds the simulation of the trial changes to it, on the same layouts.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

@@ -7,6 +7,23 @@ function, the ports, the targets and release 1.3's power targets are unchanged. 
 its models and both builds' cases are those of the specification's lock, which sign-off's lock
 check judged in every run below.
 
+Whole run at 35ed797
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once more in a fresh clone of 35ed797, the release
+with ``make eco-trial-sim`` in ``make signoff`` and only records after it, with an empty build
+folder. It took 126 minutes and ended with exit 0. It built the four layouts byte for byte as
+before, sign-off passed at all four levels with the same figures (S99 to S102), the ECO trial
+passed (S103 to S105), ``--record`` left ``runs/signoff.csv`` unchanged, and every check of the
+project passed at both builds, the simulation of the trial changes included::
+
+   l120: eco-trial-sim: PASS, both trial changes pass their testbenches, which fail on rtl/
+   l120: eco-trial: PASS, equivalence, base-layer XOR and sign-off's decks, antennas and timing at both levels
+   release-1.3: all four GDS files equal release 1.3's
+
+Both hand-offs list their files under commit 35ed797. ``--release`` was not run again at this
+commit, since the layouts are those of S95 to S98.
+
 Release run, at 017fef8
 -----------------------
 
