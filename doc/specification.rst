@@ -370,11 +370,12 @@ progress and ``clean_next`` for the one after it, both 0 after reset. At the
 launch ``L`` of a first pass, in this order:
 
 #. if the launch is a swap, the loops use the completed bank only if
-   ``clean_cur`` is 1;
+   ``clean_cur`` is 1 and no change falls on an edge from ``L`` to ``t0`` + 11
+   of that swap;
 #. ``clean_cur`` takes ``clean_next``.
 
 At the launch ``L`` of a last pass (after the steps above when the pass is
-both), ``clean_next`` takes 1 if ``L`` - ``k`` >= ``X`` for the latest change,
+both), ``clean_next`` takes 1 if ``L`` - ``k`` >= ``X`` holds for every change,
 else 0. A change at edge ``k`` clears both marks at ``k``, after any of the
 steps above that fall on the same edge. With ``M`` = 1, a loop update that
 changes ``D`` therefore makes the loops skip the next two banks, and with
@@ -437,8 +438,11 @@ coefficient access                served at the first edge ``j`` >= ``k`` + 1 at
 ================================  ==============================================
 
 A software write of ``DELAY`` or ``GAIN`` at the edge of a loop update
-(``t0`` + 12) wins over the loop's result. The loop filter otherwise works on
-``dly``, ``integ`` and ``G`` as they stand before edge ``t0`` + 12.
+(``t0`` + 12) wins over the loop's result, and a change at an edge from the
+swap's launch to ``t0`` + 11 cancels the update (*Banks that the loops
+ignore*). The loop filter
+otherwise works on ``dly``, ``integ`` and ``G`` as they stand before edge
+``t0`` + 12.
 
 Accesses that do not need the main domain end without the handshake: the
 slave sets ``pready`` at the edge at which it takes them. These are reads of

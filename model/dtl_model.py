@@ -436,8 +436,7 @@ class PeriodController:
         self.clean_current = 0
         self.clean_next = 0
         self.completed = 0
-        self.change_edge = None
-        self.change_settle = 0
+        self.latest = {}
         self.pending_change = None
 
     def launch(self, edge, number, hold, period):
@@ -456,23 +455,29 @@ class PeriodController:
             self.clean_current = self.clean_next
             self.length = max(1, period)
         if self.index == self.length - 1:
-            settled = self.change_edge is None or edge - self.change_edge >= self.change_settle
+            settled = all(edge - change >= settle for settle, change in self.latest.items())
             self.clean_next = 1 if settled else 0
         self.passes[number] = (self.bank, first)
         self.index = (self.index + 1) % self.length
         return swap, use
 
     def note_change(self, edge, settle):
+        settles = {settle}
         if self.pending_change is not None and self.pending_change[0] == edge:
-            settle = max(settle, self.pending_change[1])
-        self.pending_change = (edge, settle)
+            settles |= self.pending_change[1]
+        self.pending_change = (edge, settles)
 
     def apply_changes(self, edge):
+        """Apply the changes of this edge; return whether there was one."""
         if self.pending_change is not None and self.pending_change[0] == edge:
-            self.change_edge, self.change_settle = self.pending_change
+            # every change must settle, not only the latest
+            for settle in self.pending_change[1]:
+                self.latest[settle] = edge
             self.clean_current = 0
             self.clean_next = 0
             self.pending_change = None
+            return True
+        return False
 
 
 class Loops:
@@ -646,7 +651,11 @@ class MainDomain:
         loops = self.loops
         self.coefficients.edge(phase, step.load_event)
         loops.dly, loops.integ, loops.gi, loops.gq = step.dly, step.integ, step.gi, step.gq
-        self.period.apply_changes(edge)
+        if self.period.apply_changes(edge):
+            # a change from a swap's launch to t0 + 11 cancels its loop update
+            for swap in self.swaps:
+                if swap.launch <= edge <= swap.t0 + 11:
+                    swap.use = False
         self.ack = step.ack
         self.read_data = step.read_data
 

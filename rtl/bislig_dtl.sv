@@ -85,6 +85,7 @@ module bislig_dtl
   logic                                pass_bank;
   logic                                swap;
   logic                                swap_use;
+  logic                                swap_cancel;
   logic [15:0]                         banks;
   logic                                complete_bank;
   logic                                held;
@@ -252,6 +253,7 @@ module bislig_dtl
     .pass_bank     (pass_bank),
     .swap          (swap),
     .swap_use      (swap_use),
+    .swap_cancel   (swap_cancel),
     .banks         (banks),
     .complete_bank (complete_bank),
     .held          (held)
@@ -297,6 +299,7 @@ module bislig_dtl
     .error_valid   (error_valid),
     .error_use     (error_use),
     .error_ok      (error_ok),
+    .swap_cancel   (swap_cancel),
     .delay_error   (delay_error),
     .gain_error    (gain_error),
     .ctrl_dloop    (ctrl_dloop),

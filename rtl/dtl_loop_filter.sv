@@ -8,6 +8,7 @@ module dtl_loop_filter
   input  logic               error_valid,
   input  logic               error_use,
   input  logic               error_ok,
+  input  logic               swap_cancel,
   input  logic signed [15:0] delay_error,
   input  logic signed [15:0] gain_error,
   input  logic               ctrl_dloop,
@@ -61,6 +62,7 @@ module dtl_loop_filter
   logic signed [18:0] gain_q_sum;
   logic signed [15:0] gain_i_new;
   logic signed [15:0] gain_q_new;
+  logic               use_bank;
   logic               update;
   logic               delay_update;
   logic               gain_update;
@@ -138,11 +140,12 @@ module dtl_loop_filter
   assign gain_i_new = saturate16(gain_i_sum);
   assign gain_q_new = saturate16(gain_q_sum);
 
-  // update decisions, t0 + 12
-  assign update = filter_valid & filter_use & filter_ok;
+  // update decisions, t0 + 12, on a bank that no change since its swap's launch has cancelled
+  assign use_bank = filter_use & ~swap_cancel;
+  assign update = filter_valid & use_bank & filter_ok;
   assign delay_update = update & ctrl_dloop;
   assign gain_update = update & ctrl_gloop;
-  assign skip = filter_valid & ~filter_use & (ctrl_dloop | ctrl_gloop);
+  assign skip = filter_valid & ~use_bank & (ctrl_dloop | ctrl_gloop);
 
   // delay loop state
   always_ff @(posedge clk or negedge rst_n) begin

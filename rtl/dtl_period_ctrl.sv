@@ -15,6 +15,7 @@ module dtl_period_ctrl
   output logic        pass_bank,
   output logic        swap,
   output logic        swap_use,
+  output logic        swap_cancel,
   output logic [15:0] banks,
   output logic        complete_bank,
   output logic        held
@@ -24,6 +25,7 @@ module dtl_period_ctrl
   localparam int LONG_SETTLE = 4 * LAGS + 16;
   localparam int SHORT_SETTLE = 32;
   localparam int AGE_BITS = $clog2(LONG_SETTLE + 1);
+  localparam int SHORT_BITS = $clog2(SHORT_SETTLE + 1);
 
   logic [SLOT_BITS-1:0] slot;
   logic [22:0]          remaining;
@@ -37,14 +39,16 @@ module dtl_period_ctrl
   logic                 toggle;
   logic                 bank_held;
 
-  logic [AGE_BITS-1:0]  age;
-  logic                 age_long;
-  logic                 clean_cur;
-  logic                 clean_next;
-  logic                 change;
-  logic [AGE_BITS-1:0]  age_now;
-  logic                 long_now;
-  logic                 settled;
+  logic [AGE_BITS-1:0]   age_long;
+  logic [SHORT_BITS-1:0] age_any;
+  logic                  clean_cur;
+  logic                  clean_next;
+  logic                  change;
+  logic                  long_change;
+  logic [AGE_BITS-1:0]   long_now;
+  logic [SHORT_BITS-1:0] any_now;
+  logic                  settled;
+  logic                  cancelled;
   logic                 cur_now;
   logic                 next_now;
 
@@ -101,29 +105,48 @@ module dtl_period_ctrl
     end
   end
 
-  // age of the latest change
+  // ages of the latest change and of the latest long change
   // Change events come registered, one edge after the change. That edge takes the age as 1 and both marks as cleared, which gives the marks that clearing at the change itself would.
+  // Every change must have settled, so the long settle of a write runs on under a later loop update's short one.
   assign change = delay_written | loop_enabled | delay_changed;
-  assign age_now = change ? AGE_BITS'(1) : age;
-  assign long_now = change ? (delay_written | loop_enabled) : age_long;
-  assign settled = age_now >= (long_now ? AGE_BITS'(LONG_SETTLE) : AGE_BITS'(SHORT_SETTLE));
+  assign long_change = delay_written | loop_enabled;
+  assign long_now = long_change ? AGE_BITS'(1) : age_long;
+  assign any_now = change ? SHORT_BITS'(1) : age_any;
+  assign settled = (long_now >= AGE_BITS'(LONG_SETTLE)) & (any_now >= SHORT_BITS'(SHORT_SETTLE));
   assign cur_now = clean_cur & ~change;
   assign next_now = clean_next & ~change;
 
   // reset release counts as a long change at R + 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age <= '0;
-      age_long <= 1'b1;
+      age_long <= '0;
+      age_any <= '0;
     end else begin
-      age_long <= long_now;
-      if (age_now != AGE_BITS'(LONG_SETTLE)) begin
-        age <= age_now + 1'b1;
+      if (long_now != AGE_BITS'(LONG_SETTLE)) begin
+        age_long <= long_now + 1'b1;
       end else begin
-        age <= age_now;
+        age_long <= long_now;
+      end
+      if (any_now != SHORT_BITS'(SHORT_SETTLE)) begin
+        age_any <= any_now + 1'b1;
+      end else begin
+        age_any <= any_now;
       end
     end
   end
+
+  // A change from the launch of a swap to t0 + 11 cancels that swap's loop update at t0 + 12. The event of a change at t0 + 11 arrives in the cycle before t0 + 12, so it cancels without a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancelled <= 1'b0;
+    end else if (toggle) begin
+      cancelled <= 1'b0;
+    end else if (change) begin
+      cancelled <= 1'b1;
+    end
+  end
+
+  assign swap_cancel = cancelled | change;
 
   // clean marks
   always_ff @(posedge clk or negedge rst_n) begin
