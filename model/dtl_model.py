@@ -562,6 +562,8 @@ class MainDomain:
         self.loops = Loops()
         self.events = []
         self.releases = []
+        # the read data register has no reset
+        self.read_data = 0
         self.reset()
 
     def reset(self):
@@ -584,7 +586,6 @@ class MainDomain:
         self.armed = False
         self.ack = 0
         self.access = None
-        self.read_data = 0
 
     @property
     def active(self):

@@ -193,11 +193,10 @@ module dtl_regs
     endcase
   end
 
-  // read data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (register_read) begin
+  // read data, without reset like the address and write data, so that it holds through a main reset until the
+  // slave has registered it
+  always_ff @(posedge clk) begin
+    if (register_read) begin
       read_data <= register_value;
     end else if (finish & lag_done) begin
       read_data <= lag_data;
