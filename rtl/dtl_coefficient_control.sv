@@ -48,7 +48,9 @@ module dtl_coefficient_control (
   // Hold an access until an edge without a reload
   assign serve = (coef_request | pending) & ~load_due;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers that reach the SRAM's pins take rst_n at clock edges only, so that a reset between two edges
+  // changes no SRAM pin inside its setup window and the table keeps its contents.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_last <= 1'b0;
       phase_last <= '0;
@@ -63,7 +65,7 @@ module dtl_coefficient_control (
   end
 
   // Stage taps 0 and 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       staging <= '0;
     end else if (serve & coef_write & ~coef_half) begin

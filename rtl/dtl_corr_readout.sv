@@ -21,7 +21,8 @@ module dtl_corr_readout
   logic capture_bank;
 
   // register the request
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These registers drive the bank SRAMs' port A, so they take rst_n at clock edges only.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
       read_address <= '0;

@@ -84,17 +84,25 @@ module dtl_corr_sweep
   assign select_index = next_word[INDEX_BITS-1:0];
 
   // address port A at the sweep edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers at the bank SRAMs' pins take rst_n at clock edges only, so that a reset between two edges
+  // changes no SRAM pin inside its setup window.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
       read_address <= '0;
-      read_first <= 1'b0;
       read_bank <= 1'b0;
     end else begin
       read_enable <= slot_active;
       read_address <= slot_word;
-      read_first <= pass_first;
       read_bank <= pass_bank;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first <= 1'b0;
+    end else begin
+      read_first <= pass_first;
     end
   end
 
@@ -144,7 +152,8 @@ module dtl_corr_sweep
   assign old_word = capture_first ? '0 : bank_data[capture_bank];
   assign extended_value = ACC_BITS'(signed'(capture_value));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // write port B at the write edge, with rst_n taken at clock edges only as at port A
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
       write_bank <= 1'b0;

@@ -147,19 +147,23 @@ module dtl_loop_filter
   assign gain_update = update & ctrl_gloop;
   assign skip = filter_valid & ~use_bank & (ctrl_dloop | ctrl_gloop);
 
+  // delay register, whose phase addresses the coefficient SRAM, so it takes rst_n at clock edges only
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay <= '0;
+    end else if (delay_write) begin
+      delay <= {write_data[8:0], write_data[23:16], 15'd0};
+    end else if (delay_update) begin
+      delay <= delay_clamped;
+    end
+  end
+
   // delay loop state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay <= '0;
       integral <= '0;
       delay_changed <= 1'b0;
     end else begin
-      if (delay_write) begin
-        delay <= {write_data[8:0], write_data[23:16], 15'd0};
-      end else if (delay_update) begin
-        delay <= delay_clamped;
-      end
-
       if (!ctrl_dloop) begin
         integral <= '0;
       end else if (delay_update & delay_inside) begin

@@ -135,10 +135,19 @@ module dtl_regs
     end
   end
 
+  // CTRL.EN, which reaches the coefficient SRAM's pins, takes rst_n at clock edges only, so that a reset between
+  // two edges changes no SRAM pin inside its setup window.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_en <= 1'b0;
+    end else if (register_write & (address[8:0] == CTRL)) begin
+      ctrl_en <= write_data[0];
+    end
+  end
+
   // configuration registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_en <= 1'b0;
       ctrl_dloop <= 1'b0;
       ctrl_gloop <= 1'b0;
       ctrl_hold <= 1'b0;
@@ -148,7 +157,6 @@ module dtl_regs
       kg <= 4'd4;
     end else if (register_write) begin
       if (address[8:0] == CTRL) begin
-        ctrl_en <= write_data[0];
         ctrl_dloop <= write_data[1];
         ctrl_gloop <= write_data[2];
         ctrl_hold <= write_data[3];
@@ -167,12 +175,19 @@ module dtl_regs
   end
 
   // change events for the period controller and the datapath
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The write event reaches the coefficient SRAM's pins, so it takes rst_n at clock edges only.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_written <= 1'b0;
-      loop_enabled <= 1'b0;
     end else begin
       delay_written <= delay_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_enabled <= 1'b0;
+    end else begin
       loop_enabled <= register_write & (address[8:0] == CTRL) & ((write_data[1] & ~ctrl_dloop) | (write_data[2] & ~ctrl_gloop));
     end
   end
@@ -220,17 +235,24 @@ module dtl_regs
     end
   end
 
-  // requests to the readout controller and the coefficient SRAM
+  // request to the readout controller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lag_request <= 1'b0;
+    end else begin
+      lag_request <= lag_read;
+    end
+  end
+
+  // request to the coefficient SRAM, whose pins it reaches, so it takes rst_n at clock edges only
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       coef_request <= 1'b0;
       coef_write <= 1'b0;
       coef_phase <= '0;
       coef_half <= 1'b0;
       coef_write_data <= '0;
     end else begin
-      lag_request <= lag_read;
       coef_request <= take & coefficient;
       if (take & coefficient) begin
         coef_write <= write;
