@@ -115,12 +115,14 @@ offset     name          access  fields
 0x014      ``LOOPCFG``   RW      [3:0] ``KP``; [12:8] ``KI``; [19:16] ``KG``
 0x018      ``STATUS``    RO      [15:0] ``BANKS``, periods completed (wraps);
                                  [16] ``CBANK``, the complete bank;
-                                 [17] ``HELD``, a bank is held
+                                 [17] ``HELD``, a bank is held. Changes at the
+                                 launch of a period's first pass
 0x01C      ``LAGIDX``    RW      [8:0] ``LAG``; [16] ``PART`` (0 real, 1 imaginary)
 0x020      ``LAGDATA``   RO      the accumulator word of ``LAGIDX`` in the
                                  complete bank; each read then advances
                                  ``LAGIDX`` by one word
-0x024      ``LOOPSTAT``  RO      [15:0] ``UPDATES``; [31:16] ``SKIPPED``
+0x024      ``LOOPSTAT``  RO      [15:0] ``UPDATES``; [31:16] ``SKIPPED``.
+                                 Changes at edge ``t0`` + 12
 0x800      ``COEF``      RW      phase ``p`` at 0x800 + 8p: +0 holds taps 0 and 1
                                  ([11:0], [27:16]), +4 taps 2 and 3
 =========  ============  ======  ================================================
@@ -142,6 +144,7 @@ A write to +0 of a phase stores taps 0 and 1 in a staging register. A write to
 coefficient SRAM. A read of either half reads the SRAM word and returns that
 half, with each tap in 12 bits and the other bits 0. Taps are signed with 10
 fractional bits. ``tap0`` multiplies the newest sample of the window.
+``rst_n`` clears the staging register; ``presetn`` keeps it.
 
 Where requests meet
 -------------------

@@ -27,7 +27,8 @@ is asserted asynchronously and released through a two-flop synchronizer of its
 own domain. Edge ``R`` is the second rising ``clk`` edge after ``rst_n`` rises.
 Every register of the ``clk`` domain holds its reset value up to and including
 edge ``R``, and edge ``R`` + 1 is the first edge at which it can change. The
-partitions take the synchronized main reset from the top.
+partitions take the synchronized main reset from the top. A reset needs no
+clock edge while it is low, so a pulse shorter than a clock period is allowed.
 
 Sample streams
 --------------
@@ -108,8 +109,9 @@ primary reads. The delay memory reads that entry at edge ``r`` too. It lies in
 the other SRAM, so both reads take place on one edge. When ``D`` before edge
 ``r`` is one more than before edge ``r`` - 1 (an *upward step*), the primary
 read at ``r`` returns the same entry as the read at ``r`` - 1, and that
-duplicate is dropped. Any other change of ``D`` (a software write) is a jump,
-and the window then mixes samples from both settings for three outputs.
+duplicate is dropped. A change by one is a step, whatever makes it; any other
+change, by a software write or a loop update, is a jump. After a jump the
+window mixes samples from both settings for three outputs.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -244,12 +246,13 @@ count never pauses. The counters start at 0 after reset.
 Periods and banks
 ~~~~~~~~~~~~~~~~~
 
-A period is ``M`` passes, where ``M`` is read from ``PERIOD`` at the launch of
-its first pass (0 counts as 1). The first pass after reset starts a period and
-uses bank 0. At the launch of every later first pass the period controller
-decides the bank:
+A period is ``M`` passes. ``M`` is read from ``PERIOD`` as it stands before the
+launch of its first pass (0 counts as 1). The first pass after reset starts a
+period and uses bank 0. At the launch of every later first pass the period
+controller decides the bank:
 
-* if ``CTRL.HOLD`` is 1 and a bank is held, the bank stays;
+* if ``CTRL.HOLD``, as it stands before that edge, is 1 and a bank is held,
+  the bank stays;
 * otherwise the bank toggles (a *swap*), and a bank is held from then on
   exactly when ``CTRL.HOLD`` is 1.
 
@@ -267,7 +270,8 @@ Loop update
 -----------
 
 At every swap the readout controller reads the six words of lags ``D`` - 1,
-``D`` and ``D`` + 1 from the complete bank (``D`` as it stands at ``t0`` - 6),
+``D`` and ``D`` + 1 from the complete bank (``D`` as it stands before edge
+``t0`` - 6),
 one word a cycle, at SRAM edges ``t0`` - 2 to ``t0`` + 3, in ascending order of
 the slot at which each word was swept (for equal slots, the lower instance
 first). A lag outside 0 to 4 x ``LAGS`` - 1 is not read and counts as 0.
@@ -381,7 +385,8 @@ steps above that fall on the same edge. With ``M`` = 1, a loop update that
 changes ``D`` therefore makes the loops skip the next two banks, and with
 ``M`` >= 2 the next one. Each swap at which an enabled loop skips the bank
 adds 1 to ``LOOPSTAT.SKIPPED``, and each swap at which a loop updates adds 1
-to ``LOOPSTAT.UPDATES``.
+to ``LOOPSTAT.UPDATES``. A swap at which mag(P) is 0 or the prompt lag is
+missing counts in neither.
 
 APB access
 ----------
@@ -394,15 +399,16 @@ with two-flop synchronizers. The handshake, edge by edge:
    the synchronized acknowledge low, the slave takes the transfer. Address,
    write data and direction go into registers without reset, and the request
    rises.
-#. The request passes two ``clk`` flops. At the first ``clk`` edge at which
-   the second flop shows it, and the main side is armed, the access is done:
-   a register write or read takes place at that edge (edge ``k`` in the
+#. The request passes two ``clk`` flops. At the first ``clk`` edge that finds
+   the second flop already high, and the main side is armed, the access is
+   done: a register write or read takes place at that edge (edge ``k`` in the
    sections above), and the acknowledge rises.
 #. Accesses to ``LAGDATA`` and the coefficient window take more edges, as
    their sections say, and the acknowledge rises when the data is held.
-#. The acknowledge passes two ``pclk`` flops. At the ``pclk`` edge at which
-   the second shows it, the slave registers ``prdata`` and ``pready`` = 1 and
-   drops the request. The transfer ends at the next ``pclk`` edge.
+#. The acknowledge passes two ``pclk`` flops. At the first ``pclk`` edge that
+   finds the second flop already high, the slave registers ``prdata`` and
+   ``pready`` = 1 and drops the request. The transfer ends at the next
+   ``pclk`` edge.
 #. The main side drops the acknowledge when the request has fallen, and the
    slave takes no new transfer until the synchronized acknowledge is low. If
    the request falls before a coefficient or ``LAGDATA`` access completes (the
@@ -442,7 +448,9 @@ A software write of ``DELAY`` or ``GAIN`` at the edge of a loop update
 swap's launch to ``t0`` + 11 cancels the update (*Banks that the loops
 ignore*). The loop filter
 otherwise works on ``dly``, ``integ`` and ``G`` as they stand before edge
-``t0`` + 12.
+``t0`` + 12, and on ``CTRL.DLOOP``, ``CTRL.GLOOP`` and ``LOOPCFG`` as they
+stand before that edge; a skipped swap counts in ``SKIPPED`` when a loop is
+enabled then.
 
 Accesses that do not need the main domain end without the handshake: the
 slave sets ``pready`` at the edge at which it takes them. These are reads of
@@ -464,7 +472,9 @@ register has no reset and keeps its word, so a read whose acknowledge the slave
 sees before it sees the main domain in reset ends with the word read at ``k``
 and ``pslverr`` = 0. While the main domain is in reset, as the ``pclk`` domain
 sees it, an access that needs the main domain ends with ``pslverr`` = 1 and no
-effect, also one that was waiting for its acknowledge.
+effect, also one that was waiting for its acknowledge. A coefficient write that
+stored its word before ``rst_n`` fell keeps it, although it ends with
+``pslverr`` = 1.
 
 The ``pclk`` domain sees the main reset through a reset synchronizer that
 ``rst_n`` clears at once, followed by one ``pclk`` register without reset, so
