@@ -301,6 +301,21 @@ check-islands-fixture: $(BUILD)/$(PART)/gp.def
 		echo "check-islands-fixture: $$kind fails the check, as it must"; \
 	done
 
+# The floorplan check on the placed top with one channel a site wider than 40 um, which must fail
+CHANNEL_FIXTURE_OUT = $(BUILD)/channel-fixture$(SUFFIX)
+.PHONY: check-channels-fixture
+
+check-channels-fixture: views
+	@$(MAKE) --no-print-directory $(BUILD)/$(TOP)/place.def
+	@mkdir -p $(CHANNEL_FIXTURE_OUT)
+	@python3 tests/channels/wide_channel.py $(BUILD)/$(TOP)/place.def $(CHANNEL_FIXTURE_OUT)/place.def
+	@if $(call floorplan_check,$(TOP),$(CHANNEL_FIXTURE_OUT)/place.def) > $(CHANNEL_FIXTURE_OUT)/check.log 2>&1; then \
+		echo "check-channels-fixture: the floorplan check passed a channel over 40 um"; exit 1; fi
+	@grep -E "MISS channels of .*40\.[0-9]+" $(CHANNEL_FIXTURE_OUT)/check.log \
+		|| { echo "check-channels-fixture: no channel miss, see $(CHANNEL_FIXTURE_OUT)/check.log"; exit 1; }
+	@grep MISS $(CHANNEL_FIXTURE_OUT)/check.log | grep -v "MISS channels" || true
+	@echo "check-channels-fixture: the wide channel fails the check, as it must"
+
 $(addprefix outline-,$(LEVELS)): outline-%: $(BUILD)/%/synth.v
 	python3 flow/floorplan.py $* $<
 outlines: $(addprefix outline-,$(LEVELS))
@@ -1428,8 +1443,9 @@ signoff-build:
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-islands-fixture check-contexts equiv-routed scan-sim-$(PART) \
-		scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test readback-test || failed=1; \
+	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-islands-fixture check-channels-fixture check-contexts \
+		equiv-routed scan-sim-$(PART) scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test \
+		readback-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3 eco-trial eco-trial-sim) \

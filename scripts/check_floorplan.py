@@ -315,8 +315,8 @@ def check_top(design, masters, settings, check, core, cells, macros, boxes):
                  (f", not {', '.join(misplaced)}" if misplaced else ""))
     channels = [boxes[partitions[index + 1]][0] - boxes[partitions[index]][2]
                 for index in range(len(partitions) - 1)]
-    check.expect(all(abs(channel - 40.0) <= 1.0 for channel in channels),
-                 f"channels of {', '.join(f'{channel:.2f}' for channel in channels)} um")
+    check.expect(channels and all(39.0 <= channel <= 40.0 for channel in channels),
+                 f"channels of {', '.join(f'{channel:.2f}' for channel in channels)} um (39 to 40)")
     if partitions:
         south = boxes[partitions[0]][1] - design["die"][1]
         check.expect(20.0 <= south <= 30.0, f"partitions {south:.2f} um from the south edge")
