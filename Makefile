@@ -1312,6 +1312,25 @@ early-$(PART): $(BUILD)/$(PART)/gp.def
 early-$(TOP): $(BUILD)/$(TOP)/synth.v
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff-early/$(TOP)
 
+# SRAM pins that a register with an asynchronous clear reaches, in the synthesized netlists
+# The delay memory is left out, because its entries count as unwritten after a main reset.
+SRAM_RESET_LIBS = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
+SRAM_RESET_EXCLUDE_dtl_corr =
+SRAM_RESET_EXCLUDE_bislig_dtl = u_datapath.u_delay.*
+.PHONY: check-sram-resets sram-resets-test $(addprefix check-sram-resets-,$(LEVELS))
+
+check-sram-resets: $(addprefix check-sram-resets-,$(LEVELS))
+$(addprefix check-sram-resets-,$(LEVELS)): check-sram-resets-%: $(BUILD)/%/synth.v
+	python3 scripts/check_sram_resets.py $< $(SRAM_RESET_LIBS) $(addprefix --exclude ,$(call setting,SRAM_RESET_EXCLUDE,$*)) \
+		--report $(BUILD)/$*/sram_resets.txt
+
+# The same check on two small netlists, one of which must fail
+sram-resets-test:
+	@python3 scripts/check_sram_resets.py tests/sram_resets/clocked.v $(SRAM_RESET_LIBS)
+	@status=0; python3 scripts/check_sram_resets.py tests/sram_resets/cleared.v $(SRAM_RESET_LIBS) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "sram-resets-test: the cleared enable gave exit $$status, not 1"; exit 1; fi
+	@echo "sram-resets-test: PASS, the cleared enable fails the check and the clocked one passes"
+
 # Continuous integration
 ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass check-islands-fixture
 
@@ -1322,9 +1341,9 @@ signoff-ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(TOP)
 
 # Both builds, one after the other
-ci-build: budgets fourstate signoff-ci ci-flow early
+ci-build: budgets fourstate signoff-ci ci-flow early check-sram-resets
 
-ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test eco-trial-sim
+ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test eco-trial-sim sram-resets-test
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1444,8 +1463,8 @@ signoff-build:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-islands-fixture check-channels-fixture check-contexts \
-		equiv-routed scan-sim-$(PART) scan-sim-$(TOP) flat-timing fill-timing current-density power-breakdown base-xor-test \
-		readback-test || failed=1; \
+		check-sram-resets sram-resets-test equiv-routed scan-sim-$(PART) scan-sim-$(TOP) flat-timing fill-timing current-density \
+		power-breakdown base-xor-test readback-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3 eco-trial eco-trial-sim) \
