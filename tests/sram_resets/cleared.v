@@ -1,4 +1,4 @@
-// SRAM enable from a register that rst_n clears
+// SRAM enable from a register that rst_n clears, written by make_fixtures.py
 
 module sram_pins (clk, rst_n, enable, address);
   input clk;

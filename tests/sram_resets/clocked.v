@@ -1,4 +1,4 @@
-// SRAM pins from registers with their clears tied off
+// SRAM pins from registers with their clears tied off, written by make_fixtures.py
 
 module sram_pins (clk, rst_n, enable, address);
   input clk;
