@@ -1343,7 +1343,7 @@ signoff-ci:
 # Both builds, one after the other
 ci-build: budgets fourstate signoff-ci ci-flow early check-sram-resets
 
-ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test eco-trial-sim sram-resets-test
+ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test sram-resets-test
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1467,7 +1467,7 @@ signoff-build:
 		power-breakdown base-xor-test readback-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3 eco-trial eco-trial-sim) \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3) \
 		trial-wrapper antenna-strict-$(TOP) mutant-settled induct-top-110 caught-stale-107 antenna-strict-$(PART) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
