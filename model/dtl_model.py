@@ -396,6 +396,14 @@ class Correlator:
 
         # write back words swept four edges ago
         self.written = set()
+        self.write_back(edge)
+
+        position = edge % self.HISTORY
+        self.chain[position] = chain_code
+        self.chain[position + self.HISTORY] = chain_code
+        self.broadcast.append(broadcast_code)
+
+    def write_back(self, edge):
         while self.writes and self.writes[0][0] == edge:
             _, bank, instance, word, value, first = self.writes.popleft()
             old = self.banks[bank][instance][word]
@@ -405,11 +413,6 @@ class Correlator:
                 value = signed(old + value, 32)
             self.banks[bank][instance][word] = value
             self.written.add((bank, instance, word))
-
-        position = edge % self.HISTORY
-        self.chain[position] = chain_code
-        self.chain[position + self.HISTORY] = chain_code
-        self.broadcast.append(broadcast_code)
 
     def read(self, bank, lag, part):
         # lags past the last instance are not read and give 0
@@ -590,6 +593,18 @@ class MainDomain:
     @property
     def active(self):
         return self.release is not None
+
+    def finish_writes(self, edge):
+        """Take the SRAM writes that the pins present when rst_n falls before edge."""
+        if not self.active:
+            return
+        self.correlator.write_back(edge)
+        access = self.access
+        if (access is not None and access["kind"] == "coef" and access["write"] and access["upper"]
+                and access["served"] is None and edge >= access["start"] + 1 and not self.coefficients.load_due):
+            taps = (signed(access["wdata"], 12), signed(access["wdata"] >> 16, 12))
+            self.coefficients.words[access["phase"]] = self.coefficients.staging + taps
+            self.events.append(("coef_written_in_reset", edge))
 
     def east_word(self):
         return pack_word(self.interpolator.east, self.feedback.east)
@@ -1072,6 +1087,7 @@ class BisligDtl:
             _, kind, edge, value = heapq.heappop(self.resets)
             if kind == "rst_n":
                 if self.rst_level and not value:
+                    self.main.finish_writes(edge)
                     self.main.reset()
                     self.slave.main_sync = [0, 0]
                     self.log("rst_n asserted before clk edge %d" % edge)
