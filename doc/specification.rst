@@ -356,7 +356,7 @@ Banks that the loops ignore
 A change of setting leaves samples of the old setting in the chain and in the
 counters' windows. Every lag of a period's bank has its window start within
 the last pass of the previous period, so the loops use a bank only if that
-pass was launched long enough after the last change. The changes and their
+pass was launched long enough after every change. The changes and their
 settle times ``X`` are:
 
 =============================================  ===========================
