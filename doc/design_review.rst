@@ -67,8 +67,10 @@ specification as it stands.
        samples of the old delay, and the loop steps again.
      - serious
      - Banks whose windows began less than 4 x ``LAGS`` + 16 cycles after a
-       software write or a loop enable are ignored.
-     - ``test=handover`` at ``M`` = 1 and 2
+       software write or a loop enable are ignored, and such a change after
+       a swap's launch cancels that swap's update.
+     - ``test=handover`` at ``M`` = 1 and 2, and with a ``DELAY`` write and
+       a loop enable 5 to 16 edges after a swap's launch
    * - R8
      - A delay drifting below 1 stops the loop at ``D`` = 0, and at 96 lags
        ``D`` = 384 asks for a fifth instance.

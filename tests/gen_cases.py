@@ -154,6 +154,9 @@ class Context:
         self.top = None
         self.notes = {}
 
+        # transfers that a case places between a launch and its loop update on purpose
+        self.near_launch = []
+
     @property
     def main(self):
         return self.top.main
@@ -339,7 +342,8 @@ class Case:
 
 def check_launch_distance(top, context):
     """Keep PERIOD writes, CTRL writes that change DLOOP, GLOOP or HOLD, and STATUS and
-    LOOPSTAT reads clear of pass launches and of the loop work that follows a swap."""
+    LOOPSTAT reads clear of pass launches and of the loop work that follows a swap, except the
+    CTRL writes that a case places there on purpose."""
     ctrl = 0
     for transfer in top.master.transfers:
         if transfer.access_edge is None or transfer.slverr:
@@ -348,7 +352,7 @@ def check_launch_distance(top, context):
         if transfer.write and transfer.address == REG_CTRL:
             changed = (transfer.wdata ^ ctrl) & (CTRL_DLOOP | CTRL_GLOOP | CTRL_HOLD)
             ctrl = transfer.wdata & 0xF
-            if not changed:
+            if not changed or transfer in context.near_launch:
                 continue
             low = 24
         elif transfer.write and transfer.address == REG_PERIOD:
@@ -1061,7 +1065,11 @@ def case_reset_main():
     within the first pass after the reset, so that the bank of that pass is held, and all
     {words} words are read. No valid sample reaches the correlator in that pass, so every word
     must be 0 whatever the counters held when rst_n fell. Hold mode is then cleared and the
-    gain loop updates again."""
+    gain loop updates again. Four reads then meet short pulses of rst_n, each falling between
+    the pclk edge at which the slave's second acknowledge flop takes the acknowledge and the
+    next, at which the slave registers the read data: the real part of lag 40 through LAGDATA,
+    PERIOD after a write of 0x100268, LAGIDX after a write and the low half of phase 0. Each
+    must end with its word and pslverr = 0."""
     edges = 34000
     test = Case("reset_main", edges, case_reset_main.__doc__)
     test.tail = 300
@@ -1105,6 +1113,7 @@ def case_reset_main():
         assert transfer.slverr
         transfer = yield context.write(REG_DELAY, delay_value(300, 0), "D = 300", setup=rise + 3)
         assert not transfer.slverr
+        context.notes["release"] = context.release
         transfer = yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP | CTRL_HOLD, "gain loop on, hold",
                                        main_edge=context.mid_pass(context.now()))
         assert transfer.access_edge < context.launch(1), transfer.access_edge - context.release
@@ -1130,14 +1139,72 @@ def case_reset_main():
         for register in (REG_DELAY, REG_GAIN, REG_STATUS, REG_LOOPSTAT):
             yield context.read(register, "read", main_edge=context.mid_pass(context.now()))
 
+        # end reads across short pulses of rst_n
+        expected = [context.bank_word(context.main.readout_bank(context.now()), 40, 0)]
+        yield context.write(REG_LAGIDX, 40, "LAGIDX at the peak")
+        yield from read_across_reset(context, REG_LAGDATA, "LAGDATA across rst_n", 9)
+        for address, value in ((REG_PERIOD, 0x100268), (REG_LAGIDX, 0x1007B)):
+            transfer = yield context.write(address, value, "write", main_edge=context.mid_pass(context.now()))
+            assert not transfer.slverr
+            yield from read_across_reset(context, address, "read across rst_n", 0)
+            expected.append(value)
+        yield from read_across_reset(context, REG_COEF, "coef 0 low across rst_n", 4)
+        expected.append(coef_words(lagrange_taps(0))[0])
+        context.notes["across_expected"] = expected
+
     test.program = program
-    test.checks += [check_unknown_reads, check_reset_main, check_first_bank]
+    test.checks += [check_unknown_reads, check_reset_main, check_first_bank, check_read_across_reset]
     return test
+
+
+def read_across_reset(context, address, label, acknowledge):
+    """Read at a main edge clear of swaps, with rst_n low for two clk periods from the clk edge
+    time nearest the middle of the pclk cycle before the slave registers the read data.
+    acknowledge is the number of clk edges from the access to the acknowledge."""
+    earliest = context.top.pclk_edge + 1
+    setup = next(setup for setup in (context.top.setup_for_main_edge(edge, earliest)
+                                     for edge in context.mid_pass(context.now())) if setup is not None)
+    access = context.top.main_edge_for_setup(setup)
+    registered = first_pclk_edge_after(clk_time(access + acknowledge)) + 2
+    fall = int(round((pclk_time(registered) - model.PCLK_PERIOD_PS / 2) / model.CLK_PERIOD_PS))
+    context.set_rst(fall, 0)
+    context.set_rst(fall + 2, 1)
+    transfer = yield context.read(address, label, setup=setup)
+    context.notes.setdefault("across", []).append((transfer, fall))
+
+    # wait until the slave sees the main side out of reset
+    yield context.wait_for(lambda: context.top.slave.main_view and context.main.active)
+    return transfer
+
+
+def check_read_across_reset(top, context):
+    """Each read ends with its word and pslverr = 0, and rst_n fell between the pclk edge at which
+    the second acknowledge flop took the acknowledge and the next, at which the slave registered
+    the word."""
+    for transfer, fall in context.notes["across"]:
+        if transfer.address == REG_LAGDATA:
+            acknowledged = transfer.lagdata_issue_edge + 8
+        elif transfer.address >= REG_COEF:
+            acknowledged = transfer.coef_served_edge + 3
+        else:
+            acknowledged = transfer.access_edge
+        taken = first_pclk_edge_after(clk_time(acknowledged)) + 1
+        print("  [reset_main] read of %03x acknowledged at edge %d, second flop high at pclk edge %d, "
+              "rst_n low at %.2f ns, slave registers %08x at pclk edge %d" % (
+                  transfer.address, acknowledged, taken, fall * model.CLK_PERIOD_PS / 1000.0, transfer.rdata,
+                  taken + 1))
+        events = context.case.rst_events
+        assert events[max(edge for edge in events if edge < fall)] == 1
+        assert events[fall] == 0 and events[fall + 2] == 1
+        assert pclk_time(taken) < fall * model.CLK_PERIOD_PS < pclk_time(taken + 1)
+        assert transfer.end == taken + 2 and not transfer.slverr
+    words = [transfer.rdata for transfer, _ in context.notes["across"]]
+    assert words == context.notes["across_expected"] and all(words), [hex(word) for word in words]
 
 
 def check_reset_main(top, context):
     """No reference leaves as valid until 300 entries are written after the reset."""
-    release = top.main.release
+    release = context.notes["release"]
     first = next(k for k in range(release + 30, len(top.east)) if unpack_word(top.east[k])[0][0])
     print("  [reset_main] R = %d, first valid e_ref %d edges after R" % (release, first - release))
     assert first - release > 300
@@ -1225,8 +1292,17 @@ def case_handover(phases=None):
     of D, first at M = 1 with the true delay at 301.0 and then at M = 2 with it at 121.0. Each
     step sets D one below the true delay with mu = 240, so that the delay loop soon moves D up
     by one; the banks that the clean marks exclude after each step and after that update are
-    skipped and counted in LOOPSTAT."""
-    edges = 14000
+    skipped and counted in LOOPSTAT. Then, at M = 1 with LOOPCFG at its reset value and the
+    true delay at 400.4, DELAY is set to D = 60 with mu = 100 and both loops run until the
+    clean marks are set. DELAY is written to D = 400, mu = 100 between 5 and 16 edges after the
+    launch of a swap whose bank the loops would use. That swap's update must not run, so DELAY
+    keeps the written value and the swap counts in SKIPPED, and no bank is used before the one
+    of the fifth swap after it, on which the gain loop alone updates. CTRL.DLOOP is then set in
+    the same place after a launch, which must cancel that update and skip the next four banks
+    the same way. DELAY, GAIN and LOOPSTAT are read after each cancelled update, and LOOPSTAT
+    again before the fifth swap and after the first update."""
+    edges = 17500
+    late_phase = 100
     test = Case("handover", edges, case_handover.__doc__)
     test.tail = 300
     signal = Signal(8)
@@ -1252,10 +1328,36 @@ def case_handover(phases=None):
         yield context.read(REG_DELAY, "DELAY", main_edge=context.mid_pass(context.now()))
         context.notes.setdefault("segments", []).append(since)
 
+    def cancel(context, address, value, label):
+        """Write a few edges after the launch of the next swap whose bank the loops would use, then
+        read DELAY, GAIN and LOOPSTAT once its update edge has passed."""
+        since = context.now()
+        yield context.wait_for(lambda: any(swap[1] > since and swap[2] for swap in context.swaps()))
+        launch = context.swaps()[-1][1]
+        window = {"launch": launch, "swap": next(swap for swap in context.main.swaps if swap.launch == launch),
+                  "loopstat": context.main.register_value(REG_LOOPSTAT), "later": []}
+        transfer = context.write(address, value, label, main_edge=range(launch + 5, launch + 17))
+        context.near_launch.append(transfer)
+        window["change"] = yield transfer
+        window["reads"] = []
+        for register in (REG_DELAY, REG_GAIN, REG_LOOPSTAT):
+            window["reads"].append((yield context.read(register, "after the update edge",
+                                                       main_edge=context.mid_pass(context.now()))))
+
+        # loop state, which the skipped update left as it found it
+        loops = context.main.loops
+        window["state"] = (loops.dly, loops.integ, loops.gi, loops.gq, loops.kp, loops.ki, loops.kg, context.main.ctrl)
+        context.notes.setdefault("windows", []).append(window)
+        return window
+
+    def read_loopstat(context, window, label, targets):
+        transfer = yield context.read(REG_LOOPSTAT, label, main_edge=targets)
+        window["later"].append(transfer)
+
     def program(context):
         yield from context.start()
         if phases is not None:
-            yield from context.load_table(phases)
+            yield from context.load_table(sorted(set(phases) - {late_phase}))
         yield context.write(REG_LOOPCFG, loopcfg_value(2, 8, 3), "LOOPCFG")
         yield context.write(REG_DELAY, delay_value(60, 0), "DELAY",
                             main_edge=context.late_in_pass(context.now() + 30))
@@ -1272,6 +1374,38 @@ def case_handover(phases=None):
         yield from acquire(context, 121, 1300)
         yield from track(context, 120, 700)
 
+        # run both loops at M = 1 and D = 60, far from the true delay
+        switch = context.now() + 30
+        context.drive(switch, edges, lambda streams, start, stop: streams.delayed(
+            start, stop, signal, 400.4, gain, noise=15.0, seed=13, origin=switch))
+        yield from context.load_table([late_phase])
+        yield context.write(REG_PERIOD, 1, "M = 1", main_edge=context.mid_pass(context.now()))
+        yield context.write(REG_LOOPCFG, loopcfg_value(2, 8, 4), "LOOPCFG reset value")
+        yield context.write(REG_DELAY, delay_value(60, late_phase), "DELAY",
+                            main_edge=context.late_in_pass(context.now() + 30))
+
+        # write DELAY between a launch and its update
+        window = yield from cancel(context, REG_DELAY, delay_value(400, late_phase), "DELAY after a launch")
+
+        # Turn the delay loop off, so that D and its phase stay as written to the end of the case.
+        # The gain loop alone then updates on the first bank used.
+        yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP, "delay loop off", main_edge=context.mid_pass(context.now()))
+        settled = window["launch"] + 4 * model.PASS_LENGTH
+        yield from read_loopstat(context, window, "LOOPSTAT before the first clean bank",
+                                 range(settled + 24, settled + model.PASS_LENGTH - 16))
+        yield context.wait_for(lambda: context.count("update", settled) >= 1)
+        yield from read_loopstat(context, window, "LOOPSTAT after the first clean bank",
+                                 context.mid_pass(context.now()))
+        for register in (REG_DELAY, REG_GAIN):
+            yield context.read(register, "after the first clean bank", main_edge=context.mid_pass(context.now()))
+
+        # set CTRL.DLOOP between a launch and its update, then clear it again
+        window = yield from cancel(context, REG_CTRL, LOOPS, "delay loop on after a launch")
+        yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP, "delay loop off", main_edge=context.mid_pass(context.now()))
+        settled = window["launch"] + 4 * model.PASS_LENGTH
+        yield from read_loopstat(context, window, "LOOPSTAT before the first clean bank",
+                                 range(settled + 24, settled + model.PASS_LENGTH - 16))
+
     test.program = program
     test.checks += [check_unknown_reads, check_steps, check_handover]
     return test
@@ -1284,6 +1418,52 @@ def check_handover(top, context):
         print("  [handover] swaps skipped after the step at %d: %s" % (
             since, [edge - since for edge in skipped if since < edge < since + 4000]))
     print("  [handover] LOOPSTAT %08x" % top.main.register_value(REG_LOOPSTAT))
+
+    # changes between a launch and its update
+    events = top.main.events
+    used = [event[1] for event in events if event[0] == "swap" and event[2]]
+    updates = {event[1] for event in events if event[0] == "update"}
+    skips = {event[1] for event in events if event[0] == "skip"}
+    windows = context.notes["windows"]
+    assert [window["change"].address for window in windows] == [REG_DELAY, REG_CTRL]
+    for window in windows:
+        launch, transfer = window["launch"], window["change"]
+        change = transfer.access_edge
+        assert launch + 2 <= change <= launch + 16 and transfer in context.near_launch, (launch, change)
+        assert launch in used and launch + 19 in skips and launch + 19 not in updates
+
+        # the update that the bank of the swap would have given
+        dly, integ, gi, gq, kp, ki, kg, ctrl = window["state"]
+        assert ctrl == LOOPS
+        loops = model.Loops()
+        loops.dly, loops.integ, loops.gi, loops.gq, loops.kp, loops.ki, loops.kg = dly, integ, gi, gq, kp, ki, kg
+        swap = window["swap"]
+        lags = [tuple(swap.words.get((lag, part), 0) for part in (0, 1))
+                for lag in range(swap.delay - 1, swap.delay + 2)]
+        result = loops.update(lags, True, True)
+        assert result is not None
+        kept = (delay_value(dly >> 23, dly >> 15), gain_value(gi, gq))
+        moved = (delay_value(result[0] >> 23, result[0] >> 15), gain_value(result[2], result[3]))
+        print("  [handover] %s at L + %d, update at L + 19 skipped; on the bank of L it would have moved "
+              "DELAY %08x to %08x and GAIN %08x to %08x" % (
+                  "DELAY written" if transfer.address == REG_DELAY else "CTRL.DLOOP set", change - launch,
+                  kept[0], moved[0], kept[1], moved[1]))
+        assert moved[0] != kept[0] or (transfer.address == REG_CTRL and moved[1] != kept[1])
+        assert [read.rdata for read in window["reads"][:2]] == list(kept)
+        if transfer.address == REG_DELAY:
+            assert kept[0] == transfer.wdata
+
+        # no bank of a pass launched within the long settle of the change
+        for edge in used:
+            if edge > change:
+                assert edge - 2 * model.PASS_LENGTH - change >= model.SETTLE_LONG, (change, edge)
+        skipped = [launch + model.PASS_LENGTH * number + 19 in skips for number in range(6)]
+        print("  [handover] swaps from L to L + %d skipped: %s" % (5 * model.PASS_LENGTH, skipped))
+        assert skipped == [True] * 5 + [False] and launch + 5 * model.PASS_LENGTH + 19 in updates
+
+        # LOOPSTAT after the update edge, before the first bank used and after it
+        counts = [read.rdata - window["loopstat"] for read in [window["reads"][2]] + window["later"]]
+        assert len(counts) >= 2 and counts == [1 << 16, 5 << 16, 5 << 16 | 1][:len(counts)], counts
 
 
 @case
