@@ -1352,6 +1352,10 @@ SIM_DIR = $(BUILD)/sim$(SUFFIX)
 BENCH_TOP = $(call json,$(TOP),["bench"]["top"])
 BENCH_FILES = $(call sources,$(TOP)) $(wildcard tb/models/*.v) $(call json,$(TOP),["bench"]["files"])
 BENCH_RUNS = $(call json,$(TOP),["bench"]["plusargs"])
+
+# Runs of the same testbench that sign-off takes as an extra bench of the top
+BENCH_EXTRA_RUNS = +test=loop_window +test=reset_read
+
 BENCH_DEFINES = $(addprefix -D,$(DEFINES))
 
 $(SIM_DIR)/bench.sum: FORCE
@@ -1364,7 +1368,7 @@ $(SIM_DIR)/obj/bench: $(SIM_DIR)/bench.sum
 		|| { tail -20 $(SIM_DIR)/build.log; exit 1; }
 
 sim: $(SIM_DIR)/obj/bench
-	@failed=0; for run in $(BENCH_RUNS); do \
+	@failed=0; for run in $(BENCH_RUNS) $(BENCH_EXTRA_RUNS); do \
 		name=$${run#+test=}; \
 		if $(SIM_DIR)/obj/bench $$run +period_ns=7.52 > $(SIM_DIR)/$$name.log 2>&1 \
 			&& grep -qx "BENCH PASS" $(SIM_DIR)/$$name.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/$$name.log; \

@@ -69,8 +69,8 @@ specification as it stands.
      - Banks whose windows began less than 4 x ``LAGS`` + 16 cycles after a
        software write or a loop enable are ignored, and such a change after
        a swap's launch cancels that swap's update.
-     - ``test=handover`` at ``M`` = 1 and 2, and with a ``DELAY`` write and
-       a loop enable 5 to 16 edges after a swap's launch
+     - ``test=handover`` at ``M`` = 1 and 2, and ``test=loop_window`` with a
+       ``DELAY`` write and a loop enable 5 and 6 edges after a swap's launch
    * - R8
      - A delay drifting below 1 stops the loop at ``D`` = 0, and at 96 lags
        ``D`` = 384 asks for a fifth instance.

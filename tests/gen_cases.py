@@ -1065,11 +1065,7 @@ def case_reset_main():
     within the first pass after the reset, so that the bank of that pass is held, and all
     {words} words are read. No valid sample reaches the correlator in that pass, so every word
     must be 0 whatever the counters held when rst_n fell. Hold mode is then cleared and the
-    gain loop updates again. Four reads then meet short pulses of rst_n, each falling between
-    the pclk edge at which the slave's second acknowledge flop takes the acknowledge and the
-    next, at which the slave registers the read data: the real part of lag 40 through LAGDATA,
-    PERIOD after a write of 0x100268, LAGIDX after a write and the low half of phase 0. Each
-    must end with its word and pslverr = 0."""
+    gain loop updates again."""
     edges = 34000
     test = Case("reset_main", edges, case_reset_main.__doc__)
     test.tail = 300
@@ -1113,7 +1109,6 @@ def case_reset_main():
         assert transfer.slverr
         transfer = yield context.write(REG_DELAY, delay_value(300, 0), "D = 300", setup=rise + 3)
         assert not transfer.slverr
-        context.notes["release"] = context.release
         transfer = yield context.write(REG_CTRL, CTRL_EN | CTRL_GLOOP | CTRL_HOLD, "gain loop on, hold",
                                        main_edge=context.mid_pass(context.now()))
         assert transfer.access_edge < context.launch(1), transfer.access_edge - context.release
@@ -1139,9 +1134,56 @@ def case_reset_main():
         for register in (REG_DELAY, REG_GAIN, REG_STATUS, REG_LOOPSTAT):
             yield context.read(register, "read", main_edge=context.mid_pass(context.now()))
 
-        # end reads across short pulses of rst_n
-        expected = [context.bank_word(context.main.readout_bank(context.now()), 40, 0)]
+    test.program = program
+    test.checks += [check_unknown_reads, check_reset_main, check_first_bank]
+    return test
+
+
+def check_reset_main(top, context):
+    """No reference leaves as valid until 300 entries are written after the reset."""
+    release = top.main.release
+    first = next(k for k in range(release + 30, len(top.east)) if unpack_word(top.east[k])[0][0])
+    print("  [reset_main] R = %d, first valid e_ref %d edges after R" % (release, first - release))
+    assert first - release > 300
+
+
+def check_first_bank(top, context):
+    """Every word of the bank of the first pass after the reset reads as 0."""
+    words = context.notes["bank"]
+    assert len(words) == 2 * model.TOTAL_LAGS
+    assert [signed(word, 32) for word in words] == context.notes["expected"]
+    assert not any(words), sorted(set(words))
+    print("  [reset_main] first bank after the reset read in full, %d words of 0, then %d gain updates" % (
+        len(words), context.notes["updates"]))
+
+
+@case
+def case_reset_read():
+    """Random traffic at D = 40, with the feedback 40 samples behind the reference, fills one
+    whole pass. Four reads then meet pulses of rst_n two clk periods long, each falling between
+    the pclk edge at which the slave's second acknowledge flop takes the acknowledge and the
+    next, at which the slave registers the read data: the real part of lag 40 through LAGDATA,
+    PERIOD after a write of 0x100268, LAGIDX after a write and the low half of phase 0. Each
+    must end with its word and pslverr = 0."""
+    edges = 1500
+    test = Case("reset_read", edges, case_reset_read.__doc__)
+    test.tail = 300
+    signal = Signal(6)
+    test.streams.delayed(0, edges, signal, 40.0, 0.9 * np.exp(0.6j), noise=15.0, seed=9)
+
+    def program(context):
+        yield from context.start()
+        yield from context.load_table([0])
+        yield context.write(REG_DELAY, delay_value(40, 0), "DELAY")
+        transfer = yield context.write(REG_CTRL, CTRL_EN, "EN")
+
+        # fill one whole pass with valid samples
+        since = transfer.access_edge
+        yield context.wait_for(lambda: context.count("swap", since) >= 2)
         yield context.write(REG_LAGIDX, 40, "LAGIDX at the peak")
+
+        # read each word across a short pulse of rst_n
+        expected = [context.bank_word(context.main.readout_bank(context.now()), 40, 0)]
         yield from read_across_reset(context, REG_LAGDATA, "LAGDATA across rst_n", 9)
         for address, value in ((REG_PERIOD, 0x100268), (REG_LAGIDX, 0x1007B)):
             transfer = yield context.write(address, value, "write", main_edge=context.mid_pass(context.now()))
@@ -1153,7 +1195,7 @@ def case_reset_main():
         context.notes["across_expected"] = expected
 
     test.program = program
-    test.checks += [check_unknown_reads, check_reset_main, check_first_bank, check_read_across_reset]
+    test.checks += [check_unknown_reads, check_read_across_reset]
     return test
 
 
@@ -1181,6 +1223,7 @@ def check_read_across_reset(top, context):
     """Each read ends with its word and pslverr = 0, and rst_n fell between the pclk edge at which
     the second acknowledge flop took the acknowledge and the next, at which the slave registered
     the word."""
+    name = context.case.name
     for transfer, fall in context.notes["across"]:
         if transfer.address == REG_LAGDATA:
             acknowledged = transfer.lagdata_issue_edge + 8
@@ -1189,9 +1232,9 @@ def check_read_across_reset(top, context):
         else:
             acknowledged = transfer.access_edge
         taken = first_pclk_edge_after(clk_time(acknowledged)) + 1
-        print("  [reset_main] read of %03x acknowledged at edge %d, second flop high at pclk edge %d, "
+        print("  [%s] read of %03x acknowledged at edge %d, second flop high at pclk edge %d, "
               "rst_n low at %.2f ns, slave registers %08x at pclk edge %d" % (
-                  transfer.address, acknowledged, taken, fall * model.CLK_PERIOD_PS / 1000.0, transfer.rdata,
+                  name, transfer.address, acknowledged, taken, fall * model.CLK_PERIOD_PS / 1000.0, transfer.rdata,
                   taken + 1))
         events = context.case.rst_events
         assert events[max(edge for edge in events if edge < fall)] == 1
@@ -1199,25 +1242,9 @@ def check_read_across_reset(top, context):
         assert pclk_time(taken) < fall * model.CLK_PERIOD_PS < pclk_time(taken + 1)
         assert transfer.end == taken + 2 and not transfer.slverr
     words = [transfer.rdata for transfer, _ in context.notes["across"]]
+    print("  [%s] words read across rst_n: %s" % (name, ", ".join("%08x" % word for word in words)))
+    assert len(words) == 4
     assert words == context.notes["across_expected"] and all(words), [hex(word) for word in words]
-
-
-def check_reset_main(top, context):
-    """No reference leaves as valid until 300 entries are written after the reset."""
-    release = context.notes["release"]
-    first = next(k for k in range(release + 30, len(top.east)) if unpack_word(top.east[k])[0][0])
-    print("  [reset_main] R = %d, first valid e_ref %d edges after R" % (release, first - release))
-    assert first - release > 300
-
-
-def check_first_bank(top, context):
-    """Every word of the bank of the first pass after the reset reads as 0."""
-    words = context.notes["bank"]
-    assert len(words) == 2 * model.TOTAL_LAGS
-    assert [signed(word, 32) for word in words] == context.notes["expected"]
-    assert not any(words), sorted(set(words))
-    print("  [reset_main] first bank after the reset read in full, %d words of 0, then %d gain updates" % (
-        len(words), context.notes["updates"]))
 
 
 @case
@@ -1292,17 +1319,8 @@ def case_handover(phases=None):
     of D, first at M = 1 with the true delay at 301.0 and then at M = 2 with it at 121.0. Each
     step sets D one below the true delay with mu = 240, so that the delay loop soon moves D up
     by one; the banks that the clean marks exclude after each step and after that update are
-    skipped and counted in LOOPSTAT. Then, at M = 1 with LOOPCFG at its reset value and the
-    true delay at 400.4, DELAY is set to D = 60 with mu = 100 and both loops run until the
-    clean marks are set. DELAY is written to D = 400, mu = 100 between 5 and 16 edges after the
-    launch of a swap whose bank the loops would use. That swap's update must not run, so DELAY
-    keeps the written value and the swap counts in SKIPPED, and no bank is used before the one
-    of the fifth swap after it, on which the gain loop alone updates. CTRL.DLOOP is then set in
-    the same place after a launch, which must cancel that update and skip the next four banks
-    the same way. DELAY, GAIN and LOOPSTAT are read after each cancelled update, and LOOPSTAT
-    again before the fifth swap and after the first update."""
-    edges = 17500
-    late_phase = 100
+    skipped and counted in LOOPSTAT."""
+    edges = 14000
     test = Case("handover", edges, case_handover.__doc__)
     test.tail = 300
     signal = Signal(8)
@@ -1327,6 +1345,60 @@ def case_handover(phases=None):
         yield context.read(REG_LOOPSTAT, "LOOPSTAT", main_edge=context.mid_pass(context.now()))
         yield context.read(REG_DELAY, "DELAY", main_edge=context.mid_pass(context.now()))
         context.notes.setdefault("segments", []).append(since)
+
+    def program(context):
+        yield from context.start()
+        if phases is not None:
+            yield from context.load_table(phases)
+        yield context.write(REG_LOOPCFG, loopcfg_value(2, 8, 3), "LOOPCFG")
+        yield context.write(REG_DELAY, delay_value(60, 0), "DELAY",
+                            main_edge=context.late_in_pass(context.now() + 30))
+        yield context.write(REG_CTRL, CTRL_EN, "EN")
+        yield from acquire(context, 301, 800)
+        yield from track(context, 300, 600)
+
+        # second handover at M = 2
+        switch = context.now() + 30
+        context.drive(switch, edges, lambda streams, start, stop: streams.delayed(
+            start, stop, signal, 121.0, gain, noise=15.0, seed=12, origin=switch))
+        yield context.write(REG_CTRL, CTRL_EN, "loops off", main_edge=context.mid_pass(context.now()))
+        yield context.write(REG_PERIOD, 2, "M = 2", main_edge=context.mid_pass(context.now()))
+        yield from acquire(context, 121, 1300)
+        yield from track(context, 120, 700)
+
+    test.program = program
+    test.checks += [check_unknown_reads, check_steps, check_handover]
+    return test
+
+
+def check_handover(top, context):
+    """Skipped banks follow the clean marks."""
+    skipped = [event[1] for event in top.main.events if event[0] == "skip"]
+    for since in context.notes["segments"]:
+        print("  [handover] swaps skipped after the step at %d: %s" % (
+            since, [edge - since for edge in skipped if since < edge < since + 4000]))
+    print("  [handover] LOOPSTAT %08x" % top.main.register_value(REG_LOOPSTAT))
+
+
+@case
+def case_loop_window():
+    """Both loops run at M = 1 with LOOPCFG at its reset value, the feedback 400.4 samples
+    behind the reference and DELAY at D = 60, mu = 100, until the clean marks are set. DELAY is
+    then written to D = 400, mu = 100 between 5 and 16 edges after the launch of a swap whose
+    bank the loops would use. That swap's update must not run, so DELAY keeps the written value
+    and the swap counts in SKIPPED, and no bank is used before the one of the fifth swap after
+    it. The delay loop is turned off, so the gain loop alone updates on that bank. CTRL.DLOOP
+    is then set in the same place after a later launch, which must cancel that update and skip
+    the next four banks the same way. DELAY, GAIN and LOOPSTAT are read after each cancelled
+    update, and LOOPSTAT again before the fifth swap and, after the DELAY write, once the
+    first update has run."""
+    edges = 5000
+    phase = 100
+    test = Case("loop_window", edges, case_loop_window.__doc__)
+    test.tail = 300
+    signal = Signal(8)
+    gain = 0.85 * np.exp(2.0j)
+    test.streams.delayed(0, edges, signal, 400.4, gain, noise=15.0, seed=13)
 
     def cancel(context, address, value, label):
         """Write a few edges after the launch of the next swap whose bank the loops would use, then
@@ -1356,36 +1428,12 @@ def case_handover(phases=None):
 
     def program(context):
         yield from context.start()
-        if phases is not None:
-            yield from context.load_table(sorted(set(phases) - {late_phase}))
-        yield context.write(REG_LOOPCFG, loopcfg_value(2, 8, 3), "LOOPCFG")
-        yield context.write(REG_DELAY, delay_value(60, 0), "DELAY",
-                            main_edge=context.late_in_pass(context.now() + 30))
-        yield context.write(REG_CTRL, CTRL_EN, "EN")
-        yield from acquire(context, 301, 800)
-        yield from track(context, 300, 600)
-
-        # second handover at M = 2
-        switch = context.now() + 30
-        context.drive(switch, edges, lambda streams, start, stop: streams.delayed(
-            start, stop, signal, 121.0, gain, noise=15.0, seed=12, origin=switch))
-        yield context.write(REG_CTRL, CTRL_EN, "loops off", main_edge=context.mid_pass(context.now()))
-        yield context.write(REG_PERIOD, 2, "M = 2", main_edge=context.mid_pass(context.now()))
-        yield from acquire(context, 121, 1300)
-        yield from track(context, 120, 700)
-
-        # run both loops at M = 1 and D = 60, far from the true delay
-        switch = context.now() + 30
-        context.drive(switch, edges, lambda streams, start, stop: streams.delayed(
-            start, stop, signal, 400.4, gain, noise=15.0, seed=13, origin=switch))
-        yield from context.load_table([late_phase])
-        yield context.write(REG_PERIOD, 1, "M = 1", main_edge=context.mid_pass(context.now()))
-        yield context.write(REG_LOOPCFG, loopcfg_value(2, 8, 4), "LOOPCFG reset value")
-        yield context.write(REG_DELAY, delay_value(60, late_phase), "DELAY",
-                            main_edge=context.late_in_pass(context.now() + 30))
+        yield from context.load_table([phase])
+        yield context.write(REG_DELAY, delay_value(60, phase), "DELAY")
+        yield context.write(REG_CTRL, LOOPS, "loops on")
 
         # write DELAY between a launch and its update
-        window = yield from cancel(context, REG_DELAY, delay_value(400, late_phase), "DELAY after a launch")
+        window = yield from cancel(context, REG_DELAY, delay_value(400, phase), "DELAY after a launch")
 
         # Turn the delay loop off, so that D and its phase stay as written to the end of the case.
         # The gain loop alone then updates on the first bank used.
@@ -1407,19 +1455,13 @@ def case_handover(phases=None):
                                  range(settled + 24, settled + model.PASS_LENGTH - 16))
 
     test.program = program
-    test.checks += [check_unknown_reads, check_steps, check_handover]
+    test.checks += [check_unknown_reads, check_loop_window]
     return test
 
 
-def check_handover(top, context):
-    """Skipped banks follow the clean marks."""
-    skipped = [event[1] for event in top.main.events if event[0] == "skip"]
-    for since in context.notes["segments"]:
-        print("  [handover] swaps skipped after the step at %d: %s" % (
-            since, [edge - since for edge in skipped if since < edge < since + 4000]))
-    print("  [handover] LOOPSTAT %08x" % top.main.register_value(REG_LOOPSTAT))
-
-    # changes between a launch and its update
+def check_loop_window(top, context):
+    """A change from a launch to L + 16 cancels that swap's update, which would have moved DELAY
+    or GAIN, and the first bank used afterwards is the one of the fifth swap."""
     events = top.main.events
     used = [event[1] for event in events if event[0] == "swap" and event[2]]
     updates = {event[1] for event in events if event[0] == "update"}
@@ -1444,21 +1486,21 @@ def check_handover(top, context):
         assert result is not None
         kept = (delay_value(dly >> 23, dly >> 15), gain_value(gi, gq))
         moved = (delay_value(result[0] >> 23, result[0] >> 15), gain_value(result[2], result[3]))
-        print("  [handover] %s at L + %d, update at L + 19 skipped; on the bank of L it would have moved "
-              "DELAY %08x to %08x and GAIN %08x to %08x" % (
-                  "DELAY written" if transfer.address == REG_DELAY else "CTRL.DLOOP set", change - launch,
+        print("  [loop_window] %s at L + %d (L = %d), update at L + 19 skipped; on the bank of L it would have "
+              "moved DELAY %08x to %08x and GAIN %08x to %08x" % (
+                  "DELAY written" if transfer.address == REG_DELAY else "CTRL.DLOOP set", change - launch, launch,
                   kept[0], moved[0], kept[1], moved[1]))
         assert moved[0] != kept[0] or (transfer.address == REG_CTRL and moved[1] != kept[1])
         assert [read.rdata for read in window["reads"][:2]] == list(kept)
         if transfer.address == REG_DELAY:
-            assert kept[0] == transfer.wdata
+            assert kept[0] == transfer.wdata == 0x640190
 
         # no bank of a pass launched within the long settle of the change
         for edge in used:
             if edge > change:
                 assert edge - 2 * model.PASS_LENGTH - change >= model.SETTLE_LONG, (change, edge)
         skipped = [launch + model.PASS_LENGTH * number + 19 in skips for number in range(6)]
-        print("  [handover] swaps from L to L + %d skipped: %s" % (5 * model.PASS_LENGTH, skipped))
+        print("  [loop_window] swaps from L to L + %d skipped: %s" % (5 * model.PASS_LENGTH, skipped))
         assert skipped == [True] * 5 + [False] and launch + 5 * model.PASS_LENGTH + 19 in updates
 
         # LOOPSTAT after the update edge, before the first bank used and after it
