@@ -218,12 +218,14 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. Synthesis maps to the kit's plain flops, all of
-which have an asynchronous reset. The pin is tied high in the registers without
-reset (the APB slave's address, data and acknowledge flops, and the main side's
-read data) and in those that take ``rst_n`` at clock edges, which drive the
-pins of the bank and coefficient SRAMs, so that a main reset changes no SRAM
-pin between edges. ``flow/scripts/scan_swap.tcl`` replaces each flop by its
-scan equivalent (``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan, with ``SCE`` on
+which have an asynchronous reset. The pin is tied high in the registers
+without reset and in those that take ``rst_n`` at clock edges. Among the first
+are the APB slave's address, data and acknowledge flops, the main side's read
+data and the partition's registers at the bank SRAMs' pins, whose sources the
+reset clears, and among the second the top's registers that drive the
+coefficient SRAM's pins. Neither kind lets a main reset change an SRAM pin
+between edges. ``flow/scripts/scan_swap.tcl`` replaces each flop by its scan
+equivalent (``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan, with ``SCE`` on
 ``scan_en`` and ``SCD`` tied to its own ``Q``. At the end of global placement
 ``flow/scripts/scan_stitch.tcl`` stitches the chains that
 ``flow/NAME/place.mk`` lists, in a serpentine through the placed flops of each

@@ -465,16 +465,16 @@ Resets of one domain
 write counter, the chain, the counters and the period controller. The
 accumulator banks and the coefficient table keep their contents, and the delay
 memory's entries count as unwritten. The registers that drive the pins of the
-bank and coefficient SRAMs take ``rst_n`` at ``clk`` edges only, so that no
-SRAM pin changes between edges, and a bank or coefficient write that they
-present when ``rst_n`` falls still takes place at the next edge. The read data
-register has no reset and keeps its word, so a read whose acknowledge the slave
-sees before it sees the main domain in reset ends with the word read at ``k``
-and ``pslverr`` = 0. While the main domain is in reset, as the ``pclk`` domain
-sees it, an access that needs the main domain ends with ``pslverr`` = 1 and no
-effect, also one that was waiting for its acknowledge. A coefficient write that
-stored its word before ``rst_n`` fell keeps it, although it ends with
-``pslverr`` = 1.
+bank and coefficient SRAMs have no asynchronous clear and take their reset
+values at the ``clk`` edges of the reset, so that no SRAM pin changes between
+edges, and a bank or coefficient write that they present when ``rst_n`` falls
+still takes place at the next edge. The read data register has no reset and
+keeps its word, so a read whose acknowledge the slave sees before it sees the
+main domain in reset ends with the word read at ``k`` and ``pslverr`` = 0.
+While the main domain is in reset, as the ``pclk`` domain sees it, an access
+that needs the main domain ends with ``pslverr`` = 1 and no effect, also one
+that was waiting for its acknowledge. A coefficient write that stored its word
+before ``rst_n`` fell keeps it, although it ends with ``pslverr`` = 1.
 
 The ``pclk`` domain sees the main reset through a reset synchronizer that
 ``rst_n`` clears at once, followed by one ``pclk`` register without reset, so

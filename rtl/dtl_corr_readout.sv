@@ -21,15 +21,11 @@ module dtl_corr_readout
   logic capture_bank;
 
   // register the request
-  // These registers drive the bank SRAMs' port A, so they take rst_n at clock edges only.
+  // These registers drive the bank SRAMs' port A, so they have no reset. The top's transport registers that
+  // feed them are cleared by the reset, so they take the cleared values at its first edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_enable <= 1'b0;
-      read_address <= '0;
-    end else begin
-      read_enable <= rd_en;
-      read_address <= rd_addr;
-    end
+    read_enable <= rd_en;
+    read_address <= rd_addr;
   end
 
   // read the bank that the sweep leaves free

@@ -84,18 +84,13 @@ module dtl_corr_sweep
   assign select_index = next_word[INDEX_BITS-1:0];
 
   // address port A at the sweep edge
-  // The registers at the bank SRAMs' pins take rst_n at clock edges only, so that a reset between two edges
-  // changes no SRAM pin inside its setup window.
+  // The registers at the bank SRAMs' pins have no reset, so that a reset between two edges changes no SRAM
+  // pin inside its setup window. Their sources are cleared by the reset, so they take the cleared values at
+  // its first edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_enable <= 1'b0;
-      read_address <= '0;
-      read_bank <= 1'b0;
-    end else begin
-      read_enable <= slot_active;
-      read_address <= slot_word;
-      read_bank <= pass_bank;
-    end
+    read_enable <= slot_active;
+    read_address <= slot_word;
+    read_bank <= pass_bank;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,19 +147,12 @@ module dtl_corr_sweep
   assign old_word = capture_first ? '0 : bank_data[capture_bank];
   assign extended_value = ACC_BITS'(signed'(capture_value));
 
-  // write port B at the write edge, with rst_n taken at clock edges only as at port A
+  // write port B at the write edge, without reset as at port A
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_enable <= 1'b0;
-      write_bank <= 1'b0;
-      write_address <= '0;
-      write_data <= '0;
-    end else begin
-      write_enable <= capture_enable;
-      write_bank <= capture_bank;
-      write_address <= capture_address;
-      write_data <= old_word + extended_value;
-    end
+    write_enable <= capture_enable;
+    write_bank <= capture_bank;
+    write_address <= capture_address;
+    write_data <= old_word + extended_value;
   end
 
 endmodule
