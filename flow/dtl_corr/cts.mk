@@ -14,4 +14,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_repair.tcl
 
 # Hold margin for the SRAM inputs
-export HOLD_SLACK_MARGIN = 0.1
+# The flow's extraction loads the sweep's read address nets with about a third more capacitance
+# than sign-off's (145 against 109 fF on one bit at 128 lags), so it reads their hold at the
+# SRAMs about 40 ps better than sign-off and the hand-off's parasitics do. A margin of 0.1 ns
+# left +0.031 ns at 128 lags in sign-off, and +0.040 ns flat with the hand-off's parasitics at
+# 120 lags once the port A registers lost their reset.
+export HOLD_SLACK_MARGIN = 0.14
