@@ -297,6 +297,19 @@ def build_miter(design, top, change, holds, reset, box, pair, pins_only, invaria
         if cell["type"] == "$dlatch" and not any(cell["connections"]["Q"] == golden["netnames"][other]["bits"] for other in relaxed):
             sys.exit(f"induct: latch {name} has no invariant")
 
+    # Start registers without an asynchronous reset alike in both copies
+    # Such a register holds an unknown value until its first clock edge, which is the same unknown
+    # in the chip whether or not the mutant is in it.
+    initial = miter.new_bits(1)
+    miter.add("$initstate", {}, {"Y": ("output", initial)})
+    for name, cell in golden["cells"].items():
+        if cell["type"] != "$dff":
+            continue
+        bits = cell["connections"]["Q"]
+        equal = miter.binary("$eq", [gold_bit(bit) for bit in bits], [mutant_bit(bit) for bit in bits], 1)
+        miter.check("$assume", miter.binary("$logic_or", miter.unary("$logic_not", initial, 1), equal, 1),
+                    "start_alike_" + re.sub(r"\W", "_", name))
+
     # Pair every other register and latch, and every output
     paired = 0
     names = {tuple(net["bits"]): name for name, net in golden["netnames"].items() if not net.get("hide_name")}
@@ -314,8 +327,6 @@ def build_miter(design, top, change, holds, reset, box, pair, pins_only, invaria
 
     # Start in reset: the reset input is asserted in the first state
     name, value = reset.split("=")
-    initial = miter.new_bits(1)
-    miter.add("$initstate", {}, {"Y": ("output", initial)})
     asserted = miter.binary("$eq", golden["ports"][name]["bits"], [value], 1)
     miter.check("$assume", miter.binary("$logic_or", miter.unary("$logic_not", initial, 1), asserted, 1), "start_in_reset")
 
