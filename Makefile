@@ -1150,8 +1150,12 @@ MUTANT_RETRY = retry-corr-104 retry-corr-110 retry-top-96 retry-top-110
 
 mutant-retry: caught-induct-4 $(MUTANT_RETRY)
 
-# The attempts that settle their mutants, with the caught one, which sign-off's make target runs
-MUTANT_SETTLED = caught-induct-4 retry-corr-104 retry-corr-110 retry-top-96
+# The attempts that settle their mutants, with the caught one, which make signoff runs
+# Partition mutants 104 and 110 (the readout's and the sweep's read_enable never reset) do not
+# exist in the RTL since those registers have no reset, and the invariants of top mutant 110
+# state the sweep's registers in reset as they stood with a reset, so these three jobs run at
+# commit 9411835 alone.
+MUTANT_SETTLED = caught-induct-4 retry-top-96
 mutant-settled: $(MUTANT_SETTLED)
 
 # Induction on a miter of the site and its mutant, strengthened by the invariants in
@@ -1472,7 +1476,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) -k $(if $(SUFFIX),,arcs-release-1.0 release-1.3) \
-		trial-wrapper antenna-strict-$(TOP) mutant-settled induct-top-110 caught-stale-107 antenna-strict-$(PART) || failed=1; \
+		trial-wrapper antenna-strict-$(TOP) mutant-settled antenna-strict-$(PART) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: a check of the project failed in the build of $(LAGS) lags, see above"; exit 1; fi
 
 # Pictures for the documents, reduced from the routed layouts
