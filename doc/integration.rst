@@ -11,7 +11,10 @@ its supply. The behaviour is specified in :doc:`specification`, the ports and
 registers in :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
 
 Each figure below names the run that measured it, as ``runs/README.rst``
-lists the runs. The figures are those of release 1.4 (commit 017fef8). Its
+lists the runs. The figures are those of release 1.4 (commit 017fef8).
+Release 1.5 repairs the RTL and lays out every level again, and its layouts
+were not measured for the figures of these notes; its own sign-off figures are
+in ``runs/release-1.5.rst``. Release 1.4's
 layouts were built twice by a ``make signoff`` from an empty build folder, at
 1fdd8f9 and at 017fef8, and came out byte for byte the same, with the same
 figures in sign-off (record *Release 1.4 runs*). The partition's sign-off
@@ -739,7 +742,8 @@ With ``test_mode`` high the block behaves as follows:
   ``u_main_view`` on ``pclk`` from ``rst_n``) passes its port straight to its
   output and bypasses its two stages. ``rst_n`` then reaches the ``clk``
   registers of the top and of the four partitions, and ``presetn`` the
-  ``pclk`` registers, as an asynchronous clear. You must hold both
+  ``pclk`` registers, as an asynchronous clear, or at clock edges in the
+  registers that drive the SRAM pins. You must hold both
   resets high while you shift and capture, or the chains are cleared. The
   stages of the synchronizers are scan flops of their own and lie in the
   chains.
@@ -1083,7 +1087,9 @@ The layout is then held to four checks, and every one must pass:
 ``make eco-trial`` runs the stage and its checks on both levels of the
 120-lag build, with a change at each level that the RTL does not take. It
 needs the layouts and the partition's views of ``make final views``, and it
-never starts a layout stage of ``build/``. The files of the trial are in
+never starts a layout stage of ``build/``. Its change files name nets and
+instances of release 1.4's layouts, so it runs at commit 9411835, and neither
+``make signoff`` nor continuous integration runs it. The files of the trial are in
 ``flow/eco/trial``:
 
 ======================  ===============================================================

@@ -431,3 +431,60 @@ Of the seven, ``make mutant-proofs`` settles mutants 1 and 96 of the partition a
 top, and ``make mutant-retry`` settles 104 and 110 of the partition and 96 of the top, which
 leaves 110 of the top open. The runs on 92ad957 took 3 cores and those on 6e2b2da 4, which the
 times in the table reflect.
+
+Release 1.5
+-----------
+
+The RTL repairs of release 1.5 changed the text of the sweep, the readout, the coefficient
+control and the loop filter, so the draw moved in places. In the sign-off runs of release
+1.5's release run (S110 to S113, ``runs/release-1.5.rst``) these mutants survived:
+
+==================  ======  =========  ==========================================================
+level               number  draw       change
+==================  ======  =========  ==========================================================
+``dtl_corr``        97      control    ``u_readout.capture_pending`` stuck at 1 as the condition of
+                                       the ``rd_data`` load, as mutant 96 before
+``dtl_corr``        104     control    ``u_sweep.read_enable`` stuck at 1, new
+``dtl_corr``        108     control    ``u_sweep.write_enable`` stuck at 1, new
+``bislig_dtl``      92      control    the clock-edge reset of
+                                       ``u_datapath.u_coefficients.current_written`` lost, new
+``bislig_dtl``      97      control    ``sweep_hit`` never reset, as mutant 93 before
+``dtl_corr_l128``   11      all        ``sweep_index`` never reset, as mutant 1 before
+``dtl_corr_l128``   105     control    as mutant 97 of ``dtl_corr``
+``bislig_dtl_l128`` 32      all        bit 28 of ``integral_sum`` inverted in its comparison with
+                                       0x7fff_ffff, new
+``bislig_dtl_l128`` 93      control    as mutant 92 of ``bislig_dtl``
+``bislig_dtl_l128`` 104     control    as mutant 97 of ``bislig_dtl``
+``bislig_dtl_l128`` 105     control    ``u_corr0.broadcast_valid`` never reset, as mutant 96 before
+==================  ======  =========  ==========================================================
+
+Every level passes the check's bars. The kinds seen before were settled by ``make
+mutant-proofs`` and ``make mutant-settled`` in earlier releases; in this release ``make
+signoff`` ran only ``make mutant-settled`` again, whose ``retry-top-96`` settles the
+``broadcast_valid`` mutant. The new kinds were not proved with the equivalence checker, and no
+run of the testbench can show them, for these reasons:
+
+* ``read_enable`` or ``write_enable`` of the sweep stuck at 1 differs from the RTL only before
+  the first pass after a reset, because the period controller launches a pass every
+  2 x ``LAGS`` edges from ``R`` + 1 and the sweep's enables stay 1 from the first pass on.
+  Before it, the extra port A reads and read-add-writes write a stale word to words of bank 0,
+  which the first pass replaces (``bc_first`` is 1) before anything reads them, as for mutant
+  110 of the top before.
+* Without its clock-edge reset, ``current_written`` can be 1 after the first edge of a reset,
+  when a coefficient write of the current phase was served there. It is 0 from the second edge
+  on, since every register that drives the SRAM's write enable is then cleared. The coefficient
+  register load that it starts reads the SRAM at an edge that is still in reset, where
+  ``load_read`` is held at 0, so the register is never loaded from it, and ``capture`` is loaded
+  again from the SRAM's output before any access reads it.
+* Bit 28 inverted in ``integral_sum > 0x7fff_ffff`` (33-bit signed) changes no result of the
+  comparison. A non-negative sum below 2^31 keeps bits 31 and 32 at 0 with the bit inverted, so
+  it stays below 2^31. A sum of 2^31 or more keeps bit 31 set, so it stays above. A negative
+  sum keeps its sign bit. The mutant is equivalent, and sign-off's own proof ended undecided
+  within its minute.
+
+The inductions of the earlier partition mutants 104 and 110 (the readout's and the sweep's
+``read_enable`` never reset) no longer apply, because those registers have no reset, and the
+invariants of top mutant 110 state the sweep's registers in reset as they stood with a reset.
+These jobs run at commit 9411835 alone. The miter of ``scripts/mutant_induct.py`` starts every
+register without an asynchronous reset alike in both copies, since such a register holds the
+same unknown value in the chip whether or not the mutant is in it.
