@@ -68,6 +68,18 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
 32   bislig_dtl  e5dd482   GDS         0 (+0.81)  0    +0.09      1         0    5,275,621  Spare cells
 33   bislig_dtl  e5dd482   GDS         0 (+0.79)  0    +0.10      2         0    5,563,964  Spare cells
      \_l128
+34   dtl_corr    8bb8c3d   GDS         0 (+0.93)  0    +0.08      1         0    574,013    Release 1.5 runs
+35   bislig_dtl  8bb8c3d   GDS         0 (+0.55)  0    +0.10      2         0    5,272,005  Release 1.5 runs
+36   dtl_corr    8bb8c3d   GDS         0 (+0.70)  0    +0.14      13        0    612,955    Release 1.5 runs
+     \_l128
+37   bislig_dtl  8bb8c3d   GDS         0 (+0.54)  0    +0.09      2         0    5,554,103  Release 1.5 runs
+     \_l128
+38   dtl_corr    8e018a8   GDS         0 (+0.86)  0    +0.10      1         0    576,165    Release 1.5 runs
+39   bislig_dtl  8e018a8   GDS         0 (+0.89)  0    +0.08      1         0    5,277,300  Release 1.5 runs
+40   dtl_corr    8e018a8   GDS         0 (+0.96)  0    +0.13      20        0    612,986    Release 1.5 runs
+     \_l128
+41   bislig_dtl  8e018a8   GDS         0 (+0.49)  0    +0.10      2         0    5,559,709  Release 1.5 runs
+     \_l128
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -260,6 +272,18 @@ S104  bislig_dtl  ECO of  drc, lvs, antenna, timing  +0.7033     +0.092848  part
                   run 32
 S105  dtl_corr    ECO of  drc, lvs, antenna, timing  +0.851711   +0.054715  partial, all items pass
                   run 27
+S106  dtl_corr    run 34  whole, ``make signoff``    +0.992892   +0.061271  PASS
+S107  bislig_dtl  run 35  whole, ``make signoff``    +0.585203   +0.074106  PASS
+S108  dtl_corr    run 36  whole, ``make signoff``    +0.770501   +0.063517  PASS
+      \_l128
+S109  bislig_dtl  run 37  whole, ``make signoff``    +0.528658   +0.069625  PASS
+      \_l128
+S110  dtl_corr    run 38  whole, ``make signoff``    +0.946575   +0.066577  PASS
+S111  bislig_dtl  run 39  whole, ``make signoff``    +0.856867   +0.082982  PASS
+S112  dtl_corr    run 40  whole, ``make signoff``    +1.031002   +0.080298  PASS
+      \_l128
+S113  bislig_dtl  run 41  whole, ``make signoff``    +0.510394   +0.092397  PASS
+      \_l128
 ====  ==========  ======  =========================  ==========  =========  =======================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -339,6 +363,11 @@ and 33 again byte for byte: S88 to S91 are its sign-offs, S92 to S94 its ECO tri
 S98 the ``--release`` runs in that clone. The record *Release 1.4 runs* gives the figures.
 S99 to S105 come from one more ``make signoff`` with ``--record`` in a fresh clone of 35ed797,
 which adds the simulation of the trial changes to it, on the same layouts.
+S106 to S109 come from the first release run of release 1.5, a ``make signoff`` with
+``--record`` in a fresh clone of 8bb8c3d, which laid out runs 34 to 37 and in which flat timing
+with the hand-off's parasitics and the mutant inductions failed. S110 to S113 come from the
+second, in a fresh clone of 8e018a8, which laid out runs 38 to 41. The record *Release 1.5
+runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

@@ -439,29 +439,29 @@ The RTL repairs of release 1.5 changed the text of the sweep, the readout, the c
 control and the loop filter, so the draw moved in places. In the sign-off runs of release
 1.5's release run (S110 to S113, ``runs/release-1.5.rst``) these mutants survived:
 
-==================  ======  =========  ==========================================================
-level               number  draw       change
-==================  ======  =========  ==========================================================
-``dtl_corr``        97      control    ``u_readout.capture_pending`` stuck at 1 as the condition of
-                                       the ``rd_data`` load, as mutant 96 before
-``dtl_corr``        104     control    ``u_sweep.read_enable`` stuck at 1, new
-``dtl_corr``        108     control    ``u_sweep.write_enable`` stuck at 1, new
-``bislig_dtl``      92      control    the clock-edge reset of
-                                       ``u_datapath.u_coefficients.current_written`` lost, new
-``bislig_dtl``      97      control    ``sweep_hit`` never reset, as mutant 93 before
-``dtl_corr_l128``   11      all        ``sweep_index`` never reset, as mutant 1 before
-``dtl_corr_l128``   105     control    as mutant 97 of ``dtl_corr``
-``bislig_dtl_l128`` 32      all        bit 28 of ``integral_sum`` inverted in its comparison with
-                                       0x7fff_ffff, new
-``bislig_dtl_l128`` 93      control    as mutant 92 of ``bislig_dtl``
-``bislig_dtl_l128`` 104     control    as mutant 97 of ``bislig_dtl``
-``bislig_dtl_l128`` 105     control    ``u_corr0.broadcast_valid`` never reset, as mutant 96 before
-==================  ======  =========  ==========================================================
+===================  ======  =========  ==========================================================
+level                number  draw       change
+===================  ======  =========  ==========================================================
+``dtl_corr``         97      control    ``u_readout.capture_pending`` stuck at 1 as the condition of
+                                        the ``rd_data`` load, as mutant 96 before
+``dtl_corr``         104     control    ``u_sweep.read_enable`` stuck at 1, new
+``dtl_corr``         108     control    ``u_sweep.write_enable`` stuck at 1, new
+``bislig_dtl``       92      control    the clock-edge reset of
+                                        ``u_datapath.u_coefficients.current_written`` lost, new
+``bislig_dtl``       97      control    ``sweep_hit`` never reset, as mutant 93 before
+``dtl_corr_l128``    11      all        ``sweep_index`` never reset, as mutant 1 before
+``dtl_corr_l128``    105     control    as mutant 97 of ``dtl_corr``
+``bislig_dtl_l128``  32      all        bit 28 of ``integral_sum`` inverted in its comparison with
+                                        0x7fff_ffff, new
+``bislig_dtl_l128``  93      control    as mutant 92 of ``bislig_dtl``
+``bislig_dtl_l128``  104     control    as mutant 97 of ``bislig_dtl``
+``bislig_dtl_l128``  105     control    ``u_corr0.broadcast_valid`` never reset, as mutant 96 before
+===================  ======  =========  ==========================================================
 
 Every level passes the check's bars. The kinds seen before were settled by ``make
 mutant-proofs`` and ``make mutant-settled`` in earlier releases; in this release ``make
 signoff`` ran only ``make mutant-settled`` again, whose ``retry-top-96`` settles the
-``broadcast_valid`` mutant. The new kinds were not proved with the equivalence checker, and no
+``broadcast_valid``  mutant. The new kinds were not proved with the equivalence checker, and no
 run of the testbench can show them, for these reasons:
 
 * ``read_enable`` or ``write_enable`` of the sweep stuck at 1 differs from the RTL only before
@@ -483,7 +483,7 @@ run of the testbench can show them, for these reasons:
   within its minute.
 
 The inductions of the earlier partition mutants 104 and 110 (the readout's and the sweep's
-``read_enable`` never reset) no longer apply, because those registers have no reset, and the
+``read_enable`` neve r reset) no longer apply, because those registers have no reset, and the
 invariants of top mutant 110 state the sweep's registers in reset as they stood with a reset.
 These jobs run at commit 9411835 alone. The miter of ``scripts/mutant_induct.py`` starts every
 register without an asynchronous reset alike in both copies, since such a register holds the
