@@ -143,9 +143,8 @@ Release run, at 8e018a8
 -----------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 8e018a8 with an empty build
-folder and the specification's lock beside the clone. Its last check, the DRC of the trial of
-two copies, was still running 150 minutes after the start, when this record was written. It laid
-out runs 38 to 41 (7ee08852a805, e315b3448600, ab3fefbe7a3e and
+folder and the specification's lock beside the clone. It took 162 minutes and ended with exit
+2, on the mutant inductions alone (below). It laid out runs 38 to 41 (7ee08852a805, e315b3448600, ab3fefbe7a3e and
 1b32b47093e9), and sign-off passed at all four levels with the lock judged (S110 to S113).
 ``--record`` renewed ``runs/signoff.csv`` with their figures:
 
@@ -159,8 +158,7 @@ level                  setup (ns)  hold (ns)   power (mW)   IR drop    mutants c
 ``bislig_dtl_l128``    +0.5104     +0.0924     159.76       0.080%     96.7% and 85%
 =====================  ==========  ==========  ===========  =========  ===============
 
-Every check of the project that had ended passed at both builds but the mutant inductions: the
-port budgets
+Every check of the project passed at both builds but the mutant inductions: the port budgets
 (18 of 18), the four-state reset check, the floorplan and island checks with the island check's
 four spoiled placements and the wide channel, the SRAM reset check on both synthesized
 netlists and its fixtures, the pin assignment in four contexts (67 pins), the equivalence
@@ -168,15 +166,14 @@ proofs of the routed netlists, the scan shift simulation through every chain, th
 the hand-off (20 chains as described), flat timing with sign-off's and the hand-off's
 parasitics, the fill's effect on it, the current density (0.151 and 0.194 of the LEF's figure at
 worst), the power targets (31.26, 156.11, 32.25 and 159.76 mW), the fixtures of the base-layer
-XOR and of the readback, the stricter antenna deck at all four levels (no marker), the layout
-and timing of the trial of two copies at both builds, and at 120 lags release 1.0's views
-failing as they must and the rebuild of release 1.3. The trial's DRC of the merged die had not
-ended at either build::
+XOR and of the readback, the stricter antenna deck at all four levels (no marker), the trial of
+two copies at both builds, and at 120 lags release 1.0's views failing as they must and the
+rebuild of release 1.3::
 
    check-channels-fixture: the wide channel fails the check, as it must
    check_sram_resets: 1 SRAMs, 16 input pins, 0 pins reached by 0 such registers, 0 untraceable bits
    release-1.3: all four GDS files equal release 1.3's
-   trial-wrapper: shift slow: no view above the flat block by more than 5 ps, every setup slack of the wrapper positive
+   trial-wrapper: PASS, layout, timing and DRC of two copies from the hand-off views
 
 The readback of the standalone constraints found their slack equal to the project's
 constraints' in both modes at both builds, with a reconvergence credit left out of at most
@@ -185,7 +182,8 @@ two copies, which reads them, keeps +0.0089 ns of hold at ``pol1_e_fb_q[1]`` at 
 corner at 120 lags.
 
 The mutant inductions failed at both builds as in the first run (``retry-top-96`` in 13 and
-16 s), since 8e018a8 still had the earlier miter. Commits 1ee348c and 7cfe088 change only that
+16 s, and ``induct-top-110`` in 12 and 17 s), since 8e018a8 still had the earlier miter and
+list. Commits 1ee348c and 7cfe088 change only that
 script and the list of inductions in ``make signoff``, so the layouts and every other result
 stand. ``make -k mutant-settled`` then passed at both builds in a fresh clone of 7cfe088:
 ``retry-top-96`` proved its mutant equivalent in 832 and 625 s, and ``caught-induct-4`` failed on
