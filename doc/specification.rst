@@ -385,8 +385,8 @@ steps above that fall on the same edge. With ``M`` = 1, a loop update that
 changes ``D`` therefore makes the loops skip the next two banks, and with
 ``M`` >= 2 the next one. Each swap at which an enabled loop skips the bank
 adds 1 to ``LOOPSTAT.SKIPPED``, and each swap at which a loop updates adds 1
-to ``LOOPSTAT.UPDATES``. A swap at which mag(P) is 0 or the prompt lag is
-missing counts in neither.
+to ``LOOPSTAT.UPDATES``. A swap whose bank the loops use, and at which mag(P)
+is 0 or the prompt lag is missing, counts in neither.
 
 APB access
 ----------
