@@ -7,6 +7,7 @@
     "rtl/dtl_sram_1p_256x48.sv",
     "rtl/dtl_sync.sv",
     "rtl/dtl_reset_sync.sv",
+    "rtl/dtl_main_reset.sv",
     "rtl/dtl_corr_lag.sv",
     "rtl/dtl_corr_group.sv",
     "rtl/dtl_corr_sweep.sv",

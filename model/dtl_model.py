@@ -567,6 +567,9 @@ class MainDomain:
         self.releases = []
         # the read data register has no reset
         self.read_data = 0
+        # the main reset generator: release stages, cleared by rst_n at once, and assertion stages
+        self.release_stage = [0, 0]
+        self.assertion_stage = [0, 0]
         self.reset()
 
     def reset(self):
@@ -577,7 +580,6 @@ class MainDomain:
         self.correlator.reset()
         self.period.reset()
         self.loops.reset()
-        self.reset_sync = [0, 0]
         self.release = None
         self.ref_input = INVALID_SAMPLE
         self.fb_input = INVALID_SAMPLE
@@ -595,7 +597,7 @@ class MainDomain:
         return self.release is not None
 
     def finish_writes(self, edge):
-        """Take the SRAM writes that the pins present when rst_n falls before edge."""
+        """Take the SRAM writes that the pins present when the core enters reset before edge."""
         if not self.active:
             return
         self.correlator.write_back(edge)
@@ -607,7 +609,14 @@ class MainDomain:
             self.events.append(("coef_written_in_reset", edge))
 
     def east_word(self):
+        # the east output registers are cleared by the release stages, at once when rst_n falls
+        if not self.release_stage[1]:
+            return 0
         return pack_word(self.interpolator.east, self.feedback.east)
+
+    def rst_fall(self):
+        """rst_n falls: the release stages clear at once; the core runs on to the assertion stages."""
+        self.release_stage = [0, 0]
 
     def sweep_bank(self, edge):
         number = (edge - self.release - 6) // PASS_LENGTH
@@ -644,14 +653,26 @@ class MainDomain:
 
     def edge(self, edge, west, rst_level, slave):
         """Advance one rising clk edge."""
+        # the reset generator: the first release stage waits for the first assertion stage to show the reset
+        first, second = self.release_stage
+        sample = self.assertion_stage[0]
+        self.release_stage = [first | (1 - sample), first] if rst_level else [0, 0]
+        self.assertion_stage = [first, sample | first]
         if not self.active:
-            self.reset_sync = [rst_level, self.reset_sync[0]] if rst_level else [0, 0]
-            if self.reset_sync[1]:
+            if self.assertion_stage[1]:
                 self.release = edge
                 self.releases.append(edge)
                 self.period.note_change(edge + 1, SETTLE_LONG)
                 self.log("main reset released, R = %d" % edge)
             return
+        self._run_edge(edge, west, slave)
+        if not self.assertion_stage[1]:
+            # the core reset falls after this edge: the pins keep what they took at it
+            self.finish_writes(edge + 1)
+            self.reset()
+            self.log("main domain enters reset after clk edge %d" % edge)
+
+    def _run_edge(self, edge, west, slave):
         ctrl = self.ctrl
         delay, phase = self.loops.delay, self.loops.phase
         step = Step(self)
@@ -1087,8 +1108,7 @@ class BisligDtl:
             _, kind, edge, value = heapq.heappop(self.resets)
             if kind == "rst_n":
                 if self.rst_level and not value:
-                    self.main.finish_writes(edge)
-                    self.main.reset()
+                    self.main.rst_fall()
                     self.slave.main_sync = [0, 0]
                     self.log("rst_n asserted before clk edge %d" % edge)
                 self.rst_level = value

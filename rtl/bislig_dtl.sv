@@ -36,6 +36,7 @@ module bislig_dtl
 );
 
   logic                                main_rst_n;
+  logic                                east_rst_n;
   logic                                apb_rst_n;
   logic                                main_ready;
 
@@ -119,11 +120,12 @@ module bislig_dtl
   logic [PARTITIONS:0][2:0]            chain;
 
   // reset synchronizers
-  dtl_reset_sync u_main_reset (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (main_rst_n)
+  dtl_main_reset u_main_reset (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (east_rst_n),
+    .core_rst_n (main_rst_n)
   );
 
   dtl_reset_sync u_apb_reset (
@@ -210,6 +212,7 @@ module bislig_dtl
   dtl_datapath u_datapath (
     .clk             (clk),
     .rst_n           (main_rst_n),
+    .east_rst_n      (east_rst_n),
     .w_ref_valid     (w_ref_valid),
     .w_ref_i         (w_ref_i),
     .w_ref_q         (w_ref_q),

@@ -48,8 +48,8 @@ module dtl_coefficient_control (
   // Hold an access until an edge without a reload
   assign serve = (coef_request | pending) & ~load_due;
 
-  // The registers that reach the SRAM's pins take rst_n at clock edges only, so that a reset between two edges
-  // changes no SRAM pin inside its setup window and the table keeps its contents.
+  // The registers that reach the SRAM's pins take rst_n at clock edges, so that no SRAM pin changes between
+  // edges and the table keeps its contents.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_last <= 1'b0;

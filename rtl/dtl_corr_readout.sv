@@ -22,7 +22,7 @@ module dtl_corr_readout
 
   // register the request
   // These registers drive the bank SRAMs' port A, so they have no reset. The top's transport registers that
-  // feed them are cleared by the reset, so they take the cleared values at its first edge.
+  // feed them are cleared by the main reset just after a clk edge, so they take the cleared values at the next.
   always_ff @(posedge clk) begin
     read_enable <= rd_en;
     read_address <= rd_addr;

@@ -84,9 +84,9 @@ module dtl_corr_sweep
   assign select_index = next_word[INDEX_BITS-1:0];
 
   // address port A at the sweep edge
-  // The registers at the bank SRAMs' pins have no reset, so that a reset between two edges changes no SRAM
-  // pin inside its setup window. Their sources are cleared by the reset, so they take the cleared values at
-  // its first edge.
+  // The registers at the bank SRAMs' pins have no reset. Their sources take rst_n, which the top asserts
+  // and releases just after clk edges, so these registers take the cleared values at the next edge and no
+  // SRAM pin changes between edges.
   always_ff @(posedge clk) begin
     read_enable <= slot_active;
     read_address <= slot_word;

@@ -3,6 +3,7 @@
 module dtl_datapath (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        east_rst_n,
   input  logic        w_ref_valid,
   input  logic [11:0] w_ref_i,
   input  logic [11:0] w_ref_q,
@@ -133,7 +134,7 @@ module dtl_datapath (
 
   dtl_stream_output u_output (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (east_rst_n),
     .ref_valid   (ref_y_valid),
     .ref_i       (ref_y_i),
     .ref_q       (ref_y_q),

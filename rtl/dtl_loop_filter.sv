@@ -147,7 +147,7 @@ module dtl_loop_filter
   assign gain_update = update & ctrl_gloop;
   assign skip = filter_valid & ~use_bank & (ctrl_dloop | ctrl_gloop);
 
-  // delay register, whose phase addresses the coefficient SRAM, so it takes rst_n at clock edges only
+  // delay register, whose phase addresses the coefficient SRAM, so it takes rst_n at clock edges
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay <= '0;

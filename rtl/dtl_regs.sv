@@ -135,8 +135,7 @@ module dtl_regs
     end
   end
 
-  // CTRL.EN, which reaches the coefficient SRAM's pins, takes rst_n at clock edges only, so that a reset between
-  // two edges changes no SRAM pin inside its setup window.
+  // CTRL.EN reaches the coefficient SRAM's pins, so it takes rst_n at clock edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_en <= 1'b0;
@@ -175,7 +174,7 @@ module dtl_regs
   end
 
   // change events for the period controller and the datapath
-  // The write event reaches the coefficient SRAM's pins, so it takes rst_n at clock edges only.
+  // The write event reaches the coefficient SRAM's pins, so it takes rst_n at clock edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_written <= 1'b0;
@@ -244,7 +243,7 @@ module dtl_regs
     end
   end
 
-  // request to the coefficient SRAM, whose pins it reaches, so it takes rst_n at clock edges only
+  // request to the coefficient SRAM, whose pins it reaches, so it takes rst_n at clock edges
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       coef_request <= 1'b0;

@@ -55,7 +55,7 @@ reason = "address, write data, direction and read data stay in registers for the
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted at once and released through two-flop synchronizers of their own domain"
+reason = "presetn is asserted at once and released through a two-flop synchronizer; rst_n clears the east output registers at once and the rest of the main domain at a clk edge through two flops without reset, and is released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -11,8 +11,8 @@ export SCAN_CHAINS = clk:16 clk:17 clk:18 pclk:19
 # The read path leaves no time for wire after the SRAM's 5.5 ns clock-to-output time.
 export CAPTURE_REGISTERS = u_datapath.u_delay.capture*
 
-# Instances of dtl_sync and dtl_reset_sync, whose first stage must not end a chain
-export SCAN_SYNCHRONIZERS = u_main_reset u_apb_reset u_main_view u_apb.u_acknowledge_sync u_regs.u_request_sync
+# Instances of dtl_sync, dtl_reset_sync and dtl_assertion_sync, whose first stage must not end a chain
+export SCAN_SYNCHRONIZERS = u_main_reset u_main_reset.u_assertion u_apb_reset u_main_view u_apb.u_acknowledge_sync u_regs.u_request_sync
 
 # Capacitance margin of every design repair, in percent
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance, and on the long
