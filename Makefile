@@ -1316,24 +1316,41 @@ early-$(PART): $(BUILD)/$(PART)/gp.def
 early-$(TOP): $(BUILD)/$(TOP)/synth.v
 	$(SIGNOFF) run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff-early/$(TOP)
 
-# SRAM pins that a register with an asynchronous clear reaches, in the synthesized netlists
-# The delay memory is left out, because its entries count as unwritten after a main reset.
+# Registers that change between clock edges behind the SRAM pins, in the synthesized netlists
+# The check follows every SRAM input pin back through logic and through the data, clear and preset
+# inputs of the clk registers. At the top, the partitions' inputs are checked like SRAM pins, rst_n and
+# presetn change between edges, and the second assertion stage of the main reset generator takes rst_n
+# by design. A partition's rst_n is the top's core reset, which the top's check follows, and its outputs
+# are checked like SRAM pins, since the top's check takes them as they are.
 SRAM_RESET_LIBS = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
-SRAM_RESET_EXCLUDE_dtl_corr =
-SRAM_RESET_EXCLUDE_bislig_dtl = u_datapath.u_delay.*
+SRAM_RESET_MODE = --constant test_mode=0 --constant scan_en=0 --clock clk
+SRAM_RESET_OPTIONS_dtl_corr = $(SRAM_RESET_MODE) --endpoint-outputs
+SRAM_RESET_OPTIONS_bislig_dtl = $(SRAM_RESET_MODE) --async-input rst_n --async-input presetn --endpoint-cell dtl_corr \
+	--synchronizer 'u_main_reset.u_assertion.stage?1?*'
 .PHONY: check-sram-resets sram-resets-test $(addprefix check-sram-resets-,$(LEVELS))
 
 check-sram-resets: $(addprefix check-sram-resets-,$(LEVELS))
 $(addprefix check-sram-resets-,$(LEVELS)): check-sram-resets-%: $(BUILD)/%/synth.v
-	python3 scripts/check_sram_resets.py $< $(SRAM_RESET_LIBS) $(addprefix --exclude ,$(call setting,SRAM_RESET_EXCLUDE,$*)) \
+	python3 scripts/check_sram_resets.py $< $(SRAM_RESET_LIBS) $(call setting,SRAM_RESET_OPTIONS,$*) \
 		--report $(BUILD)/$*/sram_resets.txt
 
-# The same check on two small netlists, one of which must fail
+# The same check on small netlists (tests/sram_resets/make_fixtures.py): each must give its exit status
+# Arguments: fixture, expected exit status, options
+define sram_resets_case
+	@status=0; python3 scripts/check_sram_resets.py tests/sram_resets/$(1).v $(SRAM_RESET_LIBS) --async-input rst_n \
+		$(3) || status=$$?; \
+	if [ $$status -ne $(2) ]; then echo "sram-resets-test: $(1).v $(3) gave exit $$status, not $(2)"; exit 1; fi
+endef
+
 sram-resets-test:
-	@python3 scripts/check_sram_resets.py tests/sram_resets/clocked.v $(SRAM_RESET_LIBS)
-	@status=0; python3 scripts/check_sram_resets.py tests/sram_resets/cleared.v $(SRAM_RESET_LIBS) || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "sram-resets-test: the cleared enable gave exit $$status, not 1"; exit 1; fi
-	@echo "sram-resets-test: PASS, the cleared enable fails the check and the clocked one passes"
+	$(call sram_resets_case,clocked,0,)
+	$(call sram_resets_case,cleared,1,)
+	$(call sram_resets_case,behind,1,)
+	$(call sram_resets_case,synchronized,0,--constant test_mode=0 --synchronizer 'sync.second')
+	$(call sram_resets_case,synchronized,1,--constant test_mode=0)
+	$(call sram_resets_case,synchronized,1,--synchronizer 'sync.second')
+	@echo "sram-resets-test: PASS, the enable cleared by rst_n, the one behind such a register and the synchronizer" \
+		"without its declaration or with the bypass free fail the check, and the clocked and synchronized ones pass"
 
 # Continuous integration
 ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass check-islands-fixture
@@ -1345,7 +1362,7 @@ signoff-ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(TOP)
 
 # Both builds, one after the other
-ci-build: budgets fourstate signoff-ci ci-flow early check-sram-resets
+ci-build: budgets fourstate signoff-ci ci-flow early check-sram-resets sram-resets-test
 
 ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test sram-resets-test
 	$(MAKE) --no-print-directory ci-build

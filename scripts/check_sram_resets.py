@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""SRAM pins that a register with an asynchronous clear or preset reaches, in a flat gate netlist."""
+"""Registers that change between clock edges behind the SRAM pins of a flat gate netlist.
+
+Every input pin of the SRAMs is followed back through logic, with the held inputs as constants, and through
+the data, clear and preset inputs of every register on the named clocks, up to registers of other clocks,
+input ports and declared synchronizers. A register found on the way fails the check if an asynchronous input reaches its
+clear or preset, directly or through other such registers, and so does an asynchronous input found in logic.
+"""
 
 import argparse
 import collections
@@ -30,25 +36,133 @@ def liberty_groups(text):
 
 
 def read_liberty(paths):
-    """Return {cell: (directions, asynchronous pins, sequential)}."""
+    """Return {cell: Cell} for every cell group of the Liberty files."""
     cells = {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-        for cell, body in liberty_groups(text):
-            directions = {}
+        for name, body in liberty_groups(text):
+            directions, clocks, functions = {}, set(), {}
             starts = list(re.finditer(r"\b(?:pin|bus)\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", body))
             for index, start in enumerate(starts):
                 end = starts[index + 1].start() if index + 1 < len(starts) else len(body)
-                if direction := re.search(r"\bdirection\s*:\s*\"?(\w+)", body[start.end():end]):
+                group = body[start.end():end]
+                if direction := re.search(r"\bdirection\s*:\s*\"?(\w+)", group):
                     directions.setdefault(start[1], direction[1])
+                if re.search(r"\bclock\s*:\s*true\b", group):
+                    clocks.add(start[1])
+                if function := re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", group):
+                    functions.setdefault(start[1], function[1])
             sequential = bool(re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable)\s*\(", body)) \
                 or "clock_gating_integrated_cell" in body
             asynchronous = set()
             for expression in re.findall(r"\b(?:clear|preset)\s*:\s*\"([^\"]*)\"", body):
                 asynchronous.update(re.findall(r"[A-Za-z_]\w*", expression))
-            cells.setdefault(cell, (directions, asynchronous, sequential))
+            cells.setdefault(name, Cell(directions, asynchronous, sequential, clocks, functions))
     return cells
+
+
+class Cell:
+    def __init__(self, directions, asynchronous, sequential, clocks, functions):
+        self.directions = directions
+        self.asynchronous = asynchronous
+        self.sequential = sequential
+        self.clocks = clocks
+        self.functions = {pin: compile_function(text) for pin, text in functions.items() if not sequential}
+
+    def inputs(self):
+        return [pin for pin, direction in self.directions.items() if direction == "input"]
+
+
+def compile_function(text):
+    """Return (inputs, evaluate) for a Liberty function, or None where it cannot be read."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&+|^()]", text)
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        return None
+    # a blank between two operands is an AND
+    spaced = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&+|^()]|\s+", text.strip())
+    merged = []
+    for token in spaced:
+        if token.isspace():
+            merged.append(" ")
+        else:
+            merged.append(token)
+    stream = []
+    for index, token in enumerate(merged):
+        if token == " ":
+            before = next((t for t in reversed(merged[:index]) if t != " "), None)
+            after = next((t for t in merged[index + 1:] if t != " "), None)
+            if before is not None and after is not None and (re.fullmatch(r"\w+|\)|'", before)) \
+                    and (re.fullmatch(r"\w+|\(|!", after)):
+                stream.append("*")
+            continue
+        stream.append(token)
+    position = [0]
+
+    def peek():
+        return stream[position[0]] if position[0] < len(stream) else None
+
+    def take():
+        position[0] += 1
+        return stream[position[0] - 1]
+
+    def parse_or():
+        left = parse_and()
+        while peek() in ("+", "|"):
+            take()
+            right = parse_and()
+            left = (lambda a, b: lambda env: a(env) | b(env))(left, right)
+        return left
+
+    def parse_and():
+        left = parse_xor()
+        while peek() in ("*", "&"):
+            take()
+            right = parse_xor()
+            left = (lambda a, b: lambda env: a(env) & b(env))(left, right)
+        return left
+
+    def parse_xor():
+        left = parse_unary()
+        while peek() == "^":
+            take()
+            right = parse_unary()
+            left = (lambda a, b: lambda env: a(env) ^ b(env))(left, right)
+        return left
+
+    def parse_unary():
+        token = peek()
+        if token == "!":
+            take()
+            inner = parse_unary()
+            result = lambda env: 1 - inner(env)
+        elif token == "(":
+            take()
+            result = parse_or()
+            if take() != ")":
+                raise ValueError(text)
+        elif token in ("0", "1"):
+            take()
+            value = int(token)
+            result = lambda env: value
+        elif token is not None and re.fullmatch(r"[A-Za-z_]\w*", token):
+            take()
+            result = lambda env: env[token]
+        else:
+            raise ValueError(text)
+        while peek() == "'":
+            take()
+            result = (lambda a: lambda env: 1 - a(env))(result)
+        return result
+
+    try:
+        evaluate = parse_or()
+        if position[0] != len(stream):
+            return None
+    except (ValueError, IndexError):
+        return None
+    names = sorted({token for token in stream if re.fullmatch(r"[A-Za-z_]\w*", token)})
+    return names, evaluate
 
 
 def net_name(token):
@@ -148,122 +262,324 @@ def main():
     parser.add_argument("libs", nargs="+", help="Liberty files of the cells and macros")
     parser.add_argument("--exclude", action="append", default=[],
                         help="SRAM instances to leave out (pattern with *)")
+    parser.add_argument("--async-input", action="append", default=[], dest="async_inputs",
+                        help="input port that changes between clock edges, such as a reset")
+    parser.add_argument("--constant", action="append", default=[],
+                        help="PORT=0 or PORT=1, an input held in the functional mode")
+    parser.add_argument("--clock", action="append", default=[],
+                        help="clock port whose registers the check follows; registers on other clocks end a path")
+    parser.add_argument("--synchronizer", action="append", default=[],
+                        help="register (pattern with *) that takes an asynchronous signal by design: "
+                             "its own clear and preset are checked, its data inputs are not followed")
+    parser.add_argument("--endpoint-cell", action="append", default=[],
+                        help="cell without Liberty, such as a hardened partition, whose inputs are checked "
+                             "like SRAM pins and whose outputs are taken as checked at its own level")
+    parser.add_argument("--endpoint-outputs", action="store_true",
+                        help="check the output ports like SRAM pins")
     parser.add_argument("--report", help="file for the full list")
     args = parser.parse_args()
 
     try:
         cells = read_liberty(args.libs)
         instances, assigns, inputs = read_netlist(args.netlist)
+        constants = {}
+        for item in args.constant:
+            port, _, value = item.partition("=")
+            if value not in ("0", "1"):
+                raise CheckError(f"--constant {item}: give PORT=0 or PORT=1")
+            constants[port] = int(value)
     except (CheckError, OSError) as error:
         print(f"check_sram_resets: {error}")
         return 2
     print(f"check_sram_resets: {len(instances)} instances, {len(cells)} Liberty cells, {args.netlist}")
 
-    # Find the driver of every net bit
-    drivers = {}
-    for cell, instance, pins in instances:
-        if cell not in cells:
-            continue
-        directions = cells[cell][0]
-        for pin, bits in pins.items():
-            if directions.get(pin) == "output":
-                for bit in bits:
-                    drivers[bit] = (cell, instance, pin)
+    # Name every net bit by the net that drives it
     aliases = dict(assigns)
+
+    def canonical(bit):
+        seen = set()
+        while bit in aliases and bit not in seen:
+            seen.add(bit)
+            bit = aliases[bit]
+        return bit
+
+    instance_pins, instance_cells = {}, {}
+    drivers, loads = {}, collections.defaultdict(list)
     unknown = sorted({cell for cell, _, _ in instances if cell not in cells})
     blackbox_nets = {}
     for cell, instance, pins in instances:
-        if cell in unknown:
+        pins = {pin: [canonical(bit) for bit in bits] for pin, bits in pins.items()}
+        instance_pins[instance], instance_cells[instance] = pins, cell
+        if cell not in cells:
             for pin, bits in pins.items():
                 for bit in bits:
                     blackbox_nets.setdefault(bit, (cell, instance, pin))
+            continue
+        for pin, bits in pins.items():
+            direction = cells[cell].directions.get(pin)
+            for bit in bits:
+                if direction == "output":
+                    drivers[bit] = (instance, pin)
+                elif direction == "input":
+                    loads[bit].append((instance, pin))
+    for port in list(constants) + args.async_inputs + args.clock:
+        if port not in inputs and not any(bit.startswith(port + "[") for bit in inputs):
+            print(f"check_sram_resets: no input port {port}")
+            return 2
+    missing = [item for item in args.endpoint_cell if item not in unknown]
+    if missing:
+        print(f"check_sram_resets: no instance of {', '.join(missing)} without Liberty")
+        return 2
+    async_ports = {bit for bit in inputs if bit in args.async_inputs or bit.split("[")[0] in args.async_inputs}
 
-    def sources(bit, seen):
-        """Yield the registers, inputs and constants that reach a net bit through logic."""
-        stack = [bit]
+    # Constant nets in the functional mode, from ties, literals and the held inputs
+    known = {}
+    queue = collections.deque()
+    for bit in inputs:
+        if bit in constants or bit.split("[")[0] in constants:
+            known[bit] = constants.get(bit, constants.get(bit.split("[")[0]))
+            queue.append(bit)
+    for bit in set(drivers) | set(loads):
+        if bit.startswith("1'b"):
+            known[bit] = int(bit[3])
+            queue.append(bit)
+    for cell, instance, pins in instances:
+        if cell.startswith("sg13g2_tie"):
+            for pin, bits in instance_pins[instance].items():
+                for bit in bits:
+                    known[bit] = 1 if "HI" in pin.upper() else 0
+                    queue.append(bit)
+
+    def evaluate(instance, pin, given):
+        """Return the output's value if the known inputs decide it, else None."""
+        function = cells[instance_cells[instance]].functions.get(pin)
+        if function is None:
+            return None
+        names, formula = function
+        free = [name for name in names if name not in given]
+        values = set()
+        for combination in range(1 << len(free)):
+            env = dict(given)
+            env.update({name: (combination >> index) & 1 for index, name in enumerate(free)})
+            values.add(formula(env))
+            if len(values) > 1:
+                return None
+        return values.pop()
+
+    def known_inputs(instance):
+        given = {}
+        for pin, bits in instance_pins[instance].items():
+            if cells[instance_cells[instance]].directions.get(pin) == "input" and len(bits) == 1 and bits[0] in known:
+                given[pin] = known[bits[0]]
+        return given
+
+    while queue:
+        bit = queue.popleft()
+        for instance, _ in loads.get(bit, []):
+            cell = cells[instance_cells[instance]]
+            if cell.sequential or SRAM.fullmatch(instance_cells[instance]):
+                continue
+            given = known_inputs(instance)
+            for pin, bits in instance_pins[instance].items():
+                if cell.directions.get(pin) == "output" and len(bits) == 1 and bits[0] not in known:
+                    value = evaluate(instance, pin, given)
+                    if value is not None:
+                        known[bits[0]] = value
+                        queue.append(bits[0])
+
+    observable_cache = {}
+
+    def observable(instance, pin):
+        """Input pins of a logic cell that can change the output, with the constant inputs held."""
+        cell = cells[instance_cells[instance]]
+        given = known_inputs(instance)
+        key = (instance_cells[instance], pin, tuple(sorted(given.items())))
+        if key not in observable_cache:
+            function = cell.functions.get(pin)
+            if function is None:
+                result = [name for name in cell.inputs() if name not in given]
+            else:
+                names, formula = function
+                free = [name for name in names if name not in given]
+                result = []
+                for name in free:
+                    others = [other for other in free if other != name]
+                    for combination in range(1 << len(others)):
+                        env = dict(given)
+                        env.update({other: (combination >> index) & 1 for index, other in enumerate(others)})
+                        low, high = dict(env), dict(env)
+                        low[name], high[name] = 0, 1
+                        if formula(low) != formula(high):
+                            result.append(name)
+                            break
+            observable_cache[key] = result
+        return observable_cache[key]
+
+    leaves_cache = {}
+
+    def leaves(bit):
+        """The registers, macros, ports and other ends that reach a net bit through logic."""
+        if bit not in leaves_cache:
+            leaves_cache[bit] = frozenset(trace(bit))
+        return leaves_cache[bit]
+
+    def trace(bit):
+        found, stack, seen = set(), [bit], set()
         while stack:
             bit = stack.pop()
-            if bit in seen:
+            if bit in seen or bit in known:
                 continue
             seen.add(bit)
-            if bit.startswith("1'b"):
-                yield ("constant", bit, None)
-            elif bit in aliases:
-                stack.append(aliases[bit])
-            elif bit in drivers:
-                cell, instance, _ = drivers[bit]
-                directions, asynchronous, sequential = cells[cell]
-                if sequential or SRAM.fullmatch(cell):
-                    yield ("register", instance, cell)
-                elif cell.startswith("sg13g2_tie"):
-                    yield ("constant", bit, None)
+            if bit in drivers:
+                instance, pin = drivers[bit]
+                cell = cells[instance_cells[instance]]
+                if cell.sequential or SRAM.fullmatch(instance_cells[instance]):
+                    found.add(("register", instance))
                 else:
-                    for pin, bits in instance_pins[instance].items():
-                        if directions.get(pin) == "input":
-                            stack.extend(bits)
+                    for name in observable(instance, pin):
+                        stack.extend(instance_pins[instance].get(name, []))
             elif bit in inputs:
-                yield ("input", bit, None)
+                found.add(("input", bit))
             elif bit in blackbox_nets:
-                yield ("blackbox", bit, blackbox_nets[bit])
+                found.add(("blackbox", blackbox_nets[bit][1]))
             else:
-                yield ("undriven", bit, None)
+                found.add(("undriven", bit))
+        return found
 
-    instance_pins = {instance: pins for _, instance, pins in instances}
-    instance_cells = {instance: cell for cell, instance, _ in instances}
-
-    def cleared_by(instance):
-        """Return the nets on a register's asynchronous pins that are not tied off."""
-        cell = instance_cells[instance]
-        nets = []
-        for pin in cells[cell][1]:
+    def clock_ports(instance, seen=None):
+        """The input ports that a register's clock pins come from, through logic and clock gates."""
+        seen = seen if seen is not None else set()
+        ports = set()
+        cell = cells[instance_cells[instance]]
+        for pin in cell.clocks:
             for bit in instance_pins[instance].get(pin, []):
-                kinds = {kind for kind, _, _ in sources(bit, set())}
-                if kinds != {"constant"}:
-                    nets.append(f"{pin}={bit}")
-        return nets
+                for kind, name in leaves(bit):
+                    if kind == "input":
+                        ports.add(name)
+                    elif kind == "register" and name not in seen:
+                        seen.add(name)
+                        ports |= clock_ports(name, seen)
+        return ports
 
-    # Trace every input pin of the SRAMs concerned
-    srams = [(cell, instance, pins) for cell, instance, pins in instances if SRAM.fullmatch(cell)]
+    # Registers that change between clock edges: a clear or preset that an asynchronous input reaches
+    changes_between = {}
+
+    def between_edges(instance, trail=()):
+        """Return the chain from a register's clear or preset to an asynchronous input, or None."""
+        if instance in changes_between:
+            return changes_between[instance]
+        changes_between[instance] = None
+        cell = cells[instance_cells[instance]]
+        result = None
+        for pin in sorted(cell.asynchronous):
+            for bit in instance_pins[instance].get(pin, []):
+                for kind, name in sorted(leaves(bit)):
+                    if kind == "input" and name in async_ports:
+                        result = [f"{pin} <- {name}"]
+                    elif kind == "register" and not SRAM.fullmatch(instance_cells[name]) \
+                            and cells[instance_cells[name]].sequential and name not in trail:
+                        chain = between_edges(name, trail + (instance,))
+                        if chain is not None:
+                            result = [f"{pin} <- {name}"] + chain
+                    if result:
+                        break
+                if result:
+                    break
+            if result:
+                break
+        changes_between[instance] = result
+        return result
+
+    # Endpoints: every input pin of the SRAMs concerned, of the hardened partitions, and the outputs
+    srams = [(cell, instance) for cell, instance, _ in instances if SRAM.fullmatch(cell)]
     concerned = [item for item in srams if not any(fnmatch.fnmatchcase(item[1], pattern) for pattern in args.exclude)]
-    if not concerned:
+    if not concerned and not args.endpoint_cell:
         print("check_sram_resets: no SRAM to check")
         return 2
-    for _, instance, _ in srams:
+    for _, instance in srams:
         if not any(instance == item[1] for item in concerned):
             print(f"check_sram_resets: left out {instance}")
-    findings, problems, lines = collections.defaultdict(set), [], []
-    checked_pins = 0
-    for cell, instance, pins in concerned:
-        directions = cells[cell][0]
-        for pin, bits in sorted(pins.items()):
-            if directions.get(pin) != "input":
-                continue
-            checked_pins += 1
-            for bit in bits:
-                for kind, name, detail in sources(bit, set()):
-                    if kind == "register" and SRAM.fullmatch(instance_cells[name]):
-                        continue
-                    if kind == "register":
-                        nets = cleared_by(name)
-                        if nets:
-                            findings[(instance, pin)].add(name)
-                            lines.append(f"{instance} {pin} {bit} <- {name} ({', '.join(nets)})")
-                    elif kind in ("blackbox", "undriven"):
-                        problems.append(f"{instance} {pin} {bit} <- {kind} {name} {detail or ''}")
-        print(f"check_sram_resets: traced {instance} ({cell})")
+    endpoints = []
+    for cell, instance in concerned:
+        for pin, bits in sorted(instance_pins[instance].items()):
+            if cells[cell].directions.get(pin) == "input":
+                endpoints += [(instance, pin, bit) for bit in bits]
+    for cell, instance, _ in instances:
+        if cell in args.endpoint_cell:
+            # a pin whose net something else drives is an input of the cell
+            for pin, bits in sorted(instance_pins[instance].items()):
+                endpoints += [(instance, pin, bit) for bit in bits
+                              if bit in drivers or bit in inputs or bit in known]
+    if args.endpoint_outputs:
+        text = Path(args.netlist).read_text(errors="replace")
+        for high, low, names in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\])?\s*([^;]+);", text, flags=re.M):
+            for name in names.split(","):
+                name = net_name(name)
+                bits = [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)] if high else [name]
+                endpoints += [("output", name, canonical(bit)) for bit in bits]
 
-    # Report by pin
-    for (instance, pin), registers in sorted(findings.items()):
-        example = sorted(registers)[:3]
-        print(f"  {instance} {pin}: {len(registers)} registers with an asynchronous clear or preset, "
-              f"e.g. {', '.join(example)}")
+    # Follow every endpoint back through logic and through the data inputs of the registers on the clocks
+    findings, problems, lines = {}, [], []
+    reached_from = {}
+    clock_cache = {}
+    queue = collections.deque()
+    for instance, pin, bit in endpoints:
+        queue.append((bit, f"{instance} {pin}"))
+    followed = set()
+    while queue:
+        bit, origin = queue.popleft()
+        for kind, name in sorted(leaves(bit)):
+            if kind == "input":
+                if name in async_ports:
+                    findings.setdefault(f"input {name}", (origin, [f"{name} reaches the data through logic"]))
+                continue
+            if kind == "blackbox":
+                if instance_cells[name] not in args.endpoint_cell:
+                    problems.append(f"{origin} <- {name} ({instance_cells[name]}), a cell without Liberty")
+                continue
+            if kind == "undriven":
+                problems.append(f"{origin} <- undriven {name}")
+                continue
+            if SRAM.fullmatch(instance_cells[name]) or name in followed:
+                continue
+            followed.add(name)
+            if args.clock:
+                # a register of another clock is a crossing, which the synchronizers behind it take
+                if name not in clock_cache:
+                    clock_cache[name] = clock_ports(name)
+                if not clock_cache[name]:
+                    problems.append(f"{origin} <- {name}, whose clock comes from no input port")
+                    continue
+                if not clock_cache[name] <= set(args.clock):
+                    continue
+            reached_from[name] = origin
+            chain = between_edges(name)
+            if chain is not None:
+                findings[name] = (origin, chain)
+                continue
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.synchronizer):
+                continue
+            # follow the data inputs, and the clear and preset, whose registers must change at edges alone too
+            cell = cells[instance_cells[name]]
+            for pin in cell.inputs():
+                if pin in cell.clocks:
+                    continue
+                for data in instance_pins[name].get(pin, []):
+                    queue.append((data, origin))
+
+    # Report
+    by_source = collections.defaultdict(list)
+    for name, (origin, chain) in sorted(findings.items()):
+        by_source[chain[-1]].append(name)
+        lines.append(f"{name}: {' ; '.join(chain)} (reaches {origin})")
+    for source, names in sorted(by_source.items()):
+        print(f"  {len(names)} registers change between clock edges ({source}), e.g. {', '.join(names[:3])}")
     for problem in problems[:20]:
         print(f"  cannot trace: {problem}")
     if args.report:
         Path(args.report).write_text("".join(line + "\n" for line in lines + problems))
-    print(f"check_sram_resets: {len(concerned)} SRAMs, {checked_pins} input pins, "
-          f"{len(findings)} pins reached by {len(set().union(*findings.values())) if findings else 0} such registers, "
-          f"{len(problems)} untraceable bits")
+    print(f"check_sram_resets: {len(concerned)} SRAMs and {len(endpoints)} endpoint bits, {len(followed)} registers "
+          f"behind them, {len(findings)} that change between clock edges, {len(problems)} untraceable bits")
     if problems:
         print("check_sram_resets: FAIL (untraceable nets)")
         return 2

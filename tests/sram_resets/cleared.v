@@ -1,8 +1,9 @@
 // SRAM enable from a register that rst_n clears, written by make_fixtures.py
 
-module sram_pins (clk, rst_n, enable, address);
+module sram_pins (clk, rst_n, test_mode, enable, address);
   input clk;
   input rst_n;
+  input test_mode;
   input enable;
   input [7:0] address;
   wire one;

@@ -5,9 +5,10 @@ from pathlib import Path
 
 TEMPLATE = """// {title}, written by make_fixtures.py
 
-module sram_pins (clk, rst_n, enable, address);
+module sram_pins (clk, rst_n, test_mode, enable, address);
   input clk;
   input rst_n;
+  input test_mode;
   input enable;
   input [7:0] address;
   wire one;
@@ -23,10 +24,10 @@ module sram_pins (clk, rst_n, enable, address);
   sg13g2_tielo tie_zero (
     .L_LO(zero)
   );
-  sg13g2_dfrbpq_1 \\enable_reg  (
+{source}  sg13g2_dfrbpq_1 \\enable_reg  (
     .Q(enable_q),
     .CLK(clk),
-    .D(enable),
+    .D({enable_d}),
     .RESET_B({enable_reset})
   );
   sg13g2_inv_1 enable_inv (
@@ -65,16 +66,75 @@ ADDRESS_REG = """  sg13g2_dfrbpq_1 \\address_reg[{bit}]  (
 """
 
 
+SOURCE_REG = """  wire source_q;
+  sg13g2_dfrbpq_1 \\source_reg  (
+    .Q(source_q),
+    .CLK(clk),
+    .D(enable),
+    .RESET_B({source_reset})
+  );
+"""
+
+# A release stage that rst_n clears, two assertion stages without reset and the test-mode bypass
+SYNCHRONIZER = """  wire stage0;
+  wire first_q;
+  wire second_d;
+  wire second_q;
+  wire core_rst_n;
+  sg13g2_dfrbpq_1 \\sync.stage0  (
+    .Q(stage0),
+    .CLK(clk),
+    .D(one),
+    .RESET_B(rst_n)
+  );
+  sg13g2_dfrbpq_1 \\sync.first  (
+    .Q(first_q),
+    .CLK(clk),
+    .D(stage0),
+    .RESET_B(one)
+  );
+  sg13g2_or2_1 sync_or (
+    .X(second_d),
+    .A(first_q),
+    .B(stage0)
+  );
+  sg13g2_dfrbpq_1 \\sync.second  (
+    .Q(second_q),
+    .CLK(clk),
+    .D(second_d),
+    .RESET_B(one)
+  );
+  sg13g2_mux2_1 reset_bypass (
+    .X(core_rst_n),
+    .A0(second_q),
+    .A1(rst_n),
+    .S(test_mode)
+  );
+"""
+
+
 def main():
-    # Write one enable cleared by rst_n and one with its clear tied off
+    # cleared: the enable register at the pins takes rst_n as its clear
+    # clocked: the pin registers' clears are tied off and their data come from an input
+    # behind: the pin register has no clear, but its source register takes rst_n as its clear
+    # synchronized: the source register's clear comes from a synchronizer of rst_n through a test-mode bypass
     common = dict(address_regs="".join(ADDRESS_REG.format(bit=bit) for bit in range(8)),
                   zeros=", ".join(["zero"] * 48), ones=", ".join(["one"] * 48), zeros8=", ".join(["zero"] * 8))
+    fixtures = {
+        "cleared": ("SRAM enable from a register that rst_n clears",
+                    dict(source="", enable_d="enable", enable_reset="rst_n")),
+        "clocked": ("SRAM pins from registers with their clears tied off",
+                    dict(source="", enable_d="enable", enable_reset="one")),
+        "behind": ("SRAM enable from a register without clear behind one that rst_n clears",
+                   dict(source=SOURCE_REG.format(source_reset="rst_n"), enable_d="source_q", enable_reset="one")),
+        "synchronized": ("SRAM enable behind a register cleared by a synchronizer of rst_n",
+                         dict(source=SYNCHRONIZER + SOURCE_REG.format(source_reset="core_rst_n"),
+                              enable_d="source_q", enable_reset="one")),
+    }
     here = Path(__file__).parent
-    (here / "cleared.v").write_text(TEMPLATE.format(
-        title="SRAM enable from a register that rst_n clears", enable_reset="rst_n", **common))
-    (here / "clocked.v").write_text(TEMPLATE.format(
-        title="SRAM pins from registers with their clears tied off", enable_reset="one", **common))
-    print("make_fixtures: wrote cleared.v and clocked.v")
+    for name, (title, fields) in fixtures.items():
+        (here / f"{name}.v").write_text(TEMPLATE.format(title=title, **fields, **common))
+    print("make_fixtures: wrote " + ", ".join(f"{name}.v" for name in fixtures))
 
 
 if __name__ == "__main__":
