@@ -287,10 +287,12 @@ port           requirement                          notes
 The block was timed with a setup uncertainty of 0.22 ns and a hold
 uncertainty of 0.05 ns on both clocks. In scan shift both clocks run at 25 MHz
 (40 ns). Each reset is released inside the block through a two-flop
-synchronizer of its own clock, and you can release it at any time. Assert both
-resets at power-up. Either can be asserted alone later. ``rst_n`` alone stops
-the streams and clears the loop state and the counters, while the accumulator
-banks and the coefficient table keep their contents. While the main domain is
+synchronizer of its own clock, and you can release it at any time. ``rst_n``
+clears the east outputs at once; the rest of the main domain enters reset just
+after the second ``clk`` edge after ``rst_n`` falls, all of it at that edge.
+Assert both resets at power-up. Either can be asserted alone later. ``rst_n``
+alone stops the streams and clears the loop state and the counters, while the
+accumulator banks and the coefficient table keep their contents. While the main domain is
 in reset, any APB access that needs it ends with ``pslverr``. The reset pins
 are bounded to 7.52 ns from the pin and have no hold requirement.
 
@@ -737,10 +739,11 @@ the functional ones, which ``func`` times at 133 MHz with ``test_mode`` low.
 
 With ``test_mode`` high the block behaves as follows:
 
-* Resets. Each reset synchronizer (``dtl_reset_sync``: ``u_main_reset`` on
-  ``clk`` from ``rst_n``, ``u_apb_reset`` on ``pclk`` from ``presetn`` and
-  ``u_main_view`` on ``pclk`` from ``rst_n``) passes its port straight to its
-  output and bypasses its two stages. ``rst_n`` then reaches the ``clk``
+* Resets. Each reset synchronizer (``dtl_reset_sync``: ``u_apb_reset`` on
+  ``pclk`` from ``presetn`` and ``u_main_view`` on ``pclk`` from ``rst_n``)
+  and the main reset generator (``dtl_main_reset``: ``u_main_reset`` on ``clk``
+  from ``rst_n``) pass the port straight to their outputs and bypass their
+  stages. ``rst_n`` then reaches the ``clk``
   registers of the top and of the four partitions, and ``presetn`` the
   ``pclk`` registers, as an asynchronous clear, or at clock edges in the
   registers that drive the SRAM pins. You must hold both

@@ -54,7 +54,7 @@ Every signal port is registered inside the partition.
 port                    dir    width  edge        meaning
 ======================  =====  =====  ==========  =========================================
 ``clk``                 in     1      north       main clock
-``rst_n``               in     1      north       synchronized main reset, active low
+``rst_n``               in     1      north       core reset of the top, active low
 ``bc_sgn``              in     2      north       broadcast feedback signs (bit 1 I, bit 0 Q)
 ``bc_valid``            in     1      north       broadcast feedback valid
 ``bc_pass``             in     1      north       pass start pulse

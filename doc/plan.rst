@@ -149,7 +149,11 @@ would otherwise be repaired against a 3.0 ns input budget that no reset tree
 can meet. Those paths are timed in ``shift`` at 40 ns.
 
 Each reset is asserted asynchronously and released through a synchronizer of
-its own clock. The only crossing between the clocks is the APB handshake.
+its own clock. ``rst_n`` reaches the main domain's core, all of it but the east
+output registers, through two more flops without reset, so that the core enters
+reset at one ``clk`` edge and no register behind an SRAM pin samples a value
+that ``rst_n`` changed between edges. The only crossing between the clocks is
+the APB handshake.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +164,11 @@ its own clock. The only crossing between the clocks is the APB handshake.
      - function
    * - ``u_main_reset``
      - ``clk``
-     - releases ``rst_n`` after two edges. Its output resets the top's
-       ``clk`` domain and all four partitions.
+     - releases ``rst_n`` after two edges (``stage``), and takes its fall
+       to a ``clk`` edge through ``u_assertion``, whose second flop rises
+       with the release. The release stages reset the east output
+       registers, and ``u_assertion`` the rest of the top's ``clk`` domain
+       and all four partitions.
    * - ``u_apb_reset``
      - ``pclk``
      - releases ``presetn`` after two edges.
@@ -177,7 +184,7 @@ its own clock. The only crossing between the clocks is the APB handshake.
      - ``pclk``
      - two flops for the acknowledge, without reset.
 
-In test mode all three reset synchronizers pass the port straight through, so
+In test mode the three reset synchronizers pass the port straight through, so
 the tester controls the resets directly. Address, write data, direction and
 read data stay in registers for the whole handshake, and the paths between the
 two clocks are bounded by a ``set_max_delay`` of 7.52 ns from register to
@@ -221,10 +228,10 @@ Every flop is a scan flop. Synthesis maps to the kit's plain flops, all of
 which have an asynchronous reset. The pin is tied high in the registers
 without reset and in those that take ``rst_n`` at clock edges. Among the first
 are the APB slave's address, data and acknowledge flops, the main side's read
-data and the partition's registers at the bank SRAMs' pins, whose sources the
-reset clears, and among the second the top's registers that drive the
-coefficient SRAM's pins. Neither kind lets a main reset change an SRAM pin
-between edges. ``flow/scripts/scan_swap.tcl`` replaces each flop by its scan
+data, the main reset generator's assertion flops and the partition's registers
+at the bank SRAMs' pins, whose sources the core reset clears just after an
+edge, and among the second the top's registers that drive the coefficient
+SRAM's pins. Neither kind lets a main reset change an SRAM pin between edges. ``flow/scripts/scan_swap.tcl`` replaces each flop by its scan
 equivalent (``sg13g2_sdfrbpq_1`` or ``_2``) after the floorplan, with ``SCE`` on
 ``scan_en`` and ``SCD`` tied to its own ``Q``. At the end of global placement
 ``flow/scripts/scan_stitch.tcl`` stitches the chains that

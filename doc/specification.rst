@@ -22,13 +22,18 @@ The main clock ``clk`` runs at 133 MHz (7.52 ns). The APB clock ``pclk`` runs
 at 50 MHz and is asynchronous to ``clk``. In this document an *edge* is a
 rising edge of ``clk`` unless ``pclk`` is named.
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
-is asserted asynchronously and released through a two-flop synchronizer of its
-own domain. Edge ``R`` is the second rising ``clk`` edge after ``rst_n`` rises.
-Every register of the ``clk`` domain holds its reset value up to and including
-edge ``R``, and edge ``R`` + 1 is the first edge at which it can change. The
-partitions take the synchronized main reset from the top. A reset needs no
-clock edge while it is low, so a pulse shorter than a clock period is allowed.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+``presetn`` is asserted asynchronously and released through a two-flop
+synchronizer. ``rst_n`` clears the east output registers asynchronously. The
+rest of the ``clk`` domain, the *core*, takes it through two flops without
+reset: the core enters reset just after the second edge after ``rst_n`` falls,
+or the third if ``rst_n`` falls inside the first flop's setup window. Edge
+``R`` is the second rising ``clk`` edge after ``rst_n`` rises, or the third if
+``rst_n`` was low at no rising edge. Every register of the ``clk`` domain holds
+its reset value up to and including edge ``R``, and edge ``R`` + 1 is the first
+edge at which it can change. The partitions take the core reset from the top.
+A reset needs no clock edge while it is low, so a pulse shorter than a clock
+period is allowed.
 
 Sample streams
 --------------
@@ -462,26 +467,29 @@ Resets of one domain
 
 ``rst_n`` alone returns every ``clk``-domain register to its reset value:
 ``CTRL`` (so ``EN`` is 0 and the streams stop), the loop state, the gain, the
-write counter, the chain, the counters and the period controller. The
-accumulator banks and the coefficient table keep their contents, and the delay
-memory's entries count as unwritten. The registers that drive the pins of the
-bank and coefficient SRAMs have no asynchronous clear and take their reset
-values at the ``clk`` edges of the reset, so that no SRAM pin changes between
-edges, and a bank or coefficient write that they present when ``rst_n`` falls
-still takes place at the next edge. The read data register has no reset and
+write counter, the chain, the counters and the period controller. The east
+outputs are 0 from the fall of ``rst_n``. The core runs on as if ``rst_n`` had
+not fallen until it enters reset (*Clocks, edges and resets*), and all its
+registers then enter reset at one edge. The accumulator banks and the
+coefficient table keep their contents, and the delay memory's entries count as
+unwritten. The registers that drive the pins of the bank and coefficient SRAMs
+have no asynchronous clear and take their reset values at the edge after the
+core's entry, so a bank or coefficient write that they present when the core
+enters reset takes place whole at that edge, no later one takes place, and no
+SRAM pin changes between edges. The read data register has no reset and
 keeps its word, so a read whose acknowledge the slave sees before it sees the
 main domain in reset ends with the word read at ``k`` and ``pslverr`` = 0.
 While the main domain is in reset, as the ``pclk`` domain sees it, an access
 that needs the main domain ends with ``pslverr`` = 1 and no effect, also one
 that was waiting for its acknowledge. A coefficient write that stored its word
-before ``rst_n`` fell keeps it, although it ends with ``pslverr`` = 1.
+before the core entered reset keeps it, although it ends with ``pslverr`` = 1.
 
 The ``pclk`` domain sees the main reset through a reset synchronizer that
 ``rst_n`` clears at once, followed by one ``pclk`` register without reset, so
 that every decision of the slave takes one settled value. The slave's decisions
 at a ``pclk`` edge use that register as it stands before the edge. They see the
-main domain in reset from the second ``pclk`` edge after ``rst_n`` falls, and
-out of reset from the fourth ``pclk`` edge after ``rst_n`` rises, by which time
+main domain in reset from the second ``pclk`` edge after ``rst_n`` falls, by
+which time the core has entered it, and out of reset from the fourth ``pclk`` edge after ``rst_n`` rises, by which time
 the main domain runs. After its reset the main side is armed only once it has
 seen the request low, so a request that straddles a main reset never takes
 effect.
