@@ -317,6 +317,61 @@ foreach clock $clocks {
     }
 }
 
+# Time the assertion of the core reset
+# The main reset generator's second assertion stage clears the core just after a clk edge. Timed
+# through the clears into the data pins of the registers and the SRAM pins, the clearing must settle
+# before the next edge (setup) and reach no such pin inside the hold window of its own edge (hold),
+# so that the registers without reset at the SRAM pins take either the values of that edge or the
+# cleared ones. Only this search follows the clears' arcs.
+if {$mode eq "func"} {
+    set stages {}
+    foreach cell [get_cells *] {
+        if {[string match "u_main_reset.u_assertion.stage?1?*" [get_full_name $cell]]} {
+            lappend stages $cell
+        }
+    }
+    set clock_pins {}
+    foreach cell $stages {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                lappend clock_pins $pin
+            }
+        }
+    }
+    if {[llength $stages] != 1 || [llength $clock_pins] != 1} {
+        lappend problems "the main reset generator's second assertion stage was not found ([llength $stages] cells)"
+        lappend results [list "core reset assertion through the clears" {} {}]
+    } else {
+        set clears [all_registers -async_pins]
+        set cleared [dict create]
+        foreach pin $clears {
+            dict set cleared [get_full_name $pin] 1
+        }
+        set ends {}
+        foreach pin [all_registers -data_pins] {
+            if {![dict exists $cleared [get_full_name $pin]]} {
+                lappend ends $pin
+            }
+        }
+        set sta_preset_clear_arcs_enabled 1
+        set arguments [list -from $clock_pins -through $clears -to $ends]
+        set result [list "core reset assertion through the clears"]
+        foreach side {max min} {
+            set found [worst $side $arguments]
+            if {![llength $found]} {
+                lappend problems "no path of the core reset assertion through the clears ([expr {$side eq "max" ? "setup" : "hold"}])"
+            } elseif {[lindex $found 0] < 0} {
+                lappend problems "the core reset assertion through the clears fails [expr {$side eq "max" ? "setup" : "hold"}] by [format %.4f [expr {-[lindex $found 0]}]] ns"
+            }
+            lappend result $found
+            report_checks -path_delay $side -group_path_count 2 -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 4 {*}$arguments >> $out/assertion.rpt
+        }
+        set sta_preset_clear_arcs_enabled 0
+        lappend results $result
+    }
+}
+
 # Print the summary
 proc slack_text {found} {
     if {![llength $found]} {
