@@ -1375,7 +1375,7 @@ BENCH_FILES = $(call sources,$(TOP)) $(wildcard tb/models/*.v) $(call json,$(TOP
 BENCH_RUNS = $(call json,$(TOP),["bench"]["plusargs"])
 
 # Runs of the same testbench that sign-off takes as an extra bench of the top
-BENCH_EXTRA_RUNS = +test=loop_window +test=reset_read
+BENCH_EXTRA_RUNS = +test=loop_window +test=reset_read +test=reset_entry
 
 BENCH_DEFINES = $(addprefix -D,$(DEFINES))
 

@@ -33,11 +33,12 @@ gds = "build/dtl_corr_l128/final.gds"
 lib = { slow = "build/dtl_corr_l128/views/dtl_corr_slow.lib", typical = "build/dtl_corr_l128/views/dtl_corr_typ.lib", fast = "build/dtl_corr_l128/views/dtl_corr_fast.lib" }
 
 # Runs beyond the twelve of the design file: a change just after a swap's launch, which must cancel
-# that swap's loop update, and reads whose rst_n pulse falls just before the slave registers the data
+# that swap's loop update, reads whose rst_n pulse falls just before the slave registers the data,
+# and a coefficient write that the core takes and stores after rst_n falls, before it enters reset
 [[extra_bench]]
 top = "bislig_dtl_tb"
 files = ["tb/bislig_dtl_tb.sv"]
-plusargs = ["+test=loop_window", "+test=reset_read"]
+plusargs = ["+test=loop_window", "+test=reset_read", "+test=reset_entry"]
 
 # APB crossing
 [[crossing]]

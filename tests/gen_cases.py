@@ -1248,6 +1248,67 @@ def check_read_across_reset(top, context):
 
 
 @case
+def case_reset_entry():
+    """The core of the main domain enters reset just after the second clk edge after rst_n falls.
+    With the streams running at D = 40 through phase 0, software writes a one-sample shift to
+    phase {phase}, first the staging half and then the other. The main side takes the second half
+    at the second clk edge after rst_n falls, so the coefficient SRAM stores the word at the edge
+    after, as the core enters reset, and the transfer ends with pslverr = 1. After the reset,
+    DELAY selects phase {phase}, and the east outputs show the stored shift."""
+    phase = 9
+    edges = 2000
+    test = Case("reset_entry", edges, case_reset_entry.__doc__, phase=phase)
+    test.tail = 400
+    signal = Signal(12)
+    test.streams.delayed(0, edges, signal, 40.0, 0.9 * np.exp(0.4j), noise=15.0, seed=20)
+
+    def program(context):
+        yield from context.start()
+        yield from context.load_table([0, phase])
+        yield context.write(REG_DELAY, delay_value(40, 0), "DELAY")
+        yield context.write(REG_CTRL, CTRL_EN, "EN")
+        yield context.wait_clk(context.now() + 300)
+
+        # the second half reaches the main side at the second clk edge after rst_n falls
+        low, high = coef_words((0, 0, 1024, 0))
+        yield context.write(REG_COEF + 8 * phase, low, "staging half")
+        earliest = context.top.pclk_edge + 1
+        setup, take = next((setup, edge) for setup, edge in (
+            (context.top.setup_for_main_edge(edge, earliest), edge) for edge in context.mid_pass(context.now()))
+            if setup is not None)
+        context.set_rst(take - 1, 0)
+        context.set_rst(take + 6, 1)
+        transfer = yield context.write(REG_COEF + 8 * phase + 4, high, "second half across rst_n", setup=setup)
+        context.notes["entry"] = (transfer, take - 1, coef_words(lagrange_taps(phase)), (low, high))
+
+        # use the phase after the reset
+        yield context.wait_for(lambda: context.top.slave.main_view and context.main.active)
+        yield context.write(REG_DELAY, delay_value(40, phase), "DELAY at phase %d" % phase)
+        yield context.write(REG_CTRL, CTRL_EN, "EN")
+        yield context.wait_clk(context.now() + 200)
+        yield context.read(REG_COEF + 8 * phase + 4, "read back")
+
+    test.program = program
+    test.checks += [check_unknown_reads, check_reset_entry]
+    return test
+
+
+def check_reset_entry(top, context):
+    """The main side took the second half at the second edge after the fall, the SRAM stored the
+    word as the core entered reset, the transfer ended with pslverr = 1, and the word reads back."""
+    transfer, fall, old, new = context.notes["entry"]
+    stored = [event[1] for event in top.main.events if event[0] == "coef_written_in_reset"]
+    print("  [reset_entry] rst_n low before edge %d, second half taken at edge %d, stored at edge %s, "
+          "pslverr %d" % (fall, transfer.access_edge, stored, transfer.slverr))
+    assert transfer.access_edge == fall + 1
+    assert stored == [fall + 2]
+    assert transfer.slverr == 1
+    assert old != new
+    last = top.master.transfers[-1]
+    assert last.rdata == new[1] and not last.slverr, last.rdata
+
+
+@case
 def case_reset_apb():
     """Random traffic at D = 20 while presetn alone is asserted four times. The first pulse
     falls one half pclk cycle after the slave takes a GAIN write, whose request has then
