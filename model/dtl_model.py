@@ -567,8 +567,10 @@ class MainDomain:
         self.releases = []
         # the read data register has no reset
         self.read_data = 0
-        # the main reset generator: release stages, cleared by rst_n at once, and assertion stages
+        # the main reset generator: release stages and a second synchronizer, both cleared by rst_n at
+        # once, and assertion stages
         self.release_stage = [0, 0]
+        self.catch_stage = [0, 0]
         self.assertion_stage = [0, 0]
         self.reset()
 
@@ -615,8 +617,10 @@ class MainDomain:
         return pack_word(self.interpolator.east, self.feedback.east)
 
     def rst_fall(self):
-        """rst_n falls: the release stages clear at once; the core runs on to the assertion stages."""
+        """rst_n falls: the release stages and the second synchronizer clear at once; the core runs on
+        until the second assertion stage falls."""
         self.release_stage = [0, 0]
+        self.catch_stage = [0, 0]
 
     def sweep_bank(self, edge):
         number = (edge - self.release - 6) // PASS_LENGTH
@@ -653,20 +657,27 @@ class MainDomain:
 
     def edge(self, edge, west, rst_level, slave):
         """Advance one rising clk edge."""
-        # the reset generator: the first release stage waits for the first assertion stage to show the reset
+        # the reset generator
         first, second = self.release_stage
-        sample = self.assertion_stage[0]
-        self.release_stage = [first | (1 - sample), first] if rst_level else [0, 0]
-        self.assertion_stage = [first, sample | first]
+        caught = self.catch_stage[1]
+        sample, held = self.assertion_stage
+        # the release stages take clk only while the second assertion stage is low
+        if not rst_level:
+            self.release_stage = [0, 0]
+        elif not held:
+            self.release_stage = [1, first]
+        self.catch_stage = [1, self.catch_stage[0]] if rst_level else [0, 0]
+        self.assertion_stage = [caught, sample]
+        core = self.release_stage[1] | self.assertion_stage[1]
         if not self.active:
-            if self.assertion_stage[1]:
+            if core:
                 self.release = edge
                 self.releases.append(edge)
                 self.period.note_change(edge + 1, SETTLE_LONG)
                 self.log("main reset released, R = %d" % edge)
             return
         self._run_edge(edge, west, slave)
-        if not self.assertion_stage[1]:
+        if not core:
             # the core reset falls after this edge: the pins keep what they took at it
             self.finish_writes(edge + 1)
             self.reset()

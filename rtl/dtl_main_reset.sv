@@ -1,9 +1,9 @@
 // Main reset generator
 //
-// rst_out_n clears the east output registers when rst_n falls and core_rst_n clears the rest of the main
-// domain two edges later, at a clk edge, so that every register that can reach an SRAM pin enters reset at
-// one edge and no SRAM pin takes a value that rst_n changed between edges. Both are released after the
-// same edge R.
+// rst_out_n clears the east output registers when rst_n falls, and core_rst_n clears the rest of the
+// main domain at a clk edge, the second after the fall, so that every register that can reach an SRAM
+// pin enters reset at one edge and no SRAM pin takes a value that rst_n changed between edges. Both are
+// released after the same edge R.
 
 module dtl_main_reset (
   input  logic clk,
@@ -14,53 +14,67 @@ module dtl_main_reset (
 );
 
   logic [1:0] stage;
-  logic       assertion_first;
+  logic       release_clk;
+  logic       caught_n;
   logic       assertion_out;
 
-  // release stages: assert at once, release after two edges, but not before the assertion stages have
-  // taken the reset, so that a pulse between two edges still resets the core
-  always_ff @(posedge clk or negedge rst_in_n) begin
+  // The release stages take clk only while the second assertion stage is low, that is once the core
+  // is in reset, so that the core is reset for two edges at least, after a pulse between two edges too.
+  dtl_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (~assertion_out),
+    .test_enable (test_mode),
+    .gated_clk   (release_clk)
+  );
+
+  // release stages: assert at once and release after two of their edges
+  always_ff @(posedge release_clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage <= 2'b00;
     end else begin
-      stage <= {stage[0], stage[0] | ~assertion_first};
+      stage <= {stage[0], 1'b1};
     end
   end
 
-  // assertion stages: the first samples the release stage, the second drives the core reset
-  dtl_assertion_sync u_assertion (
-    .clk   (clk),
-    .d     (stage[0]),
-    .first (assertion_first),
-    .q     (assertion_out)
+  // a second synchronizer holds every fall of rst_n, however short, for at least one edge
+  dtl_reset_sync u_catch (
+    .clk       (clk),
+    .rst_in_n  (rst_in_n),
+    .test_mode (test_mode),
+    .rst_out_n (caught_n)
   );
 
-  // Scan drives the resets straight from the port, so test mode bypasses the stages.
+  // assertion stages, which take that fall at clk edges
+  dtl_assertion_sync u_assertion (
+    .clk (clk),
+    .d   (caught_n),
+    .q   (assertion_out)
+  );
+
+  // The core reset follows the release stages up, at edge R, and the assertion stages down. While the
+  // domain runs, the second assertion stage holds 1, so the fall of the release stages does not pass.
+  // Only a reset that falls again within the two cycles after its release, before that stage has
+  // risen, passes at once. Scan drives the resets straight from the port, so test mode bypasses the
+  // stages.
   assign rst_out_n = test_mode ? rst_in_n : stage[1];
-  assign core_rst_n = test_mode ? rst_in_n : assertion_out;
+  assign core_rst_n = test_mode ? rst_in_n : (stage[1] | assertion_out);
 
 endmodule
 
-// Two registers without reset that take the fall of d at clk edges. The second is also set by d itself,
-// so that it rises at the same edge as the release stage behind d. d rises only at a clk edge, and while
-// the domain runs it falls with the first register at 1, which masks the fall from the second. Only a
-// reset that falls again within the cycle in which d rises reaches the second register between edges, as
-// it reaches the release stage's clear at its release.
+// Two registers without reset: the first samples d, the second the first.
 
 module dtl_assertion_sync (
   input  logic clk,
   input  logic d,
-  output logic first,
   output logic q
 );
 
   logic [1:0] stage;
 
   always_ff @(posedge clk) begin
-    stage <= {stage[0] | d, d};
+    stage <= {stage[0], d};
   end
 
-  assign first = stage[0];
   assign q = stage[1];
 
 endmodule

@@ -56,7 +56,8 @@ reason = "address, write data, direction and read data stay in registers for the
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "presetn is asserted at once and released through a two-flop synchronizer; rst_n clears the east output registers at once and the rest of the main domain at a clk edge through two flops without reset, and is released through a two-flop synchronizer"
+gated_by = ["u_main_reset.u_assertion.stage[1]"]
+reason = "presetn is asserted at once and released through a two-flop synchronizer; rst_n is released through a two-flop synchronizer whose second stage the main reset generator's second assertion stage enables, so that it rises only once the core is in reset; it clears the east output registers at once, and the rest of the main domain at a clk edge through a second reset synchronizer and the two assertion stages behind it"
 
 [[crossing]]
 scheme = "other"

@@ -12,7 +12,7 @@ export SCAN_CHAINS = clk:16 clk:17 clk:18 pclk:19
 export CAPTURE_REGISTERS = u_datapath.u_delay.capture*
 
 # Instances of dtl_sync, dtl_reset_sync and dtl_assertion_sync, whose first stage must not end a chain
-export SCAN_SYNCHRONIZERS = u_main_reset u_main_reset.u_assertion u_apb_reset u_main_view u_apb.u_acknowledge_sync u_regs.u_request_sync
+export SCAN_SYNCHRONIZERS = u_main_reset u_main_reset.u_catch u_main_reset.u_assertion u_apb_reset u_main_view u_apb.u_acknowledge_sync u_regs.u_request_sync
 
 # Capacitance margin of every design repair, in percent
 # Sign-off reads the slow corner with 1.12 times the extracted capacitance, and on the long
