@@ -1319,14 +1319,15 @@ early-$(TOP): $(BUILD)/$(TOP)/synth.v
 # Registers that change between clock edges behind the SRAM pins, in the synthesized netlists
 # The check follows every SRAM input pin back through logic and through the data, clear and preset
 # inputs of the clk registers. At the top, the partitions' inputs are checked like SRAM pins, rst_n and
-# presetn change between edges, and the second assertion stage of the main reset generator takes rst_n
-# by design. A partition's rst_n is the top's core reset, which the top's check follows, and its outputs
-# are checked like SRAM pins, since the top's check takes them as they are.
+# presetn change between edges, the first assertion stage of the main reset generator samples a reset
+# synchronizer by design, and the second holds the core reset while the release stages fall. A
+# partition's rst_n is the top's core reset, which the top's check follows, and its outputs are checked
+# like SRAM pins, since the top's check takes them as they are.
 SRAM_RESET_LIBS = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
 SRAM_RESET_MODE = --constant test_mode=0 --constant scan_en=0 --clock clk
 SRAM_RESET_OPTIONS_dtl_corr = $(SRAM_RESET_MODE) --endpoint-outputs
 SRAM_RESET_OPTIONS_bislig_dtl = $(SRAM_RESET_MODE) --async-input rst_n --async-input presetn --endpoint-cell dtl_corr \
-	--synchronizer 'u_main_reset.u_assertion.stage?1?*'
+	--synchronizer 'u_main_reset.u_assertion.stage?0?*' --mask 'u_main_reset.u_assertion.stage?1?*'
 .PHONY: check-sram-resets sram-resets-test $(addprefix check-sram-resets-,$(LEVELS))
 
 check-sram-resets: $(addprefix check-sram-resets-,$(LEVELS))
@@ -1346,11 +1347,13 @@ sram-resets-test:
 	$(call sram_resets_case,clocked,0,)
 	$(call sram_resets_case,cleared,1,)
 	$(call sram_resets_case,behind,1,)
-	$(call sram_resets_case,synchronized,0,--constant test_mode=0 --synchronizer 'sync.second')
-	$(call sram_resets_case,synchronized,1,--constant test_mode=0)
-	$(call sram_resets_case,synchronized,1,--synchronizer 'sync.second')
-	@echo "sram-resets-test: PASS, the enable cleared by rst_n, the one behind such a register and the synchronizer" \
-		"without its declaration or with the bypass free fail the check, and the clocked and synchronized ones pass"
+	$(call sram_resets_case,synchronized,0,--constant test_mode=0 --synchronizer 'sync.first' --mask 'sync.second')
+	$(call sram_resets_case,synchronized,1,--constant test_mode=0 --synchronizer 'sync.first')
+	$(call sram_resets_case,synchronized,1,--constant test_mode=0 --mask 'sync.second')
+	$(call sram_resets_case,synchronized,1,--synchronizer 'sync.first' --mask 'sync.second')
+	@echo "sram-resets-test: PASS, the enable cleared by rst_n, the one behind such a register and the synchronized" \
+		"reset without its mask, without its synchronizer or with the bypass free fail the check, and the clocked" \
+		"and synchronized ones pass"
 
 # Continuous integration
 ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass check-islands-fixture

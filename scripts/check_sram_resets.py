@@ -3,8 +3,10 @@
 
 Every input pin of the SRAMs is followed back through logic, with the held inputs as constants, and through
 the data, clear and preset inputs of every register on the named clocks, up to registers of other clocks,
-input ports and declared synchronizers. A register found on the way fails the check if an asynchronous input reaches its
-clear or preset, directly or through other such registers, and so does an asynchronous input found in logic.
+input ports and declared synchronizers. A register found on the way fails the check if an asynchronous input
+reaches its clear or preset, directly or through other such registers, and so does an asynchronous input found
+in logic. A net that declared mask registers at 1 hold at one value, whatever its other sources, changes only
+when they do, so only they are followed behind it.
 """
 
 import argparse
@@ -55,10 +57,18 @@ def read_liberty(paths):
                     functions.setdefault(start[1], function[1])
             sequential = bool(re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable)\s*\(", body)) \
                 or "clock_gating_integrated_cell" in body
-            asynchronous = set()
+            asynchronous, inactive = set(), {}
             for expression in re.findall(r"\b(?:clear|preset)\s*:\s*\"([^\"]*)\"", body):
-                asynchronous.update(re.findall(r"[A-Za-z_]\w*", expression))
+                names = re.findall(r"[A-Za-z_]\w*", expression)
+                asynchronous.update(names)
+                compiled = compile_function(expression)
+                # the level of a single-pin clear or preset at which it does nothing
+                if compiled is not None and len(set(names)) == 1:
+                    for value in (0, 1):
+                        if not compiled[1]({names[0]: value}):
+                            inactive[names[0]] = value
             cells.setdefault(name, Cell(directions, asynchronous, sequential, clocks, functions))
+            cells[name].inactive = inactive
     return cells
 
 
@@ -271,6 +281,11 @@ def main():
     parser.add_argument("--synchronizer", action="append", default=[],
                         help="register (pattern with *) that takes an asynchronous signal by design: "
                              "its own clear and preset are checked, its data inputs are not followed")
+    parser.add_argument("--mask", action="append", default=[],
+                        help="register (pattern with *) that holds 1 whenever an asynchronous source behind the "
+                             "same clear falls: a clear that these registers at 1 hold inactive, whatever its other "
+                             "sources, is taken as changing at edges alone, and only these registers behind it are "
+                             "followed")
     parser.add_argument("--endpoint-cell", action="append", default=[],
                         help="cell without Liberty, such as a hardened partition, whose inputs are checked "
                              "like SRAM pins and whose outputs are taken as checked at its own level")
@@ -430,7 +445,10 @@ def main():
             if bit in seen or bit in known:
                 continue
             seen.add(bit)
-            if bit in drivers:
+            if bit in held_nets:
+                # a net that the mask registers hold changes only when they do
+                found.update(("register", instance) for instance in held_nets[bit])
+            elif bit in drivers:
                 instance, pin = drivers[bit]
                 cell = cells[instance_cells[instance]]
                 if cell.sequential or SRAM.fullmatch(instance_cells[instance]):
@@ -460,6 +478,93 @@ def main():
                         seen.add(name)
                         ports |= clock_ports(name, seen)
         return ports
+
+    # Clears held inactive by declared mask registers
+    def is_mask(instance):
+        return any(fnmatch.fnmatchcase(instance, pattern) for pattern in args.mask)
+
+    def cone_value(bit, env, memo):
+        """The value of a net bit from the values of the leaf bits in env, or None."""
+        if bit in known:
+            return known[bit]
+        if bit in env:
+            return env[bit]
+        if bit in memo:
+            return memo[bit]
+        memo[bit] = None
+        if bit in drivers:
+            instance, pin = drivers[bit]
+            function = cells[instance_cells[instance]].functions.get(pin)
+            if function is not None and not cells[instance_cells[instance]].sequential:
+                names, formula = function
+                values = {}
+                for name in names:
+                    bits = instance_pins[instance].get(name, [])
+                    values[name] = cone_value(bits[0], env, memo) if len(bits) == 1 else None
+                if None not in values.values():
+                    memo[bit] = formula(values)
+        return memo[bit]
+
+    def cone_leaves(bit):
+        """The leaf bits (register outputs, inputs, macro outputs) of a net bit, through logic."""
+        found, stack, seen = set(), [bit], set()
+        while stack:
+            bit = stack.pop()
+            if bit in seen or bit in known:
+                continue
+            seen.add(bit)
+            if bit in drivers:
+                instance, pin = drivers[bit]
+                cell = cells[instance_cells[instance]]
+                if cell.sequential or SRAM.fullmatch(instance_cells[instance]):
+                    found.add(bit)
+                else:
+                    for name in observable(instance, pin):
+                        stack.extend(instance_pins[instance].get(name, []))
+            else:
+                found.add(bit)
+        return found
+
+    def held_by_masks(bit):
+        """The mask registers of a net bit that, at 1, hold it at one value whatever its other leaves."""
+        leaf_bits = cone_leaves(bit)
+        masks = {leaf for leaf in leaf_bits if leaf in drivers and is_mask(drivers[leaf][0])}
+        others = sorted(leaf_bits - masks)
+        if not masks or len(others) > 12:
+            return None
+        values = set()
+        for combination in range(1 << len(others)):
+            env = {leaf: 1 for leaf in masks}
+            env.update({leaf: (combination >> index) & 1 for index, leaf in enumerate(others)})
+            values.add(cone_value(bit, env, {}))
+            if len(values) > 1 or None in values:
+                return None
+        return {drivers[leaf][0] for leaf in masks}
+
+    # Nets that the mask registers hold, found forward from the masks through logic
+    held_nets = {}
+    frontier = collections.deque(bit for bit, (instance, _) in drivers.items() if is_mask(instance))
+    looked = set()
+    while frontier:
+        bit = frontier.popleft()
+        for instance, _ in loads.get(bit, []):
+            cell = cells[instance_cells[instance]]
+            if cell.sequential or SRAM.fullmatch(instance_cells[instance]):
+                continue
+            for pin, bits in instance_pins[instance].items():
+                if cell.directions.get(pin) != "output":
+                    continue
+                for out in bits:
+                    if out in looked or out in known:
+                        continue
+                    looked.add(out)
+                    masks = held_by_masks(out)
+                    if masks:
+                        held_nets[out] = masks
+                        frontier.append(out)
+    if args.mask and not held_nets:
+        print("check_sram_resets: the mask registers hold no net")
+        return 2
 
     # Registers that change between clock edges: a clear or preset that an asynchronous input reaches
     changes_between = {}
@@ -524,11 +629,13 @@ def main():
     clock_cache = {}
     queue = collections.deque()
     for instance, pin, bit in endpoints:
-        queue.append((bit, f"{instance} {pin}"))
+        queue.append((bit, f"{instance} {pin}", None))
     followed = set()
     while queue:
-        bit, origin = queue.popleft()
+        bit, origin, only = queue.popleft()
         for kind, name in sorted(leaves(bit)):
+            if only is not None and name not in only:
+                continue
             if kind == "input":
                 if name in async_ports:
                     findings.setdefault(f"input {name}", (origin, [f"{name} reaches the data through logic"]))
@@ -565,7 +672,7 @@ def main():
                 if pin in cell.clocks:
                     continue
                 for data in instance_pins[name].get(pin, []):
-                    queue.append((data, origin))
+                    queue.append((data, origin, None))
 
     # Report
     by_source = collections.defaultdict(list)

@@ -75,11 +75,15 @@ SOURCE_REG = """  wire source_q;
   );
 """
 
-# A release stage that rst_n clears, two assertion stages without reset and the test-mode bypass
+# Release stages that rst_n clears, a second synchronizer, two assertion stages without reset behind
+# it, the core reset held by the second of them, and the test-mode bypass
 SYNCHRONIZER = """  wire stage0;
+  wire stage1;
+  wire catch0;
+  wire catch1;
   wire first_q;
-  wire second_d;
   wire second_q;
+  wire held_n;
   wire core_rst_n;
   sg13g2_dfrbpq_1 \\sync.stage0  (
     .Q(stage0),
@@ -87,26 +91,44 @@ SYNCHRONIZER = """  wire stage0;
     .D(one),
     .RESET_B(rst_n)
   );
+  sg13g2_dfrbpq_1 \\sync.stage1  (
+    .Q(stage1),
+    .CLK(clk),
+    .D(stage0),
+    .RESET_B(rst_n)
+  );
+  sg13g2_dfrbpq_1 \\sync.catch0  (
+    .Q(catch0),
+    .CLK(clk),
+    .D(one),
+    .RESET_B(rst_n)
+  );
+  sg13g2_dfrbpq_1 \\sync.catch1  (
+    .Q(catch1),
+    .CLK(clk),
+    .D(catch0),
+    .RESET_B(rst_n)
+  );
   sg13g2_dfrbpq_1 \\sync.first  (
     .Q(first_q),
     .CLK(clk),
-    .D(stage0),
+    .D(catch1),
     .RESET_B(one)
-  );
-  sg13g2_or2_1 sync_or (
-    .X(second_d),
-    .A(first_q),
-    .B(stage0)
   );
   sg13g2_dfrbpq_1 \\sync.second  (
     .Q(second_q),
     .CLK(clk),
-    .D(second_d),
+    .D(first_q),
     .RESET_B(one)
+  );
+  sg13g2_or2_1 sync_or (
+    .X(held_n),
+    .A(stage1),
+    .B(second_q)
   );
   sg13g2_mux2_1 reset_bypass (
     .X(core_rst_n),
-    .A0(second_q),
+    .A0(held_n),
     .A1(rst_n),
     .S(test_mode)
   );

@@ -20,9 +20,12 @@ module sram_pins (clk, rst_n, test_mode, enable, address);
     .L_LO(zero)
   );
   wire stage0;
+  wire stage1;
+  wire catch0;
+  wire catch1;
   wire first_q;
-  wire second_d;
   wire second_q;
+  wire held_n;
   wire core_rst_n;
   sg13g2_dfrbpq_1 \sync.stage0  (
     .Q(stage0),
@@ -30,26 +33,44 @@ module sram_pins (clk, rst_n, test_mode, enable, address);
     .D(one),
     .RESET_B(rst_n)
   );
+  sg13g2_dfrbpq_1 \sync.stage1  (
+    .Q(stage1),
+    .CLK(clk),
+    .D(stage0),
+    .RESET_B(rst_n)
+  );
+  sg13g2_dfrbpq_1 \sync.catch0  (
+    .Q(catch0),
+    .CLK(clk),
+    .D(one),
+    .RESET_B(rst_n)
+  );
+  sg13g2_dfrbpq_1 \sync.catch1  (
+    .Q(catch1),
+    .CLK(clk),
+    .D(catch0),
+    .RESET_B(rst_n)
+  );
   sg13g2_dfrbpq_1 \sync.first  (
     .Q(first_q),
     .CLK(clk),
-    .D(stage0),
+    .D(catch1),
     .RESET_B(one)
-  );
-  sg13g2_or2_1 sync_or (
-    .X(second_d),
-    .A(first_q),
-    .B(stage0)
   );
   sg13g2_dfrbpq_1 \sync.second  (
     .Q(second_q),
     .CLK(clk),
-    .D(second_d),
+    .D(first_q),
     .RESET_B(one)
+  );
+  sg13g2_or2_1 sync_or (
+    .X(held_n),
+    .A(stage1),
+    .B(second_q)
   );
   sg13g2_mux2_1 reset_bypass (
     .X(core_rst_n),
-    .A0(second_q),
+    .A0(held_n),
     .A1(rst_n),
     .S(test_mode)
   );
