@@ -150,7 +150,8 @@ can meet. Those paths are timed in ``shift`` at 40 ns.
 
 Each reset is asserted asynchronously and released through a synchronizer of
 its own clock. ``rst_n`` reaches the main domain's core, all of it but the east
-output registers, through two more flops without reset, so that the core enters
+output registers, through a second synchronizer and two flops without reset, so
+that the core enters
 reset at one ``clk`` edge and no register behind an SRAM pin samples a value
 that ``rst_n`` changed between edges. The only crossing between the clocks is
 the APB handshake.
@@ -164,11 +165,14 @@ the APB handshake.
      - function
    * - ``u_main_reset``
      - ``clk``
-     - releases ``rst_n`` after two edges (``stage``), and takes its fall
-       to a ``clk`` edge through ``u_assertion``, whose second flop rises
-       with the release. The release stages reset the east output
-       registers, and ``u_assertion`` the rest of the top's ``clk`` domain
-       and all four partitions.
+     - releases ``rst_n`` after two edges (``stage``, on ``clk`` through
+       the clock gate ``u_release_gate``, open only while the core is in
+       reset), and takes its fall to a ``clk`` edge through a second
+       synchronizer (``u_catch``) and the two flops of ``u_assertion``. The
+       release stages reset the east output registers, and together with
+       the second flop of ``u_assertion``, which holds the reset high while
+       the domain runs, the rest of the top's ``clk`` domain and all four
+       partitions.
    * - ``u_apb_reset``
      - ``pclk``
      - releases ``presetn`` after two edges.
@@ -184,7 +188,7 @@ the APB handshake.
      - ``pclk``
      - two flops for the acknowledge, without reset.
 
-In test mode the three reset synchronizers pass the port straight through, so
+In test mode the reset synchronizers pass the port straight through, so
 the tester controls the resets directly. Address, write data, direction and
 read data stay in registers for the whole handshake, and the paths between the
 two clocks are bounded by a ``set_max_delay`` of 7.52 ns from register to
@@ -287,7 +291,8 @@ opens all of the group's gates while the sweep reads the group, since a swept
 counter restarts even with a zero step, and ``test_mode`` opens them for scan
 (``SCE``). This is the clock inhibit that the multichannel correlator paper
 combines with the multiplier (section "Multiplier"). The chain flops shift every
-cycle and are not gated. The top has no clock gates.
+cycle and are not gated. The top's one clock gate, ``u_main_reset.u_release_gate``,
+clocks the main reset's two release stages only while the core is in reset.
 
 ``GATE_LAGS`` is 1 at 128 lags, a gate for each counter, 256 in all. At 120
 lags the gates of all 240 counters cost about 6,600 um2 of synthesized cells,

@@ -25,11 +25,12 @@ rising edge of ``clk`` unless ``pclk`` is named.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 ``presetn`` is asserted asynchronously and released through a two-flop
 synchronizer. ``rst_n`` clears the east output registers asynchronously. The
-rest of the ``clk`` domain, the *core*, takes it through two flops without
-reset: the core enters reset just after the second edge after ``rst_n`` falls,
-or the third if ``rst_n`` falls inside the first flop's setup window. Edge
-``R`` is the second rising ``clk`` edge after ``rst_n`` rises, or the third if
-``rst_n`` was low at no rising edge. Every register of the ``clk`` domain holds
+rest of the ``clk`` domain, the *core*, takes it through a synchronizer and two
+flops without reset: the core enters reset just after the second edge after
+``rst_n`` falls, or the third if ``rst_n`` falls inside the first flop's setup
+window. Edge ``R`` is the second rising ``clk`` edge after ``rst_n`` rises, and
+at least the second after the core enters reset, so the third after a pulse
+that spans one edge and the fourth after one that spans none. Every register of the ``clk`` domain holds
 its reset value up to and including edge ``R``, and edge ``R`` + 1 is the first
 edge at which it can change. The partitions take the core reset from the top.
 A reset needs no clock edge while it is low, so a pulse shorter than a clock
