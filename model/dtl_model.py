@@ -661,11 +661,11 @@ class MainDomain:
         first, second = self.release_stage
         caught = self.catch_stage[1]
         sample, held = self.assertion_stage
-        # the release stages take clk only while the second assertion stage is low
+        # the first release stage takes clk only while the second assertion stage is low
         if not rst_level:
             self.release_stage = [0, 0]
-        elif not held:
-            self.release_stage = [1, first]
+        else:
+            self.release_stage = [first if held else 1, first]
         self.catch_stage = [1, self.catch_stage[0]] if rst_level else [0, 0]
         self.assertion_stage = [caught, sample]
         core = self.release_stage[1] | self.assertion_stage[1]

@@ -18,8 +18,10 @@ module dtl_main_reset (
   logic       caught_n;
   logic       assertion_out;
 
-  // The release stages take clk only while the second assertion stage is low, that is once the core
-  // is in reset, so that the core is reset for two edges at least, after a pulse between two edges too.
+  // The first release stage takes clk only while the second assertion stage is low, that is once the
+  // core is in reset, so that the core is reset for two edges at least, after a pulse between two edges
+  // too. The second takes every clk edge, so that it clears at the first edge even in a simulation
+  // whose reset is low from the start.
   dtl_clock_gate u_release_gate (
     .clk         (clk),
     .enable      (~assertion_out),
@@ -27,12 +29,20 @@ module dtl_main_reset (
     .gated_clk   (release_clk)
   );
 
-  // release stages: assert at once and release after two of their edges
+  // release stages: assert at once and release after two edges
   always_ff @(posedge release_clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      stage <= 2'b00;
+      stage[0] <= 1'b0;
     end else begin
-      stage <= {stage[0], 1'b1};
+      stage[0] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage[1] <= 1'b0;
+    end else begin
+      stage[1] <= stage[0];
     end
   end
 

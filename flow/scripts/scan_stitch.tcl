@@ -268,8 +268,11 @@ dict for {index chain} $chains {
     # Hold the shifted bit for half a cycle where the chain passes between the free branch and a gated one
     # Gated branches of one clock are balanced with each other by the tree builder, and the flow
     # repairs hold in shift mode, so a change between two gated branches takes no latch.
+    # A synchronizer's second stage takes none, so that its first stage feeds only the second; the flow
+    # repairs that hop's hold in shift mode like the others.
     if { $previous != "" && [dict get $flops $previous branch] != [dict get $flop branch]
-         && [dict get $flops $previous gated] != [dict get $flop gated] } {
+         && [dict get $flops $previous gated] != [dict get $flop gated]
+         && !([dict exists $first_stages $previous] && [dict get $first_stages $previous] == $name) } {
       set stem "scan_lockup_${index}_$count"
       set lockup [odb::dbInst_create $block $lockup_master $stem]
       set tie [odb::dbInst_create $block $tie_master "${stem}_tie"]
