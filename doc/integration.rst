@@ -755,7 +755,7 @@ With ``test_mode`` high the block behaves as follows:
   group's sweep select or ``test_mode``. The gates are open while
   ``test_mode`` is high, and every gated register takes every ``clk`` pulse
   in shift and in capture. The top's one gate, ``u_main_reset.u_release_gate``,
-  clocks the main reset's two release stages, with ``SCE`` on ``test_mode``.
+  clocks the main reset's first release stage, with ``SCE`` on ``test_mode``.
 * SRAMs. The three SRAMs of the top (the two delay memories and the
   coefficient memory) and the two bank SRAMs of each partition are not on
   scan, and test mode does not block them. Their clock pins take ``clk``

@@ -165,9 +165,9 @@ the APB handshake.
      - function
    * - ``u_main_reset``
      - ``clk``
-     - releases ``rst_n`` after two edges (``stage``, on ``clk`` through
-       the clock gate ``u_release_gate``, open only while the core is in
-       reset), and takes its fall to a ``clk`` edge through a second
+     - releases ``rst_n`` after two edges (``stage``, the first on ``clk``
+       through the clock gate ``u_release_gate``, open only while the core
+       is in reset), and takes its fall to a ``clk`` edge through a second
        synchronizer (``u_catch``) and the two flops of ``u_assertion``. The
        release stages reset the east output registers, and together with
        the second flop of ``u_assertion``, which holds the reset high while
@@ -292,7 +292,7 @@ counter restarts even with a zero step, and ``test_mode`` opens them for scan
 (``SCE``). This is the clock inhibit that the multichannel correlator paper
 combines with the multiplier (section "Multiplier"). The chain flops shift every
 cycle and are not gated. The top's one clock gate, ``u_main_reset.u_release_gate``,
-clocks the main reset's two release stages only while the core is in reset.
+clocks the main reset's first release stage only while the core is in reset.
 
 ``GATE_LAGS`` is 1 at 128 lags, a gate for each counter, 256 in all. At 120
 lags the gates of all 240 counters cost about 6,600 um2 of synthesized cells,
