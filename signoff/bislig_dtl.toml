@@ -77,6 +77,11 @@ names = ["penable"]
 reason = "the slave takes a transfer on psel and answers no earlier than the access phase, so that a transfer whose setup phase fell in the slave's reset is still served"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shifted bit for half a cycle where a scan chain passes from the free clock tree to the main reset generator's gated release stage"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
