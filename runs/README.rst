@@ -80,6 +80,12 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
      \_l128
 41   bislig_dtl  8e018a8   GDS         0 (+0.49)  0    +0.10      2         0    5,559,709  Release 1.5 runs
      \_l128
+42   dtl_corr    20961ba   GDS         0 (+0.86)  0    +0.10      1         0    576,165    Release 1.6 runs
+43   bislig_dtl  20961ba   GDS         0 (+0.49)  0    +0.08      2         0    5,274,220  Release 1.6 runs
+44   dtl_corr    20961ba   GDS         0 (+0.96)  0    +0.12      20        0    612,986    Release 1.6 runs
+     \_l128
+45   bislig_dtl  20961ba   GDS         0 (+0.46)  0    +0.09      7         0    5,560,310  Release 1.6 runs
+     \_l128
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -367,6 +373,10 @@ S106 to S109 come from the first release run of release 1.5, a ``make signoff`` 
 ``--record`` in a fresh clone of 8bb8c3d, which laid out runs 34 to 37 and in which flat timing
 with the hand-off's parasitics and the mutant inductions failed. S110 to S113 come from the
 second, in a fresh clone of 8e018a8, which laid out runs 38 to 41. The record *Release 1.5
+runs* gives the figures.
+S114 to S117 come from the release run of release 1.6, whose layouts (runs 42 to 45) a ``make
+signoff`` with ``--record`` built in a fresh clone of 20961ba, and whose sign-off ran again at
+26effea in the same clone after the top's lockup latch was listed. The record *Release 1.6
 runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
