@@ -151,10 +151,10 @@ Checks of the project that failed, at both builds unless named:
 * the hand-off's arc comparison fails at 120 lags at the fast corner (1,376 arcs of the top more
   than 5 ps optimistic) and at 128 lags at the slow corner (7 arcs), and the hand-off's flat
   timing fails on the same new row. These were not analysed;
-* at 128 lags ``make mutant-settled`` reports ``caught-induct-4: FAIL in 24 s``; its log was not
-  read.
 
-Sign-off itself, the SRAM reset check on both synthesized netlists and its fixtures, the
+``make mutant-settled`` passed at both builds: ``caught-induct-4`` failed on ``capture_bank`` as
+it must, and ``retry-top-96`` proved its mutant equivalent in 522 and 363 s. Sign-off itself,
+the SRAM reset check on both synthesized netlists and its fixtures, the
 four-state reset check and the floorplan checks passed. The other checks' results were not read
 in full before this record was written. ``signoff run CONFIG --release`` was not run.
 ``.ci/run`` was started at 26effea; an earlier start at afd3d8a was ended when the stopped
