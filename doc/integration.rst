@@ -284,17 +284,20 @@ port           requirement                          notes
 ``presetn``    active low, asynchronous assertion   resets the APB slave
 =============  ===================================  ================================
 
-The block was timed with a setup uncertainty of 0.22 ns and a hold
-uncertainty of 0.05 ns on both clocks. In scan shift both clocks run at 25 MHz
-(40 ns). Each reset is released inside the block through a two-flop
-synchronizer of its own clock, and you can release it at any time. ``rst_n``
+The block was timed with a setup uncertainty of 0.22 ns and a hold uncertainty
+of 0.05 ns on both clocks. In scan shift both clocks run at 25 MHz (40 ns).
+Each reset is released inside the block through a two-flop synchronizer of its
+own clock, and you can release it at any point of the clock period. ``rst_n``
 clears the east outputs at once; the rest of the main domain enters reset just
 after the second ``clk`` edge after ``rst_n`` falls, all of it at that edge.
-Assert both resets at power-up. Either can be asserted alone later. ``rst_n``
-alone stops the streams and clears the loop state and the counters, while the
-accumulator banks and the coefficient table keep their contents. While the main domain is
-in reset, any APB access that needs it ends with ``pslverr``. The reset pins
-are bounded to 7.52 ns from the pin and have no hold requirement.
+Assert both resets at power-up, and hold ``rst_n`` low for at least two
+``clk`` edges there. Either can be asserted alone later, and ``rst_n`` again
+only from the fourth ``clk`` edge after its last rise (specification, *Clocks,
+edges and resets*). ``rst_n`` alone stops the streams and clears the loop
+state and the counters, while the accumulator banks and the coefficient table
+keep their contents. While the main domain is in reset, any APB access that
+needs it ends with ``pslverr``. The reset pins are bounded to 7.52 ns from the
+pin and have no hold requirement.
 
 Clock balancing
 ~~~~~~~~~~~~~~~
@@ -1121,7 +1124,7 @@ All accesses are 32-bit writes with ``pstrb`` = 4'b1111 or 32-bit reads. A
 pass takes 240 cycles (1.8 us), and a period is ``PERIOD.M`` passes.
 
 #. Assert ``rst_n`` and ``presetn``, start both clocks and release both
-   resets.
+   resets after at least two ``clk`` edges.
 #. Read ``ID`` (0x000). It returns 0x0004_0078, that is 4 partitions of 120
    lags. This read does not need the main domain.
 #. Load the coefficient table. For each phase ``p`` from 0 to 255, write taps

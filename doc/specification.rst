@@ -34,7 +34,9 @@ that spans one edge and the fourth after one that spans none. Every register of 
 its reset value up to and including edge ``R``, and edge ``R`` + 1 is the first
 edge at which it can change. The partitions take the core reset from the top.
 A reset needs no clock edge while it is low, so a pulse shorter than a clock
-period is allowed.
+period is allowed, but at power-up ``rst_n`` must stay low for at least two
+``clk`` edges. Once ``rst_n`` has risen, it must stay high up to the fourth
+``clk`` edge after the rise.
 
 Sample streams
 --------------

@@ -159,3 +159,25 @@ four-state reset check and the floorplan checks passed. The other checks' result
 in full before this record was written. ``signoff run CONFIG --release`` was not run.
 ``.ci/run`` was started at 26effea; an earlier start at afd3d8a was ended when the stopped
 release run's processes were killed, and its result is not known.
+
+Limits on ``rst_n`` stated after the run
+----------------------------------------
+
+The specification first allowed a new fall of ``rst_n`` at any time after a rise and a pulse
+without any ``clk`` edge at power-up. In the RTL of 20961ba the second assertion flop rises
+only at the fourth edge after ``rst_n`` rises (``u_catch`` releases at the second, the two
+assertion flops take two more), so a fall before that edge reaches the core at once, or finds it
+still in reset, and the release stages start again without the core's two edges of entry. At
+power-up the assertion flops, which have no reset, hold their power-up values until two edges
+have sampled ``u_catch``, so with fewer than two edges while ``rst_n`` is low edge ``R`` can be
+the second edge after the rise. No bank or coefficient write can be presented in those windows:
+the first sweep write after a reset comes several edges after the first launch, no APB access
+reaches the main side before the slave sees it out of reset, the delay memory's entries count as
+unwritten after a reset, and at power-up the banks and the table hold nothing yet. The
+specification (*Clocks, edges and resets*) and the integration notes (*Clocks and resets*,
+*Software bring-up*) now require ``rst_n`` low for at least two ``clk`` edges at power-up and
+high up to the fourth edge after each rise, and the README's open item on a second fall goes.
+These points follow from the RTL; no simulation of them was run for this record, and no RTL,
+test or layout changed. The reason of the reset crossing in both top-level sign-off
+configurations now says that the first release stage runs on a clock gate that the second
+assertion flop opens only while it is low.

@@ -57,7 +57,7 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 gated_by = ["u_main_reset.u_assertion.stage[1]"]
-reason = "presetn is asserted at once and released through a two-flop synchronizer; rst_n is released through a two-flop synchronizer whose second stage the main reset generator's second assertion stage enables, so that it rises only once the core is in reset; it clears the east output registers at once, and the rest of the main domain at a clk edge through a second reset synchronizer and the two assertion stages behind it"
+reason = "presetn is asserted at once and released through a two-flop synchronizer; rst_n is released through a two-flop synchronizer whose first stage runs on a clock gate that the main reset generator's second assertion stage opens only while it is low, so that the synchronizer releases only once the core is in reset; it clears the east output registers at once, and the rest of the main domain at a clk edge through a second reset synchronizer and the two assertion stages behind it"
 
 [[crossing]]
 scheme = "other"
