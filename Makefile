@@ -351,9 +351,26 @@ flat_session = out=$(FLAT_DIR)/$(1)/$(2); rm -rf $$out; mkdir -p $$out; \
 		FLAT_OUT=$$out $(FLAT_TIMING) scripts/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
 	if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; else tail -5 $$out/run.log; fi;
 
+# SRAM writes after the core's entry into reset, with the cell outputs that the clearing reaches
+# after the first edge at either corner taken as unknown there. The delay memory's writes are not
+# judged, because its entries count as unwritten after a reset. The APB read data must keep its word.
+RESET_WRITES_LIBS = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
+RESET_WRITES_MODE = --clock clk --constant test_mode=0 --constant scan_en=0
+RESET_WRITES_OPTIONS_dtl_corr = $(RESET_WRITES_MODE) --reset-input rst_n --sram '*'
+RESET_WRITES_OPTIONS_bislig_dtl = $(RESET_WRITES_MODE) --held 'u_main_reset.u_assertion.stage?1?*=0' \
+	--released 'u_main_reset.stage?1?*' --sram 'u_datapath.u_coefficients.*' --kept 'u_regs.read_data*'
+
+reset_writes = python3 scripts/check_reset_writes.py $(2)/layout/final.v $(RESET_WRITES_LIBS) $(RESET_WRITES_OPTIONS_$(1)) \
+	--late $(FLAT_DIR)/late.txt --level $(1) --report $(FLAT_DIR)/reset_writes_$(1).txt > $(FLAT_DIR)/reset_writes_$(1).log 2>&1 \
+	|| failed=1; tail -2 $(FLAT_DIR)/reset_writes_$(1).log;
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR); failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func/$(corner)/late.txt) > $(FLAT_DIR)/late.all || failed=1; \
+	sort -u $(FLAT_DIR)/late.all > $(FLAT_DIR)/late.txt; \
+	echo "flat-timing: $$(wc -l < $(FLAT_DIR)/late.txt) cell outputs that the clearing reaches after the first edge"; \
+	$(call reset_writes,dtl_corr,$(FLAT_PARTITION_DIR)) $(call reset_writes,bislig_dtl,$(FLAT_TOP_DIR)) \
 	for summary in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)/summary.txt)); do \
 		if [ -f $$summary ]; then cat $$summary; fi; \
 	done > $(FLAT_DIR)/summary.txt; \
@@ -1328,7 +1345,7 @@ SRAM_RESET_MODE = --constant test_mode=0 --constant scan_en=0 --clock clk
 SRAM_RESET_OPTIONS_dtl_corr = $(SRAM_RESET_MODE) --endpoint-outputs
 SRAM_RESET_OPTIONS_bislig_dtl = $(SRAM_RESET_MODE) --async-input rst_n --async-input presetn --endpoint-cell dtl_corr \
 	--synchronizer 'u_main_reset.u_assertion.stage?0?*' --mask 'u_main_reset.u_assertion.stage?1?*'
-.PHONY: check-sram-resets sram-resets-test $(addprefix check-sram-resets-,$(LEVELS))
+.PHONY: check-sram-resets sram-resets-test reset-writes-test $(addprefix check-sram-resets-,$(LEVELS))
 
 check-sram-resets: $(addprefix check-sram-resets-,$(LEVELS))
 $(addprefix check-sram-resets-,$(LEVELS)): check-sram-resets-%: $(BUILD)/%/synth.v
@@ -1355,6 +1372,26 @@ sram-resets-test:
 		"reset without its mask, without its synchronizer or with the bypass free fail the check, and the clocked" \
 		"and synchronized ones pass"
 
+# The check of SRAM writes after the core's entry into reset on small netlists
+# (tests/reset_writes/make_fixtures.py): each must give its exit status
+# Arguments: fixture, list of the outputs that the clearing reaches late, expected exit status
+define reset_writes_case
+	@status=0; python3 scripts/check_reset_writes.py tests/reset_writes/$(1).v $(RESET_WRITES_LIBS) --clock clk \
+		--reset-input rst_n --sram '*' --kept 'hold_reg' --late tests/reset_writes/late_$(2).txt --level write_pins \
+		|| status=$$?; \
+	if [ $$status -ne $(3) ]; then echo "reset-writes-test: $(1).v with late_$(2).txt gave exit $$status, not $(3)"; exit 1; fi
+endef
+
+reset-writes-test:
+	$(call reset_writes_case,pipeline,data,0)
+	$(call reset_writes_case,pipeline,enable,1)
+	$(call reset_writes_case,pipeline,load,1)
+	$(call reset_writes_case,free,data,1)
+	$(call reset_writes_case,pipeline,missing,2)
+	@echo "reset-writes-test: PASS, a write enable that the clearing reaches late or that no reset holds and a kept" \
+		"register whose load is late fail the check, an unknown cell stops it, and late write data behind a settled" \
+		"enable pass"
+
 # Continuous integration
 ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass check-islands-fixture
 
@@ -1365,9 +1402,9 @@ signoff-ci:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci/$(TOP)
 
 # Both builds, one after the other
-ci-build: budgets fourstate signoff-ci ci-flow early check-sram-resets sram-resets-test
+ci-build: budgets fourstate signoff-ci ci-flow early check-sram-resets sram-resets-test reset-writes-test
 
-ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test sram-resets-test
+ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test sram-resets-test reset-writes-test
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1491,7 +1528,7 @@ signoff-build:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-islands-fixture check-channels-fixture check-contexts \
-		check-sram-resets sram-resets-test equiv-routed scan-sim-$(PART) scan-sim-$(TOP) flat-timing fill-timing current-density \
+		check-sram-resets sram-resets-test reset-writes-test equiv-routed scan-sim-$(PART) scan-sim-$(TOP) flat-timing fill-timing current-density \
 		power-breakdown base-xor-test readback-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
 	$(MAKE) --no-print-directory handoff-timing || failed=1; \

@@ -476,10 +476,14 @@ not fallen until it enters reset (*Clocks, edges and resets*), and all its
 registers then enter reset at one edge. The accumulator banks and the
 coefficient table keep their contents, and the delay memory's entries count as
 unwritten. The registers that drive the pins of the bank and coefficient SRAMs
-have no asynchronous clear and take their reset values at the edge after the
-core's entry, so a bank or coefficient write that they present when the core
-enters reset takes place whole at that edge, no later one takes place, and no
-SRAM pin changes between edges. The read data register has no reset and
+have no asynchronous clear, so no SRAM pin changes between edges, and a bank or
+coefficient write that they present when the core enters reset takes place
+whole at the next edge. No later write of either SRAM takes place while the
+core is in reset. The registers that enable a write take values that allow none
+at the first edge after the entry, while the clearing of the core can still be
+on its way to the address and data registers, which can then take undefined
+values. The coefficient SRAM can take a read at an undefined address there,
+which changes no word. The read data register has no reset and
 keeps its word, so a read whose acknowledge the slave sees before it sees the
 main domain in reset ends with the word read at ``k`` and ``pslverr`` = 0.
 While the main domain is in reset, as the ``pclk`` domain sees it, an access

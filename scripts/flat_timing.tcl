@@ -319,10 +319,11 @@ foreach clock $clocks {
 
 # Time the assertion of the core reset
 # The main reset generator's second assertion stage clears the core just after a clk edge. Timed
-# through the clears into the data pins of the registers and the SRAM pins, the clearing must settle
-# before the next edge (setup) and reach no such pin inside the hold window of its own edge (hold),
-# so that the registers without reset at the SRAM pins take either the values of that edge or the
-# cleared ones. Only this search follows the clears' arcs.
+# through the clears into the data pins of the registers and the SRAM pins, the clearing must reach
+# no such pin inside the hold window of its own edge, and must settle before the second edge after
+# it. The cell outputs that it reaches after the first edge are listed in late.txt, by level, for
+# the check that no SRAM write follows from the unknown values that they have there. Only this search
+# follows the clears' arcs.
 if {$mode eq "func"} {
     set stages {}
     foreach cell [get_cells *] {
@@ -340,7 +341,8 @@ if {$mode eq "func"} {
     }
     if {[llength $stages] != 1 || [llength $clock_pins] != 1} {
         lappend problems "the main reset generator's second assertion stage was not found ([llength $stages] cells)"
-        lappend results [list "core reset assertion through the clears" {} {}]
+        lappend results [list "core reset assertion, first edge" {} {}]
+        lappend results [list "core reset assertion, second edge" {} {}]
     } else {
         set clears [all_registers -async_pins]
         set cleared [dict create]
@@ -355,20 +357,57 @@ if {$mode eq "func"} {
         }
         set sta_preset_clear_arcs_enabled 1
         set arguments [list -from $clock_pins -through $clears -to $ends]
-        set result [list "core reset assertion through the clears"]
-        foreach side {max min} {
-            set found [worst $side $arguments]
-            if {![llength $found]} {
-                lappend problems "no path of the core reset assertion through the clears ([expr {$side eq "max" ? "setup" : "hold"}])"
-            } elseif {[lindex $found 0] < 0} {
-                lappend problems "the core reset assertion through the clears fails [expr {$side eq "max" ? "setup" : "hold"}] by [format %.4f [expr {-[lindex $found 0]}]] ns"
+        set first [worst max $arguments]
+        set hold [worst min $arguments]
+        if {![llength $first] || ![llength $hold]} {
+            lappend problems "no path of the core reset assertion through the clears"
+        }
+        if {[llength $hold] && [lindex $hold 0] < 0} {
+            lappend problems "the core reset assertion through the clears fails hold by [format %.4f [expr {-[lindex $hold 0]}]] ns"
+        }
+
+        # List the cell outputs that the clearing reaches after the first edge
+        # A pin's slack here covers every path through it, so that an output counts as late if any
+        # path through it misses its edge.
+        set late {}
+        foreach pin [get_pins -hierarchical *] {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_hierarchical]} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack >= 0} continue
+            set name [get_full_name $cell]
+            set level [level_of $name]
+            if {$level ne $top} {
+                set name [string range $name [string length $level/] end]
+                set level $partition
             }
-            lappend result $found
+            lappend late "$level $name [get_property $pin lib_pin_name]"
+        }
+        set late [lsort -unique $late]
+        set file [open $out/late.txt w]
+        foreach line $late {
+            puts $file $line
+        }
+        close $file
+        say "[llength $late] cell outputs that the clearing reaches after the first edge"
+
+        # Shift the setup check to the second edge
+        set second {}
+        if {[llength $first]} {
+            set period [get_property [get_clocks clk] period]
+            set second [lreplace $first 0 0 [expr {[lindex $first 0] + $period}]]
+            if {[lindex $second 0] < 0} {
+                lappend problems "the core reset assertion through the clears does not settle by the second edge, by [format %.4f [expr {-[lindex $second 0]}]] ns"
+            }
+        }
+        lappend results [list "core reset assertion, first edge" $first $hold]
+        lappend results [list "core reset assertion, second edge" $second {}]
+        foreach side {max min} {
             report_checks -path_delay $side -group_path_count 2 -format full_clock_expanded \
                 -fields {slew cap fanout} -digits 4 {*}$arguments >> $out/assertion.rpt
         }
         set sta_preset_clear_arcs_enabled 0
-        lappend results $result
     }
 }
 
