@@ -348,6 +348,7 @@ flat_session = out=$(FLAT_DIR)/$(1)/$(2); rm -rf $$out; mkdir -p $$out; \
 	echo "flat-timing: mode $(1) at $(2) (log in $$out/run.log)"; \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_SDC=$(FLAT_SDC) \
 		FLAT_TOP=bislig_dtl FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION=dtl_corr FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR) \
+		FLAT_UNJUDGED='$(RESET_WRITES_UNJUDGED)' FLAT_KEPT='$(RESET_WRITES_KEPT)' \
 		FLAT_OUT=$$out $(FLAT_TIMING) scripts/flat_timing.tcl > $$out/run.log 2>&1 || failed=1; \
 	if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; else tail -5 $$out/run.log; fi;
 
@@ -357,19 +358,25 @@ flat_session = out=$(FLAT_DIR)/$(1)/$(2); rm -rf $$out; mkdir -p $$out; \
 RESET_WRITES_LIBS = $(CELL_LIB) $(BANK_VIEWS) $(COEF_VIEWS)
 RESET_WRITES_MODE = --clock clk --constant test_mode=0 --constant scan_en=0
 RESET_WRITES_OPTIONS_dtl_corr = $(RESET_WRITES_MODE) --reset-input rst_n --sram '*'
+RESET_WRITES_UNJUDGED = u_datapath.u_delay.*
+RESET_WRITES_KEPT = u_regs.read_data*
 RESET_WRITES_OPTIONS_bislig_dtl = $(RESET_WRITES_MODE) --held 'u_main_reset.u_assertion.stage?1?*=0' \
-	--released 'u_main_reset.stage?1?*' --sram 'u_datapath.u_coefficients.*' --kept 'u_regs.read_data*'
+	--released 'u_main_reset.stage?1?*' --sram 'u_datapath.u_coefficients.*' --kept '$(RESET_WRITES_KEPT)'
 
 reset_writes = python3 scripts/check_reset_writes.py $(2)/layout/final.v $(RESET_WRITES_LIBS) $(RESET_WRITES_OPTIONS_$(1)) \
-	--late $(FLAT_DIR)/late.txt --level $(1) --report $(FLAT_DIR)/reset_writes_$(1).txt > $(FLAT_DIR)/reset_writes_$(1).log 2>&1 \
+	--late $(FLAT_DIR)/late.txt --unsettled $(FLAT_DIR)/unsettled.txt --judged $(FLAT_DIR)/judged.txt --level $(1) --report $(FLAT_DIR)/reset_writes_$(1).txt > $(FLAT_DIR)/reset_writes_$(1).log 2>&1 \
 	|| failed=1; tail -2 $(FLAT_DIR)/reset_writes_$(1).log;
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR); failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
-	cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func/$(corner)/late.txt) > $(FLAT_DIR)/late.all || failed=1; \
-	sort -u $(FLAT_DIR)/late.all > $(FLAT_DIR)/late.txt; \
-	echo "flat-timing: $$(wc -l < $(FLAT_DIR)/late.txt) cell outputs that the clearing reaches after the first edge"; \
+	for list in unsettled judged late; do \
+		cat $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func/$(corner)/$$list.txt) > $(FLAT_DIR)/$$list.all || failed=1; \
+		sort -u $(FLAT_DIR)/$$list.all > $(FLAT_DIR)/$$list.txt; \
+	done; \
+	echo "flat-timing: $$(wc -l < $(FLAT_DIR)/unsettled.txt) registers whose data miss the first edge after the core" \
+		"reset's assertion, $$(wc -l < $(FLAT_DIR)/late.txt) cell outputs that reach the $$(wc -l < $(FLAT_DIR)/judged.txt)" \
+		"registers that decide the SRAMs' writes or keep their values late"; \
 	$(call reset_writes,dtl_corr,$(FLAT_PARTITION_DIR)) $(call reset_writes,bislig_dtl,$(FLAT_TOP_DIR)) \
 	for summary in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)/summary.txt)); do \
 		if [ -f $$summary ]; then cat $$summary; fi; \
@@ -1374,23 +1381,27 @@ sram-resets-test:
 
 # The check of SRAM writes after the core's entry into reset on small netlists
 # (tests/reset_writes/make_fixtures.py): each must give its exit status
-# Arguments: fixture, list of the outputs that the clearing reaches late, expected exit status
+# Arguments: fixture, list of the outputs that reach the judged registers late, list of the other
+# registers that miss the first edge, judged registers, expected exit status
 define reset_writes_case
 	@status=0; python3 scripts/check_reset_writes.py tests/reset_writes/$(1).v $(RESET_WRITES_LIBS) --clock clk \
-		--reset-input rst_n --sram '*' --kept 'hold_reg' --late tests/reset_writes/late_$(2).txt --level write_pins \
+		--reset-input rst_n --sram '*' --kept 'hold_reg' --late tests/reset_writes/late_$(2).txt \
+		--unsettled tests/reset_writes/unsettled_$(3).txt --judged tests/reset_writes/$(4).txt --level write_pins \
 		|| status=$$?; \
-	if [ $$status -ne $(3) ]; then echo "reset-writes-test: $(1).v with late_$(2).txt gave exit $$status, not $(3)"; exit 1; fi
+	if [ $$status -ne $(5) ]; then echo "reset-writes-test: $(1).v with late_$(2).txt, unsettled_$(3).txt" \
+		"and $(4).txt gave exit $$status, not $(5)"; exit 1; fi
 endef
 
 reset-writes-test:
-	$(call reset_writes_case,pipeline,data,0)
-	$(call reset_writes_case,pipeline,enable,1)
-	$(call reset_writes_case,pipeline,load,1)
-	$(call reset_writes_case,free,data,1)
-	$(call reset_writes_case,pipeline,missing,2)
-	@echo "reset-writes-test: PASS, a write enable that the clearing reaches late or that no reset holds and a kept" \
-		"register whose load is late fail the check, an unknown cell stops it, and late write data behind a settled" \
-		"enable pass"
+	$(call reset_writes_case,pipeline,data,data,judged,0)
+	$(call reset_writes_case,pipeline,enable,data,judged,1)
+	$(call reset_writes_case,pipeline,load,data,judged,1)
+	$(call reset_writes_case,pipeline,data,enable,unjudged,1)
+	$(call reset_writes_case,free,data,data,judged,1)
+	$(call reset_writes_case,pipeline,missing,data,judged,2)
+	@echo "reset-writes-test: PASS, a write enable that the clearing reaches late, that misses the edge or that no" \
+		"reset holds and a kept register whose load is late fail the check, an unknown cell stops it, and late" \
+		"write data behind a settled enable pass"
 
 # Continuous integration
 ci-flow: $(BUILD)/$(PART)/gp.pass $(BUILD)/$(PART)/gp.floorplan.pass $(BUILD)/$(PART)/equiv-gp.pass check-islands-fixture

@@ -102,6 +102,7 @@ class Design:
             connections = {pin: [self.resolve(bit) for bit in bits] for pin, bits in pins.items()}
             single = {pin: bits[0] for pin, bits in connections.items() if len(bits) == 1}
             cell = cells.get(cell_name)
+            self.instances[instance] = single
             if SRAM.fullmatch(cell_name):
                 self.macros.append((instance, connections))
                 continue
@@ -109,7 +110,6 @@ class Design:
                 # a partition or any cell without a view is a box whose outputs are unknown
                 self.boxes.append((instance, connections))
                 continue
-            self.instances[instance] = single
             entry = (instance, cell_name, cell, single)
             if cell.kind == "logic":
                 self.logic.append(entry)
@@ -235,17 +235,25 @@ class Design:
                 forced = X
         return forced
 
-    def step(self, state, ports, late=frozenset()):
-        """Return the registers' outputs after one edge of the named clock."""
+    def step(self, state, ports, late=frozenset(), judged=frozenset(), unsettled=frozenset()):
+        """Return the registers' outputs after one edge of the named clock.
+
+        The judged registers sample their data with the late nets unknown, and the other registers
+        that miss the edge take an unknown value.
+        """
         final = self.settle(state, ports)
-        values = self.settle(state, ports, late, final) if late else final
+        early = self.settle(state, ports, late, final) if late else final
         following = {}
         for instance, _, cell, pins in self.registers:
             old = state[instance]
             if not self.domain[instance]:
                 following[instance] = X
                 continue
-            sampled = evaluate(cell.next_state, self.pin_values(cell, pins, values))
+            values = early if instance in judged else final
+            if instance in unsettled and instance not in judged:
+                sampled = X
+            else:
+                sampled = evaluate(cell.next_state, self.pin_values(cell, pins, values))
             gate = self.gating[instance]
             if gate is not None:
                 _, gate_cell, gate_pins = gate
@@ -279,7 +287,11 @@ def main():
                         help="register that holds 0 at the edges and may rise after any of them")
     parser.add_argument("--late", metavar="FILE",
                         help="cell outputs that the clearing reaches after the first edge, by level")
-    parser.add_argument("--level", help="level whose lines of the late file apply")
+    parser.add_argument("--judged", metavar="FILE",
+                        help="registers at which the late file's outputs were timed, by level")
+    parser.add_argument("--unsettled", metavar="FILE",
+                        help="registers whose data miss the first edge, by level")
+    parser.add_argument("--level", help="level whose lines of the files apply")
     parser.add_argument("--sram", action="append", default=[], metavar="INSTANCE",
                         help="SRAM whose writes are judged, by pattern; the others' are only reported")
     parser.add_argument("--kept", action="append", default=[], metavar="REGISTER",
@@ -351,6 +363,28 @@ def main():
                     late.add(design.instances[instance][pin])
         say(f"{len(late)} nets that the clearing reaches after the first edge")
 
+        # read the registers at which those were timed, and those that miss the first edge
+        def registers_of(path):
+            found = set()
+            for line in Path(path).read_text().splitlines():
+                fields = line.split("#")[0].split()
+                if not fields:
+                    continue
+                if len(fields) != 2:
+                    raise CheckError(f"cannot read {line!r} in {path}")
+                if fields[0] == arguments.level:
+                    if fields[1] not in design.instances:
+                        raise CheckError(f"{fields[1]} of {path} is no instance of the netlist")
+                    found.add(fields[1])
+            return found
+
+        judged = registers_of(arguments.judged) if arguments.judged else set()
+        unsettled = registers_of(arguments.unsettled) if arguments.unsettled else set()
+        if late and not arguments.judged:
+            raise CheckError("--late needs --judged")
+        say(f"{len(judged)} registers timed with those nets unknown, {len(unsettled - judged)} others "
+            f"whose data miss the first edge")
+
         # settle the state after the entry edge
         at_edges = dict(ports)
         at_edges.update({name: 0 for name in arguments.reset_input})
@@ -378,7 +412,10 @@ def main():
             state = dict(start)
             state.update({name: trial for name in kept})
             for cycle in range(1, CYCLES + 1):
-                following = design.step(state, at_edges, late if cycle == 1 else frozenset())
+                if cycle == 1:
+                    following = design.step(state, at_edges, late, judged, unsettled)
+                else:
+                    following = design.step(state, at_edges)
                 following.update(held)
                 following.update({name: 0 for name in released})
                 if trial != X:

@@ -321,8 +321,11 @@ foreach clock $clocks {
 # The main reset generator's second assertion stage clears the core just after a clk edge. Timed
 # through the clears into the data pins of the registers and the SRAM pins, the clearing must reach
 # no such pin inside the hold window of its own edge, and must settle before the second edge after
-# it. The cell outputs that it reaches after the first edge are listed in late.txt, by level, for
-# the check that no SRAM write follows from the unknown values that they have there. Only this search
+# it. The registers whose data miss the first edge are listed in unsettled.txt, and for the
+# registers that decide the SRAMs' writes or must keep their values, the cell outputs that the
+# clearing reaches after that edge in late.txt, by level, for the check that no SRAM write follows
+# from the unknown values that they take there. The last search leaves only those registers'
+# inputs as endpoints, so it runs after every other. Only this search
 # follows the clears' arcs.
 if {$mode eq "func"} {
     set stages {}
@@ -366,32 +369,6 @@ if {$mode eq "func"} {
             lappend problems "the core reset assertion through the clears fails hold by [format %.4f [expr {-[lindex $hold 0]}]] ns"
         }
 
-        # List the cell outputs that the clearing reaches after the first edge
-        # A pin's slack here covers every path through it, so that an output counts as late if any
-        # path through it misses its edge.
-        set late {}
-        foreach pin [get_pins -hierarchical *] {
-            if {[get_property $pin direction] ne "output"} continue
-            set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_hierarchical]} continue
-            set slack [get_property $pin slack_max]
-            if {$slack eq "" || $slack >= 0} continue
-            set name [get_full_name $cell]
-            set level [level_of $name]
-            if {$level ne $top} {
-                set name [string range $name [string length $level/] end]
-                set level $partition
-            }
-            lappend late "$level $name [get_property $pin lib_pin_name]"
-        }
-        set late [lsort -unique $late]
-        set file [open $out/late.txt w]
-        foreach line $late {
-            puts $file $line
-        }
-        close $file
-        say "[llength $late] cell outputs that the clearing reaches after the first edge"
-
         # Shift the setup check to the second edge
         set second {}
         if {[llength $first]} {
@@ -407,6 +384,87 @@ if {$mode eq "func"} {
             report_checks -path_delay $side -group_path_count 2 -format full_clock_expanded \
                 -fields {slew cap fanout} -digits 4 {*}$arguments >> $out/assertion.rpt
         }
+
+        # Name a register by its level
+        proc level_name {name} {
+            global top partition
+            set level [level_of $name]
+            if {$level ne $top} {
+                return "$partition [string range $name [string length $level/] end]"
+            }
+            return "$top $name"
+        }
+
+        # List the registers whose data miss the first edge
+        set missed {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max 0 {*}$arguments] {
+            lappend missed [level_name [get_full_name [get_cells -of_objects [get_property $end endpoint]]]]
+        }
+        set missed [lsort -unique $missed]
+        set file [open $out/unsettled.txt w]
+        puts $file [join $missed \n]
+        close $file
+        say "[llength $missed] registers whose data miss the first edge after the core reset's assertion"
+
+        # Find the registers that decide the SRAMs' writes, and those that must keep their values
+        set judged [dict create]
+        foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*" *] {
+            if {[string match $::env(FLAT_UNJUDGED) [get_full_name $macro]]} continue
+            foreach pin [get_pins -of_objects $macro] {
+                if {![regexp {^[AB]_(MEN|WEN|BIST_EN|BIST_MEN|BIST_WEN)$} [get_property $pin lib_pin_name]]} continue
+                foreach start [get_fanin -to $pin -startpoints_only -flat] {
+                    if {[get_property $start is_clock]} {
+                        set cell [get_cells -of_objects $start]
+                        dict set judged [get_full_name $cell] $cell
+                    }
+                }
+            }
+        }
+        foreach cell [get_cells *] {
+            if {[string match $::env(FLAT_KEPT) [get_full_name $cell]]} {
+                dict set judged [get_full_name $cell] $cell
+            }
+        }
+        set file [open $out/judged.txt w]
+        puts $file [join [lsort -unique [lmap name [dict keys $judged] { level_name $name }]] \n]
+        close $file
+
+        # Leave only those registers' data pins as endpoints
+        set inputs [dict create]
+        foreach cell [dict values $judged] {
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+                    dict set inputs [get_full_name $pin] 1
+                }
+            }
+        }
+        set others {}
+        foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+            if {![dict exists $inputs [get_full_name $pin]]} {
+                lappend others $pin
+            }
+        }
+        set_false_path -to [concat $others [all_outputs]]
+        say "[dict size $judged] registers decide the judged SRAMs' writes or must keep their values"
+
+        # List the cell outputs that the clearing reaches after the first edge at those registers
+        # A pin's slack here covers every path through it to those registers, so that an output
+        # counts as late if any such path misses its edge.
+        set late {}
+        foreach pin [get_pins -hierarchical *] {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_hierarchical]} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack >= 0} continue
+            lappend late "[level_name [get_full_name $cell]] [get_property $pin lib_pin_name]"
+        }
+        set late [lsort -unique $late]
+        set file [open $out/late.txt w]
+        puts $file [join $late \n]
+        close $file
+        say "[llength $late] cell outputs that the clearing reaches after the first edge at them"
         set sta_preset_clear_arcs_enabled 0
     }
 }

@@ -125,6 +125,14 @@ def main():
         print(f"make_fixtures: wrote {name}.v")
 
     # name the outputs that the clearing reaches after the first edge
+    # name the registers at which those outputs were timed, and others that miss the first edge
+    registers = {"judged": ["enable_reg", "hold_reg"], "unjudged": [], "unsettled_data": ["data_reg"],
+                 "unsettled_enable": ["data_reg", "enable_reg"]}
+    for name, names in registers.items():
+        text = "# written by make_fixtures.py\n" + "".join(f"write_pins {register}\n" for register in names)
+        (folder / f"{name}.txt").write_text(text)
+        print(f"make_fixtures: wrote {name}.txt")
+
     # Each list holds the outputs on the late paths, as the timer reports them.
     lists = {"data": ["value_reg Q", "value_inv Y"], "enable": ["source_reg Q"],
              "load": ["load_reg Q", "hold_mux X"], "missing": ["no_reg Q"]}
