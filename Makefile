@@ -650,11 +650,12 @@ arcs-test:
 # Standalone constraints of each mode, written by the timer on the routed top
 # The written file holds no parasitics, and the slow corner's serve the session that writes it
 # and the one that reads it back.
-handoff_sdc_env = HANDOFF_MODE=$(1) HANDOFF_DB=$(call handoff_db,bislig_dtl) HANDOFF_SPEF=$(HANDOFF)/bislig_dtl_slow.spef \
+handoff_sdc_env = HANDOFF_MODE=$(1) HANDOFF_DB=$(call handoff_db,bislig_dtl) \
+	HANDOFF_SPEF_SLOW=$(HANDOFF)/bislig_dtl_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF)/bislig_dtl_fast.spef \
 	HANDOFF_LIBS_SLOW="$(HANDOFF_LIBS_slow) $(HANDOFF)/dtl_corr_slow.lib" \
 	HANDOFF_LIBS_FAST="$(HANDOFF_LIBS_fast) $(HANDOFF)/dtl_corr_fast.lib"
 
-$(HANDOFF)/bislig_dtl_%.sdc: $(call handoff_db,bislig_dtl) $(addprefix $(HANDOFF)/,bislig_dtl.v bislig_dtl_slow.spef dtl_corr_slow.lib dtl_corr_fast.lib) \
+$(HANDOFF)/bislig_dtl_%.sdc: $(call handoff_db,bislig_dtl) $(addprefix $(HANDOFF)/,bislig_dtl.v bislig_dtl_slow.spef bislig_dtl_fast.spef dtl_corr_slow.lib dtl_corr_fast.lib) \
 		constraints/bislig_dtl.sdc flow/scripts/handoff_sdc.tcl
 	$(call handoff_session,constraints of mode $*,sdc_$*,flow/scripts/handoff_sdc.tcl,\
 		$(call handoff_sdc_env,$*) HANDOFF_STEP=write HANDOFF_PROJECT_SDC=constraints/bislig_dtl.sdc \

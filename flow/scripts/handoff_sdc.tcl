@@ -17,14 +17,19 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(HANDOFF_DB)
-set spef $::env(HANDOFF_SPEF)
+
+# Read each corner's parasitics into that corner
+proc read_parasitics {} {
+  read_spef -corner slow $::env(HANDOFF_SPEF_SLOW)
+  read_spef -corner fast $::env(HANDOFF_SPEF_FAST)
+}
 
 # Read the constraints
 # The project's constraints place the port budgets at the mean clock arrival of the built
 # tree, so they are read on the extracted layout. A load that they set reaches a net only
 # once its parasitics are read again.
 if { $step == "write" } {
-  read_spef $spef
+  read_parasitics
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(HANDOFF_PROJECT_SDC)
@@ -33,7 +38,7 @@ if { $step == "write" } {
   read_sdc $::env(HANDOFF_SDC)
   say "read $::env(HANDOFF_SDC)"
 }
-read_spef $spef
+read_parasitics
 
 # Record the worst slack
 # The budgets are exact for setup at the slow corner and hold at the fast one, so these two are
@@ -53,15 +58,16 @@ close $file
 say "mode $mode, worst setup slack $setup ns (slow), worst hold slack $hold ns (fast)"
 say "mode $mode, worst setup slack [worst max fast] ns (fast), worst hold slack [worst min slow] ns (slow)"
 
-# Find the clock's launch arrival at a reference pin in one corner
+# Find the clock's arrival at a reference pin in one corner
+# The arrival is read at the pin itself, because a path from it can run under an exception that
+# ignores the clock's latency.
 proc reference_arrival { pin scene side } {
   with_output_to_variable text {
-    report_checks -from [get_pins $pin] -scenes $scene -path_delay ${side}_rise \
-      -format full_clock_expanded -digits 6
+    report_arrival -scene $scene -digits 6 [get_pins $pin]
   }
   foreach line [split $text "\n"] {
-    if { [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+) \^ (\S+) \(} $line -> time name] && $name eq $pin } {
-      return $time
+    if { [regexp {^\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late] } {
+      return [expr { $side == "min" ? $early : $late }]
     }
   }
   error "handoff: no clock arrival at $pin in corner $scene"
