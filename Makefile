@@ -53,7 +53,7 @@ VIEWS_bislig_dtl = $(wildcard $(PARTITION_VIEWS)/*)
 RESETS_bislig_dtl = rst_n presetn
 CLOCKS_bislig_dtl = clk pclk
 
-.PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-build ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate scan-sim clean FORCE
+.PHONY: all synth place equiv equiv-routed mutant-proofs early ci ci-build ci-flow budgets check-contexts signoff-ci signoff doc-images sim fourstate reset-generator scan-sim clean FORCE
 .PHONY: $(addprefix scan-sim-,$(LEVELS))
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 .PHONY: signoff-build $(addprefix signoff-l,120 128)
@@ -1416,7 +1416,8 @@ signoff-ci:
 # Both builds, one after the other
 ci-build: budgets fourstate signoff-ci ci-flow early check-sram-resets sram-resets-test reset-writes-test
 
-ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test sram-resets-test reset-writes-test
+ci: check-scan-fixture arcs-test current-density-test base-xor-test antenna-strict-test readback-test sram-resets-test reset-writes-test \
+	reset-generator
 	$(MAKE) --no-print-directory ci-build
 	$(MAKE) --no-print-directory LAGS=128 ci-build
 
@@ -1465,6 +1466,17 @@ fourstate:
 		| tee $(FOURSTATE_DIR)/run.log
 	@[ "$$(cat $(FOURSTATE_DIR)/status)" = 0 ] && grep -qx "RESET CHECK PASS" $(FOURSTATE_DIR)/run.log \
 		|| { echo "fourstate: FAILED, see $(FOURSTATE_DIR)/run.log"; exit 1; }
+
+# Main reset generator against every legal rst_n waveform
+RESET_GENERATOR_DIR = $(BUILD)/reset_generator
+
+reset-generator:
+	@mkdir -p $(RESET_GENERATOR_DIR)
+	@echo "reset-generator: tb_main_reset (log in $(RESET_GENERATOR_DIR)/run.log)"
+	@{ $(call sim_rtl,tests/reset_generator/files.f,tb_main_reset); echo $$? > $(RESET_GENERATOR_DIR)/status; } 2>&1 \
+		| tee $(RESET_GENERATOR_DIR)/run.log
+	@[ "$$(cat $(RESET_GENERATOR_DIR)/status)" = 0 ] && grep -qx "RESET GENERATOR PASS" $(RESET_GENERATOR_DIR)/run.log \
+		|| { echo "reset-generator: FAILED, see $(RESET_GENERATOR_DIR)/run.log"; exit 1; }
 
 # Scan shift simulation through every chain of a stitched netlist
 CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -1539,7 +1551,7 @@ signoff-build:
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k budgets fourstate check-floorplan check-islands-fixture check-channels-fixture check-contexts \
+	$(MAKE) --no-print-directory -k budgets fourstate reset-generator check-floorplan check-islands-fixture check-channels-fixture check-contexts \
 		check-sram-resets sram-resets-test reset-writes-test equiv-routed scan-sim-$(PART) scan-sim-$(TOP) flat-timing fill-timing current-density \
 		power-breakdown base-xor-test readback-test || failed=1; \
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CHECK_JOBS) handoff check-scan || failed=1; \
