@@ -532,12 +532,25 @@ HANDOFF_BOUNDS = $(HANDOFF_WORK)/bounds
 $(HANDOFF_BOUNDS)/arcs.sum: FORCE
 	$(call stamp,flow/scripts/handoff_arcs.tcl,$(ARCS_SLEWS) / $(ARCS_CLOCK_SLEWS) / $(ARCS_LOADS) / $(ARCS_DRIVERS))
 
+# The model's output tables get load points between the port net's own capacitance and the next
+# point, from the flat level's delays at these added loads (pF). They are spaced so that the
+# tables' straight segments stay within a fraction of a picosecond of the block, and apart from
+# the arc sweep's loads, so that the sweep still measures the view between its points.
+HANDOFF_OUTPUT_LOADS = 0.03 0.06 0.12 0.2
+
+$(HANDOFF_BOUNDS)/outputs.sum: FORCE
+	$(call stamp,flow/scripts/handoff_liberty.tcl,$(HANDOFF_OUTPUT_LOADS))
+
 define handoff_liberty
 $(HANDOFF_WORK)/$(1)_$(3).model.lib: $(addprefix $(HANDOFF)/,$(1).v $(1)_$(3).spef $(if $(2),$(2).v $(2)_$(3).spef)) constraints/$(1).sdc \
-		flow/scripts/handoff_liberty.tcl
+		flow/scripts/handoff_liberty.tcl $(HANDOFF_BOUNDS)/outputs.sum
 	$$(call handoff_session,timing model of $(1) at the $(3) corner,liberty_$(1)_$(3),flow/scripts/handoff_liberty.tcl,\
 		HANDOFF_CORNER=$(3) HANDOFF_LEVEL=$(1) HANDOFF_PARTITION=$(2) HANDOFF_OUT=$(HANDOFF) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" \
-		HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL=$$@)
+		HANDOFF_SDC=constraints/$(1).sdc HANDOFF_MODEL=$$@ HANDOFF_OUTPUT_LOADS="$(HANDOFF_OUTPUT_LOADS)" \
+		HANDOFF_OUTPUT_DELAYS=$(HANDOFF_WORK)/$(1)_$(3).outputs.tsv)
+
+$(HANDOFF_WORK)/$(1)_$(3).loaded.lib: $(HANDOFF_WORK)/$(1)_$(3).model.lib scripts/liberty_output_loads.py
+	@python3 scripts/liberty_output_loads.py $$< $(HANDOFF_WORK)/$(1)_$(3).outputs.tsv $$@
 
 $(HANDOFF_BOUNDS)/$(1)_$(3)_block.tsv: $(HANDOFF_BOUNDS)/arcs.sum constraints/$(1).sdc \
 		$(addprefix $(HANDOFF)/,$(1).v $(1)_$(3).spef $(if $(2),$(2).v $(2)_$(3).spef))
@@ -546,7 +559,7 @@ $(HANDOFF_BOUNDS)/$(1)_$(3)_block.tsv: $(HANDOFF_BOUNDS)/arcs.sum constraints/$(
 $(HANDOFF_BOUNDS)/$(1)_$(3)_model.tsv: $(HANDOFF_BOUNDS)/arcs.sum constraints/$(1).sdc $(HANDOFF)/$(1).v $(HANDOFF_WORK)/$(1)_$(3).model.lib
 	$$(call arcs_session,view,$(1),$(3),$(HANDOFF),$(HANDOFF_WORK)/$(1)_$(3).model.lib)
 
-$(HANDOFF)/$(1)_$(3).lib: $(HANDOFF_WORK)/$(1)_$(3).model.lib $(HANDOFF_BOUNDS)/$(1)_$(3)_block.tsv $(HANDOFF_BOUNDS)/$(1)_$(3)_model.tsv \
+$(HANDOFF)/$(1)_$(3).lib: $(HANDOFF_WORK)/$(1)_$(3).loaded.lib $(HANDOFF_BOUNDS)/$(1)_$(3)_block.tsv $(HANDOFF_BOUNDS)/$(1)_$(3)_model.tsv \
 		scripts/liberty_bounds.py
 	@python3 scripts/liberty_bounds.py $$(wordlist 1,3,$$^) $$@ > $(HANDOFF_BOUNDS)/$(1)_$(3).txt; \
 		status=$$$$?; cat $(HANDOFF_BOUNDS)/$(1)_$(3).txt; exit $$$$status

@@ -60,3 +60,32 @@ read_parasitics
 # Write the model
 write_timing_model -library_name ${level}_$corner $::env(HANDOFF_MODEL)
 say "wrote the model to $::env(HANDOFF_MODEL)"
+
+# Measure each output's clock-to-output delay at added loads
+# The model's output tables start at the port net's own capacitance and take the next load points
+# from the driving cell, so a long port net leaves one straight segment over every load that an
+# integrator would add. These delays give the tables points inside that segment. The model holds
+# delays without the constraints' derating, so they are measured without it too.
+unset_timing_derate
+set_input_transition 0.02 [get_ports -quiet {clk pclk}]
+set file [open $::env(HANDOFF_OUTPUT_DELAYS) w]
+puts $file [join {port clock edge side load_pf delay_ns} "\t"]
+foreach load [concat 0 $::env(HANDOFF_OUTPUT_LOADS)] {
+  set_load $load [all_outputs]
+  read_parasitics
+  foreach port [all_outputs] {
+    foreach clock [all_clocks] {
+      foreach edge {rise fall} {
+        foreach side {max min} {
+          set paths [find_timing_paths -path_delay $side -${edge}_to $port -from $clock]
+          if { [llength $paths] } {
+            puts $file [join [list [get_full_name $port] [get_name $clock] $edge $side $load \
+              [format %.6f [get_property [lindex $paths 0] arrival]]] "\t"]
+          }
+        }
+      }
+    }
+  }
+}
+close $file
+say "measured the outputs at [llength $::env(HANDOFF_OUTPUT_LOADS)] added loads in $::env(HANDOFF_OUTPUT_DELAYS)"
