@@ -609,6 +609,15 @@ In release 1.4 the largest corrections at the slow corner are 3.27 ns on
 the partition, and on hold 133 ps at ``w_fb_i[0]`` and 12.1 ps at
 ``rd_addr[7]``.
 
+On an output with a long port net the model's clock-to-output tables start at
+the net's own capacitance and take their next load points from the driving
+cell, so the first segment can span 0.31 pF of added load (``e_ref_i[6]`` of
+the top at 128 lags), and its straight line read the block's delay 5.4 ps short
+at 0.1 pF. Each such table therefore gets points at 0.03, 0.06, 0.12 and
+0.2 pF above the net's own capacitance, inside that segment, from the flat
+block's delay at those loads, the late arcs from its longest paths and the
+early ones from its shortest.
+
 The hold optimism of the uncorrected view at a long input wire does not
 follow the driver's strength. At ``w_fb_i[0]`` of the top (0.301 pF at the
 fast corner and 0.395 pF at the slow one in the views of release 1.4), the
