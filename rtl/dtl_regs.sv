@@ -209,12 +209,15 @@ module dtl_regs
 
   // read data, without reset like the address and write data, so that it holds through a main reset until the
   // slave has registered it
+  // Every load also needs rst_n, which falls at a clock edge. The handshake registers behind the other terms
+  // clear between edges in no set order, so their terms can pulse high on the way and reach the register too
+  // late to settle before the next edge.
   always_ff @(posedge clk) begin
-    if (register_read) begin
+    if (rst_n & register_read) begin
       read_data <= register_value;
-    end else if (finish & lag_done) begin
+    end else if (rst_n & finish & lag_done) begin
       read_data <= lag_data;
-    end else if (finish & ~coef_write) begin
+    end else if (rst_n & finish & ~coef_write) begin
       read_data <= {4'd0, coef_read_data[23:12], 4'd0, coef_read_data[11:0]};
     end
   end
