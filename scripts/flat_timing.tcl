@@ -328,8 +328,9 @@ foreach clock $clocks {
 # inputs as endpoints, so it runs after every other. Only this search
 # follows the clears' arcs.
 if {$mode eq "func"} {
+    # Find the stage among the registers, since the layout names the tie cell of its clear after it
     set stages {}
-    foreach cell [get_cells *] {
+    foreach cell [all_registers -cells] {
         if {[string match "u_main_reset.u_assertion.stage?1?*" [get_full_name $cell]]} {
             lappend stages $cell
         }
@@ -421,7 +422,7 @@ if {$mode eq "func"} {
                 }
             }
         }
-        foreach cell [get_cells *] {
+        foreach cell [all_registers -cells] {
             if {[string match $::env(FLAT_KEPT) [get_full_name $cell]]} {
                 dict set judged [get_full_name $cell] $cell
             }
