@@ -447,6 +447,12 @@ if {$mode eq "func"} {
             }
         }
         set_false_path -to [concat $others [all_outputs]]
+
+        # Leave out the paths from the ports too
+        # The rst_n port's own paths through the release stages' clears end at the core reset,
+        # which the second assertion stage holds high while the core runs, and rst_n cannot fall
+        # again while the core is in reset, so only the assertion stage launches the clearing.
+        set_false_path -from [all_inputs]
         say "[dict size $judged] registers decide the judged SRAMs' writes or must keep their values"
 
         # List the cell outputs that the clearing reaches after the first edge at those registers
