@@ -86,6 +86,12 @@ run  level       source    stage       WNS (ns)   TNS  hold (ns)  overflow  DRC 
      \_l128
 45   bislig_dtl  20961ba   GDS         0 (+0.46)  0    +0.09      7         0    5,560,310  Release 1.6 runs
      \_l128
+46   dtl_corr    2e4357c   GDS         0 (+0.86)  0    +0.10      1         0    576,165    Release 1.6 runs
+47   bislig_dtl  2e4357c   GDS         0 (+0.45)  0    +0.10      1         0    5,269,460  Release 1.6 runs
+48   dtl_corr    2e4357c   GDS         0 (+0.96)  0    +0.13      20        0    612,986    Release 1.6 runs
+     \_l128
+49   bislig_dtl  2e4357c   GDS         0 (+0.77)  0    +0.09      2         0    5,567,221  Release 1.6 runs
+     \_l128
 ===  ==========  ========  ==========  =========  ===  =========  ========  ===  =========  ====================
 
 Run 3 was timed after its clock tree, one stage before its last. Run 7 took a Metal3 reserve
@@ -290,6 +296,18 @@ S112  dtl_corr    run 40  whole, ``make signoff``    +1.031002   +0.080298  PASS
       \_l128
 S113  bislig_dtl  run 41  whole, ``make signoff``    +0.510394   +0.092397  PASS
       \_l128
+S114  dtl_corr    run 42  whole, ``make signoff``    +0.9466     +0.0666    PASS
+S115  bislig_dtl  run 43  whole, ``make signoff``    +0.5557     +0.0827    PASS
+S116  dtl_corr    run 44  whole, ``make signoff``    +1.0310     +0.0803    PASS
+      \_l128
+S117  bislig_dtl  run 45  whole, ``make signoff``    +0.6145     +0.0886    PASS
+      \_l128
+S118  dtl_corr    run 46  whole, ``make signoff``    +0.9466     +0.0666    PASS
+S119  bislig_dtl  run 47  whole, ``make signoff``    +0.4944     +0.0877    PASS
+S120  dtl_corr    run 48  whole, ``make signoff``    +1.0310     +0.0803    PASS
+      \_l128
+S121  bislig_dtl  run 49  whole, ``make signoff``    +0.7320     +0.0921    PASS
+      \_l128
 ====  ==========  ======  =========================  ==========  =========  =======================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -376,8 +394,10 @@ second, in a fresh clone of 8e018a8, which laid out runs 38 to 41. The record *R
 runs* gives the figures.
 S114 to S117 come from the release run of release 1.6, whose layouts (runs 42 to 45) a ``make
 signoff`` with ``--record`` built in a fresh clone of 20961ba, and whose sign-off ran again at
-26effea in the same clone after the top's lockup latch was listed. The record *Release 1.6
-runs* gives the figures.
+26effea in the same clone after the top's lockup latch was listed. S118 to S121 come from the
+second release run of release 1.6, a ``make signoff`` with ``--record`` in a fresh clone of
+2e4357c, which laid out runs 46 to 49; the partitions' runs repeat runs 42 and 44 byte for byte.
+The record *Release 1.6 runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh
 clone of commit c8e5ba2, then ``--release`` at both levels in the same clone, each with its own

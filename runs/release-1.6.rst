@@ -181,3 +181,122 @@ These points follow from the RTL; no simulation of them was run for this record,
 test or layout changed. The reason of the reset crossing in both top-level sign-off
 configurations now says that the first release stage runs on a clock gate that the second
 assertion flop opens only while it is low.
+
+After the first release run
+---------------------------
+
+**Flat timing of the core reset's assertion.** The first run's row timed the core's clearing
+into the data pin of every register and failed at the slow corner (-4.2730 ns at 120 lags,
+-3.8401 ns at 128, into ``u_sweep.write_data`` behind the bank SRAMs). A late data pin matters
+only where its register decides whether an SRAM write takes place, or must keep its value. The
+row now requires the clearing to settle by the second edge after the entry and lists what
+misses the first (commits 7b5be76, ca570bb and 3028d9e): the registers whose data miss it, and,
+for the registers that decide the judged SRAMs' writes or must keep their values, every cell
+output that the clearing from the second assertion stage reaches after it. The new
+``scripts/check_reset_writes.py`` steps each level's routed netlist through the edges of the
+reset in three values. Every register that the reset does not clear starts unknown, the
+registers whose data miss the first edge take an unknown value there, and the late outputs are
+unknown at the registers that they reach late, so that a settled enable can mask late data.
+The check fails on any possible write of a bank or coefficient SRAM port after the entry and on
+an APB read data bit that may not keep its value. The delay memory's writes are reported and
+not judged, since its entries count as unwritten after a reset. Its fixtures (``make
+reset-writes-test``) fail on a late, a missed and a free write enable and on a late load of a
+kept register, and stop on a register that the netlist lacks.
+
+Commit 2e4357c gates every load of the APB read data register with the core reset. It was made
+on a reading of the check at 128 lags on runs 42 to 45 in which 32 read data bits might not
+keep their value, through paths from ``busy``, ``armed`` and ``acknowledge`` that reached
+``read_data[25]`` 0.317 ns late. Those paths started at the ``rst_n`` port and ran through the
+release stages' clears into the core reset, timed against the port's 7.52 ns bound; the second
+assertion stage holds the core reset high while the core runs, so they cannot carry a clearing.
+Commit 3028d9e leaves the ports out of the late list, and with them left out the read data of
+runs 42 to 45 keeps its value too. The gate stays: no load can occur in reset, so the RTL's
+behaviour is unchanged, and the register no longer depends on the order in which the handshake
+registers clear.
+
+**Hand-off arc comparison.** The first record counted 1,376 optimistic arcs of the top at the
+fast corner at 120 lags. Those lines came from the comparison of release 1.0's views, which
+must fail; the hand-off's own comparison passed at 120 lags. At 128 lags it failed on one arc,
+``e_ref_i[6]`` rising from ``clk`` at 1.0 ns clock slew and 0.1 pF, 5.4 ps optimistic. The
+model's output table starts at the port net's own 0.413 pF and takes its next points from the
+driving ``sg13g2_buf_4`` (0.72 and 1.2 pF), so every added load up to 0.31 pF falls on one
+straight segment, which reads the block's curved delay short. Commit 7ce2024 adds points at
+0.03, 0.06, 0.12 and 0.2 pF above the net's own capacitance from the flat block's delays. On
+the first run's view this brought the worst late arc to +2.0 ps.
+
+**Trial wrapper.** At 120 lags the trial wrapper failed hold by 0.6 ps at ``pol1_e_fb_i[9]`` at
+the fast corner in both modes, which the first record missed. The standalone constraints had
+taken the clock's arrival at the reference register from the slow parasitics in the fast corner
+too (1.3970 ns, where the fast parasitics give 1.2925 ns), so every ``clk`` output's hold budget
+was about 105 ps too strict and every input's about 95 ps too generous, and the APB reference
+arrival read 0 ns, because the first path from that register runs under a delay bound that
+ignores clock latency. Commit aac59d2 reads each corner's parasitics into that corner and reads
+the arrival at the pin itself.
+
+**Reset generator.** ``make reset-generator`` (commit cb6658c) runs ``dtl_main_reset`` against
+every legal ``rst_n`` waveform of 16 cycles with changes at quarter periods, 172,465 waveforms
+from each of the four power-up states of the assertion flops, and 836 sequences in test mode,
+in about 20 s. Both resets change only where the specification allows, the core enters reset
+after the second edge after a fall, and edge ``R`` is the second after the rise and at least the
+second after the entry. Four illegal waveforms (a second fall a quarter period after the second
+edge after a rise and half a period after the third, and power-ups with one and with no edge
+while ``rst_n`` is low) fail as they must. A fall just after the fourth edge after a rise, which
+the limit allows, releases the east registers' clear after edge ``R`` and asserts it again at
+once; their outputs stay 0.
+
+Second release run, at 2e4357c
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 2e4357c with an empty build
+folder. It laid out runs 46 to 49 (GDS 7ee08852a805, 3a2ef1b0a3f7, ab3fefbe7a3e and
+012a0c5aa181; the partitions' equal runs 42 and 44 byte for byte) and passed sign-off at all
+four levels with the lock judged (S118 to S121):
+
+::
+
+   SIGNOFF PASS dtl_corr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS bislig_dtl: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS dtl_corr_l128: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS bislig_dtl_l128: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``--record`` renewed ``runs/signoff.csv``:
+
+=====================  ==========  ==========  ===========
+level                  setup (ns)  hold (ns)   power (mW)
+=====================  ==========  ==========  ===========
+``dtl_corr``           +0.9466     +0.0666     31.26
+``bislig_dtl``         +0.4944     +0.0877     156.54
+``dtl_corr_l128``      +1.0310     +0.0803     32.25
+``bislig_dtl_l128``    +0.7320     +0.0921     161.11
+=====================  ==========  ==========  ===========
+
+Every check of the project passed at 120 lags. At 128 lags flat timing stopped with sign-off's,
+the filled layout's and the hand-off's parasitics: the top's layout names the tie cell of the
+second assertion stage's clear after the stage (``u_main_reset.u_assertion.stage[1]$_DFF_P__802``),
+and the script took it for a second stage. Commit 37ebc31 looks for the stage among the
+registers, and commit 3028d9e leaves the ports out of the late list, after the hand-off's
+parasitics at 128 lags showed the read data failing through the ``rst_n`` port's paths as
+above. ``make flat-timing fill-timing handoff-timing`` then ran again at 3028d9e in the same
+clone and build folder on the same layouts, at both builds, and passed:
+
+=========================  =====================  =====================
+flat timing, func mode     120 lags               128 lags
+=========================  =====================  =====================
+assertion, first edge      -4.3492 ns (slow)      -3.6657 ns (slow)
+assertion, second edge     +3.1708 ns             +3.8543 ns
+assertion, hold            +0.5289 ns (fast)      +0.5516 ns (fast)
+SRAM writes after entry    none possible          none possible
+read data kept             32 of 32 bits          32 of 32 bits
+=========================  =====================  =====================
+
+::
+
+   check_reset_writes: 0 possible writes and 3 possible reads of the judged SRAM ports over the edges after the entry
+   check_reset_writes: 32 registers that must keep their values, 0 edges at which some may not
+   check_reset_writes: PASS
+
+The hand-off's arc comparison passed at every corner of both levels at both builds; the worst
+late clock-to-output arc of the top at the slow corner is now +0.4 ps at 128 lags and +1.8 ps at
+120. The trial wrapper passed at both builds. The ``make signoff`` took 157 minutes. ``.ci/run`` passed with an empty ``HOME`` in fresh clones
+of 7b5be76 (39 minutes) and 2e4357c (42 minutes), each beside a release run. ``signoff run
+CONFIG --release`` was not run. No gate-level simulation with SDF of the reset's entry was run.
