@@ -308,6 +308,12 @@ S120  dtl_corr    run 48  whole, ``make signoff``    +1.0310     +0.0803    PASS
       \_l128
 S121  bislig_dtl  run 49  whole, ``make signoff``    +0.7320     +0.0921    PASS
       \_l128
+S122  dtl_corr    run 46  whole, ``--release``       +0.9466     +0.0666    PASS
+S123  bislig_dtl  run 47  whole, ``--release``       +0.4944     +0.0877    PASS
+S124  dtl_corr    run 48  whole, ``--release``       +1.0310     +0.0803    PASS
+      \_l128
+S125  bislig_dtl  run 49  whole, ``--release``       +0.7320     +0.0921    PASS
+      \_l128
 ====  ==========  ======  =========================  ==========  =========  =======================
 
 The top's whole run S10 passed 29 checks and took 24 minutes, with the kit's extra DRC rules
@@ -397,6 +403,8 @@ signoff`` with ``--record`` built in a fresh clone of 20961ba, and whose sign-of
 26effea in the same clone after the top's lockup latch was listed. S118 to S121 come from the
 second release run of release 1.6, a ``make signoff`` with ``--record`` in a fresh clone of
 2e4357c, which laid out runs 46 to 49; the partitions' runs repeat runs 42 and 44 byte for byte.
+S122 to S125 are ``signoff run CONFIG --release`` at all four levels in the same clone at
+3028d9e, on the same layouts, each with its own ``--out``.
 The record *Release 1.6 runs* gives the figures.
 
 S27 to S30 are the release runs of release 1.1: a ``make signoff`` with ``--record`` in a fresh

@@ -299,4 +299,15 @@ The hand-off's arc comparison passed at every corner of both levels at both buil
 late clock-to-output arc of the top at the slow corner is now +0.4 ps at 128 lags and +1.8 ps at
 120. The trial wrapper passed at both builds. The ``make signoff`` took 157 minutes. ``.ci/run`` passed with an empty ``HOME`` in fresh clones
 of 7b5be76 (39 minutes) and 2e4357c (42 minutes), each beside a release run. ``signoff run
-CONFIG --release`` was not run. No gate-level simulation with SDF of the reset's entry was run.
+CONFIG --release`` then ran at all four levels in the same clone at 3028d9e, on the same
+layouts, each with its own ``--out``, and passed (S122 to S125; side by side, the partitions took 21 and 25 minutes and the tops 37
+and 42):
+
+::
+
+   SIGNOFF PASS dtl_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bislig_dtl: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dtl_corr_l128: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bislig_dtl_l128: 31 passed; not applicable: frozen, rebuilt, faults
+
+No gate-level simulation with SDF of the reset's entry was run.
